@@ -1,0 +1,178 @@
+Design review
+=============
+
+The architecture of ``mataura_fhp`` was reviewed before design work by working
+concrete cases through it: traffic, limits and errors, resets, and the area,
+timing, clock and power budgets. Each finding below gives the failing case,
+its severity, the change made and the run that covers it. A run named in the
+last column is a testbench run (``+test=NAME``), the protocol models
+(``make model``), the placement run or sign-off timing. "Planned" marks a run
+that does not exist yet. For each serious finding the run named fails without
+the fix. An architecture change made later gets the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Frames of two words back to back. Lane 2 is reset for four lane cycles
+       and restarts on frame D while lanes 0, 1 and 3 hold frame B. All heads
+       are start of frame, so {B1, B1, D1, B1} is merged and passes the
+       boundary check. A core reset or a one-lane overflow reaches the same
+       state.
+     - serious
+     - The merge pairs start-of-frame heads only when the four fill levels
+       agree within one word, discards on the fuller lanes otherwise and checks
+       the spread continuously. An overflow also starts resynchronization. The
+       lane skew bound is derived in the specification.
+     - resync, planned. Without the fix a merged frame is emitted.
+   * - R2
+     - A ring request for an instance held in core reset waits for an
+       acknowledge that never comes, and the idle output drops packets for
+       other nodes, so the chip's ring stops.
+     - serious
+     - The node forwards whenever the ring domain is out of reset. A request
+       for this node while the core is in reset returns at once with done and
+       error.
+     - ring and resets, planned. Without the fix the request never returns.
+   * - R3
+     - With one page per fragment, 64 messages send their first fragments
+       before any second one (25.6 KB), every second fragment is dropped and
+       nothing completes before the timeout. Subsequences 1 and 2 of eight
+       messages, out of order, lock out every subsequence 0.
+     - serious
+     - A fragment that opens a context is admitted only while more than 16
+       pages are free. One-fragment messages bypass the context store. The
+       limit of 64 fragments in flight is stated.
+     - pages, planned. Without the fix no message completes.
+   * - R4
+     - A late fragment above the last subsequence, or a subsequence ID above
+       31 folded onto the bitmap, leaks its page, and a later message in the
+       same slot emits the stale data as its own.
+     - serious
+     - A bit above the last subsequence drops the message. The walker drops
+       subsequence IDs above 31. Release and timeout free all pages owned by
+       the context by one parallel match.
+     - reorder and format, planned. Without the fix stale data is emitted.
+   * - R5
+     - numPrbu = 0 (all 273 PRBs of a 100 MHz carrier) adds 0 bytes to the
+       offset. With the compression header, each section's own I/Q width
+       applies (4 PRBs at 14-bit BFP take 178 bytes, not 118). Uncompressed
+       data has no parameter byte (48 bytes per PRB, not 49).
+     - serious
+     - The extract cycle registers a 9-bit PRB count (CARRIER_PRBS less
+       startPrbu when numPrbu is 0) and the PRB size from udCompHdr or
+       configuration. ``sd_num_prb`` is 9 bits. The offset update stays one
+       cycle.
+     - format, planned. Without the fix the sections after the first are
+       misparsed.
+   * - R6
+     - With a descriptor row per section, 1-PRB sections at 11-bit BFP (38
+       bytes) need three row writes and three row reads every 2.79 cycles,
+       107 percent of one port, and the buffer fills in about 13 us.
+     - serious
+     - Up to four section descriptors share one descriptor row, reserved
+       before the group and written when it closes. Slot 0 of a fragment's
+       first descriptor row holds the fragment header.
+     - short, planned. Without the fix the lanes overflow.
+   * - R7
+     - Back-to-back 44-byte messages, one every 3.24 cycles, each need two
+       lookup reads, an end write and a release write, 124 percent of the
+       tracker's port, and the scrubber never runs. The walker needs four
+       cycles per message.
+     - serious
+     - Context states are held in flops, so release and free write no macro
+       and lookups read only live slots. One-fragment messages bypass the
+       context store. The walker takes the 12 fixed header bytes in one cycle.
+       Line rate is stated for sections of 28 bytes and one-fragment messages
+       of 44 bytes or more.
+     - short, planned. Without the fix the lanes overflow.
+   * - R8
+     - Concatenated messages are padded to a 4-byte boundary, which the
+       payload size excludes. After a 46-byte message the next header is at
+       byte 48, not 46, and the rest of the frame is lost.
+     - moderate
+     - The next message offset is rounded up to a multiple of 4.
+     - format, planned
+   * - R9
+     - The pointer round trip keeps four to five FIFO entries occupied with no
+       stall, so depth 8 absorbs 7 to 9 ns of core stall, not 18.8, and depth
+       6 only one or two entries.
+     - moderate
+     - The specification derives the minimum depth from the worst core stall
+       plus the round trip, and the depth is set within 6 to 12 from that and
+       the cell count.
+     - workload and short, planned
+   * - R10
+     - With the clock pin at the west end of the macro row, the farthest sinks
+       are about 315 um away, about 400 ps of insertion with 5 percent OCV,
+       against 350 ps.
+     - moderate
+     - The pin moves to the middle of the north edge, the trunk crosses the
+       macro row on M7, clock gates drive their flops directly, and the tree
+       is tried on the first placement.
+     - placement run, planned
+   * - R11
+     - The macro row does not fit with halos, since 8 x 16.72 + 4 x 12 =
+       181.8 um plus 2 um halos ends past the 290 um outline. Channels of 12 um get no
+       taps.
+     - moderate
+     - Neighbouring banks abut on their pinless faces, the row is flush with
+       the east edge, and a channel is at least 14 um wide or holds no cells.
+     - placement run, planned
+   * - R12
+     - A lane clock stops during a core reset. The core side of the FIFO
+       clears its read pointer while the write side keeps its pointer, and
+       stale or unwritten entries are read when the clock returns.
+     - moderate
+     - Neither side of a crossing leaves reset until the other side has
+       confirmed its own reset through a synchronizer.
+     - resets, planned
+   * - R13
+     - The scrubber frees a context whose lookup is in flight. The fragment's
+       end write then restores a context whose pages are gone, and the
+       emitter waits for a page forever.
+     - moderate
+     - Lookups compare against the scrubber's context in flight, and the
+       scrubber skips the open context.
+     - protocol models and reorder, planned
+   * - R14
+     - A 10-bit age stamp compared modulo its wrap can hide an old context
+       when the sweep is slow, since the scrubber ran only in idle port
+       cycles.
+     - moderate
+     - One tracker port cycle in 16 is reserved for the scrubber, which bounds
+       the sweep well inside the stamp's wrap.
+     - reorder, planned
+   * - R15
+     - A crossing bound of 1.0 ns with clock latency ignored equals the core
+       period, so 80 ps of launch skew can put two Gray pointer bits in
+       flight.
+     - minor
+     - The locked bound is 0.8 ns.
+     - sign-off timing, planned
+   * - R16
+     - The ``fakeram`` views have one typical corner (0.7 V, 25 C) with a
+       flat 218 ps access, so macro timing at SS and FF rests on a 10 percent
+       derate.
+     - minor
+     - None is possible with the kit's views. Macro timing figures are marked
+       as estimates in the documents.
+     - no run
+   * - R17
+     - The egress outputs leave little time from register to pin if the
+       output registers sit inside the emitter.
+     - minor
+     - The ``eg_`` and ``sd_`` output registers are placed at their pins.
+     - placement run, planned
+   * - R18
+     - A configuration write in the middle of a message changes the offsets of
+       its remaining sections.
+     - minor
+     - The walker samples its configuration at each fragment start.
+     - format, planned

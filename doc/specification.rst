@@ -1,0 +1,564 @@
+Specification
+=============
+
+``mataura_fhp`` is the eCPRI section parser and fragment reassembly block of
+the radio-unit SoC, one instance per 100GbE fronthaul port. It takes each
+frame's eCPRI payload from the MAC over four 72-bit lanes at 425 MHz, parses
+the U-plane messages, reassembles fragmented messages in a 32 KB buffer and
+sends each section as a descriptor and its PRB data on two 256-bit ports at
+1.0 GHz. The block is one flat level on ASAP7 with about 50,000 cells and ten
+SRAM macros. The behaviour at the ports and registers is specified in the
+interface document, and the signals between units in the microarchitecture
+document.
+
+Data flow
+---------
+
+Each lane registers its data at the pins on its own forwarded clock and writes
+it into a dual-clock FIFO. The merge pops the four FIFOs together and forms one
+256-bit word per core cycle. The walker finds the messages and sections in the
+frame, realigns the PRB data of each section to byte 0 of a buffer row and
+writes the rows into pages handed out by the page table. The tracker looks up
+the message context at each fragment start and updates it at the fragment end.
+Complete messages enter the completion queue, and the emitter reads them back
+fragment by fragment, sending descriptors on ``sd_`` and data on ``eg_``. The
+data flows west to east along the south edge of the die, from the lane pins to
+the egress pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 52 22
+
+   * - Unit
+     - Count
+     - Function
+     - Storage
+   * - ``lane_capture``
+     - 4
+     - registers ``rx_dataN`` and ``rx_ctrlN`` at the pins on ``rx_fclkN``
+     - 72 flops
+   * - ``lane_fifo``
+     - 4
+     - dual-clock FIFO with Gray pointers through two-flop synchronizers,
+       overflow detection
+     - ``FIFO_DEPTH`` x 72 flops, one clock gate per entry
+   * - ``lane_merge``
+     - 1
+     - pops the four FIFOs together, checks lane agreement and fill spread,
+       resynchronizes
+     -
+   * - ``header_walker``
+     - 1
+     - parses headers and sections, two 32-byte rotators over a two-word
+       window, row writes, fragment events
+     - pipeline and descriptor row registers
+   * - ``frag_tracker``
+     - 1
+     - 256 contexts, lookup, allocation, completion, scrubber, completion queue
+     - 2 ``fakeram_256x64``, 512 state flops, 64-entry queue
+   * - ``page_table``
+     - 1
+     - 64 pages of 512 bytes, links, owners, free-page allocator, parallel match
+     - about 64 x 30 flops
+   * - ``reasm_buffer``
+     - 1
+     - 32 KB in four banks of 256-bit rows, write-first arbitration per bank
+     - 8 ``fakeram_256x128``
+   * - ``section_emitter``
+     - 1
+     - reads completed messages in subsequence order, drives ``eg_`` and
+       ``sd_``, releases pages and contexts
+     - skid buffers, output registers at the pins
+   * - ``ring_node``
+     - 1
+     - register ring node on ``ring_clk``, four-phase handshake to the core
+     -
+   * - ``reg_file``
+     - 1
+     - configuration registers and 32-bit event counters
+     -
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 42
+
+   * - Clock
+     - Period
+     - Source
+     - Drives
+   * - ``core_clk``
+     - 1.000 ns
+     - chip PLL
+     - merge, walker, tracker, page table, buffer, emitter, register file,
+       the ten macros
+   * - ``rx_fclk0`` to ``rx_fclk3``
+     - 2.352 ns
+     - MAC, one per lane, one source
+     - lane capture and the write side of the lane FIFO
+   * - ``ring_clk``
+     - 20.0 ns
+     - chip register ring
+     - ring node
+
+The lane clocks and ``ring_clk`` are asynchronous to ``core_clk`` and to each
+other. In the scan mode (shift only, ``scan_en`` high) all six clock inputs run
+at 10 ns. Each scan chain stays within one clock domain, so no lockup latch is
+needed. Reset synchronizer and CDC synchronizer flops are not scanned.
+
+A signal that crosses between domains goes through a ``sync_2ff``, or is
+held stable by a handshake that does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 40
+
+   * - Crossing
+     - Direction
+     - Form
+   * - lane FIFO write pointer
+     - lane to core
+     - Gray code, ``sync_2ff``
+   * - lane FIFO read pointer
+     - core to lane
+     - Gray code, ``sync_2ff``
+   * - lane out-of-reset flag
+     - lane to core
+     - ``sync_2ff``
+   * - core reset into each lane
+     - core to lane
+     - ``reset_sync`` input
+   * - ``reg_request``, ``reg_acknowledge``
+     - ring to core, core to ring
+     - four-phase handshake, ``sync_2ff`` each way
+   * - register address, write and read data
+     - both ways
+     - held stable by the handshake
+   * - ring reset, core-side reset state
+     - both ways
+     - ``sync_2ff``
+
+All crossings are constrained by ``set_max_delay 0.8 -ignore_clock_latency``
+with ``set_false_path -hold`` and no clock groups. The read pointer is launched
+on ``core_clk`` and can change every 1.0 ns. A bound of 0.8 ns leaves 200 ps
+for the 80 ps of core clock skew, so two successive pointer values are never in
+flight at one sampling edge.
+
+Resets
+------
+
+Each reset input enters a ``reset_sync`` in each domain that it clears. The
+synchronizer asserts its output asynchronously and releases it after two
+synchronizer flops and a hold-off count of 8 cycles of its own clock. All other
+registers use a synchronous reset or none, because ASAP7 has no scan flop with
+an asynchronous reset. A reset that clears one side of a crossing clears the
+other side too, and neither side leaves reset before the other side has
+confirmed its own reset through a ``sync_2ff``. A lane clock that stops during
+a reset therefore holds the core side of its FIFO in reset until the clock
+returns.
+
+The same confirmation is needed on the ring handshake. The core side of the
+handshake leaves a core reset only after the ring node has seen that reset
+through its synchronizer, and it performs no access for a request that was
+already raised when it entered reset. Without this, a core reset shorter than
+one ``ring_clk`` cycle could pass unseen by the ring node, which would then
+wait for an acknowledge that never comes.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Assertion is asynchronous, and each register with a reset clears on the
+first edge of its clock inside the reset. The hold-off keeps each domain in
+reset for at least 10 cycles of its own clock after the input rises, longer
+than any synchronizer chain in the block (two or three flops), so each
+handshake has settled on both sides before either side leaves reset. The input
+itself only needs to be seen by the asynchronous set of the synchronizer flops,
+and 4 cycles of the slowest clock that the reset clears is a wide margin for
+that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - Input
+     - Clocks it clears
+     - Minimum length
+     - In other clocks
+   * - ``core_rst_n``
+     - ``core_clk``, ``rx_fclk0`` to ``rx_fclk3``
+     - 4 lane cycles, 9.41 ns
+     - 10 ``core_clk``
+   * - ``rx_rstN_n``
+     - ``rx_fclkN``, ``core_clk``
+     - 4 lane cycles, 9.41 ns
+     - 10 ``core_clk``
+   * - ``ring_rst_n``
+     - ``ring_clk``, ``core_clk``
+     - 4 ring cycles, 80 ns
+     - 80 ``core_clk``
+
+Release
+~~~~~~~
+
+A domain leaves reset on the 11th or 12th edge of its clock after its reset
+input rises (two synchronizer edges, of which the first may resolve one edge
+late, and 8 hold-off edges). The port timing that follows from this is stated in
+the interface document (Resets). It is derived as follows.
+
+* Lane reset. The lane leaves reset on the 11th or 12th ``rx_fclkN`` edge
+  after ``rx_rstN_n`` rises, and the core side of its FIFO 2 to 3 core cycles
+  later, when the lane's out-of-reset flag has crossed. The merge is then in
+  resynchronization and pairs the lanes at the next frame that starts on all
+  four.
+* Core reset. The core leaves reset 11 to 12 ns after ``core_rst_n`` rises.
+  The reset input of each lane synchronizer is released then, so each lane
+  leaves reset 12 lane edges later at most, 12 + 12 x 2.353 = 40.2 ns after the
+  rise. The ring node sees the core side of the handshake in reset within
+  three ``ring_clk`` edges of the fall (60 ns). With the shortest reset the
+  core side waits for that confirmation, about 3 ns to bring it back, and
+  leaves reset about 63 ns after the fall. The ring node sees it leave within
+  three more edges, 123 ns after the fall, so requests are served within 114
+  ns (six ``ring_clk`` cycles) of the rise. With a longer reset the core side
+  leaves with the core, and requests are served within 12 + 60 = 72 ns of the
+  rise. The interface states 8 cycles, which covers both.
+* Ring reset. The node leaves reset on the 11th or 12th ``ring_clk`` edge and
+  forwards from the 12th. The core side of the handshake leaves reset 2 to 3
+  core cycles after the node does, and the node sees it within three more ring
+  edges, so requests for this node are served from the 15th edge.
+
+Line rate
+---------
+
+The MAC delivers 425 M words of 32 bytes per second, one word every
+1000 / 425 = 2.353 core cycles, or 13.6 bytes per core cycle. The walker takes
+one word per core cycle while at most one header starts in it. It spends one
+cycle on the 12 fixed bytes of a message and two on each section, one to
+extract the header and register the PRB count and size, and one to update the
+next-section offset.
+
+* A section of S bytes (header included) arrives every S / 13.6 cycles and
+  needs two, so line rate holds for S >= 27.2 bytes, that is for sections of
+  28 bytes or more.
+* A one-section message of M bytes (padding included) needs three cycles and
+  arrives every M / 13.6 cycles, so line rate holds for M >= 40.8 bytes. M is
+  a multiple of 4 after padding, which gives 44 bytes.
+* A fragment that goes through the context store costs the tracker three port
+  cycles (two lookup reads, one end write), and the scrubber takes one port
+  cycle in 16. The port keeps up when M / 13.6 x 15 / 16 >= 3, that is for
+  M >= 43.5 bytes. The walker cannot end such a fragment before the tracker's
+  decision, which is planned 4 cycles after ``frag_start`` (at most 8 by
+  contract). A fragment of three walker cycles then waits two more, so these
+  fragments need five cycles, 5 x 13.6 = 68 bytes, to hold line rate.
+  One-fragment messages bypass the store and are limited only by the walker.
+* The emitter reads one row per cycle. A one-section message needs a
+  descriptor row and ``ceil(d / 32)`` data rows for d data bytes. The worst
+  case is a section just over one row, d = 33 (M = 52 after padding), which
+  needs 3 rows in 52 / 13.6 = 3.82 cycles, 79 percent of the read port. The
+  walker writes the same rows, and each of the four banks sees about 0.4
+  accesses per cycle, so bank conflicts cost the emitter throughput but do not
+  stall the walker.
+
+The stated envelope is therefore sections of 28 bytes or more, one-fragment
+messages of 44 bytes or more and other fragments of 68 bytes or more.
+
+Lane FIFO depth
+---------------
+
+Each FIFO entry holds one lane word, 2.353 ns of traffic. With no stall, a word
+occupies its entry from its write until the write side sees the read pointer
+move past it. The write pointer needs up to 3 core cycles to cross and the
+merge pops it in the next cycle. The read pointer then needs two ``rx_fclk``
+edges to cross back, plus one when the first synchronizer flop resolves late.
+An entry is freed 3 to 4 lane cycles after its write, plus one for a late
+synchronizer, so four to five entries are occupied with no core stall at all.
+The merge also waits for the latest lane, which is covered by the same count
+because the lane skew stays under one lane period (see Lane skew).
+
+The core stalls the merge only when the walker falls behind. The emitter does
+not stall the walker, since row writes always win the bank and the walker does
+not wait for free pages (it drops instead). Within the line-rate envelope the
+walker's stalls are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Cause
+     - Worst stall
+     - Note
+   * - two section starts in one word (4 cycles for 2.353)
+     - 1.65 cycles
+     - recovered over the next words
+   * - a short fragment that ends before the tracker's decision
+     - 5 cycles
+     - decision bound of 8 less 3 walker cycles
+   * - tracker port busy with an end write or the scrubber
+     - 0
+     - inside the decision bound
+   * - bank conflict between a row write and a row read
+     - 0
+     - the read is retried, the write goes first
+   * - emitter backpressure
+     - 0
+     - fragments are dropped, the walker does not wait
+
+The worst single stall is about 7 core cycles (5 plus 1.65, rounded up), or
+7 ns. The lanes deliver ``ceil(7 / 2.353)`` = 3 words in that time. With five
+entries occupied by the pointer round trip, the minimum depth is 5 + 3 = 8
+entries. If the tracker meets its planned decision latency of 4 cycles, the
+stall falls to about 4 ns and the minimum to 7. ``FIFO_DEPTH`` is 8, planned until the
+first synthesis. A depth of 8 absorbs 3 to 4 entries, 7 to 9 ns of core stall,
+and a depth of 6 only 1 to 2 entries. Each entry beyond 8 costs 4 x 72 = 288
+flops.
+
+Lane skew
+---------
+
+The lanes come from one source, and the MAC presents the words of one frame
+position within half a lane period (1.176 ns) of each other at the pins. The
+lane clock insertion is at most 150 ps, so the write pointers of the four lanes
+change within 1.326 ns of each other. The merge samples all four synchronized
+pointers on the same core edge. A pointer change is seen on the first core edge
+after it, or one edge later when the synchronizer resolves late, so its delay
+is between 0 and 1.0 ns plus the synchronizer aperture (about 20 ps).
+
+* Two matching changes on different lanes are seen at most 1.326 + 1.0 + 0.02 =
+  2.35 ns apart, less than three core cycles, so at most two core edges apart.
+* Two successive changes on one lane are 2.353 ns apart at the pins and at
+  least 2.353 - 1.02 = 1.33 ns apart when seen, so at least two core edges
+  apart.
+
+A lane's k-th write is therefore never seen after another lane's (k+1)-th, and
+the fill levels of aligned lanes differ by at most one word at all core edges.
+The bound holds for an internal skew below 2.0 - 0.02 = 1.98 ns, which leaves
+0.65 ns of margin. A lane that is one frame of two or more words ahead or
+behind shows a spread of two or more at least once in every lane period, so
+the continuous spread check finds it within one lane period.
+
+The lane clock insertion limit of 150 ps is thus also a condition of
+resynchronization, not only of capture timing.
+
+Reassembly sizes
+----------------
+
+The buffer holds 32 KB as 64 pages of 16 rows of 32 bytes. Each fragment starts
+on a fresh page, so at most 64 fragments are held, and the completion queue has
+64 entries, one per page, which cannot overflow. The 256 contexts keep the hash
+sparse, and most are not in use at any one time.
+
+A fragment that opens a context is admitted only while more than 16 pages are
+free. The reserve lets at least 16 single-page fragments of messages already
+in progress complete after new messages are refused. A continuing fragment
+longer than the reserve (a 9,000-byte fragment needs 18 pages or more) can
+still be dropped when the buffer is nearly full.
+
+The age counter has 10 bits and advances at most once every 16 core cycles. The
+scrubber has one tracker port cycle in 16, so it visits all 256 slots within
+256 x 16 = 4,096 core cycles, 256 counts at the fastest prescale. TIMEOUT is at
+most 512, so a context stays above its timeout for at least 1,023 - 512 = 511
+counts before the comparison wraps, twice the sweep. A visit that meets an
+open fragment of the context is skipped, which adds a second sweep. Two sweeps
+take 512 counts at the fastest prescale, one more than the window when TIMEOUT
+is 512, so such a context can be freed one wrap late in that one setting.
+
+Latency
+-------
+
+The limit is 24 ns from the last word of a message's completing fragment at
+the pins to its first PRB beat at ``eg_data``, without contention. The planned
+budget, stage by stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Budget (ns)
+   * - capture and FIFO write (one lane cycle)
+     - 2.4
+   * - pointer synchronizer and FIFO read
+     - 3.0
+   * - merge
+     - 1.0
+   * - walker, last section to fragment end
+     - 4.0
+   * - descriptor row write and tracker update
+     - 3.0
+   * - completion queue
+     - 1.0
+   * - descriptor row and first data row reads
+     - 3.0
+   * - output register
+     - 1.0
+   * - total
+     - 18.4
+
+The plan leaves 5.6 ns of margin. The latency run of the testbench measures the
+figure (not yet measured).
+
+Timing budgets
+--------------
+
+The block has one level, so flat timing across a hierarchy does not apply.
+Each figure that rests on the SRAM macros is an estimate, because the
+``fakeram`` views have only one typical corner (0.7 V, 25 C) with a flat 218 ps
+access time, and timing at SS and FF uses that view with a 10 percent derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - offset update loop
+     - one core cycle for the sum of the offset, the header length (4 or 6)
+       and the product of the registered PRB count and PRB size
+   * - macro read to bank register
+     - 218 ps access plus 10 percent, then the 4:1 bank mux, about 0.5 ns
+       (estimate)
+   * - tracker read to decision
+     - macro read, 24-bit key compare and slot choice in one cycle (estimate)
+   * - lane capture
+     - data valid 520 ps either side of the edge at the pins, so 450 ps remain
+       on the setup side after 70 ps of uncertainty and 512 ps on the hold side
+       after 8 ps, for setup or hold time and the data-minus-clock arrival
+   * - crossings
+     - 0.8 ns, latency ignored
+   * - ``eg_`` and ``sd_`` outputs
+     - 1.0 - 0.45 - 0.03 = 0.52 ns from the core clock edge at the pin, which
+       must also absorb the clock insertion (up to 0.35 ns), so the output
+       registers are placed at their pins
+   * - ``eg_ready`` and ``sd_ready``
+     - 0.45 ns input delay, 0.52 ns left plus the capture clock insertion for
+       the fanout to the output register enables
+   * - ring ports
+     - 9 ns input and output delay in a 20 ns period
+   * - scan shift
+     - 10 ns period, 3 ns input and output delay on ``scan_in`` and ``scan_out``
+
+Flops and clock buffers are LVT. SLVT cells are used only where repair chooses
+them, at most 25 percent of the cells.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The cell area is estimated at 50,000 cells of about 0.16 um2 after scan, clock
+tree and repair, 8,000 um2. The macros take 8 x 16.72 x 84.0 + 2 x 16.72 x
+42.0 = 12,640 um2. At 54 percent utilization the core is (8,000 + 12,640) /
+0.54 = 38,200 um2, and at 2.2 to 1 that is about 290 x 132 um, long side
+south. The outline is recomputed from the cell area of the first placement.
+
+Macros
+~~~~~~
+
+The eight buffer macros stand in one row against the north edge, flush with
+the east edge of the core. Their pins are all on the west face on M4, so the
+two macros of a bank are mirrored to face one common pin channel, and
+neighbouring banks abut on their pinless faces. With channels of 14 um, the
+row is 8 x 16.72 + 4 x 14 = 189.8 um long and spans x = 100 to 290 um. A
+channel of 14 um holds 51 rows, which get taps (narrower rows beside a macro
+get none), and a narrower channel must hold no cells. The macros are 84 um tall,
+so with a 2 um halo the logic band below them is about 46 um high. Signals
+cross the macros on M5 to M7, above their M4 obstructions.
+
+The two context macros are stacked at the north-west corner (16.72 x 84 um),
+mirrored so that their pins face east toward the tracker and page table,
+which sit between them and the buffer row. The register file and ring node
+are placed there too, near the ring pins.
+
+Logic and pins
+~~~~~~~~~~~~~~
+
+The south edge holds all wide ports, 690 pins in all, with 4 x 74 for the
+lanes (72 bits, clock and reset), 278 for ``eg_`` and 116 for ``sd_``. Over 290 um
+that is a pitch of 0.42 um on M5, about nine tracks of 0.048 um per pin. The order is
+given in the integration notes. All other ports are on the north edge.
+
+Each lane's 72 capture flops are placed by script in a row within a few
+microns of their pins. The lane clock pin sits in the middle of its 31 um
+group, so no capture flop is more than 36 pins (15 um) from it. The lane FIFOs
+sit directly north of their pins, the merge and walker between the lanes and
+the bank channels, and the emitter between the channels and the ``eg_`` and
+``sd_`` pins, whose output registers are placed at the pins. A band along the
+south edge is kept at low placement density so that the port wires can escape,
+the macros get halos and the bank channels soft blockages.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the middle of the north edge. Its trunk runs south
+across the macro row on M7 and branches in the logic band, and the macro clock
+pins hang on the register tree. The farthest sink is about 145 + 132 = 277 um
+from the pin. The targets at the slow corner are an insertion delay of at most
+350 ps and a skew of at most 80 ps, macro clock pins included. The planned
+split is 90 ps for the trunk, 130 ps for the branches in the band and 100 ps
+for the leaf buffers and clock gates, 320 ps in all, and it is checked on the
+first placement. Clock gates drive their flops directly.
+
+Each ``rx_fclkN`` tree is local to its lane, with an insertion delay of at most
+150 ps at each lane register. At the capture flops the data-minus-clock
+arrival spreads by at most 60 ps within a lane at each corner, so the capture
+row gets a balanced tree of one or two levels and the data inputs get the same
+input buffering as the clock. ``ring_clk`` drives a small local tree at the
+north-west.
+
+Clock gates (ICG behind ``clock_gate``) gate wide registers that load in less
+than half of the cycles, first the FIFO entries and the walker stage registers.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
+rails, sparse M5 and M6 straps for the rail vias and the macros' M4 power
+stripes, and the main mesh on M8 and M9. The supplies enter through assumed
+flip-chip bumps 50 um apart per rail, given to sign-off as source points on the
+M9 straps, which puts 6 x 3 = 18 bumps on each rail over the die.
+
+Static IR drop is limited to 3 percent per rail, 18.9 mV at 0.63 V. The block
+has one level, so the whole limit is its own. The IR analysis assumes 3.0 mW
+for each ``fakeram_256x128`` and 1.6 mW for each ``fakeram_256x64``, 27.2 mW
+for the ten macros (43 mA at 0.63 V). The cell power comes from the activity of
+the testbench's workload run (not yet measured). The budget is split evenly
+between the M8 and M9 mesh, the straps and vias down to M2, and the rails, 6.3
+mV each.
+
+Protocol models
+---------------
+
+The message protocol (fragments, contexts, pages and release) and the
+tracker's read-modify-write pipeline are modelled in Murphi at the smallest
+size at which requests collide, and ``make model`` runs them. The models are
+not yet written, and their results, the decisions they needed and what they
+leave out will be recorded here.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Figure
+     - Target
+     - Measured
+   * - line rate (workload run)
+     - 100 percent
+     - not yet measured
+   * - latency (latency run)
+     - 24 ns
+     - not yet measured
+   * - lane FIFO depth
+     - 6 to 12
+     - 8, planned
+   * - cell count
+     - about 50,000
+     - not yet measured
