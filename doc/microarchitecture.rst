@@ -356,8 +356,10 @@ An owner is 9 bits: ``{0, context}`` for a context in the store, and
      - 6, 5, 1
      -
 
-Release (emitter) and free (scrubber) use one ``page_release`` port, with the
-emitter first.
+Release (emitter), late drop (tracker) and free (scrubber) share one
+``page_release`` port, in that order of priority. ``release_valid`` pulses are
+at least two cycles apart, and a scrubber free that loses the port waits for
+the next sweep.
 
 Tracker to emitter
 ~~~~~~~~~~~~~~~~~~
