@@ -232,11 +232,13 @@ within one word, the lanes are paired again from that frame. When the heads are
 sof words but the fill levels differ by two or more, the sof word is discarded
 on each lane whose fill level is more than one word above the lowest, and the
 search goes on. The merge discards at up to one word per core cycle on each
-lane, faster than the lanes fill, so no FIFO overflows during resynchronization.
+lane, faster than the lanes fill, so no FIFO overflows during resynchronization
+while the walker accepts words.
 Frames discarded during resynchronization are not counted.
 
-A lane that finds its FIFO full drops the word. The frame in progress is marked
-bad, and resynchronization starts. The merge also resynchronizes after a core
+A lane that finds its FIFO full drops that word and every later word of the
+lane until its FIFO has drained empty, so no gap is ever stored. The frame in
+progress is marked bad, and resynchronization starts. The merge also resynchronizes after a core
 reset and after any lane reset.
 
 Frames that are in progress when resynchronization starts, or that start while

@@ -44,6 +44,8 @@ follows.
 * The ring side of the ring handshake is reset by ``ring_reset`` and the core
   side by ``core_reset`` or by ``ring_reset`` seen through a ``sync_2ff``.
 
+The lane side clears its write pointer only while it sees the core side of
+its FIFO in reset, through a ``sync_2ff``, and accepts words only after that.
 Any lane in ``lane_core_reset`` also resets the lane merge into
 resynchronization.
 
@@ -226,7 +228,7 @@ walker accepts a word with ``merge_ready`` high.
      - valid bytes in the word, 1 to 32
    * - ``merge_bad``
      - 1
-     - the frame is bad from this word on (lane error, lane disagreement, overflow, resynchronization); the walker drops the fragment in progress and ignores the rest of the frame
+     - the frame is bad from this word on (lane error, lane disagreement, overflow, resynchronization); the word also has ``merge_eof`` set, no further word of the frame follows, and ``merge_bytes`` is undefined; the walker drops the fragment in progress
    * - ``merge_ready``
      - 1
      - from the walker
