@@ -260,7 +260,7 @@ fragment.
      - the page handed out by ``page_take``
    * - ``page_free_count``
      - 7
-     - number of free pages, 0 to 64
+     - free pages of the previous cycle, less a page taken in this cycle (0 to 64)
    * - ``page_close``
      - 1
      - the walker has finished writing page ``page_close_id``; links it to ``page_close_next`` and records ``page_close_rows`` (1 to 16)
@@ -383,7 +383,7 @@ last_subseq[4:0]}``.
      -
    * - ``release_valid``
      - 1
-     - pulse: the emitter has sent the whole message of ``release_owner`` (9); the tracker frees the context state and the page table frees its pages
+     - pulse: the emitter has read the whole message of ``release_owner`` (9) from the buffer; the tracker frees the context state and the page table frees its pages
 
 Buffer ports
 ~~~~~~~~~~~~

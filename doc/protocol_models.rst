@@ -183,9 +183,6 @@ Bypasses and compares
    * - decision slot against the open register in a late drop
      - decision, cycle D
      - the slot counts as free
-   * - lookup read slot against the open register with a pending write
-     - read data capture
-     - the open register's content replaces the read data
    * - decision against the state flops in cycle D
      - decision
      - a slot freed since T+1 counts as free
@@ -264,7 +261,8 @@ Limits of the models
   not exercised. With lookup reads placed ahead of the end write and the
   compare removed, the model explored about the same 1.07 million states
   without a safety error (that run was stopped before its liveness check
-  ended).
+  ended). The RTL has no read-data bypass for a pending write, since the end
+  write always wins the port ahead of a lookup read.
 * The emitter is abstracted to taking a queue entry and releasing it one or
   more cycles later. Row reads, the page match and the skid buffers are not
   modelled.
@@ -357,7 +355,9 @@ which must happen within two scrubber sweeps (8,192 cycles) after the timeout.
    * - scrubber against an open fragment
      - TIMEOUT 2, AGE_PRESCALE 16. A.0, then a long A.1E of several pages
        whose ``frag_start`` precedes the reserved cycle that would time out A,
-       at each offset from 1 to 32 cycles.
+       at each offset from 3 to 32 cycles (at offsets 1 and 2 the scrubber
+       reads A before the decision, which is the lookup race, where either
+       outcome is allowed).
      - A is sent whole with DROP_TIMEOUT 0, and every run drains.
    * - late fragment
      - A.0, A.2, A.1E, then after the drain A.0 and A.1E with new section
