@@ -287,6 +287,7 @@ module mataura_fhp #(
   header_walker u_walker (
     .clk                    (core_clk),
     .reset                  (core_reset),
+    .scan_en                (scan_en),
     .merge_valid            (merge_valid),
     .merge_data             (merge_data),
     .merge_sof              (merge_sof),
