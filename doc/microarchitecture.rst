@@ -281,7 +281,14 @@ Walker to tracker
 common header and transport header. The tracker answers with
 ``frag_decision_valid`` within a bounded number of cycles (at most 8). The
 walker does not issue ``frag_end`` before the decision, and stalls if the
-fragment ends first.
+fragment ends first. ``frag_end`` may fall in the same cycle as
+``frag_decision_valid``. ``frag_head_page`` is valid in the ``frag_start``
+cycle, in which the walker also takes that page. A one-fragment message is
+decided two cycles after ``frag_start``, which the walker needs for 44-byte
+messages at line rate. The walker writes a fragment's rows into its own open
+pages ahead of the decision, and writes nothing more after a drop. The next
+fragment's first ``page_take`` may come in the cycle after ``frag_end``, so
+commit and abort act in the ``frag_end`` cycle.
 
 .. list-table::
    :header-rows: 1
