@@ -162,7 +162,7 @@ Top-level ports
      - scan mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``SCAN_CHAINS`` (20)
+     - ``SCAN_CHAINS`` (22)
      - each chain's clock
 
 ``scan_out`` is tied low in the RTL and ``scan_in`` is unread there. Chains are

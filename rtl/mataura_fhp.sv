@@ -1,6 +1,6 @@
 module mataura_fhp #(
   parameter int FIFO_DEPTH = 8,
-  parameter int SCAN_CHAINS = 20
+  parameter int SCAN_CHAINS = 22
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
