@@ -130,7 +130,7 @@ Scan
 ----
 
 The block has ``scan_en`` and ``SCAN_CHAINS`` chains on ``scan_in`` and
-``scan_out`` (20 until the first synthesis fixes the count). Chains 0 to 3 are
+``scan_out`` (22). Chains 0 to 3 are
 clocked by ``rx_fclk0`` to ``rx_fclk3``, chain 4 by ``ring_clk`` and the others
 by ``core_clk``, with at most 600 flops in a core chain. No chain crosses a
 clock domain, so there are no lockup latches. The SoC's test controller must

@@ -166,7 +166,7 @@ edge, and outputs on a clock change only after its rising edge.
      - chain clock
      - scan chain outputs
 
-``SCAN_CHAINS`` is 20 until the first synthesis fixes it. Chains 0 to 3 are
+``SCAN_CHAINS`` is 22, fixed by the first synthesis. Chains 0 to 3 are
 clocked by ``rx_fclk0`` to ``rx_fclk3``, chain 4 by ``ring_clk`` and the others
 by ``core_clk``. The chains are stitched in the layout, so the RTL leaves
 ``scan_in`` unread and drives ``scan_out`` low.
