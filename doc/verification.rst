@@ -1,0 +1,311 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``mataura_fhp_tb``, written from the interface document and not from the RTL.
+It drives the four lanes, the egress readies and the register ring, and a
+reference model written in SystemVerilog classes predicts every section,
+descriptor, counter and status value. Each run is selected by a plusarg and
+ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``tb/fhp_frame_pkg.sv``
+     - register map, counter indices, a seeded xorshift generator, and builders
+       for sections, messages and frames (headers, padding, truncation, bad
+       words)
+   * - ``tb/fhp_model_pkg.sv``
+     - the reference model and scoreboard
+   * - ``tb/mataura_fhp_tb.sv``
+     - clocks, resets, lane drivers, egress monitor, ring agent, the runs
+   * - ``tb/model_check.sv``
+     - a self-check of the model against hand-computed cases (section sizes of
+       the interface examples, row and page counts, the page reserve, padding
+       offsets, bad-word rules, the 255-section limit, timeouts by bound and by
+       schedule, and a corrupted beat that the scoreboard must catch); it is
+       its own top, ``model_check``, and prints ``MODEL CHECK PASS``
+
+The bench does not override parameters, look inside the design, use DPI or
+write files.
+
+Clocks and lanes
+~~~~~~~~~~~~~~~~
+
+``core_clk`` runs at the period given by ``+period_ns`` (1.0 ns), the lane
+clocks at 2.352 ns and ``ring_clk`` at 20 ns. Each lane clock has its own phase,
+drawn from the seed between 0.02 and 1.12 ns, so the lanes stay within half a
+lane period of each other. Lane data change on the falling edge of their own
+clock, half a period from the capturing edge, which centres the data on that
+edge as the lane capture window requires.
+
+One process steps through the frame stream once per lane period, just before
+the earliest lane's falling edge, and places the next word of every lane. A
+frame is striped over the lanes as the interface document states, one word per
+lane clock with no gap inside a frame. Frames follow each other with no idle
+word unless a run asks for a gap. The reference model sees each frame when its
+first word is placed.
+
+Egress and ring
+~~~~~~~~~~~~~~~
+
+``eg_ready`` and ``sd_ready`` change on the falling edge of ``core_clk``. Each
+is high, low, or high with a given probability in each cycle, and a run can
+couple them as the interface allows (``eg_ready`` only after the matching
+descriptor, or ``sd_ready`` only after the section's last beat). The monitor
+samples both ports on every rising edge.
+
+The ring agent drives one packet per ring cycle on the falling edge of
+``ring_clk`` and records every packet that leaves. Register accesses use node
+ID 21. Packets for other node IDs, and answers already marked done, are used to
+check forwarding.
+
+Reference model
+---------------
+
+The model walks each frame in byte order with the message, section, admission,
+reassembly, completion and counting rules of the interface document, and keeps
+the 256 contexts, the 64 pages and the completion queue. A fragment's pages
+follow the buffer layout: a descriptor row, the data rows of up to three
+sections, a further descriptor row for every group of up to four sections, each
+section starting on a fresh row, and 16 rows to a page. Pages are taken in row
+order, so the model knows at which byte a fragment runs out of pages, and the
+first failure in byte order decides the counter. Complete messages are queued
+in completion order and are expected on ``sd_`` and ``eg_`` as two independent
+streams.
+
+The model releases a message's pages and context when the monitor has seen its
+last descriptor and last beat. A few outcomes depend on timing that the ports
+do not fix: an admission or a page shortage while queued messages may be
+released, a lookup against a complete context that may be released, a
+collision that a release could avoid, a lookup of a context inside its timeout
+window, and a bad word too close to another failure to order them. The model
+reports each of these as a mismatch, so the runs are built to avoid them and a
+run that meets one fails. Counters are read only when no timeout is pending.
+
+A context is taken as timed out once its age is certainly past TIMEOUT and the
+scrubber has certainly visited it since. The model uses the scrubber's schedule
+(slot ``k`` read in the reserved cycle ``15 + 16 (k + 256 n)`` after core reset,
+with three cycles of margin for the release edge), skips a visit while one of
+the context's fragments may be open or while the emitter or a late drop may
+hold the release port, and otherwise falls back on two sweeps of 4,096 cycles.
+Two latencies that the ports do not fix are assumed, both with margin over the
+latency budget of the specification: the admission decision falls within 20
+core cycles of the fragment's first word at the pins, and the context write
+within 40 cycles of its last word.
+
+Frames that a reset may cut are marked optional. A frame whose first word is
+captured while a lane is certain to discard words must not appear at all, and
+the model is not told of it. A frame whose first word falls where the interface
+leaves acceptance open, or whose words may still sit in a lane FIFO when that
+lane is reset, is optional: its messages may be missing, but only whole, and
+only such messages may be missing. Optional frames hold one-fragment messages
+only, so that a lost one changes no context.
+
+Checks
+~~~~~~
+
+* Every descriptor equals the model's, field by field.
+* Every beat has the expected section ID, ``eg_first``, ``eg_last`` and
+  ``eg_bytes``, the expected data bytes and zeros past ``eg_bytes``.
+* Once valid is high on either port, valid and the payload hold until ready,
+  except across a core reset.
+* ``eg_valid`` and ``sd_valid`` are low from the second ``core_clk`` edge of a
+  core reset, and ``ring_out_valid`` from the second ``ring_clk`` edge of a
+  ring reset. After a core reset nothing from before it is sent.
+* Ring answers carry done, the address and write flag of the request, the read
+  or write data, error where the map says so, and 0 data on a read error. They
+  leave at most 8 cycles after the request. Forwarded packets leave unchanged
+  exactly one cycle after they arrived.
+* At the end of a run, and at points inside some runs, all 14 counters and
+  STATUS are read over the ring and compared with the model. After a reset,
+  FRAMES, FRAMES_DROPPED and DROP_BAD_FRAME may differ from the model by the
+  number of optional and absent frames. RESYNCS must count at least every lane
+  reset and overflow that meets paired lanes, which the bench takes to be the
+  case once a frame certain to be received has started at least 20 ns before,
+  and LANE_OVERFLOWS must reach a minimum that the run states.
+* Nothing is left expected when the run ends, and no ring packet is left
+  unexplained.
+
+A watchdog ends a run that is still going after 40 or 60 us of simulated time.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - Stimulus
+     - Checks beyond the scoreboard
+   * - ``workload``
+     - 12 us at one word per lane clock with no idle word: one-fragment
+       messages, messages in two to four fragments interleaved with others,
+       up to five concatenated messages per frame, one to four sections of 1 to
+       24 PRBs at 9, 12, 14 and 16 bits, readies high
+     - offered load at least 99 percent of line rate; prints
+       ``line_rate_pct``; exact counters. It is also the activity run for
+       power.
+   * - ``latency``
+     - 48 messages one at a time, every third completed by a second fragment,
+       with random gaps so that ends fall on every lane and clock phase
+     - prints ``latency_ns`` (worst); fails above 24 ns
+   * - ``reorder``
+     - fragments out of order, duplicates before completion, a duplicate of a
+       complete message held at egress, a copy after emission, a late fragment,
+       messages that never complete, three keys on one slot pair, a
+       one-fragment message beside a context of its key, and the late-fragment
+       and collision cases of the protocol models on slots 0x10 and 0x11;
+       TIMEOUT 40 and AGE_PRESCALE 16
+     - exact counters after every open context has timed out
+   * - ``format``
+     - every format error of the interface document, each followed by a good
+       message in its frame where the error leaves the next offset intact; 255
+       and 256 sections; numPrbu = 0 with the default and a changed
+       CARRIER_PRBS; 14-bit BFP, uncompressed and method 2 in one message;
+       COMPRESSION without the header at widths 16, 11 and 4; concatenated
+       messages of every payload size modulo 4; trailing bytes; bad words on
+       every lane
+     - exact counters
+   * - ``resync``
+     - two-word frames back to back with lane 2 reset at its minimum length in
+       the middle of a frame (design review R1); then a frame of 255
+       nine-byte sections that stalls the walker until the FIFOs overflow,
+       followed by 212 optional and 40 certain frames
+     - no merged frame, DROP_FORMAT exact, RESYNCS at least 2,
+       LANE_OVERFLOWS at least 1
+   * - ``pages``
+     - first fragments of 64 messages before any second (R3), an 18-page
+       continuing fragment with 17 pages free, a one-fragment message at the
+       reserve, second fragments one by one, then subsequences 1 and 2 of
+       eight four-page messages before any subsequence 0
+     - exact counters and STATUS after each step
+   * - ``short``
+     - line rate with 38-byte sections (R6), 44-byte messages alone and up to
+       40 to a frame (R7), 68-byte fragments and 28-byte sections
+     - every PRB byte offered is delivered; exact counters
+   * - ``resets``
+     - traffic under random readies, then the core reset, each lane reset and
+       the ring reset alone in mid-traffic, then all together, each at its
+       minimum length; the core reset swept in 4 ns steps over a held ring
+       write; the ring reset swept over the same write in ring cycles and half
+       cycles; the core reset and lane 1's reset swept over 9 core cycles of a
+       lane word's crossing
+     - ports idle in reset; the first ring access that the interface says is
+       served is served (8 ``ring_clk`` cycles after a core reset, the 15th
+       edge after a ring reset), and forwarding from the 12th edge; the first
+       frame certain to be accepted after each lane or core reset is delivered;
+       registers hold reset values; loose counters
+   * - ``ring``
+     - reads of every address from 0x000 to 0x021 and 0x100 and 0x3FF, four
+       patterns into every writable register, writes to ID, STATUS and unknown
+       addresses, counter clearing, CONTROL bit 0 low, forwarding of single
+       packets and of a burst, packets passing a held request, a second request
+       while one is held, requests during a core reset (R2)
+     - register values and errors against the model; exact counters
+   * - ``backpressure``
+     - random readies, readies coupled both ways, then both readies low
+       while 50 four-section messages arrive
+     - STATUS while held (47 complete, 17 pages free); exact counters
+   * - ``scrubber``
+     - the three scrubber races of the protocol models, each over 16 offsets,
+       one slot pair per offset so that one sweep covers them: a last fragment
+       whose lookup meets the visit that times out its context; a fragment that
+       takes a slot freed by a timeout just before the slot's next visit; a
+       three-page last fragment open across the visit that would time out its
+       context. TIMEOUT 4, AGE_PRESCALE 16.
+     - the first race either sends the message whole or times it out whole
+       (DROP_TIMEOUT then counts the context and the one its last fragment
+       opened); the other two send every message whole; exact counters and
+       STATUS once all contexts are free
+
+Figures
+-------
+
+``line_rate_pct`` is the PRB bytes delivered on ``eg_`` divided by the PRB
+bytes in the frames offered, in percent, for the ``workload`` run.
+
+``latency_ns`` is the worst, over the ``latency`` run, of the time from the
+lane clock edge that samples the last word of the fragment completing a
+message, on the latest of the four lanes, to the ``core_clk`` edge after which
+``eg_valid`` is first high with that message's first beat. The last word is the
+32-byte word that holds the message's last byte.
+
+Results
+-------
+
+All eleven runs together take about 3 s of simulation on the RTL. The runs
+below were made with the default seed and with seeds 2 and 3, with the same
+outcome, and with the default seed in the four-state simulator, also with the
+same outcome (``latency_ns`` 16.581 there). The model's self-check passes in
+both simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Run
+     - Outcome
+     - Figures and notes
+   * - ``workload``
+     - pass
+     - ``line_rate_pct`` 100.00 (168,910 of 168,910 PRB bytes, 119 messages,
+       ingress busy 100 percent of 5,444 lane cycles)
+   * - ``latency``
+     - pass
+     - ``latency_ns`` 16.213, worst of 48; 17.301 and 17.997 with seeds 2 and
+       3, whose lane phases differ
+   * - ``reorder``, ``format``, ``pages``, ``short``, ``ring``
+     - pass
+     -
+   * - ``resync``
+     - pass
+     - 3 of 214 optional frames lost, overflow and resynchronization counted
+   * - ``resets``
+     - pass
+     - some optional messages lost around resets, no frame that must be
+       discarded delivered, 4 and then 9 resynchronizations due
+   * - ``scrubber``
+     - pass
+     - of 16 racing lookups, 5 certain hits, 4 certain misses, and of the 7 in
+       the race window 2 hits and 5 timeouts
+   * - ``backpressure``
+     - fail
+     - with both readies held low the block admits a 48th single-page message,
+       so a page was freed before any beat of its message left the ports;
+       first seen as an extra message after the readies return
+
+Three faults put into copies of the RTL were each caught: the page reserve
+threshold at 15 instead of 16 (``pages``), no error for an unknown address
+(``ring``), and one data bit inverted in beats whose first byte is 0x5A
+(``workload`` and ``latency``).
+
+Not checked
+-----------
+
+* Scan shift and ``scan_out`` (tied low in the RTL).
+* Lane data launched off-centre, lane skew beyond half a lane period, and a
+  stopped lane clock.
+* A configuration write while fragments are parsed, whose outcome the
+  interface leaves open.
+* Behaviour whose outcome depends on timing the ports do not fix (see
+  Reference model); the runs avoid it, except the scrubber race, where either
+  outcome is accepted.
+* Whether the message that the emitter is sending counts as a completion
+  queue entry in STATUS, which the interface does not say; either count is
+  accepted.
+* Protocol-model cases whose first fragment decision falls within about six
+  cycles before the scrubber's visit are the lookup race, so the open-fragment
+  race is run only with the last fragment starting 24 to 54 cycles before the
+  visit.
+* A message that starts inside the bad word after a message dropped for that
+  word, where two rules of the interface disagree.
+* The exact counts of FRAMES, FRAMES_DROPPED, DROP_BAD_FRAME, RESYNCS and
+  LANE_OVERFLOWS around resets and overflows.

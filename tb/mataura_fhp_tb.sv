@@ -1,0 +1,2072 @@
+`timescale 1ns / 1ps
+
+module mataura_fhp_tb;
+  import fhp_frame_pkg::*;
+  import fhp_model_pkg::*;
+
+  localparam real LANE_PERIOD = 2.352;
+  localparam real RING_PERIOD = 20.0;
+  localparam real LANE_START = 4.0;
+  localparam real FOREVER = 1.0e12;
+  localparam bit [5:0] NODE_ID = 6'd21;
+  localparam int KIND_CERTAIN = 0;
+  localparam int KIND_OPTIONAL = 1;
+  localparam int KIND_ABSENT = 2;
+  localparam int MAX_PRINTED = 20;
+
+  // run settings
+  string test_name;
+  int unsigned seed;
+  real core_period;
+  real lane_phase[4];
+  real latest_phase;
+  real watchdog_ns;
+
+  fhp_model model;
+  fhp_random rng;
+  fhp_random ready_rng;
+  int failures;
+  int printed;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic [3:0] lane_clock = 4'b0000;
+  logic [3:0] lane_run;
+  logic core_rst_n;
+  logic ring_rst_n;
+  logic [3:0] rx_rst_n;
+
+  // lanes
+  logic [63:0] rx_data[4];
+  logic [7:0] rx_ctrl[4];
+  logic [63:0] slot_data[4];
+  logic [7:0] slot_ctrl[4];
+
+  // egress and descriptor ports
+  logic eg_valid;
+  logic eg_ready;
+  logic [255:0] eg_data;
+  logic eg_first;
+  logic eg_last;
+  logic [5:0] eg_bytes;
+  logic [11:0] eg_section;
+  logic sd_valid;
+  logic sd_ready;
+  logic [15:0] sd_pc_id;
+  logic [7:0] sd_seq_id;
+  logic sd_dir;
+  logic [2:0] sd_payload_version;
+  logic [3:0] sd_filter_index;
+  logic [7:0] sd_frame_id;
+  logic [3:0] sd_subframe_id;
+  logic [5:0] sd_slot_id;
+  logic [5:0] sd_symbol_id;
+  logic [11:0] sd_section_id;
+  logic sd_rb;
+  logic sd_sym_inc;
+  logic [9:0] sd_start_prb;
+  logic [8:0] sd_num_prb;
+  logic sd_comp_present;
+  logic [7:0] sd_comp_hdr;
+  logic [15:0] sd_bytes;
+
+  // register ring
+  logic ring_in_valid;
+  logic ring_in_write;
+  logic ring_in_done;
+  logic ring_in_error;
+  logic [15:0] ring_in_addr;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic ring_out_write;
+  logic ring_out_done;
+  logic ring_out_error;
+  logic [15:0] ring_out_addr;
+  logic [31:0] ring_out_data;
+  logic [5:0] ring_node_id;
+
+  mataura_fhp dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_fclk0(lane_clock[0] & lane_run[0]),
+    .rx_rst0_n(rx_rst_n[0]),
+    .rx_data0(rx_data[0]),
+    .rx_ctrl0(rx_ctrl[0]),
+    .rx_fclk1(lane_clock[1] & lane_run[1]),
+    .rx_rst1_n(rx_rst_n[1]),
+    .rx_data1(rx_data[1]),
+    .rx_ctrl1(rx_ctrl[1]),
+    .rx_fclk2(lane_clock[2] & lane_run[2]),
+    .rx_rst2_n(rx_rst_n[2]),
+    .rx_data2(rx_data[2]),
+    .rx_ctrl2(rx_ctrl[2]),
+    .rx_fclk3(lane_clock[3] & lane_run[3]),
+    .rx_rst3_n(rx_rst_n[3]),
+    .rx_data3(rx_data[3]),
+    .rx_ctrl3(rx_ctrl[3]),
+    .eg_valid(eg_valid),
+    .eg_ready(eg_ready),
+    .eg_data(eg_data),
+    .eg_first(eg_first),
+    .eg_last(eg_last),
+    .eg_bytes(eg_bytes),
+    .eg_section(eg_section),
+    .sd_valid(sd_valid),
+    .sd_ready(sd_ready),
+    .sd_pc_id(sd_pc_id),
+    .sd_seq_id(sd_seq_id),
+    .sd_dir(sd_dir),
+    .sd_payload_version(sd_payload_version),
+    .sd_filter_index(sd_filter_index),
+    .sd_frame_id(sd_frame_id),
+    .sd_subframe_id(sd_subframe_id),
+    .sd_slot_id(sd_slot_id),
+    .sd_symbol_id(sd_symbol_id),
+    .sd_section_id(sd_section_id),
+    .sd_rb(sd_rb),
+    .sd_sym_inc(sd_sym_inc),
+    .sd_start_prb(sd_start_prb),
+    .sd_num_prb(sd_num_prb),
+    .sd_comp_present(sd_comp_present),
+    .sd_comp_hdr(sd_comp_hdr),
+    .sd_bytes(sd_bytes),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_write(ring_in_write),
+    .ring_in_done(ring_in_done),
+    .ring_in_error(ring_in_error),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_done(ring_out_done),
+    .ring_out_error(ring_out_error),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .ring_node_id(ring_node_id),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out()
+  );
+
+  // reporting
+
+  function automatic void fail(string text);
+    failures++;
+    if (printed < MAX_PRINTED)
+      $display("[%0.3f ns] mismatch: %s", $realtime, text);
+    printed++;
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.3f ns] %s", $realtime, text);
+  endfunction
+
+  function automatic longint now_cycles();
+    return longint'($realtime / core_period);
+  endfunction
+
+  // collects what the model found since the last call
+  function automatic void collect();
+    foreach (model.errors[i])
+      fail(model.errors[i]);
+    foreach (model.problems[i])
+      fail({"stimulus the model cannot predict: ", model.problems[i]});
+    model.errors.delete();
+    model.problems.delete();
+  endfunction
+
+  // lane clocks, lane drivers and the frame stream
+
+  class fhp_lane_frame;
+    byte unsigned bytes[$];
+    int bad_word = -1;
+    int bad_lane = 0;
+    int gap = 0;
+    int serial;
+    int kind;
+    int least_kind;
+    longint prb_bytes;
+  endclass
+
+  fhp_lane_frame stream[$];
+  fhp_lane_frame current;
+  fhp_lane_frame recent[$];
+  int current_word;
+  int next_frame_serial;
+  real frame_start[int];
+  real lane_discard_until[4];
+  real lane_accept_from[4];
+  longint offered_bytes;
+  longint busy_ticks;
+  longint counted_ticks;
+  bit count_ticks;
+  int optional_frames;
+  int absent_frames;
+  bit force_optional;
+  bit traffic_running;
+  real paired_from;
+  int expected_resyncs;
+
+  function automatic real lane_edge(int lane, longint index);
+    return LANE_START + lane_phase[lane] + index * LANE_PERIOD;
+  endfunction
+
+  // time of the count-th rising edge of a lane strictly after a time
+  function automatic real lane_edge_after(int lane, real time_ns, int count);
+    longint index;
+    index = longint'($floor((time_ns - LANE_START - lane_phase[lane]) / LANE_PERIOD)) + 1;
+    while (lane_edge(lane, index) <= time_ns)
+      index++;
+    return lane_edge(lane, index + count - 1);
+  endfunction
+
+  function automatic real core_edge_after(real time_ns, int count);
+    longint index;
+    index = longint'($floor((time_ns - core_period / 2) / core_period)) + 1;
+    while (core_period / 2 + index * core_period <= time_ns)
+      index++;
+    return core_period / 2 + (index + count - 1) * core_period;
+  endfunction
+
+  function automatic real capture_time(int serial, int word, int lane);
+    return frame_start[serial] + word * LANE_PERIOD + 0.05 + LANE_PERIOD / 2 + lane_phase[lane];
+  endfunction
+
+  function automatic int classify(real tick);
+    int kind;
+    kind = KIND_CERTAIN;
+    for (int lane = 0; lane < 4; lane++) begin
+      real capture;
+      capture = tick + 0.05 + LANE_PERIOD / 2 + lane_phase[lane];
+      if (capture <= lane_discard_until[lane])
+        return KIND_ABSENT;
+      if (capture < lane_accept_from[lane])
+        kind = KIND_OPTIONAL;
+    end
+    return kind;
+  endfunction
+
+  function automatic void start_frame(fhp_lane_frame frame);
+    real tick;
+    tick = $realtime;
+    frame_start[frame.serial] = tick;
+    frame.kind = classify(tick);
+    if (frame.kind < frame.least_kind)
+      frame.kind = frame.least_kind;
+    if (frame.kind == KIND_ABSENT) begin
+      absent_frames++;
+    end else begin
+      if (frame.kind == KIND_OPTIONAL)
+        optional_frames++;
+      if (frame.kind == KIND_CERTAIN && paired_from == FOREVER)
+        paired_from = tick + 20.0;
+      offered_bytes += frame.prb_bytes;
+      model.frame(frame.bytes, frame.bad_word, now_cycles(), frame.serial, frame.kind == KIND_OPTIONAL);
+    end
+    recent.push_back(frame);
+    while (recent.size() > 64)
+      void'(recent.pop_front());
+  endfunction
+
+  function automatic void produce_word();
+    if (current == null && stream.size() > 0) begin
+      if (stream[0].gap > 0) begin
+        stream[0].gap--;
+      end else begin
+        current = stream.pop_front();
+        current_word = 0;
+        start_frame(current);
+      end
+    end
+    if (count_ticks) begin
+      counted_ticks++;
+      if (current != null)
+        busy_ticks++;
+    end
+    if (current == null) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        slot_data[lane] = '0;
+        slot_ctrl[lane] = '0;
+      end
+      return;
+    end
+    begin
+      int size;
+      int words;
+      size = current.bytes.size();
+      words = (size + 31) / 32;
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [63:0] data;
+        int count;
+        data = '0;
+        for (int b = 0; b < 8; b++) begin
+          int index;
+          index = 32 * current_word + 8 * lane + b;
+          if (index < size)
+            data[8 * b +: 8] = current.bytes[index];
+        end
+        count = size - 32 * current_word - 8 * lane;
+        count = (count > 8) ? 8 : ((count < 0) ? 0 : count);
+        slot_data[lane] = data;
+        slot_ctrl[lane] = {4'(count), (current.bad_word == current_word && current.bad_lane == lane),
+                           (current_word == words - 1), (current_word == 0), 1'b1};
+      end
+      current_word++;
+      if (current_word == words)
+        current = null;
+    end
+  endfunction
+
+  task automatic producer();
+    #(LANE_START - LANE_PERIOD / 2 - 0.05);
+    forever begin
+      produce_word();
+      #(LANE_PERIOD);
+    end
+  endtask
+
+  task automatic lane_clock_process(int lane);
+    #(LANE_START + lane_phase[lane] - LANE_PERIOD);
+    forever begin
+      lane_clock[lane] = 1'b1;
+      #(LANE_PERIOD / 2);
+      lane_clock[lane] = 1'b0;
+      rx_data[lane] = slot_data[lane];
+      rx_ctrl[lane] = slot_ctrl[lane];
+      #(LANE_PERIOD / 2);
+    end
+  endtask
+
+  function automatic int send(fhp_frame frame, int gap = 0);
+    fhp_lane_frame entry;
+    entry = new();
+    frame.build(entry.bytes);
+    entry.bad_word = frame.bad_word;
+    entry.bad_lane = frame.bad_lane;
+    entry.gap = gap;
+    entry.least_kind = force_optional ? KIND_OPTIONAL : KIND_CERTAIN;
+    entry.serial = next_frame_serial++;
+    entry.prb_bytes = 0;
+    foreach (frame.messages[i])
+      foreach (frame.messages[i].sections[j])
+        entry.prb_bytes += frame.messages[i].sections[j].data.size();
+    stream.push_back(entry);
+    return entry.serial;
+  endfunction
+
+  function automatic int send_message(fhp_message message, int gap = 0);
+    fhp_frame frame;
+    frame = new();
+    frame.add(message);
+    return send(frame, gap);
+  endfunction
+
+  task automatic wait_stream_empty();
+    while (stream.size() > 0 || current != null)
+      @(posedge core_clk);
+  endtask
+
+  // waits until the stream has left and every expected section has been seen; optional
+  // messages still unseen after a grace time count as lost
+  task automatic wait_quiet(real limit_ns = 20000.0, real settle_ns = 40.0);
+    real give_up;
+    give_up = $realtime + limit_ns;
+    wait_stream_empty();
+    while (model.certain_outstanding() > 0 && $realtime < give_up)
+      @(posedge core_clk);
+    if (model.certain_outstanding() > 0)
+      fail($sformatf("%0d descriptors and %0d sections still expected after %0.0f ns", model.sd_queue.size(),
+                     model.eg_queue.size(), limit_ns));
+    #(settle_ns);
+    if (model.outstanding() > 0) begin
+      #(400.0);
+      model.settle_optional();
+    end
+  endtask
+
+  // waits until every context that is bound to time out has done so
+  task automatic wait_timeouts(real limit_ns = 20000.0);
+    real give_up;
+    give_up = $realtime + limit_ns;
+    forever begin
+      model.expire(now_cycles());
+      if (model.filling_contexts() == 0 || $realtime > give_up)
+        break;
+      #(100.0);
+    end
+    if (model.filling_contexts() > 0)
+      fail($sformatf("%0d contexts have not timed out after %0.0f ns", model.filling_contexts(), limit_ns));
+  endtask
+
+  // the frames whose words may still be in a lane when it is reset
+  function automatic void cut_frames(real time_ns);
+    foreach (recent[i]) begin
+      int words;
+      words = (recent[i].bytes.size() + 31) / 32;
+      if (recent[i].kind == KIND_CERTAIN &&
+          capture_time(recent[i].serial, words - 1, 0) + 30.0 >= time_ns) begin
+        model.make_optional(recent[i].serial);
+        recent[i].kind = KIND_OPTIONAL;
+        optional_frames++;
+      end
+    end
+  endfunction
+
+  // egress monitor and ready drivers
+
+  int eg_ready_percent;
+  int sd_ready_percent;
+  int ready_coupling;
+  longint descriptors_taken;
+  longint sections_taken;
+  bit eg_presented;
+  real eg_launch;
+  real previous_core_edge;
+  bit eg_held;
+  bit sd_held;
+  logic [255 + 6 + 12 + 2:0] eg_held_payload;
+  descriptor_t sd_held_payload;
+  int core_reset_edges;
+  bit measure_latency;
+  real latency_worst;
+  real latency_samples[$];
+
+  function automatic descriptor_t sd_payload();
+    descriptor_t d;
+    d.pc_id = sd_pc_id;
+    d.seq_id = sd_seq_id;
+    d.dir = sd_dir;
+    d.payload_version = sd_payload_version;
+    d.filter_index = sd_filter_index;
+    d.frame_id = sd_frame_id;
+    d.subframe_id = sd_subframe_id;
+    d.slot_id = sd_slot_id;
+    d.symbol_id = sd_symbol_id;
+    d.section_id = sd_section_id;
+    d.rb = sd_rb;
+    d.sym_inc = sd_sym_inc;
+    d.start_prb = sd_start_prb;
+    d.num_prb = sd_num_prb;
+    d.comp_present = sd_comp_present;
+    d.comp_hdr = sd_comp_hdr;
+    d.bytes = sd_bytes;
+    return d;
+  endfunction
+
+  always @(negedge core_clk) begin
+    bit eg_allowed;
+    bit sd_allowed;
+    eg_allowed = 1;
+    sd_allowed = 1;
+    if (ready_coupling == 1)
+      eg_allowed = descriptors_taken > sections_taken;
+    if (ready_coupling == 2)
+      sd_allowed = sections_taken > descriptors_taken;
+    eg_ready = eg_allowed && ready_rng.range(0, 99) < eg_ready_percent;
+    sd_ready = sd_allowed && ready_rng.range(0, 99) < sd_ready_percent;
+  end
+
+  always @(posedge core_clk) begin
+    logic [255 + 6 + 12 + 2:0] eg_payload;
+    descriptor_t descriptor;
+    eg_payload = {eg_data, eg_bytes, eg_section, eg_first, eg_last};
+    descriptor = sd_payload();
+    model.cycle = now_cycles();
+
+    // core reset: ports idle from the second edge, and nothing from before it is sent
+    if (core_rst_n !== 1'b1) begin
+      core_reset_edges++;
+      if (core_reset_edges == 2) begin
+        model.core_reset_seen();
+        eg_presented = 0;
+        descriptors_taken = 0;
+        sections_taken = 0;
+        optional_frames = 0;
+        absent_frames = 0;
+        expected_resyncs = 0;
+      end
+      if (core_reset_edges >= 2 && (eg_valid !== 1'b0 || sd_valid !== 1'b0))
+        fail($sformatf("eg_valid %b, sd_valid %b during core reset", eg_valid, sd_valid));
+      eg_held = 0;
+      sd_held = 0;
+    end else begin
+      core_reset_edges = 0;
+
+      // valid holds with its payload until ready
+      if (eg_held && (eg_valid !== 1'b1 || eg_payload !== eg_held_payload))
+        fail("eg_ payload changed or valid fell before eg_ready");
+      if (sd_held && (sd_valid !== 1'b1 || descriptor !== sd_held_payload))
+        fail("sd_ payload changed or valid fell before sd_ready");
+      eg_held = eg_valid === 1'b1 && eg_ready !== 1'b1;
+      sd_held = sd_valid === 1'b1 && sd_ready !== 1'b1;
+      eg_held_payload = eg_payload;
+      sd_held_payload = descriptor;
+      if (eg_valid === 1'bx || sd_valid === 1'bx)
+        fail("eg_valid or sd_valid unknown out of reset");
+
+      // transfers
+      if (eg_valid === 1'b1 && !eg_presented) begin
+        eg_presented = 1;
+        eg_launch = previous_core_edge;
+      end
+      if (sd_valid === 1'b1 && sd_ready === 1'b1) begin
+        model.descriptor_seen(descriptor);
+        descriptors_taken++;
+      end
+      if (eg_valid === 1'b1 && eg_ready === 1'b1) begin
+        if (model.beat_seen(eg_data, eg_bytes, eg_first, eg_last, eg_section) && measure_latency) begin
+          real start;
+          real latency;
+          start = capture_time(model.first_beat_frame, (model.first_beat_end - 1) / 32, 0) -
+                  lane_phase[0] + latest_phase;
+          latency = eg_launch - start;
+          latency_samples.push_back(latency);
+          if (latency > latency_worst)
+            latency_worst = latency;
+        end
+        if (eg_last === 1'b1)
+          sections_taken++;
+        eg_presented = 0;
+      end
+    end
+    previous_core_edge = $realtime;
+    collect();
+  end
+
+  // register ring
+
+  typedef struct {
+    bit write;
+    bit done;
+    bit error;
+    bit [15:0] addr;
+    bit [31:0] data;
+    longint cycle;
+  } ring_packet_t;
+
+  longint ring_cycle;
+  ring_packet_t ring_seen[$];
+  int ring_reset_edges;
+  real ring_ready_from;
+  real core_ring_ready_from;
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (ring_rst_n !== 1'b1) begin
+      ring_reset_edges++;
+      if (ring_reset_edges >= 2 && ring_out_valid !== 1'b0)
+        fail($sformatf("ring_out_valid %b during ring reset", ring_out_valid));
+    end else begin
+      ring_reset_edges = 0;
+    end
+    // a packet that leaves while the node is in reset is not judged: it is lost by definition,
+    // and before the first reset has acted it is the random start state
+    if (ring_out_valid === 1'b1 && ring_rst_n === 1'b1) begin
+      ring_packet_t packet;
+      packet.write = ring_out_write;
+      packet.done = ring_out_done;
+      packet.error = ring_out_error;
+      packet.addr = ring_out_addr;
+      packet.data = ring_out_data;
+      packet.cycle = ring_cycle;
+      ring_seen.push_back(packet);
+    end else if (ring_out_valid !== 1'b0 && ring_reset_edges == 0 && ring_cycle > 2) begin
+      fail("ring_out_valid unknown");
+    end
+  end
+
+  // drives one packet for one ring cycle; returns the cycle in which the node samples it
+  task automatic ring_put(bit write, bit done, bit error, bit [15:0] addr, bit [31:0] data,
+                          output longint arrival);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_write = write;
+    ring_in_done = done;
+    ring_in_error = error;
+    ring_in_addr = addr;
+    ring_in_data = data;
+    arrival = ring_cycle + 1;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_write = 1'b0;
+    ring_in_done = 1'b0;
+    ring_in_error = 1'b0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+  endtask
+
+  // the first packet after a cycle with an address, waiting up to a number of cycles for it
+  task automatic ring_wait(bit [15:0] addr, longint after, int limit, output ring_packet_t packet,
+                           output bit found);
+    found = 0;
+    forever begin
+      foreach (ring_seen[i])
+        if (!found && ring_seen[i].addr == addr && ring_seen[i].cycle > after) begin
+          packet = ring_seen[i];
+          ring_seen.delete(i);
+          found = 1;
+        end
+      if (found || ring_cycle > after + limit)
+        break;
+      @(posedge ring_clk);
+      #0.1;
+    end
+  endtask
+
+  task automatic ring_wait_ready();
+    while ($realtime < ring_ready_from || $realtime < core_ring_ready_from)
+      @(posedge ring_clk);
+  endtask
+
+  // one access to this node; checks the answer's form and time
+  task automatic ring_access(bit write, int address, bit [31:0] data, output bit [31:0] read_data,
+                             output bit error, output int latency);
+    longint arrival;
+    ring_packet_t packet;
+    bit found;
+    bit [15:0] addr;
+    addr = {NODE_ID, 10'(address)};
+    ring_put(write, 1'b0, 1'b0, addr, write ? data : 32'h5a5a_0f0f, arrival);
+    ring_wait(addr, arrival, 12, packet, found);
+    read_data = 0;
+    error = 1;
+    latency = -1;
+    if (!found) begin
+      fail($sformatf("no ring answer to %s of 0x%03h within 12 cycles", write ? "write" : "read", address));
+      return;
+    end
+    latency = packet.cycle - arrival;
+    if (latency > 8)
+      fail($sformatf("ring answer to 0x%03h after %0d cycles", address, latency));
+    if (!packet.done || packet.write != write)
+      fail($sformatf("ring answer to 0x%03h has done %0d write %0d", address, packet.done, packet.write));
+    if (write && packet.data != data && !packet.error)
+      fail($sformatf("ring write answer carries 0x%08h, not the write data", packet.data));
+    if (packet.error && packet.data != 0 && !write)
+      fail($sformatf("ring read error answer carries data 0x%08h", packet.data));
+    read_data = packet.data;
+    error = packet.error;
+  endtask
+
+  // register access checked against the model
+  task automatic register_read(int address, output bit [31:0] value);
+    bit [31:0] expected;
+    bit expected_error;
+    bit error;
+    int latency;
+    ring_wait_ready();
+    ring_access(0, address, 0, value, error, latency);
+    model.register_read(address, expected, expected_error);
+    // the interface leaves open whether the message being sent still counts as a queue entry
+    if (address == ADDR_STATUS && expected[14:8] != 0 && value[14:8] == expected[14:8] - 1)
+      expected[14:8] = value[14:8];
+    if (error != expected_error)
+      fail($sformatf("read of 0x%03h: error %0d, expected %0d", address, error, expected_error));
+    else if (!error && value != expected && address < ADDR_COUNTERS)
+      fail($sformatf("read of 0x%03h: 0x%08h, expected 0x%08h", address, value, expected));
+  endtask
+
+  task automatic register_write(int address, bit [31:0] value);
+    bit expected_error;
+    bit error;
+    bit [31:0] answer;
+    int latency;
+    ring_wait_ready();
+    ring_access(1, address, value, answer, error, latency);
+    model.register_write(address, value, expected_error);
+    if (error != expected_error)
+      fail($sformatf("write of 0x%03h: error %0d, expected %0d", address, error, expected_error));
+  endtask
+
+  task automatic ring_pass(bit write, bit done, bit error, bit [15:0] addr, bit [31:0] data);
+    longint arrival;
+    ring_packet_t packet;
+    bit found;
+    ring_put(write, done, error, addr, data, arrival);
+    ring_wait(addr, arrival, 4, packet, found);
+    if (!found)
+      fail($sformatf("packet for 0x%04h did not pass", addr));
+    else if (packet.cycle != arrival + 1 || packet.write != write || packet.done != done ||
+             packet.error != error || packet.data != data)
+      fail($sformatf("packet for 0x%04h passed after %0d cycles as %0d%0d%0d %08h", addr,
+                     packet.cycle - arrival, packet.write, packet.done, packet.error, packet.data));
+  endtask
+
+  // counters and status against the model; loose ones may differ by frames that a reset cut
+  task automatic check_counters(bit loose = 0, int minimum_overflows = 0);
+    bit [31:0] value;
+    int slack;
+    model.expire(now_cycles());
+    if (!model.timeouts_certain(now_cycles()))
+      fail("counters read while a timeout may or may not have happened");
+    slack = optional_frames + absent_frames;
+    for (int i = 0; i < COUNTER_COUNT; i++) begin
+      longint expected;
+      register_read(ADDR_COUNTERS + i, value);
+      expected = model.counters[i];
+      if (loose && (i == FRAMES || i == FRAMES_DROPPED || i == DROP_BAD_FRAME)) begin
+        if (value + slack < expected || value > expected + slack)
+          fail($sformatf("%s is %0d, expected %0d within %0d", counter_name(i), value, expected, slack));
+      end else if (loose && (i == RESYNCS || i == LANE_OVERFLOWS)) begin
+        if (value < (i == RESYNCS ? expected_resyncs : minimum_overflows) || value > expected + slack + 8)
+          fail($sformatf("%s is %0d, expected at least %0d", counter_name(i), value,
+                         (i == RESYNCS) ? expected_resyncs : minimum_overflows));
+      end else if (value != expected) begin
+        fail($sformatf("%s is %0d, expected %0d", counter_name(i), value, expected));
+      end
+    end
+    register_read(ADDR_STATUS, value);
+    note($sformatf("counters read: %0d messages, %0d sections, %0d frames, %0d lost optional messages, %0d resyncs due",
+                   model.counters[MESSAGES], model.counters[SECTIONS], model.counters[FRAMES],
+                   model.lost_messages, expected_resyncs));
+  endtask
+
+  // resets
+
+  function automatic void lanes_closed(int first, int last);
+    for (int lane = first; lane <= last; lane++) begin
+      lane_discard_until[lane] = FOREVER;
+      lane_accept_from[lane] = FOREVER;
+    end
+  endfunction
+
+  real minimum_reset_ns;
+
+  task automatic core_reset(real length_ns = 0.0);
+    real rise;
+    if (length_ns == 0.0)
+      length_ns = minimum_reset_ns;
+    core_rst_n = 1'b0;
+    lanes_closed(0, 3);
+    paired_from = FOREVER;
+    core_ring_ready_from = FOREVER;
+    #(length_ns);
+    core_rst_n = 1'b1;
+    rise = $realtime;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_discard_until[lane] = lane_edge_after(lane, core_edge_after(rise, 11), 10) + 0.001;
+      lane_accept_from[lane] = rise + 41.0;
+    end
+    core_ring_ready_from = rise + 8 * RING_PERIOD;
+    model.schedule_known = 1;
+    model.scrub_origin = longint'(core_edge_after(rise, 11) / core_period);
+  endtask
+
+  task automatic lane_reset(int lane, real length_ns = 0.0);
+    real rise;
+    if (length_ns == 0.0)
+      length_ns = minimum_reset_ns;
+    rx_rst_n[lane] = 1'b0;
+    if ($realtime >= paired_from)
+      expected_resyncs++;
+    paired_from = FOREVER;
+    cut_frames($realtime);
+    lanes_closed(lane, lane);
+    #(length_ns);
+    rx_rst_n[lane] = 1'b1;
+    rise = $realtime;
+    lane_discard_until[lane] = lane_edge_after(lane, rise, 10) + 0.001;
+    lane_accept_from[lane] = lane_edge_after(lane, rise, 12) - 0.001;
+  endtask
+
+  task automatic ring_reset(real length_ns = 4 * RING_PERIOD);
+    ring_rst_n = 1'b0;
+    ring_ready_from = FOREVER;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+    ring_ready_from = $realtime + 15 * RING_PERIOD;
+  endtask
+
+  task automatic bring_up();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    rx_rst_n = '0;
+    lanes_closed(0, 3);
+    ring_ready_from = FOREVER;
+    core_ring_ready_from = FOREVER;
+    #(100.0 + RING_PERIOD / 4);
+    fork
+      core_reset(0.001);
+      for (int lane = 0; lane < 4; lane++)
+        rx_rst_n[lane] = 1'b1;
+      ring_reset(0.001);
+    join
+  endtask
+
+  // stimulus
+
+  int key_counter;
+
+  function automatic void next_key(output bit [15:0] pc_id, output bit [7:0] seq_id);
+    pc_id = 16'h2000 + 16'(key_counter / 256);
+    seq_id = 8'(key_counter);
+    key_counter++;
+  endfunction
+
+  // widths and methods of a realistic carrier mix
+  function automatic void pick_compression(output int width, output int method);
+    case (rng.range(0, 9))
+      0, 1, 2, 3: begin width = 9; method = 1; end
+      4, 5: begin width = 14; method = 1; end
+      6: begin width = 0; method = 0; end
+      7: begin width = 12; method = 1; end
+      8: begin width = 8; method = 1; end
+      default: begin width = 16; method = 2; end
+    endcase
+  endfunction
+
+  function automatic fhp_message make_message(bit [15:0] pc_id, bit [7:0] seq_id, int subseq, bit last,
+                                              int sections, int low_prbs, int high_prbs, int minimum_bytes);
+    fhp_message message;
+    int width;
+    int method;
+    message = new(pc_id, seq_id, subseq, last);
+    message.randomize_application(rng);
+    for (int i = 0; i < sections; i++) begin
+      pick_compression(width, method);
+      void'(message.add_section(rng, 12'(rng.range(0, 4095)), 10'(rng.range(0, 200)),
+                                8'(rng.range(low_prbs, high_prbs)), width, method));
+    end
+    while (message.natural_size() < minimum_bytes)
+      void'(message.add_section(rng, 12'(rng.range(0, 4095)), 10'(rng.range(0, 200)), 1, 9, 1));
+    return message;
+  endfunction
+
+  // one message in one to four fragments, each at least the line-rate minimum
+  function automatic void make_fragments(int count, int low_prbs, int high_prbs, output fhp_message parts[$]);
+    bit [15:0] pc_id;
+    bit [7:0] seq_id;
+    next_key(pc_id, seq_id);
+    parts.delete();
+    for (int subseq = 0; subseq < count; subseq++) begin
+      fhp_message part;
+      part = make_message(pc_id, seq_id, subseq, subseq == count - 1, rng.range(1, 4), low_prbs, high_prbs,
+                          (count == 1) ? 44 : 68);
+      parts.push_back(part);
+    end
+  endfunction
+
+  // sustained traffic: keeps the stream from running dry for a time
+  task automatic traffic(real duration_ns, int fragmented_percent, int concatenated_percent,
+                         int low_prbs, int high_prbs, int gap_words = 0);
+    real stop;
+    fhp_message waiting[$];
+    stop = $realtime + duration_ns;
+    while ($realtime < stop || waiting.size() > 0) begin
+      fhp_frame frame;
+      if (stream.size() >= 2) begin
+        @(posedge core_clk);
+        continue;
+      end
+      frame = new();
+      if (waiting.size() > 0 && (rng.chance(50) || $realtime >= stop)) begin
+        frame.add(waiting.pop_front());
+      end else if (rng.chance(fragmented_percent)) begin
+        fhp_message parts[$];
+        make_fragments(rng.range(2, 4), low_prbs, high_prbs, parts);
+        frame.add(parts.pop_front());
+        foreach (parts[i])
+          waiting.push_back(parts[i]);
+      end else begin
+        int messages;
+        int size;
+        messages = rng.chance(concatenated_percent) ? rng.range(2, 5) : 1;
+        size = 0;
+        for (int i = 0; i < messages; i++) begin
+          fhp_message parts[$];
+          make_fragments(1, low_prbs, high_prbs, parts);
+          if (i > 0 && size + parts[0].natural_size() > 9000)
+            break;
+          frame.add(parts[0]);
+          size += (parts[0].natural_size() + 3) / 4 * 4;
+        end
+      end
+      void'(send(frame, gap_words));
+    end
+  endtask
+
+  // tests
+
+  // simulated time after which a run counts as hung
+  function automatic real watchdog_for(string name);
+    case (name)
+      "workload", "pages", "resets", "scrubber": return 60000.0;
+      default: return 40000.0;
+    endcase
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reorder": test_reorder();
+      "format": test_format();
+      "resync": test_resync();
+      "pages": test_pages();
+      "short": test_short();
+      "resets": test_resets();
+      "ring": test_ring();
+      "backpressure": test_backpressure();
+      "scrubber": test_scrubber();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  function automatic real next_tick();
+    return LANE_START - LANE_PERIOD / 2 - 0.05 +
+           $ceil(($realtime - (LANE_START - LANE_PERIOD / 2 - 0.05)) / LANE_PERIOD + 0.001) * LANE_PERIOD;
+  endfunction
+
+  // returns when a frame pushed now starts on words that every lane is certain to take
+  task automatic wait_lanes_open();
+    while (classify(next_tick()) != KIND_CERTAIN)
+      #(next_tick() - $realtime + 0.01);
+  endtask
+
+  // sends a frame so that its first word is the first one certain to be taken
+  task automatic send_when_open(fhp_frame frame);
+    wait_stream_empty();
+    wait_lanes_open();
+    void'(send(frame));
+  endtask
+
+  function automatic real percent(longint part, longint whole);
+    return (whole == 0) ? 0.0 : 100.0 * real'(part) / real'(whole);
+  endfunction
+
+  // full line rate with a realistic mix; also the activity run for power
+  task automatic test_workload();
+    real rate;
+    real busy;
+    wait_lanes_open();
+    count_ticks = 1;
+    traffic(12000.0, 30, 30, 1, 24);
+    wait_stream_empty();
+    count_ticks = 0;
+    wait_quiet();
+    check_counters();
+    busy = percent(busy_ticks, counted_ticks);
+    rate = percent(model.delivered_bytes, offered_bytes);
+    note($sformatf("ingress busy %0.2f%% of %0d lane cycles, %0d of %0d PRB bytes delivered", busy,
+                   counted_ticks, model.delivered_bytes, offered_bytes));
+    if (busy < 99.0)
+      fail($sformatf("offered load was only %0.2f%% of line rate", busy));
+    $display("FIGURE line_rate_pct %0.2f", rate);
+  endtask
+
+  // one message at a time, ends on every lane and at drifting clock phases
+  task automatic test_latency();
+    wait_lanes_open();
+    measure_latency = 1;
+    for (int i = 0; i < 48; i++) begin
+      fhp_message parts[$];
+      if (i % 3 == 2) begin
+        make_fragments(2, 1, 8, parts);
+        void'(send_message(parts[0]));
+        wait_quiet(2000.0, 40.0);
+        void'(send_message(parts[1], rng.range(0, 3)));
+      end else begin
+        make_fragments(1, 1, 4 + i % 12, parts);
+        void'(send_message(parts[0], rng.range(0, 3)));
+      end
+      wait_quiet(2000.0, 30.0 + rng.range(0, 5));
+    end
+    measure_latency = 0;
+    note($sformatf("%0d latency samples, worst %0.3f ns", latency_samples.size(), latency_worst));
+    if (latency_samples.size() != 48)
+      fail($sformatf("%0d latency samples, expected 48", latency_samples.size()));
+    if (latency_worst > 24.0)
+      fail($sformatf("latency %0.3f ns exceeds 24 ns", latency_worst));
+    check_counters();
+    $display("FIGURE latency_ns %0.3f", latency_worst);
+  endtask
+
+  function automatic fhp_message fragment(bit [15:0] pc_id, bit [7:0] seq_id, int subseq, bit last,
+                                          int sections = 1, int prbs = 3);
+    fhp_message message;
+    message = new(pc_id, seq_id, subseq, last);
+    message.randomize_application(rng);
+    for (int i = 0; i < sections; i++)
+      void'(message.add_section(rng, 12'(16 * subseq + i), 10'(i), 8'(prbs), 9, 1));
+    return message;
+  endfunction
+
+  // out of order, duplicate, late and timed-out fragments, and slot-pair collisions
+  task automatic test_reorder();
+    fhp_message message;
+    register_write(ADDR_TIMEOUT, 40);
+    register_write(ADDR_AGE_PRESCALE, 16);
+    wait_lanes_open();
+
+    // out of order: 2 (E), 0, 1
+    void'(send_message(fragment(16'h3001, 8'h10, 2, 1, 2)));
+    void'(send_message(fragment(16'h3001, 8'h10, 0, 0, 1)));
+    void'(send_message(fragment(16'h3001, 8'h10, 1, 0, 3)));
+    wait_quiet();
+
+    // duplicates before completion: 1, 1, 0, 0, 3 (E), 2
+    message = fragment(16'h3002, 8'h20, 1, 0, 2);
+    void'(send_message(message));
+    void'(send_message(message));
+    message = fragment(16'h3002, 8'h20, 0, 0);
+    void'(send_message(message));
+    void'(send_message(message));
+    void'(send_message(fragment(16'h3002, 8'h20, 3, 1)));
+    void'(send_message(fragment(16'h3002, 8'h20, 2, 0)));
+    wait_quiet();
+
+    // duplicate of a message held at egress, then a copy after it has left
+    eg_ready_percent = 0;
+    sd_ready_percent = 0;
+    model.egress_held = 1;
+    #(5 * core_period);
+    void'(send_message(fragment(16'h3003, 8'h30, 0, 0, 4)));
+    message = fragment(16'h3003, 8'h30, 1, 1, 4);
+    void'(send_message(message));
+    void'(send_message(message));
+    wait_stream_empty();
+    #(100.0);
+    model.egress_held = 0;
+    eg_ready_percent = 100;
+    sd_ready_percent = 100;
+    wait_quiet();
+    void'(send_message(message));
+    wait_quiet();
+
+    // late: 0, 3, then 1 with E; a later message in the same slot pair sends its own data
+    void'(send_message(fragment(16'h3004, 8'h40, 0, 0)));
+    void'(send_message(fragment(16'h3004, 8'h40, 3, 0)));
+    void'(send_message(fragment(16'h3004, 8'h40, 1, 1)));
+    void'(send_message(fragment(16'h3004, 8'h41, 1, 1)));
+    void'(send_message(fragment(16'h3004, 8'h41, 0, 0)));
+    wait_quiet();
+
+    // never complete: no E, and a bit above the last with subsequence 0 missing
+    void'(send_message(fragment(16'h3005, 8'h50, 0, 0)));
+    void'(send_message(fragment(16'h3005, 8'h51, 1, 1)));
+    void'(send_message(fragment(16'h3005, 8'h51, 3, 0)));
+
+    // keys 4000/40, 4000/41 and 4001/41 share slots 0 and 1; 4001/40 too
+    void'(send_message(fragment(16'h4000, 8'h40, 0, 0)));
+    void'(send_message(fragment(16'h4000, 8'h41, 0, 0)));
+    void'(send_message(fragment(16'h4001, 8'h41, 0, 0)));
+    void'(send_message(fragment(16'h4001, 8'h40, 0, 1)));
+    void'(send_message(fragment(16'h4000, 8'h40, 1, 1)));
+    wait_quiet();
+    void'(send_message(fragment(16'h4000, 8'h41, 1, 1)));
+    wait_quiet();
+    void'(send_message(fragment(16'h4001, 8'h41, 0, 0)));
+    void'(send_message(fragment(16'h4001, 8'h41, 1, 1)));
+    wait_quiet();
+
+    // a one-fragment message leaves a context of the same key alone
+    void'(send_message(fragment(16'h3006, 8'h60, 1, 0)));
+    void'(send_message(fragment(16'h3006, 8'h60, 0, 1)));
+    void'(send_message(fragment(16'h3006, 8'h60, 0, 0)));
+    void'(send_message(fragment(16'h3006, 8'h60, 2, 1)));
+    wait_quiet();
+
+    // the late fragment and collision found by the protocol models, on slots 0x10 and 0x11
+    void'(send_message(fragment(16'h0000, 8'h10, 0, 0)));
+    void'(send_message(fragment(16'h0000, 8'h10, 2, 0)));
+    void'(send_message(fragment(16'h0000, 8'h10, 1, 1)));
+    wait_quiet();
+    void'(send_message(fragment(16'h0000, 8'h10, 0, 0, 2)));
+    void'(send_message(fragment(16'h0000, 8'h10, 1, 1, 2)));
+    wait_quiet();
+    void'(send_message(fragment(16'h0000, 8'h10, 0, 0)));
+    void'(send_message(fragment(16'h0001, 8'h10, 0, 0)));
+    void'(send_message(fragment(16'h0000, 8'h11, 0, 0)));
+    void'(send_message(fragment(16'h0000, 8'h10, 1, 1)));
+    void'(send_message(fragment(16'h0001, 8'h10, 1, 1)));
+    wait_quiet();
+
+    // every context left filling times out
+    wait_timeouts();
+    check_counters();
+  endtask
+  function automatic fhp_message one_message(int sections, int width, int method, int prbs,
+                                             bit header_present = 1);
+    bit [15:0] pc_id;
+    bit [7:0] seq_id;
+    fhp_message message;
+    next_key(pc_id, seq_id);
+    message = new(pc_id, seq_id, 0, 1);
+    message.randomize_application(rng);
+    message.comp_hdr_present = header_present;
+    for (int i = 0; i < sections; i++)
+      void'(message.add_section(rng, 12'(rng.range(0, 4095)), 10'(rng.range(0, 100)), 8'(prbs), width, method));
+    return message;
+  endfunction
+
+  function automatic fhp_frame single_frame(fhp_message message);
+    fhp_frame frame;
+    frame = new();
+    frame.add(message);
+    return frame;
+  endfunction
+
+  // format errors, section encodings and concatenation
+  task automatic test_format();
+    fhp_message message;
+    fhp_frame frame;
+    wait_lanes_open();
+
+    // header errors, each followed in its frame by a good message
+    for (int i = 0; i < 7; i++) begin
+      frame = new();
+      message = one_message(2, 9, 1, 2);
+      case (i)
+        0: message.revision = 2;
+        1: message.revision = 0;
+        2: message.message_type = 1;
+        3: begin message.subseq = 32; message.last = 0; end
+        4: message.subseq = 127;
+        5: message.payload_size = 13;
+        default: message.payload_size = 8;
+      endcase
+      frame.add(message);
+      if (i < 5)
+        frame.add(one_message(1, 14, 1, 4));
+      void'(send(frame));
+    end
+
+    // subsequence above 31 in a later fragment, and a short payload there
+    message = fragment(16'h5001, 8'h01, 33, 1);
+    void'(send_message(message));
+    message = fragment(16'h5001, 8'h02, 1, 1);
+    message.payload_size = 9;
+    void'(send_message(message));
+
+    // section errors, each followed by a good message
+    for (int i = 0; i < 9; i++) begin
+      frame = new();
+      message = one_message(3, 9, 1, 2);
+      case (i)
+        0: message.payload_size = message.natural_size() - 5;
+        1: message.payload_size = message.natural_size() - 4 - 10;
+        2: message.tail = {8'h00, 8'h00};
+        3: message.tail = {8'h01, 8'h20, 8'h00, 8'h05, 8'h91, 8'h00};
+        4: message.sections[1].comp_hdr = 8'h94;
+        5: message.sections[2].comp_hdr = 8'h9f;
+        6: begin message.sections[0].num_prb = 0; message.sections[0].start_prb = 273; end
+        7: begin message.sections[0].num_prb = 0; message.sections[0].start_prb = 600; end
+        default: message.sections[1].num_prb = 200;
+      endcase
+      frame.add(message);
+      if (i != 1)
+        frame.add(one_message(1, 9, 1, 3));
+      void'(send(frame));
+    end
+
+    // truncated frames: in a section, in the transport header, in the application header
+    frame = single_frame(one_message(2, 9, 1, 3));
+    frame.truncate = 70;
+    void'(send(frame));
+    frame = single_frame(one_message(1, 9, 1, 3));
+    frame.truncate = 6;
+    void'(send(frame));
+    frame = single_frame(one_message(1, 9, 1, 3));
+    frame.truncate = 10;
+    void'(send(frame));
+
+    // 255 sections pass and 256 fail, at 30 bytes each to stay at line rate
+    void'(send(single_frame(one_message(255, 8, 0, 1))));
+    void'(send(single_frame(one_message(256, 8, 0, 1))));
+
+    // all PRBs of the carrier, 14-bit BFP, uncompressed and method 2 in one message
+    message = one_message(0, 9, 1, 1);
+    void'(message.add_section(rng, 1, 0, 0, 9, 1));
+    void'(message.add_section(rng, 2, 0, 4, 14, 1));
+    void'(message.add_section(rng, 3, 10, 3, 9, 1));
+    void'(message.add_section(rng, 4, 20, 2, 0, 0));
+    void'(message.add_section(rng, 5, 30, 5, 12, 2));
+    void'(message.add_section(rng, 6, 260, 0, 9, 1));
+    void'(send(single_frame(message)));
+
+    // payload sizes of every remainder modulo 4, concatenated, and trailing bytes after C = 0
+    for (int i = 0; i < 6; i++) begin
+      frame = new();
+      for (int j = 0; j < 4 + i % 3; j++) begin
+        case ((i + j) % 4)
+          0: message = one_message(1, 9, 1, 1);
+          1: message = one_message(1, 9, 0, 1);
+          2: message = one_message(1, 8, 1, 1);
+          default: message = one_message(1, 10, 0, 1);
+        endcase
+        void'(message.add_section(rng, 7, 0, 8'(1 + j), 14, 1));
+        frame.add(message);
+      end
+      if (i == 3)
+        frame.messages[$].concatenated = 1;
+      if (i == 4)
+        frame.trailer = {8'h10, 8'h00, 8'h00, 8'h40, 8'h55};
+      if (i == 5) begin
+        frame.messages[$].concatenated = 1;
+        frame.trailer = {8'h00, 8'h00, 8'h00};
+      end
+      void'(send(frame));
+    end
+    wait_quiet();
+    check_counters();
+
+    // bad words: inside a message, in the second of two, after the last, on every lane
+    for (int lane = 0; lane < 4; lane++) begin
+      frame = new();
+      frame.add(one_message(1, 9, 1, 3));
+      frame.add(one_message(2, 9, 1, 6));
+      frame.bad_lane = lane;
+      frame.bad_word = (lane == 3) ? 15 : ((lane == 2) ? 5 : lane + 1);
+      for (int i = 0; i < 40; i++)
+        frame.trailer.push_back(8'h33);
+      void'(send(frame));
+    end
+    wait_quiet();
+
+    // the carrier size and compression from configuration, sampled per fragment
+    register_write(ADDR_CARRIER_PRBS, 100);
+    message = one_message(0, 9, 1, 1);
+    void'(message.add_section(rng, 1, 30, 0, 9, 1, 100));
+    void'(message.add_section(rng, 2, 99, 0, 14, 1, 100));
+    void'(send(single_frame(message)));
+    message = one_message(0, 9, 1, 1);
+    void'(message.add_section(rng, 3, 100, 0, 9, 1, 100));
+    void'(send(single_frame(message)));
+    message = one_message(0, 9, 1, 1);
+    void'(message.add_section(rng, 4, 0, 0, 12, 1, 100));
+    void'(send(single_frame(message)));
+    wait_quiet();
+    register_write(ADDR_CARRIER_PRBS, 273);
+    register_write(ADDR_COMPRESSION, 32'h000);
+    void'(send(single_frame(one_message(3, 0, 0, 2, 0))));
+    wait_quiet();
+    register_write(ADDR_COMPRESSION, 32'h01b);
+    void'(send(single_frame(one_message(4, 11, 1, 1, 0))));
+    frame = new();
+    frame.add(one_message(1, 11, 1, 1, 0));
+    frame.add(one_message(2, 11, 1, 2, 0));
+    frame.add(one_message(1, 11, 1, 3, 0));
+    void'(send(frame));
+    wait_quiet();
+    register_write(ADDR_COMPRESSION, 32'h034);
+    void'(send(single_frame(one_message(2, 4, 3, 5, 0))));
+    wait_quiet();
+    register_write(ADDR_COMPRESSION, 32'h119);
+    wait_quiet();
+    check_counters();
+  endtask
+  // waits for a frame to start
+  task automatic wait_started(int serial);
+    while (!frame_start.exists(serial))
+      @(posedge core_clk);
+  endtask
+
+  // lane resynchronization after a lane reset and after an overflow
+  task automatic test_resync();
+    int first;
+    real storm_end;
+    wait_lanes_open();
+
+    // two-word frames back to back; lane 2 is reset while the others hold frame B
+    first = next_frame_serial;
+    for (int i = 0; i < 60; i++)
+      void'(send(single_frame(one_message(1, 9, 1, 1))));
+    wait_started(first + 20);
+    @(negedge lane_clock[2]);
+    lane_reset(2);
+    wait_quiet();
+
+    // a frame of 255 nine-byte sections stalls the walker far longer than the FIFOs absorb
+    force_optional = 1;
+    first = send(single_frame(one_message(255, 1, 0, 1)));
+    wait_started(first);
+    if ($realtime >= paired_from)
+      expected_resyncs++;
+    paired_from = FOREVER;
+    for (int i = 0; i < 212; i++)
+      void'(send(single_frame(one_message(1, 9, 1, 1))));
+    force_optional = 0;
+    for (int i = 0; i < 40; i++)
+      void'(send(single_frame(one_message(1, 9, 1, 1))));
+    wait_quiet(20000.0);
+    check_counters(1, 1);
+  endtask
+
+  // the page reserve and page exhaustion
+  task automatic test_pages();
+    bit [15:0] pc_ids[$];
+    bit [7:0] seq_ids[$];
+    fhp_message message;
+    wait_lanes_open();
+
+    // first fragments of 64 messages before any second: 47 open a context, 17 are refused
+    for (int i = 0; i < 64; i++) begin
+      bit [15:0] pc_id;
+      bit [7:0] seq_id;
+      next_key(pc_id, seq_id);
+      pc_ids.push_back(pc_id);
+      seq_ids.push_back(seq_id);
+      void'(send_message(fragment(pc_id, seq_id, 0, 0)));
+    end
+    wait_quiet();
+    check_counters();
+
+    // a continuing fragment of 18 pages runs out while it is written; a new message is refused
+    message = new(pc_ids[0], seq_ids[0], 1, 0);
+    void'(message.add_section(rng, 1, 0, 0, 9, 1));
+    void'(message.add_section(rng, 2, 0, 46, 9, 1));
+    void'(send_message(message));
+    void'(send(single_frame(one_message(1, 9, 1, 2))));
+    wait_quiet();
+    check_counters();
+
+    // second fragments one at a time, each after the previous message has left
+    for (int i = 0; i < 64; i++) begin
+      void'(send_message(fragment(pc_ids[i], seq_ids[i], 1, 1)));
+      wait_quiet();
+    end
+    for (int i = 47; i < 64; i++) begin
+      void'(send_message(fragment(pc_ids[i], seq_ids[i], 0, 0)));
+      wait_quiet();
+    end
+    check_counters();
+
+    // subsequences 1 and 2 of eight messages before any 0, four pages each
+    pc_ids.delete();
+    seq_ids.delete();
+    for (int i = 0; i < 8; i++) begin
+      bit [15:0] pc_id;
+      bit [7:0] seq_id;
+      next_key(pc_id, seq_id);
+      pc_ids.push_back(pc_id);
+      seq_ids.push_back(seq_id);
+      void'(send_message(fragment(pc_id, seq_id, 1, 0, 1, 55)));
+      void'(send_message(fragment(pc_id, seq_id, 2, 1, 1, 55)));
+    end
+    wait_quiet();
+    check_counters();
+    for (int i = 0; i < 8; i++) begin
+      void'(send_message(fragment(pc_ids[i], seq_ids[i], 0, 0)));
+      wait_quiet();
+    end
+    for (int i = 6; i < 8; i++) begin
+      void'(send_message(fragment(pc_ids[i], seq_ids[i], 1, 0, 1, 55)));
+      void'(send_message(fragment(pc_ids[i], seq_ids[i], 2, 1, 1, 55)));
+      wait_quiet();
+    end
+    check_counters();
+  endtask
+
+  // keeps the stream full of frames from a generator for a time
+  task automatic short_traffic(real duration_ns, int kind);
+    real stop;
+    stop = $realtime + duration_ns;
+    while ($realtime < stop) begin
+      fhp_frame frame;
+      if (stream.size() >= 2) begin
+        @(posedge core_clk);
+        continue;
+      end
+      frame = new();
+      case (kind)
+        0: frame.add(one_message(rng.range(20, 40), 11, 1, 1, 0));
+        1: begin
+          int count;
+          count = rng.range(1, 40);
+          for (int i = 0; i < count; i++)
+            frame.add(one_message(1, 9, 1, 1, 0));
+        end
+        2: begin
+          fhp_message parts[$];
+          bit [15:0] pc_id;
+          bit [7:0] seq_id;
+          next_key(pc_id, seq_id);
+          for (int subseq = 0; subseq < 2; subseq++) begin
+            fhp_message part;
+            part = new(pc_id, seq_id, subseq, subseq == 1);
+            part.randomize_application(rng);
+            part.comp_hdr_present = 0;
+            void'(part.add_section(rng, 1, 0, 1, 9, 1));
+            void'(part.add_section(rng, 2, 1, 1, 9, 1));
+            parts.push_back(part);
+          end
+          frame.add(parts[0]);
+          void'(send(frame));
+          frame = new();
+          frame.add(parts[1]);
+        end
+        default: frame.add(one_message(rng.range(10, 60), 8, 0, 1, 0));
+      endcase
+      void'(send(frame));
+    end
+  endtask
+
+  task automatic check_delivery(string what, longint offered_before, longint delivered_before);
+    longint offered;
+    longint delivered;
+    offered = offered_bytes - offered_before;
+    delivered = model.delivered_bytes - delivered_before;
+    note($sformatf("%s: %0d of %0d PRB bytes delivered", what, delivered, offered));
+    if (delivered != offered)
+      fail($sformatf("%s delivered %0d of %0d PRB bytes", what, delivered, offered));
+  endtask
+
+  // short sections and messages at line rate
+  task automatic test_short();
+    longint offered_before;
+    longint delivered_before;
+    for (int kind = 0; kind < 4; kind++) begin
+      case (kind)
+        0: register_write(ADDR_COMPRESSION, 32'h01b);
+        1, 2: register_write(ADDR_COMPRESSION, 32'h019);
+        default: register_write(ADDR_COMPRESSION, 32'h008);
+      endcase
+      wait_lanes_open();
+      offered_before = offered_bytes;
+      delivered_before = model.delivered_bytes;
+      short_traffic(2000.0, kind);
+      wait_quiet();
+      case (kind)
+        0: check_delivery("38-byte sections", offered_before, delivered_before);
+        1: check_delivery("44-byte messages", offered_before, delivered_before);
+        2: check_delivery("68-byte fragments", offered_before, delivered_before);
+        default: check_delivery("28-byte sections", offered_before, delivered_before);
+      endcase
+    end
+    register_write(ADDR_COMPRESSION, 32'h119);
+    check_counters();
+  endtask
+
+  // random and coupled readies, and egress held until the pages run out
+  task automatic test_backpressure();
+    wait_lanes_open();
+    eg_ready_percent = 60;
+    sd_ready_percent = 50;
+    traffic(3000.0, 30, 30, 1, 16);
+    wait_stream_empty();
+    ready_coupling = 1;
+    eg_ready_percent = 80;
+    sd_ready_percent = 70;
+    traffic(2000.0, 30, 30, 1, 16);
+    wait_stream_empty();
+    ready_coupling = 2;
+    traffic(2000.0, 30, 30, 1, 16);
+    wait_quiet();
+    ready_coupling = 0;
+
+    // complete messages keep their pages while egress is held, and new ones meet the reserve
+    eg_ready_percent = 0;
+    sd_ready_percent = 0;
+    model.egress_held = 1;
+    #(5 * core_period);
+    for (int i = 0; i < 50; i++)
+      void'(send(single_frame(one_message(4, 9, 1, 1))));
+    wait_stream_empty();
+    #(300.0);
+    begin
+      bit [31:0] status;
+      register_read(ADDR_STATUS, status);
+    end
+    model.egress_held = 0;
+    eg_ready_percent = 100;
+    sd_ready_percent = 100;
+    wait_quiet();
+    check_counters();
+  endtask
+  // ring edges are at 10 + 20 n ns
+  function automatic real ring_edge_after(real time_ns, int count);
+    longint index;
+    index = longint'($floor((time_ns - RING_PERIOD / 2) / RING_PERIOD)) + 1;
+    while (RING_PERIOD / 2 + index * RING_PERIOD <= time_ns)
+      index++;
+    return RING_PERIOD / 2 + (index + count - 1) * RING_PERIOD;
+  endfunction
+
+  // an access whose request the node samples on a given ring edge; it must be served
+  task automatic ring_access_at(real edge_time, bit write, int address, bit [31:0] data,
+                                output bit [31:0] read_data);
+    bit error;
+    int latency;
+    if ($realtime > edge_time - RING_PERIOD / 2 - 1.0) begin
+      fail($sformatf("ring access for the edge at %0.1f ns is late", edge_time));
+      return;
+    end
+    #(edge_time - RING_PERIOD / 2 - 1.0 - $realtime);
+    ring_access(write, address, data, read_data, error, latency);
+    if (error)
+      fail($sformatf("access to 0x%03h on the first served ring edge was refused", address));
+  endtask
+
+  task automatic ring_pass_at(real edge_time, bit [15:0] addr);
+    if ($realtime > edge_time - RING_PERIOD / 2 - 1.0) begin
+      fail($sformatf("passing packet for the edge at %0.1f ns is late", edge_time));
+      return;
+    end
+    #(edge_time - RING_PERIOD / 2 - 1.0 - $realtime);
+    ring_pass(1'b1, 1'b0, 1'b0, addr, 32'hc0de_0000 | 32'(ring_cycle));
+  endtask
+
+  // drives packets on consecutive ring cycles from the next falling edge
+  task automatic ring_burst(ring_packet_t packets[$], output longint first_arrival);
+    @(negedge ring_clk);
+    first_arrival = ring_cycle + 1;
+    foreach (packets[i]) begin
+      ring_in_valid = 1'b1;
+      ring_in_write = packets[i].write;
+      ring_in_done = packets[i].done;
+      ring_in_error = packets[i].error;
+      ring_in_addr = packets[i].addr;
+      ring_in_data = packets[i].data;
+      #(RING_PERIOD);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_write = 1'b0;
+    ring_in_done = 1'b0;
+    ring_in_error = 1'b0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+  endtask
+
+  function automatic ring_packet_t packet_of(bit write, bit done, bit error, bit [15:0] addr, bit [31:0] data);
+    ring_packet_t packet;
+    packet.write = write;
+    packet.done = done;
+    packet.error = error;
+    packet.addr = addr;
+    packet.data = data;
+    packet.cycle = 0;
+    return packet;
+  endfunction
+
+  real last_core_rise;
+  real last_ring_rise;
+
+  task automatic core_reset_recorded(real length_ns = 0.0);
+    core_reset(length_ns);
+    last_core_rise = $realtime;
+  endtask
+
+  task automatic ring_reset_recorded(real length_ns = 4 * RING_PERIOD);
+    ring_reset(length_ns);
+    last_ring_rise = $realtime;
+  endtask
+
+  // one-fragment traffic beside a test, so that frames cut by a reset can be dropped whole
+  task automatic background_traffic(real duration_ns);
+    traffic_running = 1;
+    fork
+      begin
+        traffic(duration_ns, 0, 30, 1, 12);
+        traffic_running = 0;
+      end
+    join_none
+  endtask
+
+  task automatic wait_background();
+    while (traffic_running)
+      @(posedge core_clk);
+  endtask
+
+  task automatic ring_drive(bit write, bit [15:0] addr, bit [31:0] data);
+    ring_in_valid = 1'b1;
+    ring_in_write = write;
+    ring_in_done = 1'b0;
+    ring_in_error = 1'b0;
+    ring_in_addr = addr;
+    ring_in_data = data;
+    #(RING_PERIOD);
+    ring_in_valid = 1'b0;
+    ring_in_write = 1'b0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+  endtask
+
+  // every reset alone and together, at its minimum length, in mid-traffic and across crossings
+  task automatic test_resets();
+    bit [31:0] value;
+    longint arrival;
+    ring_packet_t packet;
+    bit found;
+    bit [15:0] timeout_addr;
+    timeout_addr = {NODE_ID, 10'(ADDR_TIMEOUT)};
+    wait_lanes_open();
+
+    // random state first, then the core reset in mid-traffic and the first served access
+    eg_ready_percent = 70;
+    sd_ready_percent = 70;
+    background_traffic(3600.0);
+    #(700.0);
+    core_reset_recorded();
+    ring_access_at(ring_edge_after(last_core_rise, 8), 0, ADDR_CONTROL, 0, value);
+    if (value != 1)
+      fail($sformatf("CONTROL reads 0x%08h after a core reset", value));
+
+    // each lane reset alone
+    for (int lane = 0; lane < 4; lane++) begin
+      #(real'(rng.range(150, 300)));
+      lane_reset(lane);
+    end
+
+    // the ring reset alone: forwarding from the 12th edge, service from the 15th
+    #(100.0);
+    ring_reset_recorded();
+    ring_pass_at(ring_edge_after(last_ring_rise, 12), {6'(NODE_ID + 1), 10'h001});
+    ring_access_at(ring_edge_after(last_ring_rise, 15), 0, ADDR_ID, 0, value);
+    wait_background();
+    wait_quiet();
+    check_counters(1);
+
+    // all resets together, each at its own minimum length
+    background_traffic(1200.0);
+    #(400.0);
+    fork
+      core_reset_recorded();
+      lane_reset(0);
+      lane_reset(1);
+      lane_reset(2);
+      lane_reset(3);
+      ring_reset_recorded();
+    join
+    ring_pass_at(ring_edge_after(last_ring_rise, 12), {6'(NODE_ID - 1), 10'h002});
+    ring_access_at(ring_edge_after(last_ring_rise, 15), 0, ADDR_TIMEOUT, 0, value);
+    if (value != 256)
+      fail($sformatf("TIMEOUT reads %0d after the resets", value));
+    wait_background();
+    wait_quiet();
+    eg_ready_percent = 100;
+    sd_ready_percent = 100;
+
+    // core reset in successive core cycles of a held ring write
+    for (int step = 0; step < 22; step++) begin
+      ring_wait_ready();
+      @(negedge ring_clk);
+      arrival = ring_cycle + 1;
+      fork
+        ring_drive(1'b1, timeout_addr, 32'(300 + step));
+        begin
+          #(RING_PERIOD / 2 + 4.0 * step + 0.3);
+          core_reset_recorded();
+        end
+      join
+      ring_wait(timeout_addr, arrival, 16, packet, found);
+      if (!found)
+        fail($sformatf("write held at a core reset %0d ns after it arrived was never answered", 4 * step));
+      else if (!packet.done || (!packet.error && packet.data != 32'(300 + step)))
+        fail($sformatf("write held at a core reset %0d ns after it arrived answered with done %0d error %0d",
+                       4 * step, packet.done, packet.error));
+      ring_access_at(ring_edge_after(last_core_rise, 8), 0, ADDR_TIMEOUT, 0, value);
+      if (value != 256)
+        fail($sformatf("TIMEOUT reads %0d after a core reset %0d ns into a write", value, 4 * step));
+    end
+
+    // ring reset in successive ring cycles of a held ring write
+    for (int step = 0; step < 12; step++) begin
+      bit [31:0] previous;
+      previous = model.timeout;
+      ring_wait_ready();
+      @(negedge ring_clk);
+      arrival = ring_cycle + 1;
+      fork
+        ring_drive(1'b1, timeout_addr, 32'(400 + step));
+        begin
+          #(RING_PERIOD / 2 + RING_PERIOD * (step / 2) + 10.0 * (step % 2) + 0.5);
+          ring_reset_recorded();
+        end
+      join
+      ring_pass_at(ring_edge_after(last_ring_rise, 12), {6'(NODE_ID + 2), 10'h003});
+      ring_access_at(ring_edge_after(last_ring_rise, 15), 0, ADDR_TIMEOUT, 0, value);
+      if (value != previous && value != 400 + step)
+        fail($sformatf("TIMEOUT reads %0d after a ring reset in a write of %0d", value, 400 + step));
+      model.timeout = value;
+      ring_seen.delete();
+    end
+    register_write(ADDR_TIMEOUT, 256);
+
+    // core reset in successive core cycles of a lane word's crossing
+    for (int step = 0; step < 9; step++) begin
+      int serial;
+      ring_wait_ready();
+      serial = send(single_frame(one_message(2, 9, 1, 6)));
+      wait_started(serial);
+      #(capture_time(serial, 4, 0) - $realtime + step * core_period + 0.1);
+      core_reset_recorded();
+      send_when_open(single_frame(one_message(1, 9, 1, 2)));
+      wait_quiet();
+    end
+
+    // lane reset in successive core cycles of a lane word's crossing
+    for (int step = 0; step < 9; step++) begin
+      int serial;
+      serial = send(single_frame(one_message(2, 9, 1, 6)));
+      wait_started(serial);
+      #(capture_time(serial, 4, 1) - $realtime + step * core_period + 0.1);
+      lane_reset(1);
+      send_when_open(single_frame(one_message(1, 9, 1, 2)));
+      wait_quiet();
+    end
+    check_counters(1);
+  endtask
+
+  // register access, ring forwarding and the ring during a core reset
+  task automatic test_ring();
+    bit [31:0] value;
+    bit [31:0] patterns[4];
+    int writable[5];
+    ring_packet_t packets[$];
+    longint arrival;
+    ring_packet_t packet;
+    bit found;
+    bit error;
+    int latency;
+    patterns = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_a5a5, 32'h5a5a_5a5a};
+    writable = '{ADDR_CONTROL, ADDR_CARRIER_PRBS, ADDR_COMPRESSION, ADDR_TIMEOUT, ADDR_AGE_PRESCALE};
+    ring_wait_ready();
+
+    // every address from reset, known or not
+    for (int address = 0; address < 'h22; address++)
+      register_read(address, value);
+    register_read('h100, value);
+    register_read('h3ff, value);
+
+    // read back of every writable register, unused bits, read-only and unknown addresses
+    foreach (writable[i])
+      foreach (patterns[j]) begin
+        register_write(writable[i], patterns[j]);
+        register_read(writable[i], value);
+      end
+    register_write(ADDR_CONTROL, 1);
+    register_write(ADDR_CARRIER_PRBS, 273);
+    register_write(ADDR_COMPRESSION, 32'h119);
+    register_write(ADDR_TIMEOUT, 256);
+    register_write(ADDR_AGE_PRESCALE, 1000);
+    register_write(ADDR_ID, 32'h1234_5678);
+    register_write(ADDR_STATUS, 32'hffff_ffff);
+    register_write('h007, 1);
+    register_write('h01e, 1);
+    register_write('h3ff, 1);
+    register_read(ADDR_ID, value);
+    register_read(ADDR_STATUS, value);
+
+    // counters count, and a write of any value clears them
+    wait_lanes_open();
+    traffic(300.0, 30, 30, 1, 8);
+    void'(send(single_frame(one_message(2, 9, 1, 2))));
+    frame_with_error();
+    wait_quiet();
+    check_counters();
+    for (int i = 0; i < COUNTER_COUNT; i++)
+      register_write(ADDR_COUNTERS + i, rng.next());
+    check_counters();
+
+    // CONTROL bit 0 low discards whole frames, which are still counted
+    register_write(ADDR_CONTROL, 0);
+    for (int i = 0; i < 3; i++)
+      void'(send(single_frame(one_message(2, 9, 1, 2))));
+    wait_quiet();
+    register_write(ADDR_CONTROL, 1);
+    for (int i = 0; i < 2; i++)
+      void'(send(single_frame(one_message(2, 9, 1, 2))));
+    wait_quiet();
+    check_counters();
+
+    // packets for other nodes, and answers for this one, pass unchanged one cycle later
+    for (int i = 0; i < 16; i++) begin
+      bit [5:0] node;
+      node = 6'(rng.range(0, 63));
+      if (node == NODE_ID)
+        node = ~NODE_ID;
+      ring_pass(rng.next(), i % 4 == 3, rng.next(), {node, 10'(rng.next())}, rng.next());
+    end
+    ring_pass(1'b0, 1'b1, 1'b0, {NODE_ID, 10'h000}, 32'h1111_2222);
+    ring_pass(1'b1, 1'b1, 1'b1, {NODE_ID, 10'h002}, 32'h3333_4444);
+    packets.delete();
+    for (int i = 0; i < 6; i++)
+      packets.push_back(packet_of(i % 2, 1'b0, 1'b0, {6'(NODE_ID + 1 + i), 10'(i)}, 32'(i * 7)));
+    ring_burst(packets, arrival);
+    #(3 * RING_PERIOD);
+    foreach (packets[i]) begin
+      ring_wait(packets[i].addr, arrival + i, 2, packet, found);
+      if (!found || packet.cycle != arrival + i + 1 || packet.data != packets[i].data)
+        fail($sformatf("packet %0d of a burst did not pass in one cycle", i));
+    end
+
+    // passing packets leave first while the node holds a request
+    packets.delete();
+    packets.push_back(packet_of(1'b0, 1'b0, 1'b0, {NODE_ID, 10'(ADDR_ID)}, 0));
+    packets.push_back(packet_of(1'b1, 1'b0, 1'b0, {6'(NODE_ID + 9), 10'h010}, 32'h0bad_f00d));
+    packets.push_back(packet_of(1'b0, 1'b1, 1'b0, {6'(NODE_ID + 9), 10'h011}, 32'hfeed_0001));
+    ring_burst(packets, arrival);
+    #(12 * RING_PERIOD);
+    ring_wait(packets[1].addr, arrival + 1, 2, packet, found);
+    if (!found || packet.cycle != arrival + 2)
+      fail("a packet passing a held request was delayed");
+    ring_wait(packets[2].addr, arrival + 2, 2, packet, found);
+    if (!found || packet.cycle != arrival + 3)
+      fail("a second packet passing a held request was delayed");
+    ring_wait(packets[0].addr, arrival, 11, packet, found);
+    if (!found || packet.error || packet.data != ID_VALUE || packet.cycle == arrival + 2 ||
+        packet.cycle == arrival + 3 || packet.cycle > arrival + 10)
+      fail("the held request was not answered correctly around passing packets");
+
+    // a second request while one is held is refused and not performed
+    packets.delete();
+    packets.push_back(packet_of(1'b1, 1'b0, 1'b0, {NODE_ID, 10'(ADDR_CARRIER_PRBS)}, 77));
+    packets.push_back(packet_of(1'b1, 1'b0, 1'b0, {NODE_ID, 10'(ADDR_CARRIER_PRBS)}, 88));
+    ring_burst(packets, arrival);
+    #(12 * RING_PERIOD);
+    ring_wait(packets[0].addr, arrival, 11, packet, found);
+    if (!found || packet.cycle != arrival + 2 || !packet.error || !packet.done || packet.data != 88)
+      fail("a second request while one was held was not refused on the next cycle");
+    ring_wait(packets[0].addr, arrival, 11, packet, found);
+    if (!found || packet.error || packet.data != 77)
+      fail("the held request was disturbed by a second one");
+    model.carrier_prbs = 77;
+    register_read(ADDR_CARRIER_PRBS, value);
+    register_write(ADDR_CARRIER_PRBS, 273);
+
+    // requests during a core reset return on the next cycle with error, and others pass
+    fork
+      core_reset_recorded(400.0);
+      begin
+        #(60.0);
+        ring_access(1'b0, ADDR_ID, 0, value, error, latency);
+        if (!error || latency != 1 || value != 0)
+          fail($sformatf("read during core reset: error %0d after %0d cycles, data 0x%08h", error, latency, value));
+        ring_access(1'b1, ADDR_CONTROL, 0, value, error, latency);
+        if (!error || latency != 1)
+          fail($sformatf("write during core reset: error %0d after %0d cycles", error, latency));
+        ring_pass(1'b0, 1'b0, 1'b0, {6'(NODE_ID + 3), 10'h004}, 32'h0);
+      end
+    join
+    ring_access_at(ring_edge_after(last_core_rise, 8), 0, ADDR_CONTROL, 0, value);
+    if (value != 1)
+      fail($sformatf("CONTROL reads 0x%08h after a core reset", value));
+    check_counters();
+  endtask
+
+  task automatic frame_with_error();
+    fhp_frame frame;
+    frame = single_frame(one_message(3, 9, 1, 4));
+    frame.bad_word = 2;
+    frame.bad_lane = 1;
+    void'(send(frame));
+  endtask
+
+
+  // the scrubber's read of a slot, as the time of the edge that starts its reserved cycle
+  function automatic real visit_time(int slot, real after_ns);
+    longint cycle;
+    cycle = model.visit_from(slot, longint'(after_ns / core_period) + 1);
+    return (real'(cycle) + 0.5) * core_period;
+  endfunction
+
+  class fhp_timed_frame;
+    real capture;
+    fhp_frame frame;
+  endclass
+
+  fhp_timed_frame schedule[$];
+
+  function automatic void schedule_frame(fhp_message message, real capture_ns);
+    fhp_timed_frame entry;
+    int position;
+    entry = new();
+    entry.capture = capture_ns;
+    entry.frame = single_frame(message);
+    position = 0;
+    while (position < schedule.size() && schedule[position].capture <= capture_ns)
+      position++;
+    schedule.insert(position, entry);
+  endfunction
+
+  // sends each scheduled frame so that its first word is captured within a lane period before its time
+  task automatic run_schedule();
+    while (schedule.size() > 0) begin
+      fhp_timed_frame entry;
+      real push;
+      entry = schedule.pop_front();
+      push = entry.capture - 0.05 - LANE_PERIOD / 2 - lane_phase[0] - LANE_PERIOD;
+      if ($realtime > push)
+        fail($sformatf("scheduled frame for %0.1f ns is late", entry.capture));
+      else
+        #(push - $realtime);
+      if (stream.size() > 0 || current != null) begin
+        fail($sformatf("scheduled frame for %0.1f ns waits for the previous one", entry.capture));
+        wait_stream_empty();
+      end
+      void'(send(entry.frame));
+    end
+  endtask
+
+  function automatic fhp_message slot_fragment(bit [7:0] pc_high, int slot, int subseq, bit last, int prbs = 3);
+    return fragment({pc_high, 8'h00}, 8'(slot) ^ pc_high, subseq, last, 1, prbs);
+  endfunction
+
+  // the three scrubber races of the protocol models, one slot pair for each offset so that
+  // one sweep covers every offset of a race
+  task automatic test_scrubber();
+    real base;
+    real sweep;
+    register_write(ADDR_TIMEOUT, 4);
+    register_write(ADDR_AGE_PRESCALE, 16);
+    wait_lanes_open();
+    sweep = 4096 * core_period;
+    base = visit_time(0, $realtime + 1300.0);
+    for (int k = 0; k < 16; k++) begin
+      real visit;
+
+      // lookup against the scrubber: either the message is whole, or it times out entirely
+      visit = base + 256 * k * core_period;
+      schedule_frame(slot_fragment(8'h50, 16 * k, 0, 0), visit - 1088 * core_period);
+      schedule_frame(slot_fragment(8'h50, 16 * k, 1, 1), visit + (-40 + 4 * k) * core_period);
+
+      // a pending end write: B times out, then A takes its slot just before the next visit
+      visit = base + (256 * k + 128) * core_period;
+      schedule_frame(slot_fragment(8'h60, 16 * k + 8, 0, 0), visit - 1088 * core_period);
+      schedule_frame(slot_fragment(8'h60, 16 * k + 9, 0, 0),
+                     visit + sweep + (-36 + 2 * k - 3 * LANE_PERIOD) * core_period);
+      schedule_frame(slot_fragment(8'h60, 16 * k + 9, 1, 1),
+                     visit + sweep + (24 + 2 * k) * core_period);
+
+      // an open fragment: a three-page last fragment spans the visit that would time out A
+      visit = base + (256 * k + 64) * core_period + 2 * sweep;
+      schedule_frame(slot_fragment(8'h70, 16 * k + 4, 0, 0), visit - 1144 * core_period);
+      schedule_frame(slot_fragment(8'h70, 16 * k + 4, 1, 1, 52), visit - (24 + 2 * k) * core_period);
+    end
+    model.race_lookup = 1;
+    run_schedule();
+    wait_quiet();
+    model.race_lookup = 0;
+    wait_timeouts();
+    check_counters();
+  endtask
+
+  // verdict
+
+  task automatic finish_test();
+    collect();
+    foreach (ring_seen[i])
+      fail($sformatf("ring packet for 0x%04h in cycle %0d was not expected", ring_seen[i].addr,
+                     ring_seen[i].cycle));
+    if (model.outstanding() > 0)
+      fail($sformatf("%0d descriptors and %0d sections never arrived", model.sd_queue.size(),
+                     model.eg_queue.size()));
+    if (printed > MAX_PRINTED)
+      note($sformatf("%0d further mismatches not printed", printed - MAX_PRINTED));
+    note($sformatf("%0d frames sent (%0d optional, %0d absent), %0d messages and %0d bytes delivered",
+                   next_frame_serial, optional_frames, absent_frames, model.emitted_messages,
+                   model.delivered_bytes));
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d mismatches in test %s", failures, test_name);
+    $finish;
+  endtask
+
+  initial begin
+    failures = 0;
+    printed = 0;
+    test_name = "workload";
+    seed = 1;
+    core_period = 1.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    rng = new(seed);
+    ready_rng = new(seed + 1000);
+    model = new();
+    model.lane_word_cycles = LANE_PERIOD / core_period;
+    minimum_reset_ns = 4 * LANE_PERIOD;
+    if (10 * core_period > minimum_reset_ns)
+      minimum_reset_ns = 10 * core_period;
+
+    // lanes within half a lane period of each other
+    latest_phase = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_phase[lane] = real'(rng.range(20, 1120)) / 1000.0;
+      if (lane_phase[lane] > latest_phase)
+        latest_phase = lane_phase[lane];
+    end
+
+    lane_run = '1;
+    ring_node_id = NODE_ID;
+    ring_in_valid = 1'b0;
+    ring_in_write = 1'b0;
+    ring_in_done = 1'b0;
+    ring_in_error = 1'b0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_data[lane] = '0;
+      rx_ctrl[lane] = '0;
+      slot_data[lane] = '0;
+      slot_ctrl[lane] = '0;
+    end
+    eg_ready_percent = 100;
+    sd_ready_percent = 100;
+    ready_coupling = 0;
+    eg_ready = 1'b0;
+    sd_ready = 1'b0;
+    eg_presented = 0;
+    eg_held = 0;
+    sd_held = 0;
+    core_reset_edges = 0;
+    ring_reset_edges = 0;
+    ring_cycle = 0;
+    descriptors_taken = 0;
+    sections_taken = 0;
+    measure_latency = 0;
+    latency_worst = 0.0;
+    previous_core_edge = 0.0;
+    current = null;
+    current_word = 0;
+    next_frame_serial = 0;
+    offered_bytes = 0;
+    busy_ticks = 0;
+    counted_ticks = 0;
+    count_ticks = 0;
+    optional_frames = 0;
+    absent_frames = 0;
+    force_optional = 0;
+    traffic_running = 0;
+    paired_from = FOREVER;
+    expected_resyncs = 0;
+    key_counter = 0;
+    watchdog_ns = watchdog_for(test_name);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    rx_rst_n = '0;
+    note($sformatf("test %s, seed %0d, core period %0.3f ns, lane phases %0.3f %0.3f %0.3f %0.3f ns",
+                   test_name, seed, core_period, lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3]));
+
+    fork
+      forever begin
+        #(core_period / 2);
+        core_clk = ~core_clk;
+      end
+      forever begin
+        #(RING_PERIOD / 2);
+        ring_clk = ~ring_clk;
+      end
+      lane_clock_process(0);
+      lane_clock_process(1);
+      lane_clock_process(2);
+      lane_clock_process(3);
+      producer();
+      begin
+        #1;
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+        finish_test();
+      end
+    join_none
+
+    bring_up();
+    run_test();
+    finish_test();
+  end
+
+endmodule
