@@ -761,8 +761,9 @@ STATUS, is answered with error and has no effect.
      - STATUS
      - RO
      - 0x00000040
-     - bits 6:0 free pages, bits 14:8 completion queue entries, bits 24:16
-       live contexts (filling or complete)
+     - bits 6:0 free pages, bits 14:8 complete messages that still hold
+       their pages (queued or being sent), bits 24:16 live contexts (filling
+       or complete)
    * - 0x010 to 0x01D
      - counters
      - RW

@@ -390,7 +390,7 @@ last_subseq[4:0]}``.
      -
    * - ``release_valid``
      - 1
-     - pulse: the emitter has read the whole message of ``release_owner`` (9) from the buffer; the tracker frees the context state and the page table frees its pages
+     - pulse: the last beat and the last descriptor of the message of ``release_owner`` (9) have been taken at ``eg_`` and ``sd_``; the tracker frees the context state and the page table frees its pages
 
 Buffer ports
 ~~~~~~~~~~~~

@@ -528,7 +528,14 @@ module frag_tracker (
   end
 
   // status
-  assign status_queue_entries = queue_stored + 7'(complete_valid);
+  // complete messages still holding pages, queued or with the emitter
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      status_queue_entries <= 7'd0;
+    end else begin
+      status_queue_entries <= status_queue_entries + 7'(end_push) - 7'(release_valid);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

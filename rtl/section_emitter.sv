@@ -203,6 +203,25 @@ module section_emitter (
   logic        skid_valid;
   logic        descriptor_take;
 
+  // release after both ports have taken the message
+  logic [7:0]  beats_issued;
+  logic [7:0]  beats_issued_next;
+  logic [7:0]  beats_sent;
+  logic [7:0]  descriptors_queued;
+  logic [7:0]  descriptors_queued_next;
+  logic [7:0]  descriptors_sent;
+  logic [2:0]  arrive_count;
+  logic [24:0] release_queue [4];
+  logic [1:0]  release_head;
+  logic [1:0]  release_tail;
+  logic [2:0]  release_count;
+  logic        release_push;
+  logic        release_pop;
+  logic        release_room;
+  logic [24:0] release_front;
+  logic [7:0]  beats_left;
+  logic [7:0]  descriptors_left;
+
   assign page_read_id = row_page;
   assign message_final = message_subseq == message_last;
 
@@ -279,7 +298,7 @@ module section_emitter (
   assign step_desc = effective_step && effective_zero && !group_last[effective_slot] && !has_next_slot;
 
   // issue
-  assign issue_start = (sequence_state == SEQ_START || fragment_end) && head_available;
+  assign issue_start = (sequence_state == SEQ_START || fragment_end) && head_available && release_room;
   assign issue_desc = step_desc;
   assign issue_first = sequence_state == SEQ_FIRST;
   assign issue_speculative = sequence_state == SEQ_SPECULATE && group_wait;
@@ -377,10 +396,8 @@ module section_emitter (
       lookahead_pop <= 1'b1;
       next_valid <= 1'b0;
       page_match_valid <= 1'b0;
-      release_valid <= 1'b0;
     end else begin
       page_match_valid <= 1'b0;
-      release_valid <= fragment_end && message_final;
       if (granted && issue_start) begin
         next_valid <= 1'b0;
         lookahead_pop <= start_subseq == start_last;
@@ -392,9 +409,6 @@ module section_emitter (
   end
 
   always_ff @(posedge clk) begin
-    if (fragment_end) begin
-      release_owner <= message_owner;
-    end
     if (granted && issue_start) begin
       message_owner <= start_owner;
       message_subseq <= start_subseq;
@@ -596,6 +610,68 @@ module section_emitter (
       end
     end else if (descriptor_send) begin
       descriptor_skid <= descriptor_out;
+    end
+  end
+
+  // A message keeps its pages until its last beat and its last descriptor
+  // have been taken at the ports, so a stalled port holds them as the
+  // admission reserve expects.
+  assign beats_issued_next = beats_issued + 8'(granted && need_egress) - 8'(egress_return);
+
+  always_comb begin
+    arrive_count = 3'd0;
+    for (int s = 0; s < 4; s++) begin
+      arrive_count = arrive_count + 3'(slots[64 * s + 63] && !(tag2_first_group && s == 0));
+    end
+  end
+
+  assign descriptors_queued_next = descriptors_queued + (arrive_desc ? 8'(arrive_count) : 8'd0);
+  assign release_push = fragment_end && message_final;
+  assign release_room = release_count < 3'd3;
+  assign release_front = release_queue[release_head];
+  assign beats_left = release_front[15:8] - beats_sent;
+  assign descriptors_left = release_front[7:0] - descriptors_sent;
+  assign release_pop = release_count != 3'd0 && !release_valid && (beats_left == 8'd0 || beats_left[7])
+                       && (descriptors_left == 8'd0 || descriptors_left[7]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beats_issued <= 8'd0;
+      beats_sent <= 8'd0;
+      descriptors_queued <= 8'd0;
+      descriptors_sent <= 8'd0;
+    end else begin
+      beats_issued <= beats_issued_next;
+      beats_sent <= beats_sent + 8'(eg_valid && eg_ready);
+      descriptors_queued <= descriptors_queued_next;
+      descriptors_sent <= descriptors_sent + 8'(sd_valid && sd_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_push) begin
+      release_queue[release_tail] <= {message_owner, beats_issued_next, descriptors_queued_next};
+    end
+    if (release_pop) begin
+      release_owner <= release_front[24:16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_head <= 2'd0;
+      release_tail <= 2'd0;
+      release_count <= 3'd0;
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= release_pop;
+      if (release_push) begin
+        release_tail <= release_tail + 2'd1;
+      end
+      if (release_pop) begin
+        release_head <= release_head + 2'd1;
+      end
+      release_count <= release_count + 3'(release_push) - 3'(release_pop);
     end
   end
 

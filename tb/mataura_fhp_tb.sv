@@ -660,9 +660,6 @@ module mataura_fhp_tb;
     ring_wait_ready();
     ring_access(0, address, 0, value, error, latency);
     model.register_read(address, expected, expected_error);
-    // the interface leaves open whether the message being sent still counts as a queue entry
-    if (address == ADDR_STATUS && expected[14:8] != 0 && value[14:8] == expected[14:8] - 1)
-      expected[14:8] = value[14:8];
     if (error != expected_error)
       fail($sformatf("read of 0x%03h: error %0d, expected %0d", address, error, expected_error));
     else if (!error && value != expected && address < ADDR_COUNTERS)
