@@ -1,0 +1,104 @@
+SHELL := bash
+.SHELLFLAGS := -e -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := mataura_fhp
+FIFO_DEPTH ?= 8
+SCAN_CHAINS ?=
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+export BUILD_DIR := $(BUILD)
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SLOW_LIBS := $(foreach group,INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
+	AO_%_SS_nldm_211120.lib.gz OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib,\
+	$(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group)))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+include tools/tools.mk
+
+FUNC_SDC := constraints/func.sdc constraints/crossings.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
+
+.PHONY: all synth floorplan place cts-trial equivalence check-floorplan check-floorplan-fails \
+	ci-function ci-early clean FORCE
+all: place
+
+# content stamps
+# A stage's stamp holds the hashes of its inputs and settings and is rewritten only when they
+# change, so a stage is redone when its inputs change and not when their dates do.
+define stamp
+$(BUILD)/$1/inputs.sha: $2 FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$3'; sha256sum $2; } > $$@.next
+	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
+endef
+
+# synthesis
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),FIFO_DEPTH=$(FIFO_DEPTH) SCAN_CHAINS=$(SCAN_CHAINS)))
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	SYNTH_TOP=$(TOP) FIFO_DEPTH=$(FIFO_DEPTH) SCAN_CHAINS="$(SCAN_CHAINS)" SYNTH_SDC=constraints/func.sdc SYNTH_SOURCES="$(RTL_FILES)" \
+		$(call synthesize,$(BUILD)/synth,$(BUILD)/synth/synth.log)
+	grep -E 'cells|registers|area|slack|SLVT' $(BUILD)/synth/synth.log | tail -8
+synth: $(BUILD)/synth/$(TOP).v
+
+# floorplan, pins, taps, power grid and scan flops
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl
+$(eval $(call stamp,floorplan,$(BUILD)/synth/$(TOP).v $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON)))
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
+	$(call lay_out,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
+	grep -E '^(synthesised|die|utilisation|scan flops|[0-9]+ pins)' $(BUILD)/floorplan/floorplan.log
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+
+# port registers, global placement, scan chains and repair
+$(eval $(call stamp,place,$(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)))
+$(BUILD)/floorplan/$(TOP).def: $(BUILD)/floorplan/$(TOP).odb
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
+	$(call lay_out,flow/place.tcl,$(BUILD)/place/place.log)
+	grep -E '^(clock |group |SLVT|scan chains|chain |[0-9]+ port registers)' $(BUILD)/place/place.log
+place: $(BUILD)/place/$(TOP).odb
+
+# clock tree trial on the placed design
+$(eval $(call stamp,cts_trial,$(BUILD)/place/$(TOP).def flow/cts_trial.tcl $(FLOW_COMMON)))
+$(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
+$(BUILD)/cts_trial/$(TOP).odb: $(BUILD)/cts_trial/inputs.sha
+	$(call lay_out,flow/cts_trial.tcl,$(BUILD)/cts_trial/cts_trial.log)
+	grep -E '^(clock |insertion|skew)' $(BUILD)/cts_trial/cts_trial.log
+cts-trial: $(BUILD)/cts_trial/$(TOP).odb
+
+# equivalence of the placed netlist with the RTL
+$(eval $(call stamp,equivalence,$(BUILD)/synth/$(TOP).v $(BUILD)/place/$(TOP).def $(RTL_FILES) $(EQUIVALENCE_FILES)))
+$(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha
+	$(call check_equivalence,$(realpath $(BUILD))/equivalence/run,$(BUILD)/synth/$(TOP).v,$(BUILD)/place/$(TOP).odb)
+	touch $@
+equivalence: $(BUILD)/equivalence/passed
+
+# floorplan and scan targets of the placed design
+CHECK_FLOORPLAN = CHECK_DEF=$1 CHECK_FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def \
+	$(call $3,scripts/check_floorplan.tcl,$2)
+check-floorplan: $(BUILD)/place/$(TOP).def $(BUILD)/floorplan/$(TOP).def
+	$(call CHECK_FLOORPLAN,$(BUILD)/place/$(TOP).def,$(BUILD)/place/check_floorplan.log,lay_out)
+	grep -E '^(PASS|FAIL)' $(BUILD)/place/check_floorplan.log
+
+# The check must fail on a placed design with two south pins swapped.
+check-floorplan-fails: $(BUILD)/place/$(TOP).def $(BUILD)/floorplan/$(TOP).def
+	mkdir -p $(BUILD)/check_floorplan_case
+	CASE_IN=$(BUILD)/place/$(TOP).def CASE_OUT=$(BUILD)/check_floorplan_case/swapped_pins.def \
+		$(call lay_out,tests/cases/floorplan_swapped_pins.tcl,$(BUILD)/check_floorplan_case/case.log)
+	if $(call CHECK_FLOORPLAN,$(BUILD)/check_floorplan_case/swapped_pins.def,$(BUILD)/check_floorplan_case/check.log,try_layout); \
+		then echo "the check passed a design with swapped pins"; exit 1; fi
+	grep -q '^FAIL pin order' $(BUILD)/check_floorplan_case/check.log
+	grep '^FAIL' $(BUILD)/check_floorplan_case/check.log
+
+# sign-off runs for continuous integration
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+ci-early: $(BUILD)/place/$(TOP).def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts_trial $(BUILD)/equivalence
+
+FORCE:

@@ -1,0 +1,29 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# rails, straps and mesh
+define_pdn_grid -name core -voltage_domains Core -pins [lindex $mesh_layers 1]
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 {*}$strap_m5 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M6 {*}$strap_m6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer [lindex $mesh_layers 0] {*}$mesh_lower -extend_to_core_ring
+add_pdn_stripe -grid core -layer [lindex $mesh_layers 1] {*}$mesh_upper -extend_to_core_ring
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The stack from the M5 straps to the mesh crosses M6 and M7 without straps there. Its V6 and V8 cuts
+# need wider pitches than the via rules give, or the kit's spacing rules fail.
+add_pdn_connect -grid core -layers [list M5 [lindex $mesh_layers 0]] -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers $mesh_layers -cut_pitch {0.114 0.114}
+
+# macro pins
+define_pdn_grid -name macros -voltage_domains Core -macro -cells {fakeram_256x128 fakeram_256x64} \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning

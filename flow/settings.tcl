@@ -1,0 +1,64 @@
+set design mataura_fhp
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+
+# kit views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef]
+set slow_libs {}
+foreach vt {LVT SLVT} {
+    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
+                   OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
+set func_sdc constraints/func.sdc
+
+# floorplan
+set utilisation 0.54
+set aspect_ratio 2.2
+set core_margin 1.08
+set macro_halo 2.0
+set bank_channel 14.04
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# growth over the synthesised area
+# One buffer of the tree for every 16 clock sinks, and a tenth of the logic for repair.
+set clock_sinks_per_buffer 16
+set clock_buffer BUFx4_ASAP7_75t_L
+set repair_growth 0.10
+
+# pins
+set pin_layer M5
+set pin_depth 0.6
+set north_pin_pitch 0.432
+
+# scan
+# Synchronizer stages are not scanned, so a chain never ends on one.
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|SL)$}
+set scan_unscanned {*_sync.stage*}
+set core_chain_limit 600
+set first_core_chain 5
+
+# routing and power grid
+set signal_layers M2-M7
+set mesh_layers {M8 M9}
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.7}
+set mesh_lower {-width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0}
+set mesh_upper {-width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0}
+
+# placement
+set place_density 0.50
+set escape_band 6.0
+set escape_density 35
+
+# clock tree
+set clock_wire_layer M5
+set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set clock_max_skew 60
