@@ -22,7 +22,7 @@ include tools/tools.mk
 FUNC_SDC := constraints/func.sdc constraints/crossings.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
 
-.PHONY: all synth floorplan place cts-trial equivalence check-floorplan check-floorplan-fails \
+.PHONY: all synth floorplan place cts-trial equivalence model check-floorplan check-floorplan-fails \
 	ci-function ci-early clean FORCE
 all: place
 
@@ -91,6 +91,10 @@ check-floorplan-fails: $(BUILD)/place/$(TOP).def $(BUILD)/floorplan/$(TOP).def
 		then echo "the check passed a design with swapped pins"; exit 1; fi
 	grep -q '^FAIL pin order' $(BUILD)/check_floorplan_case/check.log
 	grep '^FAIL' $(BUILD)/check_floorplan_case/check.log
+
+# protocol models, outside continuous integration
+model:
+	$(MAKE) -C models BUILD=$(abspath $(BUILD))/models
 
 # sign-off runs for continuous integration
 ci-function:

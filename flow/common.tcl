@@ -106,3 +106,52 @@ proc check_macros {} {
     }
     if {[llength $faults]} { error "illegal macros:\n[join $faults \n]" }
 }
+
+# Each corner reads its own cell libraries and the macros' typical view.
+proc read_corner_views {corners} {
+    global tech_lef cell_lefs macro_lefs corner_libs
+    define_corners {*}$corners
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+    foreach corner $corners {
+        foreach lib [dict get $corner_libs $corner] { read_liberty -corner $corner $lib }
+    }
+}
+
+proc report_clock_slack {corners} {
+    foreach corner $corners {
+        foreach clock [all_clocks] {
+            set name [get_name $clock]
+            set line [format "slack %-5s %-9s" $corner $name]
+            foreach side {max min} {
+                set failing [find_timing_paths -path_group $name -path_delay $side -corner $corner \
+                                 -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+                set total 0.0
+                foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
+                set worst [find_timing_paths -path_group $name -path_delay $side -corner $corner -group_path_count 1]
+                set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "nan"}]
+                append line [format "  %s WNS %7.1f TNS %9.1f failing %5d" [expr {$side eq "max" ? "setup" : "hold"}] \
+                    $slack $total [llength $failing]]
+            }
+            puts $line
+        }
+    }
+}
+
+proc count_cells {} {
+    set cells 0
+    set fast 0
+    set area 0.0
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isPhysicalOnly] || [string match {FILLER*} [$master getName]]
+            || [string match {TAPCELL*} [$master getName]]} continue
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr fast }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    }
+    puts [format "cells %d, cell area %.0f um2, SLVT %d (%.1f%%)" $cells $area $fast [expr {100.0 * $fast / $cells}]]
+    if {$fast > 0.25 * $cells} { error "more than a quarter of the cells are SLVT" }
+}

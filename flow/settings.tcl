@@ -62,3 +62,27 @@ set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_max_skew 60
+
+# timing corners
+# The macros have a typical view only, which both corners read.
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+set corner_libs [dict create slow $slow_libs fast $fast_libs]
+
+# lane clock trees
+set lane_root_buffer BUFx12f_ASAP7_75t_L
+set lane_trunk_buffer BUFx6f_ASAP7_75t_L
+set lane_leaf_buffer BUFx4f_ASAP7_75t_L
+set lane_leaf_size 24
+set lane_gate_cell ICGx4_ASAP7_75t_L
+
+# timing repair
+set setup_margin 0
+set hold_margin 15
+
+# global routing
+set clock_layers M4-M7
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# detailed routing and fill
+set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform/rcx_patterns.rules
