@@ -3,7 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 TOP := mataura_fhp
-FIFO_DEPTH ?= 8
+FIFO_DEPTH ?= 12
 SCAN_CHAINS ?=
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -21,6 +21,7 @@ include tools/tools.mk
 
 FUNC_SDC := constraints/func.sdc constraints/crossings.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: all synth floorplan place cts-trial equivalence model check-floorplan check-floorplan-fails \
 	ci-function ci-early clean FORCE
@@ -67,6 +68,55 @@ $(BUILD)/cts_trial/$(TOP).odb: $(BUILD)/cts_trial/inputs.sha
 	$(call lay_out,flow/cts_trial.tcl,$(BUILD)/cts_trial/cts_trial.log)
 	grep -E '^(clock |insertion|skew)' $(BUILD)/cts_trial/cts_trial.log
 cts-trial: $(BUILD)/cts_trial/$(TOP).odb
+
+# clock trees, then repair at both corners
+.PHONY: cts groute route final signoff-route clean-layout
+CLOCK_REPORT = REPORT_STAGE=$1 REPORT_CORNER=$2 $(call lay_out,flow/clock_report.tcl,$(BUILD)/$1/clocks_$2.log)
+$(eval $(call stamp,cts,$(BUILD)/place/$(TOP).def flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON)))
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
+	$(call lay_out,flow/cts.tcl,$(BUILD)/cts/cts.log)
+	$(call CLOCK_REPORT,cts,slow)
+	$(call CLOCK_REPORT,cts,fast)
+	grep -E '^(lane [0-9] tree|slack |cells )' $(BUILD)/cts/cts.log | tail -17
+	grep -hE '^(insertion|lane )' $(BUILD)/cts/clocks_slow.log $(BUILD)/cts/clocks_fast.log
+cts: $(BUILD)/cts/$(TOP).odb
+
+# global routing and repair on its estimates
+$(eval $(call stamp,groute,$(BUILD)/cts/$(TOP).def flow/global_route.tcl $(FLOW_COMMON)))
+$(BUILD)/cts/$(TOP).def: $(BUILD)/cts/$(TOP).odb
+$(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
+	$(call lay_out,flow/global_route.tcl,$(BUILD)/groute/groute.log)
+	grep -E '^(\[INFO GRT-0096\]|slack |cells |antenna )' $(BUILD)/groute/groute.log
+groute: $(BUILD)/groute/$(TOP).odb
+
+# detailed routing and fill
+$(eval $(call stamp,route,$(BUILD)/groute/$(TOP).def flow/detail_route.tcl $(FLOW_COMMON)))
+$(BUILD)/groute/$(TOP).def: $(BUILD)/groute/$(TOP).odb
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
+	$(call lay_out,flow/detail_route.tcl,$(BUILD)/route/route.log)
+	grep -E '^(\[INFO DRT-0199\]|slack |cells |antenna )' $(BUILD)/route/route.log
+route: $(BUILD)/route/$(TOP).odb
+
+# final views, layout and picture
+$(eval $(call stamp,final,$(BUILD)/route/$(TOP).def flow/final.tcl flow/gds.py flow/clock_report.tcl $(FLOW_COMMON)))
+$(BUILD)/route/$(TOP).def: $(BUILD)/route/$(TOP).odb
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha
+	$(call lay_out,flow/final.tcl,$(BUILD)/final/final.log)
+	$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final/$(TOP).def $@ $(BUILD)/final/$(TOP).png > $(BUILD)/final/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	$(call CLOCK_REPORT,final,slow)
+	$(call CLOCK_REPORT,final,fast)
+	grep -E '^(slack |cells )' $(BUILD)/final/final.log
+	grep -hE '^(insertion|lane )' $(BUILD)/final/clocks_slow.log $(BUILD)/final/clocks_fast.log
+final: $(BUILD)/final/$(TOP).gds
+
+# timing, clocks and layout checks of the routed design
+signoff-route: $(BUILD)/final/$(TOP).gds
+	signoff run signoff/$(TOP).toml --only slack,electrical,clocks,placement,routing -j 8 --out $(BUILD)/signoff/route-check
+
+clean: clean-layout
+clean-layout:
+	rm -rf $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final
 
 # equivalence of the placed netlist with the RTL
 $(eval $(call stamp,equivalence,$(BUILD)/synth/$(TOP).v $(BUILD)/place/$(TOP).def $(RTL_FILES) $(EQUIVALENCE_FILES)))

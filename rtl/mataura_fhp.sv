@@ -1,5 +1,5 @@
 module mataura_fhp #(
-  parameter int FIFO_DEPTH = 8,
+  parameter int FIFO_DEPTH = 12,
   parameter int SCAN_CHAINS = 22
 ) (
   input  logic                   core_clk,
