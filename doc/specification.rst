@@ -312,10 +312,14 @@ The worst single stall is about 7 core cycles (5 plus 1.65, rounded up), or
 7 ns. The lanes deliver ``ceil(7 / 2.353)`` = 3 words in that time. With five
 entries occupied by the pointer round trip, the minimum depth is 5 + 3 = 8
 entries. If the tracker meets its planned decision latency of 4 cycles, the
-stall falls to about 4 ns and the minimum to 7. ``FIFO_DEPTH`` is 8, planned until the
-first synthesis. A depth of 8 absorbs 3 to 4 entries, 7 to 9 ns of core stall,
-and a depth of 6 only 1 to 2 entries. Each entry beyond 8 costs 4 x 72 = 288
-flops.
+stall falls to about 4 ns and the minimum to 7. A depth of 8 absorbs 3 to 4
+entries, 7 to 9 ns of core stall, and a depth of 6 only 1 to 2 entries. Each
+entry beyond 8 costs 4 x 72 = 288 flops.
+
+``FIFO_DEPTH`` is 12. The first synthesis gave 44,154, 45,388, 46,327 and
+47,976 cells at depths 6, 8, 10 and 12, and the depth is the one that comes
+nearest the planned 50,000 cells at or above the minimum of 8. It absorbs 7 to
+8 entries, about 16 to 19 ns of core stall.
 
 Lane skew
 ---------
@@ -536,9 +540,11 @@ Protocol models
 
 The message protocol (fragments, contexts, pages and release) and the
 tracker's read-modify-write pipeline are modelled in Murphi at the smallest
-size at which requests collide, and ``make model`` runs them. The models are
-not yet written, and their results, the decisions they needed and what they
-leave out will be recorded here.
+size at which requests collide, and ``make model`` runs them. Both pass with
+the drain property proved (199,108 and 1,071,088 states). The tracker's
+pipeline schedule, the bypasses and compares it needs, the decisions the
+models required, what each model leaves out and the counterexamples written
+as bench tests are given in the protocol model document.
 
 Results
 -------
@@ -552,13 +558,13 @@ Results
      - Measured
    * - line rate (workload run)
      - 100 percent
-     - not yet measured
+     - 100.00 percent (bench workload run, seeds 1 to 3)
    * - latency (latency run)
      - 24 ns
-     - not yet measured
+     - 16.2 to 18.0 ns (bench latency run, seeds 1 to 3)
    * - lane FIFO depth
      - 6 to 12
-     - 8, planned
+     - 12
    * - cell count
      - about 50,000
-     - not yet measured
+     - 47,966 synthesised, 57,278 placed with taps, scan and repair (placement run)
