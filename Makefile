@@ -23,7 +23,7 @@ FUNC_SDC := constraints/func.sdc constraints/crossings.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: all synth floorplan place cts-trial equivalence model check-floorplan check-floorplan-fails \
+.PHONY: all synth floorplan place cts-trial equivalence model picture check-floorplan check-floorplan-fails \
 	ci-function ci-early clean FORCE
 all: place
 
@@ -114,6 +114,11 @@ final: $(BUILD)/final/$(TOP).gds
 signoff-route: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks,placement,routing -j 8 --out $(BUILD)/signoff/route-check
 
+# layout picture of the placed design, drawn by OpenROAD's viewer
+runs/place.png: $(BUILD)/place/$(TOP).def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+picture: runs/place.png
+
 clean: clean-layout
 clean-layout:
 	rm -rf $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final
@@ -148,7 +153,7 @@ model:
 
 # sign-off runs for continuous integration
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
 ci-early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
 

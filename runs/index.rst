@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command on the full-size
+design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5 percent OCV
+and the specification's uncertainty. Before the clock tree the clocks are
+ideal. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - FIFO_DEPTH
+     - WNS core_clk (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - place-depth8
+     - global placement, repair
+     - 8
+     - +95.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 54,096
+     - core 291.1 x 132.6
+     - :doc:`place-depth8`
+   * - place-depth12
+     - global placement, repair
+     - 12
+     - +87.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 57,278
+     - 21,085 placed, core 295.5 x 134.5
+     - :doc:`place-depth12`
+   * - equivalence-direct
+     - equivalence, RTL against placed netlist
+     - 8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`equivalence`
+   * - signoff-function-1
+     - sign-off lock, design, bench
+     - 8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`bench-backpressure`
+   * - signoff-mutants-1
+     - sign-off mutants, coverage
+     - 8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`mutants`
+   * - signoff-early-1
+     - early sign-off on the placed design
+     - 8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`early`
