@@ -516,6 +516,10 @@ module section_emitter (
         {eg_data, eg_first, eg_last, eg_bytes, eg_section} <= entry;
       end
     end
+    if (reset || (egress_take && queue_count == 2'd0 && !arrive_data)) begin
+      eg_first <= 1'b0;
+      eg_last <= 1'b0;
+    end
     if (queue_push) begin
       egress_queue[queue_tail] <= entry;
     end
