@@ -42,3 +42,7 @@ grep -h 'Verdict' $1/rtl.log $1/layout.log
 endef
 space := $(empty) $(empty)
 comma := ,
+
+# simulation: $(call simulate,TOP,SOURCES AND OPTIONS,LOG), four-state, cell timing blocks off
+SIMULATION_THREADS := 2
+simulate = $(SIMULATOR) sim --threads $(SIMULATION_THREADS) -nospecify --top $1 $2 > $3 2>&1
