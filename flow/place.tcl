@@ -64,9 +64,9 @@ foreach entry $port_registers {
     $register setPlacementStatus PLACED
     incr index
 }
-detailed_placement -max_displacement {4 1}
+# The registers are held during global placement and legalised with the rest of the cells at the
+# end. Legalising them now would also place every unplaced cell from the origin and push them away.
 foreach entry $port_registers { [lindex $entry 1] setPlacementStatus FIRM }
-puts "[llength $port_registers] port registers in $register_rows rows at their pins"
 
 # pin escape band
 # The band only guides global placement. It comes off before legalisation, which takes a partial
@@ -86,8 +86,20 @@ odb::dbBlockage_destroy $band
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+foreach entry $port_registers { [lindex $entry 1] setPlacementStatus PLACED }
 detailed_placement
+foreach entry $port_registers { [lindex $entry 1] setPlacementStatus FIRM }
 check_placement -verbose
+
+# port registers at their pins
+set farthest 0.0
+foreach entry $port_registers {
+    lassign $entry pin_x register name
+    set center [expr {[[$register getBBox] xCenter]}]
+    set farthest [expr {max($farthest, abs([um $center] - [um $pin_x]))}]
+}
+puts [format "%d port registers in %d rows, at most %.2f um from their pins" [llength $port_registers] $register_rows $farthest]
+if {$farthest > $port_register_reach} { error "a port register lies more than $port_register_reach um from its pin" }
 
 global_connect
 check_supplies

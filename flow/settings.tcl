@@ -54,6 +54,7 @@ set mesh_upper {-width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0}
 # placement
 set place_density 0.50
 set escape_band 6.0
+set port_register_reach 5.0
 set escape_density 35
 
 # clock tree
@@ -68,20 +69,29 @@ set clock_max_skew 60
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
 set corner_libs [dict create slow $slow_libs fast $fast_libs]
 
+# port buffers
+set port_buffer BUFx2_ASAP7_75t_L
+
 # lane clock trees
 set lane_root_buffer BUFx12f_ASAP7_75t_L
 set lane_trunk_buffer BUFx6f_ASAP7_75t_L
 set lane_leaf_buffer BUFx4f_ASAP7_75t_L
 set lane_leaf_size 24
+set lane_leaf_span 12
 set lane_gate_cell ICGx4_ASAP7_75t_L
 
 # timing repair
 set setup_margin 0
 set hold_margin 15
+# The routed functional repair read FF hold within 1 ps of sign-off, so the shift mode, whose paths
+# that mode already covers, only mends what misses by more than a small margin.
+set shift_hold_margin 5
 
 # global routing
 set clock_layers M4-M7
-set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M4 and M6 carry the east-west wires below the bank row, where the stock 0.25 left 24 gcells one
+# track over capacity at the bank channel mouths.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25}
 
 # detailed routing and fill
 set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
