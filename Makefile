@@ -18,6 +18,7 @@ SLOW_LIBS := $(foreach group,INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 include tools/tools.mk
+include scripts/checks.mk
 
 FUNC_SDC := constraints/func.sdc constraints/crossings.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
@@ -89,15 +90,17 @@ $(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
 	grep -E '^(\[INFO GRT-0096\]|slack |cells |antenna )' $(BUILD)/groute/groute.log
 groute: $(BUILD)/groute/$(TOP).odb
 
-# detailed routing and fill
-$(eval $(call stamp,route,$(BUILD)/groute/$(TOP).def flow/detail_route.tcl $(FLOW_COMMON)))
+# detailed routing, then hold repair in each mode
+$(eval $(call stamp,route,$(BUILD)/groute/$(TOP).def flow/detail_route.tcl flow/scan_repair.tcl constraints/scan.sdc $(FLOW_COMMON)))
 $(BUILD)/groute/$(TOP).def: $(BUILD)/groute/$(TOP).odb
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(call lay_out,flow/detail_route.tcl,$(BUILD)/route/route.log)
-	grep -E '^(\[INFO DRT-0199\]|slack |cells |antenna )' $(BUILD)/route/route.log
+	$(call lay_out,flow/scan_repair.tcl,$(BUILD)/route/scan_repair.log)
+	grep -E '^(\[INFO DRT-0199\]|slack |cells |antenna )' $(BUILD)/route/route.log | tail -16
+	grep -E '^(slack |cells |antenna )' $(BUILD)/route/scan_repair.log | tail -14
 route: $(BUILD)/route/$(TOP).odb
 
-# final views, layout and picture
+# fill, final views, layout and picture
 $(eval $(call stamp,final,$(BUILD)/route/$(TOP).def flow/final.tcl flow/gds.py flow/clock_report.tcl $(FLOW_COMMON)))
 $(BUILD)/route/$(TOP).def: $(BUILD)/route/$(TOP).odb
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha

@@ -1,0 +1,2 @@
+/^endmodule/i\
+ assign eg_valid = 1'bx;
