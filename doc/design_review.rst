@@ -6,9 +6,12 @@ concrete cases through it: traffic, limits and errors, resets, and the area,
 timing, clock and power budgets. Each finding below gives the failing case,
 its severity, the change made and the run that covers it. A run named in the
 last column is a testbench run (``+test=NAME``), the protocol models
-(``make model``), the placement run or sign-off timing. "Planned" marks a run
-that does not exist yet. For each serious finding the run named fails without
-the fix. An architecture change made later gets the same review.
+(``make model``), the placement run or sign-off timing, followed by its outcome
+on the current design. The testbench runs pass with seeds 1, 2 and 3. For each
+serious finding the fix was also taken out of a copy of the RTL, by the
+smallest edit that brings back the failing case where one exists, and the
+named runs were made on that copy with seeds 1 and 2. The last column gives
+what they showed. An architecture change made later gets the same review.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +33,9 @@ the fix. An architecture change made later gets the same review.
        agree within one word, discards on the fuller lanes otherwise and checks
        the spread continuously. An overflow also starts resynchronization. The
        lane skew bound is derived in the specification.
-     - resync, planned. Without the fix a merged frame is emitted.
+     - resync, passes. With the fill levels left out of the merge it fails,
+       because frames merged from words of different frames are emitted after
+       the lane 2 reset.
    * - R2
      - A ring request for an instance held in core reset waits for an
        acknowledge that never comes, and the idle output drops packets for
@@ -39,7 +44,11 @@ the fix. An architecture change made later gets the same review.
      - The node forwards whenever the ring domain is out of reset. A request
        for this node while the core is in reset returns at once with done and
        error.
-     - ring and resets, planned. Without the fix the request never returns.
+     - ring and resets, both pass. With the node always taking the core as
+       ready, ring fails, because a request during a core reset is answered
+       only after the reset ends. Resets still passes, because each of its core
+       resets lasts only the minimum length and a request held across one is
+       answered soon after it ends.
    * - R3
      - With one page per fragment, 64 messages send their first fragments
        before any second one (25.6 KB), every second fragment is dropped and
@@ -49,7 +58,8 @@ the fix. An architecture change made later gets the same review.
      - A fragment that opens a context is admitted only while more than 16
        pages are free. One-fragment messages bypass the context store. The
        limit of 64 fragments in flight is stated.
-     - pages, planned. Without the fix no message completes.
+     - pages, passes. Without the reserve it fails. All 64 first fragments
+       open a context and no message completes.
    * - R4
      - A late fragment above the last subsequence, or a subsequence ID above
        31 folded onto the bitmap, leaks its page, and a later message in the
@@ -58,7 +68,12 @@ the fix. An architecture change made later gets the same review.
      - A bit above the last subsequence drops the message. The walker drops
        subsequence IDs above 31. Release and timeout free all pages owned by
        the context by one parallel match.
-     - reorder and format, planned. Without the fix stale data is emitted.
+     - reorder and format, both pass. Without the late drop, reorder fails
+       because the message with a fragment above its last subsequence is
+       emitted. Without the walker's check of subsequence IDs above 31, format
+       fails because such fragments open contexts that keep their pages. The
+       release by owner match has no small edit that undoes it, so the page
+       leak and the stale data were not reproduced.
    * - R5
      - numPrbu = 0 (all 273 PRBs of a 100 MHz carrier) adds 0 bytes to the
        offset. With the compression header, each section's own I/Q width
@@ -69,8 +84,9 @@ the fix. An architecture change made later gets the same review.
        startPrbu when numPrbu is 0) and the PRB size from udCompHdr or
        configuration. ``sd_num_prb`` is 9 bits. The offset update stays one
        cycle.
-     - format, planned. Without the fix the sections after the first are
-       misparsed.
+     - format, passes. It fails with each of the three parts of the fix
+       taken out alone, and the messages that hold the affected sections are
+       not delivered.
    * - R6
      - With a descriptor row per section, 1-PRB sections at 11-bit BFP (38
        bytes) need three row writes and three row reads every 2.79 cycles,
@@ -79,7 +95,9 @@ the fix. An architecture change made later gets the same review.
      - Up to four section descriptors share one descriptor row, reserved
        before the group and written when it closes. Slot 0 of a fragment's
        first descriptor row holds the fragment header.
-     - short, planned. Without the fix the lanes overflow.
+     - short, passes. With one section per descriptor row, the first shared
+       with the fragment header, it fails because the lanes overflow under
+       38-byte sections.
    * - R7
      - Back-to-back 44-byte messages, one every 3.24 cycles, each need two
        lookup reads, an end write and a release write, 124 percent of the
@@ -91,14 +109,16 @@ the fix. An architecture change made later gets the same review.
        context store. The walker takes the 12 fixed header bytes in one cycle.
        Line rate is stated for sections of 28 bytes and one-fragment messages
        of 44 bytes or more.
-     - short, planned. Without the fix the lanes overflow.
+     - short, passes. Without the one-fragment bypass it fails because the
+       lanes overflow under 44-byte messages. The state flops were not taken
+       out, since that is not a small edit.
    * - R8
      - Concatenated messages are padded to a 4-byte boundary, which the
        payload size excludes. After a 46-byte message the next header is at
        byte 48, not 46, and the rest of the frame is lost.
      - moderate
      - The next message offset is rounded up to a multiple of 4.
-     - format, planned
+     - format, passes
    * - R9
      - The pointer round trip keeps four to five FIFO entries occupied with no
        stall, so depth 8 absorbs 7 to 9 ns of core stall, not 18.8, and depth
@@ -107,7 +127,7 @@ the fix. An architecture change made later gets the same review.
      - The specification derives the minimum depth from the worst core stall
        plus the round trip, and the depth is set within 6 to 12 from that and
        the cell count.
-     - workload and short, planned
+     - workload and short, both pass
    * - R10
      - With the clock pin at the west end of the macro row, the farthest sinks
        are about 315 um away, about 400 ps of insertion with 5 percent OCV,
@@ -116,7 +136,9 @@ the fix. An architecture change made later gets the same review.
      - The pin moves to the middle of the north edge, the trunk crosses the
        macro row on M7, clock gates drive their flops directly, and the tree
        is tried on the first placement.
-     - placement run, planned
+     - placement run, passes, with the core clock pin at the middle of the
+       north edge. The clock tree trial on the first placement gave a
+       ``core_clk`` insertion of 216 to 274 ps with 58 ps of spread at SS.
    * - R11
      - The macro row does not fit with halos, since 8 x 16.72 + 4 x 12 =
        181.8 um plus 2 um halos ends past the 290 um outline. Channels of 12 um get no
@@ -124,7 +146,8 @@ the fix. An architecture change made later gets the same review.
      - moderate
      - Neighbouring banks abut on their pinless faces, the row is flush with
        the east edge, and a channel is at least 14 um wide or holds no cells.
-     - placement run, planned
+     - placement run, passes, with the macro row flush with the north-east
+       corner and 14 um channels.
    * - R12
      - A lane clock stops during a core reset. The core side of the FIFO
        clears its read pointer while the write side keeps its pointer, and
@@ -132,7 +155,7 @@ the fix. An architecture change made later gets the same review.
      - moderate
      - Neither side of a crossing leaves reset until the other side has
        confirmed its own reset through a synchronizer.
-     - resets, planned
+     - resets, passes. No lane clock is stopped in it.
    * - R13
      - The scrubber frees a context whose lookup is in flight. The fragment's
        end write then restores a context whose pages are gone, and the
@@ -140,7 +163,7 @@ the fix. An architecture change made later gets the same review.
      - moderate
      - Lookups compare against the scrubber's context in flight, and the
        scrubber skips the open context.
-     - protocol models and reorder, planned
+     - protocol models and reorder, both pass
    * - R14
      - A 10-bit age stamp compared modulo its wrap can hide an old context
        when the sweep is slow, since the scrubber ran only in idle port
@@ -148,14 +171,14 @@ the fix. An architecture change made later gets the same review.
      - moderate
      - One tracker port cycle in 16 is reserved for the scrubber, which bounds
        the sweep well inside the stamp's wrap.
-     - reorder, planned
+     - reorder, passes
    * - R15
      - A crossing bound of 1.0 ns with clock latency ignored equals the core
        period, so 80 ps of launch skew can put two Gray pointer bits in
        flight.
      - minor
      - The locked bound is 0.8 ns.
-     - sign-off timing, planned
+     - sign-off timing, not yet run
    * - R16
      - The ``fakeram`` views have one typical corner (0.7 V, 25 C) with a
        flat 218 ps access, so macro timing at SS and FF rests on a 10 percent
@@ -169,10 +192,10 @@ the fix. An architecture change made later gets the same review.
        output registers sit inside the emitter.
      - minor
      - The ``eg_`` and ``sd_`` output registers are placed at their pins.
-     - placement run, planned
+     - placement run, passes, with the port registers at their pins.
    * - R18
      - A configuration write in the middle of a message changes the offsets of
        its remaining sections.
      - minor
      - The walker samples its configuration at each fragment start.
-     - format, planned
+     - format, passes. It writes the configuration only between messages.
