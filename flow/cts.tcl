@@ -197,9 +197,11 @@ foreach lane {0 1 2 3} {
 }
 
 # ring clock
-# A clock of ten registers or fewer gets no tree from the builder, and sign-off wants one.
+# The builder leaves a clock of ten registers or fewer without a tree, which sign-off fails, so such a
+# clock gets one buffer.
 set ring_net [[$block findBTerm ring_clk] getNet]
-if {[llength [$ring_net getITerms]] > 0 && [llength [$ring_net getITerms]] <= 10} {
+set ring_loads [lmap iterm [$ring_net getITerms] { [[$iterm getInst] getMaster] getName }]
+if {![llength [lsearch -all -glob $ring_loads BUF*]]} {
     insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [$ring_net getName]] \
         -buffer_name ring_clock_root -net_name ring_clock_root_net
 }

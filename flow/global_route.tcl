@@ -15,7 +15,7 @@ foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# An overflow stops the stage here, with the congestion report left for a look.
+# The router accepts a small overflow, so the congestion reports list every gcell left over capacity.
 global_route -congestion_iterations 100 -congestion_report_file $build/groute/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_slack {slow fast}

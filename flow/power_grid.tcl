@@ -9,14 +9,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 {*}$strap_m5 -extend_to_core_ring
 add_pdn_stripe -grid core -layer M6 {*}$strap_m6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M7 {*}$strap_m7 -extend_to_core_ring
 add_pdn_stripe -grid core -layer [lindex $mesh_layers 0] {*}$mesh_lower -extend_to_core_ring
 add_pdn_stripe -grid core -layer [lindex $mesh_layers 1] {*}$mesh_upper -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The stack from the M5 straps to the mesh crosses M6 and M7 without straps there. Its V6 and V8 cuts
-# need wider pitches than the via rules give, or the kit's spacing rules fail.
-add_pdn_connect -grid core -layers [list M5 [lindex $mesh_layers 0]] -cut_pitch {0.078 0.078}
+# Sparse M7 straps carry the mesh down layer by layer. A stack from M5 straight to M8 left M6 pads
+# wider than the M6 width rule and V7 cuts without their M7 enclosure. The V6 and V8 cuts need wider
+# pitches than the via rules give, or the kit's spacing rules fail.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers [list M7 [lindex $mesh_layers 0]]
 add_pdn_connect -grid core -layers $mesh_layers -cut_pitch {0.114 0.114}
 
 # macro pins

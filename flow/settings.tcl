@@ -48,6 +48,7 @@ set signal_layers M2-M7
 set mesh_layers {M8 M9}
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.7}
+set strap_m7 {-width 0.544 -spacing 0.192 -pitch 25.0 -offset 12.5}
 set mesh_lower {-width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0}
 set mesh_upper {-width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0}
 
