@@ -45,10 +45,12 @@ for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
 }
 
 # functional ports, with their functional budgets
+# In shift the lane budgets count from the mean register arrival, as the scan limits take them.
 foreach lane {0 1 2 3} {
     set lane_inputs [get_ports [list rx_data$lane\[*\] rx_ctrl$lane\[*\]]]
-    set_input_delay -clock rx_fclk$lane -min 520 $lane_inputs
-    set_input_delay -clock rx_fclk$lane -max 1832 $lane_inputs
+    set lane_outside [at_mean_arrival rx_fclk$lane]
+    set_input_delay {*}$lane_outside -min 520 $lane_inputs
+    set_input_delay {*}$lane_outside -max 1832 $lane_inputs
 }
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -min 0 [get_ports {eg_ready sd_ready}]
