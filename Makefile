@@ -117,10 +117,11 @@ final: $(BUILD)/final/$(TOP).gds
 signoff-route: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks,placement,routing -j 8 --out $(BUILD)/signoff/route-check
 
-# layout picture of the placed design, drawn by OpenROAD's viewer
-runs/place.png: $(BUILD)/place/$(TOP).def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
-picture: runs/place.png
+# layout picture of the routed design, drawn by OpenROAD's viewer and scaled to 800 pixels
+runs/route.png: $(BUILD)/final/$(TOP).def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	convert $@ -resize 800x $@
+picture: runs/route.png
 
 clean: clean-layout
 clean-layout:

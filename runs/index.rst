@@ -86,3 +86,25 @@ ideal. A dash means the stage did not produce the figure.
      - -
      - -
      - :doc:`early`
+   * - routed
+     - GDS, port registers at their pins, M7 straps
+     - 12
+     - +62.9 (hold +40.1 SS, +15.9 FF)
+     - 0
+     - met at SS and FF
+     - none after detailed routing
+     - 0 router, 0 antenna, deck clean
+     - 63,546
+     - 9,114 cells, die 297.6 x 136.6
+     - :doc:`routed`
+   * - whole-signoff-1
+     - whole sign-off, registers at pins, grid without M7 straps
+     - 12
+     - sign-off slack met
+     - 0
+     - met
+     - -
+     - 2 deck rule classes
+     - about 63,500
+     - -
+     - :doc:`signoff-1`
