@@ -178,7 +178,7 @@ what they showed. An architecture change made later gets the same review.
        flight.
      - minor
      - The locked bound is 0.8 ns.
-     - sign-off timing, not yet run
+     - sign-off timing (sdc and constrained checks hold every crossing at 0.8 ns; slack passes at SS and FF in both modes in the first whole sign-off)
    * - R16
      - The ``fakeram`` views have one typical corner (0.7 V, 25 C) with a
        flat 218 ps access, so macro timing at SS and FF rests on a 10 percent
