@@ -24,7 +24,7 @@ FUNC_SDC := constraints/func.sdc constraints/crossings.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: all synth floorplan place cts-trial equivalence model picture check-floorplan check-floorplan-fails \
+.PHONY: all synth floorplan place cts-trial equivalence model picture signoff check-floorplan check-floorplan-fails \
 	ci-function ci-early clean FORCE
 all: place
 
@@ -116,6 +116,11 @@ final: $(BUILD)/final/$(TOP).gds
 # timing, clocks and layout checks of the routed design
 signoff-route: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks,placement,routing -j 8 --out $(BUILD)/signoff/route-check
+
+# whole sign-off and the project's own checks, from the sources to GDS
+signoff: $(BUILD)/final/$(TOP).gds
+	status=0; signoff run signoff/$(TOP).toml -j 8 || status=1; \
+		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # layout picture of the routed design, drawn by OpenROAD's viewer and scaled to 800 pixels
 runs/route.png: $(BUILD)/final/$(TOP).def flow/picture.tcl

@@ -220,6 +220,9 @@ package fhp_frame_pkg;
     int truncate = -1;
     int bad_word = -1;
     int bad_lane = 0;
+    int flip_word = -1;
+    int flip_lane = 0;
+    bit [7:0] flip_ctrl = 0;
 
     function void add(fhp_message message);
       messages.push_back(message);

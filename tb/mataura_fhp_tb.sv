@@ -184,6 +184,9 @@ module mataura_fhp_tb;
     byte unsigned bytes[$];
     int bad_word = -1;
     int bad_lane = 0;
+    int flip_word = -1;
+    int flip_lane = 0;
+    bit [7:0] flip_ctrl = 0;
     int gap = 0;
     int serial;
     int kind;
@@ -249,6 +252,13 @@ module mataura_fhp_tb;
     return kind;
   endfunction
 
+  // a word whose control bits the lanes disagree on ends the frame as a bad word does
+  function automatic int first_bad_word(fhp_lane_frame frame);
+    if (frame.flip_word >= 0 && (frame.bad_word < 0 || frame.flip_word < frame.bad_word))
+      return frame.flip_word;
+    return frame.bad_word;
+  endfunction
+
   function automatic void start_frame(fhp_lane_frame frame);
     real tick;
     tick = $realtime;
@@ -264,7 +274,7 @@ module mataura_fhp_tb;
       if (frame.kind == KIND_CERTAIN && paired_from == FOREVER)
         paired_from = tick + 20.0;
       offered_bytes += frame.prb_bytes;
-      model.frame(frame.bytes, frame.bad_word, now_cycles(), frame.serial, frame.kind == KIND_OPTIONAL);
+      model.frame(frame.bytes, first_bad_word(frame), now_cycles(), frame.serial, frame.kind == KIND_OPTIONAL);
     end
     recent.push_back(frame);
     while (recent.size() > 64)
@@ -313,6 +323,8 @@ module mataura_fhp_tb;
         slot_data[lane] = data;
         slot_ctrl[lane] = {4'(count), (current.bad_word == current_word && current.bad_lane == lane),
                            (current_word == words - 1), (current_word == 0), 1'b1};
+        if (current.flip_word == current_word && current.flip_lane == lane)
+          slot_ctrl[lane] ^= current.flip_ctrl;
       end
       current_word++;
       if (current_word == words)
@@ -346,6 +358,9 @@ module mataura_fhp_tb;
     frame.build(entry.bytes);
     entry.bad_word = frame.bad_word;
     entry.bad_lane = frame.bad_lane;
+    entry.flip_word = frame.flip_word;
+    entry.flip_lane = frame.flip_lane;
+    entry.flip_ctrl = frame.flip_ctrl;
     entry.gap = gap;
     entry.least_kind = force_optional ? KIND_OPTIONAL : KIND_CERTAIN;
     entry.serial = next_frame_serial++;
@@ -355,6 +370,12 @@ module mataura_fhp_tb;
         entry.prb_bytes += frame.messages[i].sections[j].data.size();
     stream.push_back(entry);
     return entry.serial;
+  endfunction
+
+  // a frame that the lanes must discard whole, which the model never sees
+  function automatic void send_absent(fhp_frame frame, int gap = 0);
+    void'(send(frame, gap));
+    stream[$].least_kind = KIND_ABSENT;
   endfunction
 
   function automatic int send_message(fhp_message message, int gap = 0);
@@ -693,7 +714,7 @@ module mataura_fhp_tb;
   endtask
 
   // counters and status against the model; loose ones may differ by frames that a reset cut
-  task automatic check_counters(bit loose = 0, int minimum_overflows = 0);
+  task automatic check_counters(bit loose = 0, int minimum_overflows = 0, int maximum_overflows = -1);
     bit [31:0] value;
     int slack;
     model.expire(now_cycles());
@@ -707,6 +728,10 @@ module mataura_fhp_tb;
       if (loose && (i == FRAMES || i == FRAMES_DROPPED || i == DROP_BAD_FRAME)) begin
         if (value + slack < expected || value > expected + slack)
           fail($sformatf("%s is %0d, expected %0d within %0d", counter_name(i), value, expected, slack));
+      end else if (loose && i == LANE_OVERFLOWS && maximum_overflows >= 0) begin
+        if (value < minimum_overflows || value > maximum_overflows)
+          fail($sformatf("LANE_OVERFLOWS is %0d, expected %0d to %0d", value, minimum_overflows,
+                         maximum_overflows));
       end else if (loose && (i == RESYNCS || i == LANE_OVERFLOWS)) begin
         if (value < (i == RESYNCS ? expected_resyncs : minimum_overflows) || value > expected + slack + 8)
           fail($sformatf("%s is %0d, expected at least %0d", counter_name(i), value,
@@ -721,6 +746,14 @@ module mataura_fhp_tb;
                    model.lost_messages, expected_resyncs));
   endtask
 
+  // a write of any value clears each counter, here after a run has made it count
+  task automatic clear_counters();
+    for (int i = 0; i < COUNTER_COUNT; i++)
+      register_write(ADDR_COUNTERS + i, rng.next());
+    expected_resyncs = 0;
+    check_counters();
+  endtask
+
   // resets
 
   function automatic void lanes_closed(int first, int last);
@@ -731,6 +764,10 @@ module mataura_fhp_tb;
   endfunction
 
   real minimum_reset_ns;
+
+  // Concurrent steps are started with join_none and counted out here, because the
+  // simulator's split of long processes can lose the local state of a blocking join.
+  int branches_running;
 
   task automatic core_reset(real length_ns = 0.0);
     real rise;
@@ -785,12 +822,19 @@ module mataura_fhp_tb;
     ring_ready_from = FOREVER;
     core_ring_ready_from = FOREVER;
     #(100.0 + RING_PERIOD / 4);
+    branches_running = 2;
     fork
-      core_reset(0.001);
-      for (int lane = 0; lane < 4; lane++)
-        rx_rst_n[lane] = 1'b1;
-      ring_reset(0.001);
-    join
+      begin
+        core_reset(0.001);
+        branches_running--;
+      end
+      begin
+        ring_reset(0.001);
+        branches_running--;
+      end
+    join_none
+    rx_rst_n = '1;
+    wait (branches_running == 0);
   endtask
 
   // stimulus
@@ -890,7 +934,7 @@ module mataura_fhp_tb;
   // simulated time after which a run counts as hung
   function automatic real watchdog_for(string name);
     case (name)
-      "workload", "pages", "resets", "scrubber": return 60000.0;
+      "workload", "pages", "resets", "scrubber", "reorder": return 60000.0;
       default: return 40000.0;
     endcase
   endfunction
@@ -991,9 +1035,92 @@ module mataura_fhp_tb;
     return message;
   endfunction
 
+  // both slots of every pair opened, dropped as late and opened again
+  // Each group of eight pairs is opened again with egress held, so that a copy of each
+  // completing fragment meets a complete context.
+  task automatic sweep_slots();
+    for (int group = 0; group < 128; group += 8) begin
+      for (int pair = group; pair < group + 8; pair++) begin
+        bit [7:0] seq_low;
+        bit [7:0] seq_high;
+        seq_low = 8'(2 * pair) ^ 8'h61;
+        seq_high = 8'(2 * pair + 1) ^ 8'h62;
+        void'(send_message(fragment(16'h6100, seq_low, 0, 0, 1, 2)));
+        void'(send(single_frame(one_message(1, 9, 1, 1))));
+        void'(send_message(fragment(16'h6200, seq_high, 0, 0, 1, 2)));
+        void'(send(single_frame(one_message(1, 9, 1, 1))));
+        void'(send_message(fragment(16'h6100, seq_low, 2, 0, 1, 5)));
+        void'(send_message(fragment(16'h6200, seq_high, 2, 0, 1, 5)));
+        void'(send_message(fragment(16'h6100, seq_low, 1, 1, 1, 2)));
+        void'(send_message(fragment(16'h6200, seq_high, 1, 1, 1, 2)));
+        while (stream.size() > 24)
+          @(posedge core_clk);
+      end
+      wait_stream_empty();
+      eg_ready_percent = 0;
+      sd_ready_percent = 0;
+      model.egress_held = 1;
+      for (int pair = group; pair < group + 8; pair++) begin
+        bit [7:0] seq_low;
+        bit [7:0] seq_high;
+        fhp_message closing_low;
+        fhp_message closing_high;
+        seq_low = 8'(2 * pair) ^ 8'h61;
+        seq_high = 8'(2 * pair + 1) ^ 8'h62;
+        closing_low = fragment(16'h6100, seq_low, 1, 1, 1, 2);
+        closing_high = fragment(16'h6200, seq_high, 1, 1, 1, 2);
+        void'(send_message(fragment(16'h6100, seq_low, 0, 0, 1, 2)));
+        void'(send_message(fragment(16'h6200, seq_high, 0, 0, 1, 2)));
+        void'(send_message(closing_low));
+        void'(send_message(closing_high));
+        void'(send_message(closing_low));
+        void'(send_message(closing_high));
+      end
+      wait_stream_empty();
+      #(100.0);
+      model.egress_held = 0;
+      eg_ready_percent = 100;
+      sd_ready_percent = 100;
+    end
+    wait_quiet(4000.0);
+  endtask
+
+  // every last subsequence, complete and with a late fragment that does not arrive last
+  task automatic sweep_last_subseq();
+    for (int last = 1; last < 32; last++)
+      for (int late = 0; late < 2; late++) begin
+        fhp_message parts[$];
+        bit [15:0] pc_id;
+        bit [7:0] seq_id;
+        if (late && last == 31)
+          break;
+        next_key(pc_id, seq_id);
+        for (int subseq = 0; subseq <= last; subseq++)
+          parts.push_back(fragment(pc_id, seq_id, subseq, subseq == last, 1, 2));
+        if (late)
+          parts.push_back(fragment(pc_id, seq_id, rng.range(last + 1, 31), 0, 1, 2));
+        shuffle(parts);
+        if (late && parts[$].subseq > last) begin
+          fhp_message held;
+          held = parts[$];
+          parts[$] = parts[0];
+          parts[0] = held;
+        end
+        wait_stream_empty();
+        wait_free_pages(34);
+        foreach (parts[i])
+          void'(send_message(parts[i]));
+      end
+    wait_quiet(4000.0);
+  endtask
+
   // out of order, duplicate, late and timed-out fragments, and slot-pair collisions
   task automatic test_reorder();
     fhp_message message;
+    wait_lanes_open();
+    sweep_slots();
+    sweep_last_subseq();
+    check_counters();
     register_write(ADDR_TIMEOUT, 40);
     register_write(ADDR_AGE_PRESCALE, 16);
     wait_lanes_open();
@@ -1084,6 +1211,7 @@ module mataura_fhp_tb;
     // every context left filling times out
     wait_timeouts();
     check_counters();
+    clear_counters();
   endtask
   function automatic fhp_message one_message(int sections, int width, int method, int prbs,
                                              bit header_present = 1);
@@ -1106,10 +1234,38 @@ module mataura_fhp_tb;
     return frame;
   endfunction
 
+  // a section of at least 22 data bytes, to stay at line rate, with a given last beat
+  function automatic void section_with_tail(int tail, output int prbs, output int width, output int method);
+    for (int count = 1; count <= 32; count++)
+      for (int bits = 1; bits <= 16; bits++)
+        for (int kind = 0; kind < 2; kind++)
+          if (count * prb_size(bits % 16, kind) >= 22 && (count * prb_size(bits % 16, kind) - 1) % 32 + 1 == tail) begin
+            prbs = count;
+            width = bits % 16;
+            method = kind;
+            return;
+          end
+    prbs = 1;
+    width = 9;
+    method = 1;
+  endfunction
+
+  // a one-section message of at least 44 bytes whose length modulo 32 is given
+  function automatic fhp_message message_of_length(int residue);
+    for (int count = 1; count <= 8; count++)
+      for (int bits = 1; bits <= 16; bits++)
+        for (int kind = 0; kind < 2; kind++)
+          if (18 + count * prb_size(bits % 16, kind) >= 44 && (18 + count * prb_size(bits % 16, kind)) % 32 == residue)
+            return one_message(1, bits % 16, kind, count);
+    return one_message(1, 9, 1, 1);
+  endfunction
+
   // format errors, section encodings and concatenation
   task automatic test_format();
     fhp_message message;
     fhp_frame frame;
+    int frame_ends[5];
+    frame_ends = '{5, 14, 23, 29, 32};
     wait_lanes_open();
 
     // header errors, each followed in its frame by a good message
@@ -1138,11 +1294,13 @@ module mataura_fhp_tb;
     message.payload_size = 9;
     void'(send_message(message));
 
-    // section errors, each followed by a good message
-    for (int i = 0; i < 9; i++) begin
+    // section errors, each followed by a good message, alone and behind messages of 1 to 4 PRBs
+    for (int i = 0; i < 45; i++) begin
       frame = new();
+      if (i >= 9)
+        frame.add(one_message(1, 9, 1, i / 9));
       message = one_message(3, 9, 1, 2);
-      case (i)
+      case (i % 9)
         0: message.payload_size = message.natural_size() - 5;
         1: message.payload_size = message.natural_size() - 4 - 10;
         2: message.tail = {8'h00, 8'h00};
@@ -1154,7 +1312,33 @@ module mataura_fhp_tb;
         default: message.sections[1].num_prb = 200;
       endcase
       frame.add(message);
-      if (i != 1)
+      if (i % 9 != 1)
+        frame.add(one_message(1, 9, 1, 3));
+      void'(send(frame));
+    end
+
+    // errors in the first section of a message that starts at byte 52, right behind the
+    // last fragment of a context in the same frame
+    for (int i = 0; i < 5; i++) begin
+      bit [15:0] pc_id;
+      bit [7:0] seq_id;
+      fhp_message closing;
+      next_key(pc_id, seq_id);
+      void'(send_message(fragment(pc_id, seq_id, 0, 0, 1, 1)));
+      closing = new(pc_id, seq_id, 1, 1);
+      void'(closing.add_section(rng, 1, 0, 1, 12, 1));
+      frame = new();
+      frame.add(closing);
+      message = one_message(2, 9, 1, 2);
+      case (i)
+        0: message.sections[0].comp_hdr = 8'h94;
+        1: begin message.sections[0].num_prb = 0; message.sections[0].start_prb = 273; end
+        2: message.sections[0].num_prb = 200;
+        3: frame.bad_word = 2;
+        default: frame.truncate = 52 + 12 + 3;
+      endcase
+      frame.add(message);
+      if (i < 3)
         frame.add(one_message(1, 9, 1, 3));
       void'(send(frame));
     end
@@ -1169,6 +1353,27 @@ module mataura_fhp_tb;
     frame = single_frame(one_message(1, 9, 1, 3));
     frame.truncate = 10;
     void'(send(frame));
+
+    // frames one or two bytes short of their message, ending on each lane and on a full word
+    foreach (frame_ends[k])
+      for (int cut = 1; cut <= 2; cut++) begin
+        frame = single_frame(message_of_length((frame_ends[k] + cut) % 32));
+        frame.truncate = frame.messages[0].natural_size() - cut;
+        void'(send(frame));
+      end
+
+    // last beats of every length from 1 to 32 bytes
+    for (int tail = 1; tail <= 32; tail += 8) begin
+      message = one_message(0, 9, 1, 1);
+      for (int i = 0; i < 8; i++) begin
+        int prbs;
+        int width;
+        int method;
+        section_with_tail(tail + i, prbs, width, method);
+        void'(message.add_section(rng, 12'(tail + i), 10'(i), 8'(prbs), width, method));
+      end
+      void'(send(single_frame(message)));
+    end
 
     // 255 sections pass and 256 fail, at 30 bytes each to stay at line rate
     void'(send(single_frame(one_message(255, 8, 0, 1))));
@@ -1219,6 +1424,16 @@ module mataura_fhp_tb;
       frame.bad_word = (lane == 3) ? 15 : ((lane == 2) ? 5 : lane + 1);
       for (int i = 0; i < 40; i++)
         frame.trailer.push_back(8'h33);
+      void'(send(frame));
+    end
+
+    // bad word at the headers of a second message starting at byte 64, 60 or 56
+    for (int width = 12; width <= 14; width++) begin
+      frame = new();
+      frame.add(one_message(1, width, 1, 1));
+      frame.add(one_message(2, 9, 1, 3));
+      frame.bad_word = 2;
+      frame.bad_lane = width - 12;
       void'(send(frame));
     end
     wait_quiet();
@@ -1276,6 +1491,48 @@ module mataura_fhp_tb;
     lane_reset(2);
     wait_quiet();
 
+    // each lane reset at eight points of its clock period under two-word frames
+    background_pairs(4200.0);
+    for (int lane = 0; lane < 4; lane++)
+      for (int step = 0; step < 8; step++) begin
+        real edge_time;
+        #(120.0);
+        edge_time = lane_edge_after(lane, $realtime + 3.0, 1);
+        #(edge_time - 0.15 - 0.29 * step - $realtime);
+        lane_reset(lane);
+      end
+    wait_background();
+    wait_quiet();
+
+    // lane disagreement while paired, then in two start words while resynchronizing
+    for (int round = 0; round < 2; round++) begin
+      fhp_frame frame;
+      int serial;
+      send_when_open(single_frame(one_message(1, 9, 1, 2)));
+      wait_quiet();
+      frame = single_frame(one_message(1, 9, 1, 3));
+      frame.flip_word = 2;
+      frame.flip_lane = 1 + round;
+      frame.flip_ctrl = 8'h10;
+      serial = send(frame);
+      frame = single_frame(one_message(1, 9, 1, 3));
+      frame.flip_word = 0;
+      frame.flip_lane = 3 - round;
+      frame.flip_ctrl = 8'h40;
+      send_absent(frame, 4);
+      frame = single_frame(one_message(1, 9, 1, 3));
+      frame.flip_word = 0;
+      frame.flip_lane = 2 * round;
+      frame.flip_ctrl = 8'h04;
+      send_absent(frame, 4);
+      void'(send(single_frame(one_message(1, 9, 1, 2)), 20));
+      wait_started(serial);
+      if ($realtime >= paired_from)
+        expected_resyncs++;
+      paired_from = FOREVER;
+      wait_quiet();
+    end
+
     // a frame of 255 nine-byte sections stalls the walker far longer than the FIFOs absorb
     force_optional = 1;
     first = send(single_frame(one_message(255, 1, 0, 1)));
@@ -1290,6 +1547,7 @@ module mataura_fhp_tb;
       void'(send(single_frame(one_message(1, 9, 1, 1))));
     wait_quiet(20000.0);
     check_counters(1, 1);
+    clear_counters();
   endtask
 
   // the page reserve and page exhaustion
@@ -1354,6 +1612,83 @@ module mataura_fhp_tb;
       void'(send_message(fragment(pc_ids[i], seq_ids[i], 2, 1, 1, 55)));
       wait_quiet();
     end
+    check_counters();
+
+    // one-page fragments after three open contexts, twice with another layout, then
+    // two-page fragments after one and after two open contexts
+    fill_buffer('{3, 4, 5, 6, 7, 8, 8, 7, 6, 4, 3}, 3, 1);
+    fill_buffer('{8, 3, 7, 4, 6, 5, 5, 6, 4, 7, 3, 3}, 3, 1);
+    fill_buffer('{3, 4, 5, 6, 7, 6}, 1, 19);
+    fill_buffer('{6, 7, 6, 5, 4, 3}, 2, 19);
+    clear_counters();
+  endtask
+
+  // waits until the model has seen enough messages leave to free a number of pages
+  task automatic wait_free_pages(int pages, real limit_ns = 4000.0);
+    real give_up;
+    give_up = $realtime + limit_ns;
+    while (model.free_pages < pages && $realtime < give_up)
+      @(posedge core_clk);
+    if (model.free_pages < pages)
+      fail($sformatf("only %0d pages free after %0.0f ns", model.free_pages, limit_ns));
+  endtask
+
+  function automatic void shuffle(ref fhp_message parts[$]);
+    for (int i = parts.size() - 1; i > 0; i--) begin
+      int j;
+      fhp_message held;
+      j = rng.range(0, i);
+      held = parts[i];
+      parts[i] = parts[j];
+      parts[j] = held;
+    end
+  endfunction
+
+  // messages of 3 to 8 fragments sent round robin while egress is held, then pages
+  // handed out again to the open contexts
+  // One-PRB fragments are two words long so that they end before their decision, and a
+  // gap word keeps the lanes from falling behind at that size.
+  task automatic fill_buffer(int counts[$], int open_contexts, int prbs);
+    fhp_message grid[16][8];
+    fhp_message holders[$];
+    bit [15:0] pc_id;
+    bit [7:0] seq_id;
+    bit [31:0] status;
+    wait_lanes_open();
+    eg_ready_percent = 0;
+    sd_ready_percent = 0;
+    model.egress_held = 1;
+    #(5 * core_period);
+
+    for (int h = 0; h < open_contexts; h++) begin
+      next_key(pc_id, seq_id);
+      holders.push_back(fragment(pc_id, seq_id, 1, 1, 1, 1));
+      void'(send_message(fragment(pc_id, seq_id, 0, 0, 1, 1), 1));
+    end
+    foreach (counts[m]) begin
+      fhp_message parts[$];
+      next_key(pc_id, seq_id);
+      for (int subseq = 0; subseq < counts[m]; subseq++)
+        parts.push_back(fragment(pc_id, seq_id, subseq, subseq == counts[m] - 1, 1, prbs));
+      shuffle(parts);
+      foreach (parts[r])
+        grid[m][r] = parts[r];
+    end
+    for (int r = 0; r < 8; r++)
+      foreach (counts[m])
+        if (r < counts[m])
+          void'(send_message(grid[m][r], 1));
+    wait_stream_empty();
+    #(300.0);
+    register_read(ADDR_STATUS, status);
+
+    model.egress_held = 0;
+    eg_ready_percent = 100;
+    sd_ready_percent = 100;
+    wait_free_pages(8);
+    foreach (holders[h])
+      void'(send_message(holders[h]));
+    wait_quiet();
     check_counters();
   endtask
 
@@ -1562,6 +1897,24 @@ module mataura_fhp_tb;
     join_none
   endtask
 
+  // back-to-back two-word frames whose last word carries data on lanes 0 to 2
+  task automatic background_pairs(real duration_ns);
+    traffic_running = 1;
+    fork
+      begin
+        real stop;
+        stop = $realtime + duration_ns;
+        while ($realtime < stop) begin
+          if (stream.size() >= 2)
+            @(posedge core_clk);
+          else
+            void'(send(single_frame(one_message(1, 14, 1, 1))));
+        end
+        traffic_running = 0;
+      end
+    join_none
+  endtask
+
   task automatic wait_background();
     while (traffic_running)
       @(posedge core_clk);
@@ -1614,19 +1967,55 @@ module mataura_fhp_tb;
     ring_access_at(ring_edge_after(last_ring_rise, 15), 0, ADDR_ID, 0, value);
     wait_background();
     wait_quiet();
-    check_counters(1);
+    check_counters(1, 0, 0);
+
+    // each lane reset alone while paired and idle
+    for (int lane = 0; lane < 4; lane++) begin
+      bit [31:0] resyncs_before;
+      bit [31:0] resyncs_after;
+      send_when_open(single_frame(one_message(1, 9, 1, 2)));
+      wait_quiet();
+      register_read(ADDR_COUNTERS + RESYNCS, resyncs_before);
+      lane_reset(lane);
+      send_when_open(single_frame(one_message(1, 9, 1, 2)));
+      wait_quiet();
+      register_read(ADDR_COUNTERS + RESYNCS, resyncs_after);
+      if (resyncs_after != resyncs_before + 1)
+        fail($sformatf("RESYNCS went from %0d to %0d over a reset of idle lane %0d", resyncs_before,
+                       resyncs_after, lane));
+    end
 
     // all resets together, each at its own minimum length
     background_traffic(1200.0);
     #(400.0);
+    branches_running = 6;
     fork
-      core_reset_recorded();
-      lane_reset(0);
-      lane_reset(1);
-      lane_reset(2);
-      lane_reset(3);
-      ring_reset_recorded();
-    join
+      begin
+        core_reset_recorded();
+        branches_running--;
+      end
+      begin
+        lane_reset(0);
+        branches_running--;
+      end
+      begin
+        lane_reset(1);
+        branches_running--;
+      end
+      begin
+        lane_reset(2);
+        branches_running--;
+      end
+      begin
+        lane_reset(3);
+        branches_running--;
+      end
+      begin
+        ring_reset_recorded();
+        branches_running--;
+      end
+    join_none
+    wait (branches_running == 0);
     ring_pass_at(ring_edge_after(last_ring_rise, 12), {6'(NODE_ID - 1), 10'h002});
     ring_access_at(ring_edge_after(last_ring_rise, 15), 0, ADDR_TIMEOUT, 0, value);
     if (value != 256)
@@ -1641,13 +2030,16 @@ module mataura_fhp_tb;
       ring_wait_ready();
       @(negedge ring_clk);
       arrival = ring_cycle + 1;
+      branches_running = 1;
       fork
-        ring_drive(1'b1, timeout_addr, 32'(300 + step));
         begin
           #(RING_PERIOD / 2 + 4.0 * step + 0.3);
           core_reset_recorded();
+          branches_running--;
         end
-      join
+      join_none
+      ring_drive(1'b1, timeout_addr, 32'(300 + step));
+      wait (branches_running == 0);
       ring_wait(timeout_addr, arrival, 16, packet, found);
       if (!found)
         fail($sformatf("write held at a core reset %0d ns after it arrived was never answered", 4 * step));
@@ -1666,13 +2058,16 @@ module mataura_fhp_tb;
       ring_wait_ready();
       @(negedge ring_clk);
       arrival = ring_cycle + 1;
+      branches_running = 1;
       fork
-        ring_drive(1'b1, timeout_addr, 32'(400 + step));
         begin
           #(RING_PERIOD / 2 + RING_PERIOD * (step / 2) + 10.0 * (step % 2) + 0.5);
           ring_reset_recorded();
+          branches_running--;
         end
-      join
+      join_none
+      ring_drive(1'b1, timeout_addr, 32'(400 + step));
+      wait (branches_running == 0);
       ring_pass_at(ring_edge_after(last_ring_rise, 12), {6'(NODE_ID + 2), 10'h003});
       ring_access_at(ring_edge_after(last_ring_rise, 15), 0, ADDR_TIMEOUT, 0, value);
       if (value != previous && value != 400 + step)
@@ -1704,7 +2099,7 @@ module mataura_fhp_tb;
       send_when_open(single_frame(one_message(1, 9, 1, 2)));
       wait_quiet();
     end
-    check_counters(1);
+    check_counters(1, 0, 0);
   endtask
 
   // register access, ring forwarding and the ring during a core reset
@@ -1825,22 +2220,61 @@ module mataura_fhp_tb;
     register_write(ADDR_CARRIER_PRBS, 273);
 
     // requests during a core reset return on the next cycle with error, and others pass
+    branches_running = 1;
     fork
-      core_reset_recorded(400.0);
       begin
-        #(60.0);
-        ring_access(1'b0, ADDR_ID, 0, value, error, latency);
-        if (!error || latency != 1 || value != 0)
-          fail($sformatf("read during core reset: error %0d after %0d cycles, data 0x%08h", error, latency, value));
-        ring_access(1'b1, ADDR_CONTROL, 0, value, error, latency);
-        if (!error || latency != 1)
-          fail($sformatf("write during core reset: error %0d after %0d cycles", error, latency));
-        ring_pass(1'b0, 1'b0, 1'b0, {6'(NODE_ID + 3), 10'h004}, 32'h0);
+        core_reset_recorded(400.0);
+        branches_running--;
       end
-    join
+    join_none
+    #(60.0);
+    ring_access(1'b0, ADDR_ID, 0, value, error, latency);
+    if (!error || latency != 1 || value != 0)
+      fail($sformatf("read during core reset: error %0d after %0d cycles, data 0x%08h", error, latency, value));
+    ring_access(1'b1, ADDR_CONTROL, 0, value, error, latency);
+    if (!error || latency != 1)
+      fail($sformatf("write during core reset: error %0d after %0d cycles", error, latency));
+    ring_pass(1'b0, 1'b0, 1'b0, {6'(NODE_ID + 3), 10'h004}, 32'h0);
+    wait (branches_running == 0);
     ring_access_at(ring_edge_after(last_core_rise, 8), 0, ADDR_CONTROL, 0, value);
     if (value != 1)
       fail($sformatf("CONTROL reads 0x%08h after a core reset", value));
+
+    // reads and writes held when a 300 ns core reset starts
+    for (int step = 0; step < 4; step++) begin
+      bit [15:0] timeout_addr;
+      bit write;
+      bit [31:0] normal_data;
+      timeout_addr = {NODE_ID, 10'(ADDR_TIMEOUT)};
+      write = step % 2 == 0;
+      normal_data = write ? 32'(500 + step) : 32'd256;
+      ring_wait_ready();
+      @(negedge ring_clk);
+      arrival = ring_cycle + 1;
+      branches_running = 1;
+      fork
+        begin
+          #(RING_PERIOD / 2 + 0.3 + 1.5 * step);
+          core_reset_recorded(300.0);
+          branches_running--;
+        end
+      join_none
+      ring_drive(write, timeout_addr, 32'(500 + step));
+      wait (branches_running == 0);
+      ring_wait(timeout_addr, arrival, 8, packet, found);
+      if (!found)
+        fail($sformatf("request held at a 300 ns core reset %0.1f ns after it arrived had no answer within 8 cycles",
+                       0.3 + 1.5 * step));
+      else if (packet.cycle > arrival + 8)
+        fail($sformatf("request held at a 300 ns core reset answered after %0d cycles", packet.cycle - arrival));
+      else if (!packet.done || packet.write != write || (!packet.error && packet.data != normal_data) ||
+               (packet.error && !write && packet.data != 0))
+        fail($sformatf("%s held at a 300 ns core reset answered with done %0d error %0d data 0x%08h",
+                       write ? "write" : "read", packet.done, packet.error, packet.data));
+      ring_access_at(ring_edge_after(last_core_rise, 8), 0, ADDR_TIMEOUT, 0, value);
+      if (value != 256)
+        fail($sformatf("TIMEOUT reads %0d after a core reset during a held write", value));
+    end
     check_counters();
   endtask
 
