@@ -20,7 +20,7 @@ Testbench
    * - ``tb/fhp_frame_pkg.sv``
      - register map, counter indices, a seeded xorshift generator, and builders
        for sections, messages and frames (headers, padding, truncation, bad
-       words)
+       words, control bits flipped on one lane)
    * - ``tb/fhp_model_pkg.sv``
      - the reference model and scoreboard
    * - ``tb/mataura_fhp_tb.sv``
@@ -33,7 +33,10 @@ Testbench
        its own top, ``model_check``, and prints ``MODEL CHECK PASS``
 
 The bench does not override parameters, look inside the design, use DPI or
-write files.
+write files. Steps that run side by side, such as a reset during a ring
+access, are started without a blocking join and counted out. The simulator
+with line coverage splits long processes and loses the state of a blocking
+join, so the bench uses none.
 
 Clocks and lanes
 ~~~~~~~~~~~~~~~~
@@ -49,8 +52,10 @@ One process steps through the frame stream once per lane period, just before
 the earliest lane's falling edge, and places the next word of every lane. A
 frame is striped over the lanes as the interface document states, one word per
 lane clock with no gap inside a frame. Frames follow each other with no idle
-word unless a run asks for a gap. The reference model sees each frame when its
-first word is placed.
+word unless a run asks for a gap. A frame can carry an error bit on one lane in
+one word, or have control bits of one lane word inverted (a count of 9 or 12,
+or eof on one lane only). The reference model sees each frame when its first
+word is placed.
 
 Egress and ring
 ~~~~~~~~~~~~~~~
@@ -76,9 +81,10 @@ follow the buffer layout: a descriptor row, the data rows of up to three
 sections, a further descriptor row for every group of up to four sections, each
 section starting on a fresh row, and 16 rows to a page. Pages are taken in row
 order, so the model knows at which byte a fragment runs out of pages, and the
-first failure in byte order decides the counter. Complete messages are queued
-in completion order and are expected on ``sd_`` and ``eg_`` as two independent
-streams.
+first failure in byte order decides the counter. A lane word whose control bits
+the lanes disagree on is the frame's first bad word, as a word with the error
+bit is. Complete messages are queued in completion order and are expected on
+``sd_`` and ``eg_`` as two independent streams.
 
 The model releases a message's pages and context when the monitor has seen its
 last descriptor and last beat. A few outcomes depend on timing that the ports
@@ -102,11 +108,12 @@ within 40 cycles of its last word.
 
 Frames that a reset may cut are marked optional. A frame whose first word is
 captured while a lane is certain to discard words must not appear at all, and
-the model is not told of it. A frame whose first word falls where the interface
-leaves acceptance open, or whose words may still sit in a lane FIFO when that
-lane is reset, is optional: its messages may be missing, but only whole, and
-only such messages may be missing. Optional frames hold one-fragment messages
-only, so that a lost one changes no context.
+the model is not told of it. The same holds for a frame that the lanes must
+discard whole while they resynchronize. A frame whose first word falls where
+the interface leaves acceptance open, or whose words may still sit in a lane
+FIFO when that lane is reset, is optional: its messages may be missing, but
+only whole, and only such messages may be missing. Optional frames hold
+one-fragment messages only, so that a lost one changes no context.
 
 Checks
 ~~~~~~
@@ -121,15 +128,22 @@ Checks
   ring reset. After a core reset nothing from before it is sent.
 * Ring answers carry done, the address and write flag of the request, the read
   or write data, error where the map says so, and 0 data on a read error. They
-  leave at most 8 cycles after the request. Forwarded packets leave unchanged
-  exactly one cycle after they arrived.
+  leave at most 8 cycles after the request, also when a 300 ns core reset
+  starts while the request is held. Forwarded packets leave unchanged exactly
+  one cycle after they arrived.
 * At the end of a run, and at points inside some runs, all 14 counters and
   STATUS are read over the ring and compared with the model. After a reset,
   FRAMES, FRAMES_DROPPED and DROP_BAD_FRAME may differ from the model by the
   number of optional and absent frames. RESYNCS must count at least every lane
-  reset and overflow that meets paired lanes, which the bench takes to be the
-  case once a frame certain to be received has started at least 20 ns before,
-  and LANE_OVERFLOWS must reach a minimum that the run states.
+  reset, disagreement and overflow that meets paired lanes, which the bench
+  takes to be the case once a frame certain to be received has started at
+  least 20 ns before. LANE_OVERFLOWS must reach a minimum that the run
+  states, and in the ``resets`` run, where no lane can overflow, it must stay
+  at 0.
+* A reset of one lane while the lanes are paired and idle adds exactly one to
+  RESYNCS.
+* A write to each counter clears it, checked at the end of the ``reorder``,
+  ``resync`` and ``pages`` runs, which between them make every counter count.
 * Nothing is left expected when the run ends, and no ring packet is left
   unexplained.
 
@@ -158,58 +172,87 @@ Runs
        with random gaps so that ends fall on every lane and clock phase
      - prints ``latency_ns`` (worst); fails above 24 ns
    * - ``reorder``
-     - fragments out of order, duplicates before completion, a duplicate of a
-       complete message held at egress, a copy after emission, a late fragment,
-       messages that never complete, three keys on one slot pair, a
+     - with the default timeout, both slots of each of the 128 slot pairs
+       opened, with one-fragment messages between the openers, dropped as late
+       and opened again with egress held, each completing fragment sent twice;
+       for every last subsequence ID from 1 to 31 a message in shuffled
+       order, and for 1 to 30 one with a further fragment above the last that
+       does not arrive last. Then, with TIMEOUT 40 and AGE_PRESCALE 16:
+       fragments out of order, duplicates before completion, a duplicate of a
+       complete message held at egress, a copy after emission, a late
+       fragment, messages that never complete, three keys on one slot pair, a
        one-fragment message beside a context of its key, and the late-fragment
-       and collision cases of the protocol models on slots 0x10 and 0x11;
-       TIMEOUT 40 and AGE_PRESCALE 16
-     - exact counters after every open context has timed out
+       and collision cases of the protocol models on slots 0x10 and 0x11
+     - exact counters after the sweeps and after every open context has timed
+       out; counters cleared
    * - ``format``
      - every format error of the interface document, each followed by a good
-       message in its frame where the error leaves the next offset intact; 255
-       and 256 sections; numPrbu = 0 with the default and a changed
-       CARRIER_PRBS; 14-bit BFP, uncompressed and method 2 in one message;
-       COMPRESSION without the header at widths 16, 11 and 4; concatenated
-       messages of every payload size modulo 4; trailing bytes; bad words on
-       every lane
+       message in its frame where the error leaves the next offset intact; the
+       section errors also behind a message of 1 to 4 PRBs, and errors in the
+       first section of a message right behind the last fragment of a context
+       in the same frame; 255 and 256
+       sections; numPrbu = 0 with the default and a changed CARRIER_PRBS;
+       14-bit BFP, uncompressed and method 2 in one message; COMPRESSION
+       without the header at widths 16, 11 and 4; concatenated messages of
+       every payload size modulo 4; trailing bytes; frames one or two bytes
+       short of their message, ending on each lane and on a full word; last
+       beats of every length from 1 to 32 bytes; bad words on every lane, and
+       at the headers of a second message that starts at frame byte 56, 60 or
+       64
      - exact counters
    * - ``resync``
      - two-word frames back to back with lane 2 reset at its minimum length in
-       the middle of a frame (design review R1); then a frame of 255
-       nine-byte sections that stalls the walker until the FIFOs overflow,
-       followed by 212 optional and 40 certain frames
-     - no merged frame, DROP_FORMAT exact, RESYNCS at least 2,
-       LANE_OVERFLOWS at least 1
+       the middle of a frame (design review R1); each lane reset at eight
+       points of its clock period under back-to-back two-word frames; a count
+       of 9 in one lane word mid-frame, followed while the lanes
+       resynchronize by a start word with a count of 12 on one lane and one
+       with eof on one lane only; then a frame of 255 nine-byte sections that
+       stalls the walker until the FIFOs overflow, followed by 212 optional
+       and 40 certain frames
+     - no merged frame; the frames with a disagreeing start word lost whole
+       and the frame after them received; DROP_FORMAT exact, RESYNCS at least
+       the count due, LANE_OVERFLOWS at least 1; counters cleared
    * - ``pages``
      - first fragments of 64 messages before any second (R3), an 18-page
        continuing fragment with 17 pages free, a one-fragment message at the
        reserve, second fragments one by one, then subsequences 1 and 2 of
-       eight four-page messages before any subsequence 0
-     - exact counters and STATUS after each step
+       eight four-page messages before any subsequence 0. Then four times,
+       with egress held: one to three contexts opened, and messages of 3 to 8
+       fragments sent round robin in shuffled subsequence order until the
+       buffer is full or one page short of it, first twice with one-page
+       fragments short enough to end before their decision and then twice
+       with two-page fragments; egress released and the open contexts
+       completed on pages handed out again
+     - exact counters and STATUS after each step and while egress is held;
+       counters cleared
    * - ``short``
      - line rate with 38-byte sections (R6), 44-byte messages alone and up to
        40 to a frame (R7), 68-byte fragments and 28-byte sections
      - every PRB byte offered is delivered; exact counters
    * - ``resets``
      - traffic under random readies, then the core reset, each lane reset and
-       the ring reset alone in mid-traffic, then all together, each at its
-       minimum length; the core reset swept in 4 ns steps over a held ring
-       write; the ring reset swept over the same write in ring cycles and half
-       cycles; the core reset and lane 1's reset swept over 9 core cycles of a
-       lane word's crossing
+       the ring reset alone in mid-traffic, each lane reset alone with the
+       lanes idle, then all together, each at its minimum length; the core
+       reset swept in 4 ns steps over a held ring write; the ring reset swept
+       over the same write in ring cycles and half cycles; the core reset and
+       lane 1's reset swept over 9 core cycles of a lane word's crossing
      - ports idle in reset; the first ring access that the interface says is
        served is served (8 ``ring_clk`` cycles after a core reset, the 15th
        edge after a ring reset), and forwarding from the 12th edge; the first
-       frame certain to be accepted after each lane or core reset is delivered;
-       registers hold reset values; loose counters
+       frame certain to be accepted after each lane or core reset is
+       delivered; registers hold reset values; one resynchronization for each
+       idle lane reset; no lane overflow; loose counters otherwise
    * - ``ring``
      - reads of every address from 0x000 to 0x021 and 0x100 and 0x3FF, four
        patterns into every writable register, writes to ID, STATUS and unknown
        addresses, counter clearing, CONTROL bit 0 low, forwarding of single
        packets and of a burst, packets passing a held request, a second request
-       while one is held, requests during a core reset (R2)
-     - register values and errors against the model; exact counters
+       while one is held, requests during a core reset (R2), and reads and
+       writes held when a 300 ns core reset starts 0.3 to 4.8 ns after they
+       arrived
+     - register values and errors against the model; the held requests
+       answered within 8 cycles and not performed after the reset; exact
+       counters
    * - ``backpressure``
      - random readies, readies coupled both ways, then both readies low
        while 50 four-section messages arrive
@@ -241,11 +284,11 @@ message, on the latest of the four lanes, to the ``core_clk`` edge after which
 Results
 -------
 
-All eleven runs together take about 3 s of simulation on the RTL. The runs
-below were made with the default seed and with seeds 2 and 3, with the same
-outcome, and with the default seed in the four-state simulator, also with the
-same outcome (``latency_ns`` 16.581 there). The model's self-check passes in
-both simulators.
+All eleven runs pass on the RTL, and together they take 3.6 s of
+simulation in the bench check. They were also run with seeds 2 to 5 and from a
+random initial state, and with the default seed in the four-state simulator,
+each time with the same outcome (``latency_ns`` 16.581 in the four-state
+simulator). The model's self-check passes.
 
 .. list-table::
    :header-rows: 1
@@ -262,37 +305,101 @@ both simulators.
      - pass
      - ``latency_ns`` 16.213, worst of 48; 17.301 and 17.997 with seeds 2 and
        3, whose lane phases differ
-   * - ``reorder``, ``format``, ``pages``, ``short``, ``ring``
+   * - ``reorder``
+     - pass
+     - 556 messages, 512 of them from the slot sweep and 31 from the
+       subsequence sweep
+   * - ``format``, ``pages``, ``short``, ``ring``, ``backpressure``
      - pass
      -
    * - ``resync``
      - pass
-     - 3 of 214 optional frames lost, overflow and resynchronization counted
+     - 82 optional messages lost of 469 optional frames, 218 frames absent, 36
+       resynchronizations due
    * - ``resets``
      - pass
      - some optional messages lost around resets, no frame that must be
-       discarded delivered, 4 and then 9 resynchronizations due
+       discarded delivered, no lane overflow
    * - ``scrubber``
      - pass
-     - of 16 racing lookups, 5 certain hits, 4 certain misses, and of the 7 in
-       the race window 2 hits and 5 timeouts
-   * - ``backpressure``
-     - fail
-     - with both readies held low the block admits a 48th single-page message,
-       so a page was freed before any beat of its message left the ports;
-       first seen as an extra message after the readies return
+     - 5 messages of the lookup race timed out whole
 
 Three faults put into copies of the RTL were each caught: the page reserve
 threshold at 15 instead of 16 (``pages``), no error for an unknown address
 (``ring``), and one data bit inverted in beats whose first byte is 0x5A
 (``workload`` and ``latency``).
 
+Mutation and coverage
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutation check was run on the default draw and on a
+second draw (seed 2), and its coverage check once. The bars are 26 of 30
+mutants, 14 of 20 control mutants and 90 percent of lines and of branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Default draw
+     - Seed 2
+   * - mutants caught
+     - 29 of 30
+     - 28 of 30
+   * - control mutants caught
+     - 19 of 20
+     - 18 of 20
+   * - line coverage
+     - 1,470 of 1,474 (99.7 percent)
+     -
+   * - branch coverage
+     - 709 of 715 (99.2 percent)
+     -
+
+The surviving mutants change nothing that the bench can see at the ports:
+
+* ``section_emitter`` no longer clears ``eg_first`` and ``eg_last`` while no
+  beat is loaded. The interface gives these outputs no meaning while
+  ``eg_valid`` is low, so the bench does not judge them then.
+* ``lane_fifo`` clears its write pointer without waiting to see the core side
+  in reset (lane 2, and in the second draw lane 3 through its synchronizer).
+  While both clocks run, the core side sees a lane reset within three core
+  cycles, long before the lane leaves reset after at least ten lane edges, so
+  the wait only matters when the core clock stops during a lane reset.
+* ``section_emitter`` zeroes one byte fewer or one more past ``eg_bytes``. The
+  walker already writes zeros past the end of a section in its last row, so
+  that zeroing is redundant.
+* ``page_table`` answers a head-page query once just after a core reset. The
+  emitter is then waiting for a new message and ignores it.
+* ``header_walker`` holds a window word one cycle longer after the data mover
+  fails, which costs one core cycle and is not seen at the ports within the
+  line-rate envelope.
+
+The lines and branches that no run reaches are these:
+
+* ``header_walker`` waiting to issue a section error (too few bytes left for
+  a section header, a frame that ends in the section header, a bad PRB count
+  or method, or data past the message end), four branches. The wait
+  needs the error while the parser's previous operation is still held back
+  by the data mover. An error in a later section always finds that operation
+  passed on, and a first section that is too short is already refused by the
+  payload-size check on the transport header. The errors in a first section
+  right behind another message in the same frame, which the ``format`` run
+  sends, did not meet the mover busy, except for a bad word in the section
+  header.
+* ``section_emitter`` resolving a speculative row read when the first section
+  of a descriptor group takes one row, is not the fragment's last and has no
+  second section in its group (one branch, two lines). The walker starts a
+  new group only after a full one, so such a group never occurs.
+
 Not checked
 -----------
 
 * Scan shift and ``scan_out`` (tied low in the RTL).
 * Lane data launched off-centre, lane skew beyond half a lane period, and a
-  stopped lane clock.
+  stopped lane or core clock.
+* ``eg_first``, ``eg_last`` and the other ``eg_`` and ``sd_`` payload outputs
+  while their valid is low.
 * A configuration write while fragments are parsed, whose outcome the
   interface leaves open.
 * Behaviour whose outcome depends on timing the ports do not fix (see
@@ -301,6 +408,9 @@ Not checked
 * Whether the message that the emitter is sending counts as a completion
   queue entry in STATUS, which the interface does not say; either count is
   accepted.
+* Whether a frame whose start word the lanes disagree on while they
+  resynchronize is counted in FRAMES, FRAMES_DROPPED and RESYNCS, which the
+  interface leaves open. The bench only requires that the frame be lost whole.
 * Protocol-model cases whose first fragment decision falls within about six
   cycles before the scrubber's visit are the lookup race, so the open-fragment
   race is run only with the last fragment starting 24 to 54 cycles before the
@@ -308,4 +418,4 @@ Not checked
 * A message that starts inside the bad word after a message dropped for that
   word, where two rules of the interface disagree.
 * The exact counts of FRAMES, FRAMES_DROPPED, DROP_BAD_FRAME, RESYNCS and
-  LANE_OVERFLOWS around resets and overflows.
+  LANE_OVERFLOWS around resets and overflows, beyond the bounds above.
