@@ -71,7 +71,7 @@ $(BUILD)/cts_trial/$(TOP).odb: $(BUILD)/cts_trial/inputs.sha
 cts-trial: $(BUILD)/cts_trial/$(TOP).odb
 
 # clock trees, then repair at both corners
-.PHONY: cts groute route final signoff-route clean-layout
+.PHONY: cts groute route final views signoff-route clean-layout
 CLOCK_REPORT = REPORT_STAGE=$1 REPORT_CORNER=$2 $(call lay_out,flow/clock_report.tcl,$(BUILD)/$1/clocks_$2.log)
 $(eval $(call stamp,cts,$(BUILD)/place/$(TOP).def flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON)))
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
@@ -113,12 +113,30 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha
 	grep -hE '^(insertion|lane )' $(BUILD)/final/clocks_slow.log $(BUILD)/final/clocks_fast.log
 final: $(BUILD)/final/$(TOP).gds
 
+# hand-off views: LEF, a timing model for each corner, netlist, parasitics, the SDC of both modes and the
+# lane report, each timing view in a session of its own
+# The views are written from the constraints without their driving cells, which the model would
+# otherwise count into every arc.
+VIEWS := $(BUILD)/views
+$(eval $(call stamp,views,$(BUILD)/final/$(TOP).gds flow/views.tcl constraints/scan.sdc $(FLOW_COMMON)))
+$(VIEWS)/$(TOP)_slow.lib: $(VIEWS)/inputs.sha
+	for mode in func scan; do grep -v '^set_driving_cell' constraints/$$mode.sdc > $(VIEWS)/$$mode.sdc; done
+	for view in slow:func fast:func slow:scan; do \
+		VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} $(call lay_out,flow/views.tcl,$(VIEWS)/views_$${view%:*}_$${view#*:}.log); \
+	done
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(VIEWS)/
+	rm -f $(BUILD)/own-checks/lanes_slow.txt $(BUILD)/own-checks/lanes_fast.txt
+	$(MAKE) --no-print-directory own-lanes OWN_DB=$(BUILD)/final/$(TOP).odb || echo "the lane report shows a miss"
+	cp $(BUILD)/own-checks/lanes_slow.txt $(BUILD)/own-checks/lanes_fast.txt $(VIEWS)/
+	ls $(VIEWS)
+views: $(VIEWS)/$(TOP)_slow.lib
+
 # timing, clocks and layout checks of the routed design
 signoff-route: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks,placement,routing -j 8 --out $(BUILD)/signoff/route-check
 
 # whole sign-off and the project's own checks, from the sources to GDS
-signoff: $(BUILD)/final/$(TOP).gds
+signoff: $(BUILD)/final/$(TOP).gds views
 	status=0; signoff run signoff/$(TOP).toml -j 8 || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
@@ -162,7 +180,7 @@ model:
 
 # sign-off runs for continuous integration
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 ci-early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
 
