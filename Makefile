@@ -24,7 +24,7 @@ FUNC_SDC := constraints/func.sdc constraints/crossings.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: all synth floorplan place cts-trial equivalence model picture signoff check-floorplan check-floorplan-fails \
+.PHONY: all synth floorplan check-bumps place cts-trial equivalence model picture signoff check-floorplan check-floorplan-fails \
 	ci-function ci-early clean FORCE
 all: place
 
@@ -47,12 +47,20 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 synth: $(BUILD)/synth/$(TOP).v
 
 # floorplan, pins, taps, power grid and scan flops
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl
+# The sign-off's supply sources are the bumps on this floorplan's M9 straps. The list in the sign-off
+# configuration is generated here, and check-bumps fails when the committed copy differs.
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl flow/bump_sources.tcl
 $(eval $(call stamp,floorplan,$(BUILD)/synth/$(TOP).v $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON)))
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	$(call lay_out,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
 	grep -E '^(synthesised|die|utilisation|scan flops|[0-9]+ pins)' $(BUILD)/floorplan/floorplan.log
+	$(call lay_out,flow/bump_sources.tcl,$(BUILD)/floorplan/bump_sources.log)
+	grep -E '^(VDD|VSS): ' $(BUILD)/floorplan/bump_sources.log
 floorplan: $(BUILD)/floorplan/$(TOP).odb
+check-bumps: $(BUILD)/floorplan/$(TOP).odb
+	awk '/^sources\.VDD/ {found = 1} found' signoff/$(TOP).toml | diff -q - $(BUILD)/floorplan/bump_sources.toml > /dev/null \
+		|| { echo "the bump sources in signoff/$(TOP).toml differ from $(BUILD)/floorplan/bump_sources.toml"; exit 1; }
+	echo "the bump sources in signoff/$(TOP).toml match the floorplan"
 
 # port registers, global placement, scan chains and repair
 $(eval $(call stamp,place,$(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)))
@@ -136,7 +144,7 @@ signoff-route: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks,placement,routing -j 8 --out $(BUILD)/signoff/route-check
 
 # whole sign-off and the project's own checks, from the sources to GDS
-signoff: $(BUILD)/final/$(TOP).gds views
+signoff: $(BUILD)/final/$(TOP).gds views check-bumps
 	status=0; signoff run signoff/$(TOP).toml -j 8 || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 

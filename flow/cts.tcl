@@ -69,7 +69,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers 
 # The tree builder's lane trees reached 190 ps, above the 150 ps allowed, and a FIFO entry gate that
 # drives its 72 flops alone reached 250 ps, since the flops of one entry spread over the whole FIFO.
 # Each lane is rebuilt in three matched levels: a root buffer at the clock pin, then a trunk buffer
-# or an entry gate, then leaf buffers over compact groups of flops.
+# or an entry gate, then leaf buffers over compact groups of flops. Strong leaves of half an entry
+# each keep the gate's load small, since a gate that drove eight weak leaves was the slowest stage.
 proc tree_below {net buffers_name sinks_name} {
     upvar $buffers_name buffers $sinks_name sinks
     foreach iterm [$net getITerms] {

@@ -75,6 +75,54 @@ set band_top [expr {[um [$core yMin]] + $escape_band}]
 set band [create_blockage -region [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] $band_top] \
     -max_density $escape_density]
 
+# lane regions
+# A lane's entries, their gates, pointers and synchronizers stay in a region north of the lane's pins
+# during global placement. Left free, the entries spread along the band toward the merge, up to
+# 100 um from the lane clock pin, and the lane tree's gates and leaves drove wires that long.
+# The regions come off before legalisation, so the tree and repair buffers may stand in them.
+proc lane_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
+            lappend found $inst {*}[lane_registers [[$inst findITerm GCLK] getNet]]
+        } elseif {[string match BUF* [$master getName]]} {
+            lappend found {*}[lane_registers [[$inst findITerm Y] getNet]]
+        } elseif {[$master isSequential]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+set lane_pins [lmap lane {0 1 2 3} { [[lindex [[$block findBTerm rx_fclk$lane] getBPins] 0] getBBox] xCenter }]
+set lane_pitch [expr {([lindex $lane_pins end] - [lindex $lane_pins 0]) / 3}]
+set region_gap [expr {round($lane_region_gap * [$block getDbUnitsPerMicron])}]
+set region_bottom [expr {[$core yMin] + round($escape_band * [$block getDbUnitsPerMicron])}]
+set lane_regions {}
+foreach lane {0 1 2 3} {
+    set members {}
+    set area 0.0
+    foreach inst [lane_registers [[$block findBTerm rx_fclk$lane] getNet]] {
+        if {[string match "u_lane\\\[$lane\\\].u_capture.*" [plain_name $inst]]} continue
+        lappend members $inst
+        set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+    set left [expr {[lindex $lane_pins $lane] - $lane_pitch / 2 + $region_gap / 2}]
+    set right [expr {[lindex $lane_pins $lane] + $lane_pitch / 2 - $region_gap / 2}]
+    set rows [expr {int(ceil($area / $lane_region_density / [um [expr {$right - $left}]] / [um $row_height]))}]
+    set top [expr {$region_bottom + $rows * $row_height}]
+    set region [odb::dbRegion_create $block lane${lane}_region]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $left $region_bottom $right $top
+    set group [odb::dbGroup_create $region lane${lane}_group]
+    foreach inst $members { $group addInst $inst }
+    lappend lane_regions $region
+    puts [format "lane %d region %.1f to %.1f um by %.1f to %.1f um, %d registers and gates of %.0f um2" $lane \
+        [um $left] [um $right] [um $region_bottom] [um $top] [llength $members] $area]
+}
+
 # first placement
 set_routing_layers -signal $signal_layers
 global_placement -timing_driven -density $place_density
@@ -83,6 +131,10 @@ source flow/scan_stitch.tcl
 # placement with the chains
 global_placement -timing_driven -incremental -density $place_density
 odb::dbBlockage_destroy $band
+foreach region $lane_regions {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -49,21 +49,37 @@ set mesh_layers {M8 M9}
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.7}
 set strap_m7 {-width 0.544 -spacing 0.192 -pitch 25.0 -offset 12.5}
-set mesh_lower {-width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0}
-set mesh_upper {-width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0}
+# The mesh is fed only at the bumps. M9 at 12.5 um puts a strap of each rail wholly under every pad,
+# and M8 at 6.25 um feeds each macro's M7 straps at several points.
+set mesh_lower {-width 1.6 -spacing 1.525 -pitch 6.25 -offset 2.0}
+set mesh_upper {-width 1.6 -spacing 1.525 -pitch 12.5 -offset 1.0}
+set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.6}
+set macro_strap_m6 {-width 0.288 -spacing 0.096 -pitch 4.8 -offset 1.2}
+
+# supply bumps
+# Each rail has bumps 50 um apart, and the two rails alternate every 25 um along x. The lattice is
+# held to the die's lower left corner, as are the M9 straps, so the sources move only where the
+# outline gains or loses a column or row of bumps.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_origin {11.0 18.0}
 
 # placement
 set place_density 0.50
 set escape_band 6.0
 set port_register_reach 5.0
 set escape_density 35
+set lane_region_density 0.6
+set lane_region_gap 1.0
 
 # clock tree
 set clock_wire_layer M5
 set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx8_ASAP7_75t_L
-set clock_max_skew 60
+# The builder spends the skew it is allowed on timing. At 60 ps the routed core clock spread
+# reached 71 ps of the 80 ps target.
+set clock_max_skew 40
 
 # timing corners
 # The macros have a typical view only, which both corners read.
@@ -76,10 +92,10 @@ set port_buffer BUFx2_ASAP7_75t_L
 # lane clock trees
 set lane_root_buffer BUFx12f_ASAP7_75t_L
 set lane_trunk_buffer BUFx6f_ASAP7_75t_L
-set lane_leaf_buffer BUFx4f_ASAP7_75t_L
-set lane_leaf_size 24
-set lane_leaf_span 12
-set lane_gate_cell ICGx4_ASAP7_75t_L
+set lane_leaf_buffer BUFx12f_ASAP7_75t_L
+set lane_leaf_size 36
+set lane_leaf_span 20
+set lane_gate_cell ICGx5_ASAP7_75t_L
 
 # timing repair
 set setup_margin 0
