@@ -9,6 +9,7 @@ module frag_tracker (
   input  logic [5:0]  frag_head_page,
   output logic        frag_decision_valid,
   output logic        frag_admit,
+  output logic        frag_reserve_limited,
   output logic [2:0]  frag_drop_reason,
   input  logic        frag_end,
   input  logic        frag_end_ok,
@@ -34,7 +35,6 @@ module frag_tracker (
 
   output logic        evt_fragment,
   output logic        evt_drop_duplicate,
-  output logic        evt_drop_collision,
   output logic        evt_drop_no_page_reserve,
   output logic        evt_drop_timeout,
   output logic        evt_drop_late,
@@ -49,10 +49,12 @@ module frag_tracker (
     CONTEXT_COMPLETE = 2'd2
   } context_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     LOOKUP_IDLE,
-    LOOKUP_SAMPLE,
-    LOOKUP_READ
+    LOOKUP_MATCH,
+    LOOKUP_ENCODE,
+    LOOKUP_READ,
+    LOOKUP_DATA
   } lookup_stage_t;
 
   typedef enum logic [1:0] {
@@ -72,11 +74,33 @@ module frag_tracker (
   } context_t;
 
   localparam logic [2:0] DROP_DUPLICATE = 3'd1;
-  localparam logic [2:0] DROP_PAIR_FULL = 3'd2;
   localparam logic [2:0] DROP_RESERVE = 3'd3;
   localparam logic [2:0] DROP_COMPLETE = 3'd4;
 
   context_state_t state [256];
+
+  // key table
+  logic [63:0]   table_valid;
+  logic [23:0]   table_key [64];
+  logic [7:0]    table_context [64];
+  logic          table_insert;
+  logic [63:0]   table_remove;
+  logic          released_now;
+  logic          released;
+  logic [7:0]    released_context;
+
+  // free context and entry search
+  logic [255:0]  context_free;
+  logic [15:0]   group_free;
+  logic [3:0]    group_lowest [16];
+  logic [15:0]   group_free_seen;
+  logic [3:0]    group_lowest_seen [16];
+  logic [3:0]    lowest_group;
+  logic [7:0]    free_context;
+  logic [5:0]    lowest_entry;
+  logic          entry_found;
+  logic [5:0]    free_entry;
+  logic          free_entry_valid;
 
   // lookup
   lookup_stage_t lookup_stage;
@@ -84,13 +108,15 @@ module frag_tracker (
   logic [4:0]    lookup_subseq;
   logic          lookup_last;
   logic [5:0]    lookup_head;
-  logic [6:0]    lookup_pair;
   logic          lookup_bypass;
-  logic [1:0]    lookup_want;
-  logic [1:0]    lookup_read_previous;
-  context_t      lookup_data [2];
-  logic [7:0]    hash;
-  logic [1:0]    read_slot;
+  logic [63:0]   match;
+  logic [63:0]   match_live;
+  logic [7:0]    match_context;
+  logic          hit_valid;
+  logic [7:0]    hit_context;
+  logic          hit_live;
+  logic          hit_complete;
+  context_t      lookup_data;
 
   // fragment in flight
   logic          fragment_admitted;
@@ -117,14 +143,8 @@ module frag_tracker (
 
   // decision
   logic          decide;
-  logic          stall;
-  logic [1:0]    live;
-  context_t      slot_data [2];
-  logic [1:0]    hit;
-  logic          hit_slot;
-  logic          hit_complete;
+  logic          decide_hit;
   logic          hit_duplicate;
-  logic          free_slot;
   logic          reserve_ok;
   logic          admit;
   logic [2:0]    reason;
@@ -169,7 +189,6 @@ module frag_tracker (
   logic          output_load;
 
   assign open_valid = open_phase != OPEN_IDLE;
-  assign hash = frag_key[23:16] ^ frag_key[15:8] ^ frag_key[7:0];
 
   // lookup stages
   always_ff @(posedge clk) begin
@@ -178,7 +197,6 @@ module frag_tracker (
       lookup_subseq <= frag_subseq;
       lookup_last <= frag_last;
       lookup_head <= frag_head_page;
-      lookup_pair <= hash[7:1];
       lookup_bypass <= frag_subseq == 5'd0 && frag_last;
     end
   end
@@ -186,26 +204,57 @@ module frag_tracker (
   always_ff @(posedge clk) begin
     if (reset) begin
       lookup_stage <= LOOKUP_IDLE;
-      lookup_want <= 2'b00;
     end else if (frag_start) begin
-      lookup_stage <= LOOKUP_SAMPLE;
-    end else if (lookup_stage == LOOKUP_SAMPLE) begin
-      lookup_stage <= lookup_bypass ? LOOKUP_IDLE : LOOKUP_READ;
-      lookup_want[0] <= state[{lookup_pair, 1'b0}] != CONTEXT_FREE;
-      lookup_want[1] <= state[{lookup_pair, 1'b1}] != CONTEXT_FREE;
+      lookup_stage <= LOOKUP_MATCH;
+    end else if (lookup_stage == LOOKUP_MATCH) begin
+      lookup_stage <= lookup_bypass ? LOOKUP_IDLE : LOOKUP_ENCODE;
+    end else if (lookup_stage == LOOKUP_ENCODE) begin
+      lookup_stage <= LOOKUP_READ;
     end else if (decide) begin
       lookup_stage <= LOOKUP_IDLE;
     end else if (lookup_read) begin
-      lookup_want[read_slot[1]] <= 1'b0;
+      lookup_stage <= LOOKUP_DATA;
     end
+  end
+
+  // key compare
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 64; e++) begin
+      match[e] <= table_valid[e] && table_key[e] == lookup_key;
+    end
+  end
+
+  // hit encode
+  // The table never holds a key twice, so the contexts of the matching entries are simply ORed.
+  assign match_live = match & table_valid;
+
+  always_comb begin
+    match_context = '0;
+    for (int e = 0; e < 64; e++) begin
+      match_context = match_context | (match_live[e] ? table_context[e] : 8'd0);
+    end
+  end
+
+  // A hit becomes a miss when its context is freed. The encode does not see an entry cleared
+  // in its own cycle, so the hit is compared with the context freed in the previous cycle.
+  assign hit_live = hit_valid && !(released && released_context == hit_context)
+                    && !(open_phase == OPEN_RELEASE && open_slot == hit_context);
+
+  always_ff @(posedge clk) begin
+    if (lookup_stage == LOOKUP_ENCODE) begin
+      hit_valid <= |match_live;
+      hit_context <= match_context;
+    end else begin
+      hit_valid <= hit_live;
+    end
+    hit_complete <= state[hit_context] == CONTEXT_COMPLETE;
   end
 
   // context port, scrubber first, then end write, then lookup
   assign scrub_reserved = scrub_cycle == 4'd15;
   assign scrub_read = scrub_reserved && state[scrub_index] == CONTEXT_FILLING && !(open_valid && open_slot == scrub_index);
   assign end_write = open_phase == OPEN_WRITE && !scrub_read;
-  assign lookup_read = lookup_stage == LOOKUP_READ && lookup_want != 2'b00 && !scrub_read && open_phase != OPEN_WRITE;
-  assign read_slot = lookup_want[0] ? 2'b01 : 2'b10;
+  assign lookup_read = lookup_stage == LOOKUP_READ && hit_live && !scrub_read && open_phase != OPEN_WRITE;
   assign port_enable = scrub_read || end_write || lookup_read;
 
   always_comb begin
@@ -214,7 +263,7 @@ module frag_tracker (
     end else if (end_write) begin
       port_address = open_slot;
     end else begin
-      port_address = {lookup_pair, read_slot[1]};
+      port_address = hit_context;
     end
   end
 
@@ -238,51 +287,24 @@ module frag_tracker (
 
   assign read_context = {read_low[63:2], read_high[63:48]};
 
-  // read data, taken from the macro in the cycle after the read
   always_ff @(posedge clk) begin
-    if (reset) begin
-      lookup_read_previous <= 2'b00;
-    end else begin
-      lookup_read_previous <= lookup_read ? read_slot : 2'b00;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (lookup_read_previous[s]) begin
-        lookup_data[s] <= read_context;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      slot_data[s] = lookup_read_previous[s] ? read_context : lookup_data[s];
+    if (lookup_stage == LOOKUP_DATA) begin
+      lookup_data <= read_context;
     end
   end
 
   // decision
-  assign stall = scrub_pending && scrub_slot[7:1] == lookup_pair;
-  assign decide = lookup_stage == LOOKUP_READ && lookup_want == 2'b00 && !stall;
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      live[s] = state[{lookup_pair, 1'(s)}] != CONTEXT_FREE && !(open_phase == OPEN_RELEASE && open_slot == {lookup_pair, 1'(s)});
-      hit[s] = live[s] && slot_data[s].key == lookup_key;
-    end
-  end
-
-  assign hit_slot = !hit[0];
-  assign hit_complete = state[{lookup_pair, hit_slot}] == CONTEXT_COMPLETE;
-  assign hit_duplicate = slot_data[hit_slot].bitmap[lookup_subseq];
-  assign free_slot = live[0];
+  // a miss is decided in the cycle after the encode, a hit in the cycle after its read
+  assign decide = (lookup_stage == LOOKUP_READ && !hit_live) || lookup_stage == LOOKUP_DATA;
+  assign decide_hit = lookup_stage == LOOKUP_DATA && hit_live;
+  assign hit_duplicate = read_context.bitmap[lookup_subseq];
   assign reserve_ok = page_free_count > 7'd16;
 
   always_comb begin
     admit = 1'b0;
     allocate = 1'b0;
     reason = 3'd0;
-    if (hit != 2'b00) begin
+    if (decide_hit) begin
       if (hit_complete) begin
         reason = DROP_COMPLETE;
       end else if (hit_duplicate) begin
@@ -290,8 +312,6 @@ module frag_tracker (
       end else begin
         admit = 1'b1;
       end
-    end else if (live == 2'b11) begin
-      reason = DROP_PAIR_FULL;
     end else if (!reserve_ok) begin
       reason = DROP_RESERVE;
     end else begin
@@ -306,7 +326,7 @@ module frag_tracker (
       fragment_admitted <= 1'b0;
     end else begin
       frag_decision_valid <= 1'b0;
-      if (lookup_stage == LOOKUP_SAMPLE && lookup_bypass) begin
+      if (lookup_stage == LOOKUP_MATCH && lookup_bypass) begin
         frag_decision_valid <= 1'b1;
         fragment_admitted <= reserve_ok;
       end else if (decide) begin
@@ -319,12 +339,14 @@ module frag_tracker (
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_stage == LOOKUP_SAMPLE && lookup_bypass) begin
+    if (lookup_stage == LOOKUP_MATCH && lookup_bypass) begin
       frag_admit <= reserve_ok;
+      frag_reserve_limited <= 1'b1;
       frag_drop_reason <= reserve_ok ? 3'd0 : DROP_RESERVE;
       fragment_bypass <= 1'b1;
     end else if (decide) begin
       frag_admit <= admit;
+      frag_reserve_limited <= allocate;
       frag_drop_reason <= reason;
       fragment_bypass <= 1'b0;
     end
@@ -375,12 +397,12 @@ module frag_tracker (
     end
   end
 
-  // The admitted context stays in the lookup data registers until the
-  // fragment ends, and only its updated form is stored. This keeps the wide
-  // select off the macro read path of the decision.
+  // The admitted context stays in the lookup data register until the
+  // fragment ends, and only its updated form is stored. This keeps the
+  // context update off the macro read path of the decision.
   always_ff @(posedge clk) begin
     if (decide && admit) begin
-      open_slot <= {lookup_pair, hit != 2'b00 ? hit_slot : free_slot};
+      open_slot <= allocate ? free_context : hit_context;
       open_allocate <= allocate;
     end
     if (decide) begin
@@ -395,7 +417,7 @@ module frag_tracker (
     if (open_allocate) begin
       decided_context = '{key: lookup_key, bitmap: 32'd0, e_seen: 1'b0, last: 5'd0, head: 6'd0, stamp: open_stamp};
     end else begin
-      decided_context = lookup_data[open_slot[0]];
+      decided_context = lookup_data;
     end
   end
 
@@ -419,6 +441,126 @@ module frag_tracker (
       page_release_owner = {1'b0, scrub_slot};
     end
   end
+
+  // key table
+  // A new context enters the table at the commit that allocates it, and leaves it with the
+  // page_release that frees it.
+  assign table_insert = end_commit && !fragment_bypass && open_allocate;
+  assign released_now = page_release && !page_release_owner[8];
+
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      table_remove[e] = released_now && table_context[e] == page_release_owner[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 64; e++) begin
+      if (reset) begin
+        table_valid[e] <= 1'b0;
+      end else if (table_insert && free_entry == 6'(e)) begin
+        table_valid[e] <= 1'b1;
+      end else if (table_remove[e]) begin
+        table_valid[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 64; e++) begin
+      if (table_insert && free_entry == 6'(e)) begin
+        table_key[e] <= lookup_key;
+        table_context[e] <= open_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      released <= 1'b0;
+    end else begin
+      released <= released_now;
+    end
+    released_context <= page_release_owner[7:0];
+  end
+
+  // free entry, one cycle behind the table
+  always_comb begin
+    lowest_entry = '0;
+    entry_found = 1'b0;
+    for (int e = 63; e >= 0; e--) begin
+      if (!table_valid[e]) begin
+        lowest_entry = 6'(e);
+        entry_found = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_entry_valid <= 1'b0;
+    end else begin
+      free_entry_valid <= entry_found;
+    end
+    free_entry <= lowest_entry;
+  end
+
+  // free context, two cycles behind the state flops
+  // The next allocation comes at least three cycles after the commit that allocated, so the
+  // lag never hands out a context twice.
+  always_comb begin
+    for (int c = 0; c < 256; c++) begin
+      context_free[c] = state[c] == CONTEXT_FREE;
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_free[g] = |context_free[16*g +: 16];
+      group_lowest[g] = '0;
+      for (int c = 15; c >= 0; c--) begin
+        if (context_free[16*g + c]) begin
+          group_lowest[g] = 4'(c);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_free_seen <= group_free;
+    group_lowest_seen <= group_lowest;
+  end
+
+  always_comb begin
+    lowest_group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_free_seen[g]) begin
+        lowest_group = 4'(g);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_context <= {lowest_group, group_lowest_seen[lowest_group]};
+  end
+
+`ifndef SYNTHESIS
+  // key table checks
+  always_ff @(posedge clk) begin
+    if (!reset && table_insert) begin
+      assert (free_entry_valid && !table_valid[free_entry])
+        else $error("key table overflow");
+      for (int e = 0; e < 64; e++) begin
+        assert (!(table_valid[e] && table_key[e] == lookup_key))
+          else $error("key table holds key %06x twice", lookup_key);
+      end
+    end
+    if (!reset && decide && allocate) begin
+      assert (state[free_context] == CONTEXT_FREE)
+        else $error("context %0d allocated while live", free_context);
+    end
+  end
+`endif
 
   // context states
   always_ff @(posedge clk) begin
@@ -550,7 +692,6 @@ module frag_tracker (
     if (reset) begin
       evt_fragment <= 1'b0;
       evt_drop_duplicate <= 1'b0;
-      evt_drop_collision <= 1'b0;
       evt_drop_no_page_reserve <= 1'b0;
       evt_drop_timeout <= 1'b0;
       evt_drop_late <= 1'b0;
@@ -558,8 +699,7 @@ module frag_tracker (
     end else begin
       evt_fragment <= end_commit;
       evt_drop_duplicate <= decide && (reason == DROP_DUPLICATE || reason == DROP_COMPLETE);
-      evt_drop_collision <= decide && reason == DROP_PAIR_FULL;
-      evt_drop_no_page_reserve <= (decide && reason == DROP_RESERVE) || (lookup_stage == LOOKUP_SAMPLE && lookup_bypass && !reserve_ok);
+      evt_drop_no_page_reserve <= (decide && reason == DROP_RESERVE) || (lookup_stage == LOOKUP_MATCH && lookup_bypass && !reserve_ok);
       evt_drop_timeout <= scrub_free;
       evt_drop_late <= end_commit && !fragment_bypass && end_late;
       evt_message <= end_push;

@@ -10,7 +10,7 @@ module lane_fifo #(
   input  logic                   scan_en,
   input  logic                   pop,
   output logic                   nonempty,
-  output logic [71:0]            head_word,
+  output logic [76:0]            head_word,
   output logic [LEVEL_WIDTH-1:0] fill_level,
   output logic                   draining,
   output logic                   lane_core_reset
@@ -82,7 +82,10 @@ module lane_fifo #(
   logic                        word_arrives;
   logic                        write_enable;
   logic                        overflow;
-  logic [FIFO_DEPTH-1:0][71:0] entries;
+  logic                        frame_arrives;
+  logic [4:0]                  frame_count;
+  logic [4:0]                  word_frame;
+  logic [FIFO_DEPTH-1:0][76:0] entries;
 
   logic                        lane_running;
   logic                        lane_running_seen;
@@ -126,6 +129,12 @@ module lane_fifo #(
   // the frame stream
   assign write_enable = word_arrives && !full && !overflow_pending;
 
+  // frame count
+  // every start word that arrives advances the count, stored or dropped, so that the
+  // merge can tell which frame each lane holds after an overflow
+  assign frame_arrives = word_arrives && lane_word[65];
+  assign word_frame = frame_arrives ? frame_count + 1'b1 : frame_count;
+
   always_ff @(posedge lane_clk) begin
     if (lane_reset) begin
       lane_active <= 1'b0;
@@ -146,7 +155,9 @@ module lane_fifo #(
       write_index <= '0;
       write_address <= '0;
       write_gray <= '0;
+      frame_count <= '0;
     end else begin
+      frame_count <= word_frame;
       if (overflow) begin
         overflow_pending <= 1'b1;
       end else if (drained) begin
@@ -163,7 +174,7 @@ module lane_fifo #(
   // entries
   for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : entry
     logic entry_clk;
-    logic [71:0] entry_word;
+    logic [76:0] entry_word;
 
     clock_gate u_gate (
       .clk        (lane_clk),
@@ -173,7 +184,7 @@ module lane_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_word <= lane_word;
+      entry_word <= {word_frame, lane_word};
     end
 
     assign entries[slot] = entry_word;
@@ -239,7 +250,7 @@ module lane_fifo #(
   always_comb begin
     head_word = '0;
     for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
-      head_word = head_word | (entries[slot] & {72{read_slot[slot]}});
+      head_word = head_word | (entries[slot] & {77{read_slot[slot]}});
     end
   end
 

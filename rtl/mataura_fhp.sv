@@ -1,6 +1,6 @@
 module mataura_fhp #(
   parameter int FIFO_DEPTH = 12,
-  parameter int SCAN_CHAINS = 22
+  parameter int SCAN_CHAINS = 26
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
@@ -86,7 +86,7 @@ module mataura_fhp #(
   logic [3:0]                  lane_core_reset;
   logic [3:0]                  lane_pop;
   logic [3:0]                  lane_nonempty;
-  logic [3:0][71:0]            lane_head;
+  logic [3:0][76:0]            lane_head;
   logic [3:0][LEVEL_WIDTH-1:0] lane_level;
   logic [3:0]                  lane_draining;
 
@@ -119,6 +119,7 @@ module mataura_fhp #(
   logic [5:0]                  frag_head_page;
   logic                        frag_decision_valid;
   logic                        frag_admit;
+  logic                        frag_reserve_limited;
   logic [2:0]                  frag_drop_reason;
   logic                        frag_end;
   logic                        frag_end_ok;
@@ -190,7 +191,6 @@ module mataura_fhp #(
   logic                        evt_drop_no_page_walker;
   logic                        evt_fragment;
   logic                        evt_drop_duplicate;
-  logic                        evt_drop_collision;
   logic                        evt_drop_no_page_reserve;
   logic                        evt_drop_timeout;
   logic                        evt_drop_late;
@@ -312,6 +312,7 @@ module mataura_fhp #(
     .frag_head_page         (frag_head_page),
     .frag_decision_valid    (frag_decision_valid),
     .frag_admit             (frag_admit),
+    .frag_reserve_limited   (frag_reserve_limited),
     .frag_drop_reason       (frag_drop_reason),
     .frag_end               (frag_end),
     .frag_end_ok            (frag_end_ok),
@@ -337,6 +338,7 @@ module mataura_fhp #(
     .frag_head_page          (frag_head_page),
     .frag_decision_valid     (frag_decision_valid),
     .frag_admit              (frag_admit),
+    .frag_reserve_limited    (frag_reserve_limited),
     .frag_drop_reason        (frag_drop_reason),
     .frag_end                (frag_end),
     .frag_end_ok             (frag_end_ok),
@@ -358,7 +360,6 @@ module mataura_fhp #(
     .cfg_age_prescale        (cfg_age_prescale),
     .evt_fragment            (evt_fragment),
     .evt_drop_duplicate      (evt_drop_duplicate),
-    .evt_drop_collision      (evt_drop_collision),
     .evt_drop_no_page_reserve(evt_drop_no_page_reserve),
     .evt_drop_timeout        (evt_drop_timeout),
     .evt_drop_late           (evt_drop_late),
@@ -516,7 +517,6 @@ module mataura_fhp #(
     .evt_drop_no_page_walker (evt_drop_no_page_walker),
     .evt_fragment            (evt_fragment),
     .evt_drop_duplicate      (evt_drop_duplicate),
-    .evt_drop_collision      (evt_drop_collision),
     .evt_drop_no_page_reserve(evt_drop_no_page_reserve),
     .evt_drop_timeout        (evt_drop_timeout),
     .evt_drop_late           (evt_drop_late),

@@ -19,7 +19,6 @@ module reg_file (
   input  logic        evt_drop_no_page_walker,
   input  logic        evt_fragment,
   input  logic        evt_drop_duplicate,
-  input  logic        evt_drop_collision,
   input  logic        evt_drop_no_page_reserve,
   input  logic        evt_drop_timeout,
   input  logic        evt_drop_late,
@@ -38,7 +37,7 @@ module reg_file (
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4D46_4850;
-  localparam int COUNTERS = 14;
+  localparam int COUNTERS = 13;
 
   localparam logic [9:0] ADDRESS_ID = 10'h000;
   localparam logic [9:0] ADDRESS_CONTROL = 10'h001;
@@ -48,6 +47,7 @@ module reg_file (
   localparam logic [9:0] ADDRESS_AGE_PRESCALE = 10'h005;
   localparam logic [9:0] ADDRESS_STATUS = 10'h006;
   localparam logic [5:0] COUNTER_PAGE = 6'h01;
+  localparam logic [3:0] COUNTER_GAP = 4'h7;
 
   logic                       request_seen;
   logic                       ring_ready_seen;
@@ -57,7 +57,7 @@ module reg_file (
   logic                       perform;
   logic                       write_access;
 
-  logic [14:0]                event_seen;
+  logic [13:0]                event_seen;
   logic [6:0]                 free_pages;
   logic [6:0]                 queue_entries;
   logic [8:0]                 live_contexts;
@@ -67,6 +67,7 @@ module reg_file (
 
   logic                       counter_address;
   logic [3:0]                 counter_index;
+  logic [3:0]                 counter_offset [COUNTERS];
   logic [31:0]                read_value;
   logic                       known_address;
   logic                       read_only;
@@ -118,8 +119,16 @@ module reg_file (
   end
 
   // address decode
-  assign counter_address = reg_address[9:4] == COUNTER_PAGE && reg_address[3:0] < 4'(COUNTERS);
+  // Offset 7 has no counter and is an unknown address. The counters above it keep their
+  // offsets.
+  always_comb begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      counter_offset[index] = index < int'(COUNTER_GAP) ? 4'(index) : 4'(index + 1);
+    end
+  end
+
   assign counter_index = reg_address[3:0];
+  assign counter_address = reg_address[9:4] == COUNTER_PAGE && counter_index <= 4'(COUNTERS) && counter_index != COUNTER_GAP;
 
   always_comb begin
     read_value = '0;
@@ -154,7 +163,7 @@ module reg_file (
       default: begin
         known_address = counter_address;
         for (int index = 0; index < COUNTERS; index++) begin
-          if (counter_address && counter_index == 4'(index)) begin
+          if (counter_address && counter_index == counter_offset[index]) begin
             read_value = counter[index];
           end
         end
@@ -162,11 +171,11 @@ module reg_file (
     endcase
   end
 
+  // answer fields
+  // They are never reset. An acknowledge can still be crossing to the ring node when a core
+  // reset starts, and the node then takes these fields as the answer.
   always_ff @(posedge clk) begin
-    if (handshake_reset) begin
-      reg_read_data <= '0;
-      reg_error <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       reg_read_data <= (perform && !reg_write && known_address) ? read_value : 32'd0;
       reg_error <= !perform || !known_address || (reg_write && read_only);
     end
@@ -213,7 +222,7 @@ module reg_file (
       event_seen <= '0;
     end else begin
       event_seen <= {evt_drop_bad_frame, evt_section, evt_message, evt_drop_late, evt_drop_timeout,
-                     evt_drop_no_page_reserve, evt_drop_no_page_walker, evt_drop_collision,
+                     evt_drop_no_page_reserve, evt_drop_no_page_walker,
                      evt_drop_duplicate, evt_drop_format, evt_fragment, evt_resync,
                      evt_lane_overflow, evt_frame_dropped, evt_frame};
     end
@@ -234,18 +243,17 @@ module reg_file (
     increment[4] = {1'b0, event_seen[4]};
     increment[5] = {1'b0, event_seen[5]};
     increment[6] = {1'b0, event_seen[6]};
-    increment[7] = {1'b0, event_seen[7]};
-    increment[8] = {1'b0, event_seen[8]} + {1'b0, event_seen[9]};
+    increment[7] = {1'b0, event_seen[7]} + {1'b0, event_seen[8]};
+    increment[8] = {1'b0, event_seen[9]};
     increment[9] = {1'b0, event_seen[10]};
     increment[10] = {1'b0, event_seen[11]};
     increment[11] = {1'b0, event_seen[12]};
     increment[12] = {1'b0, event_seen[13]};
-    increment[13] = {1'b0, event_seen[14]};
   end
 
   // a clearing write and an event in one cycle leave the event counted
   for (genvar index = 0; index < COUNTERS; index++) begin : counter_bank
-    assign counter_clear[index] = write_access && counter_address && counter_index == 4'(index);
+    assign counter_clear[index] = write_access && counter_address && counter_index == counter_offset[index];
 
     always_ff @(posedge clk) begin
       if (reset) begin

@@ -17,6 +17,7 @@ module walker_row_writer (
   output logic         page_take_first,
   input  logic         page_free_valid,
   input  logic [5:0]   page_free_id,
+  input  logic [6:0]   page_free_count,
   output logic         page_close,
   output logic [5:0]   page_close_id,
   output logic [5:0]   page_close_next,
@@ -30,6 +31,7 @@ module walker_row_writer (
   output logic [5:0]   frag_head_page,
   input  logic         frag_decision_valid,
   input  logic         frag_admit,
+  input  logic         frag_reserve_limited,
   output logic         frag_end,
   output logic         frag_end_ok,
 
@@ -59,6 +61,7 @@ module walker_row_writer (
   logic [1:0]   state;
   logic         decided;
   logic         admitted;
+  logic         limited;
   logic         failed;
   logic [1:0]   fail_reason;
   logic [9:0]   frag_row;
@@ -75,6 +78,8 @@ module walker_row_writer (
 
   logic         decision_now;
   logic         admit_now;
+  logic         limited_now;
+  logic         reserve_room;
   logic         dead;
   logic [5:0]   page_now;
   logic         page_ready;
@@ -85,6 +90,7 @@ module walker_row_writer (
   logic         write_data;
   logic         write_first;
   logic         reserve;
+  logic         need_page;
   logic         request_page;
   logic         no_page;
   logic         add_slot;
@@ -105,6 +111,7 @@ module walker_row_writer (
   // further writes and takes.
   assign decision_now = decided || (state != STATE_IDLE && frag_decision_valid);
   assign admit_now = decided ? admitted : frag_admit;
+  assign limited_now = decided ? limited : frag_reserve_limited;
   assign dead = failed || (decision_now && !admit_now);
 
   // frag_end is raised in the cycle the decision is seen, once every row is written, and the
@@ -124,7 +131,7 @@ module walker_row_writer (
     write_data = 1'b0;
     write_first = 1'b0;
     reserve = 1'b0;
-    request_page = 1'b0;
+    need_page = 1'b0;
     add_slot = 1'b0;
     start_fragment = 1'b0;
     arm = 1'b0;
@@ -162,13 +169,13 @@ module walker_row_writer (
             op_pop = 1'b1;
           end else if (op_section_first && group_full) begin
             if (!page_ready) begin
-              request_page = 1'b1;
+              need_page = 1'b1;
             end else begin
               write_group = !first_group;
               reserve = 1'b1;
             end
           end else if (!page_ready) begin
-            request_page = 1'b1;
+            need_page = 1'b1;
           end else begin
             write_data = 1'b1;
             add_slot = op_section_last;
@@ -190,7 +197,13 @@ module walker_row_writer (
     endcase
   end
 
-  assign no_page = request_page && !page_free_valid;
+  // page requests
+  // A further page waits for the decision. A new context or a one-fragment message then takes it
+  // only if more than 16 pages stay free after the take. No take is in flight while a page is
+  // needed, so the count lacks only the pages freed in the previous cycle.
+  assign reserve_room = page_free_count > 7'd17;
+  assign request_page = need_page && decision_now && (reserve_room || !limited_now);
+  assign no_page = need_page && decision_now && (!page_free_valid || (limited_now && !reserve_room));
 
   // fragment state
   always_ff @(posedge clk) begin
@@ -198,6 +211,7 @@ module walker_row_writer (
       state <= STATE_IDLE;
       decided <= 1'b0;
       admitted <= 1'b0;
+      limited <= 1'b0;
       failed <= 1'b0;
       fail_reason <= 2'd0;
       frag_row <= 10'd0;
@@ -209,6 +223,7 @@ module walker_row_writer (
       if (state != STATE_IDLE && frag_decision_valid && !decided) begin
         decided <= 1'b1;
         admitted <= frag_admit;
+        limited <= frag_reserve_limited;
       end
 
       if (start_fragment) begin

@@ -41,7 +41,7 @@ module reset_x_tb;
   wire [11:0] eg_section;
   wire [15:0] ring_out_addr;
   wire [31:0] ring_out_data;
-  wire [21:0] scan_out;
+  wire [25:0] scan_out;
   wire sd_comp_present;
   wire sd_dir;
   wire sd_rb;

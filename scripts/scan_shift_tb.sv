@@ -2,7 +2,7 @@
 
 module scan_shift_tb;
 
-  localparam int Chains = 22;
+  localparam int Chains = 26;
   localparam int ShiftPeriod = 10000;
   localparam int PatternTail = 64;
 
