@@ -149,35 +149,44 @@ its share, and the SoC's own drop above the M9 straps adds to it.
 Hand-off views
 --------------
 
+``make views`` writes the views into ``build/views/`` from the final database.
+Each timing model is written in a session with its one corner loaded, because
+with both corners loaded the fast model took the slow clock-to-output delays.
+The constraints are read without their ``set_driving_cell`` lines, so the port
+driver is not counted into every arc and the top applies its own drivers.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 22 30 48
 
-   * - View
+   * - File
      - Corners or modes
      - Contents
-   * - GDS
+   * - ``mataura_fhp.gds``
      -
      - the routed block with cells and macros merged
-   * - LEF
+   * - ``mataura_fhp.lef``
      -
-     - outline, pins, routing obstructions on M1 to M7, power pins on M9
-   * - Liberty
-     - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
-     - timing model of the block, whose arcs through the SRAM macros are
-       estimates from their typical-only views
-   * - netlist
+     - outline, pins, and every layer in use blocked over the die
+   * - ``mataura_fhp_slow.lib``, ``mataura_fhp_fast.lib``
+     - SS (0.63 V, 100 C), FF (0.77 V, 0 C), ``func``
+     - timing model of the block from its extracted parasitics
+   * - ``mataura_fhp.v``
      -
-     - routed Verilog netlist with scan chains
-   * - SPEF
-     - SS, FF
+     - routed netlist with scan chains, without fill and tap cells
+   * - ``mataura_fhp.spef``
+     -
      - extracted parasitics of the routed block
-   * - SDC
+   * - ``mataura_fhp_func.sdc``, ``mataura_fhp_scan.sdc``
      - ``func``, ``scan``
-     - the block's constraints for each mode
-   * - lane report
+     - the block's constraints for each mode, written flat
+   * - ``lanes_slow.txt``, ``lanes_fast.txt``
      - SS, FF
-     - for each lane, the data-to-clock spread at the capture flops and the
-       setup and hold margin left in the 520 ps window
+     - for each lane, the forwarded-clock insertion, the data-minus-clock
+       spread at the capture flops and the setup and hold margin left in the
+       520 ps window
 
-The Makefile builds all views from a clean checkout. None has been built yet.
+The arcs through the SRAM macros rest on their typical-only views and are
+estimates. The timing model leaves out path exceptions given with ``-through``
+or ``-to``, such as the bound and hold exception on the scan outputs, so it
+can be tighter than the block at those pins.

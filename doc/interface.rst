@@ -166,7 +166,8 @@ edge, and outputs on a clock change only after its rising edge.
      - chain clock
      - scan chain outputs
 
-``SCAN_CHAINS`` is 22, fixed by the first synthesis. Chains 0 to 3 are
+``SCAN_CHAINS`` is 26, so that the core's flops fit in chains of at most 600.
+Chains 0 to 3 are
 clocked by ``rx_fclk0`` to ``rx_fclk3``, chain 4 by ``ring_clk`` and the others
 by ``core_clk``. The chains are stitched in the layout, so the RTL leaves
 ``scan_in`` unread and drives ``scan_out`` low.
@@ -236,10 +237,32 @@ lane, faster than the lanes fill, so no FIFO overflows during resynchronization
 while the walker accepts words.
 Frames discarded during resynchronization are not counted.
 
+Each lane also counts, modulo 32, the sof words presented on it while it
+accepts words, including words that it drops after an overflow. After a core
+reset or a reset of any lane, the lanes are paired by fill level as above, and
+the merge records how far each lane's count is from lane 0's. At every later
+resynchronization the lanes are paired only when, in addition, the four counts
+less the recorded differences are equal. When they differ, each lane whose
+count is 1 to 15 behind another lane's discards its sof word, and when no lane
+is ahead of the other three by at most 15, all four discard. A disagreement of
+paired lanes clears the recorded differences, which are then taken again at the
+next pairing by fill level. Once the lanes have been paired after a reset,
+frames lost on one lane by an overflow are dropped on all four, and no word of
+one frame is delivered together with a word of another frame on another lane.
+
+The fill levels cannot tell aligned lanes from lanes that are one single-word
+frame apart. Right after a reset, while every frame is one word long and of one
+length, the lanes can therefore be paired one frame apart, and such frames are
+delivered with the words of neighbouring frames on some lanes until a frame of
+another length shows the disagreement. The MAC can avoid this by sending a
+frame of two words or more after it resets a lane.
+
 A lane that finds its FIFO full drops that word and every later word of the
 lane until its FIFO has drained empty, so no gap is ever stored. The frame in
-progress is marked bad, and resynchronization starts. The merge also resynchronizes after a core
-reset and after any lane reset.
+progress is marked bad, and resynchronization starts. The lanes are paired
+again at a frame that starts on all four lanes after the overflowing lanes have
+drained, and the frames in between are dropped whole. The merge also
+resynchronizes after a core reset and after any lane reset.
 
 Frames that are in progress when resynchronization starts, or that start while
 any lane is in reset, may be lost. A frame is received when its first word is
@@ -431,27 +454,28 @@ sections another descriptor row and their data rows. A section takes
 is ``1 + ceil(max(0, n - 3) / 4)`` plus the data rows, and it takes
 ``ceil(rows / 16)`` pages. The buffer therefore holds at most 64 fragments.
 
-A fragment that opens a new context, and a one-fragment message, are admitted
-only while more than 16 pages are free at the admission decision. At the
-decision the fragment already holds its first page, so from an empty buffer
-the 48th single-page fragment that opens a context is dropped, while
-fragments of contexts already open can use the last 17 pages. A fragment that
-needs a page while none is free is dropped. Both cases are counted in
+A fragment that opens a new context, and a one-fragment message, are
+reserve-limited. A reserve-limited fragment is admitted only while more than 16
+pages are free at the admission decision, and it takes each further page only
+if more than 16 pages stay free after the take. At the decision the fragment
+already holds its first page, so from an empty buffer the 48th single-page
+fragment that opens a context is dropped. A fragment of a context already in
+progress can take any free page. A fragment that needs a page that it may not
+take, or that finds no free page, is dropped. All these cases are counted in
 DROP_NO_PAGE, and a dropped fragment returns all pages that it took.
 
 Contexts
 ~~~~~~~~
 
 A message in one fragment (subsequence ID 0 with E set) bypasses the context
-store. It is not looked up, so it is never a duplicate or a collision and
+store. It is not looked up, so it is never a duplicate and
 leaves any context with the same key unchanged.
 
-All other fragments are looked up among 256 contexts. The hash of its key is
-``h = PC_ID[15:8] ^ PC_ID[7:0] ^ SEQ_ID``, and the key may live in slot
-``{h[7:1], 0}`` or ``{h[7:1], 1}``. A slot that holds the key (state filling or
-complete) is used. Otherwise the lower-numbered free slot of the pair is
-allocated, subject to the page reserve above. If both slots hold other keys,
-the fragment is dropped and counted in DROP_COLLISION.
+All other fragments are looked up by key among the live contexts (filling or
+complete). A fragment whose key belongs to a live context uses that context.
+Otherwise it opens a new context, subject to the page reserve above. No
+fragment is dropped for lack of a context, since at most 64 contexts can be
+live. The context index is not visible at any port.
 
 A context records the arrival bitmap of subsequence IDs 0 to 31, whether E has
 been seen, the last subsequence ID (that of the most recent fragment with E
@@ -484,7 +508,7 @@ An age counter of 10 bits advances once every AGE_PRESCALE core cycles, where
 values below 16 act as 16. A context is stamped with the counter value when it
 is allocated. A filling context whose age ``(now - stamp) mod 1024`` exceeds
 TIMEOUT is freed with all its pages and counted in DROP_TIMEOUT. The scrubber
-visits each slot at least once every 4,096 core cycles. It skips a context
+visits each context at least once every 4,096 core cycles. It skips a context
 that a fragment is using at the time, and that context waits for the next
 visit. A context is therefore freed after its age first exceeds TIMEOUT, and
 within 4,096 core cycles of that unless a visit meets one of its fragments.
@@ -527,9 +551,6 @@ header, then the errors found later in the fragment.
    * - duplicate
      - fragment dropped
      - DROP_DUPLICATE
-   * - both slots hold other keys
-     - fragment dropped
-     - DROP_COLLISION
    * - page reserve, or no free page
      - fragment dropped
      - DROP_NO_PAGE
@@ -803,9 +824,6 @@ in the core cycle of the access.
    * - 0x016
      - DROP_DUPLICATE
      - duplicate fragments
-   * - 0x017
-     - DROP_COLLISION
-     - fragments whose slot pair held two other keys
    * - 0x018
      - DROP_NO_PAGE
      - fragments refused by the page reserve or short of pages
@@ -825,6 +843,9 @@ in the core cycle of the access.
      - DROP_BAD_FRAME
      - fragments dropped by a bad word
 
+Address 0x017 holds no counter and is answered with error, as any unknown
+address.
+
 A configuration write reaches the core a few core cycles after its packet
 arrives. A fragment whose start is parsed while the write is in flight may use
 either the old or the new value of CARRIER_PRBS and COMPRESSION. The same holds
@@ -834,10 +855,14 @@ AGE_PRESCALE are used as they change.
 Resets
 ------
 
-The reset inputs are active low and may be asserted at any time. A reset
-enters its domain asynchronously. It is released in each domain through a
-synchronizer of two flops and a hold-off of 8 cycles, so the domain leaves
-reset on the 11th or 12th rising edge of its clock after the input rises. A
+The reset inputs are active low and may be asserted at any time. Each domain
+takes its reset from a chain of two synchronizer flops and 8 of hold-off, which
+the input clears asynchronously, and a register behind it. A domain therefore
+enters reset on the first rising edge of its clock after the input falls, its
+registers are cleared on the second, and it leaves reset on the 11th or 12th
+rising edge of its clock after the input rises. A port is held as the table
+states when sampled at the third rising edge of its own clock after the input
+falls and at every later edge of the reset. A
 reset input must stay low for at least the minimum length in the table. The
 clock of a domain need not run during reset, but the domain does not leave
 reset until its clock has run for those edges.
@@ -855,7 +880,7 @@ reset until its clock has run for those edges.
      - every core register, context, page, queue, counter and configuration
        register, the write side of all lane FIFOs and the core side of the
        ring handshake
-     - ``eg_valid`` and ``sd_valid`` low from the second ``core_clk`` edge
+     - ``eg_valid`` and ``sd_valid`` low from the third ``core_clk`` edge
        after assertion, lane words discarded, ring requests for this node
        answered with error
    * - ``rx_rstN_n``
@@ -870,7 +895,8 @@ reset until its clock has run for those edges.
      - ``ring_out_valid`` low, arriving packets lost, other ports unaffected
 
 A core reset abandons a section part way through its beats. After the reset,
-nothing that arrived before it is sent.
+nothing that arrived before it is sent, and no lane word presented after
+``core_rst_n`` falls is delivered.
 
 After a reset input rises, the ports accept again as follows.
 
@@ -895,12 +921,17 @@ After a reset input rises, the ports accept again as follows.
        this node may be answered with error until the node has seen the core
        side of the handshake leave reset, and are served from the 15th edge.
 
-A request for this node that arrives while the core is in reset leaves one
-``ring_clk`` cycle later with done and error set. A request held when a core
-reset starts leaves with done and error set, or with its normal answer if the
-access finished first. Either way the registers hold their reset values after
-the reset, and no request that arrived before or during the reset is performed
-after it. A request held when a ring reset starts is lost, and a write in it
+The node sees a core reset through a synchronizer, within three ``ring_clk``
+cycles of the fall. A request for this node that arrives after that, while the
+core is in reset, leaves one ``ring_clk`` cycle later with done and error set.
+A request that arrives before the node has seen the reset is held as any
+other. A request held when a core reset starts, or taken before the node has
+seen it, leaves with done and error set, or with its normal answer if the
+access finished first. In both cases it leaves at most 8 ``ring_clk`` cycles
+after it arrived, plus one cycle for each passing packet that takes the output
+first, and a normal answer to a read carries the data read. Either way the
+registers hold their reset values after the reset, and no request that arrived
+before or during the reset is performed after it. A request held when a ring reset starts is lost, and a write in it
 may or may not have been performed.
 
 Contention and order
@@ -915,7 +946,7 @@ Contention and order
    * - buffer row write and row read on one bank in one cycle
      - the write goes first and the read is retried in the next cycle, seen at
        the ports only as throughput
-   * - two fragments on one context slot pair
+   * - two fragments with one key
      - decided in the order in which they arrive, and a fragment sees the
        result of all earlier ones, including a fragment that is still being
        written

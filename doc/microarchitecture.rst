@@ -29,14 +29,16 @@ Clocks, resets and memories
      - ``ring_rst_n``
      - ``ring_reset``
 
-Every reset input enters a ``reset_sync`` of its domain (asynchronous
-assertion, release after two synchronizer flops and a hold-off count). All other
-registers use a synchronous reset or none. Crossing resets are combined as
+Every reset input enters a ``reset_sync`` of its domain. The input clears a
+chain of ``HOLD_CYCLES`` + 1 flops asynchronously, each feeding only the next,
+and the domain's reset is a register behind the chain, so it is asserted on the
+first clock edge after the input falls and released on the 11th or 12th after
+it rises. All other registers use a synchronous reset or none. Crossing resets are combined as
 follows.
 
 * ``lane_reset[N]`` is asserted while ``rx_rstN_n`` is low or while
   ``core_reset`` is asserted (the core reset reaches the lane domain through
-  that lane's ``reset_sync``, with asynchronous assertion).
+  that lane's ``reset_sync``).
 * ``lane_core_reset[N]`` is asserted while ``core_reset`` is asserted, or while
   the lane side is in reset as seen through a ``sync_2ff`` of a lane-side
   "out of reset" flag. The core side therefore stays in reset while the lane
@@ -44,10 +46,10 @@ follows.
 * The ring side of the ring handshake is reset by ``ring_reset`` and the core
   side by ``core_reset`` or by ``ring_reset`` seen through a ``sync_2ff``.
 
-The lane side clears its write pointer only while it sees the core side of
-its FIFO in reset, through a ``sync_2ff``, and accepts words only after that.
-Any lane in ``lane_core_reset`` also resets the lane merge into
-resynchronization.
+The lane side clears its write pointer and frame count only while it sees
+the core side of its FIFO in reset, through a ``sync_2ff``, and accepts words
+only after that. Any lane in ``lane_core_reset`` also resets the lane merge
+into resynchronization and clears its frame offsets.
 
 The ten macros are used through two wrappers. Each wrapper has one port, a
 chip enable, a write enable and a registered read that appears one cycle after
@@ -162,7 +164,7 @@ Top-level ports
      - scan mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``SCAN_CHAINS`` (22)
+     - ``SCAN_CHAINS`` (26)
      - each chain's clock
 
 ``scan_out`` is tied low in the RTL and ``scan_in`` is unread there. Chains are
@@ -201,6 +203,55 @@ Within a frame, the four lanes carry the same valid, sof and eof in each word.
 
 Unit interfaces
 ---------------
+
+Lanes to merge
+~~~~~~~~~~~~~~
+
+Each ``lane_fifo`` entry holds 77 bits, the lane word in bits 71:0 and the
+lane's frame count in bits 76:72. The write side counts, modulo 32, every sof
+word that arrives while the lane accepts words, including a word that is
+dropped because the FIFO is full or draining after an overflow. The sof word
+carries the incremented count, and the other words of its frame carry the
+same value. The count is cleared with the write pointer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``lane_nonempty``
+     - 1 per lane
+     - the FIFO holds a word
+   * - ``lane_head``
+     - 77 per lane
+     - the word at the read pointer, valid while ``lane_nonempty`` is high
+   * - ``lane_level``
+     - 5 per lane (``FIFO_DEPTH`` 12)
+     - words between the synchronized write pointer and the read pointer
+   * - ``lane_draining``
+     - 1 per lane
+     - the write side drops words after an overflow, through a ``sync_2ff``
+   * - ``lane_core_reset``
+     - 1 per lane
+     - the core side of the FIFO is in reset
+   * - ``lane_pop``
+     - 1 per lane
+     - from the merge, advances the read pointer
+
+The merge registers each head's frame count less that lane's offset from lane
+0 (``frame_number``). The offsets are unknown after a core reset or any
+``lane_core_reset``. Until the next pairing they follow the heads, so the
+pairing by fill level captures them. Every later pairing also needs the four
+frame numbers to be equal. When they differ, a lane whose frame number is 1 to
+15 below another lane's discards its sof head. When no lane is ahead of the
+other three by 0 to 15 frames, all four discard. With the offsets unknown, a
+lane whose head is a whole one-word frame is taken to be behind.
+
+The frame numbers are a cycle old, and a discard decision taken from them is
+applied in the next cycle. Both are used only while every lane held the same
+head in the previous cycle (``fresh``). A pairing needs four fresh samples in a
+row, so the heads that it pairs are those that gave the frame numbers.
 
 Merge to walker
 ~~~~~~~~~~~~~~~
@@ -274,6 +325,15 @@ fragment.
      - 1
      - with ``page_close``: the page is the last of its fragment (``page_close_next`` is then unused)
 
+The head page is taken with ``frag_start``. A further page is requested only
+after the tracker's decision, and the walker stalls the fragment until then.
+When the decision has ``frag_reserve_limited`` set, the walker takes a further
+page only if ``page_free_count`` is above 17 in the request cycle, so that more
+than 16 pages stay free after the take. Otherwise the fragment fails with the
+no-page reason, as when ``page_free_valid`` is low. No take is in flight in the
+request cycle, so the count is exact except for pages freed in the previous
+cycle.
+
 Walker to tracker
 ~~~~~~~~~~~~~~~~~
 
@@ -317,9 +377,12 @@ commit and abort act in the ``frag_end`` cycle.
    * - ``frag_admit``
      - 1
      - with the decision: 1 admits, 0 drops the fragment
+   * - ``frag_reserve_limited``
+     - 1
+     - with an admission: the fragment opens a new context or is a one-fragment message, and its further pages are subject to the page reserve
    * - ``frag_drop_reason``
      - 3
-     - with a drop: 1 duplicate, 2 slot pair full, 3 page reserve, 4 context complete
+     - with a drop: 1 duplicate, 3 page reserve, 4 context complete
    * - ``frag_end``
      - 1
      - pulse, after the decision
@@ -508,10 +571,10 @@ document. Configuration outputs: ``cfg_enable``, ``cfg_carrier_prbs[8:0]``,
      - FRAMES, FRAMES_DROPPED, LANE_OVERFLOWS, RESYNCS
    * - ``evt_drop_format``, ``evt_drop_bad_frame``, ``evt_drop_no_page_walker``
      - ``header_walker``
-     - DROP_FORMAT, DROP_BAD_FRAME, DROP_NO_PAGE (page exhaustion while writing)
-   * - ``evt_fragment``, ``evt_drop_duplicate``, ``evt_drop_collision``, ``evt_drop_no_page_reserve``, ``evt_drop_timeout``, ``evt_drop_late``, ``evt_message``
+     - DROP_FORMAT, DROP_BAD_FRAME, DROP_NO_PAGE (no page, or the page reserve, while writing)
+   * - ``evt_fragment``, ``evt_drop_duplicate``, ``evt_drop_no_page_reserve``, ``evt_drop_timeout``, ``evt_drop_late``, ``evt_message``
      - ``frag_tracker``
-     - FRAGMENTS, DROP_DUPLICATE, DROP_COLLISION, DROP_NO_PAGE (admission reserve), DROP_TIMEOUT, DROP_LATE, MESSAGES
+     - FRAGMENTS, DROP_DUPLICATE, DROP_NO_PAGE (admission reserve), DROP_TIMEOUT, DROP_LATE, MESSAGES
    * - ``evt_section``
      - ``section_emitter``
      - SECTIONS

@@ -5,12 +5,19 @@ The fragment tracker keeps 256 message contexts in the two context macros
 (``u_context_low``, ``u_context_high``, one 128-bit context per address) and
 their 2-bit states (free, filling, complete) in flops. The macros have one port
 between them, so every cycle carries either one context read or one context
-write, and read data is registered one cycle after the access. A lookup reads
-the live slots of its pair (``{h[7:1],0}`` and ``{h[7:1],1}``), decides, and
-holds the updated context in the open-context register until the fragment ends
-and the end write has reached the macro. Release by the emitter and free by
-the scrubber change only the state flops, and free the context's pages with
-one ``page_release``.
+write, and read data is registered one cycle after the access.
+
+The key and context index of every live context are held in a key table of 64
+entries in flops (``table_valid``, ``table_key``, ``table_context``). Every live
+context holds at least one of the 64 pages, so 64 entries are always enough.
+A lookup compares its key with all entries at once, reads the matching
+context, decides, and holds the updated context in the open-context register
+until the fragment ends and the end write has reached the macro. A fragment
+that allocates takes the lowest-numbered free context and the lowest free
+entry, and its entry is written at the commit. Release by the emitter, late
+drop and free by the scrubber change only the state flops and the table, and
+free the context's pages with one ``page_release``, which also clears the
+table entry that holds the context.
 
 This section fixes the tracker's schedule cycle by cycle. The schedule was
 checked with two Murphi models in ``models/``, run by ``make -C models``.
@@ -28,69 +35,93 @@ cycles.
      - Action
    * - T
      - ``frag_key``, ``frag_subseq``, ``frag_last`` and ``frag_head_page`` are
-       registered with the hash ``h``. The walker takes the head page in the
-       same cycle.
+       registered. The walker takes the head page in the same cycle.
    * - T+1
-     - The state flops of both slots of the pair are sampled. A slot that is
-       not free is marked for reading. A one-fragment message (subsequence 0
-       with E set) is decided here from ``page_free_count``.
+     - The key is compared with the 64 table entries and the match vector is
+       registered. A one-fragment message (subsequence 0 with E set) is
+       decided here from ``page_free_count``.
    * - T+2
-     - The lower marked slot is read when the port is granted to the lookup.
+     - The match vector is masked with the entries still valid and encoded
+       into a hit flag and a context index.
    * - T+3
-     - Read data of the first slot is registered. The second marked slot is
-       read.
+     - A miss is decided. A hit reads its context when the port is granted
+       to the lookup.
    * - D
-     - The decision is made in the cycle after the last read, from the read
-       keys and the state flops as they are in cycle D.
+     - A hit is decided in the cycle after its read, from the read bitmap and
+       the state flop of the context.
    * - D+1
-     - ``frag_decision_valid`` is high with ``frag_admit`` and
-       ``frag_drop_reason``. The open-context register holds the admitted
-       context from this cycle.
+     - ``frag_decision_valid`` is high with ``frag_admit``,
+       ``frag_reserve_limited`` and ``frag_drop_reason``. The open-context
+       register holds the admitted context from this cycle.
 
-Without port conflicts ``frag_decision_valid`` is high in cycle T+3 when no
-slot of the pair is live, T+4 with one live slot and T+5 with two, and in T+2
-for a one-fragment message. Each of the following delays the decision by one
-cycle:
-
-* the end write of the previous fragment, which wins the port once,
-* the scrubber's reserved cycle, when it reads,
-* the scrubber's age compare on a slot of the pair in cycle D (see below).
-
-The end write delays a lookup only when the scrubber has taken T+1, and the
-scrubber's compare stalls only a lookup without reads. A lookup's reads end by
-T+4, so with one reserved cycle in 16 at most one reserved cycle falls inside
-it, and ``frag_decision_valid`` is never later than T+6. The contract's limit
-is T+8. The pipeline model, with one reserved cycle in 4, reaches T+7 and
-never T+8.
+Without port conflicts ``frag_decision_valid`` is high in cycle T+4 for a
+miss, T+5 for a hit and T+2 for a one-fragment message. The previous
+fragment's end write is done by E+2, and the next ``frag_start`` is at E or
+later, so the end write never meets a lookup read. Only the scrubber's
+reserved cycle, when it reads, can delay the read of a hit, by one cycle, and
+``frag_decision_valid`` is never later than T+6. The contract's limit is T+8.
+The pipeline model reaches T+6 and never T+7.
 
 The decision follows these rules in order:
 
-#. A slot is live if its state flop is not free in cycle D. A slot that was
-   sampled live at T+1 and has been freed since (release or scrubber) counts
-   as free. The slot of an open context whose late drop is waiting for the
-   page release port also counts as free.
-#. A live slot whose key equals ``frag_key`` is a hit. A complete hit drops
-   the fragment (context complete). A hit whose bitmap bit is already set
-   drops it (duplicate). Otherwise the fragment is admitted to that slot.
-#. Without a hit, the lower free slot is allocated if ``page_free_count`` is
-   above 16 in cycle D. The head page is already taken at that point, so it
-   is not counted. Without a free slot the fragment is dropped (slot pair
-   full), and without enough pages it is dropped (page reserve).
+#. A hit stays live until its context is freed. The hit is taken from the
+   table as it is at T+2, and the lookup then compares its context with the
+   context freed by ``page_release`` in each later cycle, one cycle late. A
+   hit on the context of an open late drop also counts as a miss.
+#. A complete hit drops the fragment (context complete). A hit whose bitmap
+   bit is already set drops it (duplicate). Otherwise the fragment is
+   admitted to that context.
+#. A miss allocates a context if ``page_free_count`` is above 16 in cycle D.
+   The head page is already taken at that point, so it is not counted.
+   Without enough pages the fragment is dropped (page reserve). There is no
+   other drop at the decision.
+
+A miss and a one-fragment message are reserve-limited, and
+``frag_reserve_limited`` tells the walker to keep the reserve for their
+further pages too.
+
+Key table and allocation
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Table
+   * - commit of an allocating fragment (cycle E)
+     - the lowest free entry takes ``{key, context}``, valid from E+1
+   * - ``page_release`` of a context (emitter, late drop or scrubber)
+     - the entry holding the context is cleared in the same cycle as the
+       state flop
+   * - completion
+     - no change, the entry stays until the emitter's release
+
+The lowest free entry is registered one cycle behind the table. The lowest
+free context is searched in two registered steps (16 groups of 16, then the
+group), so it is two cycles behind the state flops. The earliest decision
+after an allocating commit in cycle E is a miss in E+3, which already sees the
+context as filling, so the lag never hands out a context twice. A context
+freed in the last two cycles is not yet offered, which is allowed because the
+context index is not visible at any port.
+
+Simulation assertions in ``frag_tracker`` check at every insert that the
+chosen entry is free and that no valid entry holds the key, and at every
+allocation that the context is free.
 
 Port order
 ----------
 
 Each cycle the context port goes to the first of:
 
-#. the scrubber, in its reserved cycle, and only if the slot at its index is
-   filling and is not the open context,
+#. the scrubber, in its reserved cycle, and only if the context at its index
+   is filling and is not the open context,
 #. a pending end write,
-#. the lookup, lower slot first.
+#. the read of a live hit.
 
 A reserved cycle in which the scrubber does not read is used by the end write
-or the lookup. Because the end write is ahead of lookup reads and the next
-``frag_start`` never precedes the previous ``frag_end``, a lookup never reads
-a slot whose end write is still pending.
+or the lookup. A lookup never reads a context whose end write is still
+pending, since the end write is ahead of lookup reads and is done before a
+lookup can read.
 
 Fragment end
 ------------
@@ -107,8 +138,8 @@ in the same cycle as ``frag_decision_valid`` and later, and the next
      - After E
    * - admitted, ``frag_end_ok``, context still filling
      - ``page_commit`` with the context as owner. The open register takes the
-       updated context. An allocated slot's state flop becomes filling in
-       E+1.
+       updated context. An allocated context's state flop becomes filling,
+       and its table entry valid, in E+1.
      - End write in E+1, or in E+2 when E+1 is the scrubber's. The open
        register is cleared when the write is done.
    * - admitted, ``frag_end_ok``, context complete
@@ -144,7 +175,10 @@ at least two cycles apart. A message needs at least one descriptor row read
 and one data row read, so the emitter meets this without a stall, and it bounds
 the wait of a late drop for the release port to one cycle.
 
-The scrubber has a slot index and a cycle counter, both 0 after core reset.
+Every ``page_release`` with an owner below 256 also clears the table entry of
+that context, in the same cycle as the state flop.
+
+The scrubber has a context index and a cycle counter, both 0 after core reset.
 Its reserved cycle is every cycle in which the counter is 15, and the index
 advances by one in every reserved cycle, whether or not it reads.
 
@@ -154,13 +188,14 @@ advances by one in every reserved cycle, whether or not it reads.
    * - Cycle
      - Scrubber action
    * - S (reserved)
-     - Reads the slot at its index if the slot is filling and is not the open
+     - Reads the context at its index if it is filling and is not the open
        context.
    * - S+1
-     - Compares the age stamp. If it has expired, the slot is still filling
-       and not the open context, and neither the emitter nor a late drop uses
-       ``page_release`` in S+1, it issues ``page_release`` and the state flop
-       becomes free in S+2. Otherwise the slot is left for the next sweep.
+     - Compares the age stamp. If it has expired, the context is still
+       filling and not the open context, and neither the emitter nor a late
+       drop uses ``page_release`` in S+1, it issues ``page_release``, and the
+       state flop and the table entry are free in S+2. Otherwise the context
+       is left for the next sweep.
 
 The ``page_release`` port is therefore shared in the order emitter, late drop,
 scrubber.
@@ -174,22 +209,25 @@ Bypasses and compares
    * - Compare
      - Where
      - Action
-   * - decision slot against the scrubber's slot in its age compare cycle
-     - decision, cycle D
-     - the decision waits one cycle, then reads the state flops again
-   * - scrubber slot against the open register
+   * - hit context against the context freed in the previous cycle (the
+       scrubber's context in flight, a release or a late drop)
+     - from T+3 to D
+     - the hit becomes a miss
+   * - match vector against the valid entries
+     - encode, T+2
+     - an entry cleared since T+1 does not hit
+   * - scrubber context against the open register
      - scrubber, cycles S and S+1
-     - the scrubber skips the slot
-   * - decision slot against the open register in a late drop
-     - decision, cycle D
-     - the slot counts as free
-   * - decision against the state flops in cycle D
-     - decision
-     - a slot freed since T+1 counts as free
+     - the scrubber skips the context
+   * - hit context against the open register in a late drop
+     - from T+3 to D
+     - the hit becomes a miss
 
 The open register is valid from D+1 until its end write is done, its late drop
 has released its pages, or the fragment is aborted or completes at E. The
-scrubber must skip the slot for that whole time, not only until ``frag_end``.
+scrubber must skip the context for that whole time, not only until
+``frag_end``. A late drop releases its pages by E+2, before any lookup reads,
+so the last compare never acts in the present schedule.
 
 Models
 ------
@@ -200,19 +238,20 @@ Models
    * - Model
      - Size
      - States
-     - Time (2 threads)
+     - Time (1 thread)
      - Result
    * - ``messages.m``
-     - 3 keys in one slot pair, subsequences 0 to 2, 4 pages, up to 2 pages
-       per fragment, reserve 1 page, queue of 4
-     - 199,108
-     - 12 s
+     - 3 keys, 4 contexts, subsequences 0 to 2, 4 pages, up to 2 pages per
+       fragment, reserve 1 page, queue of 4
+     - 27,028
+     - 2 s
      - no error, drain property proved
    * - ``tracker_pipeline.m``
-     - 3 keys in one slot pair, subsequences 0 to 2, 3 pages, 1 page per
-       fragment, reserve 0 pages, scrubber one cycle in 4, queue of 3
-     - 1,071,088
-     - 143 s
+     - 3 keys, 3 contexts, key table of 2 entries, subsequences 0 to 2, 2
+       pages, 1 page per fragment, reserve 0 pages, scrubber one cycle in 4,
+       queue of 2
+     - 135,360
+     - 24 s
      - no error, drain property proved
 
 In both models key 2 is a one-fragment message, and the other keys send their
@@ -221,21 +260,51 @@ subsequence 2). Fragments are sent in any order and any number of times.
 Timeouts can fire in any cycle in which the scrubber compares.
 
 ``messages.m`` treats a fragment's start, pages, bad word and end, the
-scrubber, and the emitter's steps as atomic events. It checks that every page
-is free, open to the fragment in progress, or filled and owned by a live
-context or a queued one-fragment message of the same allocation, that a filling
-context's bitmap equals the subsequences of its pages, that every fragment has
-one head page, that every complete context is queued exactly once, and that the
-emitter finds each subsequence from 0 to the last exactly once, of the current
-allocation, in order. A page of an earlier allocation of the slot is an error.
+scrubber, and the emitter's steps as atomic events. A fragment takes its head
+page at its start and is decided on the pages left free. A fragment that finds
+no page for its head changes nothing and is not modelled. The lookup searches
+the live contexts for the fragment's key, as the key table does, and a miss
+opens the lowest-numbered free context. A miss and a one-fragment message are
+admitted only while more than the reserve is free, and take a further page
+only while more than the reserve stays free after the take. A fragment of a
+filling context takes any free page.
+
+The model checks that every page is free, open to the fragment in progress, or
+filled and owned by a live context or a queued one-fragment message of the
+same allocation, that a filling context's bitmap equals the subsequences of its
+pages, that every fragment has one head page, that every complete context is
+queued exactly once, and that the emitter finds each subsequence from 0 to the
+last exactly once, of the current allocation, in order. A page of an earlier
+allocation of the context is an error. It also checks that every live context
+holds a page, which bounds the live contexts and the key table by the pages,
+that more than the reserve is free whenever a reserve-limited fragment holds
+pages, and that a miss always finds a free context.
+
+The sizes of ``messages.m`` are the smallest at which requests meet. Four
+contexts for four pages let a miss find a free context without help from the
+reserve, as 256 contexts do for 64 pages. Fragments of up to 2 pages make the
+rule on further pages act. A reserve of 1 page then leaves at least 2 pages
+free behind a reserve-limited fragment, enough for one fragment of a message
+in progress, as the 17 pages left in the design cover the 15 of the largest
+continuing fragment. With 4 pages a miss is admitted only while at most one
+page is held elsewhere, so at most two contexts are live and contexts 2 and 3
+stay free (with 2 contexts the model explores the same 27,028 states).
+Three keys are one more than the live contexts, so a third message meets two
+live ones and is dropped by the reserve, never for lack of a context.
 
 ``tracker_pipeline.m`` advances one core cycle per rule, with the walker's
 ``frag_start`` and ``frag_end``, the scrubber's age result and the emitter's
 release as inputs. It checks the same ownership and bitmap properties against
-the macro, the open register and the state flops, and fails on a decision later
-than T+8, an open register still busy at a decision, a context freed under its
-fragment, a scrubber compare on stale data and an emitter that would wait for a
-page that is not there.
+the macro, the open register and the state flops, checks that the key table
+holds exactly the live contexts with their keys, and fails on a decision later
+than T+8, an open register still busy at a decision, a decision on a hit whose
+context is free, an allocation of a live context, a table insert without a
+free entry or with a key already present, a context freed under its fragment,
+a scrubber compare on stale data and an emitter that would wait for a page
+that is not there. Its table is smaller than its set of contexts, as in the
+design, and as in the design the pages bound the live contexts to the table
+size, so the lowest free context and the lowest free entry differ after
+contexts have been freed out of order.
 
 In both models, the property that all pages and contexts return to free is a
 liveness property: from every reachable state such a state must be reachable.
@@ -245,24 +314,35 @@ Limits of the models
 
 * ``messages.m`` has no timing. The port, the open register and the release
   port are covered only by ``tracker_pipeline.m``.
-* ``tracker_pipeline.m`` gives every fragment one page, has 3 pages and no
-  page reserve, because 4 pages ran past five minutes. Multi-page fragments
-  and the reserve are covered only by ``messages.m``.
+* ``tracker_pipeline.m`` gives every fragment one page, has 2 pages and no
+  page reserve. Multi-page fragments and the reserve, at the decision and on
+  further pages, are covered only by ``messages.m``.
+* ``messages.m`` has no key table. Its search of the live contexts stands for
+  the table, whose entries, insert and clearing are checked only by
+  ``tracker_pipeline.m``.
+* In ``messages.m`` a reserve-limited fragment is not admitted beside two
+  live contexts, and takes a second page only from an empty buffer, so a
+  further page granted while another message holds pages is not reached. With
+  5 pages and 5 contexts it is reached, and that model explores 3,588,464
+  states in 223 s on 2 threads without an error, too close to the five-minute
+  limit to be kept.
+* ``messages.m`` counts free pages exactly at each decision and take. The
+  design's ``page_free_count`` can miss pages freed in the previous cycle,
+  which only refuses more fragments.
 * Neither model has the age counter. A timeout can fire at any compare, so
   the wrap of the 10-bit stamp and the sweep bound are not checked, and the
   drain property holds partly because timeouts always free contexts. Progress
   without timeouts (the purpose of the page reserve) is not checked.
-* The pipeline model has one slot pair, so the pair compares cover every slot.
-* The scrubber's period is 4 in the model, not 16. The T+6 bound for a period
-  of 16 is derived above, not checked. With the model's limit set to T+6 it
-  fails, and with T+7 it passes.
-* At this size the lookup never reaches a slot with a pending write or a late
-  drop that waits for the release port, so the two open register compares are
-  not exercised. With lookup reads placed ahead of the end write and the
-  compare removed, the model explored about the same 1.07 million states
-  without a safety error (that run was stopped before its liveness check
-  ended). The RTL has no read-data bypass for a pending write, since the end
-  write always wins the port ahead of a lookup read.
+* The key table has 2 entries and the model 3 contexts and 2 pages, so a
+  full table is reached but never overflows unless the page bound fails.
+  Table sizes that the pages do not bound are not checked.
+* The scrubber's period is 4 in the model, not 16. A hit's read still meets at
+  most one reserved cycle, so the T+6 bound holds for both periods. With the
+  model's limit set to T+6 it passes, and with T+5 it fails.
+* The lookup never reaches a context with a pending write or a late drop that
+  waits for the release port, so the open register compare and the port
+  order of end write before lookup are not exercised. With either removed
+  the model explores the same 135,360 states without an error.
 * The emitter is abstracted to taking a queue entry and releasing it one or
   more cycles later. Row reads, the page match and the skid buffers are not
   modelled.
@@ -278,8 +358,12 @@ for the model and the RTL.
 
 #. The context port order is scrubber (when it reads), end write, lookup.
 #. The decision uses the state flops of cycle D, not the sample of T+1.
-#. The lookup's compare against the scrubber's context in flight stalls the
-   decision while the scrubber compares the age of a slot of its pair.
+#. The hit is taken from the table of cycle T+2, and the lookup compares its
+   context with the context freed in each later cycle, which covers the
+   scrubber's context in flight. The table entry is cleared with the state
+   flop, not later.
+#. A new context takes the lowest free context and the lowest free entry as
+   registered two and one cycles earlier.
 #. The open register stays valid until its end write is done, and the
    scrubber skips it at both its read and its compare.
 #. A completing or late message writes no context.
@@ -298,15 +382,15 @@ Counterexamples
 
    * - Model and change
      - Failure
-   * - ``tracker_pipeline.m`` without the scrubber compare at the decision
-     - a filling context is read by the scrubber in its reserved cycle while a
-       lookup for the same key reads it, the decision admits a hit, and the
-       scrubber frees the slot in its compare cycle; the fragment end then
-       finds its context freed (R13)
+   * - ``tracker_pipeline.m`` without the compare of the hit against the
+       context freed in the previous cycle
+     - a lookup encodes a hit on a filling context, the scrubber frees that
+       context in its compare cycle after the encode, and the decision takes
+       a hit on a free context
    * - ``tracker_pipeline.m`` with the scrubber not skipping the open context
-     - a fragment allocates a slot, and the scrubber's reserved cycle falls in
-       E+1 before the end write, so the scrubber compares the age stamp of the
-       slot's previous occupant
+     - a fragment allocates a context, and the scrubber's reserved cycle falls
+       in E+1 before the end write, so the scrubber compares the age stamp of
+       the context's previous occupant
    * - ``messages.m`` with the scrubber not skipping the open context
      - the context is freed while its fragment is being written, and the end
        commits pages to a free context
@@ -316,18 +400,24 @@ Counterexamples
    * - ``messages.m`` with no late drop and a release that frees only pages of
        subsequences 0 to the last
      - the late page leaks, owned by a context that is free
+   * - ``messages.m`` without the reserve on further pages
+     - key 0 opens a context on one page, then a fragment of key 1 is
+       admitted with 2 pages free after its head page and takes a second,
+       which leaves 1 page, too few for the next two-page fragment of key 0
 
-``make -C models`` runs both models and then the two pipeline changes above,
-which must fail with their messages. Without the late drop but with release by
+``make -C models`` runs both models, then the two pipeline changes above and
+``messages.m`` without the reserve on further pages, each of which must fail
+with its own message. Without the late drop but with release by
 owner match, ``messages.m`` finds no error, because the late page is freed
 with the message. The late drop decides only whether the message is emitted.
 
 Bench tests
 -----------
 
-The keys below share the slot pair ``0x10`` and ``0x11``: A is PC_ID 0x0000,
-SEQ_ID 0x10 (h = 0x10), B is PC_ID 0x0001, SEQ_ID 0x10 (h = 0x11), C is PC_ID
-0x0000, SEQ_ID 0x11 (h = 0x11). A fragment is written A.s for subsequence s,
+The keys below are A (PC_ID 0x0000, SEQ_ID 0x10), B (PC_ID 0x0001, SEQ_ID
+0x10) and C (PC_ID 0x0000, SEQ_ID 0x11). The first context allocated after a
+drain is context 0, which the scrubber visits in its reserved cycles with index
+0. A fragment is written A.s for subsequence s,
 and A.sE when E is set. Each test runs with ``eg_ready`` and ``sd_ready`` high
 and ends when STATUS shows 64 free pages, 0 queue entries and 0 live contexts,
 which must happen within two scrubber sweeps (8,192 cycles) after the timeout.
@@ -341,15 +431,15 @@ which must happen within two scrubber sweeps (8,192 cycles) after the timeout.
    * - scrubber against lookup
      - TIMEOUT 2, AGE_PRESCALE 16. A.0 alone, then A.1E timed so that its
        ``frag_start`` falls at each offset from 16 cycles before to 16 cycles
-       after the reserved cycle that visits slot 0x10 once A has expired, one
+       after the reserved cycle that visits context 0 once A has expired, one
        run per offset.
      - Either A is sent whole (both fragments in subsequence order) with
        DROP_TIMEOUT 0, or DROP_TIMEOUT counts A, nothing of A is sent, and
        A.1E opens a new context that also times out. Every run drains.
    * - scrubber against a pending end write
-     - TIMEOUT 4, AGE_PRESCALE 16. B.0 at slot 0x10 is left to time out. Then
-       A.0 allocates slot 0x10 with its ``frag_end`` at each offset from 0 to
-       16 cycles before the reserved cycle of slot 0x10, one run per offset,
+     - TIMEOUT 4, AGE_PRESCALE 16. B.0 at context 0 is left to time out. Then
+       A.0 allocates context 0 with its ``frag_end`` at each offset from 0 to
+       16 cycles before the reserved cycle of context 0, one run per offset,
        and A.1E follows 100 cycles later.
      - A is sent whole, DROP_TIMEOUT is 1 (B only), and every run drains.
    * - scrubber against an open fragment
@@ -364,6 +454,12 @@ which must happen within two scrubber sweeps (8,192 cycles) after the timeout.
        data.
      - DROP_LATE 1 and nothing of the first A is sent. The second A is sent
        whole, with its own data only. Every run drains.
-   * - collision
-     - A.0, B.0, C.0, then A.1E and B.1E.
-     - DROP_COLLISION 1. A and B are sent whole, in completion order.
+   * - three keys of one former slot pair
+     - A.0, B.0, C.0, then A.1E, B.1E and C.1E.
+     - No fragment is dropped. A, B and C are sent whole, in completion
+       order.
+
+The counterexample of the reserve on further pages is the testbench's
+``reserve`` run (Verification, Runs). Three 15-page fragments that open
+contexts leave 19 pages free, the fourth is dropped at its third page, and the
+continuing fragment of the first message then finds its 15 pages.

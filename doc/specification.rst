@@ -40,12 +40,12 @@ the egress pins.
    * - ``lane_fifo``
      - 4
      - dual-clock FIFO with Gray pointers through two-flop synchronizers,
-       overflow detection
-     - ``FIFO_DEPTH`` x 72 flops, one clock gate per entry
+       overflow detection and a 5-bit frame count stored with each word
+     - ``FIFO_DEPTH`` x 77 flops, one clock gate per entry
    * - ``lane_merge``
      - 1
      - pops the four FIFOs together, checks lane agreement and fill spread,
-       resynchronizes
+       resynchronizes by fill level and frame count
      -
    * - ``header_walker``
      - 1
@@ -154,10 +154,14 @@ Resets
 ------
 
 Each reset input enters a ``reset_sync`` in each domain that it clears. The
-synchronizer asserts its output asynchronously and releases it after two
-synchronizer flops and a hold-off count of 8 cycles of its own clock. All other
-registers use a synchronous reset or none, because ASAP7 has no scan flop with
-an asynchronous reset. A reset that clears one side of a crossing clears the
+input clears a chain of nine flops asynchronously, and the domain's reset is
+a tenth register behind the last of them (two synchronizer stages and eight of
+hold-off in all). The domain therefore enters reset on the first edge of its own clock
+after the input falls and leaves it on the 11th or 12th edge after the input rises, so
+no register outside the chain sees the raw input and every register of the
+domain sees its reset change on a clock edge. All other registers use a
+synchronous reset or none, because ASAP7 has no scan flop with an asynchronous
+reset. A reset that clears one side of a crossing clears the
 other side too, and neither side leaves reset before the other side has
 confirmed its own reset through a ``sync_2ff``. A lane clock that stops during
 a reset therefore holds the core side of its FIFO in reset until the clock
@@ -173,14 +177,15 @@ wait for an acknowledge that never comes.
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-Assertion is asynchronous, and each register with a reset clears on the
-first edge of its clock inside the reset. The hold-off keeps each domain in
-reset for at least 10 cycles of its own clock after the input rises, longer
-than any synchronizer chain in the block (two or three flops), so each
-handshake has settled on both sides before either side leaves reset. The input
-itself only needs to be seen by the asynchronous set of the synchronizer flops,
-and 4 cycles of the slowest clock that the reset clears is a wide margin for
-that.
+The domain's reset is asserted on the first edge of its clock after the input
+falls, and each register with a reset clears on the second. The hold-off keeps
+each domain in reset for at least 10 cycles of its own clock after the input
+rises, longer than any synchronizer chain in the block (two or three flops), so
+each handshake has settled on both sides before either side leaves reset. The
+input itself only needs to be seen by the asynchronous clear of the chain, and
+4 cycles of the slowest clock that the reset clears is a wide margin for that.
+A clock that is stopped when its reset input falls puts its domain into reset
+at its first edge after it restarts.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +319,8 @@ entries occupied by the pointer round trip, the minimum depth is 5 + 3 = 8
 entries. If the tracker meets its planned decision latency of 4 cycles, the
 stall falls to about 4 ns and the minimum to 7. A depth of 8 absorbs 3 to 4
 entries, 7 to 9 ns of core stall, and a depth of 6 only 1 to 2 entries. Each
-entry beyond 8 costs 4 x 72 = 288 flops.
+entry beyond 8 costs 4 x 77 = 308 flops (the cell counts below were measured
+with entries of 72 bits, before the frame count).
 
 ``FIFO_DEPTH`` is 12. The first synthesis gave 44,154, 45,388, 46,327 and
 47,976 cells at depths 6, 8, 10 and 12, and the depth is the one that comes
@@ -348,22 +354,43 @@ the continuous spread check finds it within one lane period.
 The lane clock insertion limit of 150 ps is thus also a condition of
 resynchronization, not only of capture timing.
 
+The fill levels cannot separate an aligned lane from one that is a one-word
+frame ahead, nor from one that an overflow inside the skew has left a two-word
+frame ahead with a spread of one. Each lane therefore counts, modulo 32, the
+sof words that arrive on it, stored or dropped, and stores the count with every
+word of the frame. At the first pairing after a core or lane reset the merge
+records each lane's count offset from lane 0, and every later pairing needs the
+four counts less their offsets to be equal. With 12 entries the heads of the
+four lanes stay within 13 frames of each other, inside the 15-frame window in
+which the merge decides which lanes are behind. The first pairing after a reset
+still rests on the fill levels alone, so it can go one frame wrong while every
+frame is one word long and of one length. A disagreement of the paired lanes
+then clears the offsets, and the next pairing takes them again.
+
 Reassembly sizes
 ----------------
 
 The buffer holds 32 KB as 64 pages of 16 rows of 32 bytes. Each fragment starts
 on a fresh page, so at most 64 fragments are held, and the completion queue has
-64 entries, one per page, which cannot overflow. The 256 contexts keep the hash
-sparse, and most are not in use at any one time.
+64 entries, one per page, which cannot overflow. At most 64 contexts are live
+at once, because each holds at least one page, so the tracker keeps their keys
+in a table of 64 entries that is searched in parallel. Any key can therefore
+open a context while a page is free, and most of the 256 contexts are free at
+any one time.
 
-A fragment that opens a context is admitted only while more than 16 pages are
-free. The reserve lets at least 16 single-page fragments of messages already
-in progress complete after new messages are refused. A continuing fragment
-longer than the reserve (a 9,000-byte fragment needs 18 pages or more) can
-still be dropped when the buffer is nearly full.
+A fragment that opens a context, and a one-fragment message, are admitted only
+while more than 16 pages are free, and take each further page only if more
+than 16 pages stay free after the take. The reserve is kept whole while such a
+fragment is written, so a fragment that opens a context cannot use up the pages
+that messages already in progress need. The largest section, 273 PRBs at 9 bits
+with its parameter byte (7,644 bytes in 239 data rows and one descriptor row),
+needs 15 pages, so a continuing fragment of one such section always finds its
+pages. A continuing fragment longer than the reserve (a 9,000-byte fragment of
+several sections needs 18 pages or more) can still be dropped when the buffer
+is nearly full, and its message then waits for the timeout.
 
 The age counter has 10 bits and advances at most once every 16 core cycles. The
-scrubber has one tracker port cycle in 16, so it visits all 256 slots within
+scrubber has one tracker port cycle in 16, so it visits all 256 contexts within
 256 x 16 = 4,096 core cycles, 256 counts at the fastest prescale. TIMEOUT is at
 most 512, so a context stays above its timeout for at least 1,023 - 512 = 511
 counts before the comparison wraps, twice the sweep. A visit that meets an
@@ -426,8 +453,10 @@ access time, and timing at SS and FF uses that view with a 10 percent derate.
    * - macro read to bank register
      - 218 ps access plus 10 percent, then the 4:1 bank mux, about 0.5 ns
        (estimate)
+   * - key table
+     - 24-bit compare of 64 entries in one cycle, one-hot encode in the next
    * - tracker read to decision
-     - macro read, 24-bit key compare and slot choice in one cycle (estimate)
+     - macro read and bitmap bit select in one cycle (estimate)
    * - lane capture
      - data valid 520 ps either side of the edge at the pins, so 450 ps remain
        on the setup side after 70 ps of uncertainty and 512 ps on the hold side
@@ -522,10 +551,17 @@ Power grid
 ----------
 
 Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
-rails, sparse M5 and M6 straps for the rail vias and the macros' M4 power
-stripes, and the main mesh on M8 and M9. The supplies enter through assumed
-flip-chip bumps 50 um apart per rail, given to sign-off as source points on the
-M9 straps, which puts 6 x 3 = 18 bumps on each rail over the die.
+rails, sparse M5 and M6 straps for the rail vias (10.8 and 21.6 um pitch), M7
+straps every 25 um, and the main mesh of 1.6 um straps on M8 every 6.25 um and
+on M9 every 12.5 um. Each macro has its own M5 straps every 2.4 um and M6 straps
+every 4.8 um over its M4 supply stripes, joined to the M7 straps, because the
+core's M5 straps alone reached a macro through one or two thin straps, and the
+drop there was the largest of the block. The supplies enter through assumed
+flip-chip bumps 50 um apart per rail, the two rails alternating every 25 um,
+which puts 6 x 3 = 18 bumps on each rail over the die. Sign-off takes them as
+source points along the M9 straps under each 16 um pad. ``flow/bump_sources.tcl``
+writes the points from the floorplan, and ``make check-bumps`` fails when the
+list in the sign-off configuration differs from them.
 
 Static IR drop is limited to 3 percent per rail, 18.9 mV at 0.63 V. The block
 has one level, so the whole limit is its own. The IR analysis assumes 3.0 mW

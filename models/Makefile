@@ -7,10 +7,14 @@ RUMURFLAGS = --threads $(THREADS) --deadlock-detection off --pack-state off --qu
 
 MODELS = messages tracker_pipeline
 
-# each race variant clears one constant and must fail with its own message
-RACES = scrubber_compare scrubber_skips_open
-scrubber_compare_error = open context was freed under its fragment
+# each variant clears one constant of its model and must fail with its own message
+RACES = scrubber_compare scrubber_skips_open further_page_reserve
+scrubber_compare_model = tracker_pipeline
+scrubber_compare_error = lookup hit a freed context
+scrubber_skips_open_model = tracker_pipeline
 scrubber_skips_open_error = scrubber timed out on stale context data
+further_page_reserve_model = messages
+further_page_reserve_error = reserve-limited fragment keeps the reserve
 
 .PHONY: all check races clean $(MODELS) $(RACES)
 
@@ -30,13 +34,13 @@ $(BUILD)/%: %.m | $(BUILD)
 
 races: $(RACES)
 
-$(RACES): tracker_pipeline.m | $(BUILD)
-	@echo "race without $@"
-	@sed 's/^  $@: true;/  $@: false;/' $< > $(BUILD)/race_$@.m
+$(RACES): $(MODELS:=.m) | $(BUILD)
+	@echo "model without $@"
+	@sed 's/^  $@: true;/  $@: false;/' $($@_model).m > $(BUILD)/race_$@.m
 	@$(RUMUR) $(RUMURFLAGS) --output $(BUILD)/race_$@.c $(BUILD)/race_$@.m
 	@$(CC) $(CFLAGS) -o $(BUILD)/race_$@ $(BUILD)/race_$@.c -lpthread
 	@if $(BUILD)/race_$@ > $(BUILD)/race_$@.log 2>&1; then \
-	  echo "race without $@ was not found"; exit 1; fi
+	  echo "model without $@ found no error"; exit 1; fi
 	@grep -q '$($@_error)' $(BUILD)/race_$@.log || { tail -n 40 $(BUILD)/race_$@.log; exit 1; }
 	@echo "found: $($@_error)"
 

@@ -1,10 +1,13 @@
 const
   key_count: 3;
-  slot_count: 2;
+  slot_count: 4;
   subseq_count: 3;
   page_count: 4;
   page_reserve: 1;
   fragment_pages: 2;
+
+  -- cleared by make races
+  further_page_reserve: true;
 
 type
   key_t: 0..key_count - 1;
@@ -66,7 +69,6 @@ var
   queue_count: queue_count_t;
   emitter: emitter_record;
 
--- every key hashes to the one slot pair
 -- key 0 sends subsequences 0 to 2, key 1 sends 0 and 1 (2 is late),
 -- key 2 is a one-fragment message (1 and 2 are late)
 function last_subseq(key: key_t): subseq_t;
@@ -104,6 +106,13 @@ begin
   else
     return 0;
   end;
+end;
+
+-- opens a context or bypasses the context store
+function reserve_limited(): boolean;
+begin
+  return walker.state = walker_bypass
+       | (walker.state = walker_context & walker.allocate);
 end;
 
 function owner_queued(owner: owner_t): boolean;
@@ -213,26 +222,27 @@ begin
   emitter.busy := false;
 end;
 
--- fragment start and decision
+-- fragment start, head page and decision
 ruleset key: key_t; subseq: subseq_t do
   rule "fragment start"
-    walker.state = walker_idle
+    walker.state = walker_idle & free_pages() > 0
   ==>
   var
-    last: boolean;
     hit: boolean;
     slot: slot_t;
     free_slot: boolean;
     admit: boolean;
   begin
-    last := subseq = last_subseq(key);
+    walker.key := key;
+    walker.subseq := subseq;
+    walker.pages := 0;
+    walker.head := first_free_page();
+    take_page(walker.head);
     admit := false;
 
-    if subseq = 0 & last then
-      if free_pages() > page_reserve then
-        walker.state := walker_bypass;
-        admit := true;
-      end;
+    if subseq = 0 & subseq = last_subseq(key) then
+      walker.state := walker_bypass;
+      admit := free_pages() > page_reserve;
     else
       hit := false;
       for s: slot_t do
@@ -242,38 +252,31 @@ ruleset key: key_t; subseq: subseq_t do
         end;
       end;
 
+      walker.state := walker_context;
       if hit then
-        if contexts[slot].state = context_filling & !contexts[slot].bitmap[subseq] then
-          walker.state := walker_context;
-          walker.slot := slot;
-          walker.allocate := false;
-          admit := free_pages() > 0;
-        end;
+        walker.slot := slot;
+        walker.allocate := false;
+        admit := contexts[slot].state = context_filling & !contexts[slot].bitmap[subseq];
       else
-        free_slot := false;
-        for s: slot_t do
-          if !free_slot & contexts[s].state = context_free then
-            free_slot := true;
-            slot := s;
+        walker.allocate := true;
+        admit := free_pages() > page_reserve;
+        if admit then
+          free_slot := false;
+          for s: slot_t do
+            if !free_slot & contexts[s].state = context_free then
+              free_slot := true;
+              walker.slot := s;
+            end;
           end;
-        end;
-        if free_slot & free_pages() > page_reserve then
-          walker.state := walker_context;
-          walker.slot := slot;
-          walker.allocate := true;
-          admit := true;
+          if !free_slot then
+            error "miss finds no free context";
+          end;
         end;
       end;
     end;
 
-    if admit then
-      walker.key := key;
-      walker.subseq := subseq;
-      walker.pages := 0;
-      walker.head := first_free_page();
-      take_page(walker.head);
-    else
-      walker_done();
+    if !admit then
+      abort_fragment();
     end;
   end;
 end;
@@ -284,6 +287,8 @@ rule "fragment takes a page"
 ==>
 begin
   if free_pages() = 0 then
+    abort_fragment();
+  elsif further_page_reserve & reserve_limited() & free_pages() <= page_reserve + 1 then
     abort_fragment();
   else
     take_page(first_free_page());
@@ -501,6 +506,16 @@ invariant "complete contexts are queued once"
         (i < j & j < queue_count) -> queue[i] != queue[j]
       end
     end;
+
+invariant "reserve-limited fragment keeps the reserve"
+  reserve_limited() -> free_pages() > page_reserve;
+
+-- the key table has one entry per page
+invariant "every live context holds a page"
+  forall c: slot_t do
+    contexts[c].state != context_free ->
+      exists p: page_t do pages[p].state = page_filled & pages[p].owner = c end
+  end;
 
 invariant "at most one live context per key"
   forall c: slot_t do

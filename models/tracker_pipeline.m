@@ -1,8 +1,9 @@
 const
   key_count: 3;
-  slot_count: 2;
+  slot_count: 3;
+  entry_count: 2;
   subseq_count: 3;
-  page_count: 3;
+  page_count: 2;
   page_reserve: 0;
   scrub_period: 4;
   decision_limit: 8;
@@ -16,6 +17,9 @@ const
 type
   key_t: 0..key_count - 1;
   slot_t: 0..slot_count - 1;
+  slot_number_t: 0..slot_count;
+  entry_t: 0..entry_count - 1;
+  entry_number_t: 0..entry_count;
   subseq_t: 0..subseq_count - 1;
   page_t: 0..page_count - 1;
   page_number_t: 0..page_count;
@@ -30,8 +34,7 @@ type
   page_state_t: enum { page_free, page_open, page_filled };
   context_state_t: enum { context_free, context_filling, context_complete };
   open_phase_t: enum { open_decided, open_write, open_release };
-  lookup_stage_t: enum { lookup_idle, lookup_sample, lookup_reading };
-  read_status_t: enum { read_skip, read_wanted, read_issued, read_ready };
+  lookup_stage_t: enum { lookup_idle, lookup_match, lookup_encode, lookup_reading, lookup_data };
   walker_state_t: enum { walker_idle, walker_waiting, walker_admitted, walker_dropped };
   operation_t: enum { op_none, op_start, op_end, op_end_bad, op_end_start, op_end_bad_start };
 
@@ -59,12 +62,21 @@ type
     content: content_record;
   end;
 
+  entry_record: record
+    valid: boolean;
+    key: key_t;
+    slot: slot_t;
+  end;
+
   lookup_record: record
     stage: lookup_stage_t;
     key: key_t;
     subseq: subseq_t;
-    status: array [slot_t] of read_status_t;
-    data: array [slot_t] of content_record;
+    match: array [entry_t] of boolean;
+    hit: boolean;
+    slot: slot_t;
+    complete: boolean;
+    data: content_record;
     latency: latency_t;
   end;
 
@@ -82,14 +94,14 @@ type
     index: slot_t;
   end;
 
-  entry_record: record
+  queue_record: record
     owner: owner_t;
     last: subseq_t;
   end;
 
   emitter_record: record
     busy: boolean;
-    entry: entry_record;
+    entry: queue_record;
   end;
 
 var
@@ -97,12 +109,18 @@ var
   states: array [slot_t] of context_state_t;
   store: array [slot_t] of content_record;
   generation: array [slot_t] of boolean;
+  key_table: array [entry_t] of entry_record;
+  released: boolean;
+  released_slot: slot_t;
+  free_search: slot_number_t;
+  free_slot: slot_number_t;
+  free_entry: entry_number_t;
   open: open_record;
   lookup: lookup_record;
   walker: walker_record;
   scrubber: scrubber_record;
   pages: array [page_t] of page_record;
-  queue: array [queue_index_t] of entry_record;
+  queue: array [queue_index_t] of queue_record;
   queue_count: queue_count_t;
   emitter: emitter_record;
 
@@ -236,24 +254,52 @@ begin
   open.valid := false;
 end;
 
+-- the table and the state flops change on the same edge
+procedure forget(slot: slot_t);
+begin
+  for e: entry_t do
+    if key_table[e].valid & key_table[e].slot = slot then
+      undefine key_table[e];
+      key_table[e].valid := false;
+    end;
+  end;
+end;
+
+function lowest_free_slot(flops: array [slot_t] of context_state_t): slot_number_t;
+begin
+  for c: slot_t do
+    if flops[c] = context_free then
+      return c;
+    end;
+  end;
+  return slot_count;
+end;
+
+function lowest_free_entry(entries: array [entry_t] of entry_record): entry_number_t;
+begin
+  for e: entry_t do
+    if !entries[e].valid then
+      return e;
+    end;
+  end;
+  return entry_count;
+end;
+
 procedure clock(operation: operation_t; key: key_t; subseq: subseq_t;
                 expired: boolean; release: boolean);
 var
   next_states: array [slot_t] of context_state_t;
+  table_now: array [entry_t] of entry_record;
   scrub_read: boolean;
   end_write: boolean;
   lookup_read: boolean;
-  read_slot: slot_t;
   release_busy: boolean;
-  stall: boolean;
-  hit: boolean;
-  hit_slot: slot_t;
-  free_slot: boolean;
-  new_slot: slot_t;
-  live: boolean;
+  freed: boolean;
+  freed_slot: slot_t;
+  hit_live: boolean;
   content: content_record;
-  decided: boolean;
   admit: boolean;
+  allocate: boolean;
   next_open: open_record;
   complete: boolean;
   late: boolean;
@@ -263,18 +309,31 @@ var
   starting: boolean;
 begin
   next_states := states;
+  table_now := key_table;
   next_open := open;
+  freed := false;
   ending := operation = op_end | operation = op_end_bad
           | operation = op_end_start | operation = op_end_bad_start;
   starting := operation = op_start | operation = op_end_start | operation = op_end_bad_start;
+
+  -- the hit is dropped once its context has been freed
+  hit_live := false;
+  if (lookup.stage = lookup_reading | lookup.stage = lookup_data) & lookup.hit then
+    hit_live := true;
+    if scrubber_compare & released & released_slot = lookup.slot then
+      hit_live := false;
+    end;
+    if open_compare & opened(lookup.slot) & open.phase = open_release then
+      hit_live := false;
+    end;
+  end;
 
   -- context store port
   scrub_read := cycle = scrub_period - 1 & !scrubber.in_flight
               & states[scrubber.index] = context_filling
               & !(scrubber_skips_open & opened(scrubber.index));
   end_write := open.valid & open.phase = open_write;
-  lookup_read := lookup.stage = lookup_reading
-               & exists s: slot_t do lookup.status[s] = read_wanted end;
+  lookup_read := lookup.stage = lookup_reading & hit_live;
   if scrub_read then
     end_write := false;
     lookup_read := false;
@@ -305,6 +364,9 @@ begin
       end;
       next_states[owner] := context_free;
       free_store(owner);
+      forget(owner);
+      freed := true;
+      freed_slot := owner;
     end;
     release_pages(owner);
     release_busy := true;
@@ -314,6 +376,9 @@ begin
     release_pages(open.slot);
     next_states[open.slot] := context_free;
     free_store(open.slot);
+    forget(open.slot);
+    freed := true;
+    freed_slot := open.slot;
     next_open.valid := false;
     release_busy := true;
   end;
@@ -328,101 +393,89 @@ begin
       release_pages(scrubber.slot);
       next_states[scrubber.slot] := context_free;
       free_store(scrubber.slot);
+      forget(scrubber.slot);
+      freed := true;
+      freed_slot := scrubber.slot;
     end;
   end;
 
-  -- lookup decision
-  decided := false;
-  if lookup.stage = lookup_reading
-     & forall s: slot_t do lookup.status[s] = read_skip | lookup.status[s] = read_ready end then
-    stall := scrubber_compare & scrubber.in_flight;
-    if !stall then
-      decided := true;
-      hit := false;
-      free_slot := false;
-      for s: slot_t do
-        live := states[s] != context_free;
-        if open_compare & opened(s) & open.phase = open_release then
-          live := false;
-        end;
-        if live & lookup.status[s] = read_skip then
-          error "slot became live without a lookup read";
-        end;
-        if live & !hit & lookup.data[s].key = lookup.key then
-          hit := true;
-          hit_slot := s;
-        end;
-        if !live & !free_slot then
-          free_slot := true;
-          new_slot := s;
-        end;
+  -- decision, a miss after the encode and a hit after its read
+  if (lookup.stage = lookup_reading & !hit_live) | lookup.stage = lookup_data then
+    admit := false;
+    allocate := false;
+    if hit_live then
+      if states[lookup.slot] = context_free then
+        error "lookup hit a freed context";
       end;
-
-      admit := false;
-      if hit then
-        if states[hit_slot] = context_filling & !lookup.data[hit_slot].bitmap[lookup.subseq] then
-          admit := true;
-          next_open.slot := hit_slot;
-          next_open.allocate := false;
-          next_open.content := lookup.data[hit_slot];
-        end;
-      elsif free_slot & free_pages() > page_reserve then
+      if !lookup.complete & !lookup.data.bitmap[lookup.subseq] then
         admit := true;
-        next_open.slot := new_slot;
-        next_open.allocate := true;
-        undefine next_open.content;
-        next_open.content.key := lookup.key;
-        next_open.content.e_seen := false;
-        for s: subseq_t do
-          next_open.content.bitmap[s] := false;
-        end;
+        next_open.slot := lookup.slot;
+        next_open.allocate := false;
+        next_open.content := lookup.data;
       end;
-
-      if admit then
-        if open.valid & !end_write & !(open.phase = open_release & !next_open.valid) then
-          error "open register still busy at the decision";
-        end;
-        next_open.valid := true;
-        next_open.phase := open_decided;
-        walker.state := walker_admitted;
-      else
-        walker.state := walker_dropped;
+    elsif free_pages() > page_reserve then
+      admit := true;
+      allocate := true;
+      if free_slot = slot_count then
+        error "no free context";
       end;
-      close_lookup();
-    end;
-  end;
-
-  -- decision_valid follows the decision by one cycle
-  if lookup.stage = lookup_reading then
-    lookup.latency := lookup.latency + 1;
-    if lookup.latency + 2 > decision_limit then
-      error "decision later than the limit";
-    end;
-  end;
-
-  -- lookup reads, data one cycle later
-  if lookup.stage = lookup_reading then
-    for s: slot_t do
-      if lookup.status[s] = read_issued then
-        lookup.status[s] := read_ready;
+      if states[free_slot] != context_free then
+        error "allocated context is live";
+      end;
+      next_open.slot := free_slot;
+      next_open.allocate := true;
+      undefine next_open.content;
+      next_open.content.key := lookup.key;
+      next_open.content.e_seen := false;
+      for s: subseq_t do
+        next_open.content.bitmap[s] := false;
       end;
     end;
+
+    if admit then
+      if open.valid & !end_write & !(open.phase = open_release & !next_open.valid) then
+        error "open register still busy at the decision";
+      end;
+      next_open.valid := true;
+      next_open.phase := open_decided;
+      walker.state := walker_admitted;
+    else
+      walker.state := walker_dropped;
+    end;
+    close_lookup();
   end;
+
+  -- lookup read, data in the next cycle
   if lookup_read then
-    for s: slot_t do
-      if lookup.status[slot_count - 1 - s] = read_wanted then
-        read_slot := slot_count - 1 - s;
-      end;
+    lookup.stage := lookup_data;
+    lookup.data := store[lookup.slot];
+    if open_compare & opened(lookup.slot) & open.phase != open_decided then
+      lookup.data := open.content;
     end;
-    lookup.status[read_slot] := read_issued;
-    lookup.data[read_slot] := store[read_slot];
-    if open_compare & opened(read_slot) & open.phase != open_decided then
-      lookup.data[read_slot] := open.content;
-    end;
+    lookup.complete := states[lookup.slot] = context_complete;
+  end;
+  if lookup.stage = lookup_reading | lookup.stage = lookup_data then
+    lookup.hit := hit_live;
   end;
 
-  -- lookup samples the live slots of the pair
-  if lookup.stage = lookup_sample then
+  -- encode
+  if lookup.stage = lookup_encode then
+    lookup.hit := false;
+    for e: entry_t do
+      if lookup.match[e] & table_now[e].valid then
+        if lookup.hit then
+          error "key found twice in the table";
+        end;
+        lookup.hit := true;
+        lookup.slot := table_now[e].slot;
+      end;
+    end;
+    undefine lookup.match;
+    lookup.stage := lookup_reading;
+  end;
+
+  -- key compare, or the decision of a one-fragment message
+  if lookup.stage = lookup_match then
     if walker.bypass then
       if free_pages() > page_reserve then
         walker.state := walker_admitted;
@@ -431,15 +484,18 @@ begin
       end;
       close_lookup();
     else
-      for s: slot_t do
-        if states[s] = context_free then
-          lookup.status[s] := read_skip;
-        else
-          lookup.status[s] := read_wanted;
-        end;
+      for e: entry_t do
+        lookup.match[e] := table_now[e].valid & table_now[e].key = lookup.key;
       end;
-      lookup.stage := lookup_reading;
-      lookup.latency := 1;
+      lookup.stage := lookup_encode;
+    end;
+  end;
+
+  -- decision_valid follows the decision by one cycle
+  if lookup.stage != lookup_idle then
+    lookup.latency := lookup.latency + 1;
+    if lookup.latency + 2 > decision_limit then
+      error "decision later than the limit";
     end;
   end;
 
@@ -487,6 +543,22 @@ begin
           generation[open.slot] := !generation[open.slot];
           content.generation := generation[open.slot];
           next_states[open.slot] := context_filling;
+
+          -- insert at the commit
+          if free_entry = entry_count then
+            error "key table overflow";
+          end;
+          if key_table[free_entry].valid then
+            error "key table overflow";
+          end;
+          for e: entry_t do
+            if key_table[e].valid & key_table[e].key = content.key then
+              error "key table holds a key twice";
+            end;
+          end;
+          key_table[free_entry].valid := true;
+          key_table[free_entry].key := content.key;
+          key_table[free_entry].slot := open.slot;
         elsif states[open.slot] != context_filling then
           error "open context was freed under its fragment";
         end;
@@ -555,9 +627,10 @@ begin
     walker.bypass := subseq = 0 & last_subseq(key) = 0;
     walker.subseq := subseq;
     walker.head := page;
-    lookup.stage := lookup_sample;
+    lookup.stage := lookup_match;
     lookup.key := key;
     lookup.subseq := subseq;
+    lookup.latency := 0;
   end;
 
   -- emitter
@@ -568,6 +641,18 @@ begin
     emitter.busy := true;
     emitter.entry := queue[0];
     pop_queue();
+  end;
+
+  -- searches, the context search two cycles behind the state flops and the entry search one
+  free_slot := free_search;
+  free_search := lowest_free_slot(states);
+  free_entry := lowest_free_entry(table_now);
+
+  released := freed;
+  if freed then
+    released_slot := freed_slot;
+  else
+    undefine released_slot;
   end;
 
   if next_open.valid then
@@ -588,6 +673,15 @@ begin
     store[s].generation := false;
     generation[s] := false;
   end;
+  for e: entry_t do
+    undefine key_table[e];
+    key_table[e].valid := false;
+  end;
+  released := false;
+  undefine released_slot;
+  free_search := 0;
+  free_slot := 0;
+  free_entry := 0;
   close_open();
   close_lookup();
   undefine walker;
@@ -677,6 +771,16 @@ invariant "one live context per key"
         -> current_key(c) != current_key(d)
     end
   end;
+
+invariant "key table holds the live contexts"
+  forall c: slot_t do
+    (states[c] != context_free)
+      = exists e: entry_t do key_table[e].valid & key_table[e].slot = c end
+  end
+  & forall e: entry_t do
+      key_table[e].valid & states[key_table[e].slot] = context_filling
+        -> key_table[e].key = current_key(key_table[e].slot)
+    end;
 
 liveness "drains"
   walker.state = walker_idle & queue_count = 0 & !emitter.busy & !open.valid
