@@ -8,6 +8,45 @@ reference model written in SystemVerilog classes predicts every section,
 descriptor, counter and status value. Each run is selected by a plusarg and
 ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
+A run holds one or more scenarios, which it executes in order. Every scenario
+after the first starts with a core reset at its minimum length, so that it
+finds the same reset state as in a run of its own. Before that reset, whatever
+the previous scenario leaves unexplained (an expected section or descriptor, or
+a ring packet) is counted as its failure. Each mismatch line names the scenario
+that was running (``mismatch in reserve: ...``), the first 20 lines of each
+scenario are printed, and the ``BENCH FAIL`` line of a run with several
+scenarios gives the count for each of them. A scenario can also be run alone
+with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Scenarios, in order
+   * - ``workload``
+     - ``workload``
+   * - ``latency``
+     - ``latency``
+   * - ``reorder``
+     - ``reorder``, ``hash_pair``
+   * - ``format``
+     - ``format``
+   * - ``resync``
+     - ``resync``, ``lane_slip``
+   * - ``pages``
+     - ``pages``, ``reserve``, ``bypass_owner``
+   * - ``short``
+     - ``short``
+   * - ``resets``
+     - ``resets``, ``lane_reset_phase``
+   * - ``ring``
+     - ``ring``, ``ring_core_reset``
+   * - ``backpressure``
+     - ``backpressure``
+   * - ``scrubber``
+     - ``scrubber``
+
 Testbench
 ---------
 
@@ -27,9 +66,10 @@ Testbench
      - clocks, resets, lane drivers, egress monitor, ring agent, the runs
    * - ``tb/model_check.sv``
      - a self-check of the model against hand-computed cases (section sizes of
-       the interface examples, row and page counts, the page reserve, padding
-       offsets, bad-word rules, the 255-section limit, timeouts by bound and by
-       schedule, and a corrupted beat that the scoreboard must catch); it is
+       the interface examples, row and page counts, the page reserve at the
+       decision and while a fragment is written, three keys of one hash pair,
+       padding offsets, bad-word rules, the 255-section limit, timeouts by bound
+       and by schedule, and a corrupted beat that the scoreboard must catch); it is
        its own top, ``model_check``, and prints ``MODEL CHECK PASS``
 
 The bench does not override parameters, look inside the design, use DPI or
@@ -44,7 +84,10 @@ Clocks and lanes
 ``core_clk`` runs at the period given by ``+period_ns`` (1.0 ns), the lane
 clocks at 2.352 ns and ``ring_clk`` at 20 ns. Each lane clock has its own phase,
 drawn from the seed between 0.02 and 1.12 ns, so the lanes stay within half a
-lane period of each other. Lane data change on the falling edge of their own
+lane period of each other. The phases hold for a whole run. A run that holds
+the ``lane_slip`` scenario (the ``resync`` run) sets them to 1.19, 1.19, 0.02
+and 1.19 ns instead, so lane 2 leads the others by 1.17 ns, just under half a
+lane period. Lane data change on the falling edge of their own
 clock, half a period from the capturing edge, which centres the data on that
 edge as the lane capture window requires.
 
@@ -81,7 +124,17 @@ follow the buffer layout: a descriptor row, the data rows of up to three
 sections, a further descriptor row for every group of up to four sections, each
 section starting on a fresh row, and 16 rows to a page. Pages are taken in row
 order, so the model knows at which byte a fragment runs out of pages, and the
-first failure in byte order decides the counter. A lane word whose control bits
+first failure in byte order decides the counter. A one-fragment message and a
+fragment that opens a context never take a page that leaves 16 or fewer free,
+while a fragment of a filling context may take the last free page.
+
+A fragment other than a one-fragment message uses the live context that holds
+its key, or else opens the lowest-numbered free context, so no fragment is
+dropped for its key. The context number is not seen at the ports, but the
+scrubber visits contexts by number. Where a lower context may already have
+been freed by a timeout or a release, or the chosen one may not have been
+freed yet, the model marks the new context's number as uncertain and times it
+out by the interface bound instead of the scrubber's schedule. A lane word whose control bits
 the lanes disagree on is the frame's first bad word, as a word with the error
 bit is. Complete messages are queued in completion order and are expected on
 ``sd_`` and ``eg_`` as two independent streams.
@@ -89,9 +142,8 @@ bit is. Complete messages are queued in completion order and are expected on
 The model releases a message's pages and context when the monitor has seen its
 last descriptor and last beat. A few outcomes depend on timing that the ports
 do not fix: an admission or a page shortage while queued messages may be
-released, a lookup against a complete context that may be released, a
-collision that a release could avoid, a lookup of a context inside its timeout
-window, and a bad word too close to another failure to order them. The model
+released, a lookup against a complete context that may be released, a lookup of a
+context inside its timeout window, and a bad word too close to another failure to order them. The model
 reports each of these as a mismatch, so the runs are built to avoid them and a
 run that meets one fails. Counters are read only when no timeout is pending.
 
@@ -108,7 +160,11 @@ within 40 cycles of its last word.
 
 Frames that a reset may cut are marked optional. A frame whose first word is
 captured while a lane is certain to discard words must not appear at all, and
-the model is not told of it. The same holds for a frame that the lanes must
+the model is not told of it. A lane reset holds the lane from the third edge
+of its clock after the input falls, so a frame that ends on the first or
+second edge is optional, and one with a word on the third edge or later must
+not appear. After a core reset falls, the bench takes every lane word as
+discarded at once. The same holds for a frame that the lanes must
 discard whole while they resynchronize. A frame whose first word falls where
 the interface leaves acceptance open, or whose words may still sit in a lane
 FIFO when that lane is reset, is optional: its messages may be missing, but
@@ -123,16 +179,19 @@ Checks
   ``eg_bytes``, the expected data bytes and zeros past ``eg_bytes``.
 * Once valid is high on either port, valid and the payload hold until ready,
   except across a core reset.
-* ``eg_valid`` and ``sd_valid`` are low from the second ``core_clk`` edge of a
-  core reset, and ``ring_out_valid`` from the second ``ring_clk`` edge of a
-  ring reset. After a core reset nothing from before it is sent.
+* ``eg_valid`` and ``sd_valid`` are low at the third ``core_clk`` edge after
+  ``core_rst_n`` falls and at every later edge of the reset, and
+  ``ring_out_valid`` likewise from the third ``ring_clk`` edge of a ring
+  reset. After a core reset nothing from before it is sent.
 * Ring answers carry done, the address and write flag of the request, the read
   or write data, error where the map says so, and 0 data on a read error. They
   leave at most 8 cycles after the request, also when a 300 ns core reset
   starts while the request is held. Forwarded packets leave unchanged exactly
   one cycle after they arrived.
-* At the end of a run, and at points inside some runs, all 14 counters and
-  STATUS are read over the ring and compared with the model. After a reset,
+* At the end of a run, and at points inside some runs, all 13 counters and
+  STATUS are read over the ring and compared with the model. Address 0x017,
+  which held the collision counter, is an unknown address and is read only by
+  the ``ring`` and ``hash_pair`` scenarios. After a reset,
   FRAMES, FRAMES_DROPPED and DROP_BAD_FRAME may differ from the model by the
   number of optional and absent frames. RESYNCS must count at least every lane
   reset, disagreement and overflow that meets paired lanes, which the bench
@@ -147,7 +206,9 @@ Checks
 * Nothing is left expected when the run ends, and no ring packet is left
   unexplained.
 
-A watchdog ends a run that is still going after 40 or 60 us of simulated time.
+A watchdog ends a run that is still going after the sum of the simulated
+times set for its scenarios, which range from 40 us (most scenarios) to 500 us
+(``lane_slip``).
 
 Runs
 ----
@@ -156,7 +217,7 @@ Runs
    :header-rows: 1
    :widths: 14 50 36
 
-   * - Run
+   * - Scenario
      - Stimulus
      - Checks beyond the scoreboard
    * - ``workload``
@@ -180,11 +241,12 @@ Runs
        does not arrive last. Then, with TIMEOUT 40 and AGE_PRESCALE 16:
        fragments out of order, duplicates before completion, a duplicate of a
        complete message held at egress, a copy after emission, a late
-       fragment, messages that never complete, three keys on one slot pair, a
+       fragment, messages that never complete, three keys on one hash pair, a
        one-fragment message beside a context of its key, and the late-fragment
-       and collision cases of the protocol models on slots 0x10 and 0x11
+       and collision cases of the protocol models on keys of hash pair 0x08
      - exact counters after the sweeps and after every open context has timed
-       out; counters cleared
+       out; counters cleared. Keys that share a hash pair each open their own
+       context, so no fragment is expected to be dropped for its key.
    * - ``format``
      - every format error of the interface document, each followed by a good
        message in its frame where the error leaves the next offset intact; the
@@ -268,6 +330,66 @@ Runs
        (DROP_TIMEOUT then counts the context and the one its last fragment
        opened); the other two send every message whole; exact counters and
        STATUS once all contexts are free
+   * - ``reserve``
+     - with egress held, four messages of two 15-page fragments (273 PRBs at 9
+       bits) in the order A0 B0 C0 D0 A1 B1 C1 D1, then egress opened and a
+       further message sent, with TIMEOUT 200 and AGE_PRESCALE 64
+     - D0 dropped at its third page, A delivered whole, B1 and C1 dropped
+       short of pages and D1 by the reserve (DROP_NO_PAGE 4); STATUS shows 4
+       free pages while held and 34 after A; the further message delivered;
+       64 free pages once B and C have timed out
+   * - ``bypass_owner``
+     - with egress held, a context of one page (key 0000/00) and four
+       one-fragment messages M1, M2, F1 and F2 that leave 17 pages free; egress
+       opened until M1 has left and held again; two 15-page fragments complete
+       the context on the pages that M1 freed, behind M2
+     - STATUS shows 17, 32 and 2 free pages at the three points; M2 and every
+       later section exact byte for byte
+   * - ``lane_slip``
+     - lane 2's clock 1.17 ns ahead of the other three; 126 stalls, each a
+       frame of 20 to 61 nine-byte sections behind zero, one or two idle
+       words, followed by back-to-back two-word frames; then, with the lanes
+       paired, 126 more stalls followed by one-word frames (30-byte
+       messages), back to back for the window below, then 16 optional and 24
+       certain frames each behind one idle word
+     - every stall overflows a lane FIFO (LANE_OVERFLOWS read after each);
+       the stall frame and the frames that arrive within 200 ns plus two
+       cycles per stall section are optional, so they may be lost only whole
+       and in order; the 24 frames after that window are delivered, and no
+       frame is delivered with words of another
+   * - ``hash_pair``
+     - six three-fragment messages on keys of hash pair 0x10 and 40
+       two-fragment messages on random keys, all opened before any completes;
+       last fragments in shuffled order, then the middle fragments
+     - STATUS shows 46 live contexts and 18 free pages while all are open;
+       all 46 messages delivered; a read and a write of 0x017 answered with
+       error
+   * - ``ring_core_reset``
+     - a write and a read of TIMEOUT, each held while a core reset starts
+       from 4 ns before to one cycle after the request's normal answer, in
+       steps of 2.7 ns, first with a 300 ns reset and packets for other nodes
+       on every second ring cycle, then with a reset of the minimum length;
+       then a read or a write of CONTROL sampled on the first to seventh ring
+       edge after the rise of a minimum core reset, and on the first to
+       seventh ring edge after the fall of a 130 ns core reset, each at four
+       phases of the ring clock
+     - every held request answered with done within 8 cycles, plus one for
+       each passing packet, either with error and the write data (0 for a
+       read) or with its normal answer; passing packets leave one cycle after
+       they arrived; a request sampled after the third ring edge after the
+       fall and before the 11th ``core_clk`` edge after the rise refused with
+       error on the next cycle (at least one such request in the scenario),
+       and every other request served or refused within 8 cycles; CONTROL and
+       TIMEOUT served on the 8th edge with their reset values
+   * - ``lane_reset_phase``
+     - 48 resets of lane 2 at the minimum length under two-word frames, each
+       falling after the fourth word of a seven-word frame on lane 2, so that
+       the frame is still in progress on the third edge, and stepped by 1/48
+       of a lane period, with a frame whose first word lane 2 samples on its
+       first edge after the release
+     - the cut frame and the frame on the first edge never delivered; every
+       frame from the 12th lane edge delivered; the reset points cover every
+       tenth of the core clock period; no lane overflow
 
 Figures
 -------
@@ -284,8 +406,10 @@ message, on the latest of the four lanes, to the ``core_clk`` edge after which
 Results
 -------
 
-All eleven runs pass on the RTL, and together they take 3.6 s of
-simulation in the bench check. They were also run with seeds 2 to 5 and from a
+The first eleven runs passed on the RTL before the key table, the page
+reserve for messages in progress, the lane frame count and the synchronized
+lane reset were added, with the model of that time, and together they took
+3.6 s of simulation in the bench check. They were also run with seeds 2 to 5 and from a
 random initial state, and with the default seed in the four-state simulator,
 each time with the same outcome (``latency_ns`` 16.581 in the four-state
 simulator). The model's self-check passes.
@@ -324,10 +448,239 @@ simulator). The model's self-check passes.
      - pass
      - 5 messages of the lookup race timed out whole
 
+Key table, page reserve and reset rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model was then changed to the key table (no collision drops, 0x017
+unknown), to the page reserve that also applies while a fragment is written,
+and to count SECTIONS when a descriptor is taken. All seventeen runs were
+built with Verilator and run with seed 1, on the RTL before these changes and
+on the RTL with them (the tracker, lane FIFO, merge, register file and reset
+synchronizer changes). The model's self-check passes, and it fails on the old
+reserve rule (five mismatches in the interleaved 15-page case).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Run
+     - Before
+     - With changes
+     - Notes
+   * - ``reserve``
+     - fail
+     - pass
+     - before: STATUS ``4 free pages and 4 live contexts, expected 4 and 3``
+       while held (D0 kept its pages), ``MESSAGES is 0, expected 1``, and A
+       never delivered
+   * - ``bypass_owner``
+     - pass
+     - pass
+     -
+   * - ``lane_slip``
+     - pass
+     - pass
+     - every one of the 126 stalls overflowed a lane; 1,199 optional
+       messages lost, no frame delivered mixed or out of order; 2.0 s
+   * - ``hash_pair``
+     - fail
+     - pass
+     - before: STATUS ``23 free pages and 41 live contexts, expected 18 and
+       46``, and the messages of the dropped keys never delivered
+   * - ``ring_core_reset``
+     - fail
+     - fail
+     - a read of TIMEOUT held when a core reset starts about 18 to 58 ns
+       after it arrived is answered with done, error 0 and data 0, where the
+       interface allows only an error answer or the read data (256);
+       29 and 28 mismatches, the 20 printed all of this kind; worst answer 6
+       and 7 ring cycles after the reset fell; the read is answered after 5
+       cycles without a reset
+   * - ``lane_reset_phase``
+     - pass
+     - pass
+     - 48 resets, 288 frames that must be discarded none delivered, no
+       optional message lost
+   * - ``reorder``
+     - fail
+     - pass
+     - before: the keys of one hash pair are dropped as collisions
+   * - ``ring``
+     - fail
+     - pass
+     - before: ``read of 0x017: error 0, expected 1``
+   * - ``scrubber``
+     - fail
+     - pass
+     - before: contexts are placed by hash, not at the lowest free number,
+       so the model's visit times do not hold
+   * - ``resets``
+     - pass
+     - fail
+     - with changes: ``eg_valid 1, sd_valid 1 during core reset`` on the
+       second ``core_clk`` edge of a core reset, and ``ring_out_valid 1
+       during ring reset`` on the second ``ring_clk`` edge of a ring reset
+   * - other seven runs
+     - pass
+     - pass
+     -
+
 Three faults put into copies of the RTL were each caught: the page reserve
 threshold at 15 instead of 16 (``pages``), no error for an unknown address
 (``ring``), and one data bit inverted in beats whose first byte is 0x5A
 (``workload`` and ``latency``).
+
+Reset entry and one-word frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset synchronizer now enters reset on a clock edge, and the register
+file no longer clears its answer fields in a core reset. The bench checks the
+ports from the third edge of their own clock after a reset input falls, as
+the interface states, and a lane word on the first or second edge after a
+lane reset falls may be kept. The ``lane_reset_phase`` scenario cuts a seven-word
+frame instead of a five-word one, so that the frame is still in progress on
+the third edge. The ``lane_slip`` scenario gained its one-word phase, and
+``ring_core_reset`` refuses on the next cycle only a request that arrives
+before the core can leave reset.
+
+The bench was built with Verilator and every run in the bench list was run
+with seeds 1 and 2 on the working-tree RTL. The new runs were also run on
+the committed RTL and on two copies of the working-tree RTL with one
+protection removed each: every one-fragment message given the same page
+owner (``{3'b100, 6'd0}`` in the tracker), and the merge never closing the
+frame in progress when a lane's core side enters reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Run
+     - Committed RTL
+     - Working tree
+     - Protection removed
+   * - ``reserve``
+     - fail, as before (38 mismatches)
+     - pass
+     -
+   * - ``bypass_owner``
+     - pass
+     - pass
+     - fail with the same owner, seeds 1 and 2: ``STATUS after M1 has left
+       shows 63 free pages and 1 live contexts, expected 32 and 1``, then
+       ``expected 2 and 1`` behind M2, and the beats of the completing
+       message differ (237 mismatches)
+   * - ``lane_slip``
+     - fail, seeds 1 and 2 (149 mismatches), from 105.5 us, in the one-word
+       phase: ``eg_ beat differs in message 15459 section 3181: byte 0 of beat
+       0 is e6, expected 8f``, and each following message carries the byte
+       of the one before (the two-word phase ends near 80 us)
+     - pass; 3,431 optional messages lost of 17,718 optional frames (seed 1)
+     -
+   * - ``hash_pair``
+     - fail, as before (144 mismatches)
+     - pass
+     -
+   * - ``ring_core_reset``
+     - fail (25 mismatches): ``normal answer at a reset 20.3 ns into a held
+       read carries 0x00000000``
+     - fail, 2 mismatches with each seed
+     -
+   * - ``lane_reset_phase``
+     - pass
+     - pass; 288 frames that must be discarded, none delivered
+     - fail without the close, seeds 1 and 2: ``DROP_FORMAT is 48, expected
+       0``, the cut frames reaching the walker short instead of bad
+   * - ``resets``
+     - pass
+     - pass
+     -
+   * - other ten runs
+     -
+     - pass
+     -
+
+The figures are unchanged: ``line_rate_pct`` 100.00 with both seeds, and
+``latency_ns`` 16.213 (seed 1) and 17.301 (seed 2). The model's self-check
+(``model_check``) passes.
+
+The ``ring_core_reset`` run still fails. A request that the node samples
+3.8 or 9.1 ns after ``core_rst_n`` rises, before the 11th ``core_clk`` edge,
+is refused with error after 4 ring cycles instead of on the next cycle. The
+held read answered with done, no error and data 0, which the run found
+before, is gone. The requests sampled 14.4 and 19.7 ns after the rise, and
+every request on the second to seventh edge, pass.
+
+Scenarios grouped into eleven runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six scenarios added last now run inside the run that they belong with
+(see the first table), and ``ring_core_reset`` follows the interface's rule
+for a request that arrives before the node has seen a core reset. The bench
+was built with Verilator and each of the eleven runs was run with seeds 1 and
+2 on the working-tree RTL, with ``+period_ns=1.0`` last. Every run passed.
+Times are wall time of the simulation alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Run
+     - Seed 1
+     - Seed 2
+     - Notes
+   * - ``workload``
+     - pass, 0.37 s
+     - pass, 0.22 s
+     - ``line_rate_pct`` 100.00 with both seeds
+   * - ``latency``
+     - pass, 0.16 s
+     - pass, 0.11 s
+     - ``latency_ns`` 16.213 and 17.301
+   * - ``reorder``
+     - pass, 0.90 s
+     - pass, 0.57 s
+     -
+   * - ``format``
+     - pass, 0.24 s
+     - pass, 0.14 s
+     -
+   * - ``resync``
+     - pass, 3.59 s
+     - pass, 3.40 s
+     - lane phases of ``lane_slip`` throughout
+   * - ``pages``
+     - pass, 0.81 s
+     - pass, 1.34 s
+     -
+   * - ``short``
+     - pass, 0.19 s
+     - pass, 0.30 s
+     -
+   * - ``resets``
+     - pass, 0.49 s
+     - pass, 0.79 s
+     -
+   * - ``ring``
+     - pass, 2.25 s
+     - pass, 2.69 s
+     - 16 requests refused at once after the node must have seen the reset
+       (seed 1), 22 other early requests refused within 8 cycles, worst
+       held answer 7 cycles after the reset fell; 140 us simulated
+   * - ``backpressure``
+     - pass, 0.19 s
+     - pass, 0.30 s
+     -
+   * - ``scrubber``
+     - pass, 0.33 s
+     - pass, 0.38 s
+     -
+
+The eleven runs took 9.5 s together with seed 1 and 10.2 s with seed 2. The
+model's self-check (``model_check``) passes. The request on the first ring
+edge after a minimum core reset, refused after 4 cycles, which failed
+``ring_core_reset`` before, is now within the rule. The new checks (the
+one-cycle refusal after the third edge, and the scenario name in each
+mismatch line) have not yet been seen to fail on a faulty input.
 
 Mutation and coverage
 ~~~~~~~~~~~~~~~~~~~~~
@@ -419,3 +772,19 @@ Not checked
   word, where two rules of the interface disagree.
 * The exact counts of FRAMES, FRAMES_DROPPED, DROP_BAD_FRAME, RESYNCS and
   LANE_OVERFLOWS around resets and overflows, beyond the bounds above.
+* Which lane overflows first in the ``lane_slip`` scenario. The ports do not show
+  it. The one-word phase is seen to reach the case where lane 2 drops a start
+  word that the other lanes store, because it fails on the RTL without the
+  lane frame count, but the two-word phase has not been seen to fail.
+* Lanes paired one frame apart right after a reset, while every frame is one
+  word long, which the interface allows. The one-word phase of ``lane_slip``
+  therefore starts only after the lanes have been paired on longer frames, and
+  no run resets a lane under one-word frames.
+* The ``resync`` scenario at lane phases drawn from the seed. The ``resync``
+  run takes the fixed phases of ``lane_slip`` for the whole run.
+* Which frames an overflow loses. The ``lane_slip`` scenario only requires that
+  frames inside the overflow window be lost whole and that the others arrive.
+* The point in the ring handshake at which a core reset meets a held request.
+  The ``ring_core_reset`` scenario steps the reset over the whole hold in 2.7 ns
+  steps, but it cannot tell from the ports which steps fell before the core
+  saw the request and which after it answered.

@@ -69,6 +69,8 @@ package fhp_model_pkg;
     longint stamp_early;
     longint stamp_late;
     longint touch_until;
+    longint released_at = -1000000;
+    bit index_uncertain;
     int pages;
     fhp_fragment fragments[int];
   endclass
@@ -131,6 +133,7 @@ package fhp_model_pkg;
     longint cycle;
     bit race_lookup;
     bit race_pending;
+    bit allocation_uncertain;
     real lane_word_cycles = 2.352;
     bit frames_counted_when_disabled = 1;
     bit reserve_counts_own_page = 1;
@@ -203,7 +206,7 @@ package fhp_model_pkg;
         data = age_prescale;
       else if (address == ADDR_STATUS)
         data = {7'b0, live_contexts()[8:0], 1'b0, 7'(queue_entries()), 1'b0, 7'(free_pages)};
-      else if (address >= ADDR_COUNTERS && address < ADDR_COUNTERS + COUNTER_COUNT)
+      else if (counter_address(address))
         data = counters[address - ADDR_COUNTERS];
       else
         failed = 1;
@@ -223,10 +226,16 @@ package fhp_model_pkg;
         timeout = data[9:0];
       else if (address == ADDR_AGE_PRESCALE)
         age_prescale = data[15:0];
-      else if (address >= ADDR_COUNTERS && address < ADDR_COUNTERS + COUNTER_COUNT)
+      else if (counter_address(address))
         counters[address - ADDR_COUNTERS] = 0;
       else
         failed = 1;
+    endfunction
+
+    // the collision counter is gone, and its address is unknown
+    function bit counter_address(int address);
+      return address >= ADDR_COUNTERS && address < ADDR_COUNTERS + COUNTER_COUNT &&
+             address != ADDR_COUNTERS + DROP_COLLISION;
     endfunction
 
     function int live_contexts();
@@ -372,7 +381,8 @@ package fhp_model_pkg;
         fragment.header.slot_id = {4'(byte_at(data, start + 10)), 2'(byte_at(data, start + 11) >> 6)};
         fragment.header.symbol_id = byte_at(data, start + 11);
       end
-      walk_sections(data, start + header, finish, bad_applies, bad_position, fragment, failure);
+      walk_sections(data, start + header, finish, bad_applies, bad_position, decision_slot < 0 || allocate,
+                    fragment, failure);
       if (failure.kind != FAIL_NONE) begin
         count_failure(failure);
         if (failure.kind == FAIL_BAD)
@@ -400,6 +410,7 @@ package fhp_model_pkg;
           entry.fragments.delete();
           entry.stamp_early = now;
           entry.stamp_late = now + frame_cycles + transit_cycles;
+          entry.index_uncertain = allocation_uncertain;
         end
         entry.touch_until = now + frame_cycles + transit_cycles;
         if (optional)
@@ -479,10 +490,10 @@ package fhp_model_pkg;
       return 0;
     endfunction
 
+    // a fragment that is not a one-fragment message uses the live context of its key, or
+    // else the lowest-numbered free context
     function bit decide(bit [15:0] pc_id, bit [7:0] seq_id, int subseq, bit e_bit, longint now,
                         output int slot, output bit allocate);
-      bit [7:0] hash;
-      int pair;
       bit [23:0] key;
       int owner;
       int free_slot;
@@ -496,13 +507,11 @@ package fhp_model_pkg;
         return 1;
       end
       key = {pc_id, seq_id};
-      hash = pc_id[15:8] ^ pc_id[7:0] ^ seq_id;
-      pair = {hash[7:1], 1'b0};
       owner = -1;
       free_slot = -1;
-      for (int i = pair; i <= pair + 1; i++) begin
-        if (contexts[i].state == CONTEXT_FILLING && uncertain_age(contexts[i], i, now)) begin
-          if (race_lookup && contexts[i].key == key)
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (contexts[i].state == CONTEXT_FILLING && contexts[i].key == key && uncertain_age(contexts[i], i, now)) begin
+          if (race_lookup)
             race_pending = 1;
           else
             problem($sformatf("lookup of key %h meets context %0d in its timeout window", key, i));
@@ -526,25 +535,28 @@ package fhp_model_pkg;
         slot = owner;
         return 1;
       end
-      if (free_slot < 0) begin
-        if (slot_releasable(pair) || slot_releasable(pair + 1))
-          problem($sformatf("collision of key %h depends on emission timing", key));
-        counters[DROP_COLLISION]++;
-        return 0;
-      end
       if (!reserve_met()) begin
         counters[DROP_NO_PAGE]++;
         return 0;
       end
       slot = free_slot;
       allocate = 1;
+
+      // The context number is seen only through the scrubber's schedule. It is uncertain
+      // when a lower context may be freed by now, or the chosen one may still be held.
+      allocation_uncertain = now < contexts[free_slot].released_at + lookup_cycles + 8;
+      for (int i = 0; i < free_slot; i++)
+        if ((contexts[i].state == CONTEXT_FILLING && uncertain_age(contexts[i], i, now)) ||
+            (contexts[i].state == CONTEXT_COMPLETE && slot_releasable(i)))
+          allocation_uncertain = 1;
       return 1;
     endfunction
 
     // section walk with the row layout of a fragment in the buffer
     function automatic void walk_sections(ref byte unsigned data[$], input int position,
                                           input int finish, input bit bad_applies,
-                                          input int bad_position, fhp_fragment fragment,
+                                          input int bad_position, input bit limited,
+                                          fhp_fragment fragment,
                                           ref failure_t failure);
       int size;
       int section_header;
@@ -565,7 +577,8 @@ package fhp_model_pkg;
       failure.position = 0;
       if (bad_applies)
         note_failure(failure, FAIL_BAD, bad_position);
-      page_limit = free_pages;
+      // a fragment under the reserve never takes a page that leaves 16 or fewer free
+      page_limit = limited ? free_pages - PAGE_RESERVE - 1 : free_pages;
       if (page_limit < 1)
         check_page(failure, 0, page_limit, position);
 
@@ -677,6 +690,7 @@ package fhp_model_pkg;
         counters[DROP_LATE]++;
         free_pages += entry.pages;
         entry.state = CONTEXT_FREE;
+        entry.released_at = entry.touch_until;
         entry.fragments.delete();
         return;
       end
@@ -731,9 +745,7 @@ package fhp_model_pkg;
       records[record.serial] = record;
       queued_pages += record.pages;
       counters[MESSAGES]++;
-      counters[SECTIONS] += record.sections;
       record.absent_delta[MESSAGES] = -1;
-      record.absent_delta[SECTIONS] = -record.sections;
       if (race_pending) begin
         // lost to the scrubber: the first fragments time out, and the last opens a context that does too
         record.absent_delta[DROP_TIMEOUT] = 2;
@@ -777,7 +789,7 @@ package fhp_model_pkg;
     function longint earliest_free(fhp_context entry, int slot);
       longint limit;
       limit = entry.stamp_early + longint'(timeout) * prescale() + 1;
-      if (!schedule_known)
+      if (!schedule_known || entry.index_uncertain)
         return limit;
       return visit_from(slot, limit - scrub_spread) + 2 - scrub_spread;
     endfunction
@@ -789,7 +801,7 @@ package fhp_model_pkg;
       limit = entry.stamp_late + longint'(timeout + 1) * prescale();
       if (entry.touch_until > limit)
         limit = entry.touch_until;
-      if (!schedule_known)
+      if (!schedule_known || entry.index_uncertain)
         return limit + 2 * scrub_sweep_cycles;
       visit = visit_from(slot, limit + scrub_spread);
       while (visit <= now && release_near(visit))
@@ -834,6 +846,7 @@ package fhp_model_pkg;
       end
       if (record.slot >= 0) begin
         contexts[record.slot].state = CONTEXT_FREE;
+        contexts[record.slot].released_at = cycle;
         contexts[record.slot].fragments.delete();
       end
       free_pages += record.pages;
@@ -869,10 +882,14 @@ package fhp_model_pkg;
       fhp_message_record record;
       record = records[section.message];
       record.decision = PRESENT;
-      if (on_descriptor)
+
+      // SECTIONS counts descriptors taken, so it lags while sd_ is held
+      if (on_descriptor) begin
         record.sd_left--;
-      else
+        counters[SECTIONS]++;
+      end else begin
         record.eg_left--;
+      end
       if (record.sd_left == 0 && record.eg_left == 0) begin
         emitted_messages++;
         release_message(record);

@@ -26,7 +26,13 @@ module mataura_fhp_tb;
   fhp_random rng;
   fhp_random ready_rng;
   int failures;
-  int printed;
+  int unprinted;
+
+  // scenarios of the run, and failures by scenario
+  string scenarios[$];
+  string phase_name;
+  int phase_failures[string];
+  int phase_printed[string];
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -153,11 +159,20 @@ module mataura_fhp_tb;
 
   // reporting
 
+  // each scenario prints its own first mismatches, so that one failing scenario hides no other
   function automatic void fail(string text);
+    if (!phase_failures.exists(phase_name)) begin
+      phase_failures[phase_name] = 0;
+      phase_printed[phase_name] = 0;
+    end
     failures++;
-    if (printed < MAX_PRINTED)
-      $display("[%0.3f ns] mismatch: %s", $realtime, text);
-    printed++;
+    phase_failures[phase_name]++;
+    if (phase_printed[phase_name] < MAX_PRINTED) begin
+      $display("[%0.3f ns] mismatch in %s: %s", $realtime, phase_name, text);
+      phase_printed[phase_name]++;
+    end else begin
+      unprinted++;
+    end
   endfunction
 
   function automatic void note(string text);
@@ -200,6 +215,7 @@ module mataura_fhp_tb;
   int current_word;
   int next_frame_serial;
   real frame_start[int];
+  real lane_discard_from[4];
   real lane_discard_until[4];
   real lane_accept_from[4];
   longint offered_bytes;
@@ -238,13 +254,15 @@ module mataura_fhp_tb;
     return frame_start[serial] + word * LANE_PERIOD + 0.05 + LANE_PERIOD / 2 + lane_phase[lane];
   endfunction
 
-  function automatic int classify(real tick);
+  // A lane reset holds the lane from its third edge after the fall. A frame that is still in
+  // progress then is dropped, and one that ends on the first or second edge may be kept.
+  function automatic int classify(real tick, int words = 1);
     int kind;
     kind = KIND_CERTAIN;
     for (int lane = 0; lane < 4; lane++) begin
       real capture;
       capture = tick + 0.05 + LANE_PERIOD / 2 + lane_phase[lane];
-      if (capture <= lane_discard_until[lane])
+      if (capture + (words - 1) * LANE_PERIOD >= lane_discard_from[lane] && capture <= lane_discard_until[lane])
         return KIND_ABSENT;
       if (capture < lane_accept_from[lane])
         kind = KIND_OPTIONAL;
@@ -263,7 +281,7 @@ module mataura_fhp_tb;
     real tick;
     tick = $realtime;
     frame_start[frame.serial] = tick;
-    frame.kind = classify(tick);
+    frame.kind = classify(tick, (frame.bytes.size() + 31) / 32);
     if (frame.kind < frame.least_kind)
       frame.kind = frame.least_kind;
     if (frame.kind == KIND_ABSENT) begin
@@ -497,7 +515,7 @@ module mataura_fhp_tb;
     descriptor = sd_payload();
     model.cycle = now_cycles();
 
-    // core reset: ports idle from the second edge, and nothing from before it is sent
+    // core reset: ports idle from the third edge, and nothing from before it is sent
     if (core_rst_n !== 1'b1) begin
       core_reset_edges++;
       if (core_reset_edges == 2) begin
@@ -509,7 +527,7 @@ module mataura_fhp_tb;
         absent_frames = 0;
         expected_resyncs = 0;
       end
-      if (core_reset_edges >= 2 && (eg_valid !== 1'b0 || sd_valid !== 1'b0))
+      if (core_reset_edges >= 3 && (eg_valid !== 1'b0 || sd_valid !== 1'b0))
         fail($sformatf("eg_valid %b, sd_valid %b during core reset", eg_valid, sd_valid));
       eg_held = 0;
       sd_held = 0;
@@ -578,7 +596,7 @@ module mataura_fhp_tb;
     ring_cycle++;
     if (ring_rst_n !== 1'b1) begin
       ring_reset_edges++;
-      if (ring_reset_edges >= 2 && ring_out_valid !== 1'b0)
+      if (ring_reset_edges >= 3 && ring_out_valid !== 1'b0)
         fail($sformatf("ring_out_valid %b during ring reset", ring_out_valid));
     end else begin
       ring_reset_edges = 0;
@@ -723,6 +741,8 @@ module mataura_fhp_tb;
     slack = optional_frames + absent_frames;
     for (int i = 0; i < COUNTER_COUNT; i++) begin
       longint expected;
+      if (i == DROP_COLLISION)
+        continue;
       register_read(ADDR_COUNTERS + i, value);
       expected = model.counters[i];
       if (loose && (i == FRAMES || i == FRAMES_DROPPED || i == DROP_BAD_FRAME)) begin
@@ -749,15 +769,17 @@ module mataura_fhp_tb;
   // a write of any value clears each counter, here after a run has made it count
   task automatic clear_counters();
     for (int i = 0; i < COUNTER_COUNT; i++)
-      register_write(ADDR_COUNTERS + i, rng.next());
+      if (i != DROP_COLLISION)
+        register_write(ADDR_COUNTERS + i, rng.next());
     expected_resyncs = 0;
     check_counters();
   endtask
 
   // resets
 
-  function automatic void lanes_closed(int first, int last);
+  function automatic void lanes_closed(int first, int last, real discard_from);
     for (int lane = first; lane <= last; lane++) begin
+      lane_discard_from[lane] = discard_from;
       lane_discard_until[lane] = FOREVER;
       lane_accept_from[lane] = FOREVER;
     end
@@ -774,7 +796,7 @@ module mataura_fhp_tb;
     if (length_ns == 0.0)
       length_ns = minimum_reset_ns;
     core_rst_n = 1'b0;
-    lanes_closed(0, 3);
+    lanes_closed(0, 3, $realtime);
     paired_from = FOREVER;
     core_ring_ready_from = FOREVER;
     #(length_ns);
@@ -798,7 +820,7 @@ module mataura_fhp_tb;
       expected_resyncs++;
     paired_from = FOREVER;
     cut_frames($realtime);
-    lanes_closed(lane, lane);
+    lanes_closed(lane, lane, lane_edge_after(lane, $realtime, 3) - 0.001);
     #(length_ns);
     rx_rst_n[lane] = 1'b1;
     rise = $realtime;
@@ -818,7 +840,7 @@ module mataura_fhp_tb;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     rx_rst_n = '0;
-    lanes_closed(0, 3);
+    lanes_closed(0, 3, 0.0);
     ring_ready_from = FOREVER;
     core_ring_ready_from = FOREVER;
     #(100.0 + RING_PERIOD / 4);
@@ -931,16 +953,69 @@ module mataura_fhp_tb;
 
   // tests
 
-  // simulated time after which a run counts as hung
+  // simulated time after which a scenario counts as hung
   function automatic real watchdog_for(string name);
     case (name)
-      "workload", "pages", "resets", "scrubber", "reorder": return 60000.0;
+      "workload", "pages", "resets", "scrubber", "reorder", "reserve": return 60000.0;
+      "lane_reset_phase": return 150000.0;
+      "lane_slip": return 500000.0;
+      "ring_core_reset": return 200000.0;
       default: return 40000.0;
     endcase
   endfunction
 
-  task automatic run_test();
+  // scenarios that share a run follow its own one
+  function automatic void list_scenarios();
+    scenarios.delete();
+    scenarios.push_back(test_name);
     case (test_name)
+      "reorder": scenarios.push_back("hash_pair");
+      "resync": scenarios.push_back("lane_slip");
+      "pages": begin
+        scenarios.push_back("reserve");
+        scenarios.push_back("bypass_owner");
+      end
+      "resets": scenarios.push_back("lane_reset_phase");
+      "ring": scenarios.push_back("ring_core_reset");
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit has_scenario(string name);
+    foreach (scenarios[i])
+      if (scenarios[i] == name)
+        return 1;
+    return 0;
+  endfunction
+
+  // what a scenario leaves unexplained is its own failure, before the next one resets the core
+  task automatic close_phase();
+    collect();
+    foreach (ring_seen[i])
+      fail($sformatf("ring packet for 0x%04h in cycle %0d was not expected", ring_seen[i].addr,
+                     ring_seen[i].cycle));
+    ring_seen.delete();
+    if (model.outstanding() > 0)
+      fail($sformatf("%0d descriptors and %0d sections never arrived", model.sd_queue.size(),
+                     model.eg_queue.size()));
+  endtask
+
+  // Each later scenario starts after a core reset at the minimum length, so that it
+  // finds the reset state that it would find in a run of its own.
+  task automatic run_test();
+    foreach (scenarios[i]) begin
+      if (i > 0) begin
+        close_phase();
+        phase_name = scenarios[i];
+        note($sformatf("scenario %s", phase_name));
+        core_reset_recorded();
+      end
+      run_scenario(scenarios[i]);
+    end
+  endtask
+
+  task automatic run_scenario(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "reorder": test_reorder();
@@ -952,7 +1027,13 @@ module mataura_fhp_tb;
       "ring": test_ring();
       "backpressure": test_backpressure();
       "scrubber": test_scrubber();
-      default: fail($sformatf("unknown test %s", test_name));
+      "reserve": test_reserve();
+      "bypass_owner": test_bypass_owner();
+      "lane_slip": test_lane_slip();
+      "hash_pair": test_hash_pair();
+      "ring_core_reset": test_ring_core_reset();
+      "lane_reset_phase": test_lane_reset_phase();
+      default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
@@ -2375,23 +2456,537 @@ module mataura_fhp_tb;
     check_counters();
   endtask
 
+  // egress control and status for the buffer runs
+
+  task automatic hold_egress();
+    eg_ready_percent = 0;
+    sd_ready_percent = 0;
+    model.egress_held = 1;
+    #(5 * core_period);
+  endtask
+
+  task automatic open_egress();
+    model.egress_held = 0;
+    eg_ready_percent = 100;
+    sd_ready_percent = 100;
+  endtask
+
+  task automatic expect_status(int pages, int contexts, string when);
+    bit [31:0] value;
+    bit error;
+    int latency;
+    ring_wait_ready();
+    ring_access(0, ADDR_STATUS, 0, value, error, latency);
+    if (error)
+      fail($sformatf("STATUS read %s answered with error", when));
+    else if (value[6:0] != pages || (contexts >= 0 && value[24:16] != contexts))
+      fail($sformatf("STATUS %s shows %0d free pages and %0d live contexts, expected %0d and %0d", when,
+                     value[6:0], value[24:16], pages, contexts));
+  endtask
+
+  // one fragment of 273 PRBs at 9 bits: 7,644 bytes, 240 rows, 15 pages
+  function automatic fhp_message full_fragment(bit [15:0] pc_id, bit [7:0] seq_id, int subseq, bit last);
+    fhp_message message;
+    message = new(pc_id, seq_id, subseq, last);
+    message.randomize_application(rng);
+    void'(message.add_section(rng, 12'(rng.range(0, 4095)), 10'd0, 8'd0, 9, 1));
+    return message;
+  endfunction
+
+  // four two-fragment messages of 15-page fragments, interleaved, against the page reserve
+  task automatic test_reserve();
+    bit [31:0] value;
+    register_write(ADDR_TIMEOUT, 200);
+    register_write(ADDR_AGE_PRESCALE, 64);
+    wait_lanes_open();
+    hold_egress();
+
+    // A0 B0 C0 D0 A1 B1 C1 D1
+    for (int subseq = 0; subseq < 2; subseq++)
+      for (int index = 0; index < 4; index++)
+        void'(send_message(full_fragment(16'h7100, 8'(16 * index), subseq, subseq == 1)));
+    wait_stream_empty();
+    #(300.0);
+    expect_status(4, 3, "with A complete and held");
+    if (model.counters[DROP_NO_PAGE] != 4 || model.counters[MESSAGES] != 1)
+      fail($sformatf("the model expects %0d page drops and %0d messages, not 4 and 1",
+                     model.counters[DROP_NO_PAGE], model.counters[MESSAGES]));
+    check_counters();
+
+    // A leaves, then the buffer takes a new message beside the held contexts of B and C
+    open_egress();
+    wait_quiet();
+    expect_status(34, 2, "after A has left");
+    begin
+      bit [15:0] pc_id;
+      bit [7:0] seq_id;
+      next_key(pc_id, seq_id);
+      void'(send_message(fragment(pc_id, seq_id, 1, 1, 2, 5)));
+      void'(send_message(fragment(pc_id, seq_id, 0, 0, 1, 4)));
+      void'(send(single_frame(one_message(2, 9, 1, 3))));
+    end
+    wait_quiet();
+    check_counters();
+
+    // B and C time out and every page returns
+    wait_timeouts();
+    expect_status(64, 0, "after the timeouts");
+    check_counters();
+  endtask
+
+  // one-fragment messages queued behind a held egress, and their pages used again
+  task automatic test_bypass_owner();
+    int first_serial;
+    wait_lanes_open();
+    hold_egress();
+
+    // X holds a context and one page; M1, M2 and two more messages wait, 17 pages stay free
+    void'(send_message(fragment(16'h0000, 8'h00, 0, 0, 1, 3)));
+    wait_stream_empty();
+    first_serial = model.next_serial;
+    void'(send_message(full_fragment(16'h0101, 8'h01, 0, 1)));
+    void'(send_message(full_fragment(16'h0102, 8'h02, 0, 1)));
+    void'(send_message(full_fragment(16'h0103, 8'h03, 0, 1)));
+    void'(send(single_frame(one_message(1, 9, 1, 5))));
+    wait_stream_empty();
+    #(300.0);
+    expect_status(17, 1, "with four messages held");
+    if (model.next_serial != first_serial + 4)
+      fail("the model did not queue the four one-fragment messages");
+
+    // M1 alone leaves
+    open_egress();
+    while (model.records.exists(first_serial))
+      @(posedge core_clk);
+    hold_egress();
+    #(300.0);
+    expect_status(32, 1, "after M1 has left");
+
+    // X continues on the 15 pages that M1 released and completes behind M2
+    void'(send_message(full_fragment(16'h0000, 8'h00, 1, 0)));
+    void'(send_message(full_fragment(16'h0000, 8'h00, 2, 1)));
+    wait_stream_empty();
+    #(300.0);
+    expect_status(2, 1, "with X complete behind M2");
+    open_egress();
+    wait_quiet();
+    expect_status(64, 0, "after every message has left");
+    check_counters();
+  endtask
+
+  // several messages on one hash pair, and 40 more contexts on random keys, all in flight
+  task automatic test_hash_pair();
+    fhp_message opening[$];
+    fhp_message middle[$];
+    fhp_message closing[$];
+    bit used[bit [23:0]];
+    bit [31:0] value;
+    bit error;
+    int latency;
+    wait_lanes_open();
+
+    // six keys with h[7:1] = 0x10 in three-fragment messages
+    for (int i = 0; i < 6; i++) begin
+      bit [15:0] pc_id;
+      bit [7:0] seq_id;
+      pc_id = 16'h4500 + 16'(i);
+      seq_id = 8'h45 ^ 8'(i) ^ (8'h20 | 8'(i % 2));
+      used[{pc_id, seq_id}] = 1;
+      opening.push_back(fragment(pc_id, seq_id, 0, 0));
+      middle.push_back(fragment(pc_id, seq_id, 1, 0));
+      closing.push_back(fragment(pc_id, seq_id, 2, 1));
+    end
+
+    // 40 random keys in two-fragment messages
+    while (opening.size() < 46) begin
+      bit [15:0] pc_id;
+      bit [7:0] seq_id;
+      pc_id = 16'(rng.next());
+      seq_id = 8'(rng.next());
+      if (used.exists({pc_id, seq_id}) || pc_id[15:8] == 8'h45)
+        continue;
+      used[{pc_id, seq_id}] = 1;
+      opening.push_back(fragment(pc_id, seq_id, 0, 0));
+      closing.push_back(fragment(pc_id, seq_id, 1, 1));
+    end
+    foreach (opening[i])
+      void'(send_message(opening[i]));
+    wait_stream_empty();
+    #(300.0);
+    expect_status(18, 46, "with 46 contexts open");
+    shuffle(closing);
+    foreach (closing[i])
+      void'(send_message(closing[i]));
+    foreach (middle[i])
+      void'(send_message(middle[i]));
+    wait_quiet();
+    if (model.counters[MESSAGES] != 46)
+      fail($sformatf("the model completed %0d messages, not 46", model.counters[MESSAGES]));
+    check_counters();
+
+    // the collision counter is gone and its address is unknown
+    ring_wait_ready();
+    ring_access(0, ADDR_COUNTERS + DROP_COLLISION, 0, value, error, latency);
+    if (!error)
+      fail($sformatf("read of 0x%03h answered without error (0x%08h)", ADDR_COUNTERS + DROP_COLLISION, value));
+    ring_access(1, ADDR_COUNTERS + DROP_COLLISION, 32'h1, value, error, latency);
+    if (!error)
+      fail($sformatf("write of 0x%03h answered without error", ADDR_COUNTERS + DROP_COLLISION));
+  endtask
+
+  // two-word frames behind a frame of short sections that stalls the walker until the
+  // lane FIFOs overflow, with lane 2 half a lane period ahead of the others
+  task automatic test_lane_slip();
+    bit [31:0] overflows_before;
+    bit [31:0] overflows_after;
+    int missed;
+    wait_lanes_open();
+    register_read(ADDR_COUNTERS + LANE_OVERFLOWS, overflows_before);
+    missed = 0;
+    for (int step = 0; step < 126; step++) begin
+      int sections;
+      int window;
+      int first;
+      sections = 20 + step % 42;
+      send_when_open(single_frame(one_message(2, 9, 1, 1)));
+
+      // the stall frame and the frames that arrive while the lanes may overflow are optional
+      force_optional = 1;
+      first = send(single_frame(one_message(sections, 1, 0, 1)), step / 42);
+      window = (2 * sections + 200) * 10 / 47 + 2;
+      for (int i = 0; i < window; i++)
+        void'(send(single_frame(one_message(1, 9, 1, 1))));
+      force_optional = 0;
+      for (int i = 0; i < 24; i++)
+        void'(send(single_frame(one_message(1, 9, 1, 1))));
+      wait_started(first);
+      if ($realtime >= paired_from)
+        expected_resyncs++;
+      paired_from = FOREVER;
+      wait_quiet(20000.0);
+      register_read(ADDR_COUNTERS + LANE_OVERFLOWS, overflows_after);
+      if (overflows_after == overflows_before)
+        missed++;
+      overflows_before = overflows_after;
+    end
+
+    // one-word frames, which the fill levels alone cannot pair, once the lanes are paired
+    for (int step = 0; step < 126; step++) begin
+      int sections;
+      int window;
+      int first;
+      sections = 20 + step % 42;
+      send_when_open(single_frame(one_message(1, 4, 0, 1)));
+
+      // One-word frames back to back outrun the walker and the emitter. Only the first 24
+      // follow each other closely, to avoid filling the buffer up to the page reserve.
+      force_optional = 1;
+      first = send(single_frame(one_message(sections, 1, 0, 1)), step / 42);
+      window = (2 * sections + 200) * 10 / 47 + 2;
+      for (int i = 0; i < window; i++)
+        void'(send(single_frame(one_message(1, 4, 0, 1)), i < 24 ? 0 : 1));
+      for (int i = 0; i < 16; i++)
+        void'(send(single_frame(one_message(1, 4, 0, 1)), 1));
+      force_optional = 0;
+      for (int i = 0; i < 24; i++)
+        void'(send(single_frame(one_message(1, 4, 0, 1)), 1));
+      wait_started(first);
+      if ($realtime >= paired_from)
+        expected_resyncs++;
+      paired_from = FOREVER;
+      wait_quiet(20000.0);
+      register_read(ADDR_COUNTERS + LANE_OVERFLOWS, overflows_after);
+      if (overflows_after == overflows_before)
+        missed++;
+      overflows_before = overflows_after;
+    end
+    if (missed > 0)
+      fail($sformatf("%0d of 252 stalls did not overflow a lane FIFO", missed));
+    check_counters(1, 252 - missed);
+  endtask
+
+  // the ring answers a request held at a core reset at every point of its handshake
+
+  int held_reset_cycle;
+
+  task automatic ring_held_at_reset(bit write, real offset_ns, real length_ns, bit passing,
+                                    output int answer_cycle, output int reset_cycle);
+    longint arrival;
+    ring_packet_t packet;
+    bit found;
+    bit [15:0] timeout_addr;
+    bit [31:0] data;
+    int passed;
+    real start;
+    timeout_addr = {NODE_ID, 10'(ADDR_TIMEOUT)};
+    data = write ? 32'(rng.range(1, 511)) : 32'h5a5a_0f0f;
+    ring_wait_ready();
+    @(negedge ring_clk);
+    start = $realtime;
+    arrival = ring_cycle + 1;
+    held_reset_cycle = -1;
+    branches_running = 1;
+    fork
+      begin
+        #(RING_PERIOD / 2 + offset_ns);
+        held_reset_cycle = int'(ring_cycle - arrival);
+        core_reset_recorded(length_ns);
+        branches_running--;
+      end
+    join_none
+    ring_drive(write, timeout_addr, data);
+
+    // packets for other nodes on every second cycle pass in exactly one cycle
+    for (int c = 2; passing && c <= 10; c += 2) begin
+      #(start + c * RING_PERIOD - $realtime);
+      ring_in_valid = 1'b1;
+      ring_in_write = c[1];
+      ring_in_done = c == 6;
+      ring_in_error = 1'b0;
+      ring_in_addr = {6'(NODE_ID + c), 10'(c)};
+      ring_in_data = 32'hbeef_0000 | 32'(c);
+      #(RING_PERIOD);
+      ring_in_valid = 1'b0;
+      ring_in_write = 1'b0;
+      ring_in_done = 1'b0;
+      ring_in_addr = '0;
+      ring_in_data = '0;
+    end
+    ring_wait(timeout_addr, arrival, 40, packet, found);
+    answer_cycle = -1;
+    if (!found) begin
+      fail($sformatf("%s held at a core reset %0.1f ns after it arrived was not answered within 40 cycles",
+                     write ? "write" : "read", offset_ns));
+    end else begin
+      answer_cycle = int'(packet.cycle - arrival);
+      passed = 0;
+      for (int c = 2; passing && c <= 10; c += 2) begin
+        ring_packet_t other;
+        bit seen;
+        ring_wait({6'(NODE_ID + c), 10'(c)}, arrival + c - 1, 4, other, seen);
+        if (!seen || other.cycle != arrival + c + 1 || other.data != (32'hbeef_0000 | 32'(c)) ||
+            other.done != (c == 6) || other.write != c[1])
+          fail($sformatf("packet for node %0d did not pass in one cycle around a reset %0.1f ns into a held %s",
+                         NODE_ID + c, offset_ns, write ? "write" : "read"));
+        if (seen && other.cycle < packet.cycle)
+          passed++;
+      end
+      if (answer_cycle > 8 + passed)
+        fail($sformatf("%s held at a core reset %0.1f ns after it arrived answered after %0d cycles (%0d passing)",
+                       write ? "write" : "read", offset_ns, answer_cycle, passed));
+      if (!packet.done || packet.write != write)
+        fail($sformatf("answer at a reset %0.1f ns into a held request has done %0d write %0d", offset_ns,
+                       packet.done, packet.write));
+      else if (packet.error && packet.data != (write ? data : 32'h0))
+        fail($sformatf("error answer at a reset %0.1f ns into a held %s carries 0x%08h", offset_ns,
+                       write ? "write" : "read", packet.data));
+      else if (!packet.error && packet.data != (write ? data : 32'd256))
+        fail($sformatf("normal answer at a reset %0.1f ns into a held %s carries 0x%08h", offset_ns,
+                       write ? "write" : "read", packet.data));
+    end
+    wait (branches_running == 0);
+    reset_cycle = held_reset_cycle;
+  endtask
+
+  task automatic test_ring_core_reset();
+    bit [31:0] value;
+    bit error;
+    int latency;
+    int normal;
+    int steps;
+    int answer_cycle;
+    int reset_cycle;
+    int worst_after_reset;
+    int errors_seen;
+    int strict_requests;
+    ring_wait_ready();
+    ring_access(0, ADDR_TIMEOUT, 0, value, error, latency);
+    normal = latency;
+    steps = int'($ceil((normal + 1) * RING_PERIOD / 2.7)) + 3;
+    note($sformatf("a read is answered after %0d ring cycles; %0d reset points per sweep", normal, steps));
+    worst_after_reset = 0;
+    errors_seen = 0;
+    strict_requests = 0;
+
+    // long reset, packets for other nodes passing throughout
+    for (int k = 0; k < steps; k++)
+      for (int write = 0; write < 2; write++) begin
+        ring_held_at_reset(write, -4.0 + 2.7 * k, 300.0, 1, answer_cycle, reset_cycle);
+        if (answer_cycle >= 0 && answer_cycle - reset_cycle > worst_after_reset && reset_cycle < answer_cycle)
+          worst_after_reset = answer_cycle - reset_cycle;
+        ring_access_at(ring_edge_after(last_core_rise, 8), 0, ADDR_TIMEOUT, 0, value);
+        if (value != 256)
+          fail($sformatf("TIMEOUT reads %0d after a core reset in a held request", value));
+      end
+
+    // reset at its minimum length
+    for (int k = 0; k < steps; k++)
+      for (int write = 0; write < 2; write++) begin
+        ring_held_at_reset(write, -4.0 + 2.7 * k, 0.0, 0, answer_cycle, reset_cycle);
+        if (answer_cycle >= 0 && answer_cycle - reset_cycle > worst_after_reset && reset_cycle < answer_cycle)
+          worst_after_reset = answer_cycle - reset_cycle;
+        ring_access_at(ring_edge_after(last_core_rise, 8), 0, ADDR_TIMEOUT, 0, value);
+        if (value != 256)
+          fail($sformatf("TIMEOUT reads %0d after a short core reset in a held request", value));
+      end
+
+    // Requests on the first to seventh ring edge after the rise of a reset at its minimum
+    // length, then after the fall of a 130 ns reset. The node sees the reset by the third
+    // edge after the fall, so only a request that arrives later, while the core is still in
+    // reset, must be refused on the next cycle. Any other may be held for up to 8 cycles.
+    for (int long_reset = 0; long_reset < 2; long_reset++)
+      for (int edge_count = 1; edge_count <= 7; edge_count++)
+        for (int phase = 0; phase < 4; phase++) begin
+          bit write;
+          bit refused_at_once;
+          real length;
+          real fall;
+          real rise;
+          real sample;
+          longint arrival;
+          ring_packet_t packet;
+          bit found;
+          bit [15:0] control_addr;
+          string when;
+          write = phase % 2;
+          control_addr = {NODE_ID, 10'(ADDR_CONTROL)};
+          length = long_reset ? 130.0 : minimum_reset_ns;
+          ring_wait_ready();
+          @(negedge ring_clk);
+          fall = $realtime + 0.3 + 5.3 * phase;
+          rise = fall + length;
+          sample = ring_edge_after(long_reset ? fall : rise, edge_count);
+          refused_at_once = sample > ring_edge_after(fall, 3) && sample < core_edge_after(rise, 11);
+          when = $sformatf("on ring edge %0d after the %s of a %0.1f ns core reset", edge_count,
+                           long_reset ? "fall" : "rise", length);
+          branches_running = 1;
+          fork
+            begin
+              #(fall - $realtime);
+              core_reset_recorded(length);
+              branches_running--;
+            end
+          join_none
+
+          // the request is driven from the falling edge before the edge that samples it
+          #(sample - RING_PERIOD / 2 - $realtime);
+          arrival = ring_cycle + 1;
+          ring_drive(write, control_addr, 32'h1);
+          wait (branches_running == 0);
+          ring_wait(control_addr, arrival, 12, packet, found);
+          if (!found) begin
+            fail($sformatf("request %s was not answered", when));
+          end else if (refused_at_once) begin
+            if (!packet.error || !packet.done || packet.write != write || packet.cycle != arrival + 1 ||
+                (write ? packet.data != 1 : packet.data != 0))
+              fail($sformatf("request %s, after the node must have seen it, answered after %0d cycles with error %0d data 0x%08h",
+                             when, packet.cycle - arrival, packet.error, packet.data));
+          end else if (packet.error) begin
+            errors_seen++;
+            if (!packet.done || packet.write != write || packet.cycle > arrival + 8 ||
+                (write ? packet.data != 1 : packet.data != 0))
+              fail($sformatf("request %s refused after %0d cycles with 0x%08h", when, packet.cycle - arrival,
+                             packet.data));
+          end else if (!packet.done || packet.write != write || packet.data != 1 || packet.cycle > arrival + 8) begin
+            fail($sformatf("request %s served after %0d cycles with 0x%08h", when, packet.cycle - arrival,
+                           packet.data));
+          end
+          if (refused_at_once)
+            strict_requests++;
+          if ($realtime < ring_edge_after(last_core_rise, 8) - RING_PERIOD / 2 - 1.0)
+            ring_access_at(ring_edge_after(last_core_rise, 8), 0, ADDR_CONTROL, 0, value);
+          else
+            register_read(ADDR_CONTROL, value);
+          if (value != 1)
+            fail($sformatf("CONTROL reads 0x%08h after a core reset", value));
+        end
+    if (strict_requests == 0)
+      fail("no request arrived after the node must have seen a core reset");
+    note($sformatf("worst answer %0d ring cycles after the reset edge; %0d early requests refused; %0d refused at once",
+                   worst_after_reset, errors_seen, strict_requests));
+    check_counters();
+  endtask
+
+  // lane 2 reset in the middle of a frame at every phase of the lane and core clocks
+  task automatic test_lane_reset_phase();
+    int core_bins[10];
+    int empty_bins;
+    wait_lanes_open();
+    foreach (core_bins[i])
+      core_bins[i] = 0;
+    for (int step = 0; step < 48; step++) begin
+      int cut;
+      real fall;
+      real first_edge;
+      real tick;
+      wait_lanes_open();
+      for (int i = 0; i < 3; i++)
+        void'(send(single_frame(one_message(1, 9, 1, 1))));
+
+      // a seven-word frame cut after its fourth word on lane 2, so still in progress on the third edge
+      send_absent(single_frame(one_message(1, 9, 1, 7)));
+      cut = next_frame_serial - 1;
+      wait_started(cut);
+      fall = capture_time(cut, 3, 2) + 0.01 + step * LANE_PERIOD / 48.0;
+      #(fall - $realtime);
+      core_bins[int'($floor((fall - core_period / 2) / core_period * 10.0)) % 10]++;
+
+      // a frame whose first word lane 2 samples on its first edge after the release
+      first_edge = lane_edge_after(2, fall + minimum_reset_ns, 1);
+      tick = first_edge - 0.05 - LANE_PERIOD / 2 - lane_phase[2];
+      branches_running = 1;
+      fork
+        begin
+          int serial;
+          #(tick - LANE_PERIOD / 2 - $realtime);
+          serial = send(single_frame(one_message(1, 9, 1, 1)));
+          for (int i = 0; i < 16; i++)
+            void'(send(single_frame(one_message(1, 9, 1, 1))));
+          wait_started(serial);
+          if (frame_start[serial] > tick + 0.01)
+            fail($sformatf("the frame for lane 2's first edge after its reset started at %0.3f ns, not %0.3f ns",
+                           frame_start[serial], tick));
+          foreach (recent[i])
+            if (recent[i].serial == serial && recent[i].kind != KIND_ABSENT)
+              fail("the frame on lane 2's first edge after its reset was taken as one the lanes may keep");
+          branches_running--;
+        end
+      join_none
+      lane_reset(2);
+      wait (branches_running == 0);
+      wait_quiet();
+    end
+    empty_bins = 0;
+    foreach (core_bins[i])
+      if (core_bins[i] == 0)
+        empty_bins++;
+    if (empty_bins > 0)
+      fail($sformatf("lane resets missed %0d of 10 tenths of the core clock period", empty_bins));
+    check_counters(1, 0, 0);
+  endtask
+
   // verdict
 
   task automatic finish_test();
-    collect();
-    foreach (ring_seen[i])
-      fail($sformatf("ring packet for 0x%04h in cycle %0d was not expected", ring_seen[i].addr,
-                     ring_seen[i].cycle));
-    if (model.outstanding() > 0)
-      fail($sformatf("%0d descriptors and %0d sections never arrived", model.sd_queue.size(),
-                     model.eg_queue.size()));
-    if (printed > MAX_PRINTED)
-      note($sformatf("%0d further mismatches not printed", printed - MAX_PRINTED));
+    string counts;
+    close_phase();
+    if (unprinted > 0)
+      note($sformatf("%0d further mismatches not printed", unprinted));
     note($sformatf("%0d frames sent (%0d optional, %0d absent), %0d messages and %0d bytes delivered",
                    next_frame_serial, optional_frames, absent_frames, model.emitted_messages,
                    model.delivered_bytes));
+    counts = "";
+    foreach (scenarios[i]) begin
+      int count;
+      count = phase_failures.exists(scenarios[i]) ? phase_failures[scenarios[i]] : 0;
+      if (i > 0)
+        counts = {counts, ", "};
+      counts = {counts, $sformatf("%s %0d", scenarios[i], count)};
+    end
     if (failures == 0)
       $display("BENCH PASS");
+    else if (scenarios.size() > 1)
+      $display("BENCH FAIL: %0d mismatches in test %s (%s)", failures, test_name, counts);
     else
       $display("BENCH FAIL: %0d mismatches in test %s", failures, test_name);
     $finish;
@@ -2399,13 +2994,15 @@ module mataura_fhp_tb;
 
   initial begin
     failures = 0;
-    printed = 0;
+    unprinted = 0;
     test_name = "workload";
     seed = 1;
     core_period = 1.0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    list_scenarios();
+    phase_name = test_name;
     rng = new(seed);
     ready_rng = new(seed + 1000);
     model = new();
@@ -2420,6 +3017,13 @@ module mataura_fhp_tb;
       lane_phase[lane] = real'(rng.range(20, 1120)) / 1000.0;
       if (lane_phase[lane] > latest_phase)
         latest_phase = lane_phase[lane];
+    end
+
+    // Lane 2 leads the others by just under half a lane period, the limit at the pins. The
+    // phases hold for the whole run, so the resync run takes them too.
+    if (has_scenario("lane_slip")) begin
+      lane_phase = '{1.19, 1.19, 0.02, 1.19};
+      latest_phase = 1.19;
     end
 
     lane_run = '1;
@@ -2466,7 +3070,9 @@ module mataura_fhp_tb;
     paired_from = FOREVER;
     expected_resyncs = 0;
     key_counter = 0;
-    watchdog_ns = watchdog_for(test_name);
+    watchdog_ns = 0.0;
+    foreach (scenarios[i])
+      watchdog_ns += watchdog_for(scenarios[i]);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     rx_rst_n = '0;

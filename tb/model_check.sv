@@ -97,7 +97,7 @@ module model_check;
     expect_counter(FRAMES, 1);
     expect_counter(FRAGMENTS, 1);
     expect_counter(MESSAGES, 1);
-    expect_counter(SECTIONS, 1);
+    expect_counter(SECTIONS, 0);
     expect_value("free pages", model.free_pages, 63);
     head = model.sd_queue[0];
     expect_value("num_prb", head.descriptor.num_prb, 4);
@@ -109,6 +109,7 @@ module model_check;
     expect_value("symbol_id", head.descriptor.symbol_id, message.symbol_id);
     expect_value("start_prb", head.descriptor.start_prb, 10);
     drain();
+    expect_counter(SECTIONS, 1);
     expect_value("free pages after emission", model.free_pages, 64);
     expect_value("delivered", model.delivered_bytes, 112);
     expect_clean();
@@ -235,7 +236,7 @@ module model_check;
     expect_value("contexts after late drop", model.live_contexts(), 0);
     expect_clean();
 
-    // collision: keys 0x000002, 0x000003 and 0x000103 share the slot pair 2 and 3
+    // keys 0x000002, 0x000003 and 0x000103 share a hash pair and each opens a context
     model.reset();
     message = new(16'h0000, 8'h02, 0, 0);
     void'(message.add_section(rng, 1, 0, 1, 9, 1));
@@ -244,8 +245,17 @@ module model_check;
     send_message(message);
     message.pc_id = 16'h0001;
     send_message(message);
-    expect_counter(DROP_COLLISION, 1);
-    expect_value("collision slots", model.contexts[2].state + model.contexts[3].state, 2);
+    expect_counter(FRAGMENTS, 3);
+    expect_value("contexts of one hash pair", model.live_contexts(), 3);
+    expect_value("lowest context first", model.contexts[2].key, 24'h000103);
+    begin
+      bit [31:0] value;
+      bit failed;
+      model.register_read(ADDR_COUNTERS + DROP_COLLISION, value, failed);
+      expect_value("read of 0x017 refused", failed, 1);
+      model.register_write(ADDR_COUNTERS + DROP_COLLISION, 0, failed);
+      expect_value("write of 0x017 refused", failed, 1);
+    end
     expect_clean();
 
     // admission reserve: the fragment holds its first page at the decision, so from an empty
@@ -274,6 +284,32 @@ module model_check;
     expect_value("pages after release", model.free_pages, 18);
     expect_clean();
 
+    // four two-fragment messages of 15-page fragments, A0 B0 C0 D0 A1 B1 C1 D1: D0 stops at
+    // its third page, which would leave 16 free, A1 completes A, B1 and C1 find 4 pages, and
+    // D1 would open a context below the reserve
+    model.reset();
+    model.egress_held = 1;
+    for (int subseq = 0; subseq < 2; subseq++)
+      for (int index = 0; index < 4; index++) begin
+        message = new(16'h0700, 8'(index), subseq, subseq == 1);
+        void'(message.add_section(rng, 1, 0, 0, 9, 1));
+        send_message(message);
+        if (subseq == 0 && index == 2)
+          expect_value("pages before D0", model.free_pages, 19);
+        if (subseq == 0 && index == 3)
+          expect_value("pages after D0", model.free_pages, 19);
+      end
+    expect_counter(DROP_NO_PAGE, 4);
+    expect_counter(FRAGMENTS, 4);
+    expect_counter(MESSAGES, 1);
+    expect_value("pages with A queued", model.free_pages, 4);
+    expect_value("A sections", model.sd_queue.size(), 2);
+    model.egress_held = 0;
+    drain();
+    expect_value("pages after A", model.free_pages, 34);
+    expect_value("contexts B and C", model.filling_contexts(), 2);
+    expect_clean();
+
     // rows: 8 sections of 96 bytes take 3 descriptor rows and 24 data rows
     model.reset();
     message = new(16'h0300, 8'h00, 0, 1);
@@ -299,7 +335,7 @@ module model_check;
     expect_clean();
 
     // timeout with prescale 16 and timeout 4: by the interface bound, then by the scrubber's
-    // schedule, where slot 0x12 is read at 15 + 16 * 0x12 + 4096 n = 303 + 4096 n
+    // schedule, where context 0 is read at 15 + 4096 n
     model.reset();
     model.timeout = 4;
     model.age_prescale = 10;
@@ -318,12 +354,14 @@ module model_check;
     model.schedule_known = 1;
     model.scrub_origin = 0;
     send_message(message, 1000);
-    expect_value("slot of key 0000/12", model.contexts[8'h12].state, CONTEXT_FILLING);
-    expect_value("alive until the visit", model.timeouts_certain(4100), 1);
-    model.expire(4100);
+    expect_value("context of key 0000/12", model.contexts[0].state, CONTEXT_FILLING);
+    expect_value("alive until the visit", model.timeouts_certain(4089), 1);
+    model.expire(4089);
     expect_value("still alive", model.live_contexts(), 1);
-    expect_value("uncertain at the visit", model.timeouts_certain(4399), 0);
-    model.expire(4399 + 7);
+    expect_value("uncertain at the visit", model.timeouts_certain(4090), 0);
+    model.expire(4117);
+    expect_value("uncertain up to the margin", model.live_contexts(), 1);
+    model.expire(4118);
     expect_counter(DROP_TIMEOUT, 1);
     expect_clean();
 
