@@ -3,7 +3,8 @@ Design review
 
 The architecture of ``mataura_fhp`` was reviewed before design work by working
 concrete cases through it: traffic, limits and errors, resets, and the area,
-timing, clock and power budgets. Each finding below gives the failing case,
+timing, clock and power budgets. Findings R19 to R24 come from a second review of
+the plan, made after the trial netlist. Each finding below gives the failing case,
 its severity, the change made and the run that covers it. A run named in the
 last column is a testbench run (``+test=NAME``), the protocol models
 (``make model``), the placement run or sign-off timing, followed by its outcome
@@ -199,3 +200,86 @@ what they showed. An architecture change made later gets the same review.
      - minor
      - The walker samples its configuration at each fragment start.
      - format, passes. It writes the configuration only between messages.
+   * - R19
+     - Four streams interleave two-fragment messages of 273 PRBs at 9 bits,
+       15 pages a fragment. After A0, B0 and C0, 19 pages are free, so D0 is
+       admitted and takes 15. All four second fragments are then dropped, no
+       message completes, and 60 pages stay held until the timeout.
+     - serious
+     - A fragment that opens a context, and a one-fragment message, take each
+       further page only while more than 16 pages stay free after it, so the
+       reserve stays whole for fragments of messages in progress. D0 is
+       dropped at its fourth page and A completes.
+     - pages (reserve scenario), passes. It failed on the design before the
+       change (A never delivered). The messages model fails with the further-page rule
+       taken out.
+   * - R20
+     - Two one-fragment messages wait behind a stalled egress with no
+       context. If both carried one fixed page owner, the release of the
+       first would free the pages of the second and of a real context.
+     - serious
+     - None needed. A bypassed message's pages carry the owner
+       {1, head page}, which no context and no other held message shares.
+     - pages (bypass_owner scenario), passes. With one constant owner for
+       every bypassed message it fails, with freed pages and wrong PRB bytes.
+   * - R21
+     - Lane 2 runs half a lane period early. In an overflow it drops a start
+       word that the other lanes store, and while it leads the fill levels
+       differ by one, so the merge can pair lane 2's next frame with the
+       others' frame. One-word frames one frame apart are never told apart
+       by fill level.
+     - serious
+     - Each lane counts the start words that arrive, stored or dropped, and
+       stores the count with each word. After the first pairing that follows
+       a reset, the merge pairs only equal counts, less the offsets taken at
+       that pairing, and discards the heads of the lanes that are behind. A
+       disagreement of paired lanes makes it take the offsets again. The
+       first pairing after a reset still rests on fill levels, and the
+       interface states that limit.
+     - resync (lane_slip scenario), passes. Its one-word phase fails on the
+       design before the change, with beats that carry the bytes of the
+       frame before. The two-word case of the review did not
+       occur on the design before the change, whose merge needs four
+       successive spread samples before it pairs.
+   * - R22
+     - A key may live only in slot i or i xor 1. A third message in flight
+       whose key shares a pair is dropped while 254 contexts are free. With
+       40 live contexts a new key finds its pair full about 4 percent of the
+       time.
+     - serious
+     - The tracker keeps the key and context of every live context in a
+       64-entry table in flops, searched in parallel. At most 64 contexts are
+       live, since each holds a page. A miss opens the lowest free context,
+       and the collision drop and its counter are gone.
+     - reorder (hash_pair scenario), passes. It failed on the design before
+       the change. The
+       tracker pipeline model checks the table (overflow, duplicate keys,
+       hits on freed contexts).
+   * - R23
+     - A core reset while the ring node holds an accepted packet either loses
+       the packet or holds it for the whole reset, and the ring master waits.
+     - serious
+     - The node already returned a held packet with done and error once it
+       saw the core side in reset. The run for this case found a second
+       fault: a read whose acknowledge was still crossing when the reset
+       started was answered with no error and data 0, because the reset
+       cleared the answer fields. Those fields are no longer reset.
+     - ring (ring_core_reset scenario), passes. Before the change it failed,
+       with held reads answered with data 0.
+   * - R24
+     - A lane reset falls mid-frame while the core runs. With asynchronous
+       assertion some core pointer and state flops clear and others do not,
+       and a synchronized pointer clear can reach the core before its reset.
+     - serious
+     - None needed in the lane path. The lane reset reaches core_clk only
+       through a synchronizer, the merge closes the open frame as bad, and
+       the lane's pointers clear only after the core side confirms its
+       reset. The crossing check of the first whole sign-off then showed
+       that the raw resets also cleared the hold-off counters of every reset
+       synchronizer. Each domain's reset now comes from a register behind a
+       chain of nine flops that only the raw input clears, so every domain
+       enters reset on a clock edge.
+     - resets (lane_reset_phase scenario), passes. With the merge never
+       closing the cut frame as bad it fails, because the cut frames reach the
+       walker short and are counted as format drops. The crossing check passes
+       in whole sign-off 2.
