@@ -23,16 +23,19 @@ add_pdn_connect -grid core -layers [list M7 [lindex $mesh_layers 0]]
 add_pdn_connect -grid core -layers $mesh_layers -cut_pitch {0.114 0.114}
 
 # macro straps
-# Each macro's M4 supply stripes get their own M5 and M6 straps, which reach the core's M7 straps.
-# The core's M5 straps alone fed a buffer macro through one or two thin straps each, and the drop
-# there was the largest of the block.
+# Each macro's M4 supply stripes get their own M5, M6 and M7 straps up to the M8 mesh. The core's M5
+# straps alone fed a buffer macro through one or two thin straps each, and the drop there was the
+# largest of the block. The core's M7 straps, 25 um apart, miss a 16.7 um macro for some outlines,
+# and a buffer macro without one of them dropped over 20 percent.
 define_pdn_grid -name macros -voltage_domains Core -macro -cells {fakeram_256x128 fakeram_256x64} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 {*}$macro_strap_m5
 add_pdn_stripe -grid macros -layer M6 {*}$macro_strap_m6
+add_pdn_stripe -grid macros -layer M7 {*}$macro_strap_m7
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers [list M7 [lindex $mesh_layers 0]]
 
 pdngen
 check_power_grid -net VDD -floorplanning

@@ -55,6 +55,7 @@ set mesh_lower {-width 1.6 -spacing 1.525 -pitch 6.25 -offset 2.0}
 set mesh_upper {-width 1.6 -spacing 1.525 -pitch 12.5 -offset 1.0}
 set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.6}
 set macro_strap_m6 {-width 0.288 -spacing 0.096 -pitch 4.8 -offset 1.2}
+set macro_strap_m7 {-width 0.544 -spacing 0.192 -pitch 8.0 -offset 3.0}
 
 # supply bumps
 # Each rail has bumps 50 um apart, and the two rails alternate every 25 um along x. The lattice is
