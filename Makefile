@@ -148,10 +148,10 @@ signoff: $(BUILD)/final/$(TOP).gds views check-bumps
 	status=0; signoff run signoff/$(TOP).toml -j 8 || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-# layout picture of the routed design, drawn by OpenROAD's viewer and scaled to 800 pixels
+# layout picture of the routed design, drawn by OpenROAD's viewer, scaled to 640 pixels and 64 colours
 runs/route.png: $(BUILD)/final/$(TOP).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
-	convert $@ -resize 800x $@
+	convert $@ -resize 640x -colors 64 PNG8:$@
 picture: runs/route.png
 
 clean: clean-layout

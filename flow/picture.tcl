@@ -7,4 +7,9 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.3 $::env(PICTURE_PNG)
+# The M8 and M9 mesh covers a quarter of the die and hides everything below, so it is left out.
+set hidden {}
+foreach layer {M8 V8 M9 V9 Pad} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.3 {*}$hidden $::env(PICTURE_PNG)
