@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow or of the sign-off command on the full-size
 design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5 percent OCV
 and the specification's uncertainty. Before the clock tree the clocks are
-ideal. A dash means the stage did not produce the figure.
+ideal. A dash means the stage did not produce the figure. The figures of the last
+whole sign-off are also in ``signoff.csv``, which ``signoff run --record``
+writes and later runs are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +110,58 @@ ideal. A dash means the stage did not produce the figure.
      - about 63,500
      - -
      - :doc:`signoff-1`
+   * - grid-and-lanes run3
+     - GDS, macro straps, dense mesh, lane regions (netlist before the key table)
+     - 12
+     - +144.0 (hold +15.8 FF)
+     - 0
+     - met at SS and FF
+     - none
+     - 0 router, deck clean; IR 1.77 % each rail
+     - 62,267
+     - die 297.4 x 136.4
+     - :doc:`grid-and-lanes`
+   * - routed-2 (flow3)
+     - GDS, key table, frame count, reset chains
+     - 12
+     - +100.9 (hold +26.2 SS, +10.9 FF)
+     - 0
+     - met at SS and FF
+     - none after detailed routing
+     - 0 router
+     - 71,129
+     - 10,519 cells, die 309.1 x 141.8
+     - :doc:`signoff-2`
+   * - whole-signoff-2
+     - whole sign-off on routed-2
+     - 12
+     - sign-off slack met (48 of 48)
+     - 0
+     - met
+     - -
+     - deck clean; IR 23.6 % VDD at the buffer macros
+     - 71,129
+     - -
+     - :doc:`signoff-2`
+   * - routed-3 (flow4)
+     - GDS, macro M7 straps
+     - 12
+     - +149.0 (hold +38.4 SS, +15.9 FF)
+     - 0
+     - met at SS and FF
+     - 2 tracks at global route, none after detailed routing
+     - 0 router
+     - 74,580
+     - 10,735 cells, die 309.1 x 141.8
+     - :doc:`signoff-3`
+   * - whole-signoff-3
+     - whole sign-off on routed-3, SIGNOFF PASS
+     - 12
+     - sign-off slack met (48 of 48), +158
+     - 0
+     - met, +9.0 scan FF
+     - -
+     - deck clean; IR 2.19 %
+     - 74,580
+     - die 309.096 x 141.750
+     - :doc:`signoff-3`
