@@ -595,7 +595,8 @@ Each section gives one descriptor on ``sd_`` and ``ceil(bytes / 32)`` beats on
 (both on a one-beat section). ``eg_bytes`` is 32 except on the last beat, where
 it is the remainder, 1 to 32. Byte ``i`` of the section data is byte ``i mod
 32`` of beat ``floor(i / 32)``. Bytes past ``eg_bytes`` are 0. ``eg_section``
-is the section ID on all beats.
+is the section ID on all beats. While ``eg_valid`` is low, ``eg_first`` and
+``eg_last`` are low.
 
 On both ports a transfer takes place in a cycle in which valid and ready are
 both high. Once valid is high it stays high, with its payload unchanged, until

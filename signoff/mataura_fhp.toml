@@ -83,6 +83,22 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# outline at RTL freeze, from 54 percent utilization of the frozen netlist
+[[goal]]
+figure = "die_width_um"
+min = 309.0
+max = 309.2
+
+[[goal]]
+figure = "die_height_um"
+min = 141.7
+max = 141.8
+
+[[goal]]
+figure = "die_area_um2"
+min = 43800
+max = 43830
+
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
