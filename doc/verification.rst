@@ -179,6 +179,8 @@ Checks
   ``eg_bytes``, the expected data bytes and zeros past ``eg_bytes``.
 * Once valid is high on either port, valid and the payload hold until ready,
   except across a core reset.
+* ``eg_first`` and ``eg_last`` are low at every ``core_clk`` edge at which
+  ``eg_valid`` is low, and from the third edge of a core reset.
 * ``eg_valid`` and ``sd_valid`` are low at the third ``core_clk`` edge after
   ``core_rst_n`` falls and at every later edge of the reset, and
   ``ring_out_valid`` likewise from the third ``ring_clk`` edge of a ring
@@ -289,8 +291,13 @@ Runs
        counters cleared
    * - ``short``
      - line rate with 38-byte sections (R6), 44-byte messages alone and up to
-       40 to a frame (R7), 68-byte fragments and 28-byte sections
-     - every PRB byte offered is delivered; exact counters
+       40 to a frame (R7), 68-byte fragments and 28-byte sections; then lane
+       2 reset at a random lane phase in each of four bursts of 38-byte
+       sections, while its FIFO holds words that the core has not read,
+       followed by eight frames
+     - every PRB byte offered is delivered; exact counters; after the lane
+       resets, nothing from a cut frame is delivered in part, the frames
+       certain to be accepted arrive whole, and loose counters
    * - ``resets``
      - traffic under random readies, then the core reset, each lane reset and
        the ring reset alone in mid-traffic, each lane reset alone with the
@@ -325,11 +332,13 @@ Runs
        whose lookup meets the visit that times out its context; a fragment that
        takes a slot freed by a timeout just before the slot's next visit; a
        three-page last fragment open across the visit that would time out its
-       context. TIMEOUT 4, AGE_PRESCALE 16.
+       context. TIMEOUT 4, AGE_PRESCALE 16. Before the races, two scrubber
+       sweeps with no traffic after the core reset.
      - the first race either sends the message whole or times it out whole
        (DROP_TIMEOUT then counts the context and the one its last fragment
        opened); the other two send every message whole; exact counters and
-       STATUS once all contexts are free
+       STATUS once all contexts are free. After the quiet sweeps STATUS
+       shows 64 free pages and no live context, and DROP_TIMEOUT is 0.
    * - ``reserve``
      - with egress held, four messages of two 15-page fragments (273 PRBs at 9
        bits) in the order A0 B0 C0 D0 A1 B1 C1 D1, then egress opened and a
@@ -709,16 +718,109 @@ mutants, 14 of 20 control mutants and 90 percent of lines and of branches.
      - 709 of 715 (99.2 percent)
      -
 
-The surviving mutants change nothing that the bench can see at the ports:
+A later draw left the four survivors in the table below (and an inverted
+``!fragment_bypass`` in the tracker's completion write, which has no test yet).
+Each of the four was applied by hand to a copy of the RTL, and the bench was
+built on each copy and on the working tree and run with seed 1.
 
-* ``section_emitter`` no longer clears ``eg_first`` and ``eg_last`` while no
-  beat is loaded. The interface gives these outputs no meaning while
-  ``eg_valid`` is low, so the bench does not judge them then.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Mutant
+     - Test
+     - Result on the mutant copy
+   * - ``section_emitter`` keeps ``eg_first`` and ``eg_last`` after the last
+       beat, once the output queue is empty
+     - the monitor's check of ``eg_first`` and ``eg_last`` while ``eg_valid``
+       is low, in every run
+     - caught: nine runs fail (all but ``latency`` and ``scrubber``), for
+       example ``eg_first 1, eg_last 0 while eg_valid is low``
+   * - ``frag_tracker`` frees context 184 in every cycle out of reset
+     - none can see it
+     - survives all eleven runs
+   * - ``frag_tracker`` frees context 170 instead of 174 on a late drop
+     - none can see it
+     - survives all eleven runs
+   * - ``lane_fifo`` of lane 2 clears its write pointer without waiting to
+       see the core side in reset
+     - four lane 2 resets under 38-byte sections in the ``short`` run
+     - survives all eleven runs, and ``short`` and ``resets`` with seeds 2
+       to 5
+
+The two tracker mutants change the state of one context each, and no input
+reaches either context. A fragment opens a context only while more than 16
+pages are free and it already holds its first page, so at most 46 other
+contexts are live at that moment, and contexts are opened lowest-numbered
+first. A copy of the tracker that reported every new highest context saw
+46 over all eleven runs. The quiet scrubber sweeps added to the ``scrubber``
+run check what a core reset guarantees for contexts. They fail on a copy
+whose core reset leaves every context filling (STATUS shows live contexts
+and DROP_TIMEOUT counts 256).
+
+With these tests every one of the eleven runs passes on the working-tree RTL
+with seeds 1 and 2, in 11.3 s together with seed 1 and 10.5 s with seed 2
+(simulation wall time, bench built by Verilator at its default optimization).
+``line_rate_pct`` stays 100.00 and ``latency_ns`` 16.213 with seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Seed 1
+     - Seed 2
+   * - ``workload``
+     - pass, 0.38 s
+     - pass, 0.34 s
+   * - ``latency``
+     - pass, 0.18 s
+     - pass, 0.20 s
+   * - ``reorder``
+     - pass, 0.99 s
+     - pass, 0.83 s
+   * - ``format``
+     - pass, 0.22 s
+     - pass, 0.14 s
+   * - ``resync``
+     - pass, 4.15 s
+     - pass, 3.11 s
+   * - ``pages``
+     - pass, 0.84 s
+     - pass, 1.36 s
+   * - ``short``
+     - pass, 0.43 s
+     - pass, 0.46 s
+   * - ``resets``
+     - pass, 0.82 s
+     - pass, 0.87 s
+   * - ``ring``
+     - pass, 2.42 s
+     - pass, 2.69 s
+   * - ``backpressure``
+     - pass, 0.28 s
+     - pass, 0.19 s
+   * - ``scrubber``
+     - pass, 0.62 s
+     - pass, 0.34 s
+
+The remaining survivors, of this and the earlier draws, change nothing that
+the bench can see at the ports:
+
 * ``lane_fifo`` clears its write pointer without waiting to see the core side
   in reset (lane 2, and in the second draw lane 3 through its synchronizer).
-  While both clocks run, the core side sees a lane reset within three core
-  cycles, long before the lane leaves reset after at least ten lane edges, so
-  the wait only matters when the core clock stops during a lane reset.
+  While both clocks run, the core side of the FIFO is in reset within three
+  core cycles of the lane's reset, and the cleared pointer needs two lane
+  edges and then two core edges to cross, so the read side never sees it.
+  Only a core clock that stops during a lane reset shows the difference. In a
+  run outside the eleven, with ``core_clk`` stopped from 5 ns before a
+  minimum lane 2 reset until 24 ns or more after it ended, the working RTL
+  delivered no later frame, because the lane waits for a core-side reset that
+  never comes. The specification puts a domain whose clock is stopped into
+  reset when the clock restarts, so the design does not meet that rule here.
+  The mutant then delivered every frame but did not count the
+  resynchronization.
+  With the clock restarted 5 to 20 ns after the reset ended, both passed.
 * ``section_emitter`` zeroes one byte fewer or one more past ``eg_bytes``. The
   walker already writes zeros past the end of a section in its last row, so
   that zeroing is redundant.
@@ -751,8 +853,8 @@ Not checked
 * Scan shift and ``scan_out`` (tied low in the RTL).
 * Lane data launched off-centre, lane skew beyond half a lane period, and a
   stopped lane or core clock.
-* ``eg_first``, ``eg_last`` and the other ``eg_`` and ``sd_`` payload outputs
-  while their valid is low.
+* The ``eg_`` and ``sd_`` payload outputs other than ``eg_first`` and
+  ``eg_last`` while their valid is low.
 * A configuration write while fragments are parsed, whose outcome the
   interface leaves open.
 * Behaviour whose outcome depends on timing the ports do not fix (see

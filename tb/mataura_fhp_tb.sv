@@ -529,6 +529,8 @@ module mataura_fhp_tb;
       end
       if (core_reset_edges >= 3 && (eg_valid !== 1'b0 || sd_valid !== 1'b0))
         fail($sformatf("eg_valid %b, sd_valid %b during core reset", eg_valid, sd_valid));
+      if (core_reset_edges >= 3 && (eg_first !== 1'b0 || eg_last !== 1'b0))
+        fail($sformatf("eg_first %b, eg_last %b during core reset", eg_first, eg_last));
       eg_held = 0;
       sd_held = 0;
     end else begin
@@ -545,6 +547,8 @@ module mataura_fhp_tb;
       sd_held_payload = descriptor;
       if (eg_valid === 1'bx || sd_valid === 1'bx)
         fail("eg_valid or sd_valid unknown out of reset");
+      if (eg_valid === 1'b0 && (eg_first !== 1'b0 || eg_last !== 1'b0))
+        fail($sformatf("eg_first %b, eg_last %b while eg_valid is low", eg_first, eg_last));
 
       // transfers
       if (eg_valid === 1'b1 && !eg_presented) begin
@@ -1849,8 +1853,32 @@ module mataura_fhp_tb;
         default: check_delivery("28-byte sections", offered_before, delivered_before);
       endcase
     end
-    register_write(ADDR_COMPRESSION, 32'h119);
     check_counters();
+
+    // lane 2 reset under 38-byte sections, with words still in its FIFO
+    // A cut frame stays queued in the model until it settles, so each cut is settled
+    // before the next one to keep the page count certain.
+    register_write(ADDR_COMPRESSION, 32'h01b);
+    for (int cut = 0; cut < 4; cut++) begin
+      wait_lanes_open();
+      branches_running = 1;
+      fork
+        begin
+          short_traffic(500.0, 0);
+          branches_running--;
+        end
+      join_none
+      #(200.0 + real'(rng.range(0, 2352)) / 1000.0);
+      lane_reset(2);
+      wait (branches_running == 0);
+      wait_quiet();
+    end
+    register_write(ADDR_COMPRESSION, 32'h019);
+    for (int i = 0; i < 8; i++)
+      send_when_open(single_frame(one_message(rng.range(1, 4), 9, 1, rng.range(1, 30))));
+    wait_quiet();
+    register_write(ADDR_COMPRESSION, 32'h119);
+    check_counters(1);
   endtask
 
   // random and coupled readies, and egress held until the pages run out
@@ -2424,6 +2452,12 @@ module mataura_fhp_tb;
     real sweep;
     register_write(ADDR_TIMEOUT, 4);
     register_write(ADDR_AGE_PRESCALE, 16);
+
+    // after the core reset every context is free, so two quiet sweeps time nothing out
+    #(2 * 4096 * core_period + 200 * core_period);
+    expect_status(64, 0, "after two quiet scrubber sweeps");
+    check_counters();
+
     wait_lanes_open();
     sweep = 4096 * core_period;
     base = visit_time(0, $realtime + 1300.0);
