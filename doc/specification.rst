@@ -567,7 +567,9 @@ Static IR drop is limited to 3 percent per rail, 18.9 mV at 0.63 V. The block
 has one level, so the whole limit is its own. The IR analysis assumes 3.0 mW
 for each ``fakeram_256x128`` and 1.6 mW for each ``fakeram_256x64``, 27.2 mW
 for the ten macros (43 mA at 0.63 V). The cell power comes from the activity of
-the testbench's workload run (not yet measured). The budget is split evenly
+the testbench's workload run (79.4 mW in all at TT in whole sign-off 3, of
+which 55.6 mW in the macros, an estimate). The drop read 2.19 percent, 15.4 mV,
+in that run. The budget is split evenly
 between the M8 and M9 mesh, the straps and vias down to M2, and the rails, 6.3
 mV each.
 
@@ -577,7 +579,8 @@ Protocol models
 The message protocol (fragments, contexts, pages and release) and the
 tracker's read-modify-write pipeline are modelled in Murphi at the smallest
 size at which requests collide, and ``make model`` runs them. Both pass with
-the drain property proved (199,108 and 1,071,088 states). The tracker's
+the drain property proved (27,028 and 135,360 states with the key table and
+the reserve on every page). The tracker's
 pipeline schedule, the bypasses and compares it needs, the decisions the
 models required, what each model leaves out and the counterexamples written
 as bench tests are given in the protocol model document.
@@ -603,4 +606,8 @@ Results
      - 12
    * - cell count
      - about 50,000
-     - 47,966 synthesised, 57,278 placed with taps, scan and repair (placement run)
+     - 57,617 synthesised, 74,580 routed with taps, scan, trees and repair
+       (routed-3, after the key table and the lane frame count; 47,966 before)
+   * - outline at RTL freeze
+     - 54 percent utilisation
+     - die 309.096 x 141.750 um, 43,814 um2 (routed-3)
