@@ -44,8 +44,10 @@ foreach lib [$db getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set sized_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set sized_height [expr {ceil($core_area / $sized_width / $row_height) * $row_height}]
+puts [format "core at %.0f%% would be %.3f x %.3f um" [expr {100 * $utilisation}] $sized_width $sized_height]
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site [$site getName] \

@@ -19,6 +19,10 @@ set func_sdc constraints/func.sdc
 # floorplan
 set utilisation 0.54
 set aspect_ratio 2.2
+
+# The core keeps the outline that 54 percent gave the netlist at RTL freeze, so that
+# later changes to the netlist move the utilisation and not the block's size.
+set frozen_core {306.936 139.590}
 set core_margin 1.08
 set macro_halo 2.0
 set bank_channel 14.04
