@@ -910,7 +910,9 @@ After a reset input rises, the ports accept again as follows.
    * - ``rx_rstN_n``
      - Lane N discards the words on the first 10 ``rx_fclkN`` edges after the
        rise and accepts every word from the 12th edge. The 11th may go either
-       way.
+       way. If ``core_clk`` is stopped during the reset, the lane accepts
+       words only after the core side of its FIFO has seen the reset, from at
+       most 19 ns after ``core_clk`` restarts, if that is later.
    * - ``core_rst_n``
      - The core leaves reset on the 11th or 12th ``core_clk`` edge. Each lane
        then counts its own release as for a lane reset, so all lanes accept

@@ -40,9 +40,12 @@ follows.
   ``core_reset`` is asserted (the core reset reaches the lane domain through
   that lane's ``reset_sync``).
 * ``lane_core_reset[N]`` is asserted while ``core_reset`` is asserted, or while
-  the lane side is in reset as seen through a ``sync_2ff`` of a lane-side
-  "out of reset" flag. The core side therefore stays in reset while the lane
-  clock is stopped during or after a lane reset.
+  the lane side is not accepting words, as seen through a ``sync_2ff`` of the
+  lane-side "active" flag. The flag falls with the lane reset and rises only
+  after the lane has seen the core side in reset and cleared its pointers. The
+  core side therefore stays in reset while the lane clock is stopped during or
+  after a lane reset, and a lane reset that begins and ends while ``core_clk``
+  is stopped still puts the core side into reset when that clock restarts.
 * The ring side of the ring handshake is reset by ``ring_reset`` and the core
   side by ``core_reset`` or by ``ring_reset`` seen through a ``sync_2ff``.
 

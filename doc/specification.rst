@@ -165,7 +165,9 @@ reset. A reset that clears one side of a crossing clears the
 other side too, and neither side leaves reset before the other side has
 confirmed its own reset through a ``sync_2ff``. A lane clock that stops during
 a reset therefore holds the core side of its FIFO in reset until the clock
-returns.
+returns. The lane reports itself running only after it has seen the core side
+in reset, so a lane reset that begins and ends while ``core_clk`` is stopped
+still puts the core side of that FIFO into reset when ``core_clk`` restarts.
 
 The same confirmation is needed on the ring handshake. The core side of the
 handshake leaves a core reset only after the ring node has seen that reset

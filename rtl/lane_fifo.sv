@@ -191,7 +191,9 @@ module lane_fifo #(
   end
 
   // core side reset
-  assign lane_running = !lane_reset;
+  // the lane reports itself running only once active again, so that a lane reset
+  // that begins and ends while core_clk is stopped is still seen by the core side
+  assign lane_running = lane_active;
 
   sync_2ff u_running_sync (
     .clk  (clk),
