@@ -144,8 +144,10 @@ signoff-route: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks,placement,routing -j 8 --out $(BUILD)/signoff/route-check
 
 # whole sign-off and the project's own checks, from the sources to GDS
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/$(TOP).gds views check-bumps
-	status=0; signoff run signoff/$(TOP).toml -j 8 || status=1; \
+	status=0; signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # layout picture of the routed design, drawn by OpenROAD's viewer, scaled to 640 pixels and 64 colours
