@@ -278,8 +278,13 @@ what they showed. An architecture change made later gets the same review.
        that the raw resets also cleared the hold-off counters of every reset
        synchronizer. Each domain's reset now comes from a register behind a
        chain of nine flops that only the raw input clears, so every domain
-       enters reset on a clock edge.
+       enters reset on a clock edge. A bench trial with ``core_clk`` stopped
+       across a whole lane reset then left the lane inactive, because the
+       lane waited for a core-side reset that its flag no longer asked for.
+       The lane now reports itself running only once it accepts words again.
      - resets (lane_reset_phase scenario), passes. With the merge never
        closing the cut frame as bad it fails, because the cut frames reach the
        walker short and are counted as format drops. The crossing check passes
-       in whole sign-off 2.
+       in whole sign-off 2. resets (core_clock_stop scenario) passes, and
+       failed before the last change with no frame delivered after the
+       first stopped-clock reset.

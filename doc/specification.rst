@@ -168,6 +168,9 @@ a reset therefore holds the core side of its FIFO in reset until the clock
 returns. The lane reports itself running only after it has seen the core side
 in reset, so a lane reset that begins and ends while ``core_clk`` is stopped
 still puts the core side of that FIFO into reset when ``core_clk`` restarts.
+The core side takes a lane reset through that running flag and not through a
+``reset_sync`` of its own, so with ``core_clk`` stopped it enters reset on the
+third ``core_clk`` edge after the clock restarts.
 
 The same confirmation is needed on the ring handshake. The core side of the
 handshake leaves a core reset only after the ring node has seen that reset

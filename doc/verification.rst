@@ -35,11 +35,11 @@ with ``+test=NAME``.
    * - ``resync``
      - ``resync``, ``lane_slip``
    * - ``pages``
-     - ``pages``, ``reserve``, ``bypass_owner``
+     - ``pages``, ``reserve``, ``bypass_owner``, ``held_contexts``
    * - ``short``
      - ``short``
    * - ``resets``
-     - ``resets``, ``lane_reset_phase``
+     - ``resets``, ``lane_reset_phase``, ``core_clock_stop``
    * - ``ring``
      - ``ring``, ``ring_core_reset``
    * - ``backpressure``
@@ -90,6 +90,12 @@ and 1.19 ns instead, so lane 2 leads the others by 1.17 ns, just under half a
 lane period. Lane data change on the falling edge of their own
 clock, half a period from the capturing edge, which centres the data on that
 edge as the lane capture window requires.
+
+The ``core_clock_stop`` scenario holds ``core_clk`` low from one of its falling
+edges and restarts it with a full high phase on the same grid of edges, so the
+edge times that the bench computes stay valid. The model counts core cycles
+without the stopped periods, because the age counter and the scrubber do not
+advance while the clock is stopped.
 
 One process steps through the frame stream once per lane period, just before
 the earliest lane's falling edge, and places the next word of every lane. A
@@ -202,7 +208,7 @@ Checks
   states, and in the ``resets`` run, where no lane can overflow, it must stay
   at 0.
 * A reset of one lane while the lanes are paired and idle adds exactly one to
-  RESYNCS.
+  RESYNCS, and so does a reset of lane 2 while ``core_clk`` is stopped.
 * A write to each counter clears it, checked at the end of the ``reorder``,
   ``resync`` and ``pages`` runs, which between them make every counter count.
 * Nothing is left expected when the run ends, and no ring packet is left
@@ -354,6 +360,21 @@ Runs
        the context on the pages that M1 freed, behind M2
      - STATUS shows 17, 32 and 2 free pages at the three points; M2 and every
        later section exact byte for byte
+   * - ``held_contexts``
+     - TIMEOUT 120 and AGE_PRESCALE 16. Three rounds, for contexts 32 to 46,
+       16 to 31 and 0 to 15. Contexts 0 to the round's last are opened in
+       order by two-fragment messages, each opening followed by a
+       one-fragment message (none after the 47th opening, where the page
+       reserve would refuse it). Then, with egress held, the round's
+       messages are completed, each is sent a fragment above its last
+       subsequence, and egress stays held until every context of the round
+       is past its timeout and has been visited by the scrubber.
+     - STATUS with the contexts open (17 free pages and 47 live contexts in
+       the first round) and while held (only the complete messages live);
+       each fragment above the last counted in DROP_DUPLICATE; the contexts
+       below the round time out and the complete ones do not; the complete
+       messages and every one-fragment message delivered whole; exact
+       counters
    * - ``lane_slip``
      - lane 2's clock 1.17 ns ahead of the other three; 126 stalls, each a
        frame of 20 to 61 nine-byte sections behind zero, one or two idle
@@ -399,6 +420,20 @@ Runs
      - the cut frame and the frame on the first edge never delivered; every
        frame from the 12th lane edge delivered; the reset points cover every
        tenth of the core clock period; no lane overflow
+   * - ``core_clock_stop``
+     - seven rounds of one-fragment traffic on all lanes, each followed by a
+       reset of lane 2 of 9.41 ns that falls 5 to 7.4 ns after ``core_clk``
+       has stopped. The clock restarts 24, 40 and 100 ns after the reset
+       ends, twice at a random 24 to 100 ns and twice at a random 5 to 20 ns,
+       and the traffic resumes at once. With a restart less than 40 ns after
+       the reset, the last frame still sits in the lane FIFOs when the clock
+       stops. With a later restart the FIFOs have drained, and a two-word
+       frame is presented on all lanes from lane 2's 13th edge after the
+       rise, while the clock is still stopped.
+     - the frame presented under the stopped clock never delivered; every
+       frame from the later of lane 2's 12th edge and 19 ns after the restart
+       delivered; RESYNCS one higher after each round; no lane overflow;
+       loose counters
 
 Figures
 -------
@@ -718,10 +753,11 @@ mutants, 14 of 20 control mutants and 90 percent of lines and of branches.
      - 709 of 715 (99.2 percent)
      -
 
-A later draw left the four survivors in the table below (and an inverted
-``!fragment_bypass`` in the tracker's completion write, which has no test yet).
-Each of the four was applied by hand to a copy of the RTL, and the bench was
-built on each copy and on the working tree and run with seed 1.
+A later draw left the four survivors in the table below, and an inverted
+``!fragment_bypass`` in the tracker's completion write, which is covered under
+Stopped core clock and held contexts. Each of the four was applied by hand to
+a copy of the RTL, and the bench was built on each copy and on the working
+tree and run with seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -807,20 +843,6 @@ with seeds 1 and 2, in 11.3 s together with seed 1 and 10.5 s with seed 2
 The remaining survivors, of this and the earlier draws, change nothing that
 the bench can see at the ports:
 
-* ``lane_fifo`` clears its write pointer without waiting to see the core side
-  in reset (lane 2, and in the second draw lane 3 through its synchronizer).
-  While both clocks run, the core side of the FIFO is in reset within three
-  core cycles of the lane's reset, and the cleared pointer needs two lane
-  edges and then two core edges to cross, so the read side never sees it.
-  Only a core clock that stops during a lane reset shows the difference. In a
-  run outside the eleven, with ``core_clk`` stopped from 5 ns before a
-  minimum lane 2 reset until 24 ns or more after it ended, the working RTL
-  delivered no later frame, because the lane waits for a core-side reset that
-  never comes. The specification puts a domain whose clock is stopped into
-  reset when the clock restarts, so the design does not meet that rule here.
-  The mutant then delivered every frame but did not count the
-  resynchronization.
-  With the clock restarted 5 to 20 ns after the reset ended, both passed.
 * ``section_emitter`` zeroes one byte fewer or one more past ``eg_bytes``. The
   walker already writes zeros past the end of a section in its last row, so
   that zeroing is redundant.
@@ -847,12 +869,98 @@ The lines and branches that no run reaches are these:
   second section in its group (one branch, two lines). The walker starts a
   new group only after a full one, so such a group never occurs.
 
+Stopped core clock and held contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane FIFO now reports itself running only once it is active again, as the
+specification states under Resets. A lane reset that starts and ends while
+``core_clk`` is stopped therefore still resets the core side of that FIFO when
+the clock returns. Before this change the lane reported itself running as soon
+as its own reset ended, so the core side never saw the reset and the lane
+stayed inactive until its next reset. The ``core_clock_stop`` scenario, added
+to the ``resets`` run, checks this case, and the ``held_contexts`` scenario,
+added to the ``pages`` run, checks the tracker's completion write (see Runs).
+
+The tracker's state update is unrolled over the 256 contexts, and a mutant
+there acts on one context, as the survivors at contexts 184 and 170 above did.
+With ``!fragment_bypass`` inverted in the completion write of one context, a
+complete message is left filling, so a fragment above its last subsequence is
+taken as late and frees the context and its pages while the message waits at
+egress, and the scrubber times the context out. A one-fragment message that
+ends right after an opening also marks the newly opened context complete, so
+its next fragment is dropped as a duplicate and the context never leaves. The
+mutant was applied by hand to a copy of the RTL, for one context chosen by a
+plusarg or for every context. With seed 1, the bench without ``held_contexts``
+catches it at contexts 0 to 15 (``backpressure`` for contexts 1 and 2 and
+``reorder`` for the others, taking the runs in a fixed order), and all eleven
+runs pass with it at any context from 16 to 46. The ``held_contexts`` scenario
+fails with it at every context from 0 to 46. Contexts 47 to 255 are never
+used, for the reason given above for the two tracker survivors, so the mutant
+there changes nothing at the ports, and the scenario passes with it at
+contexts 47 to 50, 100 and 255.
+
+The mutant that clears the lane's write pointer without waiting to see the
+core side in reset was applied to copies of the RTL with and without the
+change above. With ``core_clk`` stopped, the write pointer returns to zero
+under a read side that is still running, so the two pointers no longer agree.
+``core_clock_stop`` fails on both copies with seeds 1 to 3: the frames after
+the first round's reset are not delivered. A copy of the bench whose seven
+rounds all restart the clock 5 to 20 ns after the reset also fails on the
+mutant with seeds 1 to 3, by a lane overflow after the restart
+(``LANE_OVERFLOWS is 1, expected 0 to 0``), and passes on the changed RTL.
+Where the FIFO happens to be empty at pointer zero, nothing is mixed and the
+merge stays paired, so the check of RESYNCS after each round fails instead. No
+run has shown that case.
+
+The bench was built with Verilator (C++ at -O0) on the RTL before and after
+the change and on each mutant copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 18 40
+
+   * - Scenario
+     - Before the change
+     - After the change
+     - Mutant copies
+   * - ``core_clock_stop``
+     - fail, seed 1 (876 mismatches): ``26 descriptors and 26 sections
+       still expected after 20000 ns`` in the first round, with the restart
+       25.2 ns after the reset, and each later round the same
+     - pass, seeds 1 to 8
+     - write pointer cleared early: fail, seeds 1 to 3, on both copies
+       (``26 descriptors and 26 sections still expected`` with seed 1)
+   * - ``held_contexts``
+     - pass
+     - pass, seeds 1 to 8
+     - completion write inverted: fail at every context from 0 to 46, for
+       example at context 46 ``STATUS with contexts 32 to 46 complete and
+       held past their timeout shows 36 free pages and 14 live contexts,
+       expected 34 and 15``, ``DROP_DUPLICATE is 14, expected 15`` and
+       ``DROP_TIMEOUT is 33, expected 32``; pass at 47 to 50, 100 and 255
+   * - other scenarios of the ``resets`` and ``pages`` runs
+     - pass
+     - pass, seeds 1 to 8
+     - completion write inverted at every context or at context 0:
+       ``bypass_owner`` fails
+   * - other nine runs
+     -
+     - pass, seeds 1 and 2
+     -
+
+The sign-off command's bench check then passed every run on the changed RTL,
+with ``line_rate_pct`` 100.00 and ``latency_ns`` 16.213. The ``resets`` run
+simulates 51 us in 0.74 s, against 37 us in 0.50 s with the bench before
+these scenarios, and the ``pages`` run 92 us in 1.38 s, against 62 us in
+0.76 s. The eleven runs took 8.5 s of simulation together, against 7.0 s.
+
 Not checked
 -----------
 
 * Scan shift and ``scan_out`` (tied low in the RTL).
 * Lane data launched off-centre, lane skew beyond half a lane period, and a
-  stopped lane or core clock.
+  stopped lane clock.
+* A stopped ``core_clk`` across any reset other than a reset of lane 2.
 * The ``eg_`` and ``sd_`` payload outputs other than ``eg_first`` and
   ``eg_last`` while their valid is low.
 * A configuration write while fragments are parsed, whose outcome the

@@ -36,6 +36,10 @@ module mataura_fhp_tb;
 
   // clocks and resets
   logic core_clk = 1'b0;
+  bit core_phase;
+  bit core_stop_request;
+  bit core_held;
+  real core_stopped_ns;
   logic ring_clk = 1'b0;
   logic [3:0] lane_clock = 4'b0000;
   logic [3:0] lane_run;
@@ -179,8 +183,9 @@ module mataura_fhp_tb;
     $display("[%0.3f ns] %s", $realtime, text);
   endfunction
 
+  // core cycles run so far; a stopped core_clk skips whole periods
   function automatic longint now_cycles();
-    return longint'($realtime / core_period);
+    return longint'(($realtime - core_stopped_ns) / core_period);
   endfunction
 
   // collects what the model found since the last call
@@ -812,7 +817,7 @@ module mataura_fhp_tb;
     end
     core_ring_ready_from = rise + 8 * RING_PERIOD;
     model.schedule_known = 1;
-    model.scrub_origin = longint'(core_edge_after(rise, 11) / core_period);
+    model.scrub_origin = longint'((core_edge_after(rise, 11) - core_stopped_ns) / core_period);
   endtask
 
   task automatic lane_reset(int lane, real length_ns = 0.0);
@@ -960,7 +965,7 @@ module mataura_fhp_tb;
   // simulated time after which a scenario counts as hung
   function automatic real watchdog_for(string name);
     case (name)
-      "workload", "pages", "resets", "scrubber", "reorder", "reserve": return 60000.0;
+      "workload", "pages", "resets", "scrubber", "reorder", "reserve", "held_contexts": return 60000.0;
       "lane_reset_phase": return 150000.0;
       "lane_slip": return 500000.0;
       "ring_core_reset": return 200000.0;
@@ -978,8 +983,12 @@ module mataura_fhp_tb;
       "pages": begin
         scenarios.push_back("reserve");
         scenarios.push_back("bypass_owner");
+        scenarios.push_back("held_contexts");
       end
-      "resets": scenarios.push_back("lane_reset_phase");
+      "resets": begin
+        scenarios.push_back("lane_reset_phase");
+        scenarios.push_back("core_clock_stop");
+      end
       "ring": scenarios.push_back("ring_core_reset");
       default: ;
     endcase
@@ -1033,10 +1042,12 @@ module mataura_fhp_tb;
       "scrubber": test_scrubber();
       "reserve": test_reserve();
       "bypass_owner": test_bypass_owner();
+      "held_contexts": test_held_contexts();
       "lane_slip": test_lane_slip();
       "hash_pair": test_hash_pair();
       "ring_core_reset": test_ring_core_reset();
       "lane_reset_phase": test_lane_reset_phase();
+      "core_clock_stop": test_core_clock_stop();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2399,8 +2410,8 @@ module mataura_fhp_tb;
   // the scrubber's read of a slot, as the time of the edge that starts its reserved cycle
   function automatic real visit_time(int slot, real after_ns);
     longint cycle;
-    cycle = model.visit_from(slot, longint'(after_ns / core_period) + 1);
-    return (real'(cycle) + 0.5) * core_period;
+    cycle = model.visit_from(slot, longint'((after_ns - core_stopped_ns) / core_period) + 1);
+    return (real'(cycle) + 0.5) * core_period + core_stopped_ns;
   endfunction
 
   class fhp_timed_frame;
@@ -2605,6 +2616,65 @@ module mataura_fhp_tb;
     open_egress();
     wait_quiet();
     expect_status(64, 0, "after every message has left");
+    check_counters();
+  endtask
+
+  // complete messages held at egress in every context that a fragment can open, three rounds
+  task automatic test_held_contexts();
+    int first_context[3] = '{32, 16, 0};
+    int last_context[3] = '{46, 31, 15};
+    int timeout;
+    timeout = 120;
+    register_write(ADDR_TIMEOUT, timeout);
+    register_write(ADDR_AGE_PRESCALE, 16);
+    wait_lanes_open();
+    for (int round = 0; round < 3; round++) begin
+      bit [15:0] pc_ids[$];
+      bit [7:0] seq_ids[$];
+      int held;
+      real hold_until;
+      held = last_context[round] - first_context[round] + 1;
+
+      // contexts 0 to the round's last opened in order; near the reserve each one-fragment
+      // message leaves before the next opening, so that the free pages are known
+      open_egress();
+      for (int slot = 0; slot <= last_context[round]; slot++) begin
+        bit [15:0] pc_id;
+        bit [7:0] seq_id;
+        next_key(pc_id, seq_id);
+        pc_ids.push_back(pc_id);
+        seq_ids.push_back(seq_id);
+        void'(send_message(fragment(pc_id, seq_id, 0, 0)));
+        if (slot < 46)
+          void'(send(single_frame(one_message(1, 9, 1, 1))));
+        if (slot >= 40)
+          wait_quiet();
+      end
+      wait_quiet();
+      expect_status(63 - last_context[round], last_context[round] + 1,
+                    $sformatf("with contexts 0 to %0d open", last_context[round]));
+
+      // the round's messages completed behind a held egress, then a fragment above the last of each
+      hold_egress();
+      for (int slot = first_context[round]; slot <= last_context[round]; slot++)
+        void'(send_message(fragment(pc_ids[slot], seq_ids[slot], 1, 1)));
+      for (int slot = first_context[round]; slot <= last_context[round]; slot++)
+        void'(send_message(fragment(pc_ids[slot], seq_ids[slot], 2, 0)));
+      wait_stream_empty();
+      hold_until = $realtime + ((timeout + 2) * 16 + 4096 + 100) * core_period;
+
+      // contexts below the round time out, the complete ones stay
+      wait_timeouts();
+      if ($realtime < hold_until)
+        #(hold_until - $realtime);
+      expect_status(64 - 2 * held, held, $sformatf("with contexts %0d to %0d complete and held past their timeout",
+                                                   first_context[round], last_context[round]));
+      check_counters();
+      open_egress();
+      wait_quiet();
+      expect_status(64, 0, $sformatf("after the messages of contexts %0d to %0d have left",
+                                      first_context[round], last_context[round]));
+    end
     check_counters();
   endtask
 
@@ -2999,6 +3069,98 @@ module mataura_fhp_tb;
     check_counters(1, 0, 0);
   endtask
 
+  // core clock stop
+
+  // holds core_clk low from its next falling edge, and returns at that edge with the last rise
+  task automatic stop_core_clock(output real last_rise);
+    @(posedge core_clk);
+    last_rise = $realtime;
+    core_stop_request = 1;
+    @(negedge core_clk);
+  endtask
+
+  // returns at the first rising edge after the restart
+  task automatic start_core_clock(real last_rise);
+    core_stop_request = 0;
+    @(posedge core_clk);
+    core_stopped_ns += $realtime - last_rise - core_period;
+  endtask
+
+  // A minimum reset of lane 2 that falls about 5 ns after core_clk stops, with core_clk back
+  // 5 to 100 ns after the reset ends. Where the lane leaves reset before core_clk returns,
+  // a frame is presented on every lane while the clock is still stopped, and it must be lost.
+  task automatic test_core_clock_stop();
+    real gaps[$];
+    wait_lanes_open();
+    eg_ready_percent = 100;
+    sd_ready_percent = 100;
+    gaps.push_back(24.0);
+    gaps.push_back(40.0);
+    gaps.push_back(100.0);
+    gaps.push_back(real'(rng.range(24, 100)));
+    gaps.push_back(real'(rng.range(5, 20)));
+    gaps.push_back(real'(rng.range(24, 100)));
+    gaps.push_back(real'(rng.range(5, 20)));
+    foreach (gaps[round]) begin
+      bit [31:0] resyncs_before;
+      bit [31:0] resyncs_after;
+      real last_rise;
+      real rise;
+      real restart;
+      real limit;
+      bit late_restart;
+      late_restart = gaps[round] >= 40.0;
+      register_read(ADDR_COUNTERS + RESYNCS, resyncs_before);
+
+      // traffic on all lanes, cut by the stop with words of its last frame in the FIFOs, or
+      // drained where the stopped clock must leave room for a further frame
+      background_traffic(real'(rng.range(300, 600)));
+      wait_background();
+      wait_stream_empty();
+      if (late_restart)
+        #(real'(rng.range(8, 10)) * LANE_PERIOD);
+      else
+        #(LANE_PERIOD + real'(rng.range(0, 2351)) / 1000.0);
+      stop_core_clock(last_rise);
+      #(5.0 + real'(rng.range(0, 2351)) / 1000.0);
+      lane_reset(2, 4 * LANE_PERIOD);
+      rise = $realtime;
+
+      // two words whose first one lane 2 samples on its 13th edge after the rise
+      if (late_restart) begin
+        real tick;
+        tick = lane_edge_after(2, rise, 13) - 0.05 - LANE_PERIOD / 2 - lane_phase[2];
+        #(tick - LANE_PERIOD / 2 - $realtime);
+        send_absent(single_frame(one_message(1, 9, 1, 1)));
+      end
+      #(rise + gaps[round] - $realtime);
+      if (late_restart && (current != null || stream.size() > 0))
+        fail($sformatf("the frame for the stopped core clock was still being sent at %0.1f ns after the rise",
+                       gaps[round]));
+      start_core_clock(last_rise);
+      restart = $realtime;
+
+      // the lane accepts words once its FIFO's core side has seen the reset
+      if (lane_discard_until[2] < restart)
+        lane_discard_until[2] = restart;
+      limit = restart + 19.0;
+      if (lane_accept_from[2] < limit)
+        lane_accept_from[2] = limit;
+      note($sformatf("core_clk stopped from %0.3f to %0.3f ns, lane 2 reset from %0.3f to %0.3f ns",
+                     last_rise + core_period / 2, restart, rise - 4 * LANE_PERIOD, rise));
+
+      // traffic again, every frame from the lane's acceptance delivered, one resynchronization
+      background_traffic(real'(rng.range(300, 600)));
+      wait_background();
+      wait_quiet();
+      register_read(ADDR_COUNTERS + RESYNCS, resyncs_after);
+      if (resyncs_after != resyncs_before + 1)
+        fail($sformatf("RESYNCS went from %0d to %0d over a lane 2 reset with core_clk back %0.1f ns after it",
+                       resyncs_before, resyncs_after, restart - rise));
+    end
+    check_counters(1, 0, 0);
+  endtask
+
   // verdict
 
   task automatic finish_test();
@@ -3104,6 +3266,10 @@ module mataura_fhp_tb;
     paired_from = FOREVER;
     expected_resyncs = 0;
     key_counter = 0;
+    core_phase = 0;
+    core_stop_request = 0;
+    core_held = 0;
+    core_stopped_ns = 0.0;
     watchdog_ns = 0.0;
     foreach (scenarios[i])
       watchdog_ns += watchdog_for(scenarios[i]);
@@ -3113,10 +3279,14 @@ module mataura_fhp_tb;
     note($sformatf("test %s, seed %0d, core period %0.3f ns, lane phases %0.3f %0.3f %0.3f %0.3f ns",
                    test_name, seed, core_period, lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3]));
 
+    // core_clk is held low from a falling edge and restarts with a full high phase
     fork
       forever begin
         #(core_period / 2);
-        core_clk = ~core_clk;
+        core_phase = !core_phase;
+        if (!core_phase)
+          core_held = core_stop_request;
+        core_clk = core_phase && !core_held;
       end
       forever begin
         #(RING_PERIOD / 2);
