@@ -572,8 +572,8 @@ Static IR drop is limited to 3 percent per rail, 18.9 mV at 0.63 V. The block
 has one level, so the whole limit is its own. The IR analysis assumes 3.0 mW
 for each ``fakeram_256x128`` and 1.6 mW for each ``fakeram_256x64``, 27.2 mW
 for the ten macros (43 mA at 0.63 V). The cell power comes from the activity of
-the testbench's workload run (79.4 mW in all at TT in whole sign-off 3, of
-which 55.6 mW in the macros, an estimate). The drop read 2.19 percent, 15.4 mV,
+the testbench's workload run (79.3 mW in all at TT in whole sign-off 4, of
+which 55.6 mW in the macros, an estimate). The drop read 2.33 percent, 16.3 mV,
 in that run. The budget is split evenly
 between the M8 and M9 mesh, the straps and vias down to M2, and the rails, 6.3
 mV each.
@@ -611,8 +611,10 @@ Results
      - 12
    * - cell count
      - about 50,000
-     - 57,617 synthesised, 74,580 routed with taps, scan, trees and repair
-       (routed-3, after the key table and the lane frame count; 47,966 before)
+     - 57,203 synthesised, 73,462 routed with taps, scan, trees and repair
+       (routed-4, after the key table, the lane frame count and the lane's
+       running flag; 47,966 before)
    * - outline at RTL freeze
      - 54 percent utilisation
-     - die 309.096 x 141.750 um, 43,814 um2 (routed-3)
+     - die 309.096 x 141.750 um, 43,814 um2 (routed-3), held in routed-4 at
+       54.6 percent

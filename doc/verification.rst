@@ -753,9 +753,9 @@ mutants, 14 of 20 control mutants and 90 percent of lines and of branches.
      - 709 of 715 (99.2 percent)
      -
 
-A later draw left the four survivors in the table below, and an inverted
-``!fragment_bypass`` in the tracker's completion write, which is covered under
-Stopped core clock and held contexts. Each of the four was applied by hand to
+The draw of whole sign-off 3 left the four survivors in the table below, and
+an inverted ``!fragment_bypass`` in the tracker's completion write, which is
+taken up under Stopped core clock and held contexts. Each of the four was applied by hand to
 a copy of the RTL, and the bench was built on each copy and on the working
 tree and run with seed 1.
 
@@ -914,6 +914,13 @@ run has shown that case.
 
 The bench was built with Verilator (C++ at -O0) on the RTL before and after
 the change and on each mutant copy.
+
+In whole sign-off 4 the default draw caught 28 of 30 mutants and 19 of 20
+control mutants. The drawn mutant of the completion write acts on context
+198 (its netlist compares the open slot with 198), and the other two
+survivors on contexts 184 and 174, so none of the three can be caught at the
+ports. The egress flag and lane write pointer mutants of the earlier draw are
+caught.
 
 .. list-table::
    :header-rows: 1

@@ -165,3 +165,36 @@ writes and later runs are compared with.
      - 74,580
      - die 309.096 x 141.750
      - :doc:`signoff-3`
+   * - layout-4
+     - layout checks on a layout whose die followed the netlist's area
+     - 12
+     - sign-off slack met (48 of 48)
+     - 0
+     - met
+     - not read
+     - deck clean
+     - 73,048
+     - die 308.826 x 141.750, outline goal missed
+     - :doc:`signoff-4`
+   * - routed-4
+     - GDS, lane running flag, frozen outline
+     - 12
+     - +118.6 (hold +39.2 SS, +15.3 FF)
+     - 0
+     - met at SS and FF
+     - none at global route, none after detailed routing
+     - 0 router
+     - 73,462
+     - 10,618 cells, die 309.096 x 141.750
+     - :doc:`signoff-4`
+   * - whole-signoff-4
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - 12
+     - sign-off slack met (48 of 48), +128
+     - 0
+     - met, +5.2 scan FF
+     - -
+     - deck clean; IR 2.33 %
+     - 73,462
+     - die 309.096 x 141.750
+     - :doc:`signoff-4`
