@@ -269,6 +269,12 @@ any lane is in reset, may be lost. A frame is received when its first word is
 presented on each lane after that lane accepts words again (see Resets) and no
 disagreement, overflow or reset occurs before its last word.
 
+A lane clock may stop only while its lane or the core is in reset. A lane
+whose clock stops outside a reset misses the words presented meanwhile, and
+the lanes may then deliver no frame until that lane or the core is next
+reset. No FIFO overflows because of the stop, and no frame is delivered with
+words of another frame.
+
 A word with sof while a frame is in progress ends that frame as bad and starts
 a new frame. A word outside a frame without sof is discarded. While CONTROL
 bit 0 is 0 the merge discards every frame whose sof it pops, and a frame in

@@ -165,7 +165,9 @@ reset. A reset that clears one side of a crossing clears the
 other side too, and neither side leaves reset before the other side has
 confirmed its own reset through a ``sync_2ff``. A lane clock that stops during
 a reset therefore holds the core side of its FIFO in reset until the clock
-returns. The lane reports itself running only after it has seen the core side
+returns. If it stops within two edges of the reset's fall, before the lane
+has cleared its running flag, the core side enters reset only after the clock
+returns, which is not seen at the ports. The lane reports itself running only after it has seen the core side
 in reset, so a lane reset that begins and ends while ``core_clk`` is stopped
 still puts the core side of that FIFO into reset when ``core_clk`` restarts.
 The core side takes a lane reset through that running flag and not through a

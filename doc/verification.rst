@@ -39,7 +39,8 @@ with ``+test=NAME``.
    * - ``short``
      - ``short``
    * - ``resets``
-     - ``resets``, ``lane_reset_phase``, ``core_clock_stop``
+     - ``resets``, ``lane_reset_phase``, ``core_clock_stop``,
+       ``lane_clock_stop``
    * - ``ring``
      - ``ring``, ``ring_core_reset``
    * - ``backpressure``
@@ -84,10 +85,12 @@ Clocks and lanes
 ``core_clk`` runs at the period given by ``+period_ns`` (1.0 ns), the lane
 clocks at 2.352 ns and ``ring_clk`` at 20 ns. Each lane clock has its own phase,
 drawn from the seed between 0.02 and 1.12 ns, so the lanes stay within half a
-lane period of each other. The phases hold for a whole run. A run that holds
-the ``lane_slip`` scenario (the ``resync`` run) sets them to 1.19, 1.19, 0.02
-and 1.19 ns instead, so lane 2 leads the others by 1.17 ns, just under half a
-lane period. Lane data change on the falling edge of their own
+lane period of each other. The ``lane_slip`` scenario sets the phases to 1.19,
+1.19, 0.02 and 1.19 ns instead, so lane 2 leads the others by 1.17 ns, just
+under half a lane period. In the ``resync`` run the lane clocks move to these
+phases inside the 20 ns core reset that starts ``lane_slip``, each by
+stretching one low phase, and the run's first scenario keeps the phases drawn
+from the seed. Lane data change on the falling edge of their own
 clock, half a period from the capturing edge, which centres the data on that
 edge as the lane capture window requires.
 
@@ -96,6 +99,11 @@ edges and restarts it with a full high phase on the same grid of edges, so the
 edge times that the bench computes stay valid. The model counts core cycles
 without the stopped periods, because the age counter and the scrubber do not
 advance while the clock is stopped.
+
+The ``lane_clock_stop`` scenario holds ``rx_fclk1`` low in the same way, from
+a falling edge of the lane clock, and lets it run again from a later falling
+edge, so the restarted clock keeps its own grid of edges. The lane data keep
+changing while the clock is stopped.
 
 One process steps through the frame stream once per lane period, just before
 the earliest lane's falling edge, and places the next word of every lane. A
@@ -169,8 +177,10 @@ captured while a lane is certain to discard words must not appear at all, and
 the model is not told of it. A lane reset holds the lane from the third edge
 of its clock after the input falls, so a frame that ends on the first or
 second edge is optional, and one with a word on the third edge or later must
-not appear. After a core reset falls, the bench takes every lane word as
-discarded at once. The same holds for a frame that the lanes must
+not appear. A lane whose clock is stopped takes no word from the first edge
+that it misses, and when the clock is stopped at the rise of the lane's
+reset, the edges of the release are counted from the restart. After a core
+reset falls, the bench takes every lane word as discarded at once. The same holds for a frame that the lanes must
 discard whole while they resynchronize. A frame whose first word falls where
 the interface leaves acceptance open, or whose words may still sit in a lane
 FIFO when that lane is reset, is optional: its messages may be missing, but
@@ -208,7 +218,9 @@ Checks
   states, and in the ``resets`` run, where no lane can overflow, it must stay
   at 0.
 * A reset of one lane while the lanes are paired and idle adds exactly one to
-  RESYNCS, and so does a reset of lane 2 while ``core_clk`` is stopped.
+  RESYNCS, and so does a reset of lane 2 while ``core_clk`` is stopped, and a
+  reset of lane 1 that falls before or during a stop of its clock and rises
+  while it is stopped. LANE_OVERFLOWS stays the same across each such stop.
 * A write to each counter clears it, checked at the end of the ``reorder``,
   ``resync`` and ``pages`` runs, which between them make every counter count.
 * Nothing is left expected when the run ends, and no ring packet is left
@@ -434,6 +446,26 @@ Runs
        frame from the later of lane 2's 12th edge and 19 ns after the restart
        delivered; RESYNCS one higher after each round; no lane overflow;
        loose counters
+   * - ``lane_clock_stop``
+     - ten rounds of one-fragment traffic on all lanes, which keeps running
+       while ``rx_fclk1`` is stopped. Four rounds of case (a): a reset of lane
+       1 of 9.41 ns, with the clock stopped at its first falling edge 0.3 to
+       4.9 ns after the fall, so that lane 1 has seen up to three edges of
+       the reset, and the reset rises while the clock is stopped. Four
+       rounds of case (b): the clock stopped first, and the same reset
+       falling 1 to 20 ns later and rising while the clock is stopped. In both the clock restarts 20 and 200 ns
+       after the rise, then twice at a random 20 to 200 ns. Two rounds of
+       case (c): the clock stopped in mid-traffic with no reset and restarted
+       20 to 200 ns later, then a reset of lane 1 of 9.41 ns 200 to 400 ns
+       after the restart.
+     - no frame cut by the stop or the reset delivered in part, and no frame
+       with a word presented while lane 1 is stopped or certain to discard
+       delivered; every frame from lane 1's 12th edge after the restart, or
+       after the rise in case (c), delivered, with at least one such frame
+       in every round; RESYNCS one higher after each round of (a) and (b),
+       and one or two higher after each round of (c); LANE_OVERFLOWS
+       unchanged by every round; loose counters. In case (c) the frames
+       between the restart and the reset are optional.
 
 Figures
 -------
@@ -961,12 +993,93 @@ simulates 51 us in 0.74 s, against 37 us in 0.50 s with the bench before
 these scenarios, and the ``pages`` run 92 us in 1.38 s, against 62 us in
 0.76 s. The eleven runs took 8.5 s of simulation together, against 7.0 s.
 
+Stopped lane clock and seeded resync phases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``lane_clock_stop`` scenario, added to the ``resets`` run, stops
+``rx_fclk1`` across a reset of lane 1 and in mid-traffic (see Runs). The
+specification lets a reset that meets a stopped clock act only through the
+asynchronous clear of the synchronizer chain, so the domain enters reset at
+the first edge after the restart and the interface's release edges are
+counted from there. The bench was built with Verilator (C++ at -O0) on the
+committed RTL, and the ``resets`` run was run with seeds 1 to 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Case
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - (a) reset, then stop
+     - pass; 1, 2, 2 and 2 lane 1 edges between the fall and the stop
+     - pass; 1, 1, 2 and 2 edges
+     - pass; 1, 2, 2 and 3 edges
+     - pass; 1, 2, 2 and 3 edges
+   * - (b) stop, then reset
+     - pass
+     - pass
+     - pass
+     - pass
+   * - (c) stop alone, then reset
+     - pass; 0 and 4 messages delivered between the restart and the reset
+     - pass; none delivered
+     - pass; none delivered
+     - pass; none delivered
+   * - ``resets`` run
+     - pass, 8.72 s
+     - pass, 9.21 s
+     - pass, 8.65 s
+     - pass, 9.74 s
+
+The four seeds ran side by side. The run simulates 72 us, against 51 us and
+5.11 s (seed 1, alone) before the scenario. Frames follow each other with no idle word, so the other three
+lanes took a word on every edge while lane 1 wrote nothing (up to six frames
+started within one stop), and none of their FIFOs overflowed. A copy of
+the bench that expects lane 1 to accept words from its 9th edge after the
+restart instead of the 12th fails with seed 1 (625 mismatches, the first
+``eg_ beat differs in message 1093 section 3517: eg_section 619, expected
+3517``), so the release is checked against the restarted clock.
+
+The interface allows a lane clock to stop only in a reset, and for a stop
+outside one promises only that nothing mixed is delivered, that no FIFO
+overflows and that the lanes recover at the next reset. A lane that misses start words while stopped falls behind the others in its
+frame count, so by the rule of the frame count the lanes cannot be paired
+again until the lane is reset, unless the count of missed start words is a
+multiple of 32. In seven of the eight rounds of case (c) nothing was
+delivered between the restart and the reset. In the eighth no start word fell
+within the stop, and the lanes were paired again. Case (c) therefore checks
+only that nothing mixed is delivered, that no FIFO overflows, and that the
+lanes recover after the next reset of lane 1.
+
+The ``resync`` scenario again runs at lane phases drawn from the seed, and
+the lane clocks move to the phases of ``lane_slip`` inside the core reset
+that starts it. A probe in a copy of the bench showed ``rx_fclk2`` rising
+1.17 ns before ``rx_fclk0`` within 6 ns of the fall of that reset. The
+``resync`` run passed with seeds 1 to 4 (19.4, 18.9, 19.8 and 18.9 s, 171 us
+simulated), with first-scenario phases of 0.072, 0.411, 0.495 and 0.151 ns
+(seed 1), 0.446, 0.879, 0.407 and 0.844 ns (seed 2), 0.713, 0.634, 0.828 and
+0.855 ns (seed 3) and 0.914, 0.514, 0.129 and 0.600 ns (seed 4). The lane
+clocks now take each rising edge from the phase in force. With unchanged
+phases this gives the same edges, and the ``resets`` run printed the same log
+with seeds 1 to 4 before and after that change.
+
+The sign-off command's bench check then passed every run (19 of 19 items),
+with ``line_rate_pct`` 100.00 and ``latency_ns`` 16.213. The ``resets`` run
+simulates 72 us in 1.14 s and the ``resync`` run 171 us in 2.97 s, and the
+eleven runs took 10.7 s of simulation together, against 8.5 s before.
+
 Not checked
 -----------
 
 * Scan shift and ``scan_out`` (tied low in the RTL).
-* Lane data launched off-centre, lane skew beyond half a lane period, and a
-  stopped lane clock.
+* Lane data launched off-centre, and lane skew beyond half a lane period.
+* What the lanes deliver between the restart of a lane clock that stopped
+  outside a reset and the next reset, which the interface leaves open.
+* A stopped lane clock on lanes other than lane 1, and a lane clock stopped
+  across a core reset, other than the phase change of ``lane_slip``.
 * A stopped ``core_clk`` across any reset other than a reset of lane 2.
 * The ``eg_`` and ``sd_`` payload outputs other than ``eg_first`` and
   ``eg_last`` while their valid is low.
@@ -997,8 +1110,6 @@ Not checked
   word long, which the interface allows. The one-word phase of ``lane_slip``
   therefore starts only after the lanes have been paired on longer frames, and
   no run resets a lane under one-word frames.
-* The ``resync`` scenario at lane phases drawn from the seed. The ``resync``
-  run takes the fixed phases of ``lane_slip`` for the whole run.
 * Which frames an overflow loses. The ``lane_slip`` scenario only requires that
   frames inside the overflow window be lost whole and that the others arrive.
 * The point in the ring handshake at which a core reset meets a held request.

@@ -371,7 +371,9 @@ module mataura_fhp_tb;
       lane_clock[lane] = 1'b0;
       rx_data[lane] = slot_data[lane];
       rx_ctrl[lane] = slot_ctrl[lane];
-      #(LANE_PERIOD / 2);
+
+      // a new phase takes effect here, by stretching this low phase to the new grid
+      #(lane_edge_after(lane, $realtime + LANE_PERIOD / 2 - 0.01, 1) - $realtime);
     end
   endtask
 
@@ -988,17 +990,11 @@ module mataura_fhp_tb;
       "resets": begin
         scenarios.push_back("lane_reset_phase");
         scenarios.push_back("core_clock_stop");
+        scenarios.push_back("lane_clock_stop");
       end
       "ring": scenarios.push_back("ring_core_reset");
       default: ;
     endcase
-  endfunction
-
-  function automatic bit has_scenario(string name);
-    foreach (scenarios[i])
-      if (scenarios[i] == name)
-        return 1;
-    return 0;
   endfunction
 
   // what a scenario leaves unexplained is its own failure, before the next one resets the core
@@ -1021,10 +1017,36 @@ module mataura_fhp_tb;
         close_phase();
         phase_name = scenarios[i];
         note($sformatf("scenario %s", phase_name));
-        core_reset_recorded();
+        if (phase_name == "lane_slip")
+          core_reset_moving_lanes();
+        else
+          core_reset_recorded();
       end
       run_scenario(scenarios[i]);
     end
+  endtask
+
+  // Lane 2 leads the others by just under half a lane period, the limit at the pins.
+  function automatic void take_slip_phases();
+    lane_phase = '{1.19, 1.19, 0.02, 1.19};
+    latest_phase = 1.19;
+  endfunction
+
+  // The lane clocks move to the slip phases inside a core reset, so that the reset
+  // rather than the phase step decides where each lane starts.
+  task automatic core_reset_moving_lanes();
+    branches_running = 1;
+    fork
+      begin
+        core_reset_recorded(20.0);
+        branches_running--;
+      end
+    join_none
+    #(1.0);
+    take_slip_phases();
+    wait (branches_running == 0);
+    note($sformatf("lane phases %0.3f %0.3f %0.3f %0.3f ns", lane_phase[0], lane_phase[1], lane_phase[2],
+                   lane_phase[3]));
   endtask
 
   task automatic run_scenario(string name);
@@ -1048,6 +1070,7 @@ module mataura_fhp_tb;
       "ring_core_reset": test_ring_core_reset();
       "lane_reset_phase": test_lane_reset_phase();
       "core_clock_stop": test_core_clock_stop();
+      "lane_clock_stop": test_lane_clock_stop();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3161,6 +3184,168 @@ module mataura_fhp_tb;
     check_counters(1, 0, 0);
   endtask
 
+  // lane clock stop
+
+  // holds a lane clock low from its next falling edge; returns the first edge that it misses
+  task automatic stop_lane_clock(int lane, output real first_missed);
+    wait (lane_clock[lane] === 1'b1);
+    wait (lane_clock[lane] === 1'b0);
+    lane_run[lane] = 1'b0;
+    first_missed = lane_edge_after(lane, $realtime, 1);
+  endtask
+
+  // lets a lane clock run again from its next falling edge, on its own grid; returns its first edge
+  task automatic start_lane_clock(int lane, output real first_edge);
+    wait (lane_clock[lane] === 1'b1);
+    wait (lane_clock[lane] === 1'b0);
+    lane_run[lane] = 1'b1;
+    first_edge = lane_edge_after(lane, $realtime, 1);
+  endtask
+
+  // the lane takes no word from a time on, and frames still in flight may be lost
+  function automatic void lane_closed_now(int lane, real discard_from);
+    if ($realtime >= paired_from)
+      expected_resyncs++;
+    paired_from = FOREVER;
+    cut_frames($realtime);
+    lanes_closed(lane, lane, discard_from);
+  endfunction
+
+  // Edges are counted from the restart, since a stopped clock has none after the rise.
+  function automatic void lane_released_at(int lane, real first_edge);
+    lane_discard_until[lane] = lane_edge_after(lane, first_edge - 0.01, 10) + 0.001;
+    lane_accept_from[lane] = lane_edge_after(lane, first_edge - 0.01, 12) - 0.001;
+  endfunction
+
+  // Lane 1 stops with traffic on all lanes: (a) a few ns into a minimum reset of the lane,
+  // which rises while the clock is stopped, (b) before the reset falls, and (c) with no
+  // reset, followed by a lane reset with the clock running. The clock restarts 20 to 200 ns
+  // after the rise, or after the stop in (c).
+  task automatic test_lane_clock_stop();
+    string cases[$];
+    real gaps[$];
+    wait_lanes_open();
+    eg_ready_percent = 100;
+    sd_ready_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      cases.push_back("a");
+      cases.push_back("b");
+    end
+    cases.push_back("c");
+    cases.push_back("c");
+    gaps = '{20.0, 20.0, 200.0, 200.0, real'(rng.range(20, 200)), real'(rng.range(20, 200)),
+             real'(rng.range(20, 200)), real'(rng.range(20, 200)), real'(rng.range(20, 200)),
+             real'(rng.range(20, 200))};
+    foreach (cases[round]) begin
+      bit [31:0] resyncs_before;
+      bit [31:0] resyncs_after;
+      bit [31:0] overflows_before;
+      bit [31:0] overflows_after;
+      real stop;
+      real first_missed;
+      real fall;
+      real rise;
+      real first_edge;
+      real accept;
+      int certain_after;
+      int edges;
+      int frames_stopped;
+      int first_serial;
+      string what;
+      first_serial = next_frame_serial;
+      register_read(ADDR_COUNTERS + RESYNCS, resyncs_before);
+      register_read(ADDR_COUNTERS + LANE_OVERFLOWS, overflows_before);
+      background_traffic(real'(rng.range(300, 500)) + gaps[round] + (cases[round] == "c" ? 1100.0 : 500.0));
+      #(real'(rng.range(250, 450)) + real'(rng.range(0, 2351)) / 1000.0);
+
+      case (cases[round])
+        "a": begin
+          fall = $realtime;
+          rx_rst_n[1] = 1'b0;
+          lane_closed_now(1, lane_edge_after(1, fall, 3) - 0.001);
+          #(0.3 + 1.2 * (round / 2) + real'(rng.range(0, 1000)) / 1000.0);
+          stop_lane_clock(1, first_missed);
+          stop = $realtime;
+          if (first_missed < lane_discard_from[1])
+            lane_discard_from[1] = first_missed - 0.001;
+          if (stop >= fall + 4 * LANE_PERIOD)
+            fail("lane 1 clock stopped after its reset had ended");
+          #(fall + 4 * LANE_PERIOD - $realtime);
+          rx_rst_n[1] = 1'b1;
+          rise = $realtime;
+          #(gaps[round]);
+          start_lane_clock(1, first_edge);
+          lane_released_at(1, first_edge);
+        end
+        "b": begin
+          stop_lane_clock(1, first_missed);
+          stop = $realtime;
+          lane_closed_now(1, first_missed - 0.001);
+          #(1.0 + real'(rng.range(0, 19000)) / 1000.0);
+          fall = $realtime;
+          rx_rst_n[1] = 1'b0;
+          #(4 * LANE_PERIOD);
+          rx_rst_n[1] = 1'b1;
+          rise = $realtime;
+          #(gaps[round]);
+          start_lane_clock(1, first_edge);
+          lane_released_at(1, first_edge);
+        end
+        default: begin
+          int delivered;
+          stop_lane_clock(1, first_missed);
+          stop = $realtime;
+          lane_closed_now(1, first_missed - 0.001);
+          #(gaps[round]);
+          start_lane_clock(1, first_edge);
+
+          // The interface promises nothing for a lane clock that stops outside a reset, so the
+          // frames until the next lane reset may or may not arrive.
+          lane_discard_until[1] = first_edge - 0.002;
+          delivered = model.emitted_messages;
+          #(real'(rng.range(200, 400)));
+          note($sformatf("%0d messages delivered in the %0.1f ns from the restart of lane 1 to its reset",
+                         model.emitted_messages - delivered, $realtime - first_edge));
+          fall = $realtime;
+          lane_reset(1, 4 * LANE_PERIOD);
+        end
+      endcase
+      accept = lane_accept_from[1];
+      what = $sformatf("case (%s), lane 1 clock stopped from %0.3f to %0.3f ns, reset from %0.3f to %0.3f ns",
+                       cases[round], stop, first_edge - LANE_PERIOD / 2, fall,
+                       cases[round] == "c" ? $realtime : rise);
+      frames_stopped = 0;
+      for (int serial = first_serial; serial < next_frame_serial; serial++)
+        if (frame_start.exists(serial) && frame_start[serial] >= stop && frame_start[serial] < first_edge)
+          frames_stopped++;
+      if (cases[round] == "a") begin
+        edges = 0;
+        while (lane_edge_after(1, fall, edges + 1) < stop)
+          edges++;
+        what = $sformatf("%s, %0d lane 1 edges between the fall and the stop", what, edges);
+      end
+      note($sformatf("%s, %0d frames started while stopped", what, frames_stopped));
+
+      // every frame from the lane's acceptance delivered, no overflow, and one resynchronization
+      // unless lane 1 was paired again between the restart and its reset in case (c)
+      wait_background();
+      wait_quiet();
+      certain_after = 0;
+      foreach (recent[i])
+        if (recent[i].kind == KIND_CERTAIN && frame_start[recent[i].serial] >= accept - 20.0)
+          certain_after++;
+      if (certain_after == 0)
+        fail($sformatf("no frame was certain after lane 1 accepted words again in %s", what));
+      register_read(ADDR_COUNTERS + RESYNCS, resyncs_after);
+      register_read(ADDR_COUNTERS + LANE_OVERFLOWS, overflows_after);
+      if (resyncs_after != resyncs_before + 1 && !(cases[round] == "c" && resyncs_after == resyncs_before + 2))
+        fail($sformatf("RESYNCS went from %0d to %0d in %s", resyncs_before, resyncs_after, what));
+      if (overflows_after != overflows_before)
+        fail($sformatf("LANE_OVERFLOWS went from %0d to %0d in %s", overflows_before, overflows_after, what));
+    end
+    check_counters(1, 0, 0);
+  endtask
+
   // verdict
 
   task automatic finish_test();
@@ -3215,12 +3400,8 @@ module mataura_fhp_tb;
         latest_phase = lane_phase[lane];
     end
 
-    // Lane 2 leads the others by just under half a lane period, the limit at the pins. The
-    // phases hold for the whole run, so the resync run takes them too.
-    if (has_scenario("lane_slip")) begin
-      lane_phase = '{1.19, 1.19, 0.02, 1.19};
-      latest_phase = 1.19;
-    end
+    if (test_name == "lane_slip")
+      take_slip_phases();
 
     lane_run = '1;
     ring_node_id = NODE_ID;
