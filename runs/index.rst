@@ -198,3 +198,14 @@ writes and later runs are compared with.
      - 73,462
      - die 309.096 x 141.750
      - :doc:`signoff-4`
+   * - whole-signoff-5
+     - ``make signoff`` on the final bench, SIGNOFF PASS with the record check
+     - 12
+     - sign-off slack met (48 of 48), +128
+     - 0
+     - met, +5.2 scan FF
+     - -
+     - deck clean; IR 2.33 %
+     - 73,462
+     - die 309.096 x 141.750
+     - :doc:`signoff-4`

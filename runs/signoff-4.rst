@@ -97,3 +97,18 @@ views, so they are estimates. The deck ran on 93 of the die's 465 windows, as
 sign-off samples them, and 48,768 markers lie in the 16 rules that stock
 blocks also break, which sign-off does not judge. The figures were written to
 ``runs/signoff.csv``.
+
+Run on the final bench
+----------------------
+
+The bench then gained the ``lane_clock_stop`` scenario and seeded lane phases
+in the ``resync`` run, so the whole sign-off was run again by ``make signoff``
+in the same clone, brought up to date. The content stamps found no input of
+the flow changed, so the layout was not rebuilt. The fifth whole sign-off
+ended in SIGNOFF PASS with 29 checks passed, the record check among them
+(17 of 17 figures within 2 percent of ``runs/signoff.csv``), and the
+project's own checks passed again. Every figure in the table above was the
+same: coverage, mutants (the same three survivors), slack, drop and power.
+A CI dry run in a clean clone with an empty home folder passed its 7 steps,
+but took about an hour beside the sign-off run, the bench check alone 26
+minutes, against the 20 minutes that CI aims at.
