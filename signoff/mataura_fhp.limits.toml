@@ -116,3 +116,10 @@ min = 100
 [[goal]]
 figure = "bench_max_latency_ns"
 max = 24
+
+# outline at RTL freeze: 54 percent utilization of the frozen netlist,
+# die 309.096 x 141.750 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 43830
