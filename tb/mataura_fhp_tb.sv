@@ -1049,28 +1049,30 @@ module mataura_fhp_tb;
                    lane_phase[3]));
   endtask
 
+  // Each scenario runs in a fork of its own, which Verilator builds as a function of its own.
+  // Inlined into one function, the scenarios took the C++ compiler over 20 minutes.
   task automatic run_scenario(string name);
     case (name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "reorder": test_reorder();
-      "format": test_format();
-      "resync": test_resync();
-      "pages": test_pages();
-      "short": test_short();
-      "resets": test_resets();
-      "ring": test_ring();
-      "backpressure": test_backpressure();
-      "scrubber": test_scrubber();
-      "reserve": test_reserve();
-      "bypass_owner": test_bypass_owner();
-      "held_contexts": test_held_contexts();
-      "lane_slip": test_lane_slip();
-      "hash_pair": test_hash_pair();
-      "ring_core_reset": test_ring_core_reset();
-      "lane_reset_phase": test_lane_reset_phase();
-      "core_clock_stop": test_core_clock_stop();
-      "lane_clock_stop": test_lane_clock_stop();
+      "workload": fork test_workload(); join
+      "latency": fork test_latency(); join
+      "reorder": fork test_reorder(); join
+      "format": fork test_format(); join
+      "resync": fork test_resync(); join
+      "pages": fork test_pages(); join
+      "short": fork test_short(); join
+      "resets": fork test_resets(); join
+      "ring": fork test_ring(); join
+      "backpressure": fork test_backpressure(); join
+      "scrubber": fork test_scrubber(); join
+      "reserve": fork test_reserve(); join
+      "bypass_owner": fork test_bypass_owner(); join
+      "held_contexts": fork test_held_contexts(); join
+      "lane_slip": fork test_lane_slip(); join
+      "hash_pair": fork test_hash_pair(); join
+      "ring_core_reset": fork test_ring_core_reset(); join
+      "lane_reset_phase": fork test_lane_reset_phase(); join
+      "core_clock_stop": fork test_core_clock_stop(); join
+      "lane_clock_stop": fork test_lane_clock_stop(); join
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
