@@ -140,7 +140,7 @@ Scan shift
 ``scripts/scan_shift_tb.sv`` drives all six clock inputs from one 10 ns clock,
 each through its own enable, and holds ``scan_en`` high and every reset
 inactive. The chain lengths are read from the stitch log of the placement, and
-each chain's clock is the one given for it in the interface document. All 22
+each chain's clock is the one given for it in the interface document. All 26
 chains are first flushed with zeros on every clock for the longest chain plus
 eight cycles, and the value that then appears at each ``scan_out`` gives the
 chain's polarity, since the scan flops have only an inverted output.
@@ -186,7 +186,20 @@ Failure cases
 The moved instances are placed in the clock tree database rather than the
 routed one, because extraction follows the routed wires and would not see the
 move. The scripts and edits that make the bad inputs are ``own_*`` in
-``tests/cases/``.
+``tests/cases/``. Each bad input is written by a make target of its own
+(``own-case-*``), which ``own-checks-fail`` and the sign-off configuration
+both use.
+
+Every case is also a fault of the sign-off configuration. It is planted in a
+copy of the project and its build, where the bad input takes the place of the
+built file that the check reads (the clock tree database for the moved
+instances, and the final database or netlist for the others) and the slew
+limit is added to the constraints of both modes. The check must pass on a
+clean copy and fail on the planted one with the expected fault, so the release
+run of the sign-off shows each own check failing on its bad input. The slew
+limit case extracts the final database in four sessions and takes about a
+minute, so it is planted only in a release run (``--release``, which always
+runs every check). The other five cases run whenever the faults check runs.
 
 Limits
 ------

@@ -1,5 +1,6 @@
 .PHONY: own-checks own-checks-fail own-lanes own-clocks own-cells own-reset-x own-reset-x-rtl own-scan-shift \
-	own-lanes-fail own-clocks-fail own-cells-fail own-reset-x-fail own-scan-shift-fail
+	own-lanes-fail own-clocks-fail own-cells-fail own-reset-x-fail own-scan-shift-fail \
+	own-case-moved-flop own-case-moved-macro own-case-slvt-cells own-case-unknown-valid own-case-cut-scan
 
 OWN_DIR := $(BUILD)/own-checks
 OWN_DB ?= $(BUILD)/final/$(TOP).odb
@@ -9,12 +10,13 @@ OWN_UNROUTED_DEF ?= $(BUILD)/cts/$(TOP).def
 OWN_THREADS ?= 2
 OWN_CHECKS := own-lanes own-clocks own-cells own-reset-x own-scan-shift
 OWN_FAILS := $(addsuffix -fail,$(OWN_CHECKS))
+OWN_CASE_TARGETS := own-case-moved-flop own-case-moved-macro own-case-slvt-cells own-case-unknown-valid own-case-cut-scan
 OWN_CASES := $(OWN_DIR)/cases
 
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 MACRO_MODELS := sim/fakeram_256x128.v sim/fakeram_256x64.v
 
-$(OWN_CHECKS) $(OWN_FAILS) own-reset-x-rtl: LAYOUT_THREADS = $(OWN_THREADS)
+$(OWN_CHECKS) $(OWN_FAILS) $(OWN_CASE_TARGETS) own-reset-x-rtl: LAYOUT_THREADS = $(OWN_THREADS)
 
 # Every check runs even where an earlier one fails, and the target fails if any did. The sub-make
 # reads the makefile that includes this one, so it knows these targets.
@@ -86,26 +88,45 @@ $(OWN_DIR)/chain_lengths.txt: $(OWN_STITCH_LOG)
 own-scan-shift: $(OWN_DIR)/cell_wrappers.v $(OWN_DIR)/chain_lengths.txt
 	$(call own_simulation,scan_shift_tb,$(OWN_NETLIST),+chain_lengths=$(OWN_DIR)/chain_lengths.txt,$(OWN_DIR)/scan_shift.log,scan shift)
 
+# bad inputs of the failure cases
+# The fault entries of the sign-off configuration make their bad inputs with these targets too.
+own-case-moved-flop:
+	mkdir -p $(OWN_CASES)
+	CASE_IN=$(OWN_UNROUTED_DEF) CASE_OUT=$(OWN_CASES)/moved_capture_flop.def \
+		CASE_INSTANCE='u_lane[2].u_capture.lane_word[30]$$_DFF_P_' \
+		$(call lay_out,tests/cases/own_moved_instance.tcl,$(OWN_CASES)/moved_capture_flop.log)
+
+own-case-moved-macro:
+	mkdir -p $(OWN_CASES)
+	CASE_IN=$(OWN_UNROUTED_DEF) CASE_OUT=$(OWN_CASES)/moved_macro.def CASE_INSTANCE=u_tracker.u_context_low.u_macro \
+		$(call lay_out,tests/cases/own_moved_instance.tcl,$(OWN_CASES)/moved_macro.log)
+
+own-case-slvt-cells:
+	mkdir -p $(OWN_CASES)
+	CASE_IN=$(OWN_DB) CASE_OUT=$(OWN_CASES)/slvt_cells.odb \
+		$(call lay_out,tests/cases/own_slvt_cells.tcl,$(OWN_CASES)/slvt_cells.log)
+
+own-case-unknown-valid:
+	mkdir -p $(OWN_CASES)
+	sed -f tests/cases/own_unknown_valid.sed $(OWN_NETLIST) > $(OWN_CASES)/unknown_valid.v
+
+own-case-cut-scan:
+	mkdir -p $(OWN_CASES)
+	sed -f tests/cases/own_cut_scan.sed $(OWN_NETLIST) > $(OWN_CASES)/cut_scan.v
+	! cmp -s $(OWN_NETLIST) $(OWN_CASES)/cut_scan.v
 
 # Each check must fail on its bad input, with the fault that the input holds.
 own-checks-fail: $(OWN_FAILS)
 	@echo "PASS every own check fails on its bad input"
 
 # a capture flop of lane 2 moved to the far corner
-own-lanes-fail:
-	mkdir -p $(OWN_CASES)
-	CASE_IN=$(OWN_UNROUTED_DEF) CASE_OUT=$(OWN_CASES)/moved_capture_flop.def \
-		CASE_INSTANCE='u_lane[2].u_capture.lane_word[30]$$_DFF_P_' \
-		$(call lay_out,tests/cases/own_moved_instance.tcl,$(OWN_CASES)/moved_capture_flop.log)
+own-lanes-fail: own-case-moved-flop
 	if $(call own_lane_report,$(OWN_CASES)/moved_capture_flop.def,$(OWN_CASES)/lanes); then \
 		echo "the lane report passed a moved capture flop"; exit 1; fi
 	grep '^FAIL lane 2 SS: data minus clock spreads' $(OWN_CASES)/lanes_slow.log
 
 # a context macro moved to the far corner, and a clock-path slew limit of 20 ps
-own-clocks-fail:
-	mkdir -p $(OWN_CASES)
-	CASE_IN=$(OWN_UNROUTED_DEF) CASE_OUT=$(OWN_CASES)/moved_macro.def CASE_INSTANCE=u_tracker.u_context_low.u_macro \
-		$(call lay_out,tests/cases/own_moved_instance.tcl,$(OWN_CASES)/moved_macro.log)
+own-clocks-fail: own-case-moved-macro
 	if $(call own_clock_check,$(OWN_CASES)/moved_macro.def,$(OWN_CASES)/clocks_macro,); then \
 		echo "the clock check passed a moved macro"; exit 1; fi
 	grep '^FAIL clocks SS func: .*core_clk skew' $(OWN_CASES)/clocks_macro_slow_func.log
@@ -115,27 +136,19 @@ own-clocks-fail:
 		$(OWN_CASES)/clocks_slew_fast_scan.log
 
 # three in ten LVT cells made SLVT
-own-cells-fail:
-	mkdir -p $(OWN_CASES)
-	CASE_IN=$(OWN_DB) CASE_OUT=$(OWN_CASES)/slvt_cells.odb \
-		$(call lay_out,tests/cases/own_slvt_cells.tcl,$(OWN_CASES)/slvt_cells.log)
+own-cells-fail: own-case-slvt-cells
 	if CHECK_DB=$(OWN_CASES)/slvt_cells.odb $(call try_layout,scripts/check_cells.tcl,$(OWN_CASES)/cells.log); then \
 		echo "the cell check passed an SLVT share over the bar"; exit 1; fi
 	grep '^FAIL SLVT share' $(OWN_CASES)/cells.log
 
 # eg_valid driven unknown
-own-reset-x-fail: $(OWN_DIR)/cell_wrappers.v
-	mkdir -p $(OWN_CASES)
-	sed -f tests/cases/own_unknown_valid.sed $(OWN_NETLIST) > $(OWN_CASES)/unknown_valid.v
+own-reset-x-fail: $(OWN_DIR)/cell_wrappers.v own-case-unknown-valid
 	if $(call own_simulation,reset_x_tb,$(OWN_CASES)/unknown_valid.v,,$(OWN_CASES)/reset_x.log,reset); then \
 		echo "the reset check passed an unknown eg_valid"; exit 1; fi
 	grep '^FAIL eg_valid unknown' $(OWN_CASES)/reset_x.log
 
 # the first scan input of the netlist tied low
-own-scan-shift-fail: $(OWN_DIR)/cell_wrappers.v $(OWN_DIR)/chain_lengths.txt
-	mkdir -p $(OWN_CASES)
-	sed -f tests/cases/own_cut_scan.sed $(OWN_NETLIST) > $(OWN_CASES)/cut_scan.v
-	! cmp -s $(OWN_NETLIST) $(OWN_CASES)/cut_scan.v
+own-scan-shift-fail: $(OWN_DIR)/cell_wrappers.v $(OWN_DIR)/chain_lengths.txt own-case-cut-scan
 	if $(call own_simulation,scan_shift_tb,$(OWN_CASES)/cut_scan.v,+chain_lengths=$(OWN_DIR)/chain_lengths.txt,$(OWN_CASES)/scan_shift.log,scan shift); then \
 		echo "the scan shift passed a cut chain"; exit 1; fi
 	grep '^FAIL chain' $(OWN_CASES)/scan_shift.log

@@ -130,6 +130,52 @@ scheme = "static"
 from = ["ring_node_id"]
 reason = "strap tied at the chip level, constant while the ring runs"
 
+# the project's own checks, each on its bad input in place of the built file that it reads
+# The moved instances go into the clock tree database, because extraction follows the routed wires
+# and would not see the move, so the lane report and the clock check read that database here.
+[[fault]]
+name = "own_lanes_moved_capture_flop"
+build = "make own-case-moved-flop && mv build/own-checks/cases/moved_capture_flop.def build/cts/mataura_fhp.def"
+command = "make own-lanes OWN_DB=build/cts/mataura_fhp.def"
+says = "FAIL lane 2 SS: data minus clock spreads"
+needs = ["build/cts/mataura_fhp.def"]
+
+[[fault]]
+name = "own_clocks_moved_macro"
+build = "make own-case-moved-macro && mv build/own-checks/cases/moved_macro.def build/cts/mataura_fhp.def"
+command = "make own-clocks OWN_DB=build/cts/mataura_fhp.def"
+says = "core_clk skew"
+needs = ["build/cts/mataura_fhp.def"]
+
+[[fault]]
+name = "own_clocks_slew_limit"
+build = "tee -a constraints/func.sdc constraints/scan.sdc < tests/cases/own_clock_slew.sdc > /dev/null"
+command = "make own-clocks"
+says = "clock tree pins over the 20 ps slew limit"
+needs = ["build/final/mataura_fhp.odb"]
+release = true
+
+[[fault]]
+name = "own_cells_slvt_share"
+build = "make own-case-slvt-cells && mv build/own-checks/cases/slvt_cells.odb build/final/mataura_fhp.odb"
+command = "make own-cells"
+says = "FAIL SLVT share"
+needs = ["build/final/mataura_fhp.odb"]
+
+[[fault]]
+name = "own_reset_x_unknown_valid"
+build = "make own-case-unknown-valid && mv build/own-checks/cases/unknown_valid.v build/final/mataura_fhp.v"
+command = "make own-reset-x"
+says = "FAIL eg_valid unknown"
+needs = ["build/final/mataura_fhp.v"]
+
+[[fault]]
+name = "own_scan_shift_cut_chain"
+build = "make own-case-cut-scan && mv build/own-checks/cases/cut_scan.v build/final/mataura_fhp.v"
+command = "make own-scan-shift"
+says = "FAIL chain"
+needs = ["build/final/mataura_fhp.v"]
+
 # supply bumps on the M9 straps, written by flow/bump_sources.tcl from the floorplan
 [power]
 sources.VDD = [
