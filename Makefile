@@ -99,7 +99,7 @@ $(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
 groute: $(BUILD)/groute/$(TOP).odb
 
 # detailed routing, then hold repair in each mode
-$(eval $(call stamp,route,$(BUILD)/groute/$(TOP).def flow/detail_route.tcl flow/scan_repair.tcl constraints/scan.sdc $(FLOW_COMMON)))
+$(eval $(call stamp,route,$(BUILD)/groute/$(TOP).def flow/detail_route.tcl flow/scan_repair.tcl tools/routed_repair.tcl constraints/scan.sdc $(FLOW_COMMON)))
 $(BUILD)/groute/$(TOP).def: $(BUILD)/groute/$(TOP).odb
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(call lay_out,flow/detail_route.tcl,$(BUILD)/route/route.log)

@@ -18,9 +18,8 @@ report_clock_slack {slow fast}
 # repair on extracted wires
 # Routed wires leave some FF hold paths under the margin that the global route estimate met, so hold
 # is repaired once more on extracted parasitics, with the router mending its own wires.
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/route/violations.rpt]
+source tools/routed_repair.tcl
+repair_on_routed_wires $setup_margin $hold_margin $bottom $top $build/route/violations.rpt
 puts "antenna violations [check_antennas -report_file $build/route/antennas.rpt]"
 count_cells
 report_design_area

@@ -14,8 +14,8 @@ set bottom [lindex [split $signal_layers -] 0]
 set top [lindex [split $signal_layers -] 1]
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_clock_slack {slow fast}
-repair_routed_timing -hold_margin $shift_hold_margin -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/route/violations.rpt]
+source tools/routed_repair.tcl
+repair_on_routed_wires 0 $shift_hold_margin $bottom $top $build/route/violations.rpt
 puts "antenna violations [check_antennas -report_file $build/route/antennas.rpt]"
 count_cells
 
