@@ -18,7 +18,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The scan inputs get no driver. Hold at a chain's first flop must not rest on the slew of the driver
+# assumed here, since the top level may drive the pin with a faster one.
+set driven_inputs {}
+foreach port [all_inputs] {
+    if {![string match {scan_in*} [get_full_name $port]]} {
+        lappend driven_inputs $port
+    }
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven_inputs
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
