@@ -79,7 +79,7 @@ $(BUILD)/cts_trial/$(TOP).odb: $(BUILD)/cts_trial/inputs.sha
 cts-trial: $(BUILD)/cts_trial/$(TOP).odb
 
 # clock trees, then repair at both corners
-.PHONY: cts groute route final views signoff-route clean-layout
+.PHONY: cts groute route final views view-read signoff-route clean-layout
 CLOCK_REPORT = REPORT_STAGE=$1 REPORT_CORNER=$2 $(call lay_out,flow/clock_report.tcl,$(BUILD)/$1/clocks_$2.log)
 $(eval $(call stamp,cts,$(BUILD)/place/$(TOP).def flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON)))
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
@@ -121,23 +121,38 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha
 	grep -hE '^(insertion|lane )' $(BUILD)/final/clocks_slow.log $(BUILD)/final/clocks_fast.log
 final: $(BUILD)/final/$(TOP).gds
 
-# hand-off views: LEF, a timing model for each corner, netlist, parasitics, the SDC of both modes and the
-# lane report, each timing view in a session of its own
+# hand-off views: LEF, a timing model for each mode and corner, netlist, parasitics, the SDC of both
+# modes and the lane report, each timing model in a session of its own
 # The views are written from the constraints without their driving cells, which the model would
 # otherwise count into every arc.
 VIEWS := $(BUILD)/views
 $(eval $(call stamp,views,$(BUILD)/final/$(TOP).gds flow/views.tcl constraints/scan.sdc $(FLOW_COMMON)))
-$(VIEWS)/$(TOP)_slow.lib: $(VIEWS)/inputs.sha
+$(VIEWS)/$(TOP)_func_slow.lib: $(VIEWS)/inputs.sha
 	for mode in func scan; do grep -v '^set_driving_cell' constraints/$$mode.sdc > $(VIEWS)/$$mode.sdc; done
-	for view in slow:func fast:func slow:scan; do \
-		VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} $(call lay_out,flow/views.tcl,$(VIEWS)/views_$${view%:*}_$${view#*:}.log); \
+	for view in func:slow func:fast scan:slow scan:fast; do \
+		VIEW_MODE=$${view%:*} VIEW_CORNER=$${view#*:} $(call lay_out,flow/views.tcl,$(VIEWS)/views_$${view%:*}_$${view#*:}.log); \
 	done
 	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(VIEWS)/
 	rm -f $(BUILD)/own-checks/lanes_slow.txt $(BUILD)/own-checks/lanes_fast.txt
 	$(MAKE) --no-print-directory own-lanes OWN_DB=$(BUILD)/final/$(TOP).odb || echo "the lane report shows a miss"
 	cp $(BUILD)/own-checks/lanes_slow.txt $(BUILD)/own-checks/lanes_fast.txt $(VIEWS)/
 	ls $(VIEWS)
-views: $(VIEWS)/$(TOP)_slow.lib
+views: $(VIEWS)/$(TOP)_func_slow.lib
+
+# the views read as the top level reads them: the abstract's pins and supplies, and each timing model
+# in a one-instance wrapper against the routed block at the same ports, for the record
+VIEW_READ := $(BUILD)/view-read
+view-read: LAYOUT_THREADS = 4
+view-read: $(VIEWS)/$(TOP)_func_slow.lib
+	mkdir -p $(VIEW_READ)
+	$(call lay_out,scripts/read_abstract.tcl,$(VIEW_READ)/abstract.log)
+	grep -E '^(macro|pins|north|south|supply|blocked) ' $(VIEW_READ)/abstract.log
+	for view in func:slow func:fast scan:slow scan:fast; do for side in block model; do \
+		log=$(VIEW_READ)/paths_$${view%:*}_$${view#*:}_$$side.log; \
+		PATHS_MODE=$${view%:*} PATHS_CORNER=$${view#*:} PATHS_SIDE=$$side PATHS_DIR=$(VIEW_READ) \
+			$(call lay_out,scripts/model_paths.tcl,$$log); \
+	done; done
+	tclsh scripts/model_table.tcl $(VIEW_READ) | tee $(VIEW_READ)/table.txt
 
 # timing, clocks and layout checks of the routed design
 signoff-route: $(BUILD)/final/$(TOP).gds

@@ -34,21 +34,21 @@ bus, bit 0 is the westmost pin. From west to east:
      - as lane 0, with ``rx_data3``, ``rx_fclk3``, ``rx_rst3_n``, ``rx_ctrl3``
      - 74
    * - egress
-     - ``eg_data[0]`` to ``eg_data[255]``, ``eg_bytes[0]`` to ``eg_bytes[5]``,
-       ``eg_section[0]`` to ``eg_section[11]``, ``eg_first``, ``eg_last``,
-       ``eg_valid``, ``eg_ready``
+     - ``eg_valid``, ``eg_data[0]`` to ``eg_data[255]``, ``eg_first``,
+       ``eg_last``, ``eg_bytes[0]`` to ``eg_bytes[5]``, ``eg_section[0]`` to
+       ``eg_section[11]``, ``eg_ready``
      - 278
    * - descriptor
-     - ``sd_pc_id``, ``sd_seq_id``, ``sd_dir``, ``sd_payload_version``,
-       ``sd_filter_index``, ``sd_frame_id``, ``sd_subframe_id``,
-       ``sd_slot_id``, ``sd_symbol_id``, ``sd_section_id``, ``sd_rb``,
-       ``sd_sym_inc``, ``sd_start_prb``, ``sd_num_prb``, ``sd_comp_present``,
-       ``sd_comp_hdr``, ``sd_bytes``, each from bit 0 up, then ``sd_valid``,
-       ``sd_ready``
+     - ``sd_valid``, ``sd_ready``, then ``sd_pc_id``, ``sd_seq_id``,
+       ``sd_dir``, ``sd_payload_version``, ``sd_filter_index``,
+       ``sd_frame_id``, ``sd_subframe_id``, ``sd_slot_id``, ``sd_symbol_id``,
+       ``sd_section_id``, ``sd_rb``, ``sd_sym_inc``, ``sd_start_prb``,
+       ``sd_num_prb``, ``sd_comp_present``, ``sd_comp_hdr``, ``sd_bytes``,
+       each from bit 0 up
      - 116
 
-The 690 south pins are spread evenly along the edge on M5, about 0.42 um
-apart. Each lane's 72 signal bits are split around its clock pin so that the
+The 690 south pins are spread evenly along the edge on M5, 0.432 um (nine
+tracks) apart, from x = 5.724 um to 303.372 um. Each lane's 72 signal bits are split around its clock pin so that the
 capture flops lie at matched distances from it.
 
 All other ports are on the north edge. The ring ports and ``ring_node_id`` are
@@ -129,8 +129,8 @@ other node on the ring may use either of them. The strap must be stable while
 Scan
 ----
 
-The block has ``scan_en`` and ``SCAN_CHAINS`` chains on ``scan_in`` and
-``scan_out`` (22). Chains 0 to 3 are
+The block has ``scan_en`` and ``SCAN_CHAINS`` (26) chains on ``scan_in`` and
+``scan_out``. Chains 0 to 3 are
 clocked by ``rx_fclk0`` to ``rx_fclk3``, chain 4 by ``ring_clk`` and the others
 by ``core_clk``, with at most 600 flops in a core chain. No chain crosses a
 clock domain, so there are no lockup latches. The SoC's test controller must
@@ -149,44 +149,148 @@ its share, and the SoC's own drop above the M9 straps adds to it.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views/`` from the final database.
-Each timing model is written in a session with its one corner loaded, because
-with both corners loaded the fast model took the slow clock-to-output delays.
-The constraints are read without their ``set_driving_cell`` lines, so the port
-driver is not counted into every arc and the top applies its own drivers.
+``make views`` writes the views into ``build/views/`` from the final database,
+and writes them again only when the database, the view script or the
+constraints change. Each timing model is written in a session of its own with
+one corner and one mode loaded, because with both corners loaded the fast
+model took the slow clock-to-output delays. The constraints are read without
+their ``set_driving_cell`` lines, so the port driver is not counted into every
+arc and the top applies its own drivers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 30 24 46
 
    * - File
-     - Corners or modes
+     - Corner and mode
      - Contents
    * - ``mataura_fhp.gds``
-     -
-     - the routed block with cells and macros merged
+     - all
+     - the routed block with the kit's cell layouts merged. The SRAM macros
+       have no layout in the kit and stay as their LEF shapes.
    * - ``mataura_fhp.lef``
-     -
-     - outline, pins, and every layer in use blocked over the die
-   * - ``mataura_fhp_slow.lib``, ``mataura_fhp_fast.lib``
-     - SS (0.63 V, 100 C), FF (0.77 V, 0 C), ``func``
-     - timing model of the block from its extracted parasitics
+     - all
+     - outline, pins, and M1 to M9 blocked over the whole die
+   * - ``mataura_fhp_func_slow.lib``
+     - SS (0.63 V, 100 C), ``func``
+     - timing model from the extracted parasitics
+   * - ``mataura_fhp_func_fast.lib``
+     - FF (0.77 V, 0 C), ``func``
+     - timing model from the extracted parasitics
+   * - ``mataura_fhp_scan_slow.lib``
+     - SS (0.63 V, 100 C), ``scan``
+     - timing model of scan shift, with ``scan_en`` held high
+   * - ``mataura_fhp_scan_fast.lib``
+     - FF (0.77 V, 0 C), ``scan``
+     - timing model of scan shift, with ``scan_en`` held high
    * - ``mataura_fhp.v``
-     -
+     - all
      - routed netlist with scan chains, without fill and tap cells
    * - ``mataura_fhp.spef``
-     -
-     - extracted parasitics of the routed block
-   * - ``mataura_fhp_func.sdc``, ``mataura_fhp_scan.sdc``
-     - ``func``, ``scan``
-     - the block's constraints for each mode, written flat
-   * - ``lanes_slow.txt``, ``lanes_fast.txt``
-     - SS, FF
+     - SS and FF, both modes
+     - extracted parasitics of the routed block. The kit has one set of
+       extraction rules, so both corners use the same file.
+   * - ``mataura_fhp_func.sdc``
+     - SS and FF, ``func``
+     - the block's functional constraints, written flat, without drivers
+   * - ``mataura_fhp_scan.sdc``
+     - SS and FF, ``scan``
+     - the block's shift constraints, written flat, without drivers
+   * - ``lanes_slow.txt``
+     - SS, ``func``
      - for each lane, the forwarded-clock insertion, the data-minus-clock
        spread at the capture flops and the setup and hold margin left in the
        520 ps window
+   * - ``lanes_fast.txt``
+     - FF, ``func``
+     - the same at FF
 
-The arcs through the SRAM macros rest on their typical-only views and are
-estimates. The timing model leaves out path exceptions given with ``-through``
-or ``-to``, such as the bound and hold exception on the scan outputs, so it
-can be tighter than the block at those pins.
+The folder also holds the two constraint files that the views are written
+from (``func.sdc``, ``scan.sdc``), the session logs and the input stamp.
+These are not hand-off files.
+
+Supply pins
+~~~~~~~~~~~
+
+VDD and VSS are each 25 straps on M9, 1.6 um wide and 12.5 um apart, running
+from y = 1.07 um to within 1.1 um of the north edge. VDD straps start at x =
+4.405 um and VSS straps at x = 1.28 um. The bump points of the sign-off's IR
+analysis all lie on straps of their own rail, 12 VDD straps and 6 VSS straps
+carrying bumps. Because M1 to M9 are blocked over the whole die, the top routes
+no signal across the block and joins the supplies from above M9.
+
+Limits of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A model holds the block's delays without on-chip variation. The top applies
+its own derating, and with the block's 0.95 and 1.05 the models reproduce the
+block's clock-to-output times within 0.4 ps. Every model contains the clock
+latency of the block inside its arcs and gives the clock-tree insertion delay
+of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The
+scan models are valid only with ``scan_en`` held high, and the functional
+models keep setup arcs on ``scan_en``.
+
+The port budgets of the block's constraints count from the mean clock arrival
+at the block's registers, not from the clock pin. This holds for the ``eg_``,
+``sd_`` and ring ports in both modes, and for the lane and scan ports in the
+scan mode. A top that times the models with its port registers clocked at the
+block's clock pin therefore sees each such port shifted by that arrival, as
+listed below for the worst port of each group (early and late arrival of the
+reference register).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Clock
+     - SS (ps)
+     - FF (ps)
+     - Seen at a top clocked at the pin
+   * - ``core_clk``
+     - 210 to 245
+     - 126 to 146
+     - ``eg_ready`` and ``sd_ready`` hold short by 173 ps at SS and 109 ps at
+       FF, and in the scan mode ``scan_in`` hold by 212 ps and 127 ps.
+       ``eg_`` setup has 17.5 ps left at SS.
+   * - ``ring_clk``
+     - 45 to 54
+     - 28 to 34
+     - ``ring_in_*`` hold short by 11.7 ps at SS and 17.3 ps at FF
+   * - ``rx_fclk0`` to ``rx_fclk3`` (scan mode only)
+     - 93 to 116
+     - 55 to 70
+     - none of the lane ports misses
+
+The top meets the block's budgets when its own port registers receive their
+clock as late as the block's registers, which the clock-tree arcs of the models
+give. The functional lane inputs count from the lane clock at the pin, and the
+models give exactly the block's margins there.
+
+The models keep path exceptions given with ``-from`` and leave out those given
+with ``-to`` or ``-through``. The exceptions of the clock crossings end on
+registers inside the block and do not reach a port. Two kinds of exception do:
+
+* The 800 ps bound on the asynchronous inputs (resets, ``ring_node_id``,
+  ``scan_en`` and, in the functional mode, ``scan_in``) ignores clock latency
+  in the block. The model carries it as a setup arc that includes the latency
+  of the capturing register, so the bound reads about 200 ps looser at SS and
+  120 ps at FF through the model (``core_rst_n`` at SS: 924 ps of slack
+  against 722 ps).
+* In the functional mode the scan outputs have an 800 ps bound that ignores
+  clock latency and no hold check. The functional models give
+  ``scan_out`` clock-to-output arcs with the latency inside them, so the bound
+  reads about 230 ps tighter at SS and 130 ps at FF, and the top must keep the
+  hold exception.
+
+With no driver at the pins, as the views are written, ``scan_in[19]`` misses
+hold inside the block by 2.3 ps at SS and 0.9 ps at FF in the scan mode. With
+the ``BUFx4_ASAP7_75t_L`` driver of the block's own constraints it passes with
+23.4 ps at SS. The scan models carry the requirement at the pin, so the top
+sees it when it times its scan-in driver.
+
+The SRAM macros have a typical view only. No port path passes through a macro
+pin, so the port arcs of the models rest on the SS and FF cell libraries alone.
+The ``minimum_period`` of ``core_clk`` in the models is set by the block's
+worst internal path. In the FF models (569.7 ps in the functional mode) that is
+a read from a context macro, and at SS (881.4 ps) the worst macro path is 10.5
+ps behind the worst path. These periods are estimates.

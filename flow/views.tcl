@@ -17,19 +17,22 @@ source $platform/setRC.tcl
 if {$corner eq "slow"} {
     write_sdc -map_hpins $views/${design}_$mode.sdc
 }
-if {$mode ne "func"} {
-    exit
-}
 
 # parasitics
-# The timer sees the extracted wires only once they are read back from SPEF.
+# The timer sees the extracted wires only once they are read back from SPEF. The slow functional
+# session keeps its file as the hand-off SPEF, and the other sessions delete theirs.
 extract_parasitics -ext_model_file $extraction_rules
-set spef [expr {$corner eq "slow" ? "$views/$design.spef" : "$views/extracted_$corner.spef"}]
+set handoff [expr {$corner eq "slow" && $mode eq "func"}]
+set spef [expr {$handoff ? "$views/$design.spef" : "$views/extracted_${corner}_$mode.spef"}]
 write_spef $spef
 read_spef $spef
+if {!$handoff} {
+    file delete $spef
+}
 
 # timing model and abstract
-write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
-if {$corner eq "slow"} {
+set model ${design}_${mode}_$corner
+write_timing_model -corner $corner -library_name $model $views/$model.lib
+if {$handoff} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

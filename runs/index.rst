@@ -209,3 +209,14 @@ writes and later runs are compared with.
      - 73,462
      - die 309.096 x 141.750
      - :doc:`signoff-4`
+   * - views-1
+     - hand-off views of both modes at SS and FF, read back as the top level
+     - 12
+     - +118.6 (routed-4)
+     - 0
+     - met with the block's drivers; ``scan_in[19]`` -2.3 SS without them
+     - -
+     - -
+     - 73,462
+     - die 309.096 x 141.750
+     - :doc:`views`
