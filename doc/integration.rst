@@ -282,11 +282,9 @@ registers inside the block and do not reach a port. Two kinds of exception do:
   reads about 230 ps tighter at SS and 130 ps at FF, and the top must keep the
   hold exception.
 
-With no driver at the pins, as the views are written, ``scan_in[19]`` misses
-hold inside the block by 2.3 ps at SS and 0.9 ps at FF in the scan mode. With
-the ``BUFx4_ASAP7_75t_L`` driver of the block's own constraints it passes with
-23.4 ps at SS. The scan models carry the requirement at the pin, so the top
-sees it when it times its scan-in driver.
+The scan inputs are timed in the block without a driver, so their hold inside
+the block does not depend on the top's scan-in driver. The worst has 28.0 ps
+at SS and 12.4 ps at FF from an ideal edge at the pin.
 
 The SRAM macros have a typical view only. No port path passes through a macro
 pin, so the port arcs of the models rest on the SS and FF cell libraries alone.
