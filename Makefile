@@ -165,10 +165,16 @@ signoff: $(BUILD)/final/$(TOP).gds views check-bumps
 	status=0; signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-# layout picture of the routed design, drawn by OpenROAD's viewer, scaled to 640 pixels and 64 colours
+# layout picture of the routed design, drawn by OpenROAD's viewer
+# The die goes on top and the two south edge windows side by side below it, at 640 pixels and 64
+# colours. The level stretch brightens the half-transparent fill of the highlighted cells.
+PICTURE_PARTS := $(addprefix $(BUILD)/final/picture_,die.png lane_egress.png egress_descriptor.png)
 runs/route.png: $(BUILD)/final/$(TOP).def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
-	convert $@ -resize 640x -colors 64 PNG8:$@
+	rm -f $(PICTURE_PARTS)
+	PICTURE_DEF=$< PICTURE_DIR=$(BUILD)/final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	convert $(word 1,$(PICTURE_PARTS)) -resize 640x \( $(wordlist 2,3,$(PICTURE_PARTS)) -resize 319x +append \
+		-background gray50 -gravity center -splice 2x0 -gravity north -splice 0x3 +gravity \) \
+		-append -level 0%,55% +repage -colors 64 PNG8:$@
 picture: runs/route.png
 
 clean: clean-layout
