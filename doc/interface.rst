@@ -420,7 +420,8 @@ with the compression header has 172 data bytes and takes 178 bytes of the
 message, and an uncompressed PRB (width 16, method 0) is 48 bytes.
 
 The walker samples CARRIER_PRBS and COMPRESSION at the start of each fragment
-and uses those values for the whole fragment.
+and uses those values for the whole fragment. Which fragments see a write that
+arrives while they are received is given under Configuration writes.
 
 Concatenation and padding
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,8 +429,10 @@ Concatenation and padding
 When C is 1, the next message starts at the end of this one rounded up to a
 multiple of 4 bytes from frame byte 0. The padding bytes are ignored. If that
 position is at or past the end of the frame, the frame simply ends. When C is
-0, the rest of the frame is ignored. Parsing continues at the next message
-after a message that was dropped for any reason other than a bad word.
+0, the rest of the frame is ignored. After a dropped message, parsing
+continues at the next one unless that one starts inside the frame's first bad
+word, other than at its first byte, or after that word (see Drops and
+counters). Nothing after a message dropped for a bad word is therefore parsed.
 
 Format errors
 ~~~~~~~~~~~~~
@@ -576,9 +579,13 @@ header, then the errors found later in the fragment.
      - section sent
      - SECTIONS
 
-A message lies within the first bad word of its frame when its first byte is in
-that word or an earlier one and its last byte is in that word or a later one.
-Messages that start after the first bad word are ignored and counted nowhere.
+A message lies within the first bad word of its frame when its first byte is
+in an earlier word or is the first byte of that word, and its last byte is in
+that word or a later one. A message that starts at any other byte of the first
+bad word, or after that word, is ignored and counted nowhere, whatever became
+of the message before it. A frame therefore adds at most one to
+DROP_BAD_FRAME.
+
 LANE_OVERFLOWS counts once for a run of words dropped on one lane without a
 word written in between. RESYNCS counts each change from paired to
 resynchronization, whatever the cause (disagreement, overflow or lane reset),
@@ -602,7 +609,8 @@ Each section gives one descriptor on ``sd_`` and ``ceil(bytes / 32)`` beats on
 it is the remainder, 1 to 32. Byte ``i`` of the section data is byte ``i mod
 32`` of beat ``floor(i / 32)``. Bytes past ``eg_bytes`` are 0. ``eg_section``
 is the section ID on all beats. While ``eg_valid`` is low, ``eg_first`` and
-``eg_last`` are low.
+``eg_last`` are low and the other ``eg_`` outputs have no meaning. The ``sd_``
+fields have no meaning while ``sd_valid`` is low.
 
 On both ports a transfer takes place in a cycle in which valid and ready are
 both high. Once valid is high it stays high, with its payload unchanged, until
@@ -853,11 +861,52 @@ in the core cycle of the access.
 Address 0x017 holds no counter and is answered with error, as any unknown
 address.
 
-A configuration write reaches the core a few core cycles after its packet
-arrives. A fragment whose start is parsed while the write is in flight may use
-either the old or the new value of CARRIER_PRBS and COMPRESSION. The same holds
-for CONTROL and the sof that the merge pops at that time. TIMEOUT and
-AGE_PRESCALE are used as they change.
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+A write to a configuration register takes effect in the core on the third or
+fourth ``core_clk`` edge after the ``ring_clk`` edge that samples its request,
+before its answer leaves. TIMEOUT and AGE_PRESCALE act from then on for every
+context, whatever its age. The walker takes CARRIER_PRBS and COMPRESSION once
+for each fragment, when it reads the fragment's transport header, and uses them
+for all the fragment's sections, also when the write takes effect while those
+are parsed. The merge takes CONTROL bit 0 once for each frame, when it pops the
+frame's start word.
+
+Which value a fragment uses is fixed by the rising lane clock edge that
+captures its first byte, taken against the ``ring_clk`` edge that samples the
+write's request. For CONTROL the byte is byte 0 of the frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - First byte captured
+     - Value used
+   * - after the ``ring_clk`` edge
+     - the new value
+   * - 40 ns (two ``ring_clk`` cycles) or more before it
+     - the old value
+   * - in between
+     - either value, the same for all sections of the fragment
+
+The old value is certain only while the traffic ahead of the fragment keeps
+within the limits under Throughput and latency. Behind a frame that holds the
+walker back, such as one of many short sections, a transport header can be read
+later than 40 ns after its first byte is captured, and the fragment may then
+use either value.
+
+Status
+~~~~~~
+
+From its completion until both its last beat on ``eg_`` and its last
+descriptor on ``sd_`` have been taken, a complete message is counted in STATUS
+bits 14:8, its pages are missing from the free pages in bits 6:0, and its
+context is counted as live in bits 24:16 (a one-fragment message has none).
+Beats and descriptors taken before the later of these two transfers change
+none of the three fields. A STATUS read whose request the node samples before
+that transfer shows the message in all three fields, and one sampled three
+``core_clk`` cycles or more after it shows it in none.
 
 Resets
 ------
@@ -974,3 +1023,7 @@ Contention and order
      - order free, given under Order between the ports
    * - a counter event and a clearing write
      - the event is counted after the clear
+   * - a configuration write and a fragment or frame that arrives
+     - given under Configuration writes
+   * - a STATUS read and the release of a message
+     - given under Status

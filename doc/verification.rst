@@ -31,7 +31,7 @@ with ``+test=NAME``.
    * - ``reorder``
      - ``reorder``, ``hash_pair``
    * - ``format``
-     - ``format``
+     - ``format``, ``config_write``
    * - ``resync``
      - ``resync``, ``lane_slip``
    * - ``pages``
@@ -44,7 +44,7 @@ with ``+test=NAME``.
    * - ``ring``
      - ``ring``, ``ring_core_reset``
    * - ``backpressure``
-     - ``backpressure``
+     - ``backpressure``, ``status_hold``
    * - ``scrubber``
      - ``scrubber``
 
@@ -70,7 +70,8 @@ Testbench
        the interface examples, row and page counts, the page reserve at the
        decision and while a fragment is written, three keys of one hash pair,
        padding offsets, bad-word rules, the 255-section limit, timeouts by bound
-       and by schedule, and a corrupted beat that the scoreboard must catch); it is
+       and by schedule, a corrupted beat that the scoreboard must catch, and a
+       fragment that may use either carrier size, expected both ways); it is
        its own top, ``model_check``, and prints ``MODEL CHECK PASS``
 
 The bench does not override parameters, look inside the design, use DPI or
@@ -120,8 +121,10 @@ Egress and ring
 ``eg_ready`` and ``sd_ready`` change on the falling edge of ``core_clk``. Each
 is high, low, or high with a given probability in each cycle, and a run can
 couple them as the interface allows (``eg_ready`` only after the matching
-descriptor, or ``sd_ready`` only after the section's last beat). The monitor
-samples both ports on every rising edge.
+descriptor, or ``sd_ready`` only after the section's last beat). A scenario can
+also give each ready a budget, which lets exactly that many more transfers
+through and then holds the ready low. The monitor samples both ports on every
+rising edge.
 
 The ring agent drives one packet per ring cycle on the falling edge of
 ``ring_clk`` and records every packet that leaves. Register accesses use node
@@ -150,7 +153,8 @@ been freed by a timeout or a release, or the chosen one may not have been
 freed yet, the model marks the new context's number as uncertain and times it
 out by the interface bound instead of the scrubber's schedule. A lane word whose control bits
 the lanes disagree on is the frame's first bad word, as a word with the error
-bit is. Complete messages are queued in completion order and are expected on
+bit is. A message that starts inside the first bad word, other than at its
+first byte, or after that word is ignored. Complete messages are queued in completion order and are expected on
 ``sd_`` and ``eg_`` as two independent streams.
 
 The model releases a message's pages and context when the monitor has seen its
@@ -187,6 +191,17 @@ FIFO when that lane is reset, is optional: its messages may be missing, but
 only whole, and only such messages may be missing. Optional frames hold
 one-fragment messages only, so that a lost one changes no context.
 
+Around a configuration write the bench tells the model, for each fragment,
+whether it uses the old value, the new one or either. The bench decides this
+from the lane clock edge that captures the fragment's first byte (byte 0 of the
+frame for CONTROL) and the ring edge that samples the write, by the table under
+Configuration writes in the interface document. A fragment that may use either
+value is expected twice, parsed with each, as two optional messages. The
+scoreboard keeps the one whose first descriptor arrives, and the bench checks
+that exactly one of the two arrived. A frame that CONTROL may discard holds one
+message, which counts as a frame discarded while disabled when it never
+arrives.
+
 Checks
 ~~~~~~
 
@@ -217,6 +232,9 @@ Checks
   least 20 ns before. LANE_OVERFLOWS must reach a minimum that the run
   states, and in the ``resets`` run, where no lane can overflow, it must stay
   at 0.
+* In the ``status_hold`` scenario STATUS is also read while messages are held
+  part way through either port, and each of its three fields is compared with
+  the model and with the count that the scenario states.
 * A reset of one lane while the lanes are paired and idle adds exactly one to
   RESYNCS, and so does a reset of lane 2 while ``core_clk`` is stopped, and a
   reset of lane 1 that falls before or during a stop of its clock and rises
@@ -280,8 +298,12 @@ Runs
        short of their message, ending on each lane and on a full word; last
        beats of every length from 1 to 32 bytes; bad words on every lane, and
        at the headers of a second message that starts at frame byte 56, 60 or
-       64
-     - exact counters
+       64; on each lane, a bad word that a message reaches into, or that lies
+       under a message dropped for a format error in its header or its first
+       section, with the next message starting at byte 4, 8, 16, 20, 24 or 28
+       of that word, wholly inside it or reaching past it
+     - exact counters; the messages that start inside the bad word counted
+       nowhere
    * - ``resync``
      - two-word frames back to back with lane 2 reset at its minimum length in
        the middle of a frame (design review R1); each lane reset at eight
@@ -466,6 +488,42 @@ Runs
        and one or two higher after each round of (c); LANE_OVERFLOWS
        unchanged by every round; loose counters. In case (c) the frames
        between the restart and the reset are optional.
+   * - ``config_write``
+     - eight rounds each of CARRIER_PRBS (100 and 99) and of COMPRESSION
+       without the header (widths 9 and 7), and four of CONTROL bit 0, each
+       written while frames arrive back to back: eight frames of one or two
+       one-fragment messages of 3 to 11 sections, or sixteen short frames
+       for CONTROL. Each message parses whole with either value and shows in
+       its first descriptor which one was used: a zero-count section whose
+       last PRB reads as a section of its own at the lower carrier size, or
+       8-PRB sections whose last 48 bytes read as a 2-PRB section at 7 bits.
+       The write's request is sampled on a ring edge set against the middle
+       message, whose first byte is captured within one lane period after the
+       edge, within one lane period before the 40 ns bound, within one lane
+       period before the edge or about 20 ns before it, by round. Then
+       TIMEOUT lowered from 512 to 8 (AGE_PRESCALE 16) under four open
+       contexts.
+     - every fragment and frame with the value that the interface gives,
+       either value only inside the window, the same value for all sections
+       of a fragment, and exactly one of the two expected copies delivered;
+       at least one fragment with the old value that the write lands inside;
+       exact counters; no context freed before the TIMEOUT write, and all
+       four within a scrubber sweep after it
+   * - ``status_hold``
+     - three messages (two of two fragments) completed with both readies
+       held by budgets, then let through a few transfers at a time: the
+       first beat, all descriptors and all beats but the last, and the last
+       beat of the first message; every beat and all descriptors but the last
+       of the second, then its last descriptor. Then the last beat of the
+       third message on the first ``core_clk`` edge after the ring edge that
+       samples a STATUS read, and the last beat of a one-beat message 3.5 ns
+       before that edge.
+     - STATUS exact after each step, against the model and against the
+       stated counts of complete messages, free pages and live contexts: all
+       three unchanged until the later of the last beat and the last
+       descriptor, then all three changed; the first timed read still counts
+       the third message, and the second no longer counts the one-beat
+       message
 
 Figures
 -------
@@ -1071,6 +1129,118 @@ with ``line_rate_pct`` 100.00 and ``latency_ns`` 16.213. The ``resets`` run
 simulates 72 us in 1.14 s and the ``resync`` run 171 us in 2.97 s, and the
 eleven runs took 10.7 s of simulation together, against 8.5 s before.
 
+Bad words, configuration writes and STATUS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three outcomes that the interface left open were read from the RTL and from
+runs, and are now rules of the interface: a message that starts inside the
+first bad word, a configuration write while fragments arrive, and STATUS while
+a message is sent.
+
+The walker stops parsing a frame at the message that it drops for a bad word.
+It counts a message whose header lies in the first bad word only when the
+message starts at the word's first byte, so a message that starts later in the
+word is ignored. This holds also where the message before it was dropped for a
+format error in its header or its first section and parsing went on. The
+definition of a message that lies within the bad word now follows the RTL, and
+the rules under Concatenation and padding and under Drops and counters agree.
+The model's self-check had expected the second message of its
+format-then-bad-word frame to be counted, and now expects it to be ignored.
+
+A configuration write took effect 2.5 ns after the ring edge that samples its
+request, on the third ``core_clk`` edge, in every write of the ``format`` scenario.
+The walker samples CARRIER_PRBS and COMPRESSION when it accepts a fragment's
+transport header. A copy of the bench with probes at the walker and the merge
+found a header accepted 6.4 to 12.6 ns after the lane edge that captures the
+message's first byte, over the ``workload``, ``latency`` and ``short`` runs
+(seed 1), and a start word popped by the merge 4.8 to 10.3 ns after byte 0 is
+captured (``workload`` and ``latency``). A fragment whose first byte is captured
+after the request's ring edge therefore meets the new value, and the 40 ns
+bound for the old value keeps a margin of more than 25 ns within the limits
+under Throughput and latency. In ``config_write`` 8 fragments fell inside the
+window with seeds 1 and 2, and 4 of them used each value.
+
+The emitter releases a message once its last beat and its last descriptor have
+both been taken. The release reaches the count of complete messages and of live
+contexts two ``core_clk`` edges after the later transfer and the free pages
+three edges after it, and the register file adds one edge. A STATUS read is
+taken on the third ``core_clk`` edge after its request's ring edge. A copy of
+``status_hold`` moved the last beat of a one-beat message from 7.5 ns before to
+3.5 ns after the read's ring edge. All three fields still counted the message
+for a beat 0.5 ns before the edge or later, the complete messages were down but
+the pages not yet free for 1.5 ns before it, and all three had changed for
+2.5 ns before it or earlier.
+
+Single runs used the four-state simulator: the ``format`` and ``backpressure``
+runs with seeds 1 to 4 and every other run with seed 1, all passing, and the
+model's self-check (``model_check``) passes. The sign-off command's bench check
+then passed every run (19 of 19 items) with Verilator, with ``line_rate_pct``
+100.00 and ``latency_ns`` 16.213.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Run
+     - Before
+     - With ``config_write`` and ``status_hold``
+   * - ``format``
+     - 10 us simulated in 0.17 s
+     - 40 us in 0.89 s
+   * - ``backpressure``
+     - 11 us in 0.19 s
+     - 15 us in 0.33 s
+
+Each new check was seen to fail on a faulty input, in a copy of the RTL or of
+the bench that was run and then discarded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Check
+     - Faulty input
+     - Result
+   * - messages inside the bad word ignored (``format``)
+     - model that counts a message starting inside the bad word and parses on
+       after a bad-word drop
+     - ``DROP_BAD_FRAME is 15, expected 35``
+   * - one value for the whole fragment (``config_write``)
+     - RTL whose section decoder takes CARRIER_PRBS and the I/Q width as they
+       are, not as sampled at the fragment's start
+     - 734 mismatches, ``sd_ descriptor differs``; the ``format`` scenario
+       passes
+   * - new value after the ring edge
+     - bench that expects the old value for a fragment or frame whose first
+       byte is captured within one lane period after the edge
+     - 1,152 mismatches; 45 with the change for CONTROL frames alone
+   * - one of the two copies delivered
+     - model that expects a third copy, parsed with the old value
+     - ``2 copies lost for 1 fragments that may use either value, one each
+       expected``, eight times; the model's self-check fails on the same
+       model (``FRAGMENTS is 2, expected 1``)
+   * - rounds reach both bounds
+     - bench with one round for each register
+     - ``the configuration rounds missed a bound of the window``
+   * - TIMEOUT acts on open contexts
+     - model that keeps TIMEOUT at 512 after the write
+     - ``DROP_TIMEOUT is 4, expected 0``, and STATUS
+   * - STATUS until both last transfers (``status_hold``)
+     - RTL whose emitter releases a message at its last beat, without waiting
+       for its last descriptor
+     - ``STATUS with M2 short of its last descriptor shows 1 complete
+       messages, 62 free pages and 1 live contexts, expected 2, 61 and 1``;
+       the ``backpressure`` scenario passes
+   * - STATUS read after the release
+     - bench with the one-beat message's last beat 1.5 ns before the read's
+       ring edge
+     - ``STATUS read 1.5 ns after the last beat shows 0 complete messages, 63
+       free pages and 0 live contexts, expected 0, 64 and 0``
+   * - followers start inside the bad word
+     - first build of the stimulus, whose third-kind leading message of three
+       PRBs ends on a word boundary
+     - ``bad-word follower of kind 3 does not start inside the word``
+
 Not checked
 -----------
 
@@ -1082,15 +1252,27 @@ Not checked
   across a core reset, other than the phase change of ``lane_slip``.
 * A stopped ``core_clk`` across any reset other than a reset of lane 2.
 * The ``eg_`` and ``sd_`` payload outputs other than ``eg_first`` and
-  ``eg_last`` while their valid is low.
-* A configuration write while fragments are parsed, whose outcome the
-  interface leaves open.
+  ``eg_last`` while their valid is low, to which the interface gives no
+  meaning.
+* A configuration write behind traffic outside the limits under Throughput and
+  latency, where the interface gives no bound for the old value. The
+  ``config_write`` frames keep within those limits.
+* AGE_PRESCALE written while contexts are open, and TIMEOUT raised while they
+  are. The model's timeout bounds take one AGE_PRESCALE over a context's life,
+  and a raised TIMEOUT would have to land before the scrubber's next visit to
+  be seen. A lowered TIMEOUT is checked only to the extent that the contexts
+  time out within a sweep of the write.
+* A STATUS read sampled less than three ``core_clk`` cycles after the later of
+  a message's last beat and last descriptor, where the interface lets each
+  field show either count.
+* A format error and the first bad word within one word of each other. The
+  walker finds some format errors from the payload size before it reads the
+  bytes (too few bytes left for a section header), and the model does not place
+  each such error at the byte where the walker finds it. The model reports the
+  pair as a mismatch, so the runs avoid it.
 * Behaviour whose outcome depends on timing the ports do not fix (see
   Reference model); the runs avoid it, except the scrubber race, where either
   outcome is accepted.
-* Whether the message that the emitter is sending counts as a completion
-  queue entry in STATUS, which the interface does not say; either count is
-  accepted.
 * Whether a frame whose start word the lanes disagree on while they
   resynchronize is counted in FRAMES, FRAMES_DROPPED and RESYNCS, which the
   interface leaves open. The bench only requires that the frame be lost whole.
@@ -1098,8 +1280,6 @@ Not checked
   cycles before the scrubber's visit are the lookup race, so the open-fragment
   race is run only with the last fragment starting 24 to 54 cycles before the
   visit.
-* A message that starts inside the bad word after a message dropped for that
-  word, where two rules of the interface disagree.
 * The exact counts of FRAMES, FRAMES_DROPPED, DROP_BAD_FRAME, RESYNCS and
   LANE_OVERFLOWS around resets and overflows, beyond the bounds above.
 * Which lane overflows first in the ``lane_slip`` scenario. The ports do not show

@@ -97,6 +97,19 @@ package fhp_model_pkg;
     int position;
   } failure_t;
 
+  // configuration used by a fragment, or by a frame for CONTROL, around a register write
+  localparam int PLAN_OLD = 0;
+  localparam int PLAN_NEW = 1;
+  localparam int PLAN_EITHER = 2;
+
+  typedef struct {
+    bit enable;
+    int carrier_prbs;
+    int iq_width;
+    int comp_method;
+    bit comp_hdr_present;
+  } parse_config_t;
+
   localparam int FAIL_NONE = 0;
   localparam int FAIL_FORMAT = 1;
   localparam int FAIL_BAD = 2;
@@ -150,6 +163,14 @@ package fhp_model_pkg;
     int first_beat_frame;
     int first_beat_end;
     bit egress_held;
+
+    // frames and messages planned around a configuration write, by frame serial and by
+    // serial and start byte
+    parse_config_t plan_before;
+    parse_config_t plan_after;
+    int frame_plan[int];
+    int message_plan[longint];
+    int either_messages;
 
     function new();
       for (int i = 0; i < CONTEXTS; i++)
@@ -273,6 +294,8 @@ package fhp_model_pkg;
       int bad_byte;
       int next;
       expire(now);
+      if (planned_frame(data, bad_word, now, serial, optional))
+        return;
       if (!enable) begin
         if (frames_counted_when_disabled)
           counters[FRAMES]++;
@@ -285,7 +308,8 @@ package fhp_model_pkg;
       bad_byte = (bad_word >= 0) ? bad_word * 32 : 32'h7fffffff;
       offset = 0;
       while (offset < data.size()) begin
-        if (bad_word >= 0 && offset / 32 > bad_word)
+        // a message that starts in the first bad word, other than at its first byte, is ignored
+        if (offset > bad_byte)
           break;
         next = message(data, offset, bad_byte, now, serial, optional,
                        longint'($ceil(real'((data.size() + 31) / 32) * lane_word_cycles)));
@@ -293,6 +317,99 @@ package fhp_model_pkg;
           break;
         offset = next;
       end
+    endfunction
+
+    // frames planned around a configuration write
+
+    function parse_config_t parse_config();
+      parse_config_t values;
+      values.enable = enable;
+      values.carrier_prbs = carrier_prbs;
+      values.iq_width = iq_width;
+      values.comp_method = comp_method;
+      values.comp_hdr_present = comp_hdr_present;
+      return values;
+    endfunction
+
+    function void apply_config(parse_config_t values);
+      enable = values.enable;
+      carrier_prbs = values.carrier_prbs;
+      iq_width = values.iq_width;
+      comp_method = values.comp_method;
+      comp_hdr_present = values.comp_hdr_present;
+    endfunction
+
+    function void plan_message(int serial, int start, int decision);
+      message_plan[longint'(serial) * 65536 + start] = decision;
+    endfunction
+
+    // The merge takes CONTROL at the start word, so a frame that may see either value is
+    // received whole or discarded whole. Such a frame holds one message, which carries the
+    // discard in its counts when it never arrives.
+    function bit planned_frame(ref byte unsigned data[$], input int bad_word, input longint now,
+                               input int serial, input bit optional);
+      int decision;
+      bit enabled;
+      int offset;
+      int next;
+      int first_record;
+      longint frame_cycles;
+      if (!frame_plan.exists(serial))
+        return 0;
+      decision = frame_plan[serial];
+      frame_plan.delete(serial);
+      enabled = (decision == PLAN_OLD) ? plan_before.enable : ((decision == PLAN_NEW) ? plan_after.enable : 1);
+      if (enabled || frames_counted_when_disabled)
+        counters[FRAMES]++;
+      if (!enabled) begin
+        counters[FRAMES_DROPPED]++;
+        return 1;
+      end
+      if (bad_word >= 0)
+        problem($sformatf("planned frame %0d carries a bad word", serial));
+      frame_cycles = longint'($ceil(real'((data.size() + 31) / 32) * lane_word_cycles));
+      first_record = next_serial;
+      offset = 0;
+      while (offset < data.size()) begin
+        next = planned_message(data, offset, now, serial, optional || decision == PLAN_EITHER, frame_cycles);
+        if (next < 0)
+          break;
+        offset = next;
+      end
+      if (decision == PLAN_EITHER && plan_before.enable != plan_after.enable) begin
+        if (next_serial != first_record + 1)
+          problem($sformatf("frame %0d that CONTROL may discard holds %0d messages", serial,
+                            next_serial - first_record));
+        else
+          records[first_record].absent_delta[FRAMES_DROPPED]++;
+      end
+      return 1;
+    endfunction
+
+    // A fragment that may see either value is expected twice, once parsed with each, as two
+    // optional messages of which the scoreboard keeps the one that arrives.
+    function automatic int planned_message(ref byte unsigned data[$], input int start, input longint now,
+                                           input int serial, input bit optional,
+                                           input longint frame_cycles);
+      longint key;
+      int decision;
+      int next;
+      parse_config_t current;
+      key = longint'(serial) * 65536 + start;
+      if (!message_plan.exists(key))
+        return message(data, start, 32'h7fffffff, now, serial, optional, frame_cycles);
+      decision = message_plan[key];
+      message_plan.delete(key);
+      current = parse_config();
+      apply_config((decision == PLAN_NEW) ? plan_after : plan_before);
+      next = message(data, start, 32'h7fffffff, now, serial, optional || decision == PLAN_EITHER, frame_cycles);
+      if (decision == PLAN_EITHER) begin
+        apply_config(plan_after);
+        void'(message(data, start, 32'h7fffffff, now, serial, 1, frame_cycles));
+        either_messages++;
+      end
+      apply_config(current);
+      return next;
     endfunction
 
     // returns the next message's offset, or -1 when the rest of the frame is ignored
@@ -353,7 +470,7 @@ package fhp_model_pkg;
       if (failure.kind != FAIL_NONE) begin
         count_failure(failure);
         if (failure.kind == FAIL_BAD)
-          return after_bad(next, bad_byte);
+          return -1;
         if (start + 8 > size)
           return -1;
         return next;
@@ -386,7 +503,7 @@ package fhp_model_pkg;
       if (failure.kind != FAIL_NONE) begin
         count_failure(failure);
         if (failure.kind == FAIL_BAD)
-          return after_bad(next, bad_byte);
+          return -1;
         if (finish > size)
           return -1;
         return next;
@@ -426,14 +543,6 @@ package fhp_model_pkg;
         check_complete(decision_slot, serial, finish);
       end
       return next;
-    endfunction
-
-    // a message that starts inside the bad word after one dropped for it is counted by
-    // one rule and skipped by another, so stimulus must avoid it
-    function int after_bad(int next, int bad_byte);
-      if (next >= 0 && next / 32 == bad_byte / 32)
-        problem($sformatf("message at byte %0d starts in the bad word after a bad-word drop", next));
-      return -1;
     endfunction
 
     function void note_failure(ref failure_t failure, input int kind, input int position);

@@ -466,6 +466,8 @@ module mataura_fhp_tb;
   int eg_ready_percent;
   int sd_ready_percent;
   int ready_coupling;
+  int eg_budget = -1;
+  int sd_budget = -1;
   longint descriptors_taken;
   longint sections_taken;
   bit eg_presented;
@@ -513,6 +515,12 @@ module mataura_fhp_tb;
       sd_allowed = sections_taken > descriptors_taken;
     eg_ready = eg_allowed && ready_rng.range(0, 99) < eg_ready_percent;
     sd_ready = sd_allowed && ready_rng.range(0, 99) < sd_ready_percent;
+
+    // a budget, where set, lets exactly that many more transfers through
+    if (eg_budget >= 0)
+      eg_ready = eg_budget > 0;
+    if (sd_budget >= 0)
+      sd_ready = sd_budget > 0;
   end
 
   always @(posedge core_clk) begin
@@ -584,6 +592,14 @@ module mataura_fhp_tb;
     end
     previous_core_edge = $realtime;
     collect();
+  end
+
+  // ready budgets
+  always @(posedge core_clk) begin
+    if (eg_budget > 0 && eg_valid === 1'b1 && eg_ready === 1'b1)
+      eg_budget--;
+    if (sd_budget > 0 && sd_valid === 1'b1 && sd_ready === 1'b1)
+      sd_budget--;
   end
 
   // register ring
@@ -993,6 +1009,8 @@ module mataura_fhp_tb;
         scenarios.push_back("lane_clock_stop");
       end
       "ring": scenarios.push_back("ring_core_reset");
+      "format": scenarios.push_back("config_write");
+      "backpressure": scenarios.push_back("status_hold");
       default: ;
     endcase
   endfunction
@@ -1073,6 +1091,8 @@ module mataura_fhp_tb;
       "lane_reset_phase": fork test_lane_reset_phase(); join
       "core_clock_stop": fork test_core_clock_stop(); join
       "lane_clock_stop": fork test_lane_clock_stop(); join
+      "config_write": fork test_config_write(); join
+      "status_hold": fork test_status_hold(); join
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1557,6 +1577,7 @@ module mataura_fhp_tb;
       frame.bad_lane = width - 12;
       void'(send(frame));
     end
+    bad_word_followers();
     wait_quiet();
 
     // the carrier size and compression from configuration, sampled per fragment
@@ -1591,6 +1612,320 @@ module mataura_fhp_tb;
     wait_quiet();
     check_counters();
   endtask
+  // A message that reaches into the first bad word is dropped for it, and the message after
+  // it starts inside that word, wholly inside it or reaching past it. The same follows a
+  // message dropped for a format error in its header or its first section. Only the first
+  // message of each frame is counted.
+  task automatic bad_word_followers();
+    for (int kind = 0; kind < 4; kind++)
+      for (int lane = 0; lane < 4; lane++) begin
+        fhp_frame frame;
+        fhp_message leading;
+        byte unsigned bytes[$];
+        frame = new();
+        case (kind)
+          0: leading = message_of_length(4 + 4 * (lane % 2));
+          1: leading = message_of_length(16 + 4 * lane);
+          2: begin
+            leading = message_of_length(4 + 4 * (lane % 2));
+            leading.revision = 2;
+          end
+          default: begin
+            leading = one_message(2, 9, 1, 2 + 2 * lane);
+            leading.sections[0].comp_hdr = 8'h94;
+          end
+        endcase
+        frame.add(leading);
+
+        // a 21-byte message fits inside the word behind one that ends at byte 4 or 8 of it
+        if (kind == 1)
+          frame.add(one_message(1, 9, 1, 2));
+        else
+          frame.add(one_message(1, 1, 0, 1));
+        frame.add(one_message(1, 9, 1, 1));
+        frame.build(bytes);
+        frame.bad_word = (leading.natural_size() - 1) / 32;
+        frame.bad_lane = lane;
+        if (leading.natural_size() % 32 == 0 || frame.bad_word < 1)
+          fail($sformatf("bad-word follower of kind %0d does not start inside the word", kind));
+        void'(send(frame));
+      end
+  endtask
+
+  // configuration writes while fragments are parsed
+
+  localparam int CONFIG_CARRIER = 0;
+  localparam int CONFIG_COMPRESSION = 1;
+  localparam int CONFIG_CONTROL = 2;
+  localparam real CONFIG_WINDOW_NS = 2 * RING_PERIOD;
+
+  int config_counts[3];
+  int config_write_inside;
+  real config_new_closest;
+  real config_old_closest;
+
+  // A zero-count section from PRB carrier - 2 has two PRBs at that carrier size and one at a
+  // carrier size one lower, where the last 28 bytes read as a 1-PRB section at 7 bits. Either
+  // way the message parses whole, and the first descriptor tells which size was used.
+  function automatic void add_carrier_section(fhp_message message, bit [11:0] section_id, int carrier);
+    fhp_section section;
+    bit [11:0] inner_id;
+    section = message.add_section(rng, section_id, 10'(carrier - 2), 8'd0, 9, 1, carrier);
+    inner_id = section_id ^ 12'h800;
+    section.data[28] = inner_id[11:4];
+    section.data[29] = {inner_id[3:0], 2'(rng.next()), 2'b00};
+    section.data[30] = 8'(rng.range(0, 200));
+    section.data[31] = 8'd1;
+    section.data[32] = 8'h71;
+    section.data[33] = 8'(rng.next());
+  endfunction
+
+  // Without the compression header, 8 PRBs at 9 bits are 224 bytes, and at 7 bits 176 bytes
+  // followed by a 2-PRB section of 48 bytes.
+  function automatic void add_width_section(fhp_message message, bit [11:0] section_id);
+    fhp_section section;
+    bit [11:0] inner_id;
+    section = message.add_section(rng, section_id, 10'(rng.range(0, 200)), 8'd8, 9, 1);
+    inner_id = section_id ^ 12'h800;
+    section.data[176] = inner_id[11:4];
+    section.data[177] = {inner_id[3:0], 2'(rng.next()), 2'b00};
+    section.data[178] = 8'(rng.range(0, 200));
+    section.data[179] = 8'd2;
+  endfunction
+
+  // one-fragment messages of 3 to 11 sections, two to a frame at times
+  function automatic fhp_frame config_frame(int kind, int carrier);
+    fhp_frame frame;
+    frame = new();
+    if (kind == CONFIG_CONTROL) begin
+      frame.add(one_message(2, 9, 1, rng.range(1, 3)));
+      return frame;
+    end
+    for (int count = rng.range(1, 2); count > 0; count--) begin
+      fhp_message message;
+      bit [15:0] pc_id;
+      bit [7:0] seq_id;
+      next_key(pc_id, seq_id);
+      message = new(pc_id, seq_id, 0, 1);
+      message.randomize_application(rng);
+      if (kind == CONFIG_CARRIER) begin
+        add_carrier_section(message, 12'(rng.range(0, 2047)), carrier);
+        for (int i = rng.range(4, 9); i > 0; i--) begin
+          int width;
+          int method;
+          pick_compression(width, method);
+          void'(message.add_section(rng, 12'(rng.range(0, 2047)), 10'(rng.range(0, 90)),
+                                    8'(rng.range(2, 6)), width, method, carrier));
+        end
+        add_carrier_section(message, 12'(rng.range(0, 2047)), carrier);
+      end else begin
+        message.comp_hdr_present = 0;
+        for (int i = rng.range(3, 5); i > 0; i--)
+          add_width_section(message, 12'(rng.range(0, 2047)));
+      end
+      frame.add(message);
+    end
+    return frame;
+  endfunction
+
+  function automatic void message_starts(fhp_frame frame, output int starts[$]);
+    int offset;
+    starts.delete();
+    offset = 0;
+    foreach (frame.messages[i]) begin
+      starts.push_back(offset);
+      offset = (offset + frame.messages[i].natural_size() + 3) / 4 * 4;
+    end
+  endfunction
+
+  function automatic real byte_capture(real frame_tick, int index);
+    return frame_tick + (index / 32) * LANE_PERIOD + 0.05 + LANE_PERIOD / 2 + lane_phase[(index % 32) / 8];
+  endfunction
+
+  function automatic int config_decision(real capture, real sample_edge);
+    if (capture > sample_edge)
+      return PLAN_NEW;
+    if (capture <= sample_edge - CONFIG_WINDOW_NS)
+      return PLAN_OLD;
+    return PLAN_EITHER;
+  endfunction
+
+  // Eight or more frames back to back, and a write whose request the node samples on a ring
+  // edge chosen against the middle message. Its first byte is captured within one lane period
+  // after the edge, just before the old-value bound, within one lane period before the edge
+  // or about half the window before it, by round. The first frame waits up to nine lane
+  // periods to line them up.
+  task automatic config_round(int kind, int round);
+    fhp_frame frames[$];
+    int starts[$][$];
+    real ticks[$];
+    int serials[$];
+    int address;
+    bit [31:0] value;
+    bit [31:0] answer;
+    bit failed;
+    real sample_edge;
+    real lead;
+    int carrier;
+    int gap;
+    int target;
+    int total;
+    int lost_before;
+    int either_before;
+    parse_config_t old_values;
+    parse_config_t new_values;
+
+    old_values = model.parse_config();
+    new_values = old_values;
+    case (kind)
+      CONFIG_CARRIER: begin
+        address = ADDR_CARRIER_PRBS;
+        new_values.carrier_prbs = 199 - old_values.carrier_prbs;
+        value = new_values.carrier_prbs;
+      end
+      CONFIG_COMPRESSION: begin
+        address = ADDR_COMPRESSION;
+        new_values.iq_width = 16 - old_values.iq_width;
+        value = {23'd0, new_values.comp_hdr_present, 4'(new_values.comp_method), 4'(new_values.iq_width)};
+      end
+      default: begin
+        address = ADDR_CONTROL;
+        new_values.enable = !old_values.enable;
+        value = new_values.enable;
+      end
+    endcase
+
+    carrier = (old_values.carrier_prbs > new_values.carrier_prbs) ? old_values.carrier_prbs : new_values.carrier_prbs;
+    total = 0;
+    for (int i = 0; i < ((kind == CONFIG_CONTROL) ? 16 : 8); i++) begin
+      int offsets[$];
+      frames.push_back(config_frame(kind, carrier));
+      message_starts(frames[i], offsets);
+      starts.push_back(offsets);
+      total += offsets.size();
+    end
+    target = total / 2;
+
+    case (round % 4)
+      0: lead = -LANE_PERIOD;
+      1: lead = CONFIG_WINDOW_NS;
+      2: lead = 0.0;
+      default: lead = CONFIG_WINDOW_NS / 2;
+    endcase
+    wait_stream_empty();
+    wait_lanes_open();
+    sample_edge = 0.0;
+    for (gap = 0; gap < 10; gap++) begin
+      real tick;
+      real capture;
+      int index;
+      ticks.delete();
+      tick = next_tick() + gap * LANE_PERIOD;
+      index = 0;
+      capture = 0.0;
+      foreach (frames[i]) begin
+        ticks.push_back(tick);
+        for (int j = 0; j < starts[i].size(); j++) begin
+          if (index == target)
+            capture = byte_capture(tick, starts[i][j]);
+          index++;
+        end
+        tick += frames[i].words() * LANE_PERIOD;
+      end
+      sample_edge = ring_edge_after(capture + lead - 0.001, 1);
+      if (sample_edge - capture - lead < LANE_PERIOD)
+        break;
+    end
+    if (gap == 10 || sample_edge - RING_PERIOD / 2 - 1.0 < $realtime + 2 * LANE_PERIOD) begin
+      fail($sformatf("configuration round %0d found no ring edge for its target", round));
+      return;
+    end
+
+    // the plan, then the frames, in the same time step
+    model.plan_before = old_values;
+    model.plan_after = new_values;
+    foreach (frames[i]) begin
+      serials.push_back(send(frames[i], (i == 0) ? gap : 0));
+      model.frame_plan[serials[i]] = PLAN_OLD;
+      for (int j = 0; j < starts[i].size(); j++) begin
+        real first;
+        real last;
+        int decision;
+        first = byte_capture(ticks[i], starts[i][j]);
+        last = byte_capture(ticks[i], starts[i][j] + frames[i].messages[j].natural_size() - 1);
+        decision = config_decision(first, sample_edge);
+        config_counts[decision]++;
+        if (kind == CONFIG_CONTROL)
+          model.frame_plan[serials[i]] = decision;
+        else
+          model.plan_message(serials[i], starts[i][j], decision);
+        if (decision == PLAN_OLD && kind != CONFIG_CONTROL && last > sample_edge + 4 * core_period)
+          config_write_inside++;
+        if (decision == PLAN_NEW && first - sample_edge < config_new_closest)
+          config_new_closest = first - sample_edge;
+        if (decision == PLAN_OLD && sample_edge - first < config_old_closest)
+          config_old_closest = sample_edge - first;
+      end
+    end
+    lost_before = model.lost_messages;
+    either_before = model.either_messages;
+
+    ring_access_at(sample_edge, 1, address, value, answer);
+    model.register_write(address, value, failed);
+    wait_quiet();
+    if (kind != CONFIG_CONTROL && model.lost_messages - lost_before != model.either_messages - either_before)
+      fail($sformatf("%0d copies lost for %0d fragments that may use either value, one each expected",
+                     model.lost_messages - lost_before, model.either_messages - either_before));
+  endtask
+
+  // CARRIER_PRBS, COMPRESSION and CONTROL written while long fragments arrive back to back,
+  // then TIMEOUT lowered under open contexts
+  task automatic test_config_write();
+    bit [15:0] pc_id;
+    bit [7:0] seq_id;
+    config_counts = '{0, 0, 0};
+    config_write_inside = 0;
+    config_new_closest = FOREVER;
+    config_old_closest = FOREVER;
+    wait_lanes_open();
+    ready_coupling = 1;
+    register_write(ADDR_CARRIER_PRBS, 100);
+    for (int round = 0; round < 8; round++)
+      config_round(CONFIG_CARRIER, round);
+    register_write(ADDR_CARRIER_PRBS, 273);
+    register_write(ADDR_COMPRESSION, 32'h019);
+    for (int round = 0; round < 8; round++)
+      config_round(CONFIG_COMPRESSION, round);
+    register_write(ADDR_COMPRESSION, 32'h119);
+    for (int round = 0; round < 4; round++)
+      config_round(CONFIG_CONTROL, round);
+    ready_coupling = 0;
+    check_counters();
+    note($sformatf("%0d fragments or frames with the old value, %0d with either, %0d with the new",
+                   config_counts[PLAN_OLD], config_counts[PLAN_EITHER], config_counts[PLAN_NEW]));
+    note($sformatf("%0d old fragments with the write inside them; new value %0.3f ns after the edge, old %0.3f ns before it",
+                   config_write_inside, config_new_closest, config_old_closest));
+    if (config_write_inside == 0 || config_new_closest > LANE_PERIOD ||
+        config_old_closest > CONFIG_WINDOW_NS + LANE_PERIOD)
+      fail("the configuration rounds missed a bound of the window");
+
+    // a lower TIMEOUT frees contexts that are already older, at the scrubber's next visit
+    register_write(ADDR_AGE_PRESCALE, 16);
+    register_write(ADDR_TIMEOUT, 512);
+    for (int i = 0; i < 4; i++) begin
+      next_key(pc_id, seq_id);
+      void'(send_message(fragment(pc_id, seq_id, 0, 0)));
+    end
+    wait_quiet();
+    #(1000.0);
+    check_counters();
+    register_write(ADDR_TIMEOUT, 8);
+    #(4096 * core_period + 300.0);
+    check_counters();
+    register_write(ADDR_TIMEOUT, 256);
+    register_write(ADDR_AGE_PRESCALE, 1000);
+  endtask
+
   // waits for a frame to start
   task automatic wait_started(int serial);
     while (!frame_start.exists(serial))
@@ -2523,6 +2858,115 @@ module mataura_fhp_tb;
     wait_quiet();
     model.race_lookup = 0;
     wait_timeouts();
+    check_counters();
+  endtask
+
+  // STATUS while messages are part way through the ports
+
+  // lets exactly so many beats and descriptors through, and waits until they have left
+  task automatic take_transfers(int beats, int descriptors);
+    real give_up;
+    eg_budget = beats;
+    sd_budget = descriptors;
+    give_up = $realtime + 2000.0;
+    while ((eg_budget > 0 || sd_budget > 0) && $realtime < give_up)
+      @(posedge core_clk);
+    if (eg_budget > 0 || sd_budget > 0)
+      fail($sformatf("%0d beats and %0d descriptors still not offered", eg_budget, sd_budget));
+    #(20.0);
+  endtask
+
+  function automatic void check_status_fields(bit [31:0] value, int messages, int pages, int contexts,
+                                              string when);
+    if (value[14:8] != messages || value[6:0] != pages || value[24:16] != contexts)
+      fail($sformatf("STATUS %s shows %0d complete messages, %0d free pages and %0d live contexts, expected %0d, %0d and %0d",
+                     when, value[14:8], value[6:0], value[24:16], messages, pages, contexts));
+  endfunction
+
+  // read against the model, and against the counts that the scenario states
+  task automatic expect_status_fields(int messages, int pages, int contexts, string when);
+    bit [31:0] value;
+    register_read(ADDR_STATUS, value);
+    check_status_fields(value, messages, pages, contexts, when);
+  endtask
+
+  // The last transfer of a message is let through on a core_clk edge set against the ring
+  // edge that samples a STATUS read: the first edge after it, or 3.5 ns before it.
+  task automatic status_around_release(bit before_read, int messages, int pages, int contexts);
+    real sample_edge;
+    real transfer;
+    bit [31:0] value;
+    sample_edge = ring_edge_after($realtime + 2 * RING_PERIOD, 1);
+    transfer = before_read ? core_edge_after(sample_edge - 4.0, 1) : core_edge_after(sample_edge, 1);
+    if (eg_valid !== 1'b1 || sd_budget != 0)
+      fail("the last beat is not offered before its timed transfer");
+    branches_running = 1;
+    fork
+      begin
+        #(transfer - core_period / 2 - 0.1 - $realtime);
+        eg_budget = 1;
+        branches_running--;
+      end
+    join_none
+    ring_access_at(sample_edge, 0, ADDR_STATUS, 0, value);
+    wait (branches_running == 0);
+    check_status_fields(value, messages, pages, contexts,
+                        $sformatf("read %0.1f ns after the last beat", sample_edge - transfer));
+    #(20.0);
+  endtask
+
+  // Three messages are held: M1 of two fragments with two 4-beat sections each, M2 of one
+  // fragment with three 3-beat sections, and M3 of two fragments with one 2-beat section
+  // each. A fragment of these takes one page (a descriptor row and at most nine data rows).
+  task automatic test_status_hold();
+    bit [15:0] pc_id;
+    bit [7:0] seq_id;
+    wait_lanes_open();
+    eg_budget = 0;
+    sd_budget = 0;
+    model.egress_held = 1;
+    next_key(pc_id, seq_id);
+    void'(send_message(fragment(pc_id, seq_id, 0, 0, 2, 4)));
+    void'(send_message(fragment(pc_id, seq_id, 1, 1, 2, 4)));
+    void'(send(single_frame(one_message(3, 9, 1, 3))));
+    next_key(pc_id, seq_id);
+    void'(send_message(fragment(pc_id, seq_id, 0, 0, 1, 2)));
+    void'(send_message(fragment(pc_id, seq_id, 1, 1, 1, 2)));
+    wait_stream_empty();
+    #(300.0);
+    expect_status_fields(3, 59, 2, "with three messages held");
+
+    // M1 through eg_ part way, then all its descriptors and all but its last beat
+    take_transfers(1, 0);
+    expect_status_fields(3, 59, 2, "after the first beat of M1");
+    take_transfers(14, 4);
+    expect_status_fields(3, 59, 2, "with M1 short of its last beat");
+    take_transfers(1, 0);
+    expect_status_fields(2, 61, 1, "after the last beat of M1");
+
+    // M2 through eg_ whole, and sd_ short of its last descriptor
+    take_transfers(9, 2);
+    expect_status_fields(2, 61, 1, "with M2 short of its last descriptor");
+    take_transfers(0, 1);
+    expect_status_fields(1, 62, 1, "after the last descriptor of M2");
+
+    // M3's last beat just after the read's ring edge, then a one-beat message's last beat
+    // 3.5 ns before it
+    take_transfers(3, 2);
+    expect_status_fields(1, 62, 1, "with M3 short of its last beat");
+    status_around_release(0, 1, 62, 1);
+    expect_status_fields(0, 64, 0, "after M3");
+    void'(send(single_frame(one_message(1, 9, 1, 1))));
+    wait_stream_empty();
+    #(100.0);
+    expect_status_fields(1, 63, 0, "with a one-beat message held");
+    take_transfers(0, 1);
+    status_around_release(1, 0, 64, 0);
+
+    eg_budget = -1;
+    sd_budget = -1;
+    model.egress_held = 0;
+    wait_quiet();
     check_counters();
   endtask
 

@@ -388,7 +388,8 @@ module model_check;
     send(frame);
     expect_counter(DROP_BAD_FRAME, 1);
     expect_counter(MESSAGES, 0);
-    // bad word after a message dropped for format: the next message lies within it
+    // bad word after a message dropped for format: the next message starts inside the word
+    // at byte 76 and is ignored, as is the one after it
     frame = new();
     frame.add(single(16'h0500, 8'h04, 2));
     frame.add(single(16'h0500, 8'h05, 2));
@@ -397,7 +398,7 @@ module model_check;
     frame.bad_word = 2;
     send(frame);
     expect_counter(DROP_FORMAT, 1);
-    expect_counter(DROP_BAD_FRAME, 2);
+    expect_counter(DROP_BAD_FRAME, 1);
     expect_counter(MESSAGES, 0);
     expect_counter(FRAMES_DROPPED, 2);
     // 256 sections of 7 bytes
@@ -431,6 +432,38 @@ module model_check;
     expect_value("optional lost", model.lost_messages, 1);
     expect_counter(MESSAGES, 2);
     expect_value("pages after optional loss", model.free_pages, 64);
+    expect_clean();
+
+    // A fragment that may see either carrier size is expected both ways. At 100 PRBs its
+    // section from PRB 98 has 2 PRBs, and at 99 one PRB and a 1-PRB section at 7 bits.
+    model.reset();
+    message = new(16'h0800, 8'h00, 0, 1);
+    void'(message.add_section(rng, 12'h010, 98, 0, 9, 1, 100));
+    message.sections[0].data[28] = 8'h80;
+    message.sections[0].data[29] = 8'h00;
+    message.sections[0].data[30] = 8'h05;
+    message.sections[0].data[31] = 8'h01;
+    message.sections[0].data[32] = 8'h71;
+    message.sections[0].data[33] = 8'h00;
+    frame = new();
+    frame.add(message);
+    model.plan_before = model.parse_config();
+    model.plan_before.carrier_prbs = 100;
+    model.plan_after = model.plan_before;
+    model.plan_after.carrier_prbs = 99;
+    model.frame_plan[frame_serial] = PLAN_OLD;
+    model.plan_message(frame_serial, 0, PLAN_EITHER);
+    send(frame);
+    expect_value("copies expected", model.sd_queue.size(), 3);
+    expect_value("carrier size after the plan", model.carrier_prbs, 273);
+    expect_value("sections at 99 PRBs", model.sd_queue[1].descriptor.num_prb, 1);
+    play(model.sd_queue[1]);
+    play(model.sd_queue[0]);
+    expect_value("copy at 100 PRBs dropped", model.lost_messages, 1);
+    expect_counter(FRAGMENTS, 1);
+    expect_counter(MESSAGES, 1);
+    expect_value("pages after either copy", model.free_pages, 64);
+    expect_value("nothing left expected", model.outstanding(), 0);
     expect_clean();
 
     if (failures == 0)
