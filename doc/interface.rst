@@ -235,7 +235,14 @@ on each lane whose fill level is more than one word above the lowest, and the
 search goes on. The merge discards at up to one word per core cycle on each
 lane, faster than the lanes fill, so no FIFO overflows during resynchronization
 while the walker accepts words.
-Frames discarded during resynchronization are not counted.
+Frames discarded during resynchronization are not counted in FRAMES,
+FRAMES_DROPPED or RESYNCS. This includes a frame whose start word the lanes
+disagree on while they resynchronize, in control bits, fill levels or frame
+counts, so that some lanes discard their start word and the others discard it
+or the words after it. Such a frame is lost whole. A start word that paired
+lanes disagree on also loses its frame whole. It starts resynchronization,
+which RESYNCS counts, but the frame is counted neither in FRAMES nor in
+FRAMES_DROPPED.
 
 Each lane also counts, modulo 32, the sof words presented on it while it
 accepts words, including words that it drops after an overflow. After a core
@@ -591,6 +598,49 @@ word written in between. RESYNCS counts each change from paired to
 resynchronization, whatever the cause (disagreement, overflow or lane reset),
 but not the resynchronization that follows a core reset. FRAGMENTS also counts
 fragments of messages that are later dropped as late or by timeout.
+
+Frames at the merge
+~~~~~~~~~~~~~~~~~~~
+
+FRAMES counts a frame when the paired lanes pop its start word and agree on
+it. A frame is therefore counted once if the merge pops its start word, and not
+at all if it is lost whole. A frame that is cut after its start word, by a lane
+disagreement, an overflow or a lane reset, is counted in FRAMES and
+FRAMES_DROPPED. Its first bad word is the first word that the merge did not
+pass on, so its fragment in progress is counted in DROP_BAD_FRAME unless it
+was already dropped for another reason.
+
+Which frames a reset, an overflow or a disagreement cuts, and which it loses
+whole, depends on timing inside the block that the ports do not fix. Over any
+interval in which CONTROL bit 0 stays 1 and the counters are not cleared, the
+following holds:
+
+* FRAMES less FRAMES_DROPPED grows by exactly the number of frames that reach
+  the walker whole and without an error bit.
+* The growth of FRAMES_DROPPED beyond the frames with an error bit and those
+  ended by a start word, which is the number of cut frames, equals the growth
+  of DROP_BAD_FRAME beyond the fragments that contain a word with the error
+  bit, for frames whose messages are all admitted and well formed.
+* Every cut starts a resynchronization of paired lanes, so the number of cut
+  frames is at most the growth of RESYNCS.
+
+RESYNCS counts one for each lane reset, lane disagreement or overflow that
+finds the lanes paired, and nothing for one that finds them resynchronizing.
+The lanes are paired from the start word of the first frame that they pop after
+a reset or a resynchronization, which FRAMES counts, until the next of these
+events or a core reset. A reset of one lane therefore adds exactly one when a
+frame has been received since the last of these events, whether or not a frame
+is in progress, and resets of several lanes add one together unless the lanes
+are paired again between them.
+
+The FIFOs of paired lanes fill together while the walker stalls, because every
+lane receives the same words, so an overflow of paired lanes overflows all four
+lanes. It adds four to LANE_OVERFLOWS and one to RESYNCS. A stall that lasts
+past the next pairing can overflow the lanes again.
+
+A core reset clears every counter, and nothing that it cuts is counted after
+it. The resynchronization that follows it is not counted, also when
+``core_clk`` is stopped while ``core_rst_n`` falls and rises.
 
 Emission
 --------
@@ -971,7 +1021,8 @@ After a reset input rises, the ports accept again as follows.
    * - ``core_rst_n``
      - The core leaves reset on the 11th or 12th ``core_clk`` edge. Each lane
        then counts its own release as for a lane reset, so all lanes accept
-       words at most 41 ns after the rise. Requests for this node may be
+       words at most 41 ns after the rise, or after ``core_clk`` restarts if
+       it is stopped at the rise. Requests for this node may be
        answered with error until the ring node has seen the core leave reset,
        and are served from 8 ``ring_clk`` cycles after the rise.
    * - ``ring_rst_n``
@@ -1027,3 +1078,6 @@ Contention and order
      - given under Configuration writes
    * - a STATUS read and the release of a message
      - given under Status
+   * - a reset, overflow or lane disagreement and a frame in progress
+     - Order free. The frame is cut or lost whole, and the counters follow
+       the bounds under Frames at the merge.

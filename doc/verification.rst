@@ -40,7 +40,7 @@ with ``+test=NAME``.
      - ``short``
    * - ``resets``
      - ``resets``, ``lane_reset_phase``, ``core_clock_stop``,
-       ``lane_clock_stop``
+       ``lane_clock_stop``, ``clock_stop_resets``
    * - ``ring``
      - ``ring``, ``ring_core_reset``
    * - ``backpressure``
@@ -70,9 +70,10 @@ Testbench
        the interface examples, row and page counts, the page reserve at the
        decision and while a fragment is written, three keys of one hash pair,
        padding offsets, bad-word rules, the 255-section limit, timeouts by bound
-       and by schedule, a corrupted beat that the scoreboard must catch, and a
-       fragment that may use either carrier size, expected both ways); it is
-       its own top, ``model_check``, and prints ``MODEL CHECK PASS``
+       and by schedule, a corrupted beat that the scoreboard must catch, a
+       fragment that may use either carrier size, expected both ways, and the
+       counts of a lost frame, lost whole or cut); it is its own top,
+       ``model_check``, and prints ``MODEL CHECK PASS``
 
 The bench does not override parameters, look inside the design, use DPI or
 write files. Steps that run side by side, such as a reset during a ring
@@ -202,6 +203,14 @@ that exactly one of the two arrived. A frame that CONTROL may discard holds one
 message, which counts as a frame discarded while disabled when it never
 arrives.
 
+The model records each optional frame that lost a message. From the counters
+read, it derives the number of frames cut after their start word, as the
+growth of FRAMES_DROPPED over its own count, and checks the bounds that the
+interface document gives for frames at the merge: DROP_BAD_FRAME grows by the
+same number, FRAMES by that number less the lost optional frames, and the
+number lies between 0 and the count of optional and absent frames and is at
+most RESYNCS.
+
 Checks
 ~~~~~~
 
@@ -226,12 +235,13 @@ Checks
   which held the collision counter, is an unknown address and is read only by
   the ``ring`` and ``hash_pair`` scenarios. After a reset,
   FRAMES, FRAMES_DROPPED and DROP_BAD_FRAME may differ from the model by the
-  number of optional and absent frames. RESYNCS must count at least every lane
-  reset, disagreement and overflow that meets paired lanes, which the bench
-  takes to be the case once a frame certain to be received has started at
-  least 20 ns before. LANE_OVERFLOWS must reach a minimum that the run
-  states, and in the ``resets`` run, where no lane can overflow, it must stay
-  at 0.
+  number of optional and absent frames, and the frames cut after their start
+  word must fit the counts as the model derives them (see Reference model).
+  RESYNCS must count at least every lane reset, disagreement and overflow that
+  meets paired lanes, which the bench takes to be the case once a frame
+  certain to be received has started at least 20 ns before. LANE_OVERFLOWS
+  must reach a minimum that the run states, and in the ``resets`` run, where
+  no lane can overflow, it must stay at 0.
 * In the ``status_hold`` scenario STATUS is also read while messages are held
   part way through either port, and each of its three fields is compared with
   the model and with the count that the scenario states.
@@ -243,6 +253,61 @@ Checks
   ``resync`` and ``pages`` runs, which between them make every counter count.
 * Nothing is left expected when the run ends, and no ring packet is left
   unexplained.
+* Around the events in the table below, the bench reads FRAMES,
+  FRAMES_DROPPED, LANE_OVERFLOWS, RESYNCS and DROP_BAD_FRAME before and after
+  and checks the growth of each. FRAMES_DROPPED must grow by the model's count
+  plus a number of cut frames within the stated range, DROP_BAD_FRAME by the
+  model's count plus the same number, and FRAMES by the model's count plus
+  that number less the optional frames lost. RESYNCS and LANE_OVERFLOWS must
+  grow by exactly the stated amount.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 12 12 12
+
+   * - Scenario
+     - Events
+     - Cut frames
+     - RESYNCS
+     - LANE_OVERFLOWS
+   * - ``resets``
+     - each lane reset alone while paired and idle
+     - 0
+     - 1
+     - 0
+   * - ``resync``
+     - the two rounds of a disagreement in mid-frame followed by two start
+       words that the lanes disagree on while resynchronizing
+     - 0
+     - 2
+     - 0
+   * - ``resync``
+     - four start words that paired lanes disagree on
+     - 0
+     - 4
+     - 0
+   * - ``lane_slip``
+     - the 252 stalls
+     - 0 to 252
+     - 252
+     - 1008, and 4 in each stall
+   * - ``lane_reset_phase``
+     - the 48 resets of lane 2 in mid-frame
+     - 48
+     - 48
+     - 0
+   * - ``clock_stop_resets``
+     - each lane clock stop across a lane reset, and each stop of
+       ``core_clk`` across a lane reset
+     - 0 to 1
+     - 1
+     - 0
+   * - ``clock_stop_resets``
+     - each stop of ``core_clk`` across a core reset, from the reset values
+       and again over the traffic after it
+     - 0
+     - 0
+     - 0
 
 A watchdog ends a run that is still going after the sum of the simulated
 times set for its scenarios, which range from 40 us (most scenarios) to 500 us
@@ -310,12 +375,16 @@ Runs
        points of its clock period under back-to-back two-word frames; a count
        of 9 in one lane word mid-frame, followed while the lanes
        resynchronize by a start word with a count of 12 on one lane and one
-       with eof on one lane only; then a frame of 255 nine-byte sections that
-       stalls the walker until the FIFOs overflow, followed by 212 optional
-       and 40 certain frames
+       with eof on one lane only; four frames whose start word the paired
+       lanes disagree on (eof, a count of 12 or no sof on one lane, each
+       lane once), each behind a received frame; then a frame of 255
+       nine-byte sections that stalls the walker until the FIFOs overflow,
+       followed by 212 optional and 40 certain frames
      - no merged frame; the frames with a disagreeing start word lost whole
-       and the frame after them received; DROP_FORMAT exact, RESYNCS at least
-       the count due, LANE_OVERFLOWS at least 1; counters cleared
+       and the frame after them received; exact lane counters over the
+       disagreements (none of the lost frames counted in FRAMES or
+       FRAMES_DROPPED); DROP_FORMAT exact, RESYNCS at least the count due,
+       LANE_OVERFLOWS at least 1; counters cleared
    * - ``pages``
      - first fragments of 64 messages before any second (R3), an 18-page
        continuing fragment with 17 pages free, a one-fragment message at the
@@ -453,7 +522,8 @@ Runs
        first edge after the release
      - the cut frame and the frame on the first edge never delivered; every
        frame from the 12th lane edge delivered; the reset points cover every
-       tenth of the core clock period; no lane overflow
+       tenth of the core clock period; no lane overflow; exactly 48 frames
+       cut and 48 resynchronizations
    * - ``core_clock_stop``
      - seven rounds of one-fragment traffic on all lanes, each followed by a
        reset of lane 2 of 9.41 ns that falls 5 to 7.4 ns after ``core_clk``
@@ -524,6 +594,23 @@ Runs
        descriptor, then all three changed; the first timed read still counts
        the third message, and the second no longer counts the one-beat
        message
+   * - ``clock_stop_resets``
+     - one-fragment traffic on all lanes. Four rounds of ``lane_clock_stop``
+       cases (a) and (b), alternately, on the other three lanes in turn from
+       the seed (lanes 2, 3, 0 and 2 with seed 1), restarting 20 ns after the
+       rise twice and then at a random 20 to 200 ns. Three rounds of
+       ``core_clock_stop`` with the reset on lanes 0, 1 and 3 in turn from the
+       seed, restarting at a random 5 to 20 ns, 40 to 100 ns and 24 to 100 ns
+       after the rise. Two rounds of a core reset of 10 ns that falls 1 to
+       3 ns after ``core_clk`` stops with egress idle and rises while it is
+       stopped, with two frames presented meanwhile, and ``core_clk`` back
+       5 to 20 ns and 40 to 100 ns after the rise.
+     - the checks of ``lane_clock_stop`` (a) and (b) and of
+       ``core_clock_stop`` for their rounds; after a core reset under the
+       stopped clock, the frames presented during the stop never delivered,
+       the lanes accepting within 41 ns of the restart, and the lane counters
+       at their reset values and then exact over the following traffic, with
+       no resynchronization counted
 
 Figures
 -------
@@ -1241,16 +1328,145 @@ the bench that was run and then discarded.
        PRBs ends on a word boundary
      - ``bad-word follower of kind 3 does not start inside the word``
 
+Lane counters and clock stops on other lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document now gives the counts of frames at the merge, and the
+bench checks them as the Checks section describes, with the
+``clock_stop_resets`` scenario added to the ``resets`` run. The bench was built
+with Verilator (C++ at -O0) on the committed RTL. The ``resets`` run passed
+with seeds 1 to 5, the ``resync`` run with seeds 1 to 4 and the ``short`` run
+with seed 1, and the model's self-check passes. The sign-off command's bench
+check then passed every run (19 of 19 items), with ``line_rate_pct`` 100.00
+and ``latency_ns`` 16.213.
+
+Each new check was seen to fail on a copy of the RTL with one planted change,
+built and run with seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Planted change
+     - Run
+     - Result
+   * - a frame cut by a resynchronization not counted in FRAMES_DROPPED
+     - ``resets``
+     - fail, 8 mismatches: ``DROP_BAD_FRAME is 4 over the model and
+       FRAMES_DROPPED 0`` and ``FRAMES_DROPPED grew by 0 over 48 resets of
+       lane 2 in mid-frame``
+   * - FRAMES counting every start word that the paired lanes pop, also one
+       that they disagree on
+     - ``resync``
+     - fail: ``FRAMES grew by 12 over four start words that paired lanes
+       disagree on, expected 8``
+   * - LANE_OVERFLOWS counting each cycle of a draining lane
+     - ``lane_slip``
+     - fail: ``252 of 252 stalls did not overflow each of the four lanes
+       once`` and ``LANE_OVERFLOWS grew by 5784 over 252 stalls, expected
+       1008``
+   * - RESYNCS counting each pairing too
+     - ``resets``
+     - fail, 35 mismatches, among them every idle lane reset, every round of
+       ``clock_stop_resets`` and, after a core reset under a stopped
+       ``core_clk``, ``RESYNCS grew by 1 ..., expected 0``
+   * - the lane write pointer cleared without waiting for the core side, as
+       in the mutant under Stopped core clock and held contexts
+     - ``clock_stop_resets``
+     - fail, 288 mismatches from the rounds with ``core_clk`` stopped across
+       a lane reset, the first ``sd_ sent a descriptor that no message
+       explains``
+
+A wrong expectation in the model's self-check (a frame lost whole taken as
+cut) fails it. The changed runs, run alone on the bench binary of the sign-off
+check under the same machine load, take these times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Run
+     - Before
+     - After
+   * - ``resets``
+     - 72 us simulated, 1.1 to 1.6 s
+     - 104 us simulated, 1.6 to 1.8 s
+   * - ``resync``
+     - 171 us simulated, 2.8 s
+     - 175 us simulated, 2.8 s
+
+Trials of lane faults
+~~~~~~~~~~~~~~~~~~~~~
+
+Three cases were tried with a copy of the bench that holds a trial scenario,
+on the committed RTL, with every frame optional so that only a frame that no
+message explains, or a message with wrong bytes, fails. None of them is a
+scenario of the bench.
+
+A lane clock stopped outside a reset was tried on lane 1 with two-word frames
+back to back, with seeds 1 to 6. When the stop misses a number of start words
+that is not a multiple of 32 and lasts two lane edges or more, no frame is
+delivered until lane 1 is reset, RESYNCS grows by one, FRAMES_DROPPED and
+DROP_BAD_FRAME grow by one when a frame was in progress, and no FIFO
+overflows. A stop of 63 edges that missed 32 start words was paired again
+13 ns after the restart, and every later frame arrived. A stop of one edge
+that missed a start word was paired again at the next frame with seeds 2, 3
+and 5, and not until the reset with seeds 1, 4 and 6. Two stops delivered
+wrong data, against the interface's rule that no frame is delivered with words
+of another frame:
+
+* Seed 3 (lane phases 0.713, 0.634, 0.828 and 0.855 ns), one-word frames of
+  30 bytes, each behind one idle word, and ``rx_fclk1`` held low for two edges
+  from 1413.482 ns, so that lane 1 missed one start word. The lanes stayed
+  paired one frame apart (RESYNCS did not grow), and every later frame was
+  delivered with the bytes of lane 1 from the next frame, from ``sd_ sent a
+  descriptor that no message explains: pc_id 2000 seq_id 59 ... section 907``
+  at 1438.5 ns until lane 1 was reset.
+* Seed 1 (0.072, 0.411, 0.495 and 0.151 ns), frames of 150 bytes holding a
+  46-byte and a 102-byte message, back to back, and ``rx_fclk1`` missing the
+  edge at 1415.611 ns that carried word 1 of a frame. The first message of that
+  frame was delivered with frame bytes 40 to 47 from word 2 (``eg_ beat
+  differs in message 72 section 1614: byte 22 of beat 0 is 6c, expected
+  f8``), and the lane disagreement at the end of the frame then cut it.
+
+A lane clock stopped across a core reset of 10 ns was tried on each lane, with
+the clock held low from its first falling edge 1 to 8.4 ns after
+``core_rst_n`` falls and restarted 100 ns after the rise, with seeds 1 to 3 and
+frames of two to four words. In 8 of the 15 trials in which the lane had no
+rising edge between the fall and the stop, it never saw the reset before the
+core left it. The read side of its FIFO was cleared and the write
+side was not, so the lanes were paired on that lane's words from before the
+reset while its clock was still stopped. With frames of two to four words
+this cut a frame, and FRAMES, FRAMES_DROPPED and RESYNCS each counted one
+after the core reset. With one-word frames of 30 bytes behind one
+idle word (seed 2, lane 2 missing its edges from 517.143 ns, core reset from
+514.979 to 524.979 ns, restart at 627.687 ns), a frame was delivered at
+583.5 ns with the bytes of lane 2 from before the reset (``eg_ beat differs in
+message 73 section 1833: byte 0 of beat 0 is b0, expected 2e``). With one lane
+edge or more between the fall and the stop, all 33 trials passed.
+
+A start word without sof on lane 1 or lane 2 was sent right behind a frame of
+255 nine-byte sections that overflows the FIFOs, followed by 40 two-word
+frames. None of the 40 frames was delivered, and RESYNCS grew by one. With
+eof or a count of 12 on one lane instead, the frame was lost whole and the
+next 40 frames arrived.
+
 Not checked
 -----------
 
 * Scan shift and ``scan_out`` (tied low in the RTL).
 * Lane data launched off-centre, and lane skew beyond half a lane period.
 * What the lanes deliver between the restart of a lane clock that stopped
-  outside a reset and the next reset, which the interface leaves open.
-* A stopped lane clock on lanes other than lane 1, and a lane clock stopped
-  across a core reset, other than the phase change of ``lane_slip``.
-* A stopped ``core_clk`` across any reset other than a reset of lane 2.
+  outside a reset and the next reset. The interface promises that no frame is
+  delivered with words of another frame, and trials show the RTL breaking that
+  promise (see Trials of lane faults). No rule has been written for
+  this case, and no scenario checks it beyond ``lane_clock_stop`` case (c).
+* A lane clock stopped across a core reset, other than the phase change of
+  ``lane_slip``. Trials show words from before the reset delivered after it
+  (see Trials of lane faults), so no scenario runs it.
+* A stopped ``core_clk`` across a ring reset, and across resets of several
+  lanes at once. The ring node's handshake under a stopped core clock is not
+  part of the lane scenarios.
 * The ``eg_`` and ``sd_`` payload outputs other than ``eg_first`` and
   ``eg_last`` while their valid is low, to which the interface gives no
   meaning.
@@ -1273,15 +1489,21 @@ Not checked
 * Behaviour whose outcome depends on timing the ports do not fix (see
   Reference model); the runs avoid it, except the scrubber race, where either
   outcome is accepted.
-* Whether a frame whose start word the lanes disagree on while they
-  resynchronize is counted in FRAMES, FRAMES_DROPPED and RESYNCS, which the
-  interface leaves open. The bench only requires that the frame be lost whole.
+* A start word without sof on some lanes while the lanes resynchronize after
+  an overflow. Those lanes fall behind in their frame count, and by the
+  interface's rule the lanes are not paired again until the next reset. A
+  trial showed every later frame lost (see Trials of lane faults), and
+  no scenario runs it.
 * Protocol-model cases whose first fragment decision falls within about six
   cycles before the scrubber's visit are the lookup race, so the open-fragment
   race is run only with the last fragment starting 24 to 54 cycles before the
   visit.
-* The exact counts of FRAMES, FRAMES_DROPPED, DROP_BAD_FRAME, RESYNCS and
-  LANE_OVERFLOWS around resets and overflows, beyond the bounds above.
+* Which frames a reset, an overflow or a stopped clock cuts and which it loses
+  whole, which the ports do not fix. The bench checks the bounds of the
+  interface document, and exact counts only where the table under Checks gives
+  them. In the ``resync`` scenario's 255-section stall and in the ``short``
+  run's lane resets, RESYNCS and LANE_OVERFLOWS are checked only against their
+  lower bounds.
 * Which lane overflows first in the ``lane_slip`` scenario. The ports do not show
   it. The one-word phase is seen to reach the case where lane 2 drops a start
   word that the other lanes store, because it fails on the RTL without the

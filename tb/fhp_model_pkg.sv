@@ -89,6 +89,7 @@ package fhp_model_pkg;
     int frame;
     int end_byte;
     bit first_beat_seen;
+    bit frame_optional;
   endclass
 
   // failure found while walking a fragment, by the byte at which it shows
@@ -171,6 +172,8 @@ package fhp_model_pkg;
     int frame_plan[int];
     int message_plan[longint];
     int either_messages;
+    // optional frames that lost a message since the counters were last cleared
+    bit lost_frames[int];
 
     function new();
       for (int i = 0; i < CONTEXTS; i++)
@@ -198,6 +201,7 @@ package fhp_model_pkg;
       eg_queue.delete();
       eg_beat = 0;
       lost_messages = 0;
+      lost_frames.delete();
     endfunction
 
     function void problem(string text);
@@ -817,6 +821,7 @@ package fhp_model_pkg;
       record.slot = slot;
       record.optional = optional || race_pending;
       record.frame = serial;
+      record.frame_optional = optional;
       record.end_byte = finish;
       if (single != null) begin
         parts.push_back(single);
@@ -972,6 +977,8 @@ package fhp_model_pkg;
         return;
       end
       record.decision = ABSENT;
+      if (record.frame_optional)
+        lost_frames[record.frame] = 1;
       foreach (sd_queue[i])
         if (sd_queue[i].message != serial)
           kept.push_back(sd_queue[i]);
@@ -1113,6 +1120,7 @@ package fhp_model_pkg;
       foreach (records[i])
         if (records[i].frame == frame && records[i].decision == UNDECIDED) begin
           records[i].optional = 1;
+          records[i].frame_optional = 1;
           records[i].absent_delta[FRAGMENTS] = -1;
           foreach (sd_queue[j])
             if (sd_queue[j].message == records[i].serial)
@@ -1135,6 +1143,39 @@ package fhp_model_pkg;
         if (!eg_queue[i].optional || records[eg_queue[i].message].decision == PRESENT)
           count++;
       return count;
+    endfunction
+
+    // lane counters
+
+    function int lost_frame_count();
+      return lost_frames.size();
+    endfunction
+
+    function void lane_counts_cleared();
+      lost_frames.delete();
+    endfunction
+
+    // A frame that a reset, an overflow or a disagreement loses is either discarded whole while
+    // the lanes resynchronize, and counted nowhere, or cut after its start word, and then counted
+    // in FRAMES, FRAMES_DROPPED and, for its fragment in progress, DROP_BAD_FRAME. Each cut starts
+    // a resynchronization of paired lanes. Given the counts read since the last clear, this
+    // returns the number of cut frames, or -1 with the reason when no such number fits.
+    function int frames_cut(longint frames, longint dropped, longint bad, longint resyncs, int lost_bound,
+                            output string why);
+      longint cut;
+      cut = dropped - longint'(counters[FRAMES_DROPPED]);
+      why = "";
+      if (bad - longint'(counters[DROP_BAD_FRAME]) != cut)
+        why = $sformatf("DROP_BAD_FRAME is %0d over the model and FRAMES_DROPPED %0d",
+                        bad - longint'(counters[DROP_BAD_FRAME]), cut);
+      else if (frames - longint'(counters[FRAMES]) != cut - lost_frame_count())
+        why = $sformatf("FRAMES is %0d over the model, expected %0d cut less %0d lost optional frames",
+                        frames - longint'(counters[FRAMES]), cut, lost_frame_count());
+      else if (cut < 0 || cut > lost_bound)
+        why = $sformatf("%0d frames cut, expected 0 to %0d", cut, lost_bound);
+      else if (cut > resyncs)
+        why = $sformatf("%0d frames cut by %0d resynchronizations", cut, resyncs);
+      return (why == "") ? int'(cut) : -1;
     endfunction
 
     // optional messages still unseen once everything else has arrived are taken as lost

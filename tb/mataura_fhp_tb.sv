@@ -233,6 +233,8 @@ module mataura_fhp_tb;
   bit traffic_running;
   real paired_from;
   int expected_resyncs;
+  int known_cuts;
+  longint counter_values[COUNTER_COUNT];
 
   function automatic real lane_edge(int lane, longint index);
     return LANE_START + lane_phase[lane] + index * LANE_PERIOD;
@@ -541,6 +543,7 @@ module mataura_fhp_tb;
         optional_frames = 0;
         absent_frames = 0;
         expected_resyncs = 0;
+        known_cuts = 0;
       end
       if (core_reset_edges >= 3 && (eg_valid !== 1'b0 || sd_valid !== 1'b0))
         fail($sformatf("eg_valid %b, sd_valid %b during core reset", eg_valid, sd_valid));
@@ -771,6 +774,7 @@ module mataura_fhp_tb;
       if (i == DROP_COLLISION)
         continue;
       register_read(ADDR_COUNTERS + i, value);
+      counter_values[i] = value;
       expected = model.counters[i];
       if (loose && (i == FRAMES || i == FRAMES_DROPPED || i == DROP_BAD_FRAME)) begin
         if (value + slack < expected || value > expected + slack)
@@ -787,6 +791,8 @@ module mataura_fhp_tb;
         fail($sformatf("%s is %0d, expected %0d", counter_name(i), value, expected));
       end
     end
+    if (loose)
+      check_cut_frames(slack);
     register_read(ADDR_STATUS, value);
     note($sformatf("counters read: %0d messages, %0d sections, %0d frames, %0d lost optional messages, %0d resyncs due",
                    model.counters[MESSAGES], model.counters[SECTIONS], model.counters[FRAMES],
@@ -799,7 +805,85 @@ module mataura_fhp_tb;
       if (i != DROP_COLLISION)
         register_write(ADDR_COUNTERS + i, rng.next());
     expected_resyncs = 0;
+    known_cuts = 0;
+    model.lane_counts_cleared();
     check_counters();
+  endtask
+
+  // lane counters
+
+  longint lane_marked[COUNTER_COUNT];
+  longint model_marked[COUNTER_COUNT];
+  int lost_marked;
+
+  // FRAMES, FRAMES_DROPPED and DROP_BAD_FRAME, as read by check_counters, against the frames that
+  // resets, overflows and disagreements may have cut
+  function automatic void check_cut_frames(int slack);
+    string why;
+    int cut;
+    cut = model.frames_cut(counter_values[FRAMES], counter_values[FRAMES_DROPPED], counter_values[DROP_BAD_FRAME],
+                           counter_values[RESYNCS], slack, why);
+    if (cut < 0)
+      fail(why);
+    else if (cut < known_cuts)
+      fail($sformatf("%0d frames cut, expected at least %0d", cut, known_cuts));
+    else
+      note($sformatf("%0d frames cut after their start word, %0d optional frames lost", cut,
+                     model.lost_frame_count()));
+  endfunction
+
+  function automatic bit lane_counter(int index);
+    return index == FRAMES || index == FRAMES_DROPPED || index == LANE_OVERFLOWS || index == RESYNCS ||
+           index == DROP_BAD_FRAME;
+  endfunction
+
+  task automatic read_lane_counters(output longint values[COUNTER_COUNT]);
+    bit [31:0] value;
+    for (int i = 0; i < COUNTER_COUNT; i++) begin
+      values[i] = 0;
+      if (lane_counter(i)) begin
+        register_read(ADDR_COUNTERS + i, value);
+        values[i] = value;
+      end
+    end
+  endtask
+
+  task automatic mark_lane_counts();
+    read_lane_counters(lane_marked);
+    foreach (model_marked[i])
+      model_marked[i] = model.counters[i];
+    lost_marked = model.lost_frame_count();
+  endtask
+
+  // Growth of the lane counters since the mark. A cut frame adds one to FRAMES, FRAMES_DROPPED
+  // and DROP_BAD_FRAME over the model, and an optional frame lost whole takes one from FRAMES.
+  task automatic expect_lane_counts(string what, int least_cuts, int most_cuts, int resyncs, int overflows);
+    longint values[COUNTER_COUNT];
+    longint grown[COUNTER_COUNT];
+    longint modelled[COUNTER_COUNT];
+    longint cut;
+    int lost;
+    read_lane_counters(values);
+    for (int i = 0; i < COUNTER_COUNT; i++) begin
+      grown[i] = values[i] - lane_marked[i];
+      modelled[i] = longint'(model.counters[i]) - model_marked[i];
+    end
+    lost = model.lost_frame_count() - lost_marked;
+    cut = grown[FRAMES_DROPPED] - modelled[FRAMES_DROPPED];
+    if (cut < least_cuts || cut > most_cuts)
+      fail($sformatf("FRAMES_DROPPED grew by %0d over %s, expected %0d and %0d to %0d cut frames",
+                     grown[FRAMES_DROPPED], what, modelled[FRAMES_DROPPED], least_cuts, most_cuts));
+    else if (grown[DROP_BAD_FRAME] != modelled[DROP_BAD_FRAME] + cut)
+      fail($sformatf("DROP_BAD_FRAME grew by %0d over %s, expected %0d", grown[DROP_BAD_FRAME], what,
+                     modelled[DROP_BAD_FRAME] + cut));
+    else if (grown[FRAMES] != modelled[FRAMES] + cut - lost)
+      fail($sformatf("FRAMES grew by %0d over %s, expected %0d with %0d cut and %0d optional lost",
+                     grown[FRAMES], what, modelled[FRAMES] + cut - lost, cut, lost));
+    if (grown[RESYNCS] != resyncs)
+      fail($sformatf("RESYNCS grew by %0d over %s, expected %0d", grown[RESYNCS], what, resyncs));
+    if (grown[LANE_OVERFLOWS] != overflows)
+      fail($sformatf("LANE_OVERFLOWS grew by %0d over %s, expected %0d", grown[LANE_OVERFLOWS], what,
+                     overflows));
   endtask
 
   // resets
@@ -983,7 +1067,8 @@ module mataura_fhp_tb;
   // simulated time after which a scenario counts as hung
   function automatic real watchdog_for(string name);
     case (name)
-      "workload", "pages", "resets", "scrubber", "reorder", "reserve", "held_contexts": return 60000.0;
+      "workload", "pages", "resets", "scrubber", "reorder", "reserve", "held_contexts", "clock_stop_resets":
+        return 60000.0;
       "lane_reset_phase": return 150000.0;
       "lane_slip": return 500000.0;
       "ring_core_reset": return 200000.0;
@@ -1007,6 +1092,7 @@ module mataura_fhp_tb;
         scenarios.push_back("lane_reset_phase");
         scenarios.push_back("core_clock_stop");
         scenarios.push_back("lane_clock_stop");
+        scenarios.push_back("clock_stop_resets");
       end
       "ring": scenarios.push_back("ring_core_reset");
       "format": scenarios.push_back("config_write");
@@ -1093,6 +1179,7 @@ module mataura_fhp_tb;
       "lane_clock_stop": fork test_lane_clock_stop(); join
       "config_write": fork test_config_write(); join
       "status_hold": fork test_status_hold(); join
+      "clock_stop_resets": fork test_clock_stop_resets(); join
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1612,6 +1699,7 @@ module mataura_fhp_tb;
     wait_quiet();
     check_counters();
   endtask
+
   // A message that reaches into the first bad word is dropped for it, and the message after
   // it starts inside that word, wholly inside it or reaching past it. The same follows a
   // message dropped for a format error in its header or its first section. Only the first
@@ -1926,6 +2014,32 @@ module mataura_fhp_tb;
     register_write(ADDR_AGE_PRESCALE, 1000);
   endtask
 
+  // A start word that paired lanes disagree on loses its frame whole, so only RESYNCS counts it.
+  task automatic paired_start_disagreement();
+    bit [7:0] flips[4];
+    flips = '{8'h04, 8'h40, 8'h02, 8'h04};
+    mark_lane_counts();
+    for (int round = 0; round < 4; round++) begin
+      fhp_frame frame;
+      int serial;
+      send_when_open(single_frame(one_message(1, 9, 1, 2)));
+      wait_quiet();
+      frame = single_frame(one_message(1, 9, 1, 3));
+      frame.flip_word = 0;
+      frame.flip_lane = round;
+      frame.flip_ctrl = flips[round];
+      serial = next_frame_serial;
+      send_absent(frame);
+      void'(send(single_frame(one_message(1, 9, 1, 2)), 20));
+      wait_started(serial);
+      if ($realtime >= paired_from)
+        expected_resyncs++;
+      paired_from = FOREVER;
+      wait_quiet();
+    end
+    expect_lane_counts("four start words that paired lanes disagree on", 0, 0, 4, 0);
+  endtask
+
   // waits for a frame to start
   task automatic wait_started(int serial);
     while (!frame_start.exists(serial))
@@ -1961,6 +2075,7 @@ module mataura_fhp_tb;
     wait_quiet();
 
     // lane disagreement while paired, then in two start words while resynchronizing
+    mark_lane_counts();
     for (int round = 0; round < 2; round++) begin
       fhp_frame frame;
       int serial;
@@ -1988,6 +2103,8 @@ module mataura_fhp_tb;
       paired_from = FOREVER;
       wait_quiet();
     end
+    expect_lane_counts("two disagreements and four start words discarded while resynchronizing", 0, 0, 2, 0);
+    paired_start_disagreement();
 
     // a frame of 255 nine-byte sections stalls the walker far longer than the FIFOs absorb
     force_optional = 1;
@@ -2455,10 +2572,12 @@ module mataura_fhp_tb;
       bit [31:0] resyncs_after;
       send_when_open(single_frame(one_message(1, 9, 1, 2)));
       wait_quiet();
+      mark_lane_counts();
       register_read(ADDR_COUNTERS + RESYNCS, resyncs_before);
       lane_reset(lane);
       send_when_open(single_frame(one_message(1, 9, 1, 2)));
       wait_quiet();
+      expect_lane_counts($sformatf("a reset of idle lane %0d", lane), 0, 0, 1, 0);
       register_read(ADDR_COUNTERS + RESYNCS, resyncs_after);
       if (resyncs_after != resyncs_before + 1)
         fail($sformatf("RESYNCS went from %0d to %0d over a reset of idle lane %0d", resyncs_before,
@@ -3207,6 +3326,14 @@ module mataura_fhp_tb;
       fail($sformatf("write of 0x%03h answered without error", ADDR_COUNTERS + DROP_COLLISION));
   endtask
 
+  // The four FIFOs of paired lanes fill together behind a stalled walker, so every lane overflows.
+  int uneven_stalls;
+
+  function automatic void count_stall_overflows(longint overflows);
+    if (overflows != 4)
+      uneven_stalls++;
+  endfunction
+
   // two-word frames behind a frame of short sections that stalls the walker until the
   // lane FIFOs overflow, with lane 2 half a lane period ahead of the others
   task automatic test_lane_slip();
@@ -3214,6 +3341,8 @@ module mataura_fhp_tb;
     bit [31:0] overflows_after;
     int missed;
     wait_lanes_open();
+    mark_lane_counts();
+    uneven_stalls = 0;
     register_read(ADDR_COUNTERS + LANE_OVERFLOWS, overflows_before);
     missed = 0;
     for (int step = 0; step < 126; step++) begin
@@ -3238,6 +3367,7 @@ module mataura_fhp_tb;
       paired_from = FOREVER;
       wait_quiet(20000.0);
       register_read(ADDR_COUNTERS + LANE_OVERFLOWS, overflows_after);
+      count_stall_overflows(overflows_after - overflows_before);
       if (overflows_after == overflows_before)
         missed++;
       overflows_before = overflows_after;
@@ -3269,12 +3399,16 @@ module mataura_fhp_tb;
       paired_from = FOREVER;
       wait_quiet(20000.0);
       register_read(ADDR_COUNTERS + LANE_OVERFLOWS, overflows_after);
+      count_stall_overflows(overflows_after - overflows_before);
       if (overflows_after == overflows_before)
         missed++;
       overflows_before = overflows_after;
     end
     if (missed > 0)
       fail($sformatf("%0d of 252 stalls did not overflow a lane FIFO", missed));
+    if (uneven_stalls > 0)
+      fail($sformatf("%0d of 252 stalls did not overflow each of the four lanes once", uneven_stalls));
+    expect_lane_counts("252 stalls", 0, 252, 252, 4 * 252);
     check_counters(1, 252 - missed);
   endtask
 
@@ -3485,6 +3619,7 @@ module mataura_fhp_tb;
     int core_bins[10];
     int empty_bins;
     wait_lanes_open();
+    mark_lane_counts();
     foreach (core_bins[i])
       core_bins[i] = 0;
     for (int step = 0; step < 48; step++) begin
@@ -3535,6 +3670,8 @@ module mataura_fhp_tb;
         empty_bins++;
     if (empty_bins > 0)
       fail($sformatf("lane resets missed %0d of 10 tenths of the core clock period", empty_bins));
+    expect_lane_counts("48 resets of lane 2 in mid-frame", 48, 48, 48, 0);
+    known_cuts = 48;
     check_counters(1, 0, 0);
   endtask
 
@@ -3789,6 +3926,192 @@ module mataura_fhp_tb;
       if (overflows_after != overflows_before)
         fail($sformatf("LANE_OVERFLOWS went from %0d to %0d in %s", overflows_before, overflows_after, what));
     end
+    check_counters(1, 0, 0);
+  endtask
+
+  // clock stops on other lanes and across core resets
+
+  // A minimum reset of a lane with that lane's clock stopped, either a few ns into the reset or
+  // before it falls, and restarted a gap after the rise.
+  task automatic lane_stop_across_reset(int lane, bit reset_first, real gap);
+    real stop;
+    real first_missed;
+    real fall;
+    real rise;
+    real first_edge;
+    real accept;
+    int certain_after;
+    string what;
+    mark_lane_counts();
+    background_traffic(real'(rng.range(300, 500)) + gap + 500.0);
+    #(real'(rng.range(250, 450)) + real'(rng.range(0, 2351)) / 1000.0);
+    if (reset_first) begin
+      fall = $realtime;
+      rx_rst_n[lane] = 1'b0;
+      lane_closed_now(lane, lane_edge_after(lane, fall, 3) - 0.001);
+      #(0.3 + real'(rng.range(0, 4600)) / 1000.0);
+      stop_lane_clock(lane, first_missed);
+      stop = $realtime;
+      if (first_missed < lane_discard_from[lane])
+        lane_discard_from[lane] = first_missed - 0.001;
+      #(fall + 4 * LANE_PERIOD - $realtime);
+    end else begin
+      stop_lane_clock(lane, first_missed);
+      stop = $realtime;
+      lane_closed_now(lane, first_missed - 0.001);
+      #(1.0 + real'(rng.range(0, 19000)) / 1000.0);
+      fall = $realtime;
+      rx_rst_n[lane] = 1'b0;
+      #(4 * LANE_PERIOD);
+    end
+    rx_rst_n[lane] = 1'b1;
+    rise = $realtime;
+    #(gap);
+    start_lane_clock(lane, first_edge);
+    lane_released_at(lane, first_edge);
+    accept = lane_accept_from[lane];
+    what = $sformatf("lane %0d clock stopped from %0.3f to %0.3f ns, reset from %0.3f to %0.3f ns", lane, stop,
+                     first_edge - LANE_PERIOD / 2, fall, rise);
+    note(what);
+    wait_background();
+    wait_quiet();
+    certain_after = 0;
+    foreach (recent[i])
+      if (recent[i].kind == KIND_CERTAIN && frame_start[recent[i].serial] >= accept - 20.0)
+        certain_after++;
+    if (certain_after == 0)
+      fail($sformatf("no frame was certain after lane %0d accepted words again (%s)", lane, what));
+    expect_lane_counts(what, 0, 1, 1, 0);
+  endtask
+
+  // A minimum reset of a lane that falls about 5 ns after core_clk stops, with core_clk back a gap
+  // after the rise. With a late restart a frame is presented from the lane's 13th edge while
+  // core_clk is still stopped, and it must be lost.
+  task automatic core_stop_across_lane_reset(int lane, real gap);
+    real last_rise;
+    real rise;
+    real restart;
+    real limit;
+    bit late_restart;
+    string what;
+    late_restart = gap >= 40.0;
+    mark_lane_counts();
+    background_traffic(real'(rng.range(300, 600)));
+    wait_background();
+    wait_stream_empty();
+    if (late_restart)
+      #(real'(rng.range(8, 10)) * LANE_PERIOD);
+    else
+      #(LANE_PERIOD + real'(rng.range(0, 2351)) / 1000.0);
+    stop_core_clock(last_rise);
+    #(5.0 + real'(rng.range(0, 2351)) / 1000.0);
+    lane_reset(lane, 4 * LANE_PERIOD);
+    rise = $realtime;
+    if (late_restart) begin
+      real tick;
+      tick = lane_edge_after(lane, rise, 13) - 0.05 - LANE_PERIOD / 2 - lane_phase[lane];
+      #(tick - LANE_PERIOD / 2 - $realtime);
+      send_absent(single_frame(one_message(1, 9, 1, 1)));
+    end
+    #(rise + gap - $realtime);
+    if (late_restart && (current != null || stream.size() > 0))
+      fail($sformatf("the frame for the stopped core clock was still being sent %0.1f ns after the rise", gap));
+    start_core_clock(last_rise);
+    restart = $realtime;
+    if (lane_discard_until[lane] < restart)
+      lane_discard_until[lane] = restart;
+    limit = restart + 19.0;
+    if (lane_accept_from[lane] < limit)
+      lane_accept_from[lane] = limit;
+    what = $sformatf("core_clk stopped from %0.3f to %0.3f ns, lane %0d reset from %0.3f to %0.3f ns",
+                     last_rise + core_period / 2, restart, lane, rise - 4 * LANE_PERIOD, rise);
+    note(what);
+    background_traffic(real'(rng.range(300, 600)));
+    wait_background();
+    wait_quiet();
+    expect_lane_counts(what, 0, 1, 1, 0);
+  endtask
+
+  // A minimum core reset that falls and rises while core_clk is stopped, with egress idle and
+  // words of two frames captured by the lanes meanwhile. The core enters reset on the first edge
+  // of the restart, so the edges of the release are counted from there.
+  task automatic core_stop_across_core_reset(real gap);
+    real last_rise;
+    real fall;
+    real rise;
+    real restart;
+    string what;
+    wait_quiet();
+    stop_core_clock(last_rise);
+    #(1.0 + real'(rng.range(0, 2000)) / 1000.0);
+    core_rst_n = 1'b0;
+    fall = $realtime;
+    lanes_closed(0, 3, fall);
+    paired_from = FOREVER;
+    core_ring_ready_from = FOREVER;
+    send_absent(single_frame(one_message(1, 9, 1, 1)));
+    send_absent(single_frame(one_message(1, 9, 1, 2)));
+    #(minimum_reset_ns);
+    core_rst_n = 1'b1;
+    rise = $realtime;
+    #(rise + gap - $realtime);
+    if (current != null || stream.size() > 0)
+      fail($sformatf("the frames for the stopped core clock were still being sent %0.1f ns after the rise", gap));
+    start_core_clock(last_rise);
+    restart = $realtime;
+
+    // what the monitor does at the second edge of a core reset, which it never sees here
+    model.core_reset_seen();
+    eg_presented = 0;
+    descriptors_taken = 0;
+    sections_taken = 0;
+    optional_frames = 0;
+    absent_frames = 0;
+    expected_resyncs = 0;
+    known_cuts = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_discard_until[lane] = lane_edge_after(lane, core_edge_after(restart, 11), 10) + 0.001;
+      lane_accept_from[lane] = restart + 41.0;
+    end
+    core_ring_ready_from = restart + 8 * RING_PERIOD;
+    model.schedule_known = 1;
+    model.scrub_origin = longint'((core_edge_after(restart, 11) - core_stopped_ns) / core_period);
+    what = $sformatf("core_clk stopped from %0.3f to %0.3f ns, core reset from %0.3f to %0.3f ns",
+                     last_rise + core_period / 2, restart, fall, rise);
+    note(what);
+
+    // counters from their reset values, with nothing of the two frames counted
+    for (int i = 0; i < COUNTER_COUNT; i++)
+      lane_marked[i] = 0;
+    foreach (model_marked[i])
+      model_marked[i] = 0;
+    lost_marked = 0;
+    expect_lane_counts($sformatf("the reset (%s)", what), 0, 0, 0, 0);
+    mark_lane_counts();
+    background_traffic(real'(rng.range(300, 600)));
+    wait_background();
+    wait_quiet();
+    expect_lane_counts(what, 0, 0, 0, 0);
+  endtask
+
+  // Lane clock stops across lane resets on the other three lanes, core_clk stopped across resets of
+  // lanes 0, 1 and 3, and core_clk stopped across a core reset. The lanes are taken in turn from
+  // the seed.
+  task automatic test_clock_stop_resets();
+    int other_lanes[3];
+    other_lanes = '{0, 2, 3};
+    wait_lanes_open();
+    eg_ready_percent = 100;
+    sd_ready_percent = 100;
+    for (int round = 0; round < 4; round++)
+      lane_stop_across_reset(other_lanes[(seed + round) % 3], round % 2 == 0,
+                             (round < 2) ? 20.0 : real'(rng.range(20, 200)));
+    other_lanes = '{0, 1, 3};
+    core_stop_across_lane_reset(other_lanes[seed % 3], real'(rng.range(5, 20)));
+    core_stop_across_lane_reset(other_lanes[(seed + 1) % 3], real'(rng.range(40, 100)));
+    core_stop_across_lane_reset(other_lanes[(seed + 2) % 3], real'(rng.range(24, 100)));
+    core_stop_across_core_reset(real'(rng.range(5, 20)));
+    core_stop_across_core_reset(real'(rng.range(40, 100)));
     check_counters(1, 0, 0);
   endtask
 

@@ -465,6 +465,16 @@ module model_check;
     expect_value("pages after either copy", model.free_pages, 64);
     expect_value("nothing left expected", model.outstanding(), 0);
     expect_clean();
+    // counts of the frame lost above: discarded whole, or cut after its start word
+    begin
+      string why;
+      expect_value("lost frames", model.lost_frame_count(), 1);
+      expect_value("frame lost whole", model.frames_cut(2, 0, 0, 0, 1, why), 0);
+      expect_value("frame cut", model.frames_cut(3, 1, 1, 1, 1, why), 1);
+      expect_value("cut without its fragment", model.frames_cut(3, 1, 0, 1, 1, why), -1);
+      expect_value("cut without a resynchronization", model.frames_cut(3, 1, 1, 0, 1, why), -1);
+      expect_value("lost frame counted", model.frames_cut(3, 0, 0, 0, 1, why), -1);
+    end
 
     if (failures == 0)
       $display("MODEL CHECK PASS");
