@@ -18,12 +18,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
-# The scan inputs get no driver. Hold at a chain's first flop must not rest on the slew of the driver
-# assumed here, since the top level may drive the pin with a faster one.
-set driven_inputs {}
-foreach port [all_inputs] {
-    if {![string match {scan_in*} [get_full_name $port]]} {
-        lappend driven_inputs $port
+# The routed shift repair sets ::ideal_scan_inputs, and the scan inputs then get no driver: hold at
+# a chain's first flop must not rest on this driver's slew, since the top level may drive the pin
+# with a faster cell.
+set driven_inputs [all_inputs]
+if {[info exists ::ideal_scan_inputs] && $::ideal_scan_inputs} {
+    set driven_inputs {}
+    foreach port [all_inputs] {
+        if {![string match {scan_in*} [get_full_name $port]]} {
+            lappend driven_inputs $port
+        }
     }
 }
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven_inputs

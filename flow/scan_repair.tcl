@@ -4,6 +4,7 @@ source flow/common.tcl
 read_corner_views {slow fast}
 read_db $build/route/$design.odb
 set ::clock_tree_built 1
+set ::ideal_scan_inputs 1
 read_constraints constraints/scan.sdc
 source $platform/setRC.tcl
 
