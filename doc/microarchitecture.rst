@@ -46,6 +46,13 @@ follows.
   core side therefore stays in reset while the lane clock is stopped during or
   after a lane reset, and a lane reset that begins and ends while ``core_clk``
   is stopped still puts the core side into reset when that clock restarts.
+  After a core reset the core side also stays in reset until it has seen the
+  flag low (``lane_reset_seen``, cleared by ``core_reset``). A lane clock that
+  stops before the lane sees the core reset leaves the flag high and the write
+  pointer as it was, and the core side must not read that lane's old words
+  before the lane has cleared its pointers after the restart. The ``sync_2ff``
+  of the flag has no reset, so that a low output is a sample of the lane and
+  not the reset value of the synchronizer.
 * The ring side of the ring handshake is reset by ``ring_reset`` and the core
   side by ``core_reset`` or by ``ring_reset`` seen through a ``sync_2ff``.
 

@@ -89,6 +89,7 @@ module lane_fifo #(
 
   logic                        lane_running;
   logic                        lane_running_seen;
+  logic                        lane_reset_seen;
   logic                        core_side_ready;
   logic [INDEX_WIDTH-1:0]      write_gray_seen;
   logic [INDEX_WIDTH-1:0]      write_index_seen;
@@ -197,16 +198,24 @@ module lane_fifo #(
 
   sync_2ff u_running_sync (
     .clk  (clk),
-    .reset(reset),
+    .reset(1'b0),
     .d    (lane_running),
     .q    (lane_running_seen)
   );
 
+  // After a core reset the read side waits until it has seen the lane inactive, because a
+  // lane clock that stopped before the reset reached the lane leaves the old active flag
+  // and write pointer standing. The synchronizer has no reset, so that a low output is
+  // a sample of the lane and not its own reset value.
   always_ff @(posedge clk) begin
     if (reset) begin
+      lane_reset_seen <= 1'b0;
       core_side_ready <= 1'b0;
     end else begin
-      core_side_ready <= lane_running_seen;
+      if (!lane_running_seen) begin
+        lane_reset_seen <= 1'b1;
+      end
+      core_side_ready <= lane_running_seen && lane_reset_seen;
     end
   end
 
