@@ -74,7 +74,9 @@ Clocks
      - forwarded by the MAC with each lane, all four from one source. The
        lanes' words must reach the pins within half a lane period (1.18 ns) of
        each other, or lane resynchronization cannot pair them. A lane clock may
-       stop, and the lane is then best held in reset.
+       stop only while its lane or the core is in reset. After a stop outside
+       a reset the MAC must reset that lane, and until then frames can be lost
+       or mixed (interface document, Merge and resynchronization).
    * - ``ring_clk``
      - 50 MHz
      - chip register ring

@@ -276,11 +276,22 @@ any lane is in reset, may be lost. A frame is received when its first word is
 presented on each lane after that lane accepts words again (see Resets) and no
 disagreement, overflow or reset occurs before its last word.
 
-A lane clock may stop only while its lane or the core is in reset. A lane
-whose clock stops outside a reset misses the words presented meanwhile, and
-the lanes may then deliver no frame until that lane or the core is next
-reset. No FIFO overflows because of the stop, and no frame is delivered with
-words of another frame.
+A lane clock may stop only while its lane or the core is in reset. The block
+cannot detect a lane that misses lane edges while it receives words. A missed
+word inside a frame shifts the later words of that frame on that lane by one
+position, and a missed start word leaves the lane's frame count behind, which
+the recorded differences cannot tell from the pairing after a reset. After a
+lane clock stops outside a reset, the MAC must therefore reset that lane.
+
+Until the lane accepts words again after that reset, frames can be lost, cut,
+or delivered with words of other frames on that lane. Messages that end before
+the first missed word are delivered as usual, and no FIFO overflows because of
+the stop. When the missed words lie after the start word of a frame and no word
+with valid set follows them on any lane until the lane reset, that frame is
+cut, by a lane disagreement or by the reset (see Frames at the merge). A stop
+that misses only idle lane edges (valid low, which take no FIFO entry) has no
+effect. This is a limit of the block. Beyond these statements, the outcome of
+a stop outside a reset is not specified and is not verified in general.
 
 A word with sof while a frame is in progress ends that frame as bad and starts
 a new frame. A word outside a frame without sof is discarded. While CONTROL
@@ -1002,7 +1013,10 @@ reset until its clock has run for those edges.
 
 A core reset abandons a section part way through its beats. After the reset,
 nothing that arrived before it is sent, and no lane word presented after
-``core_rst_n`` falls is delivered.
+``core_rst_n`` falls is delivered. No word that a lane took before the fall is
+delivered either, whether or not the lane clock runs during the reset, because
+the core side takes no word from a lane until it has seen that lane's write
+side in reset after the core reset began.
 
 After a reset input rises, the ports accept again as follows.
 
@@ -1022,9 +1036,12 @@ After a reset input rises, the ports accept again as follows.
      - The core leaves reset on the 11th or 12th ``core_clk`` edge. Each lane
        then counts its own release as for a lane reset, so all lanes accept
        words at most 41 ns after the rise, or after ``core_clk`` restarts if
-       it is stopped at the rise. Requests for this node may be
-       answered with error until the ring node has seen the core leave reset,
-       and are served from 8 ``ring_clk`` cycles after the rise.
+       it is stopped at the rise. A lane whose clock is stopped at the rise
+       enters reset on its first edge after the restart and accepts words at
+       most 41 ns after the later of the rise and that edge. Requests for
+       this node may be answered with error until the ring node has seen the
+       core leave reset, and are served from 8 ``ring_clk`` cycles after the
+       rise.
    * - ``ring_rst_n``
      - The node forwards packets from the 12th ``ring_clk`` edge. Requests for
        this node may be answered with error until the node has seen the core

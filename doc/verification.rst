@@ -33,14 +33,14 @@ with ``+test=NAME``.
    * - ``format``
      - ``format``, ``config_write``
    * - ``resync``
-     - ``resync``, ``lane_slip``
+     - ``resync``, ``lane_slip``, ``lane_clock_slip``
    * - ``pages``
      - ``pages``, ``reserve``, ``bypass_owner``, ``held_contexts``
    * - ``short``
      - ``short``
    * - ``resets``
      - ``resets``, ``lane_reset_phase``, ``core_clock_stop``,
-       ``lane_clock_stop``, ``clock_stop_resets``
+       ``lane_clock_stop``, ``clock_stop_resets``, ``lane_stop_core_reset``
    * - ``ring``
      - ``ring``, ``ring_core_reset``
    * - ``backpressure``
@@ -105,7 +105,9 @@ advance while the clock is stopped.
 The ``lane_clock_stop`` scenario holds ``rx_fclk1`` low in the same way, from
 a falling edge of the lane clock, and lets it run again from a later falling
 edge, so the restarted clock keeps its own grid of edges. The lane data keep
-changing while the clock is stopped.
+changing while the clock is stopped. The ``lane_clock_slip`` and
+``lane_stop_core_reset`` scenarios stop a lane clock in the same way, over a
+chosen number of its edges.
 
 One process steps through the frame stream once per lane period, just before
 the earliest lane's falling edge, and places the next word of every lane. A
@@ -189,7 +191,9 @@ reset falls, the bench takes every lane word as discarded at once. The same hold
 discard whole while they resynchronize. A frame whose first word falls where
 the interface leaves acceptance open, or whose words may still sit in a lane
 FIFO when that lane is reset, is optional: its messages may be missing, but
-only whole, and only such messages may be missing. Optional frames hold
+only whole, and only such messages may be missing. For a lane clock stopped
+outside a reset, the messages of the frame that reach its first missed word
+are optional, and the messages before them are not. Optional frames hold
 one-fragment messages only, so that a lost one changes no context.
 
 Around a configuration write the bench tells the model, for each fragment,
@@ -305,6 +309,23 @@ Checks
    * - ``clock_stop_resets``
      - each stop of ``core_clk`` across a core reset, from the reset values
        and again over the traffic after it
+     - 0
+     - 0
+     - 0
+   * - ``lane_clock_slip``
+     - each lane clock stop outside a reset that misses words of a frame after
+       its start word, with the reset of that lane that follows
+     - 1
+     - 1
+     - 0
+   * - ``lane_clock_slip``
+     - each lane clock stop over idle edges only
+     - 0
+     - 0
+     - 0
+   * - ``lane_stop_core_reset``
+     - each core reset with a lane clock stopped across it, from the reset
+       values over the traffic after it
      - 0
      - 0
      - 0
@@ -611,6 +632,41 @@ Runs
        the lanes accepting within 41 ns of the restart, and the lane counters
        at their reset values and then exact over the following traffic, with
        no resynchronization counted
+   * - ``lane_clock_slip``
+     - lane clocks stopped outside a reset, on the lane from the seed in turn
+       (lanes 1, 2, 3, 0 and so on with seed 1, so that each kind of stop
+       meets every lane once), four times each: a stop
+       over 1 to 6 idle edges (40 the last time) between two-word frames,
+       from the first or the second idle edge after a frame; a stop of 1 to
+       4 edges from the last word of a six-word frame that holds a 74-byte
+       message ending in word 2 and a 102-byte message; and a stop of one
+       edge over word 3 or 4 of such a frame. The six-word frame is the last
+       of three, no frame follows until a minimum reset of the stopped lane,
+       and frames of two to six words are sent once the lane accepts words
+       again. In the ``resync`` run the lanes keep the phases of
+       ``lane_slip``.
+     - after an idle stop, every frame delivered and the lane counters
+       unchanged beyond the model. After a stop that misses words, the
+       74-byte message delivered, the 102-byte message not delivered, the
+       frame cut (FRAMES_DROPPED and DROP_BAD_FRAME one higher than the
+       model), RESYNCS one higher, and every frame after the reset
+       delivered. LANE_OVERFLOWS unchanged; loose counters at the end
+   * - ``lane_stop_core_reset``
+     - eight rounds on the lane from the seed in turn, alternately after
+       one-word frames of 30 bytes each behind one idle word and after
+       back-to-back frames of two to four words: a core reset of 10 ns that
+       falls 0.05 to 1.05 ns after a rising edge of that lane's clock, with
+       the clock held low from its next falling edge, so that the lane has no
+       rising edge in the reset, and restarted 100 ns, 20 ns and then a
+       random 40 to 100 ns after the rise. The traffic goes on during the
+       stop, with frames of two to four words from the restart and one-word
+       frames again 300 to 500 ns later.
+     - no word that the lane took before the reset delivered, and no frame
+       with a word that it captures while stopped or on its first 10 edges
+       after the restart; every frame from 41 ns after the later of the rise
+       and the lane's first edge after the restart delivered; the lane
+       counters exact from their reset values, with no cut frame,
+       resynchronization or overflow; loose counters at the end
 
 Figures
 -------
@@ -1188,9 +1244,10 @@ restart instead of the 12th fails with seed 1 (625 mismatches, the first
 ``eg_ beat differs in message 1093 section 3517: eg_section 619, expected
 3517``), so the release is checked against the restarted clock.
 
-The interface allows a lane clock to stop only in a reset, and for a stop
-outside one promises only that nothing mixed is delivered, that no FIFO
-overflows and that the lanes recover at the next reset. A lane that misses start words while stopped falls behind the others in its
+The interface then allowed a lane clock to stop only in a reset, and for a
+stop outside one promised only that nothing mixed is delivered, that no FIFO
+overflows and that the lanes recover at the next reset. A lane that misses
+start words while stopped falls behind the others in its
 frame count, so by the rule of the frame count the lanes cannot be paired
 again until the lane is reset, unless the count of missed start words is a
 multiple of 32. In seven of the eight rounds of case (c) nothing was
@@ -1400,8 +1457,12 @@ Trials of lane faults
 
 Three cases were tried with a copy of the bench that holds a trial scenario,
 on the committed RTL, with every frame optional so that only a frame that no
-message explains, or a message with wrong bytes, fails. None of them is a
-scenario of the bench.
+message explains, or a message with wrong bytes, fails. The first case is a
+limit of the block, which the interface now states, and the
+``lane_clock_slip`` scenario checks only the outcomes that the interface fixes
+for it. The RTL has since been changed for the second case, which the
+``lane_stop_core_reset`` scenario checks. The third is not a scenario of the
+bench.
 
 A lane clock stopped outside a reset was tried on lane 1 with two-word frames
 back to back, with seeds 1 to 6. When the stop misses a number of start words
@@ -1429,6 +1490,18 @@ of another frame:
   differs in message 72 section 1614: byte 22 of beat 0 is 6c, expected
   f8``), and the lane disagreement at the end of the frame then cut it.
 
+No merge can find such a stop where it happens. The lanes cannot count
+positions over words that a lane never stored, so a lane that misses one word
+inside a frame stores the next word at the missed word's position, and the
+slip shows only when its end of frame reaches the merge one set early. Frame
+counts change only at start words, and a lane that misses one is behind by an
+amount that the recorded differences cannot tell from the pairing after a
+reset. The fill levels allow one word for the lane skew, and at the skew that
+the interface allows, the words of aligned lanes can reach the core side
+further apart than those of a lane that missed one word. The interface
+therefore requires the MAC to reset a lane whose clock stopped outside a
+reset, and leaves the frames until then unspecified.
+
 A lane clock stopped across a core reset of 10 ns was tried on each lane, with
 the clock held low from its first falling edge 1 to 8.4 ns after
 ``core_rst_n`` falls and restarted 100 ns after the rise, with seeds 1 to 3 and
@@ -1451,19 +1524,116 @@ frames. None of the 40 frames was delivered, and RESYNCS grew by one. With
 eof or a count of 12 on one lane instead, the frame was lost whole and the
 next 40 frames arrived.
 
+Lane clock slips and a lane stopped across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``lane_clock_slip`` scenario (``resync`` run) checks what the interface
+fixes for a lane clock stopped outside a reset, and the
+``lane_stop_core_reset`` scenario (``resets`` run) checks a lane clock stopped
+across a core reset (see Runs). The RTL now has the core-reset change in its
+lane FIFO, after which the read side takes no word until it has seen the
+lane's write side inactive. The merge is unchanged. The bench was built with
+Verilator (C++ at -O0).
+
+Each new check must be seen to fail once. For ``lane_stop_core_reset`` the
+bad input is the RTL before the core-reset change, on which the scenario
+fails with seed 1 in 5 of its 8 rounds (20 mismatches), and in 4 or 5 rounds
+with seeds 2 to 6.
+
+* After one-word frames: ``sd_ sent a descriptor that no message explains:
+  pc_id 2000 seq_id 5a ... section 210`` and ``RESYNCS grew by 1 over a core
+  reset from 529.253 to 539.253 ns with lane 1 stopped ..., expected 0``.
+* After longer frames: ``FRAMES_DROPPED grew by 1 ..., expected 0 and 0 to 0
+  cut frames``.
+* The round that restarts the lane 20 ns after the rise passes, because the
+  lane is then in reset before the other lanes accept words.
+
+``lane_clock_slip`` passes on that RTL as well, since it holds no core reset
+under a stopped clock, so three copies were made for it. Each was run with
+seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Copy
+     - Result
+   * - RTL whose merge does not count a frame cut by a resynchronization in
+       FRAMES_DROPPED
+     - fail, 9 mismatches, one in each of the eight rounds that miss words
+       (``FRAMES_DROPPED grew by 0 over a stop of lane 2 over 3 edges from
+       word 5 of a six-word frame at 2391.775 ns, expected 0 and 1 to 1 cut
+       frames``) and ``DROP_BAD_FRAME is 8 over the model and FRAMES_DROPPED
+       0`` at the end
+   * - bench without the reset of the stopped lane
+     - fail, 104 mismatches, from the round that stops lane 0 at its last
+       word: the first frame sent after it is lost and the later ones shift
+       (``sd_ descriptor differs``, ``1 descriptors and 0 sections still
+       expected after 4000 ns``, ``FRAMES grew by 15 ..., expected 16 with 1
+       cut and 1 optional lost``). The rounds on lanes 1 to 3 pass without
+       the reset on this RTL.
+   * - bench whose idle stops start two edges early, on a word of the frame
+       before
+     - fail, 155 mismatches, from ``stimulus: the stop of the idle-edge case
+       missed a word`` and ``eg_ beat differs in message 2 section 3439:
+       eg_section 3969, expected 3439``
+
+The bench's checks of the other stimulus (the missed and first edges of each
+stop, and a rising edge between a core reset and the stop) have not been seen
+to fail.
+
+On the current RTL ``lane_stop_core_reset`` and ``lane_clock_slip`` each pass
+alone with seeds 1 to 4, and the ``resync`` and ``resets`` runs pass with
+seeds 1 and 2. The sign-off command's bench and coverage checks then passed
+on this tree: 19 of 19 bench items, with ``line_rate_pct`` 100.00 and
+``latency_ns`` 16.213, and 1,546 of 1,550 lines (99.7 percent) and 737 of 744
+branches (99.1 percent) covered. The command was run twice, the second time
+after edits to the bench that change no stimulus or check, with the same
+results, and took 3 min 20 s each time with four jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Run
+     - Before the two scenarios
+     - Now, sign-off bench check
+   * - ``resync``
+     - 175 us simulated, 2.8 s
+     - 198 us simulated, 4.1 and 5.2 s
+   * - ``resets``
+     - 104 us simulated, 1.6 to 1.8 s
+     - 119 us simulated, 3.6 and 2.9 s
+
+Alone at -O0, four side by side, ``lane_clock_slip`` simulates 23 us in 2.8
+to 3.1 s and ``lane_stop_core_reset`` 15 to 16 us in 2.3 to 2.9 s. The
+``resync`` run then takes 26 to 27 s and the ``resets`` run 16 s.
+
 Not checked
 -----------
 
 * Scan shift and ``scan_out`` (tied low in the RTL).
 * Lane data launched off-centre, and lane skew beyond half a lane period.
-* What the lanes deliver between the restart of a lane clock that stopped
-  outside a reset and the next reset. The interface promises that no frame is
-  delivered with words of another frame, and trials show the RTL breaking that
-  promise (see Trials of lane faults). No rule has been written for
-  this case, and no scenario checks it beyond ``lane_clock_stop`` case (c).
-* A lane clock stopped across a core reset, other than the phase change of
-  ``lane_slip``. Trials show words from before the reset delivered after it
-  (see Trials of lane faults), so no scenario runs it.
+* What the lanes deliver after a lane clock stop outside a reset that misses
+  words, until that lane is reset, beyond what the interface fixes. The
+  interface gives this as a limit of the block. ``lane_clock_slip`` sends no
+  frame between the missed words and the reset, and misses only words 3 to 5
+  of its six-word frames, after the 74-byte message has ended. A stop over
+  word 1 or 2 is not run, because that message could then arrive with the
+  stopped lane's bytes shifted by one word and unchanged descriptors. The
+  scoreboard chooses between two optional copies of a message at the first
+  descriptor or beat that differs, and so cannot accept a copy that differs
+  only in its PRB bytes.
+* Case (c) of ``lane_clock_stop`` checks more than the interface now
+  promises. Its frames between the restart and the lane reset are optional,
+  but a delivered one must carry the right bytes, and RESYNCS must grow by
+  one or two, while the interface lets such frames arrive with words of
+  other frames. The case passes on the RTL, and a failure of it needs to be
+  read against the interface.
+* A lane clock stopped across a core reset that restarts before the core
+  leaves reset, or that has rising edges between the fall and the stop, and
+  a lane clock stopped across a core reset while ``core_clk`` is stopped as
+  well, other than the phase change of ``lane_slip``.
 * A stopped ``core_clk`` across a ring reset, and across resets of several
   lanes at once. The ring node's handshake under a stopped core clock is not
   part of the lane scenarios.

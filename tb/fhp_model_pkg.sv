@@ -1113,12 +1113,13 @@ package fhp_model_pkg;
       reset();
     endfunction
 
-    // a frame that a lane or core reset may have cut is no longer certain to arrive
-    function void make_optional(int frame);
+    // A frame that a lane or core reset may have cut is no longer certain to arrive. From a byte
+    // on, only the messages that reach that byte become optional.
+    function void make_optional(int frame, int from_byte = 0);
       if (context_frames.exists(frame))
         problem($sformatf("frame %0d holds a context fragment and cannot become optional", frame));
       foreach (records[i])
-        if (records[i].frame == frame && records[i].decision == UNDECIDED) begin
+        if (records[i].frame == frame && records[i].decision == UNDECIDED && records[i].end_byte > from_byte) begin
           records[i].optional = 1;
           records[i].frame_optional = 1;
           records[i].absent_delta[FRAGMENTS] = -1;

@@ -1067,7 +1067,8 @@ module mataura_fhp_tb;
   // simulated time after which a scenario counts as hung
   function automatic real watchdog_for(string name);
     case (name)
-      "workload", "pages", "resets", "scrubber", "reorder", "reserve", "held_contexts", "clock_stop_resets":
+      "workload", "pages", "resets", "scrubber", "reorder", "reserve", "held_contexts", "clock_stop_resets",
+          "lane_clock_slip", "lane_stop_core_reset":
         return 60000.0;
       "lane_reset_phase": return 150000.0;
       "lane_slip": return 500000.0;
@@ -1082,7 +1083,10 @@ module mataura_fhp_tb;
     scenarios.push_back(test_name);
     case (test_name)
       "reorder": scenarios.push_back("hash_pair");
-      "resync": scenarios.push_back("lane_slip");
+      "resync": begin
+        scenarios.push_back("lane_slip");
+        scenarios.push_back("lane_clock_slip");
+      end
       "pages": begin
         scenarios.push_back("reserve");
         scenarios.push_back("bypass_owner");
@@ -1093,6 +1097,7 @@ module mataura_fhp_tb;
         scenarios.push_back("core_clock_stop");
         scenarios.push_back("lane_clock_stop");
         scenarios.push_back("clock_stop_resets");
+        scenarios.push_back("lane_stop_core_reset");
       end
       "ring": scenarios.push_back("ring_core_reset");
       "format": scenarios.push_back("config_write");
@@ -1180,6 +1185,8 @@ module mataura_fhp_tb;
       "config_write": fork test_config_write(); join
       "status_hold": fork test_status_hold(); join
       "clock_stop_resets": fork test_clock_stop_resets(); join
+      "lane_clock_slip": fork test_lane_clock_slip(); join
+      "lane_stop_core_reset": fork test_lane_stop_core_reset(); join
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3882,8 +3889,7 @@ module mataura_fhp_tb;
           #(gaps[round]);
           start_lane_clock(1, first_edge);
 
-          // The interface promises nothing for a lane clock that stops outside a reset, so the
-          // frames until the next lane reset may or may not arrive.
+          // the frames until the next lane reset may or may not arrive
           lane_discard_until[1] = first_edge - 0.002;
           delivered = model.emitted_messages;
           #(real'(rng.range(200, 400)));
@@ -4112,6 +4118,224 @@ module mataura_fhp_tb;
     core_stop_across_lane_reset(other_lanes[(seed + 2) % 3], real'(rng.range(24, 100)));
     core_stop_across_core_reset(real'(rng.range(5, 20)));
     core_stop_across_core_reset(real'(rng.range(40, 100)));
+    check_counters(1, 0, 0);
+  endtask
+
+  // lane clock stops outside a reset, and across a core reset
+
+  bit feeding;
+  bit feed_short;
+
+  // Frames beside a scenario until feeding is cleared: one-word frames of 30 bytes, each behind
+  // one idle word, while feed_short is set, and back-to-back frames of two to four words otherwise.
+  task automatic feed_frames();
+    feeding = 1;
+    traffic_running = 1;
+    fork
+      begin
+        while (feeding) begin
+          if (stream.size() >= 2)
+            @(posedge core_clk);
+          else if (feed_short)
+            void'(send(single_frame(one_message(1, 4, 0, 1)), 1));
+          else
+            void'(send(single_frame(one_message(1, 9, 1, rng.range(1, 3)))));
+        end
+        traffic_running = 0;
+      end
+    join_none
+  endtask
+
+  task automatic stop_feeding();
+    feeding = 0;
+    wait_background();
+  endtask
+
+  // a frame of a 74-byte and a 102-byte message, six words
+  function automatic fhp_frame two_message_frame();
+    fhp_frame frame;
+    frame = new();
+    frame.add(one_message(1, 9, 1, 2));
+    frame.add(one_message(1, 9, 1, 3));
+    return frame;
+  endfunction
+
+  // holds a lane clock low over count edges from a given one; returns the first edge after the restart
+  task automatic skip_lane_edges(int lane, real first, int count, output real first_edge);
+    real first_missed;
+    if (first - LANE_PERIOD + 0.3 < $realtime) begin
+      fail($sformatf("stimulus: lane %0d edge at %0.3f ns comes too soon to stop the clock before it", lane,
+                     first));
+      first_edge = $realtime;
+      return;
+    end
+    #(first - LANE_PERIOD + 0.3 - $realtime);
+    stop_lane_clock(lane, first_missed);
+    #((count - 1) * LANE_PERIOD + 0.1);
+    start_lane_clock(lane, first_edge);
+    if (first_missed < first - 0.01 || first_missed > first + 0.01 ||
+        first_edge < first + count * LANE_PERIOD - 0.01 || first_edge > first + count * LANE_PERIOD + 0.01)
+      fail($sformatf("stimulus: lane %0d missed from %0.3f ns and restarted at %0.3f ns, not %0.3f and %0.3f ns",
+                     lane, first_missed, first_edge, first, first + count * LANE_PERIOD));
+  endtask
+
+  // A stop from a given word of the last of three six-word frames, with nothing sent after them
+  // until the MAC resets the stopped lane. The messages that reach the missed word are lost, and
+  // the frame is cut, by the lane disagreement of its early end on the stopped lane or else by
+  // the reset.
+  task automatic slip_then_reset(int lane, int word, int edges);
+    int target;
+    real first_edge;
+    string what;
+    mark_lane_counts();
+    for (int i = 0; i < 4; i++)
+      void'(send(single_frame(one_message(1, 9, 1, 1))));
+    target = 0;
+    for (int i = 0; i < 3; i++)
+      target = send(two_message_frame());
+    wait_started(target);
+    model.make_optional(target, 32 * word);
+    optional_frames++;
+    known_cuts++;
+    skip_lane_edges(lane, capture_time(target, word, lane), edges, first_edge);
+    what = $sformatf("a stop of lane %0d over %0d edges from word %0d of a six-word frame at %0.3f ns", lane, edges,
+                     word, capture_time(target, word, lane));
+    note(what);
+    wait_quiet(4000.0);
+
+    // the MAC's reset of the stopped lane, then frames of two words and more
+    lane_reset(lane);
+    wait_lanes_open();
+    for (int i = 0; i < 6; i++)
+      void'(send(single_frame(one_message(1, 9, 1, rng.range(1, 3)))));
+    for (int i = 0; i < 3; i++)
+      void'(send(two_message_frame()));
+    wait_quiet(4000.0);
+    expect_lane_counts(what, 1, 1, 1, 0);
+  endtask
+
+  // a stop over idle edges between two frames, from the first or the second idle edge
+  task automatic slip_idle(int lane, int edges);
+    int anchor;
+    int ahead;
+    real first;
+    real first_edge;
+    string what;
+    mark_lane_counts();
+    anchor = send(single_frame(one_message(1, 9, 1, 1)));
+    ahead = send(single_frame(one_message(1, 9, 1, 1)));
+    void'(send(single_frame(one_message(1, 9, 1, 1)), edges + 3));
+    for (int i = 0; i < 8; i++)
+      void'(send(single_frame(one_message(1, 9, 1, 1))));
+    wait_started(anchor);
+    first = capture_time(anchor, 0, lane) + rng.range(4, 5) * LANE_PERIOD;
+    skip_lane_edges(lane, first, edges, first_edge);
+    if (capture_time(ahead, 1, lane) > first - LANE_PERIOD + 0.01 ||
+        first_edge > capture_time(ahead, 1, lane) + (edges + 3) * LANE_PERIOD + 0.01)
+      fail("stimulus: the stop of the idle-edge case missed a word");
+    what = $sformatf("a stop of lane %0d over %0d idle edges from %0.3f ns", lane, edges, first);
+    note(what);
+    wait_quiet(4000.0);
+    expect_lane_counts(what, 0, 0, 0, 0);
+  endtask
+
+  // Lane clocks stopped outside a reset, the lane from the seed in turn: idle edges only, the
+  // last word of a frame, and word 3 or 4 of a frame whose first message ends in word 2.
+  task automatic test_lane_clock_slip();
+    wait_lanes_open();
+    eg_ready_percent = 100;
+    sd_ready_percent = 100;
+    send_when_open(single_frame(one_message(1, 9, 1, 1)));
+    wait_quiet();
+    for (int group = 0; group < 4; group++) begin
+      slip_idle((seed + 3 * group) % 4, (group == 3) ? 40 : rng.range(1, 6));
+      slip_then_reset((seed + 3 * group + 1) % 4, 5, rng.range(1, 4));
+      slip_then_reset((seed + 3 * group + 2) % 4, 3 + group % 2, 1);
+    end
+    check_counters(1, 0, 0);
+  endtask
+
+  // A core reset that falls while a lane clock is high, with that clock held low from its next
+  // falling edge, so that the lane sees no edge of the reset, and restarted a gap after the rise.
+  // No word that the lane took before the reset may be delivered.
+  task automatic core_reset_lane_stopped(int lane, bit short_before, real gap);
+    real fall;
+    real stop;
+    real first_missed;
+    real rise;
+    real first_edge;
+    real release_from;
+    string frames;
+    string what;
+    frames = short_before ? "one-word" : "longer";
+    feed_short = short_before;
+    feed_frames();
+    #(real'(rng.range(300, 500)));
+    wait (lane_clock[lane] === 1'b0);
+    wait (lane_clock[lane] === 1'b1);
+    #(0.05 + real'(rng.range(0, 1000)) / 1000.0);
+
+    // core reset with the lane stopped
+    fall = $realtime;
+    core_rst_n = 1'b0;
+    lanes_closed(0, 3, fall);
+    paired_from = FOREVER;
+    core_ring_ready_from = FOREVER;
+    stop_lane_clock(lane, first_missed);
+    stop = $realtime;
+    if (stop - fall >= LANE_PERIOD / 2)
+      fail($sformatf("stimulus: lane %0d had a rising edge between the core reset and its stop", lane));
+    #(fall + minimum_reset_ns - $realtime);
+    core_rst_n = 1'b1;
+    rise = $realtime;
+    last_core_rise = rise;
+    for (int other = 0; other < 4; other++)
+      if (other != lane) begin
+        lane_discard_until[other] = lane_edge_after(other, core_edge_after(rise, 11), 10) + 0.001;
+        lane_accept_from[other] = rise + 41.0;
+      end
+    core_ring_ready_from = rise + 8 * RING_PERIOD;
+    model.schedule_known = 1;
+    model.scrub_origin = longint'((core_edge_after(rise, 11) - core_stopped_ns) / core_period);
+    for (int i = 0; i < COUNTER_COUNT; i++)
+      lane_marked[i] = 0;
+    foreach (model_marked[i])
+      model_marked[i] = 0;
+    lost_marked = 0;
+
+    // restart with longer frames, released from the restart
+    #(gap);
+    feed_short = 0;
+    start_lane_clock(lane, first_edge);
+    release_from = core_edge_after(rise, 11);
+    if (release_from < first_edge - 0.01)
+      release_from = first_edge - 0.01;
+    lane_discard_until[lane] = lane_edge_after(lane, release_from, 10) + 0.001;
+    lane_accept_from[lane] = ((first_edge > rise) ? first_edge : rise) + 41.0;
+    what = $sformatf("a core reset from %0.3f to %0.3f ns with lane %0d stopped from %0.3f to %0.3f ns after %0s frames",
+                     fall, rise, lane, stop, first_edge - LANE_PERIOD / 2, frames);
+    note(what);
+
+    // one-word frames again once the lanes are paired on longer ones
+    #(real'(rng.range(300, 500)));
+    feed_short = 1;
+    #(150.0);
+    stop_feeding();
+    wait_quiet(4000.0);
+    expect_lane_counts(what, 0, 0, 0, 0);
+  endtask
+
+  // Core resets with one lane clock stopped from before its first edge of the reset until after the
+  // rise, the lane from the seed in turn, after one-word and after longer frames.
+  task automatic test_lane_stop_core_reset();
+    real gaps[$];
+    wait_lanes_open();
+    eg_ready_percent = 100;
+    sd_ready_percent = 100;
+    gaps = '{100.0, 20.0, real'(rng.range(40, 100)), real'(rng.range(40, 100)), real'(rng.range(40, 100)),
+             real'(rng.range(40, 100)), real'(rng.range(40, 100)), real'(rng.range(40, 100))};
+    foreach (gaps[round])
+      core_reset_lane_stopped((seed + round) % 4, round % 2 == 0, gaps[round]);
     check_counters(1, 0, 0);
   endtask
 
