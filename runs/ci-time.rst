@@ -1,0 +1,62 @@
+CI time
+=======
+
+CI aims at 20 minutes. The last dry run before this record took about an hour
+beside a sign-off run. ``.ci/run`` now prints the time of each step, and it
+was timed in a clean clone with an empty HOME, on the 15-core machine.
+
+Before
+------
+
+The first timed run (commit 55c0f2c, steps one after another) took 3,644 s.
+Other simulation runs shared the machine for part of it, with about four
+busy cores between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - sign-off: lock, design, bench, coverage, mutants (``-j 8``)
+     - 3,421
+   * - flow through global placement
+     - 29
+   * - equivalence of the placed netlist with the RTL
+     - 25
+   * - early sign-off on the placed design
+     - 166
+   * - floorplan and scan targets, bump sources, swapped-pin case
+     - 3
+
+The function checks ran side by side inside the sign-off command and reported
+bench 1,518 s, coverage 1,630 s and mutants 3,420 s. Each of the three builds
+the bench with Verilator, and each build spent 20 to 25 minutes in one call of
+the C++ compiler, on ``Vbench_mataura_fhp_tb__0.cpp``. That file held one
+coroutine of about 219,000 lines: Verilator had inlined every scenario task,
+and the tasks that each of them calls, into the bench's one initial block.
+The runs themselves take about a second each.
+
+Fix
+---
+
+``run_scenario`` now starts each scenario in a fork of its own and joins it at
+once, which Verilator builds as a separate function. The largest function is
+then about 60,000 lines, the compiler output is spread over several files, and
+a bench build takes under a minute. The scenarios, runs and mutants are the
+same, and the bench and coverage checks pass with it (coverage 99.7 percent of
+lines and 99.1 percent of branches).
+
+``.ci/run`` then runs the function checks and the flow branch side by side.
+The flow keeps the 8 threads that it is pinned to, since its results depend on
+the thread count, and the sign-off command takes the other cores (``-j 7`` on
+15). Each branch prints with a prefix, and the run fails unless all seven steps
+pass.
+
+After
+-----
+
+A first run of the new ``.ci/run`` (commit 095e420), with other simulation
+runs on the machine, took 436 s. The function branch took 436 s (bench 135 s,
+coverage 138 s and mutants 434 s side by side) and the flow branch 213 s. Its
+early sign-off failed on a constraint change of that commit, which the next
+commit mended.
