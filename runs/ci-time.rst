@@ -60,3 +60,37 @@ runs on the machine, took 436 s. The function branch took 436 s (bench 135 s,
 coverage 138 s and mutants 434 s side by side) and the flow branch 213 s. Its
 early sign-off failed on a constraint change of that commit, which the next
 commit mended.
+
+The final run (commit 2e62ed1, with the new bench scenarios and the lane FIFO
+change) ran alone on the machine in a clean clone with an empty HOME and took
+466 s, with all seven steps passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before (s)
+     - After (s)
+   * - sign-off: lock, design, bench, coverage, mutants
+     - 3,421
+     - 466 (``-j 7``; bench 147, coverage 151, mutants 464)
+   * - flow through global placement
+     - 29
+     - 25
+   * - equivalence of the placed netlist with the RTL
+     - 25
+     - 22
+   * - early sign-off on the placed design
+     - 166
+     - 176
+   * - floorplan and scan targets, bump sources, swapped-pin case
+     - 3
+     - 3
+   * - whole run
+     - 3,644
+     - 466, the flow branch (226) beside the function checks
+
+The mutation check caught 28 of 30 and 19 of 20 mutants, the same survivors as
+before. CI now keeps within its 20-minute aim. The function checks set the
+time, and within them the mutation check, whose 50 mutants each run the eleven
+bench runs.

@@ -1,16 +1,16 @@
 name,figure,value
 mataura_fhp,bench_latency_ns,16.213
 mataura_fhp,bench_line_rate_pct,100
-mataura_fhp,cell_area_um2,10617.8
+mataura_fhp,cell_area_um2,10697.4
 mataura_fhp,core_area_um2,42845.2
 mataura_fhp,die_area_um2,43814.4
-mataura_fhp,excepted_endpoints,38964
+mataura_fhp,excepted_endpoints,38972
 mataura_fhp,exceptions,23
-mataura_fhp,hold_slack_ns,0.005207
+mataura_fhp,hold_slack_ns,0.014215
 mataura_fhp,max_delays_ns,0.8
 mataura_fhp,period_ns,1
-mataura_fhp,power_mw,79.2788
-mataura_fhp,setup_slack_ns,0.12844
-mataura_fhp,synth_cells,57203
-mataura_fhp,timed_endpoints,85936
-mataura_fhp,wire_length_um,558379
+mataura_fhp,power_mw,79.378
+mataura_fhp,setup_slack_ns,0.104112
+mataura_fhp,synth_cells,57139
+mataura_fhp,timed_endpoints,85940
+mataura_fhp,wire_length_um,580111
