@@ -236,31 +236,32 @@ The port budgets of the block's constraints count from the mean clock arrival
 at the block's registers, not from the clock pin. This holds for the ``eg_``,
 ``sd_`` and ring ports in both modes, and for the lane and scan ports in the
 scan mode. A top that times the models with its port registers clocked at the
-block's clock pin therefore sees each such port shifted by that arrival, as
-listed below for the worst port of each group (early and late arrival of the
-reference register).
+block's clock pin therefore sees each such port shifted by about that arrival.
+The table gives the insertion delay of each clock in the release layout and
+the worst port of each group as the models show it to such a top (view read of
+release 1.0, run record "Release 1.0").
 
 .. list-table::
    :header-rows: 1
    :widths: 30 14 14 42
 
    * - Clock
-     - SS (ps)
-     - FF (ps)
+     - SS insertion (ps)
+     - FF insertion (ps)
      - Seen at a top clocked at the pin
    * - ``core_clk``
-     - 210 to 245
-     - 126 to 146
-     - ``eg_ready`` and ``sd_ready`` hold short by 173 ps at SS and 109 ps at
-       FF, and in the scan mode ``scan_in`` hold by 212 ps and 127 ps.
-       ``eg_`` setup has 17.5 ps left at SS.
+     - 210.8 to 268.0
+     - 123.6 to 159.5
+     - ``eg_ready`` and ``sd_ready`` hold short by 152.4 ps at SS and 101.7
+       ps at FF, and in the scan mode ``scan_in`` hold by 169.0 ps and 103.5
+       ps. ``eg_`` setup has 100.8 ps left at SS.
    * - ``ring_clk``
-     - 45 to 54
-     - 28 to 34
-     - ``ring_in_*`` hold short by 11.7 ps at SS and 17.3 ps at FF
+     - 69.8 to 84.3
+     - 39.3 to 48.1
+     - ``ring_in_*`` hold short by 13.0 ps at SS and 17.7 ps at FF
    * - ``rx_fclk0`` to ``rx_fclk3`` (scan mode only)
-     - 93 to 116
-     - 55 to 70
+     - 89.0 to 139.5
+     - 49.9 to 81.2
      - none of the lane ports misses
 
 The top meets the block's budgets when its own port registers receive their
@@ -276,8 +277,8 @@ registers inside the block and do not reach a port. Two kinds of exception do:
   ``scan_en`` and, in the functional mode, ``scan_in``) ignores clock latency
   in the block. The model carries it as a setup arc that includes the latency
   of the capturing register, so the bound reads about 200 ps looser at SS and
-  120 ps at FF through the model (``core_rst_n`` at SS: 924 ps of slack
-  against 722 ps).
+  120 ps at FF through the model (``core_rst_n`` at SS: 953.7 ps of slack
+  against 768.2 ps in release 1.0).
 * In the functional mode the scan outputs have an 800 ps bound that ignores
   clock latency and no hold check. The functional models give
   ``scan_out`` clock-to-output arcs with the latency inside them, so the bound
@@ -285,12 +286,12 @@ registers inside the block and do not reach a port. Two kinds of exception do:
   hold exception.
 
 The scan inputs are timed in the block without a driver, so their hold inside
-the block does not depend on the top's scan-in driver. The worst has 28.0 ps
-at SS and 12.4 ps at FF from an ideal edge at the pin.
+the block does not depend on the top's scan-in driver. In release 1.0 the
+worst has 21.8 ps at SS and 9.9 ps at FF from an ideal edge at the pin.
 
 The SRAM macros have a typical view only. No port path passes through a macro
 pin, so the port arcs of the models rest on the SS and FF cell libraries alone.
-The ``minimum_period`` of ``core_clk`` in the models is set by the block's
-worst internal path. In the FF models (569.7 ps in the functional mode) that is
-a read from a context macro, and at SS (881.4 ps) the worst macro path is 10.5
-ps behind the worst path. These periods are estimates.
+The ``minimum_period`` of ``core_clk`` in the functional models is set by the
+block's worst internal path: 911.8 ps at SS and 594.0 ps at FF in release 1.0.
+Where that path starts or ends at a macro, the period rests on the macros'
+typical view and is an estimate.

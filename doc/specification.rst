@@ -613,10 +613,11 @@ Results
      - 12
    * - cell count
      - about 50,000
-     - 57,203 synthesised, 73,462 routed with taps, scan, trees and repair
-       (routed-4, after the key table, the lane frame count and the lane's
-       running flag; 47,966 before)
+     - 57,139 synthesised, 74,323 routed with taps, scan, trees and repair
+       (release 1.0, after the key table, the lane frame count, the lane's
+       running flag and the lane's reset check after a core reset; 47,966
+       before)
    * - outline at RTL freeze
      - 54 percent utilisation
-     - die 309.096 x 141.750 um, 43,814 um2 (routed-3), held in routed-4 at
-       54.6 percent
+     - die 309.096 x 141.750 um, 43,814 um2 (routed-3), held in release 1.0
+       at 54.8 percent

@@ -220,3 +220,49 @@ writes and later runs are compared with.
      - 73,462
      - die 309.096 x 141.750
      - :doc:`views`
+   * - routed-5
+     - GDS, with the lane FIFO change of the interface review and the scan
+       inputs repaired for hold from an ideal edge
+     - 12
+     - +88.3 (flow timer)
+     - 0
+     - +39.4 SS, +15.3 FF (flow timer)
+     - 0
+     - router 0
+     - 74,323
+     - die 309.096 x 141.750
+     - :doc:`release-1.0`
+   * - record-6
+     - the figure checks of the sign-off with ``--record`` on routed-5, 9 passed
+     - 12
+     - sign-off +104.1
+     - 0
+     - met, +14.2 FF
+     - -
+     - -
+     - 74,323
+     - die 309.096 x 141.750
+     - :doc:`release-1.0`
+   * - release-1.0
+     - ``make signoff`` with ``--release`` from a fresh clone, SIGNOFF PASS
+       (30 passed) and own checks passing
+     - 12
+     - sign-off slack met (48 of 48), +104.1
+     - 0
+     - met, +14.2 FF
+     - 0
+     - deck clean; IR 2.02 %
+     - 74,323
+     - die 309.096 x 141.750
+     - :doc:`release-1.0`
+   * - ci-2
+     - ``.ci/run`` alone in a clean clone, 7 of 7 steps, 466 s
+     - 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci-time`
