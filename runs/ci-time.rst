@@ -55,13 +55,13 @@ pass.
 After
 -----
 
-A first run of the new ``.ci/run`` (commit 095e420), with other simulation
+A first run of the new ``.ci/run`` (commit bedec28), with other simulation
 runs on the machine, took 436 s. The function branch took 436 s (bench 135 s,
 coverage 138 s and mutants 434 s side by side) and the flow branch 213 s. Its
 early sign-off failed on a constraint change of that commit, which the next
 commit mended.
 
-The final run (commit 2e62ed1, with the new bench scenarios and the lane FIFO
+The final run (commit bd1dc77, with the new bench scenarios and the lane FIFO
 change) ran alone on the machine in a clean clone with an empty HOME and took
 466 s, with all seven steps passing.
 

@@ -2,14 +2,16 @@ Release 1.0
 ===========
 
 Release 1.0 is the signed-off block as the top-level owner receives it, made
-from commit b870bcf. It was built by ``make signoff SIGNOFF_FLAGS=--release``
+from commit df07587. It was built by ``make signoff SIGNOFF_FLAGS=--release``
 in a fresh clone, with an empty build folder, beside the locked limits, so the
 run rebuilt the design from the RTL to GDS and the hand-off views, ran the
-whole sign-off with the release bars and then the project's own checks.
+whole sign-off with the release bars and then the project's own checks. The
+run was made from a checkout of this tree before an earlier commit message
+was reworded, which changed the hashes but no file.
 
 The sign-off command refuses ``--record`` in a release run ("CI and releases
 compare figures with the record; write it in a run of your own"). The figures
-were therefore recorded first, on a clean rebuild of commit 2e62ed1, which
+were therefore recorded first, on a clean rebuild of commit bd1dc77, which
 differs from the release commit only in the record and the README, by the
 checks that make them (bench, size, placement, routing, power, slack, sdc,
 exceptions and constrained: 9 passed, 22 minutes at ``-j 10``). The release
