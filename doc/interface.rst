@@ -227,61 +227,80 @@ disagreement. A disagreement marks the frame in progress bad and starts
 resynchronization. An error bit on any lane marks the frame bad without
 resynchronization.
 
-During resynchronization the merge discards words on each lane up to the next
-sof word. When all four FIFO heads are sof words and the fill levels agree
-within one word, the lanes are paired again from that frame. When the heads are
-sof words but the fill levels differ by two or more, the sof word is discarded
-on each lane whose fill level is more than one word above the lowest, and the
-search goes on. The merge discards at up to one word per core cycle on each
-lane, faster than the lanes fill, so no FIFO overflows during resynchronization
-while the walker accepts words.
+During resynchronization the merge pairs no lanes until a frame of two words or
+more stands at the head of all four FIFOs. In every core cycle each lane
+discards its head word when any of these holds:
+
+* the lane drops words after an overflow (see below), whatever the word,
+* the word is not a sof word,
+* the lane's fill level is two or more words above that of another lane, an
+  empty lane counting as zero,
+* any lane's fill level is 8 words or more,
+* all four heads are sof words and the rule for start words below discards it.
+
+When all four heads are sof words of one-word frames, all four are discarded,
+because the fill levels cannot tell aligned lanes from lanes one such frame
+apart. When only some of the four sof heads are one-word frames, those lanes
+discard their heads, and when the four sof heads are frames of two words or
+more that disagree as above, all four discard. The lanes are paired from the
+frame at their heads when, at four consecutive core edges with the same heads,
+all four heads are sof words without eof that agree as above, the fill levels
+are within one word of each other, and no lane is in reset or drops words after
+an overflow. Lanes that are one frame of two or more words apart differ by two
+words or more in fill level at least once in every lane period, so four edges
+tell them from aligned lanes. The merge discards up to one word per core cycle
+on each lane, faster than the lanes fill, so no FIFO overflows during
+resynchronization while the walker accepts words.
+
 Frames discarded during resynchronization are not counted in FRAMES,
 FRAMES_DROPPED or RESYNCS. This includes a frame whose start word the lanes
-disagree on while they resynchronize, in control bits, fill levels or frame
-counts, so that some lanes discard their start word and the others discard it
-or the words after it. Such a frame is lost whole. A start word that paired
-lanes disagree on also loses its frame whole. It starts resynchronization,
-which RESYNCS counts, but the frame is counted neither in FRAMES nor in
-FRAMES_DROPPED.
+disagree on while they resynchronize, in control bits or fill levels, so that
+some lanes discard their start word and the others discard it or the words
+after it. Such a frame is lost whole. A start word that paired lanes disagree
+on also loses its frame whole. It starts resynchronization, which RESYNCS
+counts, but the frame is counted neither in FRAMES nor in FRAMES_DROPPED.
 
-Each lane also counts, modulo 32, the sof words presented on it while it
-accepts words, including words that it drops after an overflow. After a core
-reset or a reset of any lane, the lanes are paired by fill level as above, and
-the merge records how far each lane's count is from lane 0's. At every later
-resynchronization the lanes are paired only when, in addition, the four counts
-less the recorded differences are equal. When they differ, each lane whose
-count is 1 to 15 behind another lane's discards its sof word, and when no lane
-is ahead of the other three by at most 15, all four discard. A disagreement of
-paired lanes clears the recorded differences, which are then taken again at the
-next pairing by fill level. Once the lanes have been paired after a reset,
-frames lost on one lane by an overflow are dropped on all four, and no word of
-one frame is delivered together with a word of another frame on another lane.
+No word of one frame is ever delivered together with a word of another frame on
+another lane, after a reset as after a disagreement or an overflow. What the
+pairing costs in lost frames is bounded as follows, where a frame counts as
+presented correctly when it is presented whole on all four lanes by the rules
+under Lane words, with its words no more than half a lane period apart.
 
-The fill levels cannot tell aligned lanes from lanes that are one single-word
-frame apart. Right after a reset, while every frame is one word long and of one
-length, the lanes can therefore be paired one frame apart, and such frames are
-delivered with the words of neighbouring frames on some lanes until a frame of
-another length shows the disagreement. The MAC can avoid this by sending a
-frame of two words or more after it resets a lane.
+* After a core reset or a reset of any lane, every frame that starts before the
+  lanes are paired is lost, one-word frames among them. The lanes are paired
+  at the first or the second frame of two words or more that is presented
+  correctly and whose start word is presented on each lane after that lane
+  accepts words again (see Resets), provided that every frame from that one
+  on is presented correctly until the lanes are paired and that the walker
+  accepts words meanwhile.
+* Without a reset, after any sequence of disagreeing words, missing or extra
+  sof words and overflows, the lanes are paired again at the first or the
+  second frame of two words or more that is presented correctly after the last
+  such word and after every lane that overflowed has drained, under the same
+  proviso.
+* While only one-word frames are presented, lanes that are resynchronizing are
+  not paired, and every such frame is lost.
 
 A lane that finds its FIFO full drops that word and every later word of the
 lane until its FIFO has drained empty, so no gap is ever stored. The frame in
-progress is marked bad, and resynchronization starts. The lanes are paired
-again at a frame that starts on all four lanes after the overflowing lanes have
-drained, and the frames in between are dropped whole. The merge also
+progress is marked bad, and resynchronization starts. While a lane drops words,
+the merge discards every word stored on that lane, start words included, and
+pairs no lanes, so the lanes are paired again only at a frame that starts on
+all four lanes after the overflowing lanes take words again. The frames in
+between are dropped whole. The merge also
 resynchronizes after a core reset and after any lane reset.
 
-Frames that are in progress when resynchronization starts, or that start while
-any lane is in reset, may be lost. A frame is received when its first word is
-presented on each lane after that lane accepts words again (see Resets) and no
+Frames that are in progress when resynchronization starts, or that start before
+the lanes are paired again, may be lost, within the bounds above. A frame is
+received when the lanes are paired at its start word or before it, and no
 disagreement, overflow or reset occurs before its last word.
 
 A lane clock may stop only while its lane or the core is in reset. The block
 cannot detect a lane that misses lane edges while it receives words. A missed
 word inside a frame shifts the later words of that frame on that lane by one
-position, and a missed start word leaves the lane's frame count behind, which
-the recorded differences cannot tell from the pairing after a reset. After a
-lane clock stops outside a reset, the MAC must therefore reset that lane.
+position, and the fill levels allow the paired lanes one word of skew, so the
+merge cannot tell the shift from the skew. After a lane clock stops outside a
+reset, the MAC must therefore reset that lane.
 
 Until the lane accepts words again after that reset, frames can be lost, cut,
 or delivered with words of other frames on that lane. Messages that end before
@@ -557,8 +576,8 @@ header, then the errors found later in the fragment.
    * - Case
      - Effect
      - Counter
-   * - frame popped by the merge with sof
-     - counted, also when discarded
+   * - start word popped by the paired lanes
+     - counted, also when discarded while CONTROL bit 0 is 0
      - FRAMES
    * - frame marked bad, or discarded while CONTROL bit 0 is 0
      - rest of the frame ignored
@@ -646,8 +665,10 @@ are paired again between them.
 
 The FIFOs of paired lanes fill together while the walker stalls, because every
 lane receives the same words, so an overflow of paired lanes overflows all four
-lanes. It adds four to LANE_OVERFLOWS and one to RESYNCS. A stall that lasts
-past the next pairing can overflow the lanes again.
+lanes when they present each word together. Within the skew of the lanes, some
+lanes can take one word more before the merge discards, so an overflow adds one
+to four to LANE_OVERFLOWS, and one to RESYNCS. A stall that lasts past the next
+pairing can overflow the lanes again.
 
 A core reset clears every counter, and nothing that it cuts is counted after
 it. The resynchronization that follows it is not counted, also when

@@ -59,7 +59,7 @@ follows.
 The lane side clears its write pointer and frame count only while it sees
 the core side of its FIFO in reset, through a ``sync_2ff``, and accepts words
 only after that. Any lane in ``lane_core_reset`` also resets the lane merge
-into resynchronization and clears its frame offsets.
+into resynchronization.
 
 The ten macros are used through two wrappers. Each wrapper has one port, a
 chip enable, a write enable and a registered read that appears one cycle after
@@ -218,7 +218,7 @@ Lanes to merge
 ~~~~~~~~~~~~~~
 
 Each ``lane_fifo`` entry holds 77 bits, the lane word in bits 71:0 and the
-lane's frame count in bits 76:72. The write side counts, modulo 32, every sof
+lane's frame count in bits 76:72, which the merge has not read since ECO 1. The write side counts, modulo 32, every sof
 word that arrives while the lane accepts words, including a word that is
 dropped because the FIFO is full or draining after an overflow. The sof word
 carries the incremented count, and the other words of its frame carry the
@@ -249,19 +249,25 @@ same value. The count is cleared with the write pointer.
      - 1 per lane
      - from the merge, advances the read pointer
 
-The merge registers each head's frame count less that lane's offset from lane
-0 (``frame_number``). The offsets are unknown after a core reset or any
-``lane_core_reset``. Until the next pairing they follow the heads, so the
-pairing by fill level captures them. Every later pairing also needs the four
-frame numbers to be equal. When they differ, a lane whose frame number is 1 to
-15 below another lane's discards its sof head. When no lane is ahead of the
-other three by 0 to 15 frames, all four discard. With the offsets unknown, a
-lane whose head is a whole one-word frame is taken to be behind.
+While resynchronizing, the merge pairs the lanes only at heads that are four
+agreeing sof words of a frame of two words or more, with the fill levels within
+one word, no lane draining or in reset, and these conditions held for four
+successive cycles (``hunt_count``) in which every lane held the same head as in
+the cycle before (``fresh``). The discard decision for four sof heads
+(``mismatch_drop``) is registered and applied in the next cycle, while every
+lane is still fresh. Four one-word heads are discarded on all lanes, ready or
+not, so they never reach the fourth sample. Of sof heads that disagree on eof,
+the one-word frames are discarded, and otherwise disagreeing sof heads are
+discarded on all four lanes.
 
-The frame numbers are a cycle old, and a discard decision taken from them is
-applied in the next cycle. Both are used only while every lane held the same
-head in the previous cycle (``fresh``). A pairing needs four fresh samples in a
-row, so the heads that it pairs are those that gave the frame numbers.
+In release 1.0 the merge also registered each head's frame count less an
+offset from lane 0 taken at the first pairing after a reset
+(``frame_number``, ``offset``, ``offsets_known``), and paired later frames only
+on equal numbers. ECO 1 takes these out of use: in the patched RTL they are
+gone, and in the layout the loads of ``offsets_known`` read logic one, the value
+of its output while the offsets are unknown, so the registers stay in the scan
+chains and no longer act. The frame count in bits 76:72 of each FIFO entry is
+still written and is no longer read.
 
 Merge to walker
 ~~~~~~~~~~~~~~~

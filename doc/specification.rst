@@ -40,12 +40,13 @@ the egress pins.
    * - ``lane_fifo``
      - 4
      - dual-clock FIFO with Gray pointers through two-flop synchronizers,
-       overflow detection and a 5-bit frame count stored with each word
+       overflow detection and a 5-bit frame count stored with each word,
+       which the merge no longer reads
      - ``FIFO_DEPTH`` x 77 flops, one clock gate per entry
    * - ``lane_merge``
      - 1
      - pops the four FIFOs together, checks lane agreement and fill spread,
-       resynchronizes by fill level and frame count
+       resynchronizes by fill level at frames of two words or more
      -
    * - ``header_walker``
      - 1
@@ -362,17 +363,24 @@ The lane clock insertion limit of 150 ps is thus also a condition of
 resynchronization, not only of capture timing.
 
 The fill levels cannot separate an aligned lane from one that is a one-word
-frame ahead, nor from one that an overflow inside the skew has left a two-word
-frame ahead with a spread of one. Each lane therefore counts, modulo 32, the
-sof words that arrive on it, stored or dropped, and stores the count with every
-word of the frame. At the first pairing after a core or lane reset the merge
-records each lane's count offset from lane 0, and every later pairing needs the
-four counts less their offsets to be equal. With 12 entries the heads of the
-four lanes stay within 13 frames of each other, inside the 15-frame window in
-which the merge decides which lanes are behind. The first pairing after a reset
-still rests on the fill levels alone, so it can go one frame wrong while every
-frame is one word long and of one length. A disagreement of the paired lanes
-then clears the offsets, and the next pairing takes them again.
+frame ahead. The merge therefore pairs the lanes only at a frame of two words
+or more, and only after four successive core edges at which the heads stay the
+same and the spread is at most one, so that a lane one such frame away shows
+its spread of two before the pairing. An overflow inside the skew can leave a
+lane a two-word frame ahead with a spread of one at some edges, which the same
+four edges find. Four one-word start words at the heads are discarded
+together, and while only one-word frames arrive the lanes stay unpaired.
+
+Release 1.0 told lanes one frame apart by a count, modulo 32, of the sof words
+that arrived on each lane, stored with every word, and paired later frames
+only where the four counts less the offsets recorded at the first pairing
+after a reset agreed. That first pairing still rested on the fill levels, so
+it could go one frame wrong while every frame was one word long, and a start
+word without sof on some lanes during resynchronization left those lanes'
+counts behind for good, after which the lanes were never paired again until
+the next reset. ECO 1 takes the count out of use. The lane FIFOs still count
+and store it, because the released layout holds those registers, and the merge
+no longer reads it.
 
 Reassembly sizes
 ----------------
