@@ -158,12 +158,15 @@ view-read: $(VIEWS)/$(TOP)_func_slow.lib
 signoff-route: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks,placement,routing -j 8 --out $(BUILD)/signoff/route-check
 
-# whole sign-off and the project's own checks, from the sources to GDS
+# whole sign-off and the project's own checks, from the sources to GDS, of the release and of its
+# ECO on the release's routed database, one sign-off after the other
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final/$(TOP).gds views check-bumps
+signoff: $(BUILD)/final/$(TOP).gds views check-bumps eco1-views eco1-equivalence
 	status=0; signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+		$(MAKE) --no-print-directory own-checks || status=1; \
+		signoff run signoff/$(TOP)_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
 
 # layout picture of the routed design, drawn by OpenROAD's viewer
 # The die goes on top and the two south edge windows side by side below it, at 640 pixels and 64
@@ -219,3 +222,5 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts_trial $(BUILD)/equivalence
 
 FORCE:
+
+include eco/eco1.mk
