@@ -4,11 +4,11 @@
 # layout change is a script on the release's routed database.
 ECO1 := $(BUILD)/eco1
 ECO1_SOURCE := $(ECO1)/source
-ECO1_PATCHES := eco/eco1_rtl.patch
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tests.patch
 ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(RTL_FILES))
 ECO1_SOURCE_INPUTS := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard models/*) design.json $(ECO1_PATCHES)
 
-.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-own-checks eco1-model eco1-equivalence eco1-signoff
+.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-own-checks eco1-model eco1-equivalence eco1-picture
 
 # patched sources
 # The design description of the copy names the copy's files, by the path from the project's root.
@@ -82,3 +82,11 @@ $(ECO1)/equivalence/passed: $(ECO1)/equivalence/inputs.sha
 	$(call check_equivalence_of,$(realpath $(ECO1))/equivalence/run,$(ECO1)/synth,$(ECO1)/final/$(TOP).odb,$(ECO1_RTL),tools/eqcheck_eco_layout.job)
 	touch $@
 eco1-equivalence: $(ECO1)/equivalence/passed
+
+# picture of the changed cells in their routed surroundings, drawn by OpenROAD's viewer
+runs/eco1.png: $(ECO1)/final/$(TOP).def flow/eco1_picture.tcl
+	rm -f $(ECO1)/final/eco1_window.png
+	PICTURE_DEF=$< PICTURE_DIR=$(ECO1)/final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco1_picture.tcl \
+		> $(ECO1)/final/picture.log 2>&1 || { tail -20 $(ECO1)/final/picture.log; exit 1; }
+	convert $(ECO1)/final/eco1_window.png -resize 640x -level 0%,55% +repage -colors 64 PNG8:$@
+eco1-picture: runs/eco1.png
