@@ -211,6 +211,7 @@ check-floorplan-fails: $(BUILD)/place/$(TOP).def $(BUILD)/floorplan/$(TOP).def
 # protocol models, outside continuous integration
 model:
 	$(MAKE) -C models BUILD=$(abspath $(BUILD))/models
+	$(MAKE) --no-print-directory eco1-model
 
 # sign-off runs for continuous integration
 ci-function:

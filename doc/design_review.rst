@@ -5,7 +5,10 @@ The architecture of ``mataura_fhp`` was reviewed before design work by working
 concrete cases through it: traffic, limits and errors, resets, and the area,
 timing, clock and power budgets. Findings R19 to R24 come from a second review of
 the plan, made after the trial netlist. Each finding below gives the failing case,
-its severity, the change made and the run that covers it. A run named in the
+its severity, the change made and the run that covers it. Findings R25 to R31
+come from a review of the lane pairing rule of ECO 1 (interface document,
+Merge and resynchronization), worked by hand on the interface alone, and R32
+from the protocol model of that rule. A run named in the
 last column is a testbench run (``+test=NAME``), the protocol models
 (``make model``), the placement run or sign-off timing, followed by its outcome
 on the current design. The testbench runs pass with seeds 1, 2 and 3. For each
@@ -288,3 +291,80 @@ what they showed. An architecture change made later gets the same review.
        in whole sign-off 2. resets (core_clock_stop scenario) passes, and
        failed before the last change with no frame delivered after the
        first stopped-clock reset.
+   * - R25
+     - Overflow inside the skew on paired lanes under back-to-back two-word
+       frames. A lane that drops words after an overflow writes nothing, so
+       its fill level stands still, the fuller-lane discard moves the other
+       lanes a frame ahead, and the rule pairs them one frame apart with up
+       to five mixed frames delivered as good.
+     - serious (as the interface read)
+     - None needed in the design. While a lane drops words after an
+       overflow, the merge discards every word stored on it and pairs no
+       lanes, and the lane takes words again only once its FIFO is empty, so
+       no word from before the gap can be paired. The interface now states
+       both.
+     - resync (overflow_pairing scenario of ECO 1, with one lane just under
+       half a lane period ahead in rounds 5 to 8, and lane_slip), passes with
+       no frame carrying words of two frames. The case was not rebuilt word
+       for word as the review wrote it.
+   * - R26
+     - All four lanes overflow at one word. The rule pairs at a start word
+       stored before the gap and continues that frame with the first words
+       written after the drain.
+     - serious (as the interface read)
+     - As R25: the stored start word is discarded while the lane drops, and
+       pairing waits for every overflowing lane to take words again.
+     - resync (overflow_pairing, lane_slip), passes; every delivered word
+       carries the tag of one frame on all lanes.
+   * - R27
+     - The rule said what four sof heads do, but not what a sof head does
+       while another lane is empty or holds a non-sof word, so one reading
+       overflowed the other lanes during a lane reset.
+     - serious (wording)
+     - The interface now lists each discard of resynchronization: a dropping
+       lane, a non-sof head, a sof head two or more words above another
+       lane (an empty lane counting as zero), any fill level of 8 words or
+       more, and the rule for four sof heads.
+     - resets (lane_reset_pairing scenario of ECO 1), passes with no
+       overflow and the pairing inside the bound.
+   * - R28
+     - A pairing taken on one core edge can pair lanes one two-word frame
+       apart, since their spread shows two only once in a lane period.
+     - serious (wording)
+     - None needed in the design: the merge pairs only after four
+       consecutive core edges with the same heads. The interface now states
+       it.
+     - resets (pairing_trace scenario of ECO 1, lane 1 skewed by +1.17,
+       +0.6, -0.6 and -1.17 ns), passes.
+   * - R29
+     - "A frame is received when its first word is presented after each lane
+       accepts words" no longer holds once one-word frames after a reset are
+       lost, and with it the exact RESYNCS count of a lane reset.
+     - minor
+     - A frame is now received when the lanes are paired at its start word
+       or before it.
+     - resets (lane_reset_pairing), which checks RESYNCS exactly per round,
+       passes.
+   * - R30
+     - An overflow of paired lanes need not overflow all four lanes: within
+       the skew the merge can start discarding before the later lanes fill.
+     - minor
+     - The interface now gives one to four overflows, four when the lanes
+       present each word together.
+     - resync (overflow_pairing), which checks LANE_OVERFLOWS per round,
+       passes.
+   * - R31
+     - The FRAMES row of the drops table counted every frame popped with
+       sof, which would count one-word frames discarded while resynchronizing.
+     - minor
+     - The row now counts start words popped by the paired lanes.
+     - resets (core_reset_pairing), which checks FRAMES exactly, passes.
+   * - R32
+     - The bound of the first or second frame of two words or more rests on
+       the merge seeing a lane within three lane words of its accepting
+       words again. With four hidden words the model loses two such frames.
+     - minor
+     - The specification now gives that latency (six to eight core cycles,
+       at most three lane words) as a condition of the bound.
+     - make model (lane_pairing), passes with three hidden words and fails
+       the bound with four.

@@ -303,9 +303,10 @@ merge cannot tell the shift from the skew. After a lane clock stops outside a
 reset, the MAC must therefore reset that lane.
 
 Until the lane accepts words again after that reset, frames can be lost, cut,
-or delivered with words of other frames on that lane. Messages that end before
-the first missed word are delivered as usual, and no FIFO overflows because of
-the stop. When the missed words lie after the start word of a frame and no word
+or delivered with words of other frames on that lane. The word presented just
+before the first missed edge waits in the capture register for the lane's next
+edge, so its write is late too. Messages that end before that word are
+delivered as usual, and no FIFO overflows because of the stop. When the missed words lie after the start word of a frame and no word
 with valid set follows them on any lane until the lane reset, that frame is
 cut, by a lane disagreement or by the reset (see Frames at the merge). A stop
 that misses only idle lane edges (valid low, which take no FIFO entry) has no

@@ -405,7 +405,7 @@ Counterexamples
        admitted with 2 pages free after its head page and takes a second,
        which leaves 1 page, too few for the next two-page fragment of key 0
 
-``make -C models`` runs both models, then the two pipeline changes above and
+``make -C models`` runs the models, then the two pipeline changes above and
 ``messages.m`` without the reserve on further pages, each of which must fail
 with its own message. Without the late drop but with release by
 owner match, ``messages.m`` finds no error, because the late page is freed
@@ -463,3 +463,123 @@ The counterexample of the reserve on further pages is the testbench's
 ``reserve`` run (Verification, Runs). Three 15-page fragments that open
 contexts leave 19 pages free, the fourth is dropped at its third page, and the
 continuing fragment of the first message then finds its 15 pages.
+
+Lane pairing
+------------
+
+From ECO 1 on, the lane merge pairs the lane FIFOs by the rule in the
+interface document (Merge and resynchronization). ``lane_pairing.m`` checks that rule, and with
+``long_frame_pairing`` cleared it checks the rule of release 1.0, with frame
+counts and recorded differences.
+
+The model has two lanes with FIFOs of 3 words. Frames are one or two whole
+words long and follow in any order, so the byte counts of the last word always
+agree. Both lanes take the words of one stream, and a lane takes the next word
+only when every lane has taken the current one, so the lanes are at most one
+word apart. Each stored word carries the number of frames that the source has
+started since its own frame, which tells the frames apart across the lanes.
+
+The merge discards faster than the lanes fill, so in the model it acts before
+the next lane word is taken. It discards heads that are not sof words and the
+heads of a draining lane, applies the rule to sof heads, pairs, and pops paired
+lanes. A spread of two or more is always acted on where every lane has taken
+the same word, because the four fresh samples of a pairing cover a lane period
+(specification, Lane skew). Between the writes of one word on the two lanes it
+can be seen or missed.
+
+After a reset a lane accepts words before the merge sees it. Its running flag
+and then its write pointer cross to the core side through synchronizers, so
+the merge sees the first words six to eight core cycles later, and meanwhile
+the lane shows an empty FIFO. A lane writes at most three words in that time,
+and the model lets it write up to three.
+
+Disturbances occur at any word and any number of times:
+
+* a core reset, or a reset of one lane, after which each lane accepts again
+  from any later word,
+* a word whose sof bit is inverted on one lane (a missing or an extra sof),
+* an overflow, after which the lane drops every word until its FIFO is empty.
+  It can start at any word, not only at a full FIFO.
+
+The model fails on:
+
+* a word popped from paired lanes that agree on sof and eof but belong to
+  different frames (``mixed-frame word delivered``),
+* paired lanes that resynchronize without a reset, an overflow or an inverted
+  sof since the pairing, or one still stored at the pairing,
+* a lane word that finds its FIFO full,
+* lanes that are still not paired when a third frame of two words starts,
+  counting only frames that start after the last disturbance while every lane
+  accepts words.
+
+The lanes are therefore paired at the first or the second frame of two words,
+as the interface document states. A bound of one frame fails even with two
+hidden words. After a core reset lane 0 is seen with both words of a two-word
+frame while lane 1 still shows an empty FIFO, so lane 0 discards the start word
+as the fuller lane, and lane 1 discards its copy in the same way once it is
+seen. With four hidden words two such frames are lost and the bound of two
+fails, so the bound holds only while the merge sees a lane within three lane
+words of the lane accepting again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Size
+     - States
+     - Time (2 threads)
+     - Result
+   * - interface document
+     - 2 lanes, FIFOs of 3 words, up to 3 words hidden after a reset, frames
+       of 1 and 2 words
+     - 14,348
+     - 0.2 s
+     - no error, pairing by the second frame of two words
+   * - release 1.0, frame counts modulo 8
+     - as above
+     - 7,174 to 9,775, and 13,516 on one thread
+     - 0.1 s
+     - mixed-frame word delivered
+
+The shortest release 1.0 counterexample (one thread) follows a core reset.
+Lane 0 accepts again one word before lane 1, and every frame is one word long.
+Lane 0 holds frames A and B and lane 1 holds B, so the fill levels of 2 and 1
+agree within one word, and both frame counts are 1. The lanes are paired, the
+recorded difference is 0, and A on lane 0 is delivered with B on lane 1. A run
+on two threads stops at the same error after other paths, which differ from run
+to run. With frames of two words only, the release 1.0 rule fails the bound
+instead. An extra sof on lane 0 of paired lanes advances its frame count. An
+overflow on lane 1 then resynchronizes the lanes before the disagreeing word is
+popped, so the recorded differences are kept. Lane 0 stays one frame ahead by
+its count, and the lanes are never paired again.
+
+The model belongs to ECO 1 and lies in its test patch. ``make model`` runs the
+models of the release and then, in the ECO's patched copy of the sources, all
+three models with this one, its release 1.0 variant, which must fail with
+``mixed-frame word delivered``, and the other variants.
+
+The model leaves out the following:
+
+* It has two lanes. With three lanes it explores 720,935 states in 10 s on 2
+  threads without an error, and with four 31,998,950 states in 622 s without
+  an error, which is over the five-minute limit.
+* Frames are whole words, so the check of byte counts never acts. Frames
+  longer than two words, the error bit, CONTROL bit 0 and the close of a frame
+  in progress at a resynchronization are not modelled.
+* The walker always accepts words. The merge has no decision latency, and the
+  discard of every head at a fill mark while hunting is not modelled, since the
+  merge always keeps up. A FIFO of 3 words holds the three hidden words, and with
+  2 words the model fails on a full FIFO.
+* Pointer synchronizer delays appear only as the sample of the spread after
+  every lane has taken a word and as the hidden words after a reset.
+* A lane clock that stops outside a reset, which the rule cannot detect, is not
+  modelled.
+* The release 1.0 frame counts are taken modulo 8 instead of 32, and the
+  window in which a lane counts as behind is scaled to match. The heads of the
+  lanes stay within 3 frames of each other in the model.
+* The spread check of paired lanes never acts under the present rule. Without
+  it the model explores the same 14,348 states without an error. The lanes
+  that discard on start words that differ in eof do not change the result
+  either. With the two-word lanes discarding instead, the model finds no
+  error, because the spread check then aligns the lanes within the bound. With
+  one hidden word and a bound of one frame, that change fails the bound.

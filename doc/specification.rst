@@ -370,6 +370,12 @@ its spread of two before the pairing. An overflow inside the skew can leave a
 lane a two-word frame ahead with a spread of one at some edges, which the same
 four edges find. Four one-word start words at the heads are discarded
 together, and while only one-word frames arrive the lanes stay unpaired.
+After a reset a lane's first words reach the merge's fill levels six to eight
+core cycles after the lane accepts them, through its running flag and its
+write pointer synchronizers, so at most three lane words are hidden from the
+merge. The interface's bound of the first or second frame of two words or more
+rests on that: the lane pairing model loses two such frames when four words
+are hidden.
 
 Release 1.0 told lanes one frame apart by a count, modulo 32, of the sof words
 that arrived on each lane, stored with every word, and paired later frames
