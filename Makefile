@@ -166,7 +166,8 @@ signoff: $(BUILD)/final/$(TOP).gds views check-bumps eco1-views eco1-equivalence
 	status=0; signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		signoff run signoff/$(TOP)_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
+		$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+		$(MAKE) --no-print-directory eco1-view-read || status=1; exit $$status
 
 # layout picture of the routed design, drawn by OpenROAD's viewer
 # The die goes on top and the two south edge windows side by side below it, at 640 pixels and 64

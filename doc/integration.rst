@@ -153,7 +153,10 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views/`` from the final database,
 and writes them again only when the database, the view script or the
-constraints change. Each timing model is written in a session of its own with
+constraints change. ``make eco1-views`` writes the same files for release 1.1
+into ``build/eco1/views/`` from the ECO's final database, with the same script.
+Its LEF pins are those of release 1.0, since the ECO keeps ports, pins and
+outline. Each timing model is written in a session of its own with
 one corner and one mode loaded, because with both corners loaded the fast
 model took the slow clock-to-output delays. The constraints are read without
 their ``set_driving_cell`` lines, so the port driver is not counted into every

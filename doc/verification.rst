@@ -8,6 +8,10 @@ reference model written in SystemVerilog classes predicts every section,
 descriptor, counter and status value. Each run is selected by a plusarg and
 ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
+The bench in ``tb/`` is the bench of release 1.0. ECO 1 changes it by its
+test patch (``eco/eco1_tests.patch``), which make applies to a copy with the
+RTL patch, and the ECO's sign-off runs that copy (see ECO 1: lane pairing).
+
 A run holds one or more scenarios, which it executes in order. Every scenario
 after the first starts with a core reset at its minimum length, so that it
 finds the same reset state as in a run of its own. Before that reset, whatever
@@ -33,14 +37,17 @@ with ``+test=NAME``.
    * - ``format``
      - ``format``, ``config_write``
    * - ``resync``
-     - ``resync``, ``lane_slip``, ``lane_clock_slip``
+     - ``resync``, ``lane_slip``, ``lane_clock_slip``, and from ECO 1
+       ``overflow_pairing``
    * - ``pages``
      - ``pages``, ``reserve``, ``bypass_owner``, ``held_contexts``
    * - ``short``
      - ``short``
    * - ``resets``
      - ``resets``, ``lane_reset_phase``, ``core_clock_stop``,
-       ``lane_clock_stop``, ``clock_stop_resets``, ``lane_stop_core_reset``
+       ``lane_clock_stop``, ``clock_stop_resets``, ``lane_stop_core_reset``,
+       and from ECO 1 ``core_reset_pairing``, ``lane_reset_pairing``,
+       ``pairing_trace``
    * - ``ring``
      - ``ring``, ``ring_core_reset``
    * - ``backpressure``
@@ -1609,6 +1616,48 @@ Alone at -O0, four side by side, ``lane_clock_slip`` simulates 23 us in 2.8
 to 3.1 s and ``lane_stop_core_reset`` 15 to 16 us in 2.3 to 2.9 s. The
 ``resync`` run then takes 26 to 27 s and the ``resets`` run 16 s.
 
+ECO 1: lane pairing
+~~~~~~~~~~~~~~~~~~~
+
+ECO 1 pairs the lanes only at frames of two words or more (interface document,
+Merge and resynchronization). Its test patch adds four scenarios, written from
+the interface, each with a tag of its frame in every lane word, so that a
+delivered word made of two frames fails at once. Each scenario also requires
+every frame before the pairing to be lost, the pairing at a frame of two words
+or more with at most one such frame lost, every later frame to arrive intact,
+and exact FRAMES, FRAMES_DROPPED, DROP_BAD_FRAME, RESYNCS and LANE_OVERFLOWS per
+round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Scenario (run)
+     - Stimulus
+   * - ``core_reset_pairing`` (``resets``)
+     - 12 core resets timed so that the lanes start accepting one word apart,
+       each followed by back-to-back one-word frames of one length and then 24
+       frames of one to three words
+   * - ``lane_reset_pairing`` (``resets``)
+     - 8 lane resets, each lane in turn from the seed, at 8 points of the lane
+       period, under one-word frames, then mixed lengths
+   * - ``overflow_pairing`` (``resync``)
+     - a walker stall until all four lanes overflow, with a two-word start word
+       missing sof on one lane in the middle of the stall (each lane in turn),
+       one-word frames past the stall, then mixed lengths; in rounds 5 to 8 one
+       lane leads by just under half a lane period
+   * - ``pairing_trace`` (``resets``)
+     - the protocol model's counterexample on four lanes: lane 1 one word off,
+       20 one-word frames, then two two-word frames among one-word frames, at
+       lane 1 skews of +1.17, +0.6, -0.6 and -1.17 ns, with 2 core resets and
+       8 resets of lane 1 over three words each
+
+Each fails on the release 1.0 RTL and passes on the ECO's, at seeds 1, 7 and
+23 (run record "ECO 1"). ``lane_slip`` and ``lane_stop_core_reset`` follow the
+new rule in the patch, and ``lane_clock_slip`` the corrected statement on the
+word before a missed lane edge. The runs of the patched bench take 14.5 s
+together, one after another.
+
 Not checked
 -----------
 
@@ -1659,11 +1708,9 @@ Not checked
 * Behaviour whose outcome depends on timing the ports do not fix (see
   Reference model); the runs avoid it, except the scrubber race, where either
   outcome is accepted.
-* A start word without sof on some lanes while the lanes resynchronize after
-  an overflow. Those lanes fall behind in their frame count, and by the
-  interface's rule the lanes are not paired again until the next reset. A
-  trial showed every later frame lost (see Trials of lane faults), and
-  no scenario runs it.
+* In the release 1.0 bench, a start word without sof on some lanes while the
+  lanes resynchronize after an overflow, which release 1.0 does not survive.
+  ECO 1's ``overflow_pairing`` runs it.
 * Protocol-model cases whose first fragment decision falls within about six
   cycles before the scrubber's visit are the lookup race, so the open-fragment
   race is run only with the last fragment starting 24 to 54 cycles before the
@@ -1678,10 +1725,20 @@ Not checked
   it. The one-word phase is seen to reach the case where lane 2 drops a start
   word that the other lanes store, because it fails on the RTL without the
   lane frame count, but the two-word phase has not been seen to fail.
-* Lanes paired one frame apart right after a reset, while every frame is one
-  word long, which the interface allows. The one-word phase of ``lane_slip``
-  therefore starts only after the lanes have been paired on longer frames, and
-  no run resets a lane under one-word frames.
+* In the release 1.0 bench, lanes paired one frame apart right after a reset
+  while every frame is one word long, which release 1.0 allows. Its one-word
+  phase of ``lane_slip`` starts only after the lanes have been paired on longer
+  frames. ECO 1's ``core_reset_pairing``, ``lane_reset_pairing`` and
+  ``pairing_trace`` reset the core and each lane under one-word frames.
+* The second frame of two words or more that the pairing bound allows. In the
+  ECO 1 scenarios every pairing came at the first such frame, so a pairing
+  that needs the second has not been seen.
+* The drain after an overflow, which the ports do not show. ``overflow_pairing``
+  checks the pairing bound only after a tail of one-word frames that outlasts
+  the drain.
+* About half of the core resets of ``core_reset_pairing`` release the lanes on
+  one lane edge and so do not split them. Frames that start between a lane
+  reset's fall and its third edge are optional.
 * Which frames an overflow loses. The ``lane_slip`` scenario only requires that
   frames inside the overflow window be lost whole and that the others arrive.
 * The point in the ring handshake at which a core reset meets a held request.

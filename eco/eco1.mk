@@ -8,7 +8,7 @@ ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tests.patch
 ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(RTL_FILES))
 ECO1_SOURCE_INPUTS := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard models/*) design.json $(ECO1_PATCHES)
 
-.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-own-checks eco1-model eco1-equivalence eco1-picture
+.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-own-checks eco1-model eco1-equivalence eco1-picture eco1-view-read eco1-view-read-fails
 
 # patched sources
 # The design description of the copy names the copy's files, by the path from the project's root.
@@ -90,3 +90,18 @@ runs/eco1.png: $(ECO1)/final/$(TOP).def flow/eco1_picture.tcl
 		> $(ECO1)/final/picture.log 2>&1 || { tail -20 $(ECO1)/final/picture.log; exit 1; }
 	convert $(ECO1)/final/eco1_window.png -resize 640x -level 0%,55% +repage -colors 64 PNG8:$@
 eco1-picture: runs/eco1.png
+
+# the views of release 1.1 against those of release 1.0: the abstract's pins must be the same, and
+# the timing models' differences are listed
+eco1-view-read: $(ECO1_VIEWS)/$(TOP)_func_slow.lib $(VIEWS)/$(TOP)_func_slow.lib
+	python3 scripts/compare_views.py $(VIEWS) $(ECO1_VIEWS) $(TOP) | tee $(ECO1)/view-read.txt
+
+# The comparison must fail on an abstract with one pin moved.
+eco1-view-read-fails: $(ECO1_VIEWS)/$(TOP)_func_slow.lib $(VIEWS)/$(TOP)_func_slow.lib
+	rm -rf $(ECO1)/view-case && mkdir -p $(ECO1)/view-case
+	cp $(ECO1_VIEWS)/$(TOP)_*.lib $(ECO1)/view-case/
+	sed -f tests/cases/views_moved_pin.sed $(ECO1_VIEWS)/$(TOP).lef > $(ECO1)/view-case/$(TOP).lef
+	! cmp -s $(ECO1_VIEWS)/$(TOP).lef $(ECO1)/view-case/$(TOP).lef
+	if python3 scripts/compare_views.py $(VIEWS) $(ECO1)/view-case $(TOP) > $(ECO1)/view-case/compare.txt; then \
+		echo "the comparison passed an abstract with a moved pin"; exit 1; fi
+	grep '^FAIL abstract' $(ECO1)/view-case/compare.txt
