@@ -266,3 +266,28 @@ writes and later runs are compared with.
      - -
      - -
      - :doc:`ci-time`
+   * - eco1-1
+     - ECO 1 on the routed release (``make eco1``), then the ECO's whole
+       sign-off with the release bench on the patched RTL: 25 passed, bench,
+       coverage, mutants, gatesim and record failed
+     - 12
+     - sign-off slack met (48 of 48), +104.1
+     - 0
+     - met, +12.4 FF
+     - 0
+     - deck clean; IR 2.02 %
+     - 74,329
+     - die 309.096 x 141.750
+     - :doc:`eco1`
+   * - record-eco1
+     - the figure checks of the ECO's sign-off with ``--record``, with the
+       ECO's test patch, 9 passed
+     - 12
+     - sign-off +104.1
+     - 0
+     - met, +12.4 FF
+     - -
+     - -
+     - 74,329
+     - die 309.096 x 141.750
+     - :doc:`eco1`

@@ -14,3 +14,18 @@ mataura_fhp,setup_slack_ns,0.104112
 mataura_fhp,synth_cells,57139
 mataura_fhp,timed_endpoints,85940
 mataura_fhp,wire_length_um,580111
+mataura_fhp_eco1,bench_latency_ns,16.213
+mataura_fhp_eco1,bench_line_rate_pct,100
+mataura_fhp_eco1,cell_area_um2,10697.9
+mataura_fhp_eco1,core_area_um2,42845.2
+mataura_fhp_eco1,die_area_um2,43814.4
+mataura_fhp_eco1,excepted_endpoints,38972
+mataura_fhp_eco1,exceptions,23
+mataura_fhp_eco1,hold_slack_ns,0.012443
+mataura_fhp_eco1,max_delays_ns,0.8
+mataura_fhp_eco1,period_ns,1
+mataura_fhp_eco1,power_mw,79.3781
+mataura_fhp_eco1,setup_slack_ns,0.104112
+mataura_fhp_eco1,synth_cells,57011
+mataura_fhp_eco1,timed_endpoints,85940
+mataura_fhp_eco1,wire_length_um,580140
