@@ -90,7 +90,8 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# the change, as derived in the ECO's run record
+# the change, as derived in the ECO's run record: six new cells, the 16 nets whose pins change,
+# and one more net that the router moves aside
 [[goal]]
 figure = "cells_added"
 min = 6
@@ -110,7 +111,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 17
 
 # outline at RTL freeze, from 54 percent utilization of the frozen netlist
 [[goal]]
