@@ -411,6 +411,11 @@ with its own message. Without the late drop but with release by
 owner match, ``messages.m`` finds no error, because the late page is freed
 with the message. The late drop decides only whether the message is emitted.
 
+On two threads the ``scrubber_skips_open`` variant stops at whichever error a
+thread reaches first. In 1 of 6 reruns it stopped with ``key table holds the
+live contexts`` instead of its own message, and ``make model`` then fails
+although the variant did fail. A rerun passed.
+
 Bench tests
 -----------
 

@@ -164,6 +164,41 @@ The 16 nets whose pins changed were rerouted, and the router moved one more,
 ``_026602_``, aside. The ECO's goals are these figures: six cells added, none
 removed, resized or moved, and at most 17 nets rerouted.
 
+Views
+-----
+
+``make eco1-views`` writes the GDS, the abstract LEF, the four timing models,
+the netlist, the SPEF, the SDC of both modes and the lane report of the ECO's
+layout into ``build/eco1/views`` with the release's view script. ``make
+eco1-view-read`` compares them with the views of release 1.0
+(``scripts/compare_views.py``), and fails on an abstract with one pin moved
+(``make eco1-view-read-fails``, seen to fail with ``FAIL abstract: 1 of 859
+pins differ, such as rx_data0[5]``):
+
+::
+
+  PASS abstract: the 859 pins are the same, shape for shape
+  model func_slow: 88 of 3378 tables differ, largest 0.04 ps
+    scan_in[9] from core_clk (setup_rising, rise_constraint): 0.04 ps
+    scan_in[9] from core_clk (setup_rising, fall_constraint): 0.04 ps
+    rx_fclk2 from rx_fclk2 (minimum_period, rise_constraint): 0.03 ps
+  model func_fast: 43 of 3378 tables differ, largest 0.03 ps
+    scan_in[9] from core_clk (setup_rising, fall_constraint): 0.03 ps
+    rx_fclk2 from None (max_clock_tree_path, cell_rise): 0.02 ps
+    scan_in[9] from core_clk (setup_rising, rise_constraint): 0.02 ps
+  model scan_slow: 95 of 3418 tables differ, largest 0.04 ps
+    scan_in[9] from core_clk (hold_rising, rise_constraint): 0.04 ps
+    scan_in[9] from core_clk (hold_rising, fall_constraint): 0.04 ps
+    scan_in[9] from core_clk (setup_rising, rise_constraint): 0.04 ps
+  model scan_fast: 50 of 3418 tables differ, largest 0.03 ps
+    scan_in[9] from core_clk (setup_rising, fall_constraint): 0.03 ps
+    rx_fclk2 from None (max_clock_tree_path, cell_rise): 0.02 ps
+    scan_in[9] from core_clk (hold_rising, fall_constraint): 0.02 ps
+
+The abstract's pins are those of release 1.0, shape for shape. The timing
+models move by at most 0.04 ps. The largest changes are in arcs of
+``scan_in[9]`` and ``rx_fclk2``, and their cause in the layout was not traced.
+
 Against release 1.0
 -------------------
 
