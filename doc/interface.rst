@@ -261,7 +261,8 @@ on also loses its frame whole. It starts resynchronization, which RESYNCS
 counts, but the frame is counted neither in FRAMES nor in FRAMES_DROPPED.
 
 No word of one frame is ever delivered together with a word of another frame on
-another lane, after a reset as after a disagreement or an overflow. What the
+another lane, after a reset as after a disagreement or an overflow, unless a
+lane clock stops outside a reset (see below). What the
 pairing costs in lost frames is bounded as follows, where a frame counts as
 presented correctly when it is presented whole on all four lanes by the rules
 under Lane words, with its words no more than half a lane period apart.
@@ -287,8 +288,8 @@ progress is marked bad, and resynchronization starts. While a lane drops words,
 the merge discards every word stored on that lane, start words included, and
 pairs no lanes, so the lanes are paired again only at a frame that starts on
 all four lanes after the overflowing lanes take words again. The frames in
-between are dropped whole. The merge also
-resynchronizes after a core reset and after any lane reset.
+between are dropped whole. The merge also resynchronizes after a core reset and
+after any lane reset.
 
 Frames that are in progress when resynchronization starts, or that start before
 the lanes are paired again, may be lost, within the bounds above. A frame is

@@ -291,3 +291,29 @@ writes and later runs are compared with.
      - 74,329
      - die 309.096 x 141.750
      - :doc:`eco1`
+   * - release-1.1a
+     - ``make signoff`` with ``--release`` from a fresh clone of commit
+       da45781: release 1.0 SIGNOFF PASS, ECO level SIGNOFF FAIL on one goal
+       (17 nets rerouted, at most 16 in that commit), 29 other checks passed
+     - 12
+     - sign-off slack met (48 of 48), +104.1
+     - 0
+     - met, +12.4 FF
+     - 0
+     - deck clean; IR 2.02 %
+     - 74,329
+     - die 309.096 x 141.750
+     - :doc:`release-1.1`
+   * - release-1.1
+     - ``make signoff`` with ``--release`` from a fresh clone of commit
+       9c93a2d: SIGNOFF PASS at both levels (30 passed each), own checks
+       passing on both layouts, views compared with release 1.0
+     - 12
+     - sign-off slack met (48 of 48), +104.1
+     - 0
+     - met, +12.4 FF
+     - 0
+     - deck clean; IR 2.02 %
+     - 74,329
+     - die 309.096 x 141.750
+     - :doc:`release-1.1`
