@@ -94,3 +94,38 @@ The mutation check caught 28 of 30 and 19 of 20 mutants, the same survivors as
 before. CI now keeps within its 20-minute aim. The function checks set the
 time, and within them the mutation check, whose 50 mutants each run the eleven
 bench runs.
+
+With ECO 1
+----------
+
+CI now also makes the ECO's patched sources, runs the ECO's sign-off checks of
+lock, design and bench on them, takes the flow on to the routed release,
+applies the ECO there and proves the ECO's netlist equal to the patched RTL.
+A dry run of commit d650475, alone on the machine in a clean clone with an
+empty HOME, passed all eleven steps in 509 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - ECO 1 patched sources
+     - 0
+   * - sign-off: lock, design, bench, coverage, mutants (``-j 7``)
+     - 391
+   * - ECO 1 sign-off: lock, design, bench, after it
+     - 118
+   * - flow through global placement
+     - 21
+   * - equivalence of the placed netlist with the RTL
+     - 19
+   * - early sign-off on the placed design
+     - 139
+   * - floorplan and scan targets, bump sources, swapped-pin case
+     - 2
+   * - ECO 1 on the routed release, with the clock tree and routing before it
+     - 160
+   * - equivalence of the ECO 1 netlist with the patched RTL
+     - 29
+   * - whole run
+     - 509, the flow branch (370) beside the function checks (509)

@@ -317,3 +317,15 @@ writes and later runs are compared with.
      - 74,329
      - die 309.096 x 141.750
      - :doc:`release-1.1`
+   * - ci-3
+     - ``.ci/run`` alone in a clean clone, 11 of 11 steps, 509 s, the ECO's
+       steps included
+     - 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci-time`
