@@ -226,3 +226,4 @@ clean:
 FORCE:
 
 include eco/eco1.mk
+include grade1200/grade1200.mk
