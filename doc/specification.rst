@@ -499,6 +499,197 @@ access time, and timing at SS and FF uses that view with a 10 percent derate.
 Flops and clock buffers are LVT. SLVT cells are used only where repair chooses
 them, at most 25 percent of the cells.
 
+1.2 GHz speed grade
+-------------------
+
+The speed grade ``mataura_fhp_1200`` is release 1.1's function with
+``core_clk`` at 1.2 GHz, a period of 833 ps, for chips whose core PLL runs at
+that rate. Every other target stays as above, and so do the outline, the pins
+and their order. The lane clocks, ``ring_clk`` and the scan shift mode are
+unchanged. The grade's netlist is synthesized from release 1.1's RTL, so it
+does not carry the 296 frame-count and offset registers that release 1.1's
+layout keeps unread.
+
+The figures below come from release 1.1's sign-off timing at 1.0 GHz (the
+release 1.1 run) and from the grade's trial run, in which the release's
+scripts synthesized, placed and built the clock trees at 833 ps (run record
+Trial of the 1.2 GHz speed grade). The trial stops after the repair that follows
+the clock tree, with estimated wires. Figures that rest on the macros are
+estimates, as above.
+
+Clock plan
+~~~~~~~~~~
+
+``core_clk`` keeps its uncertainty (30 ps setup, 8 ps hold), its 80 ps skew
+and 350 ps insertion limits, and the tree of the release, which the trial
+built with 226 to 287 ps of insertion at SS (61 ps spread) against 231 to
+291 ps in the release's clock tree stage. The skew limit is 9.6 percent of the
+period at the grade. The 833 ps period is far above the
+``fakeram`` minimum period of 157 ps, and the 417 ps high phase leaves the
+flops' minimum pulse width with wide room.
+
+Core clock paths
+~~~~~~~~~~~~~~~~
+
+A register-to-register path at SS has 833 - 30 = 803 ps. The scan flop's
+clock-to-output (about 94 ps for ``SDFHx2``) and setup (about 23 ps) leave 686
+ps. The launch and capture clocks differ by 10 to 20 ps for neighbouring
+registers once the 5 percent derate is applied to the part of the tree that
+they do not share, so about 666 ps remain for logic and wire, read with the
+late derate. That is 634 ps before the derate, against 793 ps at 1.0 GHz,
+20 percent less.
+
+In the trial, 133 of the 2,416 core clock endpoints within 100 ps of their
+required time had less than 50 ps, 111 of them in the emitter, and none had
+less than 25 ps. The worst setup slack was +31.0 ps (page table free count).
+
+Egress and descriptor ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. The
+450 ps output delay leaves 833 - 450 = 383 ps, and 353 ps after the
+uncertainty, for the port register's offset from the mean arrival (at most 30
+ps), its clock-to-output, the port buffer and the wire to the pin. The output
+registers stand at their pins, and the release's worst output used 197 ps of
+that (``eg_valid``, slack +322.8 ps at 1.0 GHz), which leaves 156 ps at the
+grade. The trial had +111.2 ps (``sd_valid``).
+
+``eg_ready`` and ``sd_ready`` arrive 450 ps after the mean arrival, so 353 ps
+remain for the input buffer, the fan-out to the emitter's enables and the
+capture register's setup. This is the tightest port budget of the grade. The
+release's worst ready path took 385 ps of that budget at 1.0 GHz
+(``eg_ready`` to ``beats_sent``, slack +135.1 ps), so it would miss by 32 ps
+at 833 ps. The trial,
+synthesized for the grade, had +40.9 ps (``eg_ready`` to ``eg_last``).
+
+Offset update
+~~~~~~~~~~~~~
+
+The architecture fixes the walker's next-section offset update to one core
+cycle: the sum of the current offset, the header length and the product of the
+registered PRB count and PRB size, with the compression flag. In release 1.0
+its worst path (``base_word`` to ``prb_size``) used 896 ps of the 1,000 ps
+with the uncertainty, so it needs 63 ps less at the grade, 7 percent of that
+path. Of those 896 ps, 53 ps were two hold buffers on the ``prb_size`` input,
+which repair put on the data pin because another path into it was short. The
+grade's repair must therefore put hold delay on the short branch alone where
+a register's input is also critical for setup. In the trial the update had
++51.7 ps (``next_word`` to ``prb_size``), and the walker window +62.6 ps, so
+the one-cycle update holds at 833 ps without a change of architecture.
+
+Macro paths
+~~~~~~~~~~~
+
+The ``fakeram`` views give a flat 218 ps access at their one typical corner,
+240 ps with the 10 percent derate. Out of a buffer macro the read data passes
+the 4:1 bank mux into the bank register, and out of a context macro it feeds
+the tracker's decision. Into the macros the address, enable and write data
+come from the walker's row writer, the emitter's read sequencer and the
+tracker. Release 1.1 had +195.0 ps out of the macros and +166.7 ps into them
+at 1.0 GHz, which leave +28 ps and -0.3 ps at 833 ps. The trial had +78.2 ps
+out of them and +63.1 ps into them. Both figures are estimates on the typical
+view.
+
+Crossings
+~~~~~~~~~
+
+The crossings keep the specification's 0.8 ns maximum delay, and the lane
+FIFO words keep their bound. The core's Gray read pointer can change every
+833 ps, so a bound of 0.8 ns leaves 33 ps for the difference of the launch
+clock arrivals of its bits before two successive values could be in flight
+at one sampling edge. The pointer's flops are neighbours, so their launch
+clocks differ by a few picoseconds, but the margin is a fifth of the
+release's. The grade's layout is therefore to bound the crossings launched by
+``core_clk`` at 0.7 ns, which leaves 133 ps. Until that job, the grade's
+constraints keep the release's 0.8 ns. The longest crossing into a
+synchronizer in release 1.1 took 157 ps, so the tighter bound leaves room.
+
+Lane skew and pairing follow from the same period. Two matching pointer
+changes on different lanes are seen at most 1.326 + 0.833 + 0.02 = 2.18 ns
+apart, less than three core cycles (2.50 ns), and successive changes on one
+lane at least 2.353 - 0.853 = 1.50 ns apart, more than one. The fill levels
+of aligned lanes therefore still differ by at most one word. The bound holds
+for an internal skew below 2.50 - 0.853 = 1.65 ns, which leaves 0.32 ns of
+margin, against 0.65 ns at 1.0 GHz. A lane's first words after a reset reach
+the merge within six to eight core cycles, 5.0 to 6.7 ns, so still at most
+three lane words are hidden from the merge.
+
+Hold
+~~~~
+
+Hold does not depend on the period, but faster cells shorten the paths
+through them. Release 1.1 had +12.4 ps at FF (scan data into a lane FIFO's
+read index, from ``offsets_known``). The trial's repair met its 15 ps margin
+at FF on every core clock endpoint, with 11,031 of them below 25 ps, as in
+the release's clock tree stage (11,067). The grade keeps the release's hold
+margins (15 ps, 5 ps in the shift mode) and does not swap hold buffers or
+flops to SLVT.
+
+IR drop
+~~~~~~~
+
+Static drop is linear in the currents on the same grid. The limits give the
+macros 3.6 mW and 1.92 mW at the grade, 32.6 mW for the ten, against 27.2
+mW. The cells' dynamic power grows with the clock by at most 1.2 times at the
+same activity per cycle, and their leakage (1.4 mW at TT in release 1.1)
+grows with the SLVT share; doubling it is a safe allowance for the trial's 4.9
+percent. With the cells' 23.8 mW in release 1.1, the total that the analysis
+sees rises from 51.0 to about 62.6 mW, 1.23 times. Release 1.1's drop of
+1.98 percent (VDD) and 2.02 percent (VSS) then becomes about 2.43 and 2.48
+percent, 15.6 mV, within the 3 percent limit (18.9 mV). This is an estimate,
+which the grade's own analysis replaces.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT is the default. SLVT is taken only where repair gains time, and at most
+25 percent of the cells may be SLVT, which the cell check of the own checks
+fails above. The trial had 2,102 SLVT cells after synthesis, 5.8 percent
+after placement and 3,463 of 70,859 (4.9 percent) after the clock tree and
+its repair, against 0.9 percent in release 1.1. The groups that may take SLVT
+are the combinational logic of the walker (offset update and window), the
+emitter (ready fan-out and read sequencer), the page table's free count, the
+tracker's decision and key table, and the register file's counters. Flops,
+clock buffers and clock gates, the lane capture rows and their clock trees,
+the synchronizers and the hold buffers stay LVT.
+
+Figures in core cycles
+~~~~~~~~~~~~~~~~~~~~~~
+
+The function counts core cycles, so its times shrink at the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 GHz
+     - 1.2 GHz
+   * - lane bytes per core cycle
+     - 13.6
+     - 11.3
+   * - shortest section, one-fragment message and other fragment at line
+       rate (bytes)
+     - 28, 44, 68
+     - 23, 36, 60 (the interface keeps 28, 44, 68)
+   * - planned latency (stages above)
+     - 18.4 ns
+     - 15.7 ns
+   * - core stall absorbed by 12 FIFO entries
+     - 16 to 19 core cycles
+     - about 20 to 23 core cycles
+   * - scrubber sweep (4,096 core cycles)
+     - 4.10 us
+     - 3.41 us
+   * - minimum reset lengths
+     - 9.41 ns, 80 ns
+     - the same, still set by the lane and ring clocks
+
+The context timeout counts AGE_PRESCALE core cycles for each age count, so
+the same register values free a context after 0.83 times the time at the
+grade. To keep a timeout in microseconds, AGE_PRESCALE is set 1.2 times
+larger.
+
 Floorplan
 ---------
 

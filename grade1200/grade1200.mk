@@ -6,7 +6,7 @@ GRADE1200 := $(BUILD)/1200
 GRADE1200_PERIOD_NS := 0.833
 GRADE1200_PERIOD_PS := 833
 
-.PHONY: grade1200-source grade1200-trial grade1200-check-bumps
+.PHONY: grade1200-source grade1200-trial grade1200-trial-paths grade1200-check-bumps
 
 # design description and constraints
 # Only the core clock's period and target change, and the functional constraints name the new period.
@@ -39,7 +39,15 @@ grade1200-trial: $(GRADE1200)/design.json
 	ln -sfn $(CURDIR)/constraints/crossings.sdc $(GRADE1200_TRIAL)/constraints/crossings.sdc
 	ln -sfn $(CURDIR)/constraints/scan.sdc $(GRADE1200_TRIAL)/constraints/scan.sdc
 	cp $(GRADE1200)/constraints/func.sdc $(GRADE1200_TRIAL)/constraints/func.sdc
-	$(MAKE) -C $(GRADE1200_TRIAL) --no-print-directory BUILD=build cts
+	$(MAKE) -C $(GRADE1200_TRIAL) --no-print-directory BUILD=build cts grade1200-trial-paths
+
+# worst paths of the trial by budget group, setup at the slow corner and hold at the fast one, each
+# corner in a session of its own; run inside the trial folder
+grade1200-trial-paths: $(BUILD)/cts/$(TOP).odb
+	for corner in slow fast; do \
+		TRIAL_CORNER=$$corner $(call lay_out,grade1200/trial_paths.tcl,$(BUILD)/cts/paths_$$corner.log); \
+		grep -E '^(worst|core_clk)' $(BUILD)/cts/paths_$$corner.log; \
+	done
 
 # The grade keeps the release's floorplan, so its sign-off supply sources are the release's bumps.
 grade1200-check-bumps: $(BUILD)/floorplan/$(TOP).odb
