@@ -10,8 +10,11 @@ EQUIVALENCE_WALL_S := 1800
 EQUIVALENCE_FILES := tools/eqcheck_rtl.job tools/eqcheck_layout.job tools/eqcheck_eco_layout.job tools/eqcheck_netlist.tcl tools/tools.mk
 
 # synthesis: $(call synthesize,OUT_DIR,LOG)
+# gatesyn only warns of an SDC line that it cannot run (SDC-002), which would leave paths unconstrained,
+# so such a warning stops the build.
 synthesize = SYNTH_OUT=$1 SYNTH_THREADS=$(SYNTHESIS_THREADS) $(SYNTHESIS) tools/synth.tcl > $2 2>&1 \
-	|| { tail -30 $2; exit 1; }
+	|| { tail -30 $2; exit 1; }; \
+	if grep 'SDC-002' $2; then exit 1; fi
 
 # layout: $(call lay_out,SCRIPT,LOG), which stops make on a failure, and $(call try_layout,SCRIPT,LOG)
 try_layout = $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit $1 > $2 2>&1
