@@ -8,7 +8,11 @@ the plan, made after the trial netlist. Each finding below gives the failing cas
 its severity, the change made and the run that covers it. Findings R25 to R31
 come from a review of the lane pairing rule of ECO 1 (interface document,
 Merge and resynchronization), worked by hand on the interface alone, and R32
-from the protocol model of that rule. A run named in the
+from the protocol model of that rule. Findings R33 to R41 come from a review of
+the 1.2 GHz speed grade's budgets and clock plan (specification, 1.2 GHz speed
+grade), worked on that section, the requirements, the grade's trial and
+release 1.1's sign-off timing. Where their last column names the grade's
+layout or sign-off, that run is still to come. A run named in the
 last column is a testbench run (``+test=NAME``), the protocol models
 (``make model``), the placement run or sign-off timing, followed by its outcome
 on the current design. The testbench runs pass with seeds 1, 2 and 3. For each
@@ -368,3 +372,84 @@ what they showed. An architecture change made later gets the same review.
        at most three lane words) as a condition of the bound.
      - make model (lane_pairing), passes with three hidden words and fails
        the bound with four.
+   * - R33
+     - The grade's trial synthesized without the crossing constraints, which it
+       could not read (a warning only). The ring's request fields were timed
+       against a 1 ps edge gap at 833 ps, so synthesis gave up its period
+       target and took 2,102 SLVT cells.
+     - serious
+     - Synthesis stops on any SDC line that it cannot run, and the trial
+       copies its constraints. The trial was run again and the budgets take
+       its figures.
+     - grade1200-trial: synthesis reads every line, 1,263 SLVT cells, +22.1 ps
+       at the tree. The stop was seen on the first trial's folder.
+   * - R34
+     - The Vt plan kept flops and clock gates LVT, but the trial had SLVT
+       flops and gates, and so does release 1.0 (8 flops, 10 gates), whose
+       timing budgets said the same.
+     - minor
+     - Both plans now let synthesis and repair take SLVT flops and gates where
+       they gain time, and keep the clock tree buffers, lane capture rows,
+       lane trees, synchronizers and hold buffers LVT.
+     - grade1200-trial cell list (407 SLVT flops, 10 gates, none in the lanes
+       or synchronizers). The share is held by the own cell check on the
+       grade's layout.
+   * - R35
+     - The core path budget left out the clock gate enables, whose gate sits
+       about 100 ps earlier in the tree (108 ps from ``base_word`` to an op
+       queue gate).
+     - minor
+     - The budget gives an enable path about 580 ps of logic, and the trial's
+       path report reads the enables as a group.
+     - grade1200-trial (+44.7 ps on a window gate), then the grade's sign-off
+       timing.
+   * - R36
+     - The lane skew bound kept the fill levels within one word, but pairing
+       also needs its four edges to see a lane one two-word frame away. That
+       holds only for an internal skew below 1.50 ns at 833 ps and 1.333 ns
+       at 1.0 GHz, 7 ps above the pins' 1.176 ns and the whole 150 ps
+       insertion limit. At 1.60 ns four edges can miss the spread.
+     - minor
+     - The specification restates the bound at both periods, and gives the
+       lanes' insertion differences, the write pointer crossing spread and
+       the core clock spread at the synchronizers 157 ps at 1.0 GHz and 324
+       ps at the grade.
+     - release 1.1 sign-off timing (52 ps, read). The pairing scenarios skew a
+       lane by up to 1.17 ns at both periods. The grade's layout is to report
+       the spread with its lanes.
+   * - R37
+     - The grade kept "10 core_clk" and "80 core_clk" as reset lengths, which
+       at 833 ps are 8.33 ns and 66.6 ns, shorter than the 9.41 ns and 80 ns
+       that the lane and ring clocks need.
+     - minor
+     - The grade's figures give 12 and 97 ``core_clk``.
+     - resets run at 833 ps, whose minimum reset is the longer of 4 lane
+       cycles and 10 core cycles, 9.41 ns.
+   * - R38
+     - The IR estimate's base of 51.0 mW left out the macros' own switching
+       power that the analysis also sees.
+     - minor (wording)
+     - Recomputed on release 1.1's 79.4 mW: about 2.45 percent, 15.4 mV.
+     - the grade's IR analysis in its sign-off.
+   * - R39
+     - The timing budgets counted the port delays from the clock edge at the
+       pin, with the insertion inside the budget, while the constraints count
+       them from the mean arrival over the core clock's registers. Under the
+       first reading the grade's outputs have 66 ps.
+     - minor
+     - The specification's port rows and the grade's budgets count from the
+       mean arrival and leave the insertion to the top level.
+     - sign-off port timing of each level.
+   * - R40
+     - The grade left out the synchronizers' resolution time, which loses
+       167 ps: 661 to 713 ps remain between the stages at SS.
+     - minor
+     - The grade's budgets state the loss and keep at least 650 ps.
+     - the grade's sign-off timing, first to second stage.
+   * - R41
+     - "A fifth" for 33 of 200 ps, "release 1.0" for a figure also of release
+       1.1, and an insertion quoted without saying that the clock report
+       reads it with the derates.
+     - wording
+     - Corrected.
+     - none needed

@@ -354,10 +354,17 @@ is between 0 and 1.0 ns plus the synchronizer aperture (about 20 ps).
 
 A lane's k-th write is therefore never seen after another lane's (k+1)-th, and
 the fill levels of aligned lanes differ by at most one word at all core edges.
-The bound holds for an internal skew below 2.0 - 0.02 = 1.98 ns, which leaves
-0.65 ns of margin. A lane that is one frame of two or more words ahead or
-behind shows a spread of two or more at least once in every lane period, so
-the continuous spread check finds it within one lane period.
+This bound holds for an internal skew below 2.0 - 0.02 = 1.98 ns. A lane that
+is one frame of two or more words ahead or behind shows a spread of two or
+more for 2.353 ns less the internal skew in every lane period, so the
+continuous spread check finds it within one lane period. The four core edges
+of a pairing (below), taken modulo a lane period, leave no gap longer than one
+core cycle, so they see that spread while 2.353 - s > 1.0 + 0.02 ns, that is
+for an internal skew s below 1.333 ns. The skew at the pins takes 1.176 ns of
+it. The remaining 157 ps must hold the lanes' clock insertion differences at
+their write pointers, the spread of the write pointer crossing delays and the
+core clock's spread at their synchronizers. Release 1.1 reads 3, 43 and 5 ps
+there in its sign-off timing at SS, 52 ps in all.
 
 The lane clock insertion limit of 150 ps is thus also a condition of
 resynchronization, not only of capture timing.
@@ -485,19 +492,23 @@ access time, and timing at SS and FF uses that view with a 10 percent derate.
    * - crossings
      - 0.8 ns, latency ignored
    * - ``eg_`` and ``sd_`` outputs
-     - 1.0 - 0.45 - 0.03 = 0.52 ns from the core clock edge at the pin, which
-       must also absorb the clock insertion (up to 0.35 ns), so the output
-       registers are placed at their pins
+     - 1.0 - 0.45 - 0.03 = 0.52 ns from the mean clock arrival over the core
+       clock's registers, which the constraints take as the reference, for the
+       port register's offset from that mean, its clock-to-output, the port
+       buffer and the wire, so the output registers are placed at their pins.
+       The insertion itself is the top level's to balance.
    * - ``eg_ready`` and ``sd_ready``
-     - 0.45 ns input delay, 0.52 ns left plus the capture clock insertion for
+     - 0.45 ns input delay from the same mean arrival, so 0.52 ns remain for
        the fanout to the output register enables
    * - ring ports
      - 9 ns input and output delay in a 20 ns period
    * - scan shift
      - 10 ns period, 3 ns input and output delay on ``scan_in`` and ``scan_out``
 
-Flops and clock buffers are LVT. SLVT cells are used only where repair chooses
-them, at most 25 percent of the cells.
+Clock tree buffers are LVT. Synthesis and repair choose SLVT cells where they
+gain time, flops and clock gates among them, at most 25 percent of the cells.
+Release 1.0 has 640 SLVT cells (0.9 percent), 8 of them flops and 10 clock
+gates.
 
 1.2 GHz speed grade
 -------------------
@@ -513,69 +524,77 @@ layout keeps unread.
 The figures below come from release 1.1's sign-off timing at 1.0 GHz (the
 release 1.1 run) and from the grade's trial run, in which the release's
 scripts synthesized, placed and built the clock trees at 833 ps (run record
-Trial of the 1.2 GHz speed grade). The trial stops after the repair that follows
-the clock tree, with estimated wires. Figures that rest on the macros are
-estimates, as above.
+Trial of the 1.2 GHz speed grade). The trial stops after the repair that
+follows the clock tree, with estimated wires. Figures that rest on the macros
+are estimates, as above.
 
 Clock plan
 ~~~~~~~~~~
 
 ``core_clk`` keeps its uncertainty (30 ps setup, 8 ps hold), its 80 ps skew
-and 350 ps insertion limits, and the tree of the release, which the trial
-built with 226 to 287 ps of insertion at SS (61 ps spread) against 231 to
-291 ps in the release's clock tree stage. The skew limit is 9.6 percent of the
-period at the grade. The 833 ps period is far above the
-``fakeram`` minimum period of 157 ps, and the 417 ps high phase leaves the
-flops' minimum pulse width with wide room.
+and 350 ps insertion limits, and the tree of the release. The project's clock
+report, which reads the arrivals with the derates, gave 215 to 277 ps of
+insertion at SS in the trial against 231 to 291 ps in the release's clock
+tree stage. The skew limit is 9.6 percent of the period at the grade. The 833
+ps period is far above the ``fakeram`` minimum period of 157 ps, and the 417
+ps high phase leaves the flops' minimum pulse width with wide room.
 
 Core clock paths
 ~~~~~~~~~~~~~~~~
 
 A register-to-register path at SS has 833 - 30 = 803 ps. The scan flop's
 clock-to-output (about 94 ps for ``SDFHx2``) and setup (about 23 ps) leave 686
-ps. The launch and capture clocks differ by 10 to 20 ps for neighbouring
-registers once the 5 percent derate is applied to the part of the tree that
-they do not share, so about 666 ps remain for logic and wire, read with the
-late derate. That is 634 ps before the derate, against 793 ps at 1.0 GHz,
-20 percent less.
+ps. Launch and capture clocks differ by 20 to 30 ps once the 5 percent derate
+is applied to the part of the tree that they do not share (19 ps on the
+release's offset update path, 27 and 29 ps on the two worst paths of the first
+trial), so about 656 ps remain for logic and wire, read with the late derate.
+That is 625 ps before the derate, against 784 ps at 1.0 GHz, 20 percent less.
 
-In the trial, 133 of the 2,416 core clock endpoints within 100 ps of their
-required time had less than 50 ps, 111 of them in the emitter, and none had
-less than 25 ps. The worst setup slack was +31.0 ps (page table free count).
+A clock gate drives its flops directly, so its clock pin sits about 100 ps
+earlier in the tree than the registers that feed its enable (108 ps from the
+walker's ``base_word`` to the op queue's gate in the first trial). An enable
+path therefore has about 580 ps for its logic. The trial had +44.7 ps there
+(``job_start`` to a walker window gate).
+
+In the trial, 193 core clock endpoints had less than 50 ps of setup slack, 174
+of them in the emitter, and 2 less than 25 ps. The worst was +22.1 ps (page
+table free count).
 
 Egress and descriptor ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the port registers. The
-450 ps output delay leaves 833 - 450 = 383 ps, and 353 ps after the
-uncertainty, for the port register's offset from the mean arrival (at most 30
-ps), its clock-to-output, the port buffer and the wire to the pin. The output
-registers stand at their pins, and the release's worst output used 197 ps of
-that (``eg_valid``, slack +322.8 ps at 1.0 GHz), which leaves 156 ps at the
-grade. The trial had +111.2 ps (``sd_valid``).
+The constraints count the port delays from the mean clock arrival over the
+core clock's registers, which they take as a reference pin, so the insertion
+itself is the top level's to balance. The 450 ps output delay leaves 833 - 450
+= 383 ps, and 353 ps after the uncertainty, for the port register's offset
+from that mean, its clock-to-output, the port buffer and the wire to the pin.
+The output registers stand at their pins, and the release's worst output used
+197 ps of that (``eg_valid``, slack +322.8 ps at 1.0 GHz), which leaves 156 ps
+at the grade. The trial had +99.1 ps (``eg_valid``).
 
-``eg_ready`` and ``sd_ready`` arrive 450 ps after the mean arrival, so 353 ps
-remain for the input buffer, the fan-out to the emitter's enables and the
-capture register's setup. This is the tightest port budget of the grade. The
-release's worst ready path took 385 ps of that budget at 1.0 GHz
+``eg_ready`` and ``sd_ready`` arrive 450 ps after the same mean arrival, so
+353 ps remain for the input buffer, the fan-out to the emitter's enables and
+the capture register's setup. This is the tightest port budget of the grade.
+The release's worst ready path took 385 ps of that budget at 1.0 GHz
 (``eg_ready`` to ``beats_sent``, slack +135.1 ps), so it would miss by 32 ps
-at 833 ps. The trial,
-synthesized for the grade, had +40.9 ps (``eg_ready`` to ``eg_last``).
+at 833 ps. The trial, synthesized for the grade, had +27.8 ps on the same
+path.
 
 Offset update
 ~~~~~~~~~~~~~
 
 The architecture fixes the walker's next-section offset update to one core
 cycle: the sum of the current offset, the header length and the product of the
-registered PRB count and PRB size, with the compression flag. In release 1.0
-its worst path (``base_word`` to ``prb_size``) used 896 ps of the 1,000 ps
-with the uncertainty, so it needs 63 ps less at the grade, 7 percent of that
-path. Of those 896 ps, 53 ps were two hold buffers on the ``prb_size`` input,
-which repair put on the data pin because another path into it was short. The
-grade's repair must therefore put hold delay on the short branch alone where
-a register's input is also critical for setup. In the trial the update had
-+51.7 ps (``next_word`` to ``prb_size``), and the walker window +62.6 ps, so
-the one-cycle update holds at 833 ps without a change of architecture.
+registered PRB count and PRB size, with the compression flag. In releases 1.0
+and 1.1 its worst path (``base_word`` to ``prb_size``) used 896 ps of the
+1,000 ps with the uncertainty, so it needs 63 ps less at the grade, 7 percent
+of that path. Of those 896 ps, 53 ps were two hold buffers on the ``prb_size``
+input, which repair put on the data pin because another path into it was
+short. The grade's repair must therefore put hold delay on the short branch
+alone where a register's input is also critical for setup. In the trial the
+update had +46.9 ps (``prb_size`` to ``section_start``), and the walker
+window +67.5 ps, so the one-cycle update holds at 833 ps without a change of
+architecture.
 
 Macro paths
 ~~~~~~~~~~~
@@ -586,33 +605,50 @@ the 4:1 bank mux into the bank register, and out of a context macro it feeds
 the tracker's decision. Into the macros the address, enable and write data
 come from the walker's row writer, the emitter's read sequencer and the
 tracker. Release 1.1 had +195.0 ps out of the macros and +166.7 ps into them
-at 1.0 GHz, which leave +28 ps and -0.3 ps at 833 ps. The trial had +78.2 ps
-out of them and +63.1 ps into them. Both figures are estimates on the typical
+at 1.0 GHz, which leave +28 ps and -0.3 ps at 833 ps. The trial had +66.8 ps
+out of them and +58.2 ps into them. Both figures are estimates on the typical
 view.
 
-Crossings
-~~~~~~~~~
+Crossings and synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The crossings keep the specification's 0.8 ns maximum delay, and the lane
-FIFO words keep their bound. The core's Gray read pointer can change every
-833 ps, so a bound of 0.8 ns leaves 33 ps for the difference of the launch
-clock arrivals of its bits before two successive values could be in flight
-at one sampling edge. The pointer's flops are neighbours, so their launch
-clocks differ by a few picoseconds, but the margin is a fifth of the
+FIFO words keep their bound, since they stay still for at least two core
+cycles (1.67 ns) after their pointer crosses. The core's Gray read pointer can
+change every 833 ps, so a bound of 0.8 ns leaves 33 ps for the difference of
+the launch clock arrivals of its bits before two successive values could be in
+flight at one sampling edge. The pointer's flops are neighbours, so their
+launch clocks differ by a few picoseconds, but the margin is a sixth of the
 release's. The grade's layout is therefore to bound the crossings launched by
 ``core_clk`` at 0.7 ns, which leaves 133 ps. Until that job, the grade's
 constraints keep the release's 0.8 ns. The longest crossing into a
 synchronizer in release 1.1 took 157 ps, so the tighter bound leaves room.
 
-Lane skew and pairing follow from the same period. Two matching pointer
-changes on different lanes are seen at most 1.326 + 0.833 + 0.02 = 2.18 ns
-apart, less than three core cycles (2.50 ns), and successive changes on one
-lane at least 2.353 - 0.853 = 1.50 ns apart, more than one. The fill levels
-of aligned lanes therefore still differ by at most one word. The bound holds
-for an internal skew below 2.50 - 0.853 = 1.65 ns, which leaves 0.32 ns of
-margin, against 0.65 ns at 1.0 GHz. A lane's first words after a reset reach
-the merge within six to eight core cycles, 5.0 to 6.7 ns, so still at most
-three lane words are hidden from the merge.
+A synchronizer's first stage has one core cycle less its path to the second
+stage to resolve. Release 1.1's 30 core-side first stages had 828 to 880 ps
+of setup slack into their second stage at SS, and the grade leaves 661 to 713
+ps. The mean time between failures falls by a factor of exp(167 ps / tau),
+and by 1.2 for the higher rate of samples, and the kit gives no resolution time
+constant tau. The grade holds the release's placement of each pair of stages
+side by side, so that at least 650 ps remain at SS.
+
+Lane skew and pairing
+~~~~~~~~~~~~~~~~~~~~~
+
+Two matching pointer changes on different lanes are seen at most 1.326 + 0.833
++ 0.02 = 2.18 ns apart, less than three core cycles (2.50 ns), and successive
+changes on one lane at least 2.353 - 0.853 = 1.50 ns apart, more than one. The
+fill levels of aligned lanes therefore still differ by at most one word, for
+an internal skew below 2.50 - 0.853 = 1.65 ns. The pairing's four core edges,
+taken modulo a lane period, leave no gap longer than one core cycle, so they
+see the spread of a lane one two-word frame away while 2.353 - s > 0.833 +
+0.02 ns, that is for an internal skew s below 1.50 ns. Beyond the 1.176 ns at
+the pins, the lanes' clock insertion differences at their write pointers, the
+spread of the write pointer crossing delays and the core clock's spread at
+their synchronizers then have 324 ps at the grade, against 157 ps at 1.0 GHz,
+and took 52 ps in release 1.1. A lane's first words after a reset reach the
+merge within six to eight core cycles, 5.0 to 6.7 ns, so still at most three
+lane words are hidden from the merge.
 
 Hold
 ~~~~
@@ -620,38 +656,41 @@ Hold
 Hold does not depend on the period, but faster cells shorten the paths
 through them. Release 1.1 had +12.4 ps at FF (scan data into a lane FIFO's
 read index, from ``offsets_known``). The trial's repair met its 15 ps margin
-at FF on every core clock endpoint, with 11,031 of them below 25 ps, as in
+at FF on every core clock endpoint, with 11,068 of them below 25 ps, as in
 the release's clock tree stage (11,067). The grade keeps the release's hold
-margins (15 ps, 5 ps in the shift mode) and does not swap hold buffers or
-flops to SLVT.
+margins (15 ps, and 5 ps in the shift mode).
 
 IR drop
 ~~~~~~~
 
-Static drop is linear in the currents on the same grid. The limits give the
-macros 3.6 mW and 1.92 mW at the grade, 32.6 mW for the ten, against 27.2
-mW. The cells' dynamic power grows with the clock by at most 1.2 times at the
-same activity per cycle, and their leakage (1.4 mW at TT in release 1.1)
-grows with the SLVT share; doubling it is a safe allowance for the trial's 4.9
-percent. With the cells' 23.8 mW in release 1.1, the total that the analysis
-sees rises from 51.0 to about 62.6 mW, 1.23 times. Release 1.1's drop of
-1.98 percent (VDD) and 2.02 percent (VSS) then becomes about 2.43 and 2.48
-percent, 15.6 mV, within the 3 percent limit (18.9 mV). This is an estimate,
-which the grade's own analysis replaces.
+Static drop is linear in the currents on the same grid. In release 1.1 the
+analysis saw 79.4 mW at TT: 22.4 mW of cell dynamic power, 1.4 mW of leakage,
+28.4 mW of the macros' own switching and the limits' 27.2 mW added for the ten
+macros. At the grade the limits add 32.6 mW, and the dynamic power of the
+cells and macros grows with the clock by at most 1.2 times at the same
+activity per cycle. Leakage grows with the SLVT share, and doubling it is a
+safe allowance for the trial's 2.1 percent, since an SLVT cell leaks about 10
+times as much as an LVT one. The total rises to about 26.9 + 2.8 + 34.1 +
+32.6 = 96.4 mW, 1.21 times, and release 1.1's drop of 1.98 percent (VDD) and
+2.02 percent (VSS) becomes about 2.40 and 2.45 percent, 15.4 mV, within the 3
+percent limit (18.9 mV). This is an estimate, which the grade's own analysis
+replaces.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
-LVT is the default. SLVT is taken only where repair gains time, and at most
-25 percent of the cells may be SLVT, which the cell check of the own checks
-fails above. The trial had 2,102 SLVT cells after synthesis, 5.8 percent
-after placement and 3,463 of 70,859 (4.9 percent) after the clock tree and
-its repair, against 0.9 percent in release 1.1. The groups that may take SLVT
-are the combinational logic of the walker (offset update and window), the
-emitter (ready fan-out and read sequencer), the page table's free count, the
-tracker's decision and key table, and the register file's counters. Flops,
-clock buffers and clock gates, the lane capture rows and their clock trees,
-the synchronizers and the hold buffers stay LVT.
+LVT is the default. Synthesis and repair take SLVT cells only where they gain
+time, flops and clock gates among them, and at most 25 percent of the cells
+may be SLVT, which the cell check of the own checks fails above. The trial had
+1,263 SLVT cells after synthesis, 2.9 percent after placement and 1,442 of
+69,679 (2.1 percent) after the clock tree and its repair, against 0.9 percent
+in release 1.1. Of those, 407 were flops (393 of them the emitter's port and
+ready registers) and 10 were clock gates of the walker and the merge, the
+rest logic of the emitter, walker, page table, tracker and register file. The
+clock tree buffers, the lane capture rows and their trees, the synchronizers
+and the hold buffers that repair inserts stay LVT. An SLVT clock gate changes
+its branch's insertion between SS and FF differently from the LVT tree, which
+the clock checks of both corners read.
 
 Figures in core cycles
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -681,9 +720,12 @@ The function counts core cycles, so its times shrink at the grade.
    * - scrubber sweep (4,096 core cycles)
      - 4.10 us
      - 3.41 us
-   * - minimum reset lengths
-     - 9.41 ns, 80 ns
-     - the same, still set by the lane and ring clocks
+   * - minimum length of ``core_rst_n`` and ``rx_rstN_n``
+     - 9.41 ns, 10 ``core_clk``
+     - 9.41 ns, 12 ``core_clk``
+   * - minimum length of ``ring_rst_n``
+     - 80 ns, 80 ``core_clk``
+     - 80 ns, 97 ``core_clk``
 
 The context timeout counts AGE_PRESCALE core cycles for each age count, so
 the same register values free a context after 0.83 times the time at the

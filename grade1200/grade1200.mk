@@ -30,15 +30,14 @@ grade1200-source: $(GRADE1200)/design.json
 # trial synthesis, placement and clock tree with repair of the grade, with the release's scripts
 # The trial folder links the project's scripts and the patched RTL, and holds the grade's functional
 # constraints under the name that the scripts read, so that the release's flow runs unchanged at 833 ps.
+# The constraints are copies, not links, because synthesis reads no SDC from outside its folder.
 GRADE1200_TRIAL := $(GRADE1200)/trial
 GRADE1200_LINKS := Makefile tools flow scripts eco grade1200 sim tests signoff models design.json
 grade1200-trial: $(GRADE1200)/design.json
 	mkdir -p $(GRADE1200_TRIAL)/constraints
 	for entry in $(GRADE1200_LINKS); do ln -sfn $(CURDIR)/$$entry $(GRADE1200_TRIAL)/$$entry; done
 	ln -sfn $(abspath $(ECO1_SOURCE))/rtl $(GRADE1200_TRIAL)/rtl
-	ln -sfn $(CURDIR)/constraints/crossings.sdc $(GRADE1200_TRIAL)/constraints/crossings.sdc
-	ln -sfn $(CURDIR)/constraints/scan.sdc $(GRADE1200_TRIAL)/constraints/scan.sdc
-	cp $(GRADE1200)/constraints/func.sdc $(GRADE1200_TRIAL)/constraints/func.sdc
+	cp constraints/crossings.sdc constraints/scan.sdc $(GRADE1200)/constraints/func.sdc $(GRADE1200_TRIAL)/constraints/
 	$(MAKE) -C $(GRADE1200_TRIAL) --no-print-directory BUILD=build cts grade1200-trial-paths
 
 # worst paths of the trial by budget group, setup at the slow corner and hold at the fast one, each

@@ -34,6 +34,7 @@ worst "into the macros" -to $macro_inputs
 worst "out of the macros" -from $macros
 worst "walker offset update" -to [get_pins -hierarchical {u_walker.prb_size*/D u_walker.section_start*/D}]
 worst "walker window" -to [get_pins -hierarchical u_walker.u_window.*/D]
+worst "clock gate enables" -to [get_pins -hierarchical *u_cell/ENA]
 
 # The crossings have no hold check.
 if {$side eq "max"} {

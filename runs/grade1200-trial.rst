@@ -5,22 +5,41 @@ The trial takes release 1.1's patched RTL through the release's synthesis,
 floorplan, placement and clock tree scripts with ``core_clk`` at 833 ps, to
 find where the grade's budgets bind before its own layout job. It is made by
 ``make grade1200-trial``, which links the project's scripts and the patched RTL
-into ``build/1200/trial`` beside the grade's functional constraints, runs the
-release's stages up to the clock tree and its repair, and then reads the worst
-path of each budget group with ``grade1200/trial_paths.tcl``, setup at SS and
-hold at FF, one corner in each session. The same script was run on the
-release's clock tree stage at 1.0 GHz (``make grade1200-trial-paths``) for the
-comparison below. A second run of the trial from an empty folder gave the same
-figures. Wires are estimated from the placement, nothing was routed, and the
-macro figures rest on the typical-only ``fakeram`` view.
+into ``build/1200/trial``, copies the grade's functional constraints there
+under the name that the scripts read, runs the release's stages up to the
+clock tree and its repair, and then reads the worst path of each budget group
+with ``grade1200/trial_paths.tcl``, setup at SS and hold at FF, one corner in
+each session. The same script was run on the release's clock tree stage at
+1.0 GHz (``make grade1200-trial-paths``) for the comparison below. Wires are
+estimated from the placement, nothing was routed, and the macro figures rest
+on the typical-only ``fakeram`` view.
 
-Synthesis at 833 ps gave 57,373 cells with 2,102 SLVT (release 1.0: 57,149
-cells with 280). Its own report of ideal slack is dominated by the register
-ring's request fields into the read data register, which are held by the
-handshake and bounded in the layout's constraints, as in the release.
+First trial: synthesis without the crossing constraints
+--------------------------------------------------------
+
+The first trial linked the constraint files into its folder. Synthesis reads
+no SDC from outside its folder, so it skipped the crossing constraints with a
+warning only::
+
+  Warning: [SDC-002] constraints/func.sdc:62: couldn't read "constraints/crossings.sdc": no such file in the folders that may be read (...)
+
+The ring's request fields into the register file's read data were then timed
+against the nearest core edge after a ring edge, 1 ps at 833 ps against
+1,000 ps at 1.0 GHz, so synthesis reported -417.9 ps, gave up its period
+target for the whole clock, and mapped 2,102 cells to SLVT. The placement and
+clock tree stages read the crossings, and that trial reached +31.0 ps of setup
+slack with 4.9 percent SLVT. The review of the grade's budgets found the
+warning (design review G2). Synthesis now stops on SDC-002, and it did on that
+trial's folder (``make: *** [Makefile:44: build/synth/mataura_fhp.v] Error
+1``). The trial copies the constraints, and its figures below replace the
+first trial's. The specification keeps two clock figures of the first trial,
+which are named as such.
 
 Results
 -------
+
+Synthesis at 833 ps gave 57,366 cells with 1,263 SLVT (release 1.0: 57,149
+cells with 280), with no SDC line skipped.
 
 .. list-table::
    :header-rows: 1
@@ -31,61 +50,65 @@ Results
      - Grade trial, clock tree stage, 833 ps
    * - setup WNS ``core_clk``, SS
      - +93.5 ps (walker ``prb_count`` to ``job_left``)
-     - +31.0 ps (page table state to ``page_free_count``)
+     - +22.1 ps (page table state to ``page_free_count``)
    * - hold WNS ``core_clk``, FF
      - +15.0 ps
      - +15.0 ps
    * - ``eg_`` and ``sd_`` outputs, SS
      - +286.4 ps
-     - +111.2 ps (``sd_valid``)
+     - +99.1 ps (``eg_valid``)
    * - ``eg_ready`` and ``sd_ready``, SS
      - +106.5 ps
-     - +40.9 ps (``eg_ready`` to ``eg_last``)
+     - +27.8 ps (``eg_ready`` to ``beats_sent``)
    * - into the macros, SS
      - +102.2 ps
-     - +63.1 ps (emitter ``step_remaining`` to a bank address)
+     - +58.2 ps (tracker ``scrub_index`` to a context macro's enable)
    * - out of the macros, SS
      - +132.2 ps
-     - +78.2 ps (context macro to ``open_slot``)
+     - +66.8 ps (context macro to the page table)
    * - walker offset update, SS
      - +113.7 ps (``base_word`` to ``prb_size``)
-     - +51.7 ps (``next_word`` to ``prb_size``)
+     - +46.9 ps (``prb_size`` to ``section_start``)
    * - walker window, SS
      - +128.9 ps
-     - +62.6 ps
+     - +67.5 ps
+   * - clock gate enables, SS
+     - not read
+     - +44.7 ps (``job_start`` to a window gate)
    * - crossings into synchronizers (0.8 ns bound)
      - +629.3 ps
-     - +603.0 ps
+     - +562.6 ps
    * - ``core_clk`` endpoints under 50 ps setup slack
      - 0
-     - 133 (emitter 111, walker 8, page table 6, tracker 5)
-   * - ``core_clk`` insertion at SS
+     - 193 (emitter 174, register file 7, walker 6)
+   * - ``core_clk`` insertion at SS (clock report)
      - 231.0 to 291.1 ps
-     - 226.3 to 287.2 ps
+     - 214.7 to 277.2 ps
    * - cells, SLVT share
      - 70,788, 0.9 percent
-     - 70,859, 4.9 percent
+     - 69,679, 2.1 percent (407 flops, 10 clock gates)
 
 Lines from the grade's path report (``build/1200/trial/build/cts/paths_slow.log``)::
 
-  worst setup core_clk, any                         31.0 ps  u_pages.state[17][1]$_DFFE_PP_/QN -> u_pages.page_free_count[6]$_DFF_P_/D
-  worst setup eg_ready and sd_ready                 40.9 ps  eg_ready -> u_emitter.eg_last$_DFFE_PP_/D
-  worst setup walker offset update                  51.7 ps  u_walker.next_word[9]$_DFFE_PP_/QN -> u_walker.prb_size[5]$_DFFE_PP_/D
-  core_clk setup endpoints under 0 / 25 / 50 / 75 / 100 ps: 0 / 0 / 133 / 1410 / 873
+  worst setup core_clk, any                         22.1 ps  u_pages.state[19][1]$_DFFE_PP_/QN -> u_pages.page_free_count[6]$_DFF_P_/D
+  worst setup eg_ready and sd_ready                 27.8 ps  eg_ready -> u_emitter.beats_sent[0]$_DFF_P_/D
+  worst setup walker offset update                  46.9 ps  u_walker.prb_size[1]$_DFFE_PP_/QN -> u_walker.section_start[9]$_DFFE_PP_/D
+  core_clk setup endpoints under 0 / 25 / 50 / 75 / 100 ps: 0 / 2 / 191 / 1037 / 820
 
-Before its repair, the grade's tree stage read -53.4 ps at SS on 5 endpoints
-and -8.9 ps of hold at FF on 72. The repair mended both.
+Before its repair, the grade's tree stage read -9.3 ps at SS on 2 endpoints
+and -13.6 ps of hold at FF on 229. The repair mended both. A second run of
+the trial from an empty folder gave the same figures.
 
 Reading
 -------
 
-The release's scripts close the grade up to the clock tree with 31 ps of
-setup slack and the hold margin met, using 4.9 percent SLVT, far inside the
-25 percent limit. The walker's one-cycle offset update holds with +51.7 ps.
-Synthesis at 833 ps made it 105 ps faster than in the release's tree stage,
-which would miss the grade's period there by 53 ps. The emitter's ready fan-out is the tightest group: its
-budget is 353 ps after the uncertainty, and the release's layout would miss it
-by 32 ps. Routing added about 10 ps of setup slack in release 1.0 (from +93.5
+The release's scripts close the grade up to the clock tree with 22 ps of
+setup slack and the hold margin met, using 2.1 percent SLVT, far inside the
+25 percent limit. The walker's one-cycle offset update holds with +46.9 ps.
+The emitter is the tightest group: its ready fan-out has 353 ps after the
+uncertainty, the release's layout would miss it by 32 ps, and the trial has
++27.8 ps there, with most of the grade's SLVT flops among the emitter's port
+registers. Routing added about 10 ps of setup slack in release 1.0 (from +93.5
 ps at the tree to +104.1 ps at sign-off), so the trial gives no cause for a
 change of architecture or floorplan.
 

@@ -333,11 +333,11 @@ writes and later runs are compared with.
      - 1.2 GHz grade at 833 ps: synthesis, placement, clock tree and its
        repair with the release's scripts (``make grade1200-trial``)
      - 12
-     - +31.0
+     - +22.1
      - 0
      - met, +15.0 FF (estimated wires)
      - not routed
      - not run
-     - 70,859, 4.9 percent SLVT
+     - 69,679, 2.1 percent SLVT
      - die 309.096 x 141.750
      - :doc:`grade1200-trial`
