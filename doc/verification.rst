@@ -91,17 +91,17 @@ join, so the bench uses none.
 Clocks and lanes
 ~~~~~~~~~~~~~~~~
 
-``core_clk`` runs at the period given by ``+period_ns`` (1.0 ns), the lane
-clocks at 2.352 ns and ``ring_clk`` at 20 ns. Each lane clock has its own phase,
-drawn from the seed between 0.02 and 1.12 ns, so the lanes stay within half a
-lane period of each other. The ``lane_slip`` scenario sets the phases to 1.19,
-1.19, 0.02 and 1.19 ns instead, so lane 2 leads the others by 1.17 ns, just
-under half a lane period. In the ``resync`` run the lane clocks move to these
-phases inside the 20 ns core reset that starts ``lane_slip``, each by
-stretching one low phase, and the run's first scenario keeps the phases drawn
-from the seed. Lane data change on the falling edge of their own
-clock, half a period from the capturing edge, which centres the data on that
-edge as the lane capture window requires.
+``core_clk`` runs at the period given by ``+period_ns`` (1.0 ns, or 0.833 ns
+for the 1.2 GHz grade, see Core clock period), the lane clocks at 2.352 ns and
+``ring_clk`` at 20 ns. Each lane clock has its own phase, drawn from the seed
+between 0.02 and 1.12 ns, so the lanes stay within half a lane period of each
+other. The ``lane_slip`` scenario sets the phases to 1.19, 1.19, 0.02 and 1.19
+ns instead, so lane 2 leads the others by 1.17 ns, just under half a lane
+period. In the ``resync`` run the lane clocks move to these phases inside the
+20 ns core reset that starts ``lane_slip``, each by stretching one low phase,
+and the run's first scenario keeps the phases drawn from the seed. Lane data
+change on the falling edge of their own clock, half a period from the capturing
+edge, which centres the data on that edge as the lane capture window requires.
 
 The ``core_clock_stop`` scenario holds ``core_clk`` low from one of its falling
 edges and restarts it with a full high phase on the same grid of edges, so the
@@ -124,6 +124,75 @@ word unless a run asks for a gap. A frame can carry an error bit on one lane in
 one word, or have control bits of one lane word inverted (a count of 9 or 12,
 or eof on one lane only). The reference model sees each frame when its first
 word is placed.
+
+Core clock period
+~~~~~~~~~~~~~~~~~
+
+The same bench runs release 1.0 and release 1.1 at a ``core_clk`` period of
+1.0 ns and the 1.2 GHz grade at 0.833 ns. The lane clocks, the lane phases and
+``ring_clk`` keep their periods at both, because the MAC and the register ring
+set them. At 1.0 ns every scenario drives exactly the stimulus that it drove
+before the grade was added, so the bench figures of the two releases do not
+move.
+
+The edges of ``core_clk`` lie on a grid of half periods counted from time 0,
+which is where the bench computes them, and each delay of the clock process
+runs to the next point of that grid. A fixed half period of 0.4165 ns would be
+rounded to whole picoseconds at every edge. The clock then runs at 0.834 ns
+and falls one core cycle behind the computed edges every 833 cycles.
+
+A delay or count that stands for work of the core is taken in core cycles:
+
+* the model's cycle count, the scrubber's schedule, age counts and the assumed
+  admission and context write latencies (20 and 40 cycles), with a lane word
+  taken as 2.352 / T cycles at a period of T ns,
+* the core and lane resets swept over 9 core cycles of a lane word's crossing,
+  and the lane reset points of ``lane_reset_phase`` counted by tenths of the
+  core period,
+* a configuration write that lands inside a fragment (more than 4 cycles
+  before its end), and the last beat 3.4 to 4.4 cycles before the ring edge
+  of a STATUS read in ``status_hold`` (3.5 at 1.0 ns),
+* the scrubber races, timed from the visit in cycles, with the three lane
+  words before a fragment's end in nanoseconds,
+* the stall length and optional window of ``lane_slip``, and the tail of
+  one-word frames after an overflow in ``overflow_pairing`` (300 ns and three
+  walker cycles per stall section).
+
+What belongs to the lanes, the ring or the interface's own figures stays in
+nanoseconds:
+
+* lane clocks, phases and data timing, the frame stream, and lane resets and
+  lane clock stops placed against lane edges,
+* ring accesses and resets, the 40 ns window of a configuration write, and the
+  resets stepped across a held ring request in 4 ns and 2.7 ns steps,
+* the interface's bounds: lanes accept words within 41 ns of a core reset's
+  rise and 19 ns of a ``core_clk`` restart, the ring is served 8 ring cycles
+  after a core reset, and the latency is at most 24 ns,
+* settling and give-up times, traffic durations, the 30 ns after which a lane
+  reset no longer cuts a frame, and the watchdog.
+
+The minimum reset is the longer of 4 lane cycles and 10 core cycles, 10 ns at
+1.0 ns and 9.41 ns at 0.833 ns.
+
+The interface's bounds are stated for 1.0 GHz and still hold at 0.833 ns,
+where the core's share of each is shorter (the lanes accept words within 38.2
+ns of a core reset's rise, against 40.2 ns). At 0.833 ns the bench therefore
+takes a frame that starts in the last few nanoseconds before an acceptance
+bound as optional, where a bound for the grade would make it certain. The
+settling times and the watchdog are upper bounds on work of the core, which a
+faster clock only shortens.
+
+The stalls of ``lane_slip`` must overflow every lane at either period. A stall
+frame of s nine-byte sections takes the walker two core cycles per section and
+arrives in 9 s / 32 lane words, so it puts the lanes s (2 T / 2.352 - 9 / 32)
+words ahead of the walker, 0.57 words per section at 1.0 ns and 0.43 at
+0.833 ns. Every lane FIFO of 12 entries overflowed from about 11 words ahead
+at both periods (19 sections or 10.8 words at 1.0 ns, 26 sections or 11.1
+words at 0.833 ns), while 25 sections at 0.833 ns (10.7 words) left some
+stalls without an overflow on every lane. The shortest stall gives 11.3
+words, which is 20 sections at 1.0 ns and 27 at 0.833 ns, and the stalls are
+that length plus 0 to 41 sections. The frames that arrive within 200 ns plus
+two walker cycles per stall section are optional.
 
 Egress and ring
 ~~~~~~~~~~~~~~~
@@ -508,7 +577,8 @@ Runs
        counters
    * - ``lane_slip``
      - lane 2's clock 1.17 ns ahead of the other three; 126 stalls, each a
-       frame of 20 to 61 nine-byte sections behind zero, one or two idle
+       frame of 20 to 61 nine-byte sections at 1.0 ns (27 to 68 at 0.833 ns,
+       see Core clock period) behind zero, one or two idle
        words, followed by back-to-back two-word frames; then, with the lanes
        paired, 126 more stalls followed by one-word frames (30-byte
        messages), back to back for the window below, then 16 optional and 24
@@ -614,8 +684,8 @@ Runs
        beat of the first message; every beat and all descriptors but the last
        of the second, then its last descriptor. Then the last beat of the
        third message on the first ``core_clk`` edge after the ring edge that
-       samples a STATUS read, and the last beat of a one-beat message 3.5 ns
-       before that edge.
+       samples a STATUS read, and the last beat of a one-beat message 3.5
+       core cycles before that edge (3.4 to 4.4 at 0.833 ns).
      - STATUS exact after each step, against the model and against the
        stated counts of complete messages, free pages and live contexts: all
        three unchanged until the later of the last beat and the last

@@ -1,8 +1,8 @@
 diff --git a/tb/mataura_fhp_tb.sv b/tb/mataura_fhp_tb.sv
-index 4ec64db..9c120a1 100644
+index 9eddf54..06b4296 100644
 --- a/tb/mataura_fhp_tb.sv
 +++ b/tb/mataura_fhp_tb.sv
-@@ -211,6 +211,7 @@ module mataura_fhp_tb;
+@@ -212,6 +212,7 @@ module mataura_fhp_tb;
      int serial;
      int kind;
      int least_kind;
@@ -10,7 +10,7 @@ index 4ec64db..9c120a1 100644
      longint prb_bytes;
    endclass
  
-@@ -236,6 +237,10 @@ module mataura_fhp_tb;
+@@ -237,6 +238,10 @@ module mataura_fhp_tb;
    int known_cuts;
    longint counter_values[COUNTER_COUNT];
  
@@ -21,7 +21,7 @@ index 4ec64db..9c120a1 100644
    function automatic real lane_edge(int lane, longint index);
      return LANE_START + lane_phase[lane] + index * LANE_PERIOD;
    endfunction
-@@ -291,6 +296,10 @@ module mataura_fhp_tb;
+@@ -292,6 +297,10 @@ module mataura_fhp_tb;
      frame.kind = classify(tick, (frame.bytes.size() + 31) / 32);
      if (frame.kind < frame.least_kind)
        frame.kind = frame.least_kind;
@@ -32,7 +32,7 @@ index 4ec64db..9c120a1 100644
      if (frame.kind == KIND_ABSENT) begin
        absent_frames++;
      end else begin
-@@ -1068,8 +1077,10 @@ module mataura_fhp_tb;
+@@ -1069,8 +1078,10 @@ module mataura_fhp_tb;
    function automatic real watchdog_for(string name);
      case (name)
        "workload", "pages", "resets", "scrubber", "reorder", "reserve", "held_contexts", "clock_stop_resets",
@@ -44,7 +44,7 @@ index 4ec64db..9c120a1 100644
        "lane_reset_phase": return 150000.0;
        "lane_slip": return 500000.0;
        "ring_core_reset": return 200000.0;
-@@ -1086,6 +1097,7 @@ module mataura_fhp_tb;
+@@ -1087,6 +1098,7 @@ module mataura_fhp_tb;
        "resync": begin
          scenarios.push_back("lane_slip");
          scenarios.push_back("lane_clock_slip");
@@ -52,7 +52,7 @@ index 4ec64db..9c120a1 100644
        end
        "pages": begin
          scenarios.push_back("reserve");
-@@ -1098,6 +1110,9 @@ module mataura_fhp_tb;
+@@ -1099,6 +1111,9 @@ module mataura_fhp_tb;
          scenarios.push_back("lane_clock_stop");
          scenarios.push_back("clock_stop_resets");
          scenarios.push_back("lane_stop_core_reset");
@@ -62,7 +62,7 @@ index 4ec64db..9c120a1 100644
        end
        "ring": scenarios.push_back("ring_core_reset");
        "format": scenarios.push_back("config_write");
-@@ -1187,6 +1202,10 @@ module mataura_fhp_tb;
+@@ -1188,6 +1203,10 @@ module mataura_fhp_tb;
        "clock_stop_resets": fork test_clock_stop_resets(); join
        "lane_clock_slip": fork test_lane_clock_slip(); join
        "lane_stop_core_reset": fork test_lane_stop_core_reset(); join
@@ -73,7 +73,7 @@ index 4ec64db..9c120a1 100644
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -3380,7 +3399,9 @@ module mataura_fhp_tb;
+@@ -3396,7 +3415,9 @@ module mataura_fhp_tb;
        overflows_before = overflows_after;
      end
  
@@ -84,9 +84,9 @@ index 4ec64db..9c120a1 100644
      for (int step = 0; step < 126; step++) begin
        int sections;
        int window;
-@@ -3394,10 +3415,15 @@ module mataura_fhp_tb;
+@@ -3410,10 +3431,15 @@ module mataura_fhp_tb;
        first = send(single_frame(one_message(sections, 1, 0, 1)), step / 42);
-       window = (2 * sections + 200) * 10 / 47 + 2;
+       window = stall_window(sections);
        for (int i = 0; i < window; i++)
 -        void'(send(single_frame(one_message(1, 4, 0, 1)), i < 24 ? 0 : 1));
 +        if (i < 24)
@@ -102,7 +102,7 @@ index 4ec64db..9c120a1 100644
        for (int i = 0; i < 24; i++)
          void'(send(single_frame(one_message(1, 4, 0, 1)), 1));
        wait_started(first);
-@@ -4180,9 +4206,10 @@ module mataura_fhp_tb;
+@@ -4196,9 +4222,10 @@ module mataura_fhp_tb;
    endtask
  
    // A stop from a given word of the last of three six-word frames, with nothing sent after them
@@ -116,7 +116,7 @@ index 4ec64db..9c120a1 100644
    task automatic slip_then_reset(int lane, int word, int edges);
      int target;
      real first_edge;
-@@ -4194,7 +4221,7 @@ module mataura_fhp_tb;
+@@ -4210,7 +4237,7 @@ module mataura_fhp_tb;
      for (int i = 0; i < 3; i++)
        target = send(two_message_frame());
      wait_started(target);
@@ -125,7 +125,7 @@ index 4ec64db..9c120a1 100644
      optional_frames++;
      known_cuts++;
      skip_lane_edges(lane, capture_time(target, word, lane), edges, first_edge);
-@@ -4240,7 +4267,8 @@ module mataura_fhp_tb;
+@@ -4256,7 +4283,8 @@ module mataura_fhp_tb;
    endtask
  
    // Lane clocks stopped outside a reset, the lane from the seed in turn: idle edges only, the
@@ -135,7 +135,7 @@ index 4ec64db..9c120a1 100644
    task automatic test_lane_clock_slip();
      wait_lanes_open();
      eg_ready_percent = 100;
-@@ -4334,11 +4362,417 @@ module mataura_fhp_tb;
+@@ -4350,11 +4378,419 @@ module mataura_fhp_tb;
      sd_ready_percent = 100;
      gaps = '{100.0, 20.0, real'(rng.range(40, 100)), real'(rng.range(40, 100)), real'(rng.range(40, 100)),
               real'(rng.range(40, 100)), real'(rng.range(40, 100)), real'(rng.range(40, 100))};
@@ -536,7 +536,9 @@ index 4ec64db..9c120a1 100644
 +      frame.flip_ctrl = 8'h02;
 +      send_absent(frame);
 +      what = $sformatf("an overflow and a start word without sof on lane %0d", lane);
-+      tail = int'((3 * sections + 300) / LANE_PERIOD);
++
++      // one-word frames for 300 ns plus three walker cycles per stall section
++      tail = int'((3 * sections * core_period + 300) / LANE_PERIOD);
 +      for (int i = 0; i < tail; i++)
 +        send_absent(tagged_words(1));
 +      wait_started(stall);
@@ -553,7 +555,7 @@ index 4ec64db..9c120a1 100644
    // verdict
  
    task automatic finish_test();
-@@ -4439,6 +4873,8 @@ module mataura_fhp_tb;
+@@ -4455,6 +4891,8 @@ module mataura_fhp_tb;
      traffic_running = 0;
      paired_from = FOREVER;
      expected_resyncs = 0;
@@ -561,7 +563,7 @@ index 4ec64db..9c120a1 100644
 +    unpaired_from = FOREVER;
      key_counter = 0;
      core_phase = 0;
-     core_stop_request = 0;
+     core_half_periods = 0;
 diff --git a/models/Makefile b/models/Makefile
 index b69c907..8dd8e8d 100644
 --- a/models/Makefile

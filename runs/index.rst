@@ -341,3 +341,16 @@ writes and later runs are compared with.
      - 69,679, 2.1 percent SLVT
      - die 309.096 x 141.750
      - :doc:`grade1200-trial`
+   * - grade1200-bench
+     - sign-off of design and bench of the 1.2 GHz grade at 833 ps, before
+       and after the bench serves both periods; 11 of 11 runs at seeds 1, 7
+       and 23 at both periods
+     - 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`grade1200-bench`

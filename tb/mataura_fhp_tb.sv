@@ -37,6 +37,7 @@ module mataura_fhp_tb;
   // clocks and resets
   logic core_clk = 1'b0;
   bit core_phase;
+  longint core_half_periods;
   bit core_stop_request;
   bit core_held;
   real core_stopped_ns;
@@ -2957,7 +2958,7 @@ module mataura_fhp_tb;
 
     wait_lanes_open();
     sweep = 4096 * core_period;
-    base = visit_time(0, $realtime + 1300.0);
+    base = visit_time(0, $realtime + 1300 * core_period);
     for (int k = 0; k < 16; k++) begin
       real visit;
 
@@ -2970,7 +2971,7 @@ module mataura_fhp_tb;
       visit = base + (256 * k + 128) * core_period;
       schedule_frame(slot_fragment(8'h60, 16 * k + 8, 0, 0), visit - 1088 * core_period);
       schedule_frame(slot_fragment(8'h60, 16 * k + 9, 0, 0),
-                     visit + sweep + (-36 + 2 * k - 3 * LANE_PERIOD) * core_period);
+                     visit + sweep + ((-36 + 2 * k) * core_period - 3 * LANE_PERIOD));
       schedule_frame(slot_fragment(8'h60, 16 * k + 9, 1, 1),
                      visit + sweep + (24 + 2 * k) * core_period);
 
@@ -3017,13 +3018,14 @@ module mataura_fhp_tb;
   endtask
 
   // The last transfer of a message is let through on a core_clk edge set against the ring
-  // edge that samples a STATUS read: the first edge after it, or 3.5 ns before it.
+  // edge that samples a STATUS read: the first edge after it, or 3.4 to 4.4 core cycles before
+  // it (3.5 at 1.0 ns), just past the three cycles after which the read no longer counts it.
   task automatic status_around_release(bit before_read, int messages, int pages, int contexts);
     real sample_edge;
     real transfer;
     bit [31:0] value;
     sample_edge = ring_edge_after($realtime + 2 * RING_PERIOD, 1);
-    transfer = before_read ? core_edge_after(sample_edge - 4.0, 1) : core_edge_after(sample_edge, 1);
+    transfer = before_read ? core_edge_after(sample_edge - 4.4 * core_period, 1) : core_edge_after(sample_edge, 1);
     if (eg_valid !== 1'b1 || sd_budget != 0)
       fail("the last beat is not offered before its timed transfer");
     branches_running = 1;
@@ -3077,7 +3079,7 @@ module mataura_fhp_tb;
     expect_status_fields(1, 62, 1, "after the last descriptor of M2");
 
     // M3's last beat just after the read's ring edge, then a one-beat message's last beat
-    // 3.5 ns before it
+    // about 3.5 core cycles before it
     take_transfers(3, 2);
     expect_status_fields(1, 62, 1, "with M3 short of its last beat");
     status_around_release(0, 1, 62, 1);
@@ -3341,6 +3343,20 @@ module mataura_fhp_tb;
       uneven_stalls++;
   endfunction
 
+  // A nine-byte section takes the walker two core cycles of T ns and arrives in 9/32 of a lane
+  // word of 2.352 ns, so each section of a stall puts the lanes 2 T / 2.352 - 9 / 32 words further
+  // ahead of the walker, 0.57 at 1.0 ns and 0.43 at 0.833 ns. Every lane FIFO of 12 entries was
+  // seen to overflow from about 11 words ahead at both periods, and the shortest stall gives 11.3
+  // words: 20 sections at 1.0 ns and 27 at 0.833 ns.
+  function automatic int shortest_stall();
+    return int'($ceil(11.3 / (2.0 * core_period / LANE_PERIOD - 9.0 / 32.0)));
+  endfunction
+
+  // frames that arrive within 200 ns plus two walker cycles per stall section, 4.7 ns a frame
+  function automatic int stall_window(int sections);
+    return int'($floor((2 * sections * core_period + 200.0) * 10.0 / 47.0)) + 2;
+  endfunction
+
   // two-word frames behind a frame of short sections that stalls the walker until the
   // lane FIFOs overflow, with lane 2 half a lane period ahead of the others
   task automatic test_lane_slip();
@@ -3356,13 +3372,13 @@ module mataura_fhp_tb;
       int sections;
       int window;
       int first;
-      sections = 20 + step % 42;
+      sections = shortest_stall() + step % 42;
       send_when_open(single_frame(one_message(2, 9, 1, 1)));
 
       // the stall frame and the frames that arrive while the lanes may overflow are optional
       force_optional = 1;
       first = send(single_frame(one_message(sections, 1, 0, 1)), step / 42);
-      window = (2 * sections + 200) * 10 / 47 + 2;
+      window = stall_window(sections);
       for (int i = 0; i < window; i++)
         void'(send(single_frame(one_message(1, 9, 1, 1))));
       force_optional = 0;
@@ -3385,14 +3401,14 @@ module mataura_fhp_tb;
       int sections;
       int window;
       int first;
-      sections = 20 + step % 42;
+      sections = shortest_stall() + step % 42;
       send_when_open(single_frame(one_message(1, 4, 0, 1)));
 
       // One-word frames back to back outrun the walker and the emitter. Only the first 24
       // follow each other closely, to avoid filling the buffer up to the page reserve.
       force_optional = 1;
       first = send(single_frame(one_message(sections, 1, 0, 1)), step / 42);
-      window = (2 * sections + 200) * 10 / 47 + 2;
+      window = stall_window(sections);
       for (int i = 0; i < window; i++)
         void'(send(single_frame(one_message(1, 4, 0, 1)), i < 24 ? 0 : 1));
       for (int i = 0; i < 16; i++)
@@ -4441,6 +4457,7 @@ module mataura_fhp_tb;
     expected_resyncs = 0;
     key_counter = 0;
     core_phase = 0;
+    core_half_periods = 0;
     core_stop_request = 0;
     core_held = 0;
     core_stopped_ns = 0.0;
@@ -4454,9 +4471,13 @@ module mataura_fhp_tb;
                    test_name, seed, core_period, lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3]));
 
     // core_clk is held low from a falling edge and restarts with a full high phase
+    // Each edge is placed on the grid of half periods from time 0, where the edge times that
+    // the bench computes lie. A half period that is not a whole number of picoseconds (0.4165 ns)
+    // would otherwise be rounded at every edge and drift from that grid.
     fork
       forever begin
-        #(core_period / 2);
+        core_half_periods++;
+        #(core_half_periods * core_period / 2 - $realtime);
         core_phase = !core_phase;
         if (!core_phase)
           core_held = core_stop_request;
