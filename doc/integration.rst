@@ -298,3 +298,17 @@ The ``minimum_period`` of ``core_clk`` in the functional models is set by the
 block's worst internal path: 911.8 ps at SS and 594.0 ps at FF in release 1.0.
 Where that path starts or ends at a macro, the period rests on the macros'
 typical view and is an estimate.
+
+1.2 GHz speed grade
+-------------------
+
+The speed grade ``mataura_fhp_1200`` is being prepared and has no layout or
+views yet. It takes ``core_clk`` at 1.2 GHz in the same outline, with the same
+pins, pin order and port timing as above (specification, 1.2 GHz speed grade).
+Its port delays count from the mean clock arrival over the core clock's
+registers, as the release's do, so the top level balances the block's core
+clock insertion to that mean. The context timeout counts AGE_PRESCALE core
+cycles for each age count, so software that wants the release's timeout in
+microseconds writes AGE_PRESCALE 1.2 times larger on the grade. The minimum
+reset lengths stay 9.41 ns and 80 ns, which is 12 and 97 ``core_clk`` cycles
+at the grade.
