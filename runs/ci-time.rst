@@ -129,3 +129,40 @@ empty HOME, passed all eleven steps in 509 s.
      - 29
    * - whole run
      - 509, the flow branch (370) beside the function checks (509)
+
+With the 1.2 GHz grade
+----------------------
+
+CI now also makes the grade's design description and runs its sign-off checks
+of lock, design and bench after the ECO's, and checks the grade's bump points
+in the flow branch. A dry run of commit e1d91c7, alone on the machine in a
+clean clone with an empty HOME, passed all 13 steps in 632 s. The function
+branch sets the time: the grade's bench adds 99 s after the ECO's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - ECO 1 patched sources and the grade's design description
+     - 0
+   * - sign-off: lock, design, bench, coverage, mutants (``-j 7``)
+     - 412
+   * - ECO 1 sign-off: lock, design, bench, after it
+     - 121
+   * - 1.2 GHz grade sign-off: lock, design, bench, after it
+     - 99
+   * - flow through global placement
+     - 25
+   * - equivalence of the placed netlist with the RTL
+     - 22
+   * - early sign-off on the placed design
+     - 151
+   * - floorplan and scan targets, both bump checks, swapped-pin case
+     - 1
+   * - ECO 1 on the routed release, with the clock tree and routing before it
+     - 167
+   * - equivalence of the ECO 1 netlist with the patched RTL
+     - 28
+   * - whole run
+     - 632, the flow branch (about 394) beside the function checks (632)

@@ -354,3 +354,15 @@ writes and later runs are compared with.
      - -
      - -
      - :doc:`grade1200-bench`
+   * - ci-4
+     - ``.ci/run`` alone in a clean clone, 13 of 13 steps, 632 s, the
+       grade's steps included
+     - 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci-time`
