@@ -714,6 +714,9 @@ The function counts core cycles, so its times shrink at the grade.
    * - planned latency (stages above)
      - 18.4 ns
      - 15.7 ns
+   * - latency measured by the bench's latency run, default seed
+     - 16.2 ns (release 1.1)
+     - 14.0 ns (run record Bench of the 1.2 GHz grade)
    * - core stall absorbed by 12 FIFO entries
      - 16 to 19 core cycles
      - about 20 to 23 core cycles
