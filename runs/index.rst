@@ -366,3 +366,15 @@ writes and later runs are compared with.
      - -
      - -
      - :doc:`ci-time`
+   * - releases-after-grade
+     - ``make signoff`` with the release bars on commit dc73394, fresh clone,
+       both levels and the own checks
+     - 12
+     - +104.1 (sign-off, func SS)
+     - sign-off slack met (48 of 48)
+     - met, +12.4 FF (release 1.1)
+     - 0
+     - deck clean
+     - 74,329
+     - die 309.096 x 141.750
+     - :doc:`grade1200-releases`
