@@ -373,7 +373,7 @@ writes and later runs are compared with.
      - +104.1 (sign-off, func SS)
      - sign-off slack met (48 of 48)
      - met, +12.4 FF (release 1.1)
-     - 0
+     - -
      - deck clean
      - 74,329
      - die 309.096 x 141.750
