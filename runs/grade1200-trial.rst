@@ -19,18 +19,15 @@ First trial: synthesis without the crossing constraints
 
 The first trial linked the constraint files into its folder. Synthesis reads
 no SDC from outside its folder, so it skipped the crossing constraints with a
-warning only::
-
-  Warning: [SDC-002] constraints/func.sdc:62: couldn't read "constraints/crossings.sdc": no such file in the folders that may be read (...)
-
-The ring's request fields into the register file's read data were then timed
-against the nearest core edge after a ring edge, 1 ps at 833 ps against
-1,000 ps at 1.0 GHz, so synthesis reported -417.9 ps, gave up its period
-target for the whole clock, and mapped 2,102 cells to SLVT. The placement and
+warning only (the line is on the Tools page). The ring's request fields into
+the register file's read data were then timed against the nearest core edge
+after a ring edge, 1 ps at 833 ps against 1,000 ps at 1.0 GHz, so synthesis
+reported -417.9 ps, gave up its period target for the whole clock, and mapped
+2,102 cells to SLVT. The placement and
 clock tree stages read the crossings, and that trial reached +31.0 ps of setup
 slack with 4.9 percent SLVT. The review of the grade's budgets found the
-warning (design review G2). Synthesis now stops on SDC-002, and it did on that
-trial's folder (``make: *** [Makefile:44: build/synth/mataura_fhp.v] Error
+warning (design review R33). Synthesis now stops on that warning, and it did
+on that trial's folder (``make: *** [Makefile:44: build/synth/mataura_fhp.v] Error
 1``). The trial copies the constraints, and its figures below replace the
 first trial's. The specification keeps two clock figures of the first trial,
 which are named as such.
