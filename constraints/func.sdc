@@ -1,7 +1,10 @@
 set_units -time ps -capacitance fF
 
 # core clock
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The 1.2 GHz speed grade sets core_clk_period before it reads this file (constraints/func_1200.sdc),
+# so that both grades share every other line.
+if {![info exists core_clk_period]} { set core_clk_period 1000 }
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
