@@ -20,7 +20,12 @@ SLOW_LIBS := $(foreach group,INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211
 include tools/tools.mk
 include scripts/checks.mk
 
-FUNC_SDC := constraints/func.sdc constraints/crossings.sdc
+# functional constraints: the block's, or those of a grade, which read the block's
+FUNC_CONSTRAINTS ?= constraints/func.sdc
+export FUNC_CONSTRAINTS
+# sign-off level of the layout that the build folder holds
+SIGNOFF_LEVEL ?= $(TOP)
+FUNC_SDC := $(FUNC_CONSTRAINTS) $(filter-out $(FUNC_CONSTRAINTS),constraints/func.sdc constraints/crossings.sdc)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -41,7 +46,7 @@ endef
 # synthesis
 $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),FIFO_DEPTH=$(FIFO_DEPTH) SCAN_CHAINS=$(SCAN_CHAINS)))
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
-	SYNTH_TOP=$(TOP) FIFO_DEPTH=$(FIFO_DEPTH) SCAN_CHAINS="$(SCAN_CHAINS)" SYNTH_SDC=constraints/func.sdc SYNTH_SOURCES="$(RTL_FILES)" \
+	SYNTH_TOP=$(TOP) FIFO_DEPTH=$(FIFO_DEPTH) SCAN_CHAINS="$(SCAN_CHAINS)" SYNTH_SDC=$(FUNC_CONSTRAINTS) SYNTH_SOURCES="$(RTL_FILES)" \
 		$(call synthesize,$(BUILD)/synth,$(BUILD)/synth/synth.log)
 	grep -E 'cells|registers|area|slack|SLVT' $(BUILD)/synth/synth.log | tail -8
 synth: $(BUILD)/synth/$(TOP).v
@@ -58,9 +63,9 @@ $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	grep -E '^(VDD|VSS): ' $(BUILD)/floorplan/bump_sources.log
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 check-bumps: $(BUILD)/floorplan/$(TOP).odb
-	awk '/^sources\.VDD/ {found = 1} found' signoff/$(TOP).toml | diff -q - $(BUILD)/floorplan/bump_sources.toml > /dev/null \
-		|| { echo "the bump sources in signoff/$(TOP).toml differ from $(BUILD)/floorplan/bump_sources.toml"; exit 1; }
-	echo "the bump sources in signoff/$(TOP).toml match the floorplan"
+	awk '/^sources\.VDD/ {found = 1} found' signoff/$(SIGNOFF_LEVEL).toml | diff -q - $(BUILD)/floorplan/bump_sources.toml > /dev/null \
+		|| { echo "the bump sources in signoff/$(SIGNOFF_LEVEL).toml differ from $(BUILD)/floorplan/bump_sources.toml"; exit 1; }
+	echo "the bump sources in signoff/$(SIGNOFF_LEVEL).toml match the floorplan"
 
 # port registers, global placement, scan chains and repair
 $(eval $(call stamp,place,$(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)))
@@ -126,9 +131,14 @@ final: $(BUILD)/final/$(TOP).gds
 # The views are written from the constraints without their driving cells, which the model would
 # otherwise count into every arc.
 VIEWS := $(BUILD)/views
+# $(call view_constraints,SDC,OUT): a mode's constraints without their driving cells, with the block's
+# functional constraints written out where a grade's constraints read them
+view_constraints = awk '/^source constraints\/func\.sdc$$/ { while ((getline line < "constraints/func.sdc") > 0) \
+	if (line !~ /^set_driving_cell/) print line; next } !/^set_driving_cell/' $1 > $2
 $(eval $(call stamp,views,$(BUILD)/final/$(TOP).gds flow/views.tcl constraints/scan.sdc $(FLOW_COMMON)))
 $(VIEWS)/$(TOP)_func_slow.lib: $(VIEWS)/inputs.sha
-	for mode in func scan; do grep -v '^set_driving_cell' constraints/$$mode.sdc > $(VIEWS)/$$mode.sdc; done
+	$(call view_constraints,$(FUNC_CONSTRAINTS),$(VIEWS)/func.sdc)
+	$(call view_constraints,constraints/scan.sdc,$(VIEWS)/scan.sdc)
 	for view in func:slow func:fast scan:slow scan:fast; do \
 		VIEW_MODE=$${view%:*} VIEW_CORNER=$${view#*:} $(call lay_out,flow/views.tcl,$(VIEWS)/views_$${view%:*}_$${view#*:}.log); \
 	done
@@ -156,30 +166,35 @@ view-read: $(VIEWS)/$(TOP)_func_slow.lib
 
 # timing, clocks and layout checks of the routed design
 signoff-route: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml --only slack,electrical,clocks,placement,routing -j 8 --out $(BUILD)/signoff/route-check
+	signoff run signoff/$(SIGNOFF_LEVEL).toml --only slack,electrical,clocks,placement,routing -j 8 --out $(BUILD)/signoff/route-check
 
-# whole sign-off and the project's own checks, from the sources to GDS, of the release and of its
-# ECO on the release's routed database, one sign-off after the other
+# whole sign-off and the project's own checks, from the sources to GDS, of the release, of its ECO
+# on the release's routed database and of the 1.2 GHz speed grade, one sign-off after the other
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final/$(TOP).gds views check-bumps eco1-views eco1-equivalence
+signoff: $(BUILD)/final/$(TOP).gds views check-bumps eco1-views eco1-equivalence \
+	grade1200-views grade1200-check-bumps grade1200-equivalence
 	status=0; signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		signoff run signoff/$(TOP)_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory eco1-own-checks || status=1; \
-		$(MAKE) --no-print-directory eco1-view-read || status=1; exit $$status
+		$(MAKE) --no-print-directory eco1-view-read || status=1; \
+		signoff run signoff/$(TOP)_1200.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) --no-print-directory grade1200-own-checks || status=1; \
+		$(MAKE) --no-print-directory grade1200-view-read || status=1; exit $$status
 
 # layout picture of the routed design, drawn by OpenROAD's viewer
 # The die goes on top and the two south edge windows side by side below it, at 640 pixels and 64
 # colours. The level stretch brightens the half-transparent fill of the highlighted cells.
+LAYOUT_PICTURE ?= runs/route.png
 PICTURE_PARTS := $(addprefix $(BUILD)/final/picture_,die.png lane_egress.png egress_descriptor.png)
-runs/route.png: $(BUILD)/final/$(TOP).def flow/picture.tcl
+$(LAYOUT_PICTURE): $(BUILD)/final/$(TOP).def flow/picture.tcl
 	rm -f $(PICTURE_PARTS)
 	PICTURE_DEF=$< PICTURE_DIR=$(BUILD)/final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	convert $(word 1,$(PICTURE_PARTS)) -resize 640x \( $(wordlist 2,3,$(PICTURE_PARTS)) -resize 319x +append \
 		-background gray50 -gravity center -splice 2x0 -gravity north -splice 0x3 +gravity \) \
 		-append -level 0%,55% +repage -colors 64 PNG8:$@
-picture: runs/route.png
+picture: $(LAYOUT_PICTURE)
 
 clean: clean-layout
 clean-layout:
@@ -218,7 +233,7 @@ model:
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 ci-early: $(BUILD)/place/$(TOP).def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
+	signoff run signoff/$(SIGNOFF_LEVEL).toml --early $(BUILD)/place/$(TOP).def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts_trial $(BUILD)/equivalence

@@ -5,7 +5,7 @@
 ECO1 := $(BUILD)/eco1
 ECO1_SOURCE := $(ECO1)/source
 ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tests.patch
-ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(RTL_FILES))
+ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 ECO1_SOURCE_INPUTS := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard models/*) design.json $(ECO1_PATCHES)
 
 .PHONY: eco1-source eco1-synth eco1 eco1-views eco1-own-checks eco1-model eco1-equivalence eco1-picture eco1-view-read eco1-view-read-fails

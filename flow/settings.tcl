@@ -14,7 +14,9 @@ foreach vt {LVT SLVT} {
     }
 }
 lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
+# functional constraints: the block's, or a grade's that make names
 set func_sdc constraints/func.sdc
+if {[info exists ::env(FUNC_CONSTRAINTS)] && $::env(FUNC_CONSTRAINTS) ne ""} { set func_sdc $::env(FUNC_CONSTRAINTS) }
 
 # floorplan
 set utilisation 0.54

@@ -1,21 +1,28 @@
 # 1.2 GHz speed grade of release 1.1
 # The grade runs release 1.1's patched sources with core_clk at 833 ps and every other target of
-# the specification unchanged. Its design description and functional constraints are made here from
-# release 1.1's, so that neither is kept as a copy.
+# the specification unchanged. Its layout is made by the release's make targets and stage scripts,
+# run in a make of their own with the grade's build folder, sources, functional constraints and
+# sign-off level. The release's values are the defaults of those variables, so the targets above
+# still rebuild the release.
 GRADE1200 := $(BUILD)/1200
 GRADE1200_PERIOD_NS := 0.833
-GRADE1200_PERIOD_PS := 833
+GRADE1200_SDC := constraints/func_1200.sdc
 
-.PHONY: grade1200-source grade1200-trial grade1200-trial-paths grade1200-check-bumps
+# the grade's settings for the release's targets
+GRADE1200_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(GRADE1200) \
+	RTL_FILES="$(ECO1_RTL)" FUNC_CONSTRAINTS=$(GRADE1200_SDC) SIGNOFF_LEVEL=$(TOP)_1200 \
+	LAYOUT_PICTURE=runs/grade1200.png
 
-# design description and constraints
-# Only the core clock's period and target change, and the functional constraints name the new period.
-$(eval $(call stamp,1200/source,$(ECO1_SOURCE)/design.json constraints/func.sdc grade1200/grade1200.mk,PERIOD=$(GRADE1200_PERIOD_NS)))
+.PHONY: grade1200-source grade1200-synth grade1200-floorplan grade1200-place grade1200-cts grade1200-groute \
+	grade1200-route grade1200-final grade1200-views grade1200-equivalence grade1200-check-floorplan \
+	grade1200-check-bumps grade1200-early grade1200-route-check grade1200-own-checks grade1200-paths \
+	grade1200-picture grade1200-view-read
+
+# design description
+# Only the core clock's period and target change, and the grade's functional constraints stand in
+# for the block's.
+$(eval $(call stamp,1200/source,$(ECO1_SOURCE)/design.json grade1200/grade1200.mk,PERIOD=$(GRADE1200_PERIOD_NS) SDC=$(GRADE1200_SDC)))
 $(GRADE1200)/design.json: $(GRADE1200)/source/inputs.sha $(ECO1_SOURCE)/design.json
-	mkdir -p $(GRADE1200)/constraints
-	sed -e 's/^create_clock -name core_clk -period 1000 /create_clock -name core_clk -period $(GRADE1200_PERIOD_PS) /' \
-		constraints/func.sdc > $(GRADE1200)/constraints/func.sdc
-	grep -q '^create_clock -name core_clk -period $(GRADE1200_PERIOD_PS) ' $(GRADE1200)/constraints/func.sdc
 	python3 -c 'import json, sys; \
 		design = json.load(open(sys.argv[1])); \
 		core = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]; \
@@ -23,33 +30,46 @@ $(GRADE1200)/design.json: $(GRADE1200)/source/inputs.sha $(ECO1_SOURCE)/design.j
 		core[0].update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])); \
 		design["flow"]["sdc"] = [sys.argv[3]]; \
 		json.dump(design, open(sys.argv[4], "w"), indent=2)' \
-		$(ECO1_SOURCE)/design.json $(GRADE1200_PERIOD_NS) $(GRADE1200)/constraints/func.sdc $@
+		$(ECO1_SOURCE)/design.json $(GRADE1200_PERIOD_NS) $(GRADE1200_SDC) $@
 	grep -A2 '"core_clk"' $@
 grade1200-source: $(GRADE1200)/design.json
 
-# trial synthesis, placement and clock tree with repair of the grade, with the release's scripts
-# The trial folder links the project's scripts and the patched RTL, and holds the grade's functional
-# constraints under the name that the scripts read, so that the release's flow runs unchanged at 833 ps.
-# The constraints are copies, not links, because synthesis reads no SDC from outside its folder.
-GRADE1200_TRIAL := $(GRADE1200)/trial
-GRADE1200_LINKS := Makefile tools flow scripts eco grade1200 sim tests signoff models design.json
-grade1200-trial: $(GRADE1200)/design.json
-	mkdir -p $(GRADE1200_TRIAL)/constraints
-	for entry in $(GRADE1200_LINKS); do ln -sfn $(CURDIR)/$$entry $(GRADE1200_TRIAL)/$$entry; done
-	ln -sfn $(abspath $(ECO1_SOURCE))/rtl $(GRADE1200_TRIAL)/rtl
-	cp constraints/crossings.sdc constraints/scan.sdc $(GRADE1200)/constraints/func.sdc $(GRADE1200_TRIAL)/constraints/
-	$(MAKE) -C $(GRADE1200_TRIAL) --no-print-directory BUILD=build cts grade1200-trial-paths
+# stages, checks and views of the grade, each the release's target of the same name
+grade1200-synth grade1200-floorplan grade1200-place grade1200-cts grade1200-groute grade1200-route \
+grade1200-final grade1200-views grade1200-equivalence grade1200-check-floorplan: $(GRADE1200)/design.json
+	$(GRADE1200_MAKE) $(patsubst grade1200-%,%,$@)
 
-# worst paths of the trial by budget group, setup at the slow corner and hold at the fast one, each
-# corner in a session of its own; run inside the trial folder
-grade1200-trial-paths: $(BUILD)/cts/$(TOP).odb
+# the grade's views read as the top level reads them, and compared with release 1.0's: the abstract's
+# pins must be the same, shape for shape, and the timing models' differences are listed
+grade1200-view-read: $(GRADE1200)/design.json $(VIEWS)/$(TOP)_func_slow.lib
+	$(GRADE1200_MAKE) view-read
+	python3 scripts/compare_views.py $(VIEWS) $(GRADE1200)/views $(TOP) | tee $(GRADE1200)/view-compare.txt
+
+# layout picture of the grade's routed design
+grade1200-picture: $(GRADE1200)/design.json
+	$(GRADE1200_MAKE) picture
+
+# The grade keeps the release's floorplan, so its own floorplan must give the release's bumps.
+grade1200-check-bumps: $(GRADE1200)/design.json
+	$(GRADE1200_MAKE) check-bumps
+
+# early sign-off on the placed layout, and the timing, clock and layout checks of the routed one
+grade1200-early: $(GRADE1200)/design.json
+	$(GRADE1200_MAKE) ci-early
+grade1200-route-check: $(GRADE1200)/design.json
+	$(GRADE1200_MAKE) signoff-route
+
+# the project's own checks on the grade's layout; the stitch log is the grade's own
+grade1200-own-checks: $(GRADE1200)/design.json
+	$(GRADE1200_MAKE) own-checks
+
+# worst paths by budget group of the specification's section on the grade, setup at the slow corner
+# and hold at the fast one, each corner in a session of its own: GRADE1200_PATHS_STAGE=cts, groute,
+# route or final
+GRADE1200_PATHS_STAGE ?= final
+grade1200-paths: $(GRADE1200)/design.json
 	for corner in slow fast; do \
-		TRIAL_CORNER=$$corner $(call lay_out,grade1200/trial_paths.tcl,$(BUILD)/cts/paths_$$corner.log); \
-		grep -E '^(worst|core_clk)' $(BUILD)/cts/paths_$$corner.log; \
+		BUILD_DIR=$(GRADE1200) FUNC_CONSTRAINTS=$(GRADE1200_SDC) PATHS_STAGE=$(GRADE1200_PATHS_STAGE) PATHS_CORNER=$$corner \
+			$(call lay_out,grade1200/paths.tcl,$(GRADE1200)/$(GRADE1200_PATHS_STAGE)/paths_$$corner.log); \
+		grep -E '^(worst|core_clk|synchronizer|hold buffers|prb_size|SLVT)' $(GRADE1200)/$(GRADE1200_PATHS_STAGE)/paths_$$corner.log; \
 	done
-
-# The grade keeps the release's floorplan, so its sign-off supply sources are the release's bumps.
-grade1200-check-bumps: $(BUILD)/floorplan/$(TOP).odb
-	awk '/^sources\.VDD/ {found = 1} found' signoff/$(TOP)_1200.toml | diff -q - $(BUILD)/floorplan/bump_sources.toml > /dev/null \
-		|| { echo "the bump sources in signoff/$(TOP)_1200.toml differ from $(BUILD)/floorplan/bump_sources.toml"; exit 1; }
-	echo "the bump sources in signoff/$(TOP)_1200.toml match the floorplan"

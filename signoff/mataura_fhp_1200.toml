@@ -25,10 +25,11 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
-# The grade's functional constraints are the release's with the core clock at 833 ps, made by make.
+# The grade's functional constraints read the block's, with the core clock at 833 ps and the
+# crossings that it launches bounded at 700 ps.
 [[mode]]
 name = "func"
-sdc = ["$build/1200/constraints/func.sdc"]
+sdc = ["constraints/func_1200.sdc"]
 
 [[mode]]
 name = "scan"
