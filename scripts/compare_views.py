@@ -72,19 +72,25 @@ def main():
             print(f"FAIL model {view}: {len(old)} tables before, {len(new)} after, {len(old.keys() ^ new.keys())} not in both")
             status = 1
             continue
+        # A table with another number of entries has other index points, and its values are not
+        # compared; it is counted apart.
         differences = []
+        reshaped = []
         for key in old:
             if len(old[key]) != len(new[key]):
-                differences.append((float("inf"), key))
+                reshaped.append(key)
                 continue
             largest = max(abs(a - b) for a, b in zip(old[key], new[key]))
             if largest > 0:
                 differences.append((largest, key))
         differences.sort(key=lambda difference: difference[0], reverse=True)
         unit = "ps"
-        print(f"model {view}: {len(differences)} of {len(old)} tables differ, largest {differences[0][0] if differences else 0:.2f} {unit}")
+        print(f"model {view}: {len(differences) + len(reshaped)} of {len(old)} tables differ, {len(reshaped)} of them"
+              f" with other index points; largest difference of the others {differences[0][0] if differences else 0:.2f} {unit}")
         for largest, (pin, related, kind, table) in differences[:3]:
             print(f"  {pin} from {related} ({kind}, {table}): {largest:.2f} {unit}")
+        for pin, related, kind, table in reshaped[:3]:
+            print(f"  {pin} from {related} ({kind}, {table}): other index points")
     return status
 
 
