@@ -109,7 +109,7 @@ if {$side eq "max"} {
         set name [plain_name $inst]
         if {[string match ICG* $master]} {
             set kind "clock gates"
-        } elseif {[regexp {^(S?DFF|ASYNC_DFF)} $master]} {
+        } elseif {[regexp {^(DFF|SDF|ASYNC_DFF)} $master]} {
             if {[string match *_sync.stage* $name] || [string match {u_*reset.stage*} $name]} {
                 set kind "synchronizer flops"
             } elseif {[string match {u_lane*.u_capture.*} $name]} {
@@ -120,7 +120,7 @@ if {$side eq "max"} {
         } elseif {[string match hold* $name]} {
             set kind "hold buffers"
         } elseif {[regexp {^(BUF|INV|HB)} $master] && [llength [set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]]] \
-                      && [get_property [lindex $outputs 0] is_clock]} {
+                      && [llength [get_property [lindex $outputs 0] clocks]]} {
             set kind "clock tree buffers"
         } else {
             set kind "other logic"
