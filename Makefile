@@ -68,11 +68,14 @@ check-bumps: $(BUILD)/floorplan/$(TOP).odb
 	echo "the bump sources in signoff/$(SIGNOFF_LEVEL).toml match the floorplan"
 
 # port registers, global placement, scan chains and repair
-$(eval $(call stamp,place,$(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)))
+# SYNC_PAIRS_ADJACENT=1 puts each synchronizer's two stages side by side; the release leaves it at 0.
+SYNC_PAIRS_ADJACENT ?= 0
+export SYNC_PAIRS_ADJACENT
+$(eval $(call stamp,place,$(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),SYNC_PAIRS_ADJACENT=$(SYNC_PAIRS_ADJACENT)))
 $(BUILD)/floorplan/$(TOP).def: $(BUILD)/floorplan/$(TOP).odb
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	$(call lay_out,flow/place.tcl,$(BUILD)/place/place.log)
-	grep -E '^(clock |group |SLVT|scan chains|chain |[0-9]+ port registers)' $(BUILD)/place/place.log
+	grep -E '^(clock |group |SLVT|scan chains|chain |[0-9]+ port registers|synchronizer pairs)' $(BUILD)/place/place.log
 place: $(BUILD)/place/$(TOP).odb
 
 # clock tree trial on the placed design
@@ -91,7 +94,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	$(call lay_out,flow/cts.tcl,$(BUILD)/cts/cts.log)
 	$(call CLOCK_REPORT,cts,slow)
 	$(call CLOCK_REPORT,cts,fast)
-	grep -E '^(lane [0-9] tree|slack |cells )' $(BUILD)/cts/cts.log | tail -17
+	grep -E '^(lane [0-9] tree|synchronizer second|slack |cells )' $(BUILD)/cts/cts.log | tail -18
 	grep -hE '^(insertion|lane )' $(BUILD)/cts/clocks_slow.log $(BUILD)/cts/clocks_fast.log
 cts: $(BUILD)/cts/$(TOP).odb
 

@@ -207,6 +207,28 @@ if {![llength [lsearch -all -glob $ring_loads BUF*]]} {
         -buffer_name ring_clock_root -net_name ring_clock_root_net
 }
 
+# synchronizer pairs on one leaf
+# Where the settings put each synchronizer's stages side by side (the 1.2 GHz grade), the second
+# stage of each core and ring side pair takes its clock from the first stage's leaf. Otherwise the
+# two may hang on leaves whose arrivals differ by 30 ps or more, and hold repair then buffers the
+# path through which the first stage resolves (two buffers, 47 ps, in the grade's second layout).
+# The lane side pairs stay in their matched lane trees.
+if {$sync_pairs_adjacent} {
+    set moved 0
+    foreach first [$block getInsts] {
+        if {![string match *_sync.stage1* [plain_name $first]] || ![[$first getMaster] isSequential]} continue
+        set leaf [[$first findITerm CLK] getNet]
+        if {[string match lane* [$leaf getName]]} continue
+        set second [$block findInst [string map {stage1 stage2} [$first getName]]]
+        set clock_pin [$second findITerm CLK]
+        if {[$clock_pin getNet] eq $leaf} continue
+        $clock_pin disconnect
+        $clock_pin connect $leaf
+        incr moved
+    }
+    puts "synchronizer second stages moved to their first stage's clock leaf: $moved"
+}
+
 detailed_placement
 foreach name $lane_cells {
     set_dont_touch [get_cells $name]

@@ -138,6 +138,29 @@ foreach region $lane_regions {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# synchronizer stages side by side
+# Where the settings ask for it (the 1.2 GHz grade), each synchronizer's second stage is put beside
+# its first, at the midpoint of the two, before legalisation, so that the first stage's resolution
+# time loses no wire to the second.
+if {$sync_pairs_adjacent} {
+    set pairs 0
+    foreach first [$block getInsts] {
+        if {![string match *_sync.stage1* [plain_name $first]] || ![[$first getMaster] isSequential]} continue
+        set second [$block findInst [string map {stage1 stage2} [$first getName]]]
+        if {$second eq "NULL"} { error "no second stage for [plain_name $first]" }
+        lassign [$first getLocation] x1 y1
+        lassign [$second getLocation] x2 y2
+        set x [expr {($x1 + $x2) / 2}]
+        set y [expr {($y1 + $y2) / 2}]
+        $first setLocation $x $y
+        $second setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+        incr pairs
+    }
+    if {!$pairs} { error "no synchronizer found to put side by side" }
+    puts "synchronizer pairs put side by side: $pairs"
+}
+
 foreach entry $port_registers { [lindex $entry 1] setPlacementStatus PLACED }
 detailed_placement
 foreach entry $port_registers { [lindex $entry 1] setPlacementStatus FIRM }

@@ -73,6 +73,12 @@ set bump_origin {11.0 18.0}
 
 # placement
 set place_density 0.50
+# Each synchronizer's two stages side by side before legalisation: off in the release, on in the
+# 1.2 GHz grade, whose make sets SYNC_PAIRS_ADJACENT=1.
+set sync_pairs_adjacent 0
+if {[info exists ::env(SYNC_PAIRS_ADJACENT)] && $::env(SYNC_PAIRS_ADJACENT) ne ""} {
+    set sync_pairs_adjacent $::env(SYNC_PAIRS_ADJACENT)
+}
 set escape_band 6.0
 set port_register_reach 5.0
 set escape_density 35

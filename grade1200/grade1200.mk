@@ -11,7 +11,7 @@ GRADE1200_SDC := constraints/func_1200.sdc
 # the grade's settings for the release's targets
 GRADE1200_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(GRADE1200) \
 	RTL_FILES="$(ECO1_RTL)" FUNC_CONSTRAINTS=$(GRADE1200_SDC) SIGNOFF_LEVEL=$(TOP)_1200 \
-	LAYOUT_PICTURE=runs/grade1200.png
+	LAYOUT_PICTURE=runs/grade1200.png SYNC_PAIRS_ADJACENT=1
 
 .PHONY: grade1200-source grade1200-synth grade1200-floorplan grade1200-place grade1200-cts grade1200-groute \
 	grade1200-route grade1200-final grade1200-views grade1200-equivalence grade1200-check-floorplan \
@@ -71,5 +71,5 @@ grade1200-paths: $(GRADE1200)/design.json
 	for corner in slow fast; do \
 		BUILD_DIR=$(GRADE1200) FUNC_CONSTRAINTS=$(GRADE1200_SDC) PATHS_STAGE=$(GRADE1200_PATHS_STAGE) PATHS_CORNER=$$corner \
 			$(call lay_out,grade1200/paths.tcl,$(GRADE1200)/$(GRADE1200_PATHS_STAGE)/paths_$$corner.log); \
-		grep -E '^(worst|core_clk|synchronizer|hold buffers|prb_size|SLVT)' $(GRADE1200)/$(GRADE1200_PATHS_STAGE)/paths_$$corner.log; \
+		grep -E '^(worst|core_clk|synchronizer|hold buffers|prb_size|SLVT|lane write)' $(GRADE1200)/$(GRADE1200_PATHS_STAGE)/paths_$$corner.log; \
 	done
