@@ -55,6 +55,40 @@ if {$side eq "max"} {
         puts [format "synchronizer resolution slack, least into %-8s %7.1f ps" $clock $slack]
     }
 
+    # distance between the two stages of each synchronizer, centre to centre
+    set block [ord::get_db_block]
+    set farthest 0.0
+    set pairs 0
+    foreach first [$block getInsts] {
+        set name [plain_name $first]
+        if {![string match *_sync.stage1* $name] || ![[$first getMaster] isSequential]} continue
+        set second [$block findInst [string map {stage1 stage2} [$first getName]]]
+        if {$second eq "NULL"} { error "no second stage for $name" }
+        set distance [expr {(abs([[$first getBBox] xCenter] - [[$second getBBox] xCenter]) + \
+                             abs([[$first getBBox] yCenter] - [[$second getBBox] yCenter])) / double([$block getDbUnitsPerMicron])}]
+        set farthest [expr {max($farthest, $distance)}]
+        incr pairs
+    }
+    if {!$pairs} { error "no synchronizer first stage found" }
+    puts [format "synchronizer stages: %d pairs, at most %.2f um apart, centre to centre" $pairs $farthest]
+
+    # internal lane skew for the pairing bound: for each bit of each lane's write pointer, the late
+    # arrival of the pointer at its core-side first stage less the core clock's late arrival there,
+    # both counted from the clock edges at the pins; its spread over all bits of all lanes adds to
+    # the skew at the pins
+    set offsets {}
+    foreach lane {0 1 2 3} {
+        foreach pin [get_pins -hierarchical "u_lane\\\[$lane\\\].u_fifo.u_write_sync.stage1*/D"] {
+            set clock_pin [string map {/D /CLK} [get_full_name $pin]]
+            set data [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+            lappend offsets [expr {$data - [get_property [get_pins $clock_pin] arrival_max_rise]}]
+        }
+    }
+    if {[llength $offsets] < 4} { error "write pointer synchronizers not found" }
+    puts [format "lane write pointers into the core: %d bits, arrival less core clock %.1f to %.1f ps, internal spread %.1f ps" \
+              [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+              [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]]
+
     # hold buffers that repair put on the worst setup path of a setup-critical endpoint, where they
     # delay the long path too; the walker's prb_size is listed whatever its slack
     set critical [find_timing_paths -path_group core_clk -path_delay max -corner $corner -group_path_count 100000 \
