@@ -75,12 +75,13 @@ the derating between them. The bars apply at SS, where insertion must be at
 most 350 ps and skew at most 80 ps, and the figures at FF are reported only.
 
 The check reads the constraint files of each mode, and the files they source,
-for ``set_max_transition -clock_path``. Where such a limit is set, the slew is
-read at every pin of every clock tree at each corner and mode, from the clock
-port through buffers, inverters, clock gates and muxes to the clock pins of
-registers and macros, and each pin over the limit is a failure. Where no limit
-is set, the output says so and slew is not measured. A limit line whose value
-cannot be read is a failure.
+for ``set_max_transition -clock_path``. The slew is read at every pin of every
+clock tree at each corner and mode, from the clock port through buffers,
+inverters, clock gates and muxes to the clock pins of registers and macros,
+and the worst pin is printed. Where a limit is set, each pin over it is a
+failure. Where no limit is set, as in the project's constraints, the output
+says so and the slew is reported only; it then judges nothing. A limit line
+whose value cannot be read is a failure.
 
 Cells and outline
 -----------------

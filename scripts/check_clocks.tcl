@@ -32,13 +32,6 @@ for {set index 0} {$index < [llength $files]} {incr index} {
     }
 }
 
-# The scan mode has no clock bar of its own, so without a slew limit there is nothing to measure.
-if {$limit eq "" && $mode ne "func" && ![llength $faults]} {
-    puts "no clock-path slew limit (set_max_transition -clock_path) in [join $files {, }], slew not measured"
-    puts "PASS clocks $label $mode"
-    exit 0
-}
-
 set parasitics [read_timing_views $corner $::env(CLOCK_DB) $constraints]
 puts "clocks at $label in $mode mode on $::env(CLOCK_DB), parasitics $parasitics"
 
@@ -79,51 +72,57 @@ if {$mode eq "func"} {
 # slew at every pin of every clock tree
 # The walk starts at each clock port and goes through buffers, inverters, gates and muxes to the
 # clock pins of registers and macros.
+# Without a limit in the constraints the slew is measured and reported, and judges nothing.
 if {$limit eq ""} {
-    puts "no clock-path slew limit (set_max_transition -clock_path) in [join $files {, }], slew not measured"
-} else {
-    set seen {}
-    set pins {}
-    set front {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] { lappend front [get_nets -of_objects $source] }
-    }
-    while {[llength $front]} {
-        set net [lindex $front 0]
-        set front [lrange $front 1 end]
-        foreach pin [get_pins -of_objects $net] {
-            set name [get_full_name $pin]
-            if {[dict exists $seen $name]} continue
-            dict set seen $name 1
-            lappend pins $pin
-            if {[get_property $pin direction] ne "input"} continue
-            set cell [get_cells -of_objects $pin]
-            set master [get_lib_cells -of_objects $cell]
-            if {[get_property $master is_memory]} continue
-            if {[get_property $master is_sequential] && ![get_property $master is_clock_gate]} continue
-            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                set driven [get_nets -quiet -of_objects $output]
-                if {$driven ne ""} { lappend front $driven }
-            }
+    puts "no clock-path slew limit (set_max_transition -clock_path) in [join $files {, }], slew reported only"
+}
+set seen {}
+set pins {}
+set front {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend front [get_nets -of_objects $source] }
+}
+while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach pin [get_pins -of_objects $net] {
+        set name [get_full_name $pin]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        lappend pins $pin
+        if {[get_property $pin direction] ne "input"} continue
+        set cell [get_cells -of_objects $pin]
+        set master [get_lib_cells -of_objects $cell]
+        if {[get_property $master is_memory]} continue
+        if {[get_property $master is_sequential] && ![get_property $master is_clock_gate]} continue
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            set driven [get_nets -quiet -of_objects $output]
+            if {$driven ne ""} { lappend front $driven }
         }
     }
+}
+set over {}
+set worst 0.0
+set worst_pin ""
+foreach pin $pins {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+    }
+    if {$limit ne "" && $slew > $limit} { lappend over [format "%s %.1f ps" [get_full_name $pin] $slew] }
+}
+if {$limit eq ""} {
     set over {}
-    set worst 0.0
-    set worst_pin ""
-    foreach pin $pins {
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {$slew > $worst} {
-            set worst $slew
-            set worst_pin [get_full_name $pin]
-        }
-        if {$slew > $limit} { lappend over [format "%s %.1f ps" [get_full_name $pin] $slew] }
-    }
+    puts [format "clock-path slew %s %s at %d pins, worst %.1f ps at %s, no limit" \
+        $label $mode [llength $pins] $worst $worst_pin]
+} else {
     puts [format "clock-path slew %s %s at %d pins, worst %.1f ps at %s, limit %s ps, %d over" \
         $label $mode [llength $pins] $worst $worst_pin $limit [llength $over]]
-    foreach line [lrange $over 0 19] { puts "  over $line" }
-    if {![llength $pins]} { lappend faults "no clock tree pins found" }
-    if {[llength $over]} { lappend faults "[llength $over] clock tree pins over the $limit ps slew limit" }
 }
+foreach line [lrange $over 0 19] { puts "  over $line" }
+if {![llength $pins]} { lappend faults "no clock tree pins found" }
+if {[llength $over]} { lappend faults "[llength $over] clock tree pins over the $limit ps slew limit" }
 
 if {[llength $faults]} {
     puts "FAIL clocks $label $mode: [join $faults {; }]"
