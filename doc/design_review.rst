@@ -12,7 +12,9 @@ from the protocol model of that rule. Findings R33 to R41 come from a review of
 the 1.2 GHz speed grade's budgets and clock plan (specification, 1.2 GHz speed
 grade), worked on that section, the requirements, the grade's trial and
 release 1.1's sign-off timing. Where their last column names the grade's
-layout or sign-off, that run is still to come. A run named in the
+layout or sign-off, the run is grade1200-3 with its path report and own
+checks, or its sign-off g1200-record (run record Layout of the 1.2 GHz
+grade). A run named in the
 last column is a testbench run (``+test=NAME``), the protocol models
 (``make model``), the placement run or sign-off timing, followed by its outcome
 on the current design. The testbench runs pass with seeds 1, 2 and 3. For each
@@ -392,8 +394,10 @@ what they showed. An architecture change made later gets the same review.
        they gain time, and keep the clock tree buffers, lane capture rows,
        lane trees, synchronizers and hold buffers LVT.
      - grade1200-trial cell list (407 SLVT flops, 10 gates, none in the lanes
-       or synchronizers). The share is held by the own cell check on the
-       grade's layout.
+       or synchronizers). grade1200-3: 1,284 of 72,306 cells SLVT (1.8
+       percent) in the own cell check; none of the clock tree buffers, lane
+       capture flops, synchronizer flops or hold buffers, and 10 of 60 clock
+       gates.
    * - R35
      - The core path budget left out the clock gate enables, whose gate sits
        about 100 ps earlier in the tree (108 ps from ``base_word`` to an op
@@ -401,8 +405,9 @@ what they showed. An architecture change made later gets the same review.
      - minor
      - The budget gives an enable path about 580 ps of logic, and the trial's
        path report reads the enables as a group.
-     - grade1200-trial (+44.7 ps on a window gate), then the grade's sign-off
-       timing.
+     - grade1200-trial (+44.7 ps on a window gate); grade1200-3 +60.6 ps
+       (``job_start`` to a window gate), and sign-off setup met in every
+       mode and corner.
    * - R36
      - The lane skew bound kept the fill levels within one word, but pairing
        also needs its four edges to see a lane one two-word frame away. That
@@ -415,8 +420,9 @@ what they showed. An architecture change made later gets the same review.
        the core clock spread at the synchronizers 157 ps at 1.0 GHz and 324
        ps at the grade.
      - release 1.1 sign-off timing (52 ps, read). The pairing scenarios skew a
-       lane by up to 1.17 ns at both periods. The grade's layout is to report
-       the spread with its lanes.
+       lane by up to 1.17 ns at both periods. grade1200-3: the write pointer
+       bits reach their core-side first stages 15.1 to 39.6 ps before the
+       core clock, a spread of 24.5 ps over all lanes, against 324 ps.
    * - R37
      - The grade kept "10 core_clk" and "80 core_clk" as reset lengths, which
        at 833 ps are 8.33 ns and 66.6 ns, shorter than the 9.41 ns and 80 ns
@@ -430,7 +436,8 @@ what they showed. An architecture change made later gets the same review.
        power that the analysis also sees.
      - minor (wording)
      - Recomputed on release 1.1's 79.4 mW: about 2.45 percent, 15.4 mV.
-     - the grade's IR analysis in its sign-off.
+     - g1200-record: VDD 2.38 percent (16.6 mV), VSS 2.42 percent (17.0
+       mV) at 93.7 mW, against the estimate of 2.40 and 2.45 percent.
    * - R39
      - The timing budgets counted the port delays from the clock edge at the
        pin, with the insertion inside the budget, while the constraints count
@@ -439,13 +446,17 @@ what they showed. An architecture change made later gets the same review.
      - minor
      - The specification's port rows and the grade's budgets count from the
        mean arrival and leave the insertion to the top level.
-     - sign-off port timing of each level.
+     - sign-off port timing of each level; grade1200-3 +58.0 ps on the ready
+       inputs and +162.3 ps on the outputs.
    * - R40
      - The grade left out the synchronizers' resolution time, which loses
        167 ps: 661 to 713 ps remain between the stages at SS.
      - minor
      - The grade's budgets state the loss and keep at least 650 ps.
-     - the grade's sign-off timing, first to second stage.
+     - grade1200-3: at least 676.5 ps into ``core_clk`` at SS with the two
+       stages of each pair at most 2.21 um apart on one clock leaf. With
+       the stages side by side on different leaves (grade1200-2) hold repair
+       put 47 ps of buffers between them and left 630.3 ps.
    * - R41
      - "A fifth" for 33 of 200 ps, "release 1.0" for a figure also of release
        1.1, and an insertion quoted without saying that the clock report

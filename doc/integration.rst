@@ -156,7 +156,10 @@ and writes them again only when the database, the view script or the
 constraints change. ``make eco1-views`` writes the same files for release 1.1
 into ``build/eco1/views/`` from the ECO's final database, with the same script.
 Its LEF pins are those of release 1.0, since the ECO keeps ports, pins and
-outline. Each timing model is written in a session of its own with
+outline. ``make grade1200-views`` writes them for the 1.2 GHz grade into
+``build/1200/views/``, with its functional SDC written out in full, and
+``make grade1200-view-read`` finds its abstract's pins the same as release
+1.0's, shape for shape. Each timing model is written in a session of its own with
 one corner and one mode loaded, because with both corners loaded the fast
 model took the slow clock-to-output delays. The constraints are read without
 their ``set_driving_cell`` lines, so the port driver is not counted into every
@@ -302,9 +305,14 @@ typical view and is an estimate.
 1.2 GHz speed grade
 -------------------
 
-The speed grade ``mataura_fhp_1200`` is being prepared and has no layout or
-views yet. It takes ``core_clk`` at 1.2 GHz in the same outline, with the same
-pins, pin order and port timing as above (specification, 1.2 GHz speed grade).
+The speed grade ``mataura_fhp_1200`` is release 2.0. It takes ``core_clk`` at
+1.2 GHz in the same outline, with the same pins, pin order and port timing as
+above (specification, 1.2 GHz speed grade), and its views, in
+``build/1200/views/``, are the same files as the release's. Its abstract has
+release 1.0's pins, shape for shape, so the grade takes the release's place in
+the chip unchanged; its timing models are its own. Its functional constraints
+bound the crossings that ``core_clk`` launches at 0.7 ns, against 0.8 ns in
+the releases, which concerns only paths inside the block.
 Its port delays count from the mean clock arrival over the core clock's
 registers, as the release's do, so the top level balances the block's core
 clock insertion to that mean. The context timeout counts AGE_PRESCALE core

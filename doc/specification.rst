@@ -526,7 +526,9 @@ release 1.1 run) and from the grade's trial run, in which the release's
 scripts synthesized, placed and built the clock trees at 833 ps (run record
 Trial of the 1.2 GHz speed grade). The trial stops after the repair that
 follows the clock tree, with estimated wires. Figures that rest on the macros
-are estimates, as above.
+are estimates, as above. The grade's layout (run record Layout of the 1.2 GHz
+grade, layout grade1200-3 and its sign-off g1200-record) then measured each
+plan below; its figures close each subsection.
 
 Clock plan
 ~~~~~~~~~~
@@ -558,7 +560,9 @@ path therefore has about 580 ps for its logic. The trial had +44.7 ps there
 
 In the trial, 193 core clock endpoints had less than 50 ps of setup slack, 174
 of them in the emitter, and 2 less than 25 ps. The worst was +22.1 ps (page
-table free count).
+table free count). In the grade's layout sign-off read +56.7 ps at SS, and
+the flow timer +56.3 ps on extracted wires with no endpoint under 50 ps; the
+enables had +60.6 ps.
 
 Egress and descriptor ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,7 +582,9 @@ the capture register's setup. This is the tightest port budget of the grade.
 The release's worst ready path took 385 ps of that budget at 1.0 GHz
 (``eg_ready`` to ``beats_sent``, slack +135.1 ps), so it would miss by 32 ps
 at 833 ps. The trial, synthesized for the grade, had +27.8 ps on the same
-path.
+path. In the grade's layout the ready fan-out had +58.0 ps (``sd_ready`` to
+``sd_seq_id``), using 295.0 ps of the 353 ps, and the outputs +162.3 ps
+(``eg_valid``), with the port registers at most 0.89 um from their pins.
 
 Offset update
 ~~~~~~~~~~~~~
@@ -594,7 +600,13 @@ short. The grade's repair must therefore put hold delay on the short branch
 alone where a register's input is also critical for setup. In the trial the
 update had +46.9 ps (``prb_size`` to ``section_start``), and the walker
 window +67.5 ps, so the one-cycle update holds at 833 ps without a change of
-architecture.
+architecture. In the grade's layout the ``prb_size`` inputs carry no hold
+buffer on their worst setup paths (+87.4 ps and more), and the update has
++63.9 ps. The repair keeps its hold buffers off a path where they would cost
+setup its margin, but it does not move them from a shared input onto the short
+branch: 61 of the 1,377 worst paths under 100 ps of setup slack carry 63 hold
+buffers, at most 68.4 ps on one path, and the least slack among them is +58.0
+ps.
 
 Macro paths
 ~~~~~~~~~~~
@@ -606,8 +618,8 @@ the tracker's decision. Into the macros the address, enable and write data
 come from the walker's row writer, the emitter's read sequencer and the
 tracker. Release 1.1 had +195.0 ps out of the macros and +166.7 ps into them
 at 1.0 GHz, which leave +28 ps and -0.3 ps at 833 ps. The trial had +66.8 ps
-out of them and +58.2 ps into them. Both figures are estimates on the typical
-view.
+out of them and +58.2 ps into them, and the grade's layout +106.3 ps and
++77.8 ps. These figures are estimates on the typical view.
 
 Crossings and synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,17 +632,22 @@ the launch clock arrivals of its bits before two successive values could be in
 flight at one sampling edge. The pointer's flops are neighbours, so their
 launch clocks differ by a few picoseconds, but the margin is a sixth of the
 release's. The grade's layout is therefore to bound the crossings launched by
-``core_clk`` at 0.7 ns, which leaves 133 ps. Until that job, the grade's
-constraints keep the release's 0.8 ns. The longest crossing into a
-synchronizer in release 1.1 took 157 ps, so the tighter bound leaves room.
+``core_clk`` at 0.7 ns, which leaves 133 ps. The grade's constraints set that
+bound before they read the block's, which keep 0.8 ns for the releases. The
+longest crossing into a synchronizer in release 1.1 took 157 ps, so the
+tighter bound leaves room; in the grade's layout the worst crossing launched
+by ``core_clk`` has +523.2 ps against 0.7 ns.
 
 A synchronizer's first stage has one core cycle less its path to the second
 stage to resolve. Release 1.1's 30 core-side first stages had 828 to 880 ps
 of setup slack into their second stage at SS, and the grade leaves 661 to 713
 ps. The mean time between failures falls by a factor of exp(167 ps / tau),
 and by 1.2 for the higher rate of samples, and the kit gives no resolution time
-constant tau. The grade holds the release's placement of each pair of stages
-side by side, so that at least 650 ps remain at SS.
+constant tau. The grade puts the two stages of each pair side by side and
+clocks them from one leaf, so that at least 650 ps remain at SS and no skew
+between them calls for hold buffers on the first stage's output. The grade's
+layout has at least 676.5 ps into ``core_clk``, with the stages at most 2.21
+um apart.
 
 Lane skew and pairing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -658,7 +675,8 @@ through them. Release 1.1 had +12.4 ps at FF (scan data into a lane FIFO's
 read index, from ``offsets_known``). The trial's repair met its 15 ps margin
 at FF on every core clock endpoint, with 11,068 of them below 25 ps, as in
 the release's clock tree stage (11,067). The grade keeps the release's hold
-margins (15 ps, and 5 ps in the shift mode).
+margins (15 ps, and 5 ps in the shift mode). Sign-off read +14.6 ps at FF in
+the grade's layout.
 
 IR drop
 ~~~~~~~
@@ -673,8 +691,9 @@ safe allowance for the trial's 2.1 percent, since an SLVT cell leaks about 10
 times as much as an LVT one. The total rises to about 26.9 + 2.8 + 34.1 +
 32.6 = 96.4 mW, 1.21 times, and release 1.1's drop of 1.98 percent (VDD) and
 2.02 percent (VSS) becomes about 2.40 and 2.45 percent, 15.4 mV, within the 3
-percent limit (18.9 mV). This is an estimate, which the grade's own analysis
-replaces.
+percent limit (18.9 mV). This was an estimate. The grade's own analysis, with
+the macros' power scaled by its limits, read 93.7 mW and 2.38 percent on VDD (16.6 mV) and 2.42 percent on VSS (17.0 mV), still an estimate as far
+as the macros' power is.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -690,7 +709,10 @@ rest logic of the emitter, walker, page table, tracker and register file. The
 clock tree buffers, the lane capture rows and their trees, the synchronizers
 and the hold buffers that repair inserts stay LVT. An SLVT clock gate changes
 its branch's insertion between SS and FF differently from the LVT tree, which
-the clock checks of both corners read.
+the clock checks of both corners read. The grade's layout has 1,284 SLVT cells
+of 72,306 (1.8 percent): 402 flops, 10 clock gates and 872 logic cells, and
+none among the 493 clock tree buffers, 288 lane capture flops, 166
+synchronizer flops and 9,486 hold buffers.
 
 Figures in core cycles
 ~~~~~~~~~~~~~~~~~~~~~~

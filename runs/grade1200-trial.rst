@@ -14,6 +14,11 @@ each session. The same script was run on the release's clock tree stage at
 estimated from the placement, nothing was routed, and the macro figures rest
 on the typical-only ``fakeram`` view.
 
+The trial's target and its linked folder were later replaced by the grade's
+own flow, which runs the release's targets with the grade's variables (run
+record Layout of the 1.2 GHz grade). Its path script became
+``grade1200/paths.tcl`` (``make grade1200-paths``), which reads any stage.
+
 First trial: synthesis without the crossing constraints
 --------------------------------------------------------
 

@@ -378,3 +378,74 @@ writes and later runs are compared with.
      - 74,329
      - die 309.096 x 141.750
      - :doc:`grade1200-releases`
+   * - grade1200-1
+     - 1.2 GHz grade from the patched RTL to GDS at 833 ps with the
+       release's make targets and scripts (``make grade1200-final``)
+     - 12
+     - +45.7 (extracted)
+     - 0
+     - met, +15.0 FF
+     - 0
+     - 0 router violations
+     - 73,109, 1.7 percent SLVT
+     - die 309.096 x 141.750
+     - :doc:`grade1200-layout`
+   * - g1200-1
+     - whole sign-off of the grade on grade1200-1: 29 passed, the record not
+       yet written (SIGNOFF FAIL on that check alone)
+     - 12
+     - +55.4 (sign-off, func SS)
+     - sign-off slack met (48 of 48)
+     - met, +14.7 FF
+     - -
+     - deck clean; IR 2.42 %
+     - 73,109
+     - die 309.096 x 141.750
+     - :doc:`grade1200-layout`
+   * - exp-slew-1
+     - a clock-path slew limit of 80 ps in the shared constraints, release
+       1.0 and the grade rebuilt in a scratch work tree; not adopted
+     - 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release 1.0's routed DEF changed
+     - -
+     - :doc:`grade1200-layout`
+   * - grade1200-2
+     - as grade1200-1 with the synchronizer stages side by side:
+       resolution 630.3 ps, under the 650 ps kept
+     - 12
+     - +44.0 (extracted)
+     - 0
+     - met, +15.3 FF
+     - 0
+     - 0 router violations
+     - -
+     - die 309.096 x 141.750
+     - :doc:`grade1200-layout`
+   * - grade1200-3
+     - as grade1200-2 with each pair on one clock leaf: resolution 676.5 ps;
+       the grade's layout
+     - 12
+     - +56.3 (extracted)
+     - 0
+     - met, +15.1 FF
+     - 0
+     - 0 router violations
+     - 72,306, 1.8 percent SLVT
+     - die 309.096 x 141.750
+     - :doc:`grade1200-layout`
+   * - g1200-record
+     - whole sign-off of the grade on grade1200-3 with ``--record``
+     - 12
+     - +56.7 (sign-off, func SS)
+     - sign-off slack met (48 of 48)
+     - met, +14.6 FF
+     - -
+     - deck clean; IR 2.42 %
+     - 72,306
+     - die 309.096 x 141.750
+     - :doc:`grade1200-layout`
