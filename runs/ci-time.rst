@@ -166,3 +166,52 @@ branch sets the time: the grade's bench adds 99 s after the ECO's.
      - 28
    * - whole run
      - 632, the flow branch (about 394) beside the function checks (632)
+
+With the grade's layout steps
+-----------------------------
+
+CI now also runs the grade's flow through global placement, the equivalence of
+its placed netlist with the patched RTL, its early sign-off, its floorplan and
+scan targets and its bump check, in the flow branch after the ECO's steps,
+since the grade's early sign-off holds its pins to the release's routed
+layout, which the ECO's step makes. A dry run of commit 131e384, alone on the
+machine in a clean clone with an empty HOME, passed all 17 steps in 845 s. The
+function branch still sets the time (845 s); the flow branch took about 763 s.
+The main function step took 530 s here against 412 s in the run before, with
+the same checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - ECO 1 patched sources and the grade's design description
+     - 0
+   * - sign-off: lock, design, bench, coverage, mutants (``-j 7``)
+     - 530
+   * - ECO 1 sign-off: lock, design, bench, after it
+     - 161
+   * - 1.2 GHz grade sign-off: lock, design, bench, after it
+     - 154
+   * - flow through global placement
+     - 33
+   * - equivalence of the placed netlist with the RTL
+     - 29
+   * - early sign-off on the placed design
+     - 211
+   * - floorplan and scan targets, bump check, swapped-pin case
+     - 3
+   * - ECO 1 on the routed release, with the clock tree and routing before it
+     - 216
+   * - equivalence of the ECO 1 netlist with the patched RTL
+     - 41
+   * - 1.2 GHz grade: flow through global placement
+     - 30
+   * - 1.2 GHz grade: equivalence of the placed netlist with the patched RTL
+     - 22
+   * - 1.2 GHz grade: early sign-off on the placed design
+     - 177
+   * - 1.2 GHz grade: floorplan and scan targets, bump check
+     - 1
+   * - whole run
+     - 845, the flow branch (about 763) beside the function checks (845)

@@ -449,3 +449,15 @@ writes and later runs are compared with.
      - 72,306
      - die 309.096 x 141.750
      - :doc:`grade1200-layout`
+   * - ci-5
+     - ``.ci/run`` alone in a clean clone, 17 of 17 steps, 845 s, the
+       grade's flow through global placement included
+     - 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci-time`
