@@ -461,3 +461,16 @@ writes and later runs are compared with.
      - -
      - -
      - :doc:`ci-time`
+   * - release-2.0
+     - ``make signoff`` with ``--release`` from a fresh clone of commit
+       127d302: SIGNOFF PASS at all three levels (30 passed each), own checks
+       passing on all three layouts, views compared with release 1.0
+     - 12
+     - sign-off slack met (48 of 48), +56.7 (grade, func SS)
+     - 0
+     - met, +14.6 FF (grade)
+     - 0
+     - deck clean; IR 2.42 % (grade)
+     - 72,306 (grade)
+     - die 309.096 x 141.750
+     - :doc:`release-2.0`
