@@ -40,6 +40,11 @@ if {$::env(SCAN_CHAINS) ne ""} { lappend parameters -parameter SCAN_CHAINS=$::en
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# clock gates on register enables, where the build asks for them, on sets of at least so many bits
+if {[info exists ::env(SYNTH_CLOCK_GATE_BITS)] && $::env(SYNTH_CLOCK_GATE_BITS) > 0} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $::env(SYNTH_CLOCK_GATE_BITS)
+}
+
 synthesize -stages $out/stages
 report_results
 report_cell_usage -flat > $out/cells.rpt
