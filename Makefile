@@ -44,9 +44,13 @@ $(BUILD)/$1/inputs.sha: $2 FORCE
 endef
 
 # synthesis
-$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),FIFO_DEPTH=$(FIFO_DEPTH) SCAN_CHAINS=$(SCAN_CHAINS)))
+# SYNTH_CLOCK_GATE_BITS above 0 puts clock gates on register enables of at least that many bits;
+# the release has none but its own.
+SYNTH_CLOCK_GATE_BITS ?= 0
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),FIFO_DEPTH=$(FIFO_DEPTH) SCAN_CHAINS=$(SCAN_CHAINS) CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS)))
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	SYNTH_TOP=$(TOP) FIFO_DEPTH=$(FIFO_DEPTH) SCAN_CHAINS="$(SCAN_CHAINS)" SYNTH_SDC=$(FUNC_CONSTRAINTS) SYNTH_SOURCES="$(RTL_FILES)" \
+		SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) \
 		$(call synthesize,$(BUILD)/synth,$(BUILD)/synth/synth.log)
 	grep -E 'cells|registers|area|slack|SLVT' $(BUILD)/synth/synth.log | tail -8
 synth: $(BUILD)/synth/$(TOP).v
@@ -71,11 +75,14 @@ check-bumps: $(BUILD)/floorplan/$(TOP).odb
 # SYNC_PAIRS_ADJACENT=1 puts each synchronizer's two stages side by side; the release leaves it at 0.
 SYNC_PAIRS_ADJACENT ?= 0
 export SYNC_PAIRS_ADJACENT
-$(eval $(call stamp,place,$(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),SYNC_PAIRS_ADJACENT=$(SYNC_PAIRS_ADJACENT)))
+# SPARE_CELLS=1 adds spare cell groups after global placement; the release has none.
+SPARE_CELLS ?= 0
+export SPARE_CELLS
+$(eval $(call stamp,place,$(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON),SYNC_PAIRS_ADJACENT=$(SYNC_PAIRS_ADJACENT) SPARE_CELLS=$(SPARE_CELLS)))
 $(BUILD)/floorplan/$(TOP).def: $(BUILD)/floorplan/$(TOP).odb
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	$(call lay_out,flow/place.tcl,$(BUILD)/place/place.log)
-	grep -E '^(clock |group |SLVT|scan chains|chain |[0-9]+ port registers|synchronizer pairs)' $(BUILD)/place/place.log
+	grep -E '^(clock |group |SLVT|scan chains|chain |[0-9]+ port registers|synchronizer pairs|spare groups)' $(BUILD)/place/place.log
 place: $(BUILD)/place/$(TOP).odb
 
 # clock tree trial on the placed design
@@ -87,19 +94,28 @@ $(BUILD)/cts_trial/$(TOP).odb: $(BUILD)/cts_trial/inputs.sha
 cts-trial: $(BUILD)/cts_trial/$(TOP).odb
 
 # clock trees, then repair at both corners
+# The hold margins of each repair default to the release's 15 ps (5 ps in shift); see flow/settings.tcl.
+HOLD_MARGIN_CTS ?= 15
+HOLD_MARGIN_GROUTE ?= 15
+HOLD_MARGIN_ROUTE ?= 15
+HOLD_MARGIN_SHIFT ?= 5
+export HOLD_MARGIN_CTS HOLD_MARGIN_GROUTE HOLD_MARGIN_ROUTE HOLD_MARGIN_SHIFT
 .PHONY: cts groute route final views view-read signoff-route clean-layout
 CLOCK_REPORT = REPORT_STAGE=$1 REPORT_CORNER=$2 $(call lay_out,flow/clock_report.tcl,$(BUILD)/$1/clocks_$2.log)
-$(eval $(call stamp,cts,$(BUILD)/place/$(TOP).def flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON)))
+# SCAN_ORDER_BY_LEAF=1 orders the scan chains by clock leaf after the trees; the release keeps them.
+SCAN_ORDER_BY_LEAF ?= 0
+export SCAN_ORDER_BY_LEAF
+$(eval $(call stamp,cts,$(BUILD)/place/$(TOP).def flow/cts.tcl flow/scan_order.tcl flow/clock_report.tcl $(FLOW_COMMON),HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS) SCAN_ORDER_BY_LEAF=$(SCAN_ORDER_BY_LEAF)))
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	$(call lay_out,flow/cts.tcl,$(BUILD)/cts/cts.log)
 	$(call CLOCK_REPORT,cts,slow)
 	$(call CLOCK_REPORT,cts,fast)
-	grep -E '^(lane [0-9] tree|synchronizer second|slack |cells )' $(BUILD)/cts/cts.log | tail -18
+	grep -E '^(lane [0-9] tree|synchronizer second|scan chains in|slack |cells )' $(BUILD)/cts/cts.log | tail -19
 	grep -hE '^(insertion|lane )' $(BUILD)/cts/clocks_slow.log $(BUILD)/cts/clocks_fast.log
 cts: $(BUILD)/cts/$(TOP).odb
 
 # global routing and repair on its estimates
-$(eval $(call stamp,groute,$(BUILD)/cts/$(TOP).def flow/global_route.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,groute,$(BUILD)/cts/$(TOP).def flow/global_route.tcl $(FLOW_COMMON),HOLD_MARGIN_GROUTE=$(HOLD_MARGIN_GROUTE)))
 $(BUILD)/cts/$(TOP).def: $(BUILD)/cts/$(TOP).odb
 $(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
 	$(call lay_out,flow/global_route.tcl,$(BUILD)/groute/groute.log)
@@ -107,7 +123,7 @@ $(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
 groute: $(BUILD)/groute/$(TOP).odb
 
 # detailed routing, then hold repair in each mode
-$(eval $(call stamp,route,$(BUILD)/groute/$(TOP).def flow/detail_route.tcl flow/scan_repair.tcl tools/routed_repair.tcl constraints/scan.sdc $(FLOW_COMMON)))
+$(eval $(call stamp,route,$(BUILD)/groute/$(TOP).def flow/detail_route.tcl flow/scan_repair.tcl tools/routed_repair.tcl constraints/scan.sdc $(FLOW_COMMON),HOLD_MARGIN_ROUTE=$(HOLD_MARGIN_ROUTE) HOLD_MARGIN_SHIFT=$(HOLD_MARGIN_SHIFT)))
 $(BUILD)/groute/$(TOP).def: $(BUILD)/groute/$(TOP).odb
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(call lay_out,flow/detail_route.tcl,$(BUILD)/route/route.log)

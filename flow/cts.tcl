@@ -248,6 +248,8 @@ foreach inst [$block getInsts] {
     puts [format "gate %s drives %d pins, %d of them buffers" [plain_name $inst] [llength $loads] $buffers]
 }
 
+if {$scan_order_by_leaf} { source flow/scan_order.tcl }
+
 # timing behind the tree
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -255,7 +257,7 @@ estimate_parasitics -placement
 check_endpoints
 report_clock_slack {slow fast}
 
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin_cts
 detailed_placement
 check_placement
 global_connect

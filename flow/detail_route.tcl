@@ -19,7 +19,7 @@ report_clock_slack {slow fast}
 # Routed wires leave some FF hold paths under the margin that the global route estimate met, so hold
 # is repaired once more on extracted parasitics, with the router mending its own wires.
 source tools/routed_repair.tcl
-repair_on_routed_wires $setup_margin $hold_margin $bottom $top $build/route/violations.rpt
+repair_on_routed_wires $setup_margin $hold_margin_route $bottom $top $build/route/violations.rpt
 puts "antenna violations [check_antennas -report_file $build/route/antennas.rpt]"
 count_cells
 report_design_area

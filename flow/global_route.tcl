@@ -23,7 +23,7 @@ report_clock_slack {slow fast}
 # repair on routed estimates
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin_groute
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute/congestion_repair.rpt
 check_placement

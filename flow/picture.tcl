@@ -35,7 +35,8 @@ foreach boundary [list [expr {($lane_end + [lindex $egress 0]) / 2}] [expr {([li
 # inside gui::show and gui::hide hands control back.
 proc draw_picture {directory windows} {
     # groups by instance name
-    # The viewer fixes each group's colour: 0 green, 1 yellow, 2 cyan, 3 magenta, 4 red, 6 purple, 7 blue.
+    # The viewer fixes each group's colour: 0 green, 1 yellow, 2 cyan, 3 magenta, 4 red, 5 orange, 6 purple,
+    # 7 blue.
     foreach {group pattern} {
         7 {u_buffer.u_bank*.u_macro}
         3 {u_tracker.u_context_*.u_macro}
@@ -50,6 +51,8 @@ proc draw_picture {directory windows} {
             error "no instance matches $pattern"
         }
     }
+    # spare cells, in a layout that has them
+    select -type Inst -name {spare_*} -highlight 5
     gui::clear_selections
 
     # cells only

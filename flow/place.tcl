@@ -127,6 +127,7 @@ foreach lane {0 1 2 3} {
 set_routing_layers -signal $signal_layers
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
+if {$spare_cells} { source flow/spares.tcl }
 
 # placement with the chains
 global_placement -timing_driven -incremental -density $place_density
@@ -162,6 +163,9 @@ if {$sync_pairs_adjacent} {
 }
 
 foreach entry $port_registers { [lindex $entry 1] setPlacementStatus PLACED }
+if {$spare_cells} {
+    foreach name [concat $spare_names $spare_flops] { [$block findInst $name] setPlacementStatus PLACED }
+}
 detailed_placement
 foreach entry $port_registers { [lindex $entry 1] setPlacementStatus FIRM }
 check_placement -verbose

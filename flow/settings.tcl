@@ -1,6 +1,10 @@
 set design mataura_fhp
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
+# a setting that the build may give in the environment
+proc setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
 
 # kit views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -48,6 +52,9 @@ set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|SL)$}
 set scan_unscanned {*_sync.stage*}
 set core_chain_limit 600
 set first_core_chain 5
+# SCAN_ORDER_BY_LEAF=1 orders each chain by clock leaf once the trees stand (flow/scan_order.tcl);
+# the release keeps the placement order.
+set scan_order_by_leaf [setting SCAN_ORDER_BY_LEAF 0]
 
 # routing and power grid
 set signal_layers M2-M7
@@ -85,6 +92,25 @@ set escape_density 35
 set lane_region_density 0.6
 set lane_region_gap 1.0
 
+# spare cells
+# SPARE_CELLS=1 adds the groups of flow/spares.tcl after global placement; the release has none.
+# The kit has no multiplexer cell, so a group's multiplexer is an and-or gate with an inverter for
+# its select.
+set spare_cells [setting SPARE_CELLS 0]
+set spare_grid_pitch_x 36.0
+set spare_grid_pitch_y 30.0
+set spare_units_denser {u_walker u_tracker u_merge u_emitter}
+set spare_groups_per_unit 6
+set spare_group_cells {
+    tie_low TIELOx1_ASAP7_75t_L tie_high TIEHIx1_ASAP7_75t_L
+    inv_0 INVx2_ASAP7_75t_L inv_1 INVx2_ASAP7_75t_L
+    nand_0 NAND2xp5_ASAP7_75t_L nand_1 NAND2xp5_ASAP7_75t_L
+    nor_0 NOR2xp33_ASAP7_75t_L nor_1 NOR2xp33_ASAP7_75t_L
+    and_or AO21x1_ASAP7_75t_L or_and OA21x2_ASAP7_75t_L
+    mux AO22x1_ASAP7_75t_L mux_select INVx1_ASAP7_75t_L
+    buf BUFx2_ASAP7_75t_L flop DFFASRHQNx1_ASAP7_75t_L
+}
+
 # clock tree
 set clock_wire_layer M5
 set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -111,11 +137,17 @@ set lane_leaf_span 20
 set lane_gate_cell ICGx5_ASAP7_75t_L
 
 # timing repair
+# Hold margins of the clock tree, global route and routed repairs, and of the routed shift repair.
+# The release keeps 15 ps at every stage and 5 ps in shift. A build may set its own (HOLD_MARGIN_CTS,
+# HOLD_MARGIN_GROUTE, HOLD_MARGIN_ROUTE, HOLD_MARGIN_SHIFT), as the 1.2 GHz grade does from the
+# measured gap between each stage's timer and sign-off.
 set setup_margin 0
-set hold_margin 15
+set hold_margin_cts [setting HOLD_MARGIN_CTS 15]
+set hold_margin_groute [setting HOLD_MARGIN_GROUTE 15]
+set hold_margin_route [setting HOLD_MARGIN_ROUTE 15]
 # The routed functional repair read FF hold within 1 ps of sign-off, so the shift mode, whose paths
 # that mode already covers, only mends what misses by more than a small margin.
-set shift_hold_margin 5
+set shift_hold_margin [setting HOLD_MARGIN_SHIFT 5]
 
 # global routing
 set clock_layers M4-M7

@@ -25,10 +25,15 @@ proc area_um2 {master} {
 }
 
 # cell census
-# Fill is left out of every figure and taps only out of the cell count.
+# Fill is left out of every figure and taps only out of the cell count. Hold buffers go by the
+# name that hold repair gives them, spare cells by the spare groups' names.
 set cells 0
 set slvt 0
 set unknown 0
+set hold_buffers 0
+set hold_buffer_area 0.0
+set spares 0
+set spare_area 0.0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -42,6 +47,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [area_um2 $master]}]
     if {[string match TAPCELL* $name]} continue
     incr cells
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+        set hold_buffer_area [expr {$hold_buffer_area + [area_um2 $master]}]
+    } elseif {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + [area_um2 $master]}]
+    }
     if {[string match *_SL $name]} {
         incr slvt
     } elseif {![string match *_L $name]} {
@@ -54,6 +66,17 @@ if {$cells == 0} { error "no cells in $database" }
 set share [expr {100.0 * $slvt / $cells}]
 verdict "SLVT share" [expr {$share <= 25.0}] [format "%d of %d cells (%.1f%%), bar 25%%" $slvt $cells $share]
 verdict "other flavours" [expr {$unknown == 0}] "$unknown cells neither LVT nor SLVT"
+
+# hold buffers and spare cells
+# A build may set a bar on the hold buffers (CHECK_HOLD_BUFFER_LIMIT); without one the count is shown.
+set line [format "%d hold buffers of %.1f um2, %d spare cells of %.1f um2, cell area %.1f um2" \
+    $hold_buffers $hold_buffer_area $spares $spare_area $cell_area]
+if {[info exists ::env(CHECK_HOLD_BUFFER_LIMIT)] && $::env(CHECK_HOLD_BUFFER_LIMIT) ne ""} {
+    verdict "hold buffers" [expr {$hold_buffers <= $::env(CHECK_HOLD_BUFFER_LIMIT)}] \
+        "$line, bar $::env(CHECK_HOLD_BUFFER_LIMIT) hold buffers"
+} else {
+    puts "hold buffers: $line, no bar at this level"
+}
 
 # utilisation
 # The specification's 54 percent counts the cells after scan, clock tree and repair with the macros,

@@ -54,12 +54,13 @@ own-clocks:
 		$(OWN_DIR)/clocks_*.log; exit 1; }
 	grep -h '^\(core_clk\|clock-path\|no clock\|PASS\|FAIL\)' $(OWN_DIR)/clocks_*.log
 
-# threshold voltage mix and outline
+# threshold voltage mix, outline, and hold buffers against the bar of the build, if it has one
+OWN_HOLD_BUFFER_LIMIT ?=
 own-cells:
 	mkdir -p $(OWN_DIR)
-	CHECK_DB=$(OWN_DB) $(call try_layout,scripts/check_cells.tcl,$(OWN_DIR)/cells.log) \
+	CHECK_DB=$(OWN_DB) CHECK_HOLD_BUFFER_LIMIT=$(OWN_HOLD_BUFFER_LIMIT) $(call try_layout,scripts/check_cells.tcl,$(OWN_DIR)/cells.log) \
 		|| { grep '^\(PASS\|FAIL\)' $(OWN_DIR)/cells.log || tail -20 $(OWN_DIR)/cells.log; exit 1; }
-	grep '^\(PASS\|FAIL\)' $(OWN_DIR)/cells.log
+	grep '^\(PASS\|FAIL\|hold buffers\)' $(OWN_DIR)/cells.log
 
 # The kit's simulation models are RVT only, so each LVT and SLVT cell gets a module that passes
 # its pins to the RVT model of the same function.
@@ -136,10 +137,17 @@ own-clocks-fail: own-case-moved-macro
 		$(OWN_CASES)/clocks_slew_fast_scan.log
 
 # three in ten LVT cells made SLVT
+# The check must fail on too many SLVT cells, and on one hold buffer more than its bar.
 own-cells-fail: own-case-slvt-cells
 	if CHECK_DB=$(OWN_CASES)/slvt_cells.odb $(call try_layout,scripts/check_cells.tcl,$(OWN_CASES)/cells.log); then \
 		echo "the cell check passed an SLVT share over the bar"; exit 1; fi
 	grep '^FAIL SLVT share' $(OWN_CASES)/cells.log
+	CHECK_DB=$(OWN_DB) $(call lay_out,scripts/check_cells.tcl,$(OWN_CASES)/hold_count.log)
+	count=$$(sed -nE 's/^hold buffers: ([0-9]+) hold buffers.*/\1/p' $(OWN_CASES)/hold_count.log); \
+		test -n "$$count" -a "$$count" -gt 0 || { echo "no hold buffers counted"; exit 1; }; \
+		if CHECK_DB=$(OWN_DB) CHECK_HOLD_BUFFER_LIMIT=$$((count - 1)) $(call try_layout,scripts/check_cells.tcl,$(OWN_CASES)/hold_bar.log); then \
+			echo "the cell check passed $$count hold buffers against a bar of $$((count - 1))"; exit 1; fi
+	grep '^FAIL hold buffers' $(OWN_CASES)/hold_bar.log
 
 # eg_valid driven unknown
 own-reset-x-fail: $(OWN_DIR)/cell_wrappers.v own-case-unknown-valid
