@@ -9,9 +9,15 @@ GRADE1200_PERIOD_NS := 0.833
 GRADE1200_SDC := constraints/func_1200.sdc
 
 # the grade's settings for the release's targets
+# Release 2.1 keeps release 2.0's synchronizer pairs side by side, and recovers power and area with
+# clock gates that synthesis puts on register enables of 16 bits or more, scan chains in clock leaf
+# order, hold margins of 4 ps at every repair and spare cell groups (the specification's section
+# Power and area recovery). The own cell check holds its hold buffers to half of release 2.0's 9,486.
+GRADE1200_SETTINGS := SYNC_PAIRS_ADJACENT=1 SYNTH_CLOCK_GATE_BITS=16 SCAN_ORDER_BY_LEAF=1 SPARE_CELLS=1 \
+	HOLD_MARGIN_CTS=4 HOLD_MARGIN_GROUTE=4 HOLD_MARGIN_ROUTE=4 HOLD_MARGIN_SHIFT=4 OWN_HOLD_BUFFER_LIMIT=4743
 GRADE1200_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(GRADE1200) \
 	RTL_FILES="$(ECO1_RTL)" FUNC_CONSTRAINTS=$(GRADE1200_SDC) SIGNOFF_LEVEL=$(TOP)_1200 \
-	LAYOUT_PICTURE=runs/grade1200.png SYNC_PAIRS_ADJACENT=1
+	LAYOUT_PICTURE=runs/release-2.1.png $(GRADE1200_SETTINGS)
 
 .PHONY: grade1200-source grade1200-synth grade1200-floorplan grade1200-place grade1200-cts grade1200-groute \
 	grade1200-route grade1200-final grade1200-views grade1200-equivalence grade1200-check-floorplan \
@@ -73,3 +79,30 @@ grade1200-paths: $(GRADE1200)/design.json
 			$(call lay_out,grade1200/paths.tcl,$(GRADE1200)/$(GRADE1200_PATHS_STAGE)/paths_$$corner.log); \
 		grep -E '^(worst|core_clk|synchronizer|hold buffers|prb_size|SLVT|lane write)' $(GRADE1200)/$(GRADE1200_PATHS_STAGE)/paths_$$corner.log; \
 	done
+
+# hold buffers of the grade's layout by the endpoints that they serve and by the stage that put
+# them in, and power by group of cells from a sign-off run's instance power (GRADE1200_SIGNOFF_RUN,
+# the run's folder)
+GRADE1200_SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)_1200
+.PHONY: grade1200-hold-buffers grade1200-power-groups grade1200-hold-gap
+grade1200-hold-buffers:
+	python3 grade1200/hold_buffers.py $(foreach stage,cts groute route,$(stage)=$(GRADE1200)/$(stage)/$(TOP).def) \
+		$(GRADE1200)/final/$(TOP).def | tee $(GRADE1200)/final/hold_buffers.txt
+grade1200-power-groups:
+	python3 grade1200/power_groups.py $(GRADE1200_SIGNOFF_RUN)/power/instances.tsv $(GRADE1200)/final/$(TOP).def \
+		| tee $(GRADE1200)/final/power_groups.txt
+
+# FF hold slack of every endpoint under 60 ps in the functional mode, by the clock tree stage's
+# estimate, the routed repair's extraction and sign-off's parasitics (GRADE1200_SIGNOFF_RUN), each in
+# a session of its own, for the gap between each stage's timer and sign-off
+grade1200-hold-gap:
+	mkdir -p $(GRADE1200)/hold-gap
+	for stage in cts:placement route:extraction final:$(GRADE1200_SIGNOFF_RUN)/parasitics/FF.spef; do \
+		name=$${stage%%:*}; \
+		BUILD_DIR=$(GRADE1200) FUNC_CONSTRAINTS=$(GRADE1200_SDC) HOLD_DB=$(GRADE1200)/$$name/$(TOP).odb \
+			HOLD_PARASITICS=$${stage#*:} HOLD_MODE=func HOLD_OUT=$(GRADE1200)/hold-gap/$$name.tsv \
+			$(call lay_out,grade1200/hold_slack.tcl,$(GRADE1200)/hold-gap/$$name.log); \
+		tail -1 $(GRADE1200)/hold-gap/$$name.log; \
+	done
+	python3 grade1200/hold_gap.py $(GRADE1200)/hold-gap/final.tsv cts=$(GRADE1200)/hold-gap/cts.tsv \
+		route=$(GRADE1200)/hold-gap/route.tsv | tee $(GRADE1200)/hold-gap/gap.txt
