@@ -99,6 +99,9 @@ set lane_region_gap 1.0
 set spare_cells [setting SPARE_CELLS 0]
 set spare_grid_pitch_x 36.0
 set spare_grid_pitch_y 30.0
+# A grid point keeps its group only with this many registers in the 30 um square of bins around it.
+set spare_reach 10.0
+set spare_least_registers 50
 set spare_units_denser {u_walker u_tracker u_merge u_emitter}
 set spare_groups_per_unit 6
 set spare_group_cells {

@@ -1,6 +1,7 @@
 # spare cell groups for metal-only changes
-# Groups stand on a grid over the logic band, away from the macros and the pin escape band, and
-# more stand among the cells of the walker, tracker, merge and emitter, where changes are most likely.
+# Groups stand on a grid over the logic band, away from the macros, the pin escape band and empty
+# ground, and more stand among the cells of the walker, tracker, merge and emitter, where changes are
+# most likely.
 # They are put in after the first global placement and held while the second one places the logic
 # around them, so that legalisation need not push the logic aside.
 # Each group's gate inputs are tied low and its flop's set and reset high, outputs stay open, and the
@@ -31,6 +32,28 @@ proc spare_site_free {x y} {
     return 1
 }
 
+# registers around each place
+# A grid point with few registers around it after the first placement, such as one in a bank's pin
+# channel, serves no logic, and its flop would take a clock leaf of its own.
+set bin_size [expr {round($spare_reach * $spare_units)}]
+set registers_in_bin {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    lassign [$inst getLocation] x y
+    dict incr registers_in_bin "[expr {$x / $bin_size}],[expr {$y / $bin_size}]"
+}
+proc registers_near {x y} {
+    global bin_size registers_in_bin
+    set count 0
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set bin "[expr {$x / $bin_size + $dx}],[expr {$y / $bin_size + $dy}]"
+            if {[dict exists $registers_in_bin $bin]} { incr count [dict get $registers_in_bin $bin] }
+        }
+    }
+    return $count
+}
+
 # grid points
 set spare_points {}
 set pitch_x [expr {round($spare_grid_pitch_x * $spare_units)}]
@@ -41,7 +64,9 @@ set leftmost [expr {[$spare_core xMin] + $pitch_x / 2}]
 set rightmost [expr {[$spare_core xMax] - round(5.0 * $spare_units)}]
 for {set y [expr {$lowest + $pitch_y / 4}]} {$y <= $highest} {incr y $pitch_y} {
     for {set x $leftmost} {$x <= $rightmost} {incr x $pitch_x} {
-        if {[spare_site_free $x $y]} { lappend spare_points [list $x $y grid] }
+        if {[spare_site_free $x $y] && [registers_near $x $y] >= $spare_least_registers} {
+            lappend spare_points [list $x $y grid]
+        }
     }
 }
 set grid_groups [llength $spare_points]

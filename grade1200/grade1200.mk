@@ -11,10 +11,10 @@ GRADE1200_SDC := constraints/func_1200.sdc
 # the grade's settings for the release's targets
 # Release 2.1 keeps release 2.0's synchronizer pairs side by side, and recovers power and area with
 # clock gates that synthesis puts on register enables of 16 bits or more, scan chains in clock leaf
-# order, hold margins of 4 ps at every repair and spare cell groups (the specification's section
+# order, hold margins of 7 ps at every repair and spare cell groups (the specification's section
 # Power and area recovery). The own cell check holds its hold buffers to half of release 2.0's 9,486.
 GRADE1200_SETTINGS := SYNC_PAIRS_ADJACENT=1 SYNTH_CLOCK_GATE_BITS=16 SCAN_ORDER_BY_LEAF=1 SPARE_CELLS=1 \
-	HOLD_MARGIN_CTS=4 HOLD_MARGIN_GROUTE=4 HOLD_MARGIN_ROUTE=4 HOLD_MARGIN_SHIFT=4 OWN_HOLD_BUFFER_LIMIT=4743
+	HOLD_MARGIN_CTS=7 HOLD_MARGIN_GROUTE=7 HOLD_MARGIN_ROUTE=7 HOLD_MARGIN_SHIFT=7 OWN_HOLD_BUFFER_LIMIT=4743
 GRADE1200_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(GRADE1200) \
 	RTL_FILES="$(ECO1_RTL)" FUNC_CONSTRAINTS=$(GRADE1200_SDC) SIGNOFF_LEVEL=$(TOP)_1200 \
 	LAYOUT_PICTURE=runs/release-2.1.png $(GRADE1200_SETTINGS)
@@ -90,7 +90,8 @@ grade1200-hold-buffers:
 		$(GRADE1200)/final/$(TOP).def | tee $(GRADE1200)/final/hold_buffers.txt
 grade1200-power-groups:
 	python3 grade1200/power_groups.py $(GRADE1200_SIGNOFF_RUN)/power/instances.tsv $(GRADE1200)/final/$(TOP).def \
-		| tee $(GRADE1200)/final/power_groups.txt
+		$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*L_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+		$(PLATFORM_DIR)/lef/fakeram_256x64.lef | tee $(GRADE1200)/final/power_groups.txt
 
 # FF hold slack of every endpoint under 60 ps in the functional mode, by the clock tree stage's
 # estimate, the routed repair's extraction and sign-off's parasitics (GRADE1200_SIGNOFF_RUN), each in

@@ -4,8 +4,8 @@
 usage: hold_gap.py SIGNOFF_TSV STAGE=TSV [STAGE=TSV ...]
 
 Each table holds one endpoint a line with its worst FF hold slack (hold_slack.tcl). For the endpoints
-that end within 25 ps at sign-off, the table gives the most that the stage read above sign-off, and
-the median of the stage less sign-off.
+that end within 25 ps at sign-off, the table gives the most that each stage read above sign-off and
+the median of the stage less sign-off, and then the most over every endpoint that both tables hold.
 """
 import csv
 import statistics
@@ -42,7 +42,8 @@ def main():
     signoff = read(sys.argv[1])
     stages = [(name, read(path)) for name, path in (argument.split("=", 1) for argument in sys.argv[2:])]
     kinds = ["scan inputs", "other registers", "synchronizers", "macro pins"]
-    print("%-16s %6s" % ("endpoints", "count") + "".join(" %18s %8s" % (name + " worst", "median") for name, _ in stages))
+    print("%-16s %6s" % ("endpoints", "near") + "".join(" %18s %8s" % (name + " worst", "median") for name, _ in stages)
+          + "".join(" %10s" % (name + " all") for name, _ in stages))
     for name in kinds + ["all"]:
         near = [endpoint for endpoint, slack in signoff.items()
                 if slack < NEAR_PS and (name == "all" or kind(endpoint) == name)]
@@ -52,6 +53,10 @@ def main():
             if not gaps:
                 sys.exit("no %s endpoint of sign-off is in a stage's table" % name)
             line += " %18.2f %8.2f" % (max(gaps), statistics.median(gaps))
+        for _, slacks in stages:
+            gaps = [slacks[endpoint] - slack for endpoint, slack in signoff.items()
+                    if endpoint in slacks and (name == "all" or kind(endpoint) == name)]
+            line += " %10.2f" % max(gaps)
         print(line)
 
 
