@@ -35,7 +35,7 @@ foreach boundary [list [expr {($lane_end + [lindex $egress 0]) / 2}] [expr {([li
 # inside gui::show and gui::hide hands control back.
 proc draw_picture {directory windows} {
     # groups by instance name
-    # The viewer fixes each group's colour: 0 green, 1 yellow, 2 cyan, 3 magenta, 4 red, 5 orange, 6 purple,
+    # The viewer fixes each group's colour: 0 green, 1 yellow, 2 cyan, 3 magenta, 4 red, 5 dark green, 6 purple,
     # 7 blue.
     foreach {group pattern} {
         7 {u_buffer.u_bank*.u_macro}

@@ -124,4 +124,5 @@ def main():
     print("cells: " + ", ".join("%s %d" % item for item in sorted(cells.items())))
 
 
-main()
+if __name__ == "__main__":
+    main()

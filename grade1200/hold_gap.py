@@ -60,4 +60,5 @@ def main():
         print(line)
 
 
-main()
+if __name__ == "__main__":
+    main()

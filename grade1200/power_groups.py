@@ -97,4 +97,5 @@ def main():
     print("%-20s %9.3f %9.3f %9.3f %9.3f %7d %9.1f" % ("cells without macros", *cells))
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,114 @@
+"""Writes the table of release 2.1 against release 2.0 from their release runs.
+
+usage: release_table.py BEFORE_BUILD BEFORE_RUN AFTER_BUILD AFTER_RUN > runs/release-2.1-table.rst
+
+Each BUILD is the build folder of a run of ``make signoff``. It holds the grade's sign-off report and
+instance power in signoff/mataura_fhp_1200, its own checks in 1200/own-checks and its final DEF in
+1200/final. The RUN names say which runs made the columns. A figure that a report, log or DEF does
+not hold stops the script.
+"""
+import csv
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).parent))
+from compare_table import figure, figures, own, ps  # noqa: E402
+from power_groups import GROUPS, clock_drivers, group  # noqa: E402
+
+LEVEL = "mataura_fhp_1200"
+
+
+def power_by_group(build):
+    clock = clock_drivers(str(build / "1200" / "final" / "mataura_fhp.def"))
+    sums = {name: [0.0, 0] for name in GROUPS}
+    with open(build / "signoff" / LEVEL / "power" / "instances.tsv") as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            if row["cell"].startswith(("FILLER", "TAPCELL", "DECAP")):
+                continue
+            entry = sums[group(row["instance"], row["cell"], clock)]
+            entry[0] += float(row["total_w"]) * 1e3
+            entry[1] += 1
+    return sums
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit(__doc__)
+    sides = [(Path(sys.argv[1]), sys.argv[2]), (Path(sys.argv[3]), sys.argv[4])]
+    values, verdicts, checks, groups = [], [], [], []
+    for build, _ in sides:
+        found, verdict = figures(build, LEVEL)
+        values.append(found)
+        verdicts.append(verdict)
+        checks.append(own(build, "grade"))
+        groups.append(power_by_group(build))
+
+    rows = []
+
+    def row(label, make):
+        rows.append((label, *(make(index) for index in range(2))))
+
+    row("cell power at TT, without the macros",
+        lambda i: f"{figure(values[i], 'power_mw') - figure(values[i], 'macro_power_mw'):.2f} mW")
+    for name in GROUPS:
+        if name == "macros":
+            continue
+        row(f"power of {name}, cells", lambda i, name=name: f"{groups[i][name][0]:.3f} mW, {groups[i][name][1]:,}")
+    row("power at TT, of it the macros",
+        lambda i: f"{figure(values[i], 'power_mw'):.1f} mW, {figure(values[i], 'macro_power_mw'):.1f} mW")
+    row("internal, switching and leakage power",
+        lambda i: f"{figure(values[i], 'internal_power_mw'):.1f}, {figure(values[i], 'switching_power_mw'):.1f}, "
+                  f"{figure(values[i], 'leakage_power_mw'):.2f} mW")
+    row("cell area and utilisation",
+        lambda i: f"{figure(values[i], 'cell_area_um2'):,.1f} um2, {figure(values[i], 'utilisation_pct'):.1f} percent")
+    row("cells synthesised and placed",
+        lambda i: f"{figure(values[i], 'synth_cells'):,} and {figure(values[i], 'placed_cells'):,}")
+    row("registers", lambda i: f"{figure(values[i], 'registers'):,}")
+    for mode in ("func", "scan"):
+        for corner in ("SS", "TT", "FF"):
+            row(f"setup, {mode} {corner}", lambda i, m=mode, c=corner: ps(figure(values[i], f"setup_slack_{m}_{c}_ns")))
+            row(f"hold, {mode} {corner}", lambda i, m=mode, c=corner: ps(figure(values[i], f"hold_slack_{m}_{c}_ns")))
+    row("sign-off clock skew and port skew",
+        lambda i: f"{figure(values[i], 'clock_skew_ns') * 1000:.1f} ps, {figure(values[i], 'port_skew_ns') * 1000:.1f} ps")
+    for label in ("SS", "FF"):
+        row(f"core_clk insertion at {label} (own check)", lambda i, l=label: checks[i][f"insertion_{l}"])
+        row(f"core_clk skew at {label} (own check)", lambda i, l=label: checks[i][f"skew_{l}"])
+    for label in ("SS", "FF"):
+        row(f"lane clock insertion, largest per lane, {label}", lambda i, l=label: checks[i][f"lane_insertion_{l}"])
+        row(f"lane data minus clock spread, {label}", lambda i, l=label: checks[i][f"lane_spread_{l}"])
+        row(f"lane window margin, least, {label}", lambda i, l=label: checks[i][f"lane_margin_{l}"])
+    row("SLVT cells", lambda i: checks[i]["slvt"])
+    row("wire length", lambda i: f"{figure(values[i], 'wire_length_um'):,.0f} um")
+    row("static IR drop, worst rail",
+        lambda i: f"{figure(values[i], 'ir_drop_pct'):.2f} percent ({figure(values[i], 'ir_drop_mv'):.1f} mV)")
+    row("DRC deck violations, router violations",
+        lambda i: f"{figure(values[i], 'drc_violations')}, {figure(values[i], 'router_violations')}")
+    row("die", lambda i: f"{figure(values[i], 'die_width_um')} x {figure(values[i], 'die_height_um')} um")
+    row("line rate", lambda i: f"{figure(values[i], 'bench_line_rate_pct'):.2f} percent")
+    row("latency, last word to first PRB", lambda i: f"{figure(values[i], 'bench_latency_ns'):.3f} ns")
+    row("sign-off verdict", lambda i: verdicts[i])
+
+    print("Release 2.1 against release 2.0")
+    print("===============================")
+    print()
+    print(f"Generated by ``grade1200/release_table.py`` from the grade's sign-off reports, instance power, own")
+    print(f"checks and final DEFs of runs {sides[0][1]} (release 2.0) and {sides[1][1]} (release 2.1), both at the")
+    print("level ``mataura_fhp_1200``. Slack is sign-off's, with extracted wires and 5 percent OCV. Power is at TT")
+    print("on the bench's workload, by group as in the specification's section Power and area recovery. The")
+    print("macros' figures are estimates on their typical view.")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print("   :widths: 40 30 30")
+    print()
+    print("   * - Figure")
+    print("     - Release 2.0")
+    print("     - Release 2.1")
+    for label, before, after in rows:
+        print(f"   * - {label}")
+        print(f"     - {before}")
+        print(f"     - {after}")
+
+
+if __name__ == "__main__":
+    main()
