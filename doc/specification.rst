@@ -676,7 +676,8 @@ read index, from ``offsets_known``). The trial's repair met its 15 ps margin
 at FF on every core clock endpoint, with 11,068 of them below 25 ps, as in
 the release's clock tree stage (11,067). The grade keeps the release's hold
 margins (15 ps, and 5 ps in the shift mode). Sign-off read +14.6 ps at FF in
-the grade's layout.
+the grade's layout. Release 2.1 repairs to 7 ps at every stage, derived from
+each stage's gap to sign-off (Power and area recovery).
 
 IR drop
 ~~~~~~~
@@ -756,6 +757,331 @@ The context timeout counts AGE_PRESCALE core cycles for each age count, so
 the same register values free a context after 0.83 times the time at the
 grade. To keep a timeout in microseconds, AGE_PRESCALE is set 1.2 times
 larger.
+
+Power and area recovery
+-----------------------
+
+Release 2.1 re-implements the 1.2 GHz grade with the function, outline, pins,
+pin order and targets of release 2.0, and with less cell power and area. It
+also carries spare cells for later metal-only changes. The base is release
+2.0's sign-off in its release run (run record Release 2.0), at the bench's
+workload activity at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1 target
+   * - cell power (``power_mw`` less ``macro_power_mw``)
+     - 27.27 mW
+     - at most 25.91 mW, 95 percent
+   * - cell area (``cell_area_um2``)
+     - 10,498.2 um2
+     - at most 10,183 um2, 97 percent
+   * - hold buffers (own cell check)
+     - 9,486
+     - at most 4,743, half
+   * - every other target of the grade
+     - met
+     - met, none traded for power
+
+Spare cells count in all three. The first two are goals of the grade's sign-off
+configuration, and the own cell check fails above the third.
+
+Where release 2.0 spends
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power analysis gives each instance's internal, switching and
+leakage power. ``grade1200/power_groups.py`` sums them by group, and takes the
+cells that drive the DEF's clock nets as the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Group (release 2.0)
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - Cells
+   * - clock tree buffers
+     - 2.109
+     - 4.760
+     - 0.002
+     - 6.871
+     - 493
+   * - clock gates
+     - 0.051
+     - 0.031
+     - 0.001
+     - 0.084
+     - 60
+   * - registers
+     - 16.923
+     - 0.520
+     - 0.054
+     - 17.497
+     - 16,246
+   * - hold buffers
+     - 0.099
+     - 0.086
+     - 0.003
+     - 0.188
+     - 9,486
+   * - other logic
+     - 0.559
+     - 2.040
+     - 0.036
+     - 2.635
+     - 46,021
+   * - cells
+     - 19.741
+     - 7.437
+     - 0.096
+     - 27.274
+     - 72,306
+
+The registers take 64 percent of the cells' power, nearly all of it internal
+power of their clock pins, which toggle in every cycle whether or not the
+register loads. Only the lane FIFO entries and a few walker and merge
+registers sit behind clock gates. Leakage is 0.4 percent at TT, so threshold
+swaps save little at the power corner.
+
+``grade1200/hold_buffers.py`` follows each hold buffer to the pins at the end
+of its chain of hold buffers, and takes its stage from the first stage
+database that holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Endpoints (release 2.0)
+     - Clock tree stage
+     - Global route
+     - Routed
+     - Total
+   * - scan inputs
+     - 6,282
+     - 526
+     - 1,752
+     - 8,560
+   * - lane FIFO entries
+     - 18
+     - 110
+     - 4
+     - 132
+   * - synchronizers
+     - 2
+     - 1
+     - 6
+     - 9
+   * - macro pins
+     - 74
+     - 6
+     - 43
+     - 123
+   * - other registers
+     - 95
+     - 74
+     - 127
+     - 296
+   * - through logic
+     - 36
+     - 221
+     - 109
+     - 366
+   * - all
+     - 6,507
+     - 938
+     - 2,041
+     - 9,486
+
+The routed column holds both the functional repair and the shift repair (22
+buffers). After the clock tree stage only 209 endpoints missed hold at FF, but
+the 15 ps margin padded thousands more. Nine in ten hold buffers serve a scan
+input, on a path from one flop's output to the next flop of its chain with no
+logic between. The chains are stitched by place before the clock trees exist,
+so neighbours in a chain hang on different leaves and the path sees the skew
+between them.
+
+Measures
+~~~~~~~~
+
+Each measure was judged on the layout through routing (the trial runs of the
+run record Power and area recovery) before it was adopted. The figures of each
+come from those runs.
+
+Scan chains in leaf order. Once the trees are built, each chain keeps its
+flops but takes them leaf by leaf (``SCAN_ORDER_BY_LEAF``), the leaves in the
+order in which the chain first meets them, with the chain's first and last
+flop in place at the port buffers. The leaf changes along the chains fell from
+10,556 to 1,403, and the hold buffers on scan inputs from 4,981 to 266 with
+4 ps margins. Only scan input wires move, and the shift mode has a 10 ns
+period, so shift setup keeps nanoseconds of slack. A leaf's flops are gathered
+wherever the chain meets the leaf, so some hops of a chain grow longer, on the
+flops' functional output nets. The chains keep their members, lengths and end
+flops, which the scan shift check reads.
+
+Hold margin from the stages' gap to sign-off. On release 2.0's layout each
+endpoint's FF hold slack in the functional mode was read by the clock tree
+stage's placement estimate, by the routed repair's extraction and by sign-off's
+parasitics with the same timer (``make grade1200-hold-gap``, 32,130 endpoints
+under 60 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Endpoints
+     - Clock tree estimate less sign-off, worst near the margin
+     - Routed extraction less sign-off, worst near the margin
+     - Routed extraction less sign-off, worst of all
+   * - scan inputs
+     - 16.9 ps
+     - 2.5 ps
+     - 3.0 ps
+   * - other registers
+     - 9.3 ps
+     - 2.4 ps
+     - 4.5 ps
+   * - synchronizers
+     - 2.0 ps
+     - 1.3 ps
+     - 1.8 ps
+   * - macro pins
+     - 36.0 ps
+     - 2.9 ps
+     - 6.9 ps
+
+Near the margin means within 25 ps at sign-off (11,738, 1,675, 70 and 76
+endpoints). The gap belongs to an endpoint's wires and not to its slack: a
+buffer macro's write data pin read 39.6 ps in the routed repair and 32.8 ps at
+sign-off, and had it been repaired to a margin of 4 ps it would have failed by
+2.9 ps. So the routed repair's margin covers the largest gap of any endpoint,
+6.9 ps, and is 7 ps. The earlier estimates err by far more at some endpoints,
+but by 0.4 ps at the median near the margin, so the clock tree and global
+route repairs aim at the same 7 ps, and what their estimates miss is mended
+after routing, where the clocks and wires are real. The shift repair reads the
+same wires and takes 7 ps too. The clock tree stage's table holds only
+endpoints under 60 ps at that stage, so 17 macro pins that it read higher are
+not in its column. The repair tool itself pads, within a small area allowance,
+endpoints that meet hold narrowly, and the hold uncertainty of 8 ps stays in
+the constraints. The release keeps 15 ps (5 ps in shift). With 7 ps the layout
+has 1,640 hold buffers, against 1,835 with 4 ps.
+
+Clock gates from synthesis. Synthesis turns the enables of register sets of
+16 bits or more into ICG gates (``SYNTH_CLOCK_GATE_BITS``): 473 gates for
+6,576 bits, among them the tracker's key table and queue, the emitter's egress
+queue and descriptor fields and the page table's owners. The enable
+multiplexers go, and the synthesized cells fall from 57,252 to 50,769. The
+registers' power fell from 17.5 to 9.3 mW. The gate's enable is timed at the
+gate, and the tree builder balances the gated branches. A synthesized gate has
+its test enable tied low, so the floorplan stage joins it to ``scan_en``, as
+the design's own gates are, and every flop shifts. Equivalence with the
+patched RTL is proved with ``scan_en`` held at 0.
+
+Synthesis judges an enable late on ideal clocks, so it kept no multiplexer.
+Two budgets change with the gates. ``eg_ready`` now reaches 72 gate enables
+and ``sd_ready`` 16, and a gate's clock pin sees the clock about 100 ps before
+its registers do, so of the 353 ps that the ready fan-out has to a register,
+about 250 ps less the gate's setup remain to a gate. The offset update's
+``prb_count`` and ``prb_size`` registers sit behind gates too, so the update
+loop's enable reaches a gate within the same cycle. Both are timed at the
+gate's enable pin in both modes and corners.
+
+The gated branches end later than the free ones, so the core clock's spread
+at SS grows from 55.7 ps to about 70 ps of the 80 ps allowed, and its insertion
+stays under 300 ps of the 350 ps allowed.
+
+Spare cells. They are described below. They add 630 cells of 56.4 um2 and
+about 0.07 mW, the flops' clock pins.
+
+The recovery leaves the utilisation in the frozen outline at 52.4 percent,
+taps included, and the own cell check holds it within two points of 54
+percent, so about 170 um2 less cell area would fail that check.
+
+Not adopted. Two measures were tried and failed, and are kept out:
+
+* Power recovery on paths with slack (``repair_timing -recover_power`` after
+  the global route repair). With a 25 ps margin it changed no cell, since the
+  worst path had 16 ps. With 10 ps it resized 2,785 cells and rebuilt 106
+  cones of logic, for 0.08 mW (0.4 percent) and 23 um2, and took 18 ps of the
+  routed setup slack.
+* LVT clock gates in the tree. The tree builder sizes the gates by their loads
+  and chose SLVT for 84 of the 533, which draw two to five times the power of
+  LVT gates of the same size. Barred from SLVT, it built a tree whose buffers
+  drew 0.50 mW more, so the cells drew 19.37 mW against 18.95 mW.
+
+The clock tree's buffers stay as the builder sizes them for their loads; their
+power fell from 6.87 to 5.82 mW as the gates stop the branches below them.
+
+Why timing still holds. The recovery changes no path's logic but the enables
+behind the new gates and the scan inputs. Setup is repaired as before, the
+clock gate enables have their own budget (about 580 ps, above), port paths and
+synchronizers keep their constraints, and no cell is downsized for power. The
+expected result, from the trial with all adopted measures (recovery-7), was
+18.95 mW of cell power (69 percent), 9,737 um2 of cell area (93 percent) and
+1,835 hold buffers (19 percent), with the routed repair's setup at +34.9 ps at
+SS and hold at +8.4 ps at FF, and the core clock's insertion at 192 to 260 ps
+at SS.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells stand in groups for later metal-only changes (``SPARE_CELLS``,
+``flow/spares.tcl``). Groups stand on a grid of 36 by 30 um over the core,
+except within 4 um of a macro (its 2 um halo and 2 um more), in the 6 um pin
+escape band, and where fewer than 50 registers stand in the 30 um square
+around the point after the first placement, as in the banks' pin channels.
+That gives 21 groups. Six more stand among the cells of each of the walker,
+tracker, merge and emitter, where changes are most likely: the unit's cells
+are sorted west to east, cut into six slices of equal count, and a group
+stands at the median of each slice, which gives 24. Each of the 45 groups
+holds 14 cells of 1.25 um2 in all, put in as one row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - none; they tie the group's inputs
+   * - ``INVx2``
+     - 2
+     - low
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - low
+   * - ``AO21x1`` (and-or), ``OA21x2`` (or-and)
+     - 1 each
+     - low
+   * - ``AO22x1`` and ``INVx1`` (multiplexer)
+     - 1 each
+     - low
+   * - ``BUFx2``
+     - 1
+     - low
+   * - ``DFFASRHQNx1``
+     - 1
+     - data low, set and reset high, clock ``core_clk``
+
+The kit has no multiplexer cell, so a group's multiplexer is the and-or gate
+with its own inverter for the select. Outputs stay open. The gates and ties
+are dont_touch. The flop is left free, so the tree builder clocks it like any
+register, and it is not in a scan chain, since no scan flop of the kit has a
+reset. The groups are put in after the first global placement and held while
+the second one places the logic around them, since put in before legalisation
+they pushed the walker's logic aside and took 17 ps of setup slack.
+Legalisation then spreads a group over up to five rows. Their supply pins join
+the rails like any cell's. A spare flop far from other registers can take a
+clock leaf buffer of its own, which is why grid points without registers
+around them get no group.
 
 Floorplan
 ---------
