@@ -676,7 +676,7 @@ read index, from ``offsets_known``). The trial's repair met its 15 ps margin
 at FF on every core clock endpoint, with 11,068 of them below 25 ps, as in
 the release's clock tree stage (11,067). The grade keeps the release's hold
 margins (15 ps, and 5 ps in the shift mode). Sign-off read +14.6 ps at FF in
-the grade's layout. Release 2.1 repairs to 7 ps at every stage, derived from
+the grade's layout. Release 2.1 repairs to 9 ps at every stage, derived from
 each stage's gap to sign-off (Power and area recovery).
 
 IR drop
@@ -933,44 +933,52 @@ under 60 ps).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Endpoints
-     - Clock tree estimate less sign-off, worst near the margin
-     - Routed extraction less sign-off, worst near the margin
-     - Routed extraction less sign-off, worst of all
+     - Clock tree estimate less sign-off, worst near the margin (release 2.0)
+     - Routed extraction less sign-off, worst near the margin (release 2.0)
+     - Routed extraction less sign-off, worst of all (release 2.0)
+     - Routed extraction less sign-off, worst of all (grade21-3)
    * - scan inputs
      - 16.9 ps
      - 2.5 ps
      - 3.0 ps
+     - 4.6 ps
    * - other registers
      - 9.3 ps
      - 2.4 ps
      - 4.5 ps
+     - 6.1 ps
    * - synchronizers
      - 2.0 ps
      - 1.3 ps
      - 1.8 ps
+     - 1.5 ps
    * - macro pins
      - 36.0 ps
      - 2.9 ps
      - 6.9 ps
+     - 8.7 ps
 
 Near the margin means within 25 ps at sign-off (11,738, 1,675, 70 and 76
-endpoints). The gap belongs to an endpoint's wires and not to its slack: a
-buffer macro's write data pin read 39.6 ps in the routed repair and 32.8 ps at
-sign-off, and had it been repaired to a margin of 4 ps it would have failed by
-2.9 ps. So the routed repair's margin covers the largest gap of any endpoint,
-6.9 ps, and is 7 ps. The earlier estimates err by far more at some endpoints,
-but by 0.4 ps at the median near the margin, so the clock tree and global
-route repairs aim at the same 7 ps, and what their estimates miss is mended
-after routing, where the clocks and wires are real. The shift repair reads the
-same wires and takes 7 ps too. The clock tree stage's table holds only
-endpoints under 60 ps at that stage, so 17 macro pins that it read higher are
-not in its column. The repair tool itself pads, within a small area allowance,
-endpoints that meet hold narrowly, and the hold uncertainty of 8 ps stays in
-the constraints. The release keeps 15 ps (5 ps in shift). With 7 ps the layout
-has 1,640 hold buffers, against 1,835 with 4 ps.
+endpoints on release 2.0). The gap belongs to an endpoint's wires and not to
+its slack: a buffer macro's write data pin read 39.6 ps in the routed repair
+and 32.8 ps at sign-off, and had it been repaired to a margin of 4 ps it would
+have failed by 2.9 ps. An endpoint that the routed repair leaves alone ends at
+its routed slack less its gap, so the routed repair's margin must cover the
+largest gap of any endpoint. That was 6.9 ps on release 2.0's layout, and a
+layout with 7 ps margins (grade21-3, the same measurement on its own sign-off)
+read 8.7 ps, again at a buffer macro's write data pin, with 64 endpoints over 6
+ps. The margin is therefore 9 ps. The earlier estimates err by far more at
+some endpoints, but by 0.4 ps at the median near the margin, so the clock tree
+and global route repairs aim at the same 9 ps, and what their estimates miss
+is mended after routing, where the clocks and wires are real. The shift repair
+reads the same wires and takes 9 ps too. The clock tree stage's table holds
+only endpoints under 60 ps at that stage, so 17 macro pins that it read higher
+are not in its column. The repair tool itself pads, within a small area
+allowance, endpoints that meet hold narrowly, and the hold uncertainty of 8 ps
+stays in the constraints. The release keeps 15 ps (5 ps in shift).
 
 Clock gates from synthesis. Synthesis turns the enables of register sets of
 16 bits or more into ICG gates (``SYNTH_CLOCK_GATE_BITS``): 473 gates for

@@ -11,10 +11,10 @@ GRADE1200_SDC := constraints/func_1200.sdc
 # the grade's settings for the release's targets
 # Release 2.1 keeps release 2.0's synchronizer pairs side by side, and recovers power and area with
 # clock gates that synthesis puts on register enables of 16 bits or more, scan chains in clock leaf
-# order, hold margins of 7 ps at every repair and spare cell groups (the specification's section
+# order, hold margins of 9 ps at every repair and spare cell groups (the specification's section
 # Power and area recovery). The own cell check holds its hold buffers to half of release 2.0's 9,486.
 GRADE1200_SETTINGS := SYNC_PAIRS_ADJACENT=1 SYNTH_CLOCK_GATE_BITS=16 SCAN_ORDER_BY_LEAF=1 SPARE_CELLS=1 \
-	HOLD_MARGIN_CTS=7 HOLD_MARGIN_GROUTE=7 HOLD_MARGIN_ROUTE=7 HOLD_MARGIN_SHIFT=7 OWN_HOLD_BUFFER_LIMIT=4743
+	HOLD_MARGIN_CTS=9 HOLD_MARGIN_GROUTE=9 HOLD_MARGIN_ROUTE=9 HOLD_MARGIN_SHIFT=9 OWN_HOLD_BUFFER_LIMIT=4743
 GRADE1200_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(GRADE1200) \
 	RTL_FILES="$(ECO1_RTL)" FUNC_CONSTRAINTS=$(GRADE1200_SDC) SIGNOFF_LEVEL=$(TOP)_1200 \
 	LAYOUT_PICTURE=runs/release-2.1.png $(GRADE1200_SETTINGS)

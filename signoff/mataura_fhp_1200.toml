@@ -109,6 +109,18 @@ figure = "die_area_um2"
 min = 43800
 max = 43830
 
+# Release 2.1 recovers power and area against release 2.0's sign-off (run record Release 2.0):
+# the cells' power, without the macros', at most 95 percent of 27.27 mW, and the cell area at
+# most 97 percent of 10,498.2 um2, spare cells included in both.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 25.91
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10183
+
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -686,15 +698,3 @@ sources.VSS = [
     ["M9", 289.580, 123.600],
     ["M9", 289.580, 125.200],
 ]
-
-# Release 2.1 recovers power and area against release 2.0's sign-off (run record Release 2.0):
-# the cells' power, without the macros', at most 95 percent of 27.27 mW, and the cell area at
-# most 97 percent of 10,498.2 um2, spare cells included in both.
-[[goal]]
-figure = "cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 25.91
-
-[[goal]]
-figure = "cell_area_um2"
-max = 10183
