@@ -16,20 +16,20 @@ mataura_fhp,timed_endpoints,85940
 mataura_fhp,wire_length_um,580111
 mataura_fhp_1200,bench_latency_ns,14.003
 mataura_fhp_1200,bench_line_rate_pct,100
-mataura_fhp_1200,cell_area_um2,9659.5
-mataura_fhp_1200,cell_power_mw,18.9306
+mataura_fhp_1200,cell_area_um2,9677.9
+mataura_fhp_1200,cell_power_mw,18.9324
 mataura_fhp_1200,core_area_um2,42845.2
 mataura_fhp_1200,die_area_um2,43814.4
 mataura_fhp_1200,excepted_endpoints,39230
 mataura_fhp_1200,exceptions,23
-mataura_fhp_1200,hold_slack_ns,0.008098
+mataura_fhp_1200,hold_slack_ns,0.009256
 mataura_fhp_1200,max_delays_ns,1.5
 mataura_fhp_1200,period_ns,0.833
-mataura_fhp_1200,power_mw,85.3886
-mataura_fhp_1200,setup_slack_ns,0.042213
+mataura_fhp_1200,power_mw,85.3885
+mataura_fhp_1200,setup_slack_ns,0.042056
 mataura_fhp_1200,synth_cells,50769
 mataura_fhp_1200,timed_endpoints,85863
-mataura_fhp_1200,wire_length_um,547306
+mataura_fhp_1200,wire_length_um,547372
 mataura_fhp_eco1,bench_latency_ns,16.213
 mataura_fhp_eco1,bench_line_rate_pct,100
 mataura_fhp_eco1,cell_area_um2,10697.9
