@@ -14,7 +14,11 @@ grade), worked on that section, the requirements, the grade's trial and
 release 1.1's sign-off timing. Where their last column names the grade's
 layout or sign-off, the run is grade1200-3 with its path report and own
 checks, or its sign-off g1200-record (run record Layout of the 1.2 GHz
-grade). A run named in the
+grade). Findings R42 to R49 come from a review of the power and area recovery
+of release 2.1 (specification, Power and area recovery), worked on that
+section, the requirements and the trial layouts' logs and hold slack tables;
+their runs are in the run record Power and area recovery, and g21-record-2 is
+the whole sign-off of release 2.1's layout. A run named in the
 last column is a testbench run (``+test=NAME``), the protocol models
 (``make model``), the placement run or sign-off timing, followed by its outcome
 on the current design. The testbench runs pass with seeds 1, 2 and 3. For each
@@ -464,3 +468,82 @@ what they showed. An architecture change made later gets the same review.
      - wording
      - Corrected.
      - none needed
+   * - R42
+     - The hold margin was taken from the endpoints that ended within 25 ps
+       at sign-off, where the routed repair read at most 2.9 ps above
+       sign-off. The gap belongs to each endpoint's wires: a buffer macro's
+       write data pin read 39.6 ps routed and 32.8 ps at sign-off, so
+       repaired to the 4 ps planned it would have failed by 2.9 ps; 24
+       endpoints had gaps over 4 ps.
+     - serious
+     - The margin covers the largest gap of any endpoint. 6.9 ps on release
+       2.0's layout gave 7 ps; the same measurement on the 7 ps layout
+       (grade21-3) read 8.7 ps at another write data pin, so the margin is
+       9 ps at every repair and in shift.
+     - grade21-4 with 9 ps margins; g21-record-2 reads hold +9.3 ps at FF
+       (into a buffer macro's write data) and +28.7 ps at SS, in both modes.
+       The gap tables of both layouts are in the run record Power and area
+       recovery.
+   * - R43
+     - The own checks had not run on the adopted layout, so neither the
+       4,743 hold buffer bar nor the scan shift through the reordered chains
+       and the 473 joined gates had been seen; 406 HB cells named by the
+       setup repair are not counted as hold buffers.
+     - major
+     - The own checks run on every grade layout (``make
+       grade1200-own-checks``). The count stays by the hold repair's names,
+       as in release 2.0, whose 307 such cells were not counted either; the
+       run record gives both.
+     - g21-own-4: every own check passes on grade21-4, 1,951 hold buffers
+       against the bar of 4,743, and the 26 chains shift.
+   * - R44
+     - Synthesis judged the enables on ideal clocks and kept no multiplexer,
+       so ``eg_ready`` (72 gate enables) and ``sd_ready`` (16) now end at
+       gates whose clock comes about 100 ps early, and the offset update's
+       ``prb_count`` and ``prb_size`` sit behind gates. The specification
+       budgeted neither.
+     - major
+     - The specification's measures give both budgets; both are timed at the
+       gate's enable pin in both modes and corners.
+     - g21-record-2: setup +42.1 ps at SS, worst of the design, on
+       ``sd_ready`` into ``u_emitter.descriptors_sent[5]``; grade21-4's path
+       report reads the clock gate enables at +52.2 ps and the offset update
+       at +51.4 ps at SS (flow timer).
+   * - R45
+     - The core clock's spread at SS grew from 55.7 ps to 68.0 ps of the 80
+       ps allowed, at FF from 35.9 ps to 46.7 ps.
+     - minor
+     - The specification states the margin.
+     - g21-own-4: 70.1 ps at SS and 42.5 ps at FF, insertion 224.2 to
+       294.3 ps at SS; g21-record-2's clocks check passes 40 of 40.
+   * - R46
+     - The spare groups were said to stand in one row of 72 um2; after
+       legalisation 23 of 49 spanned three rows, the area was 61.4 um2, and
+       the three groups in the banks' pin channels each took a clock leaf
+       buffer of their own.
+     - minor
+     - Text corrected; a grid point now needs 50 registers around it, which
+       drops the groups in the pin channels (45 groups, 630 cells, 56.4 um2).
+     - grade21-4: 45 groups of 630 cells, 56.4 um2 (own cell check).
+   * - R47
+     - The leaf order lengthens scan hops, on the flops' functional output
+       nets (flop to flop distance up to 37.6 um).
+     - minor
+     - Stated in the specification; timing and power include the wires.
+     - g21-record-2: 547,372 um of wire against release 2.0's 552,829 um;
+       its timing and power pass.
+   * - R48
+     - Release 2.1 uses cell masters that release 2.0 did not, some with one
+       instance, and sign-off's DRC deck reads 93 of 465 windows.
+     - minor
+     - None in the flow; sign-off's deck is the project's DRC. Listed as a
+       known limit.
+     - g21-record-2: the DRC deck passes on its windows; listed under the
+       README's known limits.
+   * - R49
+     - With less cell area the utilisation in the frozen outline nears the
+       own check's floor of 52 percent.
+     - minor
+     - The specification states the margin (about 170 um2).
+     - g21-own-4: 52.4 percent, against the bar of 54 percent within two
+       points.

@@ -305,7 +305,8 @@ typical view and is an estimate.
 1.2 GHz speed grade
 -------------------
 
-The speed grade ``mataura_fhp_1200`` is release 2.0. It takes ``core_clk`` at
+The speed grade ``mataura_fhp_1200`` is release 2.1, which took release
+2.0's place with the same function and ports. It takes ``core_clk`` at
 1.2 GHz in the same outline, with the same pins, pin order and port timing as
 above (specification, 1.2 GHz speed grade), and its views, in
 ``build/1200/views/``, are the same files as the release's. Its abstract has
@@ -320,3 +321,23 @@ cycles for each age count, so software that wants the release's timeout in
 microseconds writes AGE_PRESCALE 1.2 times larger on the grade. The minimum
 reset lengths stay 9.41 ns and 80 ns, which is 12 and 97 ``core_clk`` cycles
 at the grade.
+
+Release 2.1 spends less power and area than release 2.0 (specification,
+Power and area recovery), and the top level sees these differences:
+
+* The block draws 85.4 mW at TT on the bench's workload, against 93.7 mW
+  in release 2.0; the macros' 66.5 mW, an estimate, are unchanged.
+* Synthesis puts 473 more clock gates on register enables. Their test
+  enables are tied to ``scan_en``, like the design's own gates, so
+  ``scan_en`` must stay low in the functional mode, as before, and the scan
+  shift clocks every flop.
+* Hold inside the block is met at FF by +9.3 ps at sign-off, against
+  +14.6 ps in release 2.0, since the hold repair's margin is 9 ps. Flat
+  timing across the top reads the block's internal paths with the top's own
+  parasitics and derates, and less margin is left there for differences.
+* 45 groups of spare cells stand in the logic band for metal-only changes,
+  each named ``spare_G_KIND``: ``tie_low``, ``tie_high``, ``inv_0``,
+  ``inv_1``, ``nand_0``, ``nand_1``, ``nor_0``, ``nor_1``, ``and_or``,
+  ``or_and``, ``mux`` with ``mux_select``, ``buf`` and ``flop``. Gate inputs
+  are tied to the group's ties, outputs are open, and the flop is clocked by
+  ``core_clk`` with its set and reset held inactive and is in no scan chain.

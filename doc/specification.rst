@@ -713,7 +713,10 @@ its branch's insertion between SS and FF differently from the LVT tree, which
 the clock checks of both corners read. The grade's layout has 1,284 SLVT cells
 of 72,306 (1.8 percent): 402 flops, 10 clock gates and 872 logic cells, and
 none among the 493 clock tree buffers, 288 lane capture flops, 166
-synchronizer flops and 9,486 hold buffers.
+synchronizer flops and 9,486 hold buffers. Release 2.1 has 3,287 of 59,709
+(5.5 percent): 192 flops, 193 of its 533 clock gates and 2,902 logic cells,
+and again none among the 709 clock tree buffers, the lane capture flops, the
+synchronizer flops and the 1,951 hold buffers.
 
 Figures in core cycles
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -978,7 +981,8 @@ reads the same wires and takes 9 ps too. The clock tree stage's table holds
 only endpoints under 60 ps at that stage, so 17 macro pins that it read higher
 are not in its column. The repair tool itself pads, within a small area
 allowance, endpoints that meet hold narrowly, and the hold uncertainty of 8 ps
-stays in the constraints. The release keeps 15 ps (5 ps in shift).
+stays in the constraints. The release keeps 15 ps (5 ps in shift). With 9 ps
+the layout has 1,951 hold buffers, against 1,835 with 4 ps.
 
 Clock gates from synthesis. Synthesis turns the enables of register sets of
 16 bits or more into ICG gates (``SYNTH_CLOCK_GATE_BITS``): 473 gates for
@@ -1030,11 +1034,16 @@ Why timing still holds. The recovery changes no path's logic but the enables
 behind the new gates and the scan inputs. Setup is repaired as before, the
 clock gate enables have their own budget (about 580 ps, above), port paths and
 synchronizers keep their constraints, and no cell is downsized for power. The
-expected result, from the trial with all adopted measures (recovery-7), was
-18.95 mW of cell power (69 percent), 9,737 um2 of cell area (93 percent) and
-1,835 hold buffers (19 percent), with the routed repair's setup at +34.9 ps at
-SS and hold at +8.4 ps at FF, and the core clock's insertion at 192 to 260 ps
-at SS.
+expected result, from the trial with all adopted measures and 4 ps margins
+(recovery-7), was 18.95 mW of cell power (69 percent), 9,737 um2 of cell area
+(93 percent) and 1,835 hold buffers (19 percent), with the routed repair's
+setup at +34.9 ps at SS and hold at +8.4 ps at FF, and the core clock's
+insertion at 192 to 260 ps at SS. Release 2.1's layout with 9 ps margins
+(grade21-4) read at sign-off (g21-record-2) 18.93 mW of cell power (69
+percent), 9,677.9 um2 (92 percent) and 1,951 hold buffers (21 percent), setup
++42.1 ps at SS on the ready fan-out (``sd_ready``), hold +9.3 ps at FF into a
+buffer macro's write data, 224 to 294 ps of insertion and 70.1 ps of spread at
+SS, and 1.60 percent of IR drop.
 
 Spare cells
 ~~~~~~~~~~~

@@ -215,3 +215,56 @@ the same checks.
      - 1
    * - whole run
      - 845, the flow branch (about 763) beside the function checks (845)
+
+With release 2.1's settings
+---------------------------
+
+The grade's steps now synthesize with clock gates and place the spare cells.
+A dry run of commit 208efd5, alone on the machine in a clean clone with an
+empty HOME (ci-6), took 792 s and passed 16 of the 17 steps. The grade's bump
+check failed: it reads the sign-off configuration from the bump list to its
+end, and the grade's new goals stood after the list.
+
+::
+
+  the bump sources in signoff/mataura_fhp_1200.toml differ from build/1200/floorplan/bump_sources.toml
+  FAIL 0 s: 1.2 GHz grade: sign-off supply sources match its floorplan
+  16 passed, 1 failed, 792 s in all
+
+Commit 6611e2f puts the goals before the list, and ``make
+grade1200-check-bumps`` then passed on its own. The whole CI was not run
+again after the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - sign-off: lock, design, bench, coverage, mutants (``-j 7``)
+     - 482
+   * - ECO 1 sign-off: lock, design, bench, after it
+     - 150
+   * - 1.2 GHz grade sign-off: lock, design, bench, after it
+     - 160
+   * - flow through global placement
+     - 27
+   * - equivalence of the placed netlist with the RTL
+     - 22
+   * - early sign-off on the placed design
+     - 185
+   * - floorplan and scan targets, bump check, swapped-pin case
+     - 3
+   * - ECO 1 on the routed release, with the clock tree and routing before it
+     - 191
+   * - equivalence of the ECO 1 netlist with the patched RTL
+     - 34
+   * - 1.2 GHz grade: flow through global placement
+     - 26
+   * - 1.2 GHz grade: equivalence of the placed netlist with the patched RTL
+     - 23
+   * - 1.2 GHz grade: early sign-off on the placed design
+     - 171
+   * - 1.2 GHz grade: floorplan and scan targets, bump check
+     - 1
+   * - whole run
+     - 792, the function checks (792) beside the flow branch (about 683)

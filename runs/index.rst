@@ -474,3 +474,108 @@ writes and later runs are compared with.
      - 72,306 (grade)
      - die 309.096 x 141.750
      - :doc:`release-2.0`
+   * - recovery-1 to recovery-9
+     - release 2.0's grade with the recovery's trial settings, each to the
+       final database: hold margins of 4 ps, clock gates from synthesis,
+       scan chains in leaf order, spare groups, power recovery and LVT clock
+       gates in turn; power recovery and LVT gates not adopted
+     - 12
+     - +17.0 to +44.2 (extracted)
+     - 0
+     - met, +7.7 to +8.4 FF
+     - 0
+     - 0 router violations
+     - 58,137 to 68,239; 954 to 8,022 hold buffers
+     - die 309.096 x 141.750
+     - :doc:`recovery`
+   * - grade21-1
+     - recovery-7's settings committed, at 8 threads: the same database
+     - 12
+     - +34.9 (extracted)
+     - 0
+     - met, +8.4 FF
+     - 0
+     - 0 router violations
+     - 59,256; 1,835 hold buffers
+     - die 309.096 x 141.750
+     - :doc:`recovery`
+   * - grade21-2
+     - hold margins of 7 ps
+     - 12
+     - +30.0 (extracted)
+     - 0
+     - met, +8.8 FF
+     - 0
+     - 0 router violations
+     - 59,494; 2,073 hold buffers
+     - die 309.096 x 141.750
+     - :doc:`recovery`
+   * - grade21-3
+     - grade21-2 without the spare groups in the banks' pin channels
+     - 12
+     - +37.5 (extracted)
+     - 0
+     - met, +8.9 FF
+     - 0
+     - 0 router violations
+     - 59,398; 1,640 hold buffers
+     - die 309.096 x 141.750
+     - :doc:`recovery`
+   * - g21-record-1
+     - whole sign-off of grade21-3 with ``--record``; its hold gap to the
+       routed repair reached 8.7 ps, over the 7 ps margin
+     - 12
+     - +42.2 (sign-off, func SS)
+     - sign-off slack met (48 of 48)
+     - met, +8.1 FF
+     - -
+     - deck clean; IR 1.61 %
+     - 59,398; 18.93 mW of cells
+     - die 309.096 x 141.750
+     - :doc:`recovery`
+   * - ci-6
+     - ``.ci/run`` alone in a clean clone on commit 208efd5: 16 of 17 steps
+       in 792 s; the grade's bump check failed on the goals placed after the
+       bump list, moved in 6611e2f
+     - 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci-time`
+   * - grade21-4
+     - hold margins of 9 ps: release 2.1's layout
+     - 12
+     - +37.8 (extracted)
+     - 0
+     - met, +10.9 FF
+     - 0
+     - 0 router violations
+     - 59,709, 5.5 percent SLVT; 1,951 hold buffers
+     - die 309.096 x 141.750
+     - :doc:`recovery`
+   * - g21-own-4
+     - ``make grade1200-own-checks`` on grade21-4
+     - 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,951 hold buffers against the bar of 4,743
+     - -
+     - :doc:`recovery`
+   * - g21-record-2
+     - whole sign-off of grade21-4 with ``--record``
+     - 12
+     - +42.1 (sign-off, func SS)
+     - sign-off slack met (48 of 48)
+     - met, +9.3 FF
+     - -
+     - deck clean; IR 1.60 %
+     - 59,709; 18.93 mW of cells
+     - die 309.096 x 141.750
+     - :doc:`recovery`
