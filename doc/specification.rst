@@ -1015,6 +1015,12 @@ The recovery leaves the utilisation in the frozen outline at 52.4 percent,
 taps included, and the own cell check holds it within two points of 54
 percent, so about 170 um2 less cell area would fail that check.
 
+The RTL is unchanged. Of the banks that still take the clock in every cycle,
+the page table's fields fall under the 16 bit rule, while the register file's
+event counters and the reassembly buffer's read data register load in every
+cycle without an enable, which only an RTL change would give them (run record
+Power and area recovery, RTL findings).
+
 Not adopted. Two measures were tried and failed, and are kept out:
 
 * Power recovery on paths with slack (``repair_timing -recover_power`` after
