@@ -579,3 +579,16 @@ writes and later runs are compared with.
      - 59,709; 18.93 mW of cells
      - die 309.096 x 141.750
      - :doc:`recovery`
+   * - release-2.1
+     - ``make signoff`` with ``--release`` from a fresh clone of commit
+       acd6c4b: SIGNOFF PASS at all three levels (30 passed each), own checks
+       passing on all three layouts, views compared with release 1.0
+     - 12
+     - sign-off slack met (48 of 48), +42.1 (release 2.1, func SS)
+     - 0
+     - met, +9.3 FF (release 2.1)
+     - 0
+     - deck clean; IR 1.60 % (release 2.1)
+     - 59,709 (release 2.1)
+     - die 309.096 x 141.750
+     - :doc:`release-2.1`
