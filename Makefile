@@ -188,11 +188,12 @@ signoff-route: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(SIGNOFF_LEVEL).toml --only slack,electrical,clocks,placement,routing -j 8 --out $(BUILD)/signoff/route-check
 
 # whole sign-off and the project's own checks, from the sources to GDS, of the release, of its ECO
-# on the release's routed database and of the 1.2 GHz speed grade, one sign-off after the other
+# on the release's routed database, of the 1.2 GHz speed grade and of its metal-only ECO on the
+# grade's final database, one sign-off after the other
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/$(TOP).gds views check-bumps eco1-views eco1-equivalence \
-	grade1200-views grade1200-check-bumps grade1200-equivalence
+	grade1200-views grade1200-check-bumps grade1200-equivalence eco2-synth eco2-views eco2-equivalence
 	status=0; signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		signoff run signoff/$(TOP)_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
@@ -200,7 +201,10 @@ signoff: $(BUILD)/final/$(TOP).gds views check-bumps eco1-views eco1-equivalence
 		$(MAKE) --no-print-directory eco1-view-read || status=1; \
 		signoff run signoff/$(TOP)_1200.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory grade1200-own-checks || status=1; \
-		$(MAKE) --no-print-directory grade1200-view-read || status=1; exit $$status
+		$(MAKE) --no-print-directory grade1200-view-read || status=1; \
+		signoff run signoff/$(TOP)_1200_eco2.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+		$(MAKE) --no-print-directory eco2-view-read || status=1; exit $$status
 
 # layout picture of the routed design, drawn by OpenROAD's viewer
 # The die goes on top and the two south edge windows side by side below it, at 640 pixels and 64
@@ -261,3 +265,4 @@ FORCE:
 
 include eco/eco1.mk
 include grade1200/grade1200.mk
+include eco/eco2.mk

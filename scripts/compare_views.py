@@ -1,9 +1,10 @@
 """Compares a block's abstract and timing models with those of an earlier release.
 
-usage: compare_views.py BEFORE_DIR AFTER_DIR TOP
+usage: compare_views.py BEFORE_DIR AFTER_DIR TOP [--list-above PS]
 
 The abstract's pins must be the same, shape for shape. For each timing model the
-differences of its delay, transition and constraint tables are listed by size.
+differences of its delay, transition and constraint tables are listed by size: the three
+largest, or with --list-above every table that moved by more than PS.
 """
 import re
 import sys
@@ -51,6 +52,12 @@ def liberty_tables(path):
 
 def main():
     before, after, top = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
+    above = None
+    if len(sys.argv) == 6 and sys.argv[4] == "--list-above":
+        above = float(sys.argv[5])
+    elif len(sys.argv) != 4:
+        print(__doc__)
+        return 2
     status = 0
 
     pins_before = lef_pins(before / f"{top}.lef")
@@ -87,9 +94,12 @@ def main():
         unit = "ps"
         print(f"model {view}: {len(differences) + len(reshaped)} of {len(old)} tables differ, {len(reshaped)} of them"
               f" with other index points; largest difference of the others {differences[0][0] if differences else 0:.2f} {unit}")
-        for largest, (pin, related, kind, table) in differences[:3]:
+        listed = differences[:3] if above is None else [entry for entry in differences if entry[0] > above]
+        if above is not None:
+            print(f"  {len(listed)} tables moved by more than {above:g} {unit}")
+        for largest, (pin, related, kind, table) in listed:
             print(f"  {pin} from {related} ({kind}, {table}): {largest:.2f} {unit}")
-        for pin, related, kind, table in reshaped[:3]:
+        for pin, related, kind, table in (reshaped[:3] if above is None else reshaped):
             print(f"  {pin} from {related} ({kind}, {table}): other index points")
     return status
 
