@@ -316,11 +316,8 @@ bound the crossings that ``core_clk`` launches at 0.7 ns, against 0.8 ns in
 the releases, which concerns only paths inside the block.
 Its port delays count from the mean clock arrival over the core clock's
 registers, as the release's do, so the top level balances the block's core
-clock insertion to that mean. The context timeout counts AGE_PRESCALE core
-cycles for each age count, so software that wants the release's timeout in
-microseconds writes AGE_PRESCALE 1.2 times larger on the grade. The minimum
-reset lengths stay 9.41 ns and 80 ns, which is 12 and 97 ``core_clk`` cycles
-at the grade.
+clock insertion to that mean. The minimum reset lengths stay 9.41 ns and
+80 ns, which is 12 and 97 ``core_clk`` cycles at the grade.
 
 Release 2.1 spends less power and area than release 2.0 (specification,
 Power and area recovery), and the top level sees these differences:
@@ -341,3 +338,33 @@ Power and area recovery), and the top level sees these differences:
   ``or_and``, ``mux`` with ``mux_select``, ``buf`` and ``flop``. Gate inputs
   are tied to the group's ties, outputs are open, and the flop is clocked by
   ``core_clk`` with its set and reset held inactive and is in no scan chain.
+
+Release 2.2 changes release 2.1 in metal only (specification, Metal-only
+changes). It keeps every cell in its place, the pins, the outline and the
+constraints, and connects a few of the spare gates above to change the reset
+value of AGE_PRESCALE. The context timeout counts AGE_PRESCALE core
+cycles for each age count, and the reset value differs between releases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Release
+     - AGE_PRESCALE after reset
+     - Timeout with the reset values
+   * - 1.0 and 1.1 (1.0 GHz)
+     - 1000
+     - about 256 us
+   * - 2.0 and 2.1 (1.2 GHz)
+     - 1000
+     - about 213 us
+   * - 2.2 (1.2 GHz)
+     - 1200
+     - about 256 us
+
+Boot software that leaves AGE_PRESCALE at its reset value therefore gets the
+same timeout at 1.0 GHz and on release 2.2 of the grade, and needs no change
+for the grade. Software that writes AGE_PRESCALE still writes a value 1.2 times larger
+on the grade for the same timeout in microseconds, on every release, because
+the register counts core cycles. On releases 2.0 and 2.1 software must write
+1200 to get 256 us.

@@ -29,7 +29,7 @@ edge, and outputs on a clock change only after its rising edge.
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz (1.2 GHz on the ``mataura_fhp_1200`` grade)
    * - ``core_rst_n``
      - in
      - 1
@@ -563,6 +563,12 @@ within 4,096 core cycles of that unless a visit meets one of its fragments.
 TIMEOUT must be 512 or less, since the age comparison wraps at 1,024. Complete
 contexts never time out.
 
+With the reset values an age count lasts 1 us, so a context times out after
+about 256 us. This holds at 1.0 GHz (256 x 1,000 core cycles of 1.0 ns) and on
+the 1.2 GHz grade from release 2.2 (256 x 1,200 core cycles of 0.833 ns).
+Releases 2.0 and 2.1 of the grade reset AGE_PRESCALE to 1,000, which gives
+about 213 us.
+
 Drops and counters
 ------------------
 
@@ -875,7 +881,7 @@ STATUS, is answered with error and has no effect.
    * - 0x005
      - AGE_PRESCALE
      - RW
-     - 1000
+     - 1000, or 1200 on the 1.2 GHz grade from release 2.2
      - bits 15:0 core cycles per age count, values below 16 act as 16
    * - 0x006
      - STATUS

@@ -749,6 +749,9 @@ The function counts core cycles, so its times shrink at the grade.
    * - scrubber sweep (4,096 core cycles)
      - 4.10 us
      - 3.41 us
+   * - context timeout with the reset values
+     - about 256 us
+     - about 213 us in releases 2.0 and 2.1, 256 us from release 2.2
    * - minimum length of ``core_rst_n`` and ``rx_rstN_n``
      - 9.41 ns, 10 ``core_clk``
      - 9.41 ns, 12 ``core_clk``
@@ -758,8 +761,9 @@ The function counts core cycles, so its times shrink at the grade.
 
 The context timeout counts AGE_PRESCALE core cycles for each age count, so
 the same register values free a context after 0.83 times the time at the
-grade. To keep a timeout in microseconds, AGE_PRESCALE is set 1.2 times
-larger.
+grade. To keep a timeout in microseconds, software writes AGE_PRESCALE 1.2
+times larger. The reset value itself is 1,200 on the grade from release 2.2,
+where ECO 2 changes it in metal (Metal-only changes).
 
 Power and area recovery
 -----------------------
@@ -1105,6 +1109,120 @@ Legalisation then spreads a group over up to five rows. Their supply pins join
 the rails like any cell's. A spare flop far from other registers can take a
 clock leaf buffer of its own, which is why grid points without registers
 around them get no group.
+
+Metal-only changes
+------------------
+
+A metal-only change alters the function of a released layout and keeps its
+base layers. It connects spare cells (Spare cells, above) and reroutes only the
+nets that it changes, and every cell stays in its place. ECO 2 is the first
+such change. It makes release 2.2 of the 1.2 GHz grade, in which AGE_PRESCALE
+resets to 1,200 (0x04B0) instead of 1,000 (0x03E8), so that with the reset
+values an age count lasts 1 us and a context times out after about 256 us at
+either clock rate (interface document, Timeout).
+
+Spares
+~~~~~~
+
+A change takes its gates from the groups nearest to the flops that it
+changes, by Manhattan distance from the mean place of the flops to the group's
+first cell, and takes a further group only when the nearest has no free gate of
+the kind needed. Besides its
+low and high ties, a group offers two inverters, two NAND2 and two NOR2 gates,
+an and-or gate (AO21), an or-and gate (OA21), a multiplexer (AO22 with its
+select inverter), a buffer and a flop. Every gate input is tied to the group's
+low net (``spare_N_low``), and the flop's set and reset to its high net
+(``spare_N_high``). Outputs are open, and the gates and ties are dont_touch. A
+change takes a gate input off the low net only where the function needs it.
+
+A cell that a change takes out of use must keep no floating input. Each input
+that loses its net is joined to the low net of the nearest group, and the
+output may stay open. ECO 2 takes no cell out of use. Each changed bit keeps
+its present logic, and one spare gate after it, or a gate and an inverter,
+forces the new reset value. The present gates' own reset inputs then no longer
+decide the bits' values, so a stuck-at fault on them is not observable there.
+
+The gates of a group read the reset through the group's buffer from the
+nearest copy of the domain's reset, so that the copy's driver gains one load
+only. Such a driver is often a delay cell of the hold repair, which slows down
+under more load. One inverter of the group gives the asserted level where a
+gate needs it.
+
+Function
+~~~~~~~~
+
+Registers outside the reset synchronizers reset synchronously (Resets, above),
+so a reset value can be changed at the D pin. For a bit whose reset value goes
+from 1 to 0, the flop's new D is its present D and the inverse of the domain's
+reset. For a bit that goes from 0 to 1, the new D is its present D or the
+reset. When the reset is asserted, the present D gives the old reset value and
+the added gate forces the new one. Otherwise the present D gives the
+register's next value, and the gate passes it unchanged. The change relies on
+the flop loading while the reset is asserted, which every register with a
+reset value does, through its clock gate where it has one. ECO 2 changes six
+bits of AGE_PRESCALE:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 28 32
+
+   * - Bits of AGE_PRESCALE
+     - Reset value
+     - New D
+     - Spare cells
+   * - 3, 6, 8, 9
+     - 1 to 0
+     - present D and not reset
+     - AO21, OA21 or AO22 with the unused inputs low, or NAND2 and inverter
+   * - 4, 10
+     - 0 to 1
+     - present D or reset
+     - NOR2 and inverter, or NOR2 and a NAND2 with joined inputs
+   * - the other ten
+     - unchanged
+     - unchanged
+     - none
+
+Scan and hold
+~~~~~~~~~~~~~
+
+A change touches only the functional D pins of the flops. The scan flop's own
+input multiplexer (its SI and SE pins) and the chains stay as they are, so
+scan shift is unchanged. In the scan shift mode the changed D pins are not
+selected, so their paths are timed in the functional mode alone. Each data path
+to a changed D pin passes through an added gate and a longer wire than before,
+which adds delay. The reset reaches the D pins over new paths through the
+group's buffer, and the changed nets load their drivers differently, so no
+rule bounds the new paths' hold. Sign-off checks hold at FF and setup at SS in
+both modes over the whole block, and the run record of the change gives both
+on every changed path.
+
+Masks
+~~~~~
+
+A change never touches the base layers (the cells, their places and the fill),
+and never M8, M9 and their vias, which carry the power grid. It aims at M1 to
+M4 with V1 to V3, and it touches a layer above M4 only where a changed net
+already runs on that layer. A change picks its reset copy among those whose
+wires lie on the layers that it may touch, and routes on those alone. Every
+layer that a change need not touch stands in the frozen layer list of its
+sign-off configuration, beside ``base_layers``, and sign-off compares them with
+the released layout. ECO 2 reads a reset copy that runs on M1 to M3 and
+routes on M2 and M3, so its list holds every other layer: V0, V3 to V9, M4 to
+M9 and Pad.
+
+Checks
+~~~~~~
+
+Three checks judge a change. Sign-off's frozen table (``base_layers`` and the
+frozen layers, with ports, pins, pin order, outline and clock tree) compares
+the changed layout with the released layout, which for ECO 2 is release 2.1's
+final database. Sign-off's equivalence compares the changed netlist with the
+patched RTL, resynthesized with the release's settings. The bench's scenarios
+run on the patched RTL and the changed netlist, with the reference model's
+reset value changed to match. The RTL and test changes are patches that make
+applies to a copy, so the released RTL, scripts and database still rebuild
+unchanged.
 
 Floorplan
 ---------
