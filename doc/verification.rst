@@ -1728,6 +1728,43 @@ new rule in the patch, and ``lane_clock_slip`` the corrected statement on the
 word before a missed lane edge. The runs of the patched bench take 14.5 s
 together, one after another.
 
+Continuous integration
+----------------------
+
+CI runs ``.ci/run`` on every landing. Its function checks are the test
+command of the README, with the lock, design, bench, coverage and mutants
+checks of ``signoff/mataura_fhp.toml``. Beside these function checks, CI runs
+the flow through global placement (``make place``), which stops on an
+unconstrained endpoint, a constraint that matches nothing, an unlisted
+crossing, an illegal macro or an unconnected supply, proves the placed netlist
+equal to the RTL (``make equivalence``), runs the early sign-off on the placed
+design (``make ci-early``) and holds the placed design to the floorplan and
+scan targets (``make check-floorplan``, and ``make check-floorplan-fails`` on a
+copy with two pins swapped), and checks that the bump points in the sign-off
+configuration match the floorplan (``make check-bumps``).
+
+For ECO 1 it makes the patched copy of the sources, runs the ECO's sign-off
+checks of lock, design and bench on it, applies the ECO to the routed release
+(the flow continues to detailed routing for this) and proves the ECO's netlist
+equal to the patched RTL (``make eco1-equivalence``). For the 1.2 GHz grade it
+runs the grade's sign-off checks of lock, design and bench, its flow through
+global placement (``make grade1200-place``), the equivalence of its placed
+netlist with the patched RTL (``make grade1200-equivalence``), its early
+sign-off (``make grade1200-early``), its floorplan and scan targets (``make
+grade1200-check-floorplan``) and its bump check (``make
+grade1200-check-bumps``). The function checks and the flow steps run as two
+branches side by side, and CI fails when any step fails.
+
+Alone on the 15-core machine, CI took 845 s with release 2.0's settings and
+792 s with release 2.1's, in a dry run whose bump check of the grade failed on
+the new goals' place. A later commit mended that, and the step then passed
+alone, but the whole CI was not run again (run record "CI time").
+
+``make model`` runs the protocol models, outside CI. ``make signoff`` builds
+all three levels from the sources to GDS and the hand-off views, runs the
+whole sign-off of each and then the project's own checks on each layout (Own
+checks document), and fails where any of them fails.
+
 Not checked
 -----------
 
