@@ -9,7 +9,7 @@ ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2_rtl.patch eco/eco2_tests.patch
 ECO2_RTL := $(patsubst rtl/%,$(ECO2_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 ECO2_SOURCE_INPUTS := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard models/*) design.json $(ECO2_PATCHES) eco/eco2.mk
 
-.PHONY: eco2-source eco2-synth eco2-base eco2 eco2-equivalence eco2-own-checks eco2-views eco2-view-read \
+.PHONY: eco2-source eco2-synth eco2-base eco2 eco2-equivalence eco2-own-checks eco2-views eco2-view-read eco2-slack eco2-check-fails \
 	eco2-picture eco2-model
 
 # patched sources and the design description of the grade's copy
@@ -52,23 +52,31 @@ $(GRADE1200)/final/$(TOP).def $(GRADE1200)/final/$(TOP).odb: | eco2-base ;
 # the ECO's final DEF. The folder is laid out as a build folder, so that the release's scripts for
 # clock reports, views and own checks read it with the build folder set to it.
 ECO2_SCRIPTS := flow/eco2.tcl flow/eco2_route.tcl flow/eco2_splice.py flow/eco2_final.tcl
-ECO2_RUN = BUILD_DIR=$(ECO2) ECO2_BASE=$(GRADE1200)/final ECO2_DIR=$(ECO2)/final FUNC_CONSTRAINTS=$(GRADE1200_SDC)
+# The change reads reset copies whose wires lie on M1 to M3 only and routes on M2 and M3 from the pins
+# on M1, so that M4 and every layer above it stay as they are.
+ECO2_LAYERS := M1,M2,M3,V1,V2
+ECO2_RUN = BUILD_DIR=$(ECO2) ECO2_BASE=$(GRADE1200)/final ECO2_DIR=$(ECO2)/final FUNC_CONSTRAINTS=$(GRADE1200_SDC) \
+	ECO2_LAYERS=$(ECO2_LAYERS)
 ECO2_CLOCK_REPORT = $(ECO2_RUN) REPORT_STAGE=final REPORT_CORNER=$1 $(call lay_out,flow/clock_report.tcl,$(ECO2)/final/clocks_$1.log)
-$(eval $(call stamp,eco2/final,$(GRADE1200)/final/$(TOP).def $(ECO2_SCRIPTS) flow/gds.py flow/clock_report.tcl $(GRADE1200_SDC) $(FLOW_COMMON)))
+$(eval $(call stamp,eco2/final,$(GRADE1200)/final/$(TOP).def $(ECO2_SCRIPTS) flow/gds.py flow/clock_report.tcl $(GRADE1200_SDC) $(FLOW_COMMON),LAYERS=$(ECO2_LAYERS)))
+# release 2.1's final DEF, as its release run made it; the change is made on that layout or not at all
+RELEASE21_FINAL_DEF_SHA256 := 9f2a0b06ffba3ad2861833810457b9e96290eabe6b6464977980310a8a6a4262
 $(ECO2)/final/$(TOP).gds: $(ECO2)/final/inputs.sha
+	echo "$(RELEASE21_FINAL_DEF_SHA256)  $(GRADE1200)/final/$(TOP).def" | sha256sum --check --quiet \
+		|| { echo "$(GRADE1200)/final/$(TOP).def is not release 2.1's final DEF"; exit 1; }
 	rm -f $(ECO2)/final/$(TOP).def $(ECO2)/final/patched.def $(ECO2)/final/routed_nets.def
 	$(ECO2_RUN) $(call lay_out,flow/eco2.tcl,$(ECO2)/final/eco2.log)
 	$(ECO2_RUN) $(call lay_out,flow/eco2_route.tcl,$(ECO2)/final/eco2_route.log)
 	python3 flow/eco2_splice.py $(ECO2)/final/patched.def $(ECO2)/final/routed_nets.def $(ECO2)/final/changed_nets.txt \
-		$(ECO2)/final/$(TOP).def
+		$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(ECO2)/final/$(TOP).def
 	$(ECO2_RUN) $(call lay_out,flow/eco2_final.tcl,$(ECO2)/final/eco2_final.log)
 	$(KLAYOUT_PYTHON) flow/gds.py $(ECO2)/final/$(TOP).def $@ $(ECO2)/final/$(TOP).png > $(ECO2)/final/gds.log 2>&1 \
 		|| { tail -20 $(ECO2)/final/gds.log; exit 1; }
 	$(call ECO2_CLOCK_REPORT,slow)
 	$(call ECO2_CLOCK_REPORT,fast)
 	grep -E '^(core reset|bits changed|bit |  spare|  reset copy|with the reset|nets to route)' $(ECO2)/final/eco2.log
-	grep -E '^(held nets|antenna)|DRT-9951|Completing 100%' $(ECO2)/final/eco2_route.log | tail -4
-	grep -E '^(slack |cells |antenna )' $(ECO2)/final/eco2_final.log
+	grep -E '^held nets|DRT-9951|Completing 100%' $(ECO2)/final/eco2_route.log | tail -3
+	grep -E '^(slack |cells )' $(ECO2)/final/eco2_final.log
 	grep -hE '^(insertion|lane )' $(ECO2)/final/clocks_slow.log $(ECO2)/final/clocks_fast.log
 $(ECO2)/final/$(TOP).v $(ECO2)/final/$(TOP).odb $(ECO2)/final/$(TOP).def: $(ECO2)/final/$(TOP).gds ;
 eco2: $(ECO2)/final/$(TOP).gds
@@ -131,3 +139,10 @@ runs/eco2.png: $(ECO2)/final/$(TOP).def flow/eco2_picture.tcl
 		openroad -no_init -exit flow/eco2_picture.tcl > $(ECO2)/final/picture.log 2>&1 || { tail -20 $(ECO2)/final/picture.log; exit 1; }
 	convert $(ECO2)/final/eco2_window.png -resize 640x -level 0%,55% +repage -colors 64 PNG8:$@
 eco2-picture: runs/eco2.png
+
+# The stage's function check must fail on a spare input planted on the high tie.
+eco2-check-fails: $(GRADE1200)/final/$(TOP).def
+	mkdir -p $(ECO2)/check-case
+	if $(ECO2_RUN) ECO2_DIR=$(ECO2)/check-case ECO2_FAULT=tie $(call try_layout,flow/eco2.tcl,$(ECO2)/check-case/eco2.log); then \
+		echo "the function check passed a planted fault"; exit 1; fi
+	grep -E '^planted fault|reads' $(ECO2)/check-case/eco2.log

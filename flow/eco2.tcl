@@ -140,10 +140,21 @@ if {![llength $groups]} { error "the database has no spare groups" }
 
 # A reset value of 0 is forced by an AND with the negated reset, a value of 1 by an OR with the
 # reset. The AND takes a complex gate with its unused inputs left on the group's low tie, or a NAND
-# and an inverter; the OR takes a NOR and an inverter.
+# and an inverter; the OR takes a NOR and an inverter, or a NAND with both inputs joined as the
+# inverter. Each form lists its cells in order, with the role of each input that it takes: the
+# present data, the group's negated or asserted reset, or the output of the cell before.
 set forms [dict create \
-    0 {{or_and {A1 old B reset} {}} {and_or {A1 old A2 reset} {}} {mux {A1 old A2 reset} {}} {nand_0 {A old B reset} mux_select}} \
-    1 {{nor_0 {A old B reset} inv_0} {nor_1 {A old B reset} inv_1}}]
+    0 {{{or_and {A1 data B reset_n}}} {{and_or {A1 data A2 reset_n}}} {{mux {A1 data A2 reset_n}}}
+       {{nand_0 {A data B reset_n}} {mux_select {A before}}} {{nand_1 {A data B reset_n}} {mux_select {A before}}}} \
+    1 {{{nor_0 {A data B reset}} {inv_0 {A before}}} {{nor_1 {A data B reset}} {inv_0 {A before}}}
+       {{nor_0 {A data B reset}} {nand_0 {A before B before}}} {{nor_1 {A data B reset}} {nand_1 {A before B before}}}}]
+
+# The gates of a group read the reset from a copy of their own: the group's buffer takes the nearest
+# copy of the core reset, so that its driver, often a delay cell of the hold repair, gains one load,
+# and one inverter of the group gives the asserted level.
+set group_buffer buf
+set group_inverter inv_1
+
 proc spare {group kind} {
     set inst [[ord::get_db_block] findInst spare_${group}_$kind]
     if {$inst eq "NULL"} { error "spare group $group has no $kind" }
@@ -155,8 +166,8 @@ proc output_iterm {inst} {
 }
 proc spare_free {inst} { expr {[[output_iterm $inst] getNet] eq "NULL"} }
 
-# nearest reset copy on M1 to M4 of the polarity wanted
-set low_layers {M1 M2 M3 M4}
+# nearest reset copy of the polarity wanted whose wires lie on the layers that the change may touch
+set low_layers [split $::env(ECO2_LAYERS) ,]
 proc nearest_copy {level x y} {
     global copies low_layers block
     set best {}
@@ -166,8 +177,7 @@ proc nearest_copy {level x y} {
         set layers [wire_layers $net]
         if {![llength $layers]} continue
         set high 0
-        foreach layer $layers { if {$layer ni $low_layers && ![string match V* $layer]} { set high 1 } }
-        foreach layer $layers { if {[string match V* $layer] && $layer ni {V1 V2 V3}} { set high 1 } }
+        foreach layer $layers { if {$layer ni $low_layers} { set high 1 } }
         if {$high} continue
         foreach iterm [$net getITerms] {
             lassign [[$iterm getInst] getLocation] ix iy
@@ -175,7 +185,7 @@ proc nearest_copy {level x y} {
             if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $name] }
         }
     }
-    if {![llength $best]} { error "no copy of the reset at level $level runs on M1 to M4 only" }
+    if {![llength $best]} { error "no copy of the reset at level $level runs on $low_layers only" }
     return [lindex $best 1]
 }
 
@@ -191,17 +201,53 @@ proc join_pin {iterm net} {
         $iterm disconnect
         $old setDoNotTouch $old_touch
     }
+    set net_touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $net_touch
     $inst setDoNotTouch $touch
 }
 proc net_layers_text {net} { join [wire_layers $net] { } }
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType SIGNAL
+    lappend ::changed_nets $name
+    return $net
+}
+
+# the group's own reset nets, made on first use
+set group_resets [dict create]
+proc group_reset {group} {
+    global group_resets group_buffer group_inverter gx gy
+    if {[dict exists $group_resets $group]} { return [dict get $group_resets $group] }
+    set copy [[ord::get_db_block] findNet [nearest_copy 0 $gx $gy]]
+    set negated [new_net eco2_reset_n_$group]
+    set asserted [new_net eco2_reset_$group]
+    join_pin [[spare $group $group_buffer] findITerm A] $copy
+    join_pin [output_iterm [spare $group $group_buffer]] $negated
+    join_pin [[spare $group $group_inverter] findITerm A] $negated
+    join_pin [output_iterm [spare $group $group_inverter]] $asserted
+    lappend ::changed_nets [$copy getName] spare_${group}_low
+    foreach kind [list $group_buffer $group_inverter] {
+        set cell [spare $group $kind]
+        lassign [$cell getLocation] cx cy
+        puts [format "  spare %s (%s) at %s %s, the group's reset" [$cell getName] [[$cell getMaster] getName] \
+            [microns $cx] [microns $cy]]
+        lappend ::new_cells [$cell getName]
+    }
+    puts "group $group: reset copy [$copy getName] ([net_layers_text $copy]), [llength [$copy getITerms]] pins, into [[spare $group $group_buffer] getName] and [[spare $group $group_inverter] getName]"
+    dict set group_resets $group [list $negated $asserted]
+    return [list $negated $asserted]
+}
 
 set changed_nets {}
 set new_cells {}
+set present [dict create]
 foreach {bit after} $changes {
     set flop [sta::sta_to_db_inst [register_bit $bit]]
     set data_iterm [$flop findITerm D]
     set old_net [$data_iterm getNet]
+    dict set present $bit [get_pins -of_objects [get_nets [$old_net getName]] -filter "direction == output"]
     lassign [$flop getLocation] fx fy
     puts "bit $bit: [$flop getName] at [microns $fx] [microns $fy], D on [$old_net getName] ([net_layers_text $old_net])"
     foreach cell [get_fanin -to [data_pin $bit] -only_cells -levels 2] {
@@ -209,57 +255,61 @@ foreach {bit after} $changes {
         puts "  cone: [get_full_name $cell] [get_property $cell ref_name]"
     }
 
+    # the nearest group with a free form, and its own reset cells free or made
     set chosen {}
     foreach entry $groups {
         lassign $entry distance group gx gy
+        if {![dict exists $group_resets $group] &&
+            !([spare_free [spare $group $group_buffer]] && [spare_free [spare $group $group_inverter]])} continue
         foreach form [dict get $forms $after] {
-            lassign $form gate inputs inverter
-            if {![spare_free [spare $group $gate]]} continue
-            if {$inverter ne "" && ![spare_free [spare $group $inverter]]} continue
-            set chosen [list $group $gx $gy $gate $inputs $inverter]
-            break
+            set free 1
+            foreach step $form { if {![spare_free [spare $group [lindex $step 0]]]} { set free 0 } }
+            if {$free} {
+                set chosen $form
+                break
+            }
         }
         if {[llength $chosen]} break
     }
     if {![llength $chosen]} { error "no spare group has a free form for bit $bit" }
-    lassign $chosen group gx gy gate inputs inverter
 
-    # The reset copy holds the new reset value while the reset is asserted: low for the AND, high for
-    # the OR.
-    set reset_net [$block findNet [nearest_copy $after $gx $gy]]
-    set gate_inst [spare $group $gate]
-    foreach {pin role} $inputs {
-        join_pin [$gate_inst findITerm $pin] [expr {$role eq "old" ? $old_net : $reset_net}]
+    lassign [group_reset $group] group_reset_n group_reset
+    set before {}
+    set cells {}
+    foreach step $chosen {
+        lassign $step kind inputs
+        set inst [spare $group $kind]
+        set roles [dict create data $old_net reset_n $group_reset_n reset $group_reset before $before]
+        foreach {pin role} $inputs { join_pin [$inst findITerm $pin] [dict get $roles $role] }
+        if {$step eq [lindex $chosen end]} {
+            set before [new_net eco2_age_prescale_$bit]
+        } else {
+            set before [new_net eco2_age_prescale_${bit}_[llength $cells]]
+        }
+        join_pin [output_iterm $inst] $before
+        lappend cells $inst
     }
-    set result [odb::dbNet_create $block eco2_age_prescale_$bit]
-    $result setSigType SIGNAL
-    if {$inverter eq ""} {
-        join_pin [output_iterm $gate_inst] $result
-        set cells [list $gate_inst]
-    } else {
-        set inverter_inst [spare $group $inverter]
-        set middle [odb::dbNet_create $block eco2_age_prescale_${bit}_n]
-        $middle setSigType SIGNAL
-        join_pin [output_iterm $gate_inst] $middle
-        join_pin [$inverter_inst findITerm A] $middle
-        join_pin [output_iterm $inverter_inst] $result
-        lappend changed_nets [$middle getName]
-        set cells [list $gate_inst $inverter_inst]
-    }
-    join_pin $data_iterm $result
+    join_pin $data_iterm $before
     foreach cell $cells {
         lassign [$cell getLocation] cx cy
         puts [format "  spare %s (%s) at %s %s, %s um from the flop" [$cell getName] [[$cell getMaster] getName] \
             [microns $cx] [microns $cy] [microns [expr {abs($cx - $fx) + abs($cy - $fy)}]]]
         lappend new_cells [$cell getName]
     }
-    puts "  reset copy [$reset_net getName] ([net_layers_text $reset_net]), [llength [$reset_net getITerms]] pins"
-    lappend changed_nets [$old_net getName] [$reset_net getName] [$result getName] spare_${group}_low
+    lappend changed_nets [$old_net getName]
 }
 set changed_nets [lsort -unique $changed_nets]
 
+# a planted fault, for the check's own test: one spare input moves from the low tie to the high one
+if {[setting ECO2_FAULT ""] eq "tie"} {
+    set planted [spare [lindex [dict keys $group_resets] 0] or_and]
+    join_pin [$planted findITerm A2] [$block findNet [string map {_or_and _high} [$planted getName]]]
+    puts "planted fault: [$planted getName] A2 on the high tie"
+}
+
 # check of the new function
-# With the reset asserted every data pin reads the new reset value.
+# With the reset asserted every data pin reads the new reset value. With it released, each changed
+# register's data pin follows its present data net, held at 0 and then at 1.
 set_case_analysis $asserted $reset_pin
 set values [data_values]
 unset_case_analysis $reset_pin
@@ -267,11 +317,25 @@ if {$values ne [expected_values $new_reset]} {
     error "with the reset asserted the data pins read {$values}, not the bits of $new_reset"
 }
 puts "with the reset asserted the data pins read $new_reset"
+set_case_analysis [expr {1 - $asserted}] $reset_pin
+foreach {bit after} $changes {
+    set driver [dict get $present $bit]
+    foreach level {0 1} {
+        set_case_analysis $level $driver
+        set value [sta::pin_sim_logic_value [data_pin $bit]]
+        unset_case_analysis $driver
+        if {$value ne $level} {
+            error "with the reset released and [get_full_name $driver] at $level, bit $bit reads $value"
+        }
+    }
+}
+unset_case_analysis $reset_pin
+puts "with the reset released the data pins follow their present data nets"
 
 # no input left open
 foreach name $new_cells {
     foreach iterm [[$block findInst $name] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} { error "[$name] input [[$iterm getMTerm] getName] is open" }
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} { error "$name input [[$iterm getMTerm] getName] is open" }
     }
 }
 

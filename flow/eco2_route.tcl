@@ -14,6 +14,7 @@ set changed [split [string trim [read [open $eco_dir/changed_nets.txt]]] \n]
 # held wires as special shapes
 set held 0
 set shapes 0
+set widened 0
 set iterator [odb::new_dbWireShapeItr]
 set shape [odb::new_dbShape]
 foreach net [$block getNets] {
@@ -21,6 +22,7 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set special [odb::dbSWire_create $net ROUTED]
+    set rule [$net getNonDefaultRule]
     odb::dbWireShapeItr_begin $iterator $wire
     while {[odb::dbWireShapeItr_next $iterator $shape]} {
         if {[$shape isVia]} {
@@ -29,7 +31,16 @@ foreach net [$block getNets] {
             lassign [$shape getViaXY] x y
             odb::dbSBox_create $special $via $x $y NONE
         } else {
-            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            # A wire under a non-default rule, such as a clock trunk, is widened by the rule's extra
+            # spacing, so that the router keeps that spacing from it.
+            set layer [$shape getTechLayer]
+            set grow 0
+            if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+                set grow [expr {max(0, [[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing])}]
+                incr widened
+            }
+            odb::dbSBox_create $special $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+                [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
         }
         incr shapes
     }
@@ -37,16 +48,21 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "held nets $held with $shapes shapes"
+puts "held nets $held with $shapes shapes, $widened of them widened by their non-default rule"
 
-# routing of the changed nets on M2 to M4, pins reached from M1
+# routing of the changed nets on the metal layers that the change may touch, pins reached from M1
 foreach name $changed {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] ne "NULL"} { error "changed net $name is not free to route" }
 }
-set_routing_layers -signal M2-M4
+# The global router wants every pin below its top layer, the macros' pins on M4 too, so it keeps M4
+# and gets no capacity there where the change may not touch it.
+set allowed [split $::env(ECO2_LAYERS) ,]
+set top [lindex [lsort [lsearch -all -inline -regexp $allowed {^M[0-9]$}]] end]
+set_routing_layers -signal M2-[expr {$top eq "M3" ? "M4" : $top}]
+if {"M4" ni $allowed} { set_global_routing_layer_adjustment M4 1.0 }
 global_route -verbose
-detailed_route -bottom_routing_layer M2 -top_routing_layer M4 -output_drc $eco_dir/route_violations.rpt -verbose 1
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $eco_dir/route_violations.rpt -verbose 1
 set unrouted [lmap name $changed { expr {[[$block findNet $name] getWire] eq "NULL" ? $name : [continue]} }]
 if {[llength $unrouted]} { error "nets left unrouted: $unrouted" }
 puts "antenna violations [check_antennas -report_file $eco_dir/route_antennas.rpt]"

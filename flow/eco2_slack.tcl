@@ -2,8 +2,8 @@ source flow/settings.tcl
 source flow/common.tcl
 
 # slack of the changed paths, one corner a session as sign-off reads them: setup at the slow corner,
-# hold at the fast one, at each changed register and at every endpoint of the reset copies that the
-# change loads
+# hold at the fast one, at each changed register and through each net that the change routed again;
+# each figure is the worst over every path group
 set corner $::env(SLACK_CORNER)
 read_corner_views $corner
 read_db $::env(SLACK_DB)
@@ -14,7 +14,7 @@ extract_parasitics -for_timing -ext_model_file $extraction_rules
 set side [expr {$corner eq "slow" ? "max" : "min"}]
 
 proc worst {args} {
-    set paths [find_timing_paths -path_delay $::side -corner $::corner -group_path_count 1 {*}$args]
+    set paths [find_timing_paths -path_delay $::side -corner $::corner -group_path_count 1 -sort_by_slack {*}$args]
     expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}
 }
 

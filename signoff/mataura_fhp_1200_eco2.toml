@@ -12,13 +12,13 @@ def = "$build/eco2/final/mataura_fhp.def"
 gds = "$build/eco2/final/mataura_fhp.gds"
 
 # A metal-only change: every cell of release 2.1 stays where it is, fill included, and so do the
-# ports, pins, outline and clock trees. The wires, vias and fill of M5 to M9 and of V4 to V9 stay
-# too, since no changed net runs there (run record ECO 2).
+# ports, pins, outline and clock trees. Every layer but M1 to M3, V1 and V2 stays too, since the
+# change reads a reset copy that runs on those alone and routes there (run record ECO 2).
 [frozen]
 start = "$build/1200/final/mataura_fhp.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "ECO 2 reconnects spare cells of release 2.1's base layers and reroutes only the changed nets on M1 to M4"
+layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "ECO 2 reconnects spare cells of release 2.1's base layers and reroutes only the changed nets, on M1 to M3"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -124,13 +124,13 @@ max = 25.91
 figure = "cell_area_um2"
 max = 10183
 
-# ECO 2 itself, as planned in its run record: six spare gates and three spare inverters of one group
-# take the new reset value, and 18 nets are routed again. These are the six data nets of the changed
-# registers, which now end at a spare gate, the nine new nets from the spares, the two copies of the
-# core reset that the spares read, and the group's low tie net, which lost the reconnected inputs.
+# ECO 2 itself, as planned in its run record: eleven spare cells of one group take the new reset
+# value, and 19 nets are routed again. These are the six data nets of the changed registers, which
+# now end at a spare gate, the eleven new nets from the spares, the copy of the core reset that the
+# group's buffer reads, and the group's low tie net, which lost the reconnected inputs.
 [[goal]]
 figure = "nets_rerouted"
-max = 18
+max = 19
 
 # clock domain crossings
 [[crossing]]
