@@ -30,6 +30,22 @@ mataura_fhp_1200,setup_slack_ns,0.042056
 mataura_fhp_1200,synth_cells,50769
 mataura_fhp_1200,timed_endpoints,85863
 mataura_fhp_1200,wire_length_um,547372
+mataura_fhp_1200_eco2,bench_latency_ns,14.003
+mataura_fhp_1200_eco2,bench_line_rate_pct,100
+mataura_fhp_1200_eco2,cell_area_um2,9677.9
+mataura_fhp_1200_eco2,cell_power_mw,18.9327
+mataura_fhp_1200_eco2,core_area_um2,42845.2
+mataura_fhp_1200_eco2,die_area_um2,43814.4
+mataura_fhp_1200_eco2,excepted_endpoints,39230
+mataura_fhp_1200_eco2,exceptions,23
+mataura_fhp_1200_eco2,hold_slack_ns,0.009256
+mataura_fhp_1200_eco2,max_delays_ns,1.5
+mataura_fhp_1200_eco2,period_ns,0.833
+mataura_fhp_1200_eco2,power_mw,85.3888
+mataura_fhp_1200_eco2,setup_slack_ns,0.042056
+mataura_fhp_1200_eco2,synth_cells,50594
+mataura_fhp_1200_eco2,timed_endpoints,85863
+mataura_fhp_1200_eco2,wire_length_um,547533
 mataura_fhp_eco1,bench_latency_ns,16.213
 mataura_fhp_eco1,bench_line_rate_pct,100
 mataura_fhp_eco1,cell_area_um2,10697.9
