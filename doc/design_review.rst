@@ -18,7 +18,11 @@ grade). Findings R42 to R49 come from a review of the power and area recovery
 of release 2.1 (specification, Power and area recovery), worked on that
 section, the requirements and the trial layouts' logs and hold slack tables;
 their runs are in the run record Power and area recovery, and g21-record-2 is
-the whole sign-off of release 2.1's layout. A run named in the
+the whole sign-off of release 2.1's layout. Findings R50 to R64 come from a
+review of ECO 2's first plan (specification, Metal-only changes, and the run
+record ECO 2), worked on that section, the requirements, the stage's scripts
+and logs and the two netlists; eco2-1 is the whole sign-off of the first
+layout, eco2-3 the adopted layout and eco2-record its whole sign-off. A run named in the
 last column is a testbench run (``+test=NAME``), the protocol models
 (``make model``), the placement run or sign-off timing, followed by its outcome
 on the current design. The testbench runs pass with seeds 1, 2 and 3. For each
@@ -547,3 +551,116 @@ what they showed. An architecture change made later gets the same review.
      - The specification states the margin (about 170 um2).
      - g21-own-4: 52.4 percent, against the bar of 54 percent within two
        points.
+   * - R50
+     - The slack table of the changed paths took the first path group's
+       slack, not the worst: bit 8 read 253.6 ps after the change where its
+       worst path, from the core reset, had 100.8 ps. A negative slack could
+       hide behind a positive crossing's.
+     - serious
+     - ``flow/eco2_slack.tcl`` takes the worst over every group
+       (``-sort_by_slack``); the table was made again.
+     - ``make eco2-slack`` on eco2-3: every changed path's worst slack,
+       79.3 ps and more at SS, 53.9 ps and more at FF; eco2-record's timing
+       over the whole block.
+   * - R51
+     - The DRC deck reads 93 of 465 windows, and on the first layout's draw
+       only 3 of the 10 windows that the rerouted nets touch, not the one that
+       holds spare group 17.
+     - serious
+     - Runs of the deck alone with other draws (``--only drc --seed N``),
+       chosen so that together they read every window the change touches.
+     - eco2-drc runs in the run record ECO 2; sign-off's routing check runs
+       the router's checker on the whole die in eco2-record.
+   * - R52
+     - Ripping up the two reset copies whole slowed their other sinks (slew
+       36 to 53 ps and 88 to 97 ps at SS, 4 to 12 ps of setup lost).
+     - minor
+     - The adopted plan takes one delay cell's output with one load into the
+       group's buffer and leaves both copies untouched.
+     - eco2-3: through net9601 79.3 ps at SS (to bit 10 through the present
+       enable); the grade's worst setup 43.0 ps as before.
+   * - R53
+     - M4 and V3 changed on 15 of 18 nets, although the data nets ran on M1
+       to M3 and copies of reset_n run on M1 to M3 nearby.
+     - minor
+     - Reset copies on M1 to M3 only, routing on M2 and M3, M4 and V3 in the
+       frozen layers; the OR takes NOR2 and an inverter of the group's own
+       asserted reset.
+     - eco2-record: frozen layers V0, V3 to V9, M4 to M9 and Pad unchanged;
+       5 masks changed (run record ECO 2).
+   * - R54
+     - The frozen layers left out V0 and Pad.
+     - minor
+     - Both added.
+     - eco2-record, frozen check.
+   * - R55
+     - The stage's "antenna violations 0" proves nothing: the kit has no
+       antenna rules.
+     - minor
+     - The stage no longer prints it as a result; the record lists antennas
+       on the rerouted nets as unchecked.
+     - Not covered; listed in the run record ECO 2.
+   * - R56
+     - In the router's copy a clash of a new wire with a held special wire
+       would be counted among the markers it leaves out.
+     - minor
+     - The record cites sign-off's routing check on the final layout, where
+       the changed nets are regular nets again.
+     - eco2-record, routing check (router's checker on the whole die, opens
+       and shorts).
+   * - R57
+     - The copy turned clock wires under the double-spacing rule into plain
+       special shapes, so a new wire could stand at default spacing beside a
+       trunk.
+     - minor
+     - The copy widens those wires by the rule's extra spacing (611 shapes).
+     - eco2-3 route log; eco2-record, routing check.
+   * - R58
+     - The splice would write a net named twice twice, and would carry a via
+       that only the router's copy defines.
+     - minor
+     - The splice stops on both; it was seen to stop on a renamed via.
+     - The stage in eco2-3; the failing case in the run record ECO 2.
+   * - R59
+     - The stage's own check tested only the asserted reset, so a spare
+       input on the wrong tie or a crossed data net passed it.
+     - minor
+     - A second check holds each present data net at 0 and 1 with the reset
+       released; ``make eco2-check-fails`` plants a spare input on the high
+       tie.
+     - eco2-3: both checks pass; the planted fault fails the second (bit 3
+       reads 1 with its data at 0).
+   * - R60
+     - The bench never read AGE_PRESCALE right after a core reset, so the
+       forcing of bits 4 and 10 to 1 was not tested on its own.
+     - minor
+     - ``+test=timeout``, scenario ``prescale_reset``: 12 core resets from
+       random values other than 1,200, each followed by a read on the first
+       ring edge.
+     - Fails on release 2.1's RTL and both netlists, passes on ECO 2's
+       (eco2-record, bench and gate-level runs).
+   * - R61
+     - The specification said that hold on the changed paths can only grow,
+       which does not hold for the new reset paths, and that both modes time
+       them, while scan shift never selects the D pins.
+     - minor
+     - Text corrected.
+     - eco2-3: hold at FF 53.9 ps and more on the changed paths.
+   * - R62
+     - Nothing held the ECO's base to release 2.1's final DEF; a rebuild that
+       drifted would still pass the frozen check.
+     - minor
+     - The stage stops unless the base DEF has release 2.1's hash.
+     - eco2-3 and the release run.
+   * - R63
+     - The present gates' own reset inputs no longer decide the six bits, so
+       a stuck-at fault on them cannot be seen there.
+     - minor
+     - Stated in the specification; the project has no fault coverage bar.
+     - Not covered.
+   * - R64
+     - Small mismatches between the documents and the scripts (group order,
+       layers of the reset copies, a broken error message).
+     - minor
+     - Corrected.
+     - Read again after the change.

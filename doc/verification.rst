@@ -54,6 +54,24 @@ with ``+test=NAME``.
      - ``backpressure``, ``status_hold``
    * - ``scrubber``
      - ``scrubber``
+   * - ``timeout``
+     - from ECO 2, on the 1.2 GHz grade only: ``timeout``, ``prescale_reset``
+
+The ``timeout`` run belongs to ECO 2's test patch, so it runs only on the
+grade's release 2.2 (level ``mataura_fhp_1200_eco2``). Its ``timeout`` scenario
+opens four contexts a quarter of an age count apart at the reset values
+(TIMEOUT 256, AGE_PRESCALE 1,200) and reads DROP_TIMEOUT until all four are
+freed. Each read is judged in nanoseconds: a context times out more than
+256 x 1,200 core cycles after its first word and at most (257 x 1,200 + 4,096)
+core cycles plus 24 ns after its last word (interface document, Timeout), which
+is 255.9 to 260.3 us at 0.833 ns. The 24 ns for the allocation after the last
+word is taken from the interface's latency bound. ``prescale_reset`` runs 12
+core resets from random states (TIMEOUT and AGE_PRESCALE written with values
+other than the reset values, contexts open, traffic under random egress
+backpressure, and in every second round a write of AGE_PRESCALE held across the
+reset), reads AGE_PRESCALE on the first ring edge after each reset and expects
+1,200. Frames that have not started when the reset asserts are left out of the
+expected stream. The run simulates 281 us, the longest of the twelve.
 
 Testbench
 ---------
@@ -1752,8 +1770,10 @@ global placement (``make grade1200-place``), the equivalence of its placed
 netlist with the patched RTL (``make grade1200-equivalence``), its early
 sign-off (``make grade1200-early``), its floorplan and scan targets (``make
 grade1200-check-floorplan``) and its bump check (``make
-grade1200-check-bumps``). The function checks and the flow steps run as two
-branches side by side, and CI fails when any step fails.
+grade1200-check-bumps``). For ECO 2 it makes its patched copy of the sources
+and runs its sign-off checks of lock, design and bench on it. The function
+checks and the flow steps run as two branches side by side, and CI fails when
+any step fails.
 
 Alone on the 15-core machine, CI took 845 s with release 2.0's settings and
 792 s with release 2.1's, in a dry run whose bump check of the grade failed on
@@ -1761,9 +1781,10 @@ the new goals' place. A later commit mended that, and the step then passed
 alone, but the whole CI was not run again (run record "CI time").
 
 ``make model`` runs the protocol models, outside CI. ``make signoff`` builds
-all three levels from the sources to GDS and the hand-off views, runs the
-whole sign-off of each and then the project's own checks on each layout (Own
-checks document), and fails where any of them fails.
+all four levels from the sources to GDS and the hand-off views, with ECO 2
+made on the rebuilt release 2.1, runs the whole sign-off of each and then the
+project's own checks on each layout (Own checks document), and fails where any
+of them fails.
 
 Not checked
 -----------
