@@ -569,8 +569,9 @@ what they showed. An architecture change made later gets the same review.
      - serious
      - Runs of the deck alone with other draws (``--only drc --seed N``),
        chosen so that together they read every window the change touches.
-     - eco2-drc runs in the run record ECO 2; sign-off's routing check runs
-       the router's checker on the whole die in eco2-record.
+     - eco2-record (seed 0) with eco2-drc-4 (seed 4) read every wire point
+       of the 19 changed nets, and both pass (run record ECO 2); sign-off's
+       routing check runs the router's checker on the whole die.
    * - R52
      - Ripping up the two reset copies whole slowed their other sinks (slew
        36 to 53 ps and 88 to 97 ps at SS, 4 to 12 ps of setup lost).

@@ -268,3 +268,55 @@ again after the fix.
      - 1
    * - whole run
      - 792, the function checks (792) beside the flow branch (about 683)
+
+With ECO 2's checks
+-------------------
+
+CI makes ECO 2's patched copy with the others and runs its sign-off checks of
+lock, design and bench after the grade's. A dry run of commit d8e9173 in a
+clean clone with an empty HOME (ci-7) ran beside a whole sign-off of ECO 2's
+layout (eco2-record), so its times are longer than alone. Every step passed,
+and the run failed only on its count of passing steps, which still said 17:
+
+::
+
+  pass 170 s: ECO 2 on the grade, sign-off: lock, design, bench
+  18 passed, 0 failed, 1220 s in all
+
+Commit c767510 expects 18. The whole CI was not run again after the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - sign-off: lock, design, bench, coverage, mutants
+     - 640
+   * - ECO 1 sign-off: lock, design, bench, after it
+     - 211
+   * - 1.2 GHz grade sign-off: lock, design, bench, after it
+     - 198
+   * - ECO 2 sign-off: lock, design, bench, after it
+     - 170
+   * - flow through global placement
+     - 37
+   * - equivalence of the placed netlist with the RTL
+     - 58
+   * - early sign-off on the placed design
+     - 260
+   * - floorplan and scan targets, bump check, swapped-pin case
+     - 4
+   * - ECO 1 on the routed release, with the clock tree and routing before it
+     - 330
+   * - equivalence of the ECO 1 netlist with the patched RTL
+     - 58
+   * - 1.2 GHz grade: flow through global placement
+     - 53
+   * - 1.2 GHz grade: equivalence of the placed netlist with the patched RTL
+     - 55
+   * - 1.2 GHz grade: early sign-off on the placed design
+     - 195
+   * - 1.2 GHz grade: floorplan and scan targets, bump check
+     - 1
+   * - whole run
+     - 1,220, the function checks (1,219) beside the flow branch (about 1,051)

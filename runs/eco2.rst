@@ -220,3 +220,186 @@ them changed:
 V0 and every layer from V3 up, the power grid's M8, M9 and their vias among
 them, are in the frozen list of ``signoff/mataura_fhp_1200_eco2.toml`` and
 are unchanged. The first plan (eco2-1) changed M4 and V3 too.
+
+Bench
+-----
+
+The test patch gives the model the reset value of 1,200, writes it back where
+the ``config_write`` and ``ring`` scenarios restore the reset values, and adds
+a twelfth run, ``timeout``, with two scenarios (Verification document, the
+run table). The eleven earlier runs print the same lines as before on ECO 2's
+RTL.
+
+* ``timeout`` opens four contexts a quarter of an age count apart at the
+  reset values and reads DROP_TIMEOUT until all four are freed. Each read is
+  judged against bounds in nanoseconds from the fragment's words at the pins:
+  more than 256 x 1,200 core cycles after the first word and at most
+  (257 x 1,200 + 4,096) core cycles plus 24 ns after the last (interface
+  document, Timeout), 255.9 to 260.3 us at 0.833 ns.
+* ``prescale_reset`` runs twelve core resets from random states and reads
+  AGE_PRESCALE on the first ring edge after each, which must give 1,200.
+
+Release 2.1 against ECO 2 (runs h-bench-rel21-rtl and h-bench-rel21-gates on
+private configurations that name release 2.1's RTL and netlists with the
+patched bench, and eco2-record):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - Release 2.1
+     - ECO 2
+   * - bench, RTL
+     - ``ring`` and ``timeout`` fail, 18 of 20 items
+     - 20 of 20 items, 12 runs pass
+   * - gatesim, synthesized and final netlists, four starts each
+     - ``ring`` and ``timeout`` fail from every start, 20 of 24 items
+     - 24 of 24 items
+
+The lines from release 2.1, the same on the RTL and on both netlists:
+
+::
+
+  [1130.100 ns] mismatch in ring: read of 0x005: 0x000003e8, expected 0x000004b0
+  [216110.100 ns] mismatch in timeout: DROP_TIMEOUT is 4 in a read between 215862.5 and 215962.5 ns after the first fragment, at most 0 contexts may have timed out
+  [262630.100 ns] mismatch in prescale_reset: AGE_PRESCALE reads 1000 on ring edge 5 after the rise of a 9.4 ns core reset
+  BENCH FAIL: 13 mismatches in test timeout (timeout 1, prescale_reset 12)
+
+On ECO 2 the four contexts were freed 259.2 to 259.4 us after the first
+fragment, and every first read after a reset returned 1,200:
+
+::
+
+  [1070.100 ns] timeouts expected from 255897.6 to 261095.6 ns after the first fragment
+  [259590.100 ns] DROP_TIMEOUT rose to 4 between 259222.5 and 259442.5 ns after the first fragment
+  [279650.100 ns] first reads served: 3 on edge 3 1 on edge 4 7 on edge 5 1 on edge 6
+  BENCH PASS
+
+The ``timeout`` run simulates 281 us and takes 8.6 to 9.7 s of the bench's
+wall time, the longest of the twelve. The twelve runs took 30.0 s together
+in eco2-record and up to 37.0 s in a bench run beside other jobs, against
+the design description's 40 s. On the final netlist each start of
+``timeout`` takes 79 to 85 s, as ``resets`` does.
+
+Mutants of the patched RTL (h-mutants, the default draw) caught 28 of 30 and
+19 of 20 in control logic, and coverage reached 1,526 of 1,530 lines and 726
+of 733 branches, both as in the grade's record. The three survivors are the
+grade's: a context state forced free, a state write address bit inverted,
+and ``!fragment_bypass`` inverted in the completion write. The first two act
+on contexts 184 and 174. No test was written for them. At most 64 contexts
+are live and the lowest free one is taken, so by that reasoning no port
+sequence reaches them, which was not proved. eco2-record's own mutants check
+passed with the same draw.
+
+A first draft of ``prescale_reset`` let traffic run through the reset and
+failed on ECO 2's own RTL. A frame whose first word arrived on the lane edge
+between the core's 10th and 11th clock edges after the reset was delivered.
+The bench, like the interface's words ("The core leaves reset on the 11th or
+12th edge"), expected it discarded. The lanes start counting when the core's
+reset register falls after its 10th edge. The scenario now leaves out frames
+that have not started when the reset asserts. Neither the RTL nor the bench's
+bound in the ``resets`` run was changed, and the mismatch is listed as a
+weakness.
+
+Sign-off
+--------
+
+eco2-record, the whole sign-off of eco2-3 with ``--record``, gave SIGNOFF PASS
+at the level ``mataura_fhp_1200_eco2`` with 29 checks passed (antenna, rebuilt,
+levels, faults and record not applicable: the kit has no antenna rules, and
+the record was being written):
+
+::
+
+  PASS  frozen       21 of 21 items passed, 259 s
+  PASS  equiv        6 of 6 items passed, 347 s
+  PASS  slack        48 of 48 items passed, 687 s
+  PASS  bench        20 of 20 items passed, 712 s
+  PASS  routing      6 of 6 items passed, 1926 s
+  PASS  gatesim      24 of 24 items passed, 1950 s
+  PASS  drc          3 of 3 items passed, 2060 s
+  PASS  goals        12 of 12 items passed, 0 s
+  figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=19
+  SIGNOFF PASS mataura_fhp_1200_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Release 2.1 (g21-record-2) against release 2.2 (eco2-record)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - setup, func SS / TT / FF (ps)
+     - +42.1 / +136.7 / +185.9
+     - +42.1 / +136.7 / +185.9
+   * - setup, scan SS (ps)
+     - +161.8
+     - +161.8
+   * - hold, FF / SS (ps)
+     - +9.3 / +28.7
+     - +9.3 / +28.7
+   * - core_clk skew, insertion at SS (ps)
+     - 28.9, 224.2 to 294.3
+     - 28.9, 224.2 to 294.3
+   * - power, cells (mW)
+     - 85.39, 18.93
+     - 85.39, 18.93
+   * - IR drop
+     - 1.60 percent
+     - 1.60 percent
+   * - cell area (um2), utilisation
+     - 9,677.9, 52.4 percent
+     - 9,677.9, 52.4 percent
+   * - wire (um), vias
+     - 547,372
+     - 547,533, 629,508
+   * - line rate, latency
+     - 100 percent, 14.003 ns
+     - 100 percent, 14.003 ns
+   * - nets rerouted, cells added, moved, resized, removed
+     - -
+     - 19, 0, 0, 0, 0
+
+The project's own equivalence (``make eco2-equivalence``) proved the patched
+RTL equal to its synthesis and that synthesis equal to the ECO's layout
+netlist, register by register (mode strict). The own checks on the ECO's
+layout (``make eco2-own-checks``) passed: lanes, clocks at SS and FF in both
+modes, SLVT 5.5 percent, 1,951 hold buffers and 630 spare cells, utilisation
+52.4 percent, the reset check and the scan shift of 26 chains.
+
+Views
+-----
+
+``make eco2-views`` writes release 2.2's views, and ``make eco2-view-read``
+compares them. The abstract has release 1.0's 859 pins, shape for shape. Of
+the timing models' tables, 6 of 3,378 differ from release 2.1's in func SS, 8
+in func FF, 9 of 3,418 in scan SS and 10 in scan FF, by at most 0.12 ps, so no
+arc moved by more than 1 ps.
+
+Not checked
+-----------
+
+* Antennas on the rerouted nets: the kit has no antenna rules, and sign-off
+  reads none. The longest changed net, net9601, runs about 20 um on M2 and M3.
+* The DRC deck reads a sample of windows. eco2-record's draw held 97 of the
+  460 wire points of the changed nets, around the registers and not around
+  group 17. The deck alone with two other draws (``--only drc --seed 4`` and
+  ``--seed 7``, runs eco2-drc-4 and eco2-drc-7) held 390 each, and seed 0
+  with seed 4 held all 460; both passed (3 of 3 items each). The points were
+  counted from the windows' GDS files by a script outside the project. The
+  router's checker in sign-off's routing check reads the whole die.
+* The router's copy leaves its own markers among held shapes out of its count
+  (one M4 supply spacing that release 2.1 has too); the record cites
+  sign-off's routing check instead.
+* The present gates' reset inputs no longer decide the six bits, so a stuck-at
+  fault on them is not observable; the project has no fault coverage bar.
+
+Release
+-------
+
+The release run on commit c767510 (run record "Release 2.2") rebuilt every
+level from a fresh clone, made ECO 2 on the rebuilt release 2.1, whose final
+DEF had its release hash, and gave SIGNOFF PASS at ``mataura_fhp_1200_eco2``
+with 30 checks passed, the record check among them. Its ECO 2 DEF has eco2-3's
+hash (6cb5b3b85f6768a9).

@@ -592,3 +592,90 @@ writes and later runs are compared with.
      - 59,709 (release 2.1)
      - die 309.096 x 141.750
      - :doc:`release-2.1`
+   * - eco2-1
+     - ECO 2, first plan: reset copies on M1 to M4, 18 nets on M2 to M4;
+       whole sign-off 29 passed (record not yet written)
+     - 12
+     - +42.1 (sign-off, func SS)
+     - 0
+     - met, +9.3 FF
+     - -
+     - 0 router violations; M4 and V3 changed
+     - 59,709
+     - die 309.096 x 141.750
+     - :doc:`eco2`
+   * - eco2-2
+     - ECO 2 trial: a delay cell's output on M1 to M3 loaded with seven
+       spare inputs, bit 10 in a second group (flow timing only)
+     - 12
+     - +19.1 (extracted, flow)
+     - 0
+     - met, +10.9 FF
+     - -
+     - 0 router violations
+     - 59,709
+     - die 309.096 x 141.750
+     - :doc:`eco2`
+   * - eco2-3
+     - ``make eco2``: release 2.2's layout, 11 spare cells of group 17, 19
+       nets on M2 and M3
+     - 12
+     - +37.8 (extracted, flow), as release 2.1
+     - 0
+     - met, +10.9 FF
+     - -
+     - 0 router violations
+     - 59,709
+     - die 309.096 x 141.750
+     - :doc:`eco2`
+   * - eco2-record
+     - whole sign-off of eco2-3 with ``--record`` at ``mataura_fhp_1200_eco2``:
+       SIGNOFF PASS, 29 passed; own checks, equivalence and views pass
+     - 12
+     - +42.1 (sign-off, func SS)
+     - sign-off slack met (48 of 48)
+     - met, +9.3 FF
+     - -
+     - deck clean; IR 1.60 %; frozen 21 of 21
+     - 59,709; 18.93 mW of cells
+     - die 309.096 x 141.750
+     - :doc:`eco2`
+   * - ci-7
+     - CI dry run of commit d8e9173 in a clean clone with an empty HOME, beside
+       a whole sign-off: 18 of 18 steps passed in 1,220 s, and the run failed
+       on its expected count of 17 (mended in c767510)
+     - 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci-time`
+   * - eco2-drc-4, eco2-drc-7
+     - sign-off's DRC deck alone on eco2-3 with the draws of seeds 4 and 7:
+       3 of 3 items each; with eco2-record's draw they read every wire point
+       of the changed nets
+     - 12
+     - -
+     - -
+     - -
+     - -
+     - deck clean
+     - -
+     - -
+     - :doc:`eco2`
+   * - release-2.2
+     - ``make signoff`` with ``--release`` from a fresh clone of commit
+       c767510: SIGNOFF PASS at all four levels (30 passed each), own checks
+       passing on all four layouts, views compared, release hashes unchanged
+     - 12
+     - sign-off slack met (48 of 48), +42.1 (release 2.2, func SS)
+     - 0
+     - met, +9.3 FF (release 2.2)
+     - 0
+     - deck clean; IR 1.60 % (release 2.2)
+     - 59,709 (release 2.2)
+     - die 309.096 x 141.750
+     - :doc:`release-2.2`
