@@ -32,12 +32,12 @@ the releases before it (Rebuilding a release). Releases 1.0 and 1.1 run
      - acd6c4b
      - ``mataura_fhp_1200``
      - the grade re-implemented with less cell power and area and with spare
-       cells, signed off, the grade's current release
+       cells, signed off
    * - 2.2
-     - none yet
+     - c767510
      - ``mataura_fhp_1200_eco2``
      - release 2.1 with ECO 2, a metal-only change after which AGE_PRESCALE
-       resets to 1,200, in preparation and not signed off
+       resets to 1,200, signed off, the grade's current release
 
 RTL freeze
 ----------
@@ -299,8 +299,47 @@ FIFO block, which is drawn in the lighter green of the lane FIFOs.
 Release 2.2
 -----------
 
-Release 2.2, ECO 2 on release 2.1 at the sign-off level
-``mataura_fhp_1200_eco2``, is in preparation and not signed off.
+Release 2.2 is commit c767510 (ECO 2 on release 2.1, sign-off level
+``mataura_fhp_1200_eco2``). It changes one register's reset value in metal
+only: on the 1.2 GHz grade AGE_PRESCALE resets to 1,200 (0x04B0) instead of
+1,000, so that a context opened after reset times out after about 256 us on
+both grades and one software image serves both. A written AGE_PRESCALE, the
+other registers and the ports behave as in release 2.1. Its release run (run
+record "Release 2.2") rebuilt all four levels from a fresh clone with an empty
+build folder, made ECO 2 on the rebuilt release 2.1, and gave SIGNOFF PASS at
+each, the own checks passing on the four layouts and the view comparisons
+passing, with the hashes of release 1.0's netlist and routed DEF, ECO 1's DEF
+and release 2.1's final DEF unchanged. The plan, the spares, the masks and the
+slack of the changed paths are in the run record "ECO 2", and the rules in the
+specification's section Metal-only changes.
+
+* Eleven spare cells, every gate of group 17, take the new
+  function after the six changed bits' present gates. No cell is added,
+  removed, moved or resized, the fill stays, and so do the ports, pins, pin
+  order, outline and clock trees.
+* 19 nets are routed again, on M2 and M3. M1, V1, M2, V2 and M3 change. V0,
+  V3 to V9, M4 to M9 (the power grid's M8 and M9 among them) and Pad stay
+  exactly as release 2.1 has them, which sign-off's frozen check holds.
+* Timing, power, IR drop, the clock trees and the lanes are as in release 2.1
+  (eco2-record). The changed paths keep at least +79.3 ps of setup at SS, and
+  their hold at FF grows.
+* The abstract has release 1.0's 859 pins, shape for shape, and no table of
+  the four timing models moved by more than 1 ps against release 2.1's (at
+  most 0.12 ps).
+
+The bench of release 2.2 has a twelfth run, ``timeout``, which reads
+AGE_PRESCALE right after each of twelve core resets and lets contexts time out
+at the reset values, judged in nanoseconds. Both of its scenarios fail on
+release 2.1's RTL and on its netlists. What is signed off for release 2.2 is
+the block as the views in ``build/eco2/views`` give it. For the chip only the
+reset value changes (integration notes).
+
+``runs/eco2.png``, drawn by ``make eco2-picture``, shows the change: the six
+registers in yellow, the spares in use in red, the group's flop and ties in
+dark green and the changed nets in cyan, among the register file's cells.
+
+.. image:: ../runs/eco2.png
+   :width: 400
 
 Hand-off views
 --------------
@@ -324,6 +363,12 @@ release commit checked out rebuilds that release with the levels before it.
 It rebuilds the design from the RTL to GDS and the views, runs the whole
 sign-off and then the project's own checks at each level, and fails where any
 of them fails.
+
+From the release 2.2 commit ``make signoff`` rebuilds the three levels below
+as the release 2.1 commit does, then makes ECO 2 on the rebuilt release 2.1's
+final database, which must have release 2.1's hash, signs it off (level
+``mataura_fhp_1200_eco2``), runs the own checks on its layout and compares its
+views with release 1.0's abstract and release 2.1's timing models.
 
 From the release 2.1 commit ``make signoff`` rebuilds release 1.0 from the
 RTL to GDS and its views and signs it off (level ``mataura_fhp``), applies
@@ -377,6 +422,11 @@ beside today's lock and in the rebuild below:
        files, and ``tb/pending`` empty
      - fails: 1 of 9 missing, ``signoff/mataura_fhp_1200_eco2.limits.toml``
      - with that file copied in, 0 of 9 missing or changed
+   * - 2.2, c767510
+     - the limits of all four levels, the patch and the four bench files, and
+       ``tb/pending`` empty
+     - passes, 0 of 9 missing or changed
+     - 0 of 9 missing or changed
 
 For releases 2.0 and 2.1 the one missing file is copied from the lock
 folder into the checkout, and every other locked file is already equal:
@@ -491,6 +541,24 @@ Known limits
   lane_clock_slip at 833 ps with three of four seeds, a word before a missed
   lane edge being lost, which release 1.1's interface allows (run record
   "Bench of the 1.2 GHz grade").
+* ECO 2's rerouted nets are not checked for antennas, since the kit has no
+  antenna rules and sign-off reads none. The longest, net9601, runs about
+  20 um on M2 and M3.
+* ECO 2 took every gate of spare group 17, the nearest to the register file.
+  A later metal-only change there takes group 19, about 20 um further, or a
+  group beyond it.
+* The present gates' reset inputs no longer decide AGE_PRESCALE's six changed
+  bits, so a stuck-at fault on those five pins is not observable. The project
+  has no fault coverage bar.
+* In the RTL the lanes count their release from the core's 10th clock edge
+  after a core reset, where the interface says the 11th or 12th, so a lane
+  word can be taken one lane edge earlier than the bench's ``resets`` run
+  allows. A draft of ECO 2's ``prescale_reset`` scenario met it; the scenario
+  leaves out frames that have not started at the reset, and neither the RTL
+  nor the bound was changed.
+* ECO 2's ``timeout`` run simulates 281 us, and the twelve runs of the grade's
+  bench took 30.0 s in eco2-record and up to 37.0 s beside other jobs, close
+  to the design description's 40 s.
 
 Repository
 ----------
