@@ -9,9 +9,12 @@ the final database, netlist and stitch log of the layout flow and take under a
 minute together.
 
 ``make own-checks`` runs every check, goes on past a failure and fails if any
-check failed. ``make eco1-own-checks`` and ``make grade1200-own-checks`` run
-the same checks on the layouts of release 1.1 and of the 1.2 GHz grade, whose
-functional constraints they read, and ``make signoff`` runs all three. ``make own-checks-fail`` feeds each check a bad input and passes
+check failed. ``make eco1-own-checks``, ``make grade1200-own-checks`` and
+``make eco2-own-checks`` run the same checks on the layouts of release 1.1, of
+the 1.2 GHz grade (release 2.1) and of its ECO 2 (release 2.2), the last two
+with the grade's functional constraints and settings, and ``make signoff`` runs
+all four. ECO 2 keeps release 2.1's scan chains, so its scan shift check takes
+the chain lengths from the grade's stitch log. ``make own-checks-fail`` feeds each check a bad input and passes
 only when every check fails on it with the expected fault. Logs and the
 inputs made for the failure cases are written to ``build/own-checks``.
 
