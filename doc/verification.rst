@@ -1775,10 +1775,9 @@ and runs its sign-off checks of lock, design and bench on it. The function
 checks and the flow steps run as two branches side by side, and CI fails when
 any step fails.
 
-Alone on the 15-core machine, CI took 845 s with release 2.0's settings and
-792 s with release 2.1's, in a dry run whose bump check of the grade failed on
-the new goals' place. A later commit mended that, and the step then passed
-alone, but the whole CI was not run again (run record "CI time").
+Alone on the 15-core machine, CI took 845 s with release 2.0's settings, 792
+s with release 2.1's and 980 s with ECO 2's checks added (ci-8, 18 of 18 steps;
+run record "CI time").
 
 ``make model`` runs the protocol models, outside CI. ``make signoff`` builds
 all four levels from the sources to GDS and the hand-off views, with ECO 2

@@ -283,7 +283,19 @@ and the run failed only on its count of passing steps, which still said 17:
   pass 170 s: ECO 2 on the grade, sign-off: lock, design, bench
   18 passed, 0 failed, 1220 s in all
 
-Commit c767510 expects 18. The whole CI was not run again after the fix.
+Commit c767510 expects 18. A second dry run, of commit e6965f0 alone on the
+machine in a clean clone with an empty HOME (ci-8), passed all 18 steps in
+980 s, the function checks (980) beside the flow branch (about 748):
+
+::
+
+  pass 504 s: sign-off: lock, design, bench, coverage, mutants
+  pass 172 s: ECO 1 sign-off: lock, design, bench
+  pass 165 s: 1.2 GHz grade sign-off: lock, design, bench
+  pass 139 s: ECO 2 on the grade, sign-off: lock, design, bench
+  18 passed, 0 failed, 980 s in all
+
+The table gives ci-7's steps, run beside a whole sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -666,6 +666,18 @@ writes and later runs are compared with.
      - -
      - -
      - :doc:`eco2`
+   * - ci-8
+     - CI dry run of commit e6965f0 alone in a clean clone with an empty HOME:
+       18 of 18 steps passed in 980 s
+     - 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci-time`
    * - release-2.2
      - ``make signoff`` with ``--release`` from a fresh clone of commit
        c767510: SIGNOFF PASS at all four levels (30 passed each), own checks
