@@ -12,10 +12,13 @@ export PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# macro of a reassembly buffer bank: the release's two 256x128 macros a bank, or the derivative's one 256x256
+BUFFER_MACRO ?= fakeram_256x128
+export BUFFER_MACRO
 SLOW_LIBS := $(foreach group,INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
 	AO_%_SS_nldm_211120.lib.gz OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib,\
 	$(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group)))) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+	$(PLATFORM_DIR)/lib/NLDM/$(BUFFER_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 include tools/tools.mk
 include scripts/checks.mk

@@ -9,7 +9,9 @@ proc setting {name default} {
 # kit views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef]
+# a buffer bank is two 256x128 macros in the release, one 256x256 macro in the derivative
+set buffer_macro [setting BUFFER_MACRO fakeram_256x128]
+set macro_lefs [list $platform/lef/$buffer_macro.lef $platform/lef/fakeram_256x64.lef]
 set slow_libs {}
 foreach vt {LVT SLVT} {
     foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
@@ -17,7 +19,7 @@ foreach vt {LVT SLVT} {
         lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
     }
 }
-lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
+lappend slow_libs $platform/lib/NLDM/$buffer_macro.lib $platform/lib/NLDM/fakeram_256x64.lib
 # functional constraints: the block's, or a grade's that make names
 set func_sdc constraints/func.sdc
 if {[info exists ::env(FUNC_CONSTRAINTS)] && $::env(FUNC_CONSTRAINTS) ne ""} { set func_sdc $::env(FUNC_CONSTRAINTS) }

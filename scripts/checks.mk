@@ -14,7 +14,7 @@ OWN_CASE_TARGETS := own-case-moved-flop own-case-moved-macro own-case-slvt-cells
 OWN_CASES := $(OWN_DIR)/cases
 
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
-MACRO_MODELS := sim/fakeram_256x128.v sim/fakeram_256x64.v
+MACRO_MODELS := sim/$(BUFFER_MACRO).v sim/fakeram_256x64.v
 
 $(OWN_CHECKS) $(OWN_FAILS) $(OWN_CASE_TARGETS) own-reset-x-rtl: LAYOUT_THREADS = $(OWN_THREADS)
 
