@@ -13,11 +13,13 @@ foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz A
 }
 read_liberty {*}$lvt
 read_liberty {*}$slvt
-read_liberty $platform/fakeram_256x128.lib $platform/fakeram_256x64.lib
+set buffer_macro fakeram_256x128
+if {[info exists ::env(BUFFER_MACRO)]} { set buffer_macro $::env(BUFFER_MACRO) }
+read_liberty $platform/$buffer_macro.lib $platform/fakeram_256x64.lib
 read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef
+read_lef $::env(PLATFORM_DIR)/lef/$buffer_macro.lef $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 # cells
 # Flops with Q (DFFHQx4, DFFLQx4) have no scan twin, and the scan flops are put in after the floorplan.
