@@ -73,21 +73,31 @@ proc find_macro {master pattern} {
     return [lindex $found 0]
 }
 
-set buffer_master [$db findMaster fakeram_256x128]
+set buffer_master [$db findMaster $buffer_macro]
 set buffer_width [um [$buffer_master getWidth]]
 set buffer_height [um [$buffer_master getHeight]]
 set buffer_y [on_grid [expr {$core_top - $buffer_height}] 0.048]
 set east [on_grid $core_right $site_width]
 set channels {}
 foreach bank {3 2 1 0} {
-    set high [find_macro fakeram_256x128 "u_buffer.u_bank\\\[$bank\\\].u_high*"]
-    set low [find_macro fakeram_256x128 "u_buffer.u_bank\\\[$bank\\\].u_low*"]
-    set high_x [expr {$east - $buffer_width}]
-    set low_x [expr {$high_x - $bank_channel - $buffer_width}]
-    place_macro -macro_name [$high getName] -location [list $high_x $buffer_y] -orientation R0 -exact
-    place_macro -macro_name [$low getName] -location [list $low_x $buffer_y] -orientation MY -exact
-    lappend channels [list [expr {$low_x + $buffer_width}] $buffer_y $high_x [expr {$buffer_y + $buffer_height}]]
-    set east $low_x
+    if {$buffer_macro eq "fakeram_256x128"} {
+        set high [find_macro fakeram_256x128 "u_buffer.u_bank\\\[$bank\\\].u_high*"]
+        set low [find_macro fakeram_256x128 "u_buffer.u_bank\\\[$bank\\\].u_low*"]
+        set high_x [expr {$east - $buffer_width}]
+        set low_x [expr {$high_x - $bank_channel - $buffer_width}]
+        place_macro -macro_name [$high getName] -location [list $high_x $buffer_y] -orientation R0 -exact
+        place_macro -macro_name [$low getName] -location [list $low_x $buffer_y] -orientation MY -exact
+        lappend channels [list [expr {$low_x + $buffer_width}] $buffer_y $high_x [expr {$buffer_y + $buffer_height}]]
+        set east $low_x
+        continue
+    }
+
+    # derivative: one macro a bank, pins west onto its own channel
+    set macro [find_macro $buffer_macro "u_buffer.u_bank\\\[$bank\\\].*"]
+    set macro_x [expr {$east - $buffer_width}]
+    place_macro -macro_name [$macro getName] -location [list $macro_x $buffer_y] -orientation R0 -exact
+    set east [on_grid [expr {$macro_x - $bank_channel}] $site_width]
+    lappend channels [list $east $buffer_y $macro_x [expr {$buffer_y + $buffer_height}]]
 }
 
 set context_master [$db findMaster fakeram_256x64]

@@ -19,7 +19,7 @@ options.lefdef_config.lef_files = [
     os.path.join(lef, "asap7_tech_1x_201209.lef"),
     os.path.join(lef, "asap7sc7p5t_28_L_1x_220121a.lef"),
     os.path.join(lef, "asap7sc7p5t_28_SL_1x_220121a.lef"),
-    os.path.join(lef, "fakeram_256x128.lef"),
+    os.path.join(lef, os.environ.get("BUFFER_MACRO", "fakeram_256x128") + ".lef"),
     os.path.join(lef, "fakeram_256x64.lef"),
 ]
 layout = db.Layout()

@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers $mesh_layers -cut_pitch {0.114 0.114}
 # straps alone fed a buffer macro through one or two thin straps each, and the drop there was the
 # largest of the block. The core's M7 straps, 25 um apart, miss a 16.7 um macro for some outlines,
 # and a buffer macro without one of them dropped over 20 percent.
-define_pdn_grid -name macros -voltage_domains Core -macro -cells {fakeram_256x128 fakeram_256x64} \
+define_pdn_grid -name macros -voltage_domains Core -macro -cells [list $buffer_macro fakeram_256x64] \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 {*}$macro_strap_m5
 add_pdn_stripe -grid macros -layer M6 {*}$macro_strap_m6

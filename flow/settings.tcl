@@ -33,7 +33,10 @@ set aspect_ratio 2.2
 set frozen_core {306.936 139.590}
 set core_margin 1.08
 set macro_halo 2.0
-set bank_channel 14.04
+# The release's macro pairs face each other across one channel. Each of the derivative's macros has
+# its pins alone on a channel to its west, wider for the one macro's 523 pins (specification, section
+# Derivative with 256x256 buffer macros).
+set bank_channel [expr {$buffer_macro eq "fakeram_256x128" ? 14.04 : 18.90}]
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_L
 

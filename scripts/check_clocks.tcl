@@ -53,8 +53,8 @@ if {$mode eq "func"} {
     }
     if {![llength $late]} {
         lappend faults "no clock pins on core_clk"
-    } elseif {[llength $macro_late] != 10} {
-        lappend faults "[llength $macro_late] macro clock pins on core_clk, not 10"
+    } elseif {[llength $macro_late] != ($buffer_macro eq "fakeram_256x128" ? 10 : 6)} {
+        lappend faults "[llength $macro_late] macro clock pins on core_clk, not [expr {$buffer_macro eq "fakeram_256x128" ? 10 : 6}]"
     } else {
         set first [tcl::mathfunc::min {*}$early]
         set last [tcl::mathfunc::max {*}$late]

@@ -70,7 +70,8 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { dict set macros [plain_name $inst] $inst }
 }
-verdict "macro count" [expr {[dict size $macros] == 10}] "[dict size $macros] macros"
+set macros_planned [expr {$buffer_macro eq "fakeram_256x128" ? 10 : 6}]
+verdict "macro count" [expr {[dict size $macros] == $macros_planned}] "[dict size $macros] macros"
 set tolerance [expr {round(0.1 * $dbu)}]
 proc macro {pattern} {
     global macros
@@ -81,6 +82,23 @@ proc macro {pattern} {
 set east [$core xMax]
 set row_west {}
 foreach bank {3 2 1 0} {
+    if {$buffer_macro ne "fakeram_256x128"} {
+        set single [macro "u_buffer.u_bank\\\[$bank\\\].*"]
+        set box [$single getBBox]
+        set channel_found 0
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {[$blockage isSoft] && abs([$area xMax] - [$box xMin]) <= $tolerance
+                && [um [$area dx]] >= $bank_channel - 0.01 && [$area yMax] >= [$box yMax] - $tolerance
+                && [$area yMin] <= [$box yMin] + $tolerance} { set channel_found 1 }
+        }
+        verdict "bank $bank" [expr {[$single getOrient] eq "R0" && abs([$box xMax] - $east) <= $tolerance
+            && abs([$box yMax] - [$core yMax]) <= $tolerance && $channel_found}] \
+            [format "%s at x %.2f, pins west onto a channel of %.2f um: %s" [$single getOrient] [um [$box xMin]] \
+            $bank_channel [expr {$channel_found ? "kept" : "missing"}]]
+        set east [expr {[$box xMin] - round($bank_channel * $dbu)}]
+        continue
+    }
     set high [macro "u_buffer.u_bank\\\[$bank\\\].u_high*"]
     set low [macro "u_buffer.u_bank\\\[$bank\\\].u_low*"]
     set high_box [$high getBBox]
