@@ -269,3 +269,4 @@ FORCE:
 include eco/eco1.mk
 include grade1200/grade1200.mk
 include eco/eco2.mk
+include derivative/derivative.mk

@@ -1,0 +1,57 @@
+# derivative with one 256x256 macro in each bank of the reassembly buffer
+# The derivative has release 1.1's function, so its copy takes ECO 1's patches and then the buffer
+# patch, which puts one fakeram7_256x256 in each bank in place of two fakeram_256x128. Its layout is
+# made by the release's make targets and stage scripts, run in a make of their own with the
+# derivative's build folder, sources, buffer macro and sign-off level. The release's values are the
+# defaults of those variables, so the targets above still rebuild the releases.
+DERIVATIVE := $(BUILD)/256x256
+DERIVATIVE_SOURCE := $(DERIVATIVE)/source
+DERIVATIVE_PATCHES := $(ECO1_PATCHES) derivative/buffer_rtl.patch
+DERIVATIVE_RTL := $(patsubst rtl/%,$(DERIVATIVE_SOURCE)/rtl/%,\
+	$(sort $(filter-out rtl/sram_256x128.sv,$(wildcard rtl/*.sv)) rtl/sram_256x256.sv))
+DERIVATIVE_SOURCE_INPUTS := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard models/*) design.json $(DERIVATIVE_PATCHES) \
+	derivative/derivative.mk
+
+# the derivative's settings for the release's targets
+DERIVATIVE_SETTINGS := BUFFER_MACRO=fakeram7_256x256 SYNC_PAIRS_ADJACENT=1 SYNTH_CLOCK_GATE_BITS=16 \
+	SCAN_ORDER_BY_LEAF=1 SPARE_CELLS=1
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(DERIVATIVE) \
+	RTL_FILES="$(DERIVATIVE_RTL)" SIGNOFF_LEVEL=$(TOP)_256x256 LAYOUT_PICTURE=runs/derivative.png \
+	$(DERIVATIVE_SETTINGS)
+
+.PHONY: derivative-source derivative-synth derivative-floorplan derivative-place derivative-cts derivative-groute \
+	derivative-route derivative-final derivative-views derivative-equivalence derivative-check-floorplan \
+	derivative-check-bumps derivative-early derivative-own-checks derivative-picture derivative-view-read
+
+# patched sources and the design description of the copy
+# The copy's description names the copy's files, by the path from the project's root, and lists the
+# derivative's macros with the simulation model of the 256x256 macro.
+$(eval $(call stamp,256x256/patched,$(DERIVATIVE_SOURCE_INPUTS)))
+$(DERIVATIVE_SOURCE)/design.json: $(DERIVATIVE)/patched/inputs.sha
+	rm -rf $(DERIVATIVE_SOURCE)
+	mkdir -p $(DERIVATIVE_SOURCE)
+	cp -r rtl tb models design.json $(DERIVATIVE_SOURCE)/
+	for patch in $(DERIVATIVE_PATCHES); do patch -d $(DERIVATIVE_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch; done
+	sed -i -e 's|"rtl/|"$(DERIVATIVE_SOURCE)/rtl/|g' -e 's|"tb/|"$(DERIVATIVE_SOURCE)/tb/|g' \
+		-e 's|"tb"|"$(DERIVATIVE_SOURCE)/tb"|g' $(DERIVATIVE_SOURCE)/design.json
+	python3 -c 'import json, sys; \
+		design = json.load(open(sys.argv[1])); \
+		bench = design["bench"]["files"]; \
+		assert bench.count("sim/fakeram_256x128.v") == 1; \
+		bench[bench.index("sim/fakeram_256x128.v")] = "sim/fakeram7_256x256.v"; \
+		design["macros"] = ["fakeram7_256x256", "fakeram_256x64"]; \
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' \
+		$@
+	grep -A3 '"macros"' $@
+$(DERIVATIVE_RTL): $(DERIVATIVE_SOURCE)/design.json ;
+derivative-source: $(DERIVATIVE_SOURCE)/design.json
+
+# stages, checks and views of the derivative, each the release's target of the same name
+derivative-synth derivative-floorplan derivative-place derivative-cts derivative-groute derivative-route \
+derivative-final derivative-views derivative-equivalence derivative-check-floorplan derivative-check-bumps \
+derivative-own-checks derivative-picture derivative-view-read: $(DERIVATIVE_SOURCE)/design.json
+	$(DERIVATIVE_MAKE) $(patsubst derivative-%,%,$@)
+
+# early sign-off on the placed layout
+derivative-early: $(DERIVATIVE_SOURCE)/design.json
+	$(DERIVATIVE_MAKE) ci-early
