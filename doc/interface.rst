@@ -1062,12 +1062,18 @@ After a reset input rises, the ports accept again as follows.
        words only after the core side of its FIFO has seen the reset, from at
        most 19 ns after ``core_clk`` restarts, if that is later.
    * - ``core_rst_n``
-     - The core leaves reset on the 11th or 12th ``core_clk`` edge. Each lane
-       then counts its own release as for a lane reset, so all lanes accept
-       words at most 41 ns after the rise, or after ``core_clk`` restarts if
-       it is stopped at the rise. A lane whose clock is stopped at the rise
-       enters reset on its first edge after the restart and accepts words at
-       most 41 ns after the later of the rise and that edge. Requests for
+     - The core leaves reset on the 11th or 12th ``core_clk`` edge, and the
+       lanes are released one edge earlier. Lane N discards the words on the
+       first 10 ``rx_fclkN`` edges after the 10th ``core_clk`` edge and
+       accepts every word from the 13th. The 11th and 12th may go either way.
+       All lanes therefore accept words at most 39.3 ns after the rise. If
+       ``core_clk`` is stopped at the rise, its edges and this bound count
+       from the restart. A lane whose clock is stopped at the rise enters
+       reset on its first edge after the restart. When that edge comes after
+       the 11th ``core_clk`` edge, the lane discards the words on its first
+       10 edges after the restart and accepts every word from the 12th, and
+       the 11th may go either way. In both cases the lane accepts words at
+       most 39.3 ns after the later of the rise and that edge. Requests for
        this node may be answered with error until the ring node has seen the
        core leave reset, and are served from 8 ``ring_clk`` cycles after the
        rise.

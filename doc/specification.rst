@@ -230,16 +230,23 @@ the interface document (Resets). It is derived as follows.
   resynchronization and pairs the lanes at the next frame that starts on all
   four.
 * Core reset. The core leaves reset 11 to 12 ns after ``core_rst_n`` rises.
-  The reset input of each lane synchronizer is released then, so each lane
-  leaves reset 12 lane edges later at most, 12 + 12 x 2.353 = 40.2 ns after the
-  rise. The ring node sees the core side of the handshake in reset within
-  three ``ring_clk`` edges of the fall (60 ns). With the shortest reset the
-  core side waits for that confirmation, about 3 ns to bring it back, and
-  leaves reset about 63 ns after the fall. The ring node sees it leave within
-  three more edges, 123 ns after the fall, so requests are served within 114
-  ns (six ``ring_clk`` cycles) of the rise. With a longer reset the core side
-  leaves with the core, and requests are served within 12 + 60 = 72 ns of the
-  rise. The interface states 8 cycles, which covers both.
+  The reset input of each lane synchronizer follows the core's domain reset
+  register, which falls one edge before the core leaves reset, on the 10th or
+  11th ``core_clk`` edge. From there each lane counts as for a lane reset, so
+  the first word it takes is the one on its 11th or 12th edge, and the core
+  side of its FIFO follows 2 to 3 core cycles later. Counted from the 10th
+  ``core_clk`` edge this is the 11th to the 13th lane edge, because one lane
+  edge can fall between the 10th and the 11th core edge. No word is therefore
+  taken before 9 + 10 x 2.353 = 32.5 ns after the rise, and every word is
+  taken from 11 + 12 x 2.353 = 39.24 ns. The ring node sees the core side of
+  the handshake in reset within three ``ring_clk`` edges of the fall (60 ns).
+  With the shortest reset the core side waits for that confirmation, about 3
+  ns to bring it back, and leaves reset about 63 ns after the fall. The ring
+  node sees it leave within three more edges, 123 ns after the fall, so
+  requests are served within 114 ns (six ``ring_clk`` cycles) of the rise.
+  With a longer reset the core side leaves with the core, and requests are
+  served within 12 + 60 = 72 ns of the rise. The interface states 8 cycles,
+  which covers both.
 * Ring reset. The node leaves reset on the 11th or 12th ``ring_clk`` edge and
   forwards from the 12th. The core side of the handshake leaves reset 2 to 3
   core cycles after the node does, and the node sees it within three more ring
