@@ -222,6 +222,19 @@ $(LAYOUT_PICTURE): $(BUILD)/final/$(TOP).def flow/picture.tcl
 		-append -level 0%,55% +repage -colors 64 PNG8:$@
 picture: $(LAYOUT_PICTURE)
 
+# routing congestion of a stage's layout, as the global router sees it, over the die and over the
+# macro row with its pin channels (CONGESTION_STAGE: place, cts or groute)
+CONGESTION_STAGE ?= groute
+.PHONY: congestion-picture
+congestion-picture: $(BUILD)/$(CONGESTION_STAGE)/$(TOP).def flow/congestion_picture.tcl
+	mkdir -p $(BUILD)/pictures/$(CONGESTION_STAGE)
+	CONGESTION_DEF=$< CONGESTION_DIR=$(BUILD)/pictures/$(CONGESTION_STAGE) QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(LAYOUT_THREADS) -no_init -exit flow/congestion_picture.tcl \
+		> $(BUILD)/pictures/$(CONGESTION_STAGE)/congestion.log 2>&1 || { tail -20 $(BUILD)/pictures/$(CONGESTION_STAGE)/congestion.log; exit 1; }
+	convert $(BUILD)/pictures/$(CONGESTION_STAGE)/congestion_row.png -resize 640x -colors 64 \
+		PNG8:$(BUILD)/pictures/$(CONGESTION_STAGE)/congestion_row_small.png
+	ls $(BUILD)/pictures/$(CONGESTION_STAGE)
+
 clean: clean-layout
 clean-layout:
 	rm -rf $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final

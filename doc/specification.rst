@@ -1326,6 +1326,110 @@ in that run. The budget is split evenly
 between the M8 and M9 mesh, the straps and vias down to M2, and the rails, 6.3
 mV each.
 
+Derivative with 256x256 buffer macros
+-------------------------------------
+
+Release 3.0 is a derivative of release 1.1 for chips that take it in release
+1.1's place. Each bank of the reassembly buffer is one ``fakeram7_256x256``
+(33.25 x 84.0 um) in place of two ``fakeram_256x128`` (16.72 x 84.0 um), so the
+block has six macros. The function, the 1.0 GHz targets, the outline and the
+pins are release 1.1's, and AGE_PRESCALE resets to 1,000. Its sign-off level is
+``mataura_fhp_256x256``, with the locked limits of the specification's targets,
+the outline as a goal and 6.0 mW for each 256x256 macro in the IR analysis.
+The derivative is synthesized anew from release 1.1's patched RTL, so it has
+none of the registers that release 1.1's layout kept without a reader. It uses
+the practice of release 2.1: synthesis clock gates on enables of 16 bits or
+more, scan chains in clock leaf order, and spare cell groups.
+
+Buffer bank
+~~~~~~~~~~~
+
+Each bank stands behind its own wrapper, ``sram_256x256``, with a 256-bit write
+and read word, in place of the release's two ``sram_256x128`` wrappers, which
+took bits 127:0 and 255:128 of the same word at the same address and enable.
+The bank's address, enable, write and data registers, the read register, the
+4:1 bank mux and the rotators are unchanged, so the buffer's pipeline and every
+port are release 1.1's. One access of a bank enables one macro instead of two.
+The typical view gives the 256x256 macro the 256x128's clock-to-output, setup
+and energy per access, so the macro paths keep their budgets (Macro paths). The
+make variable ``BUFFER_MACRO`` selects the macro for the libraries and the
+layout scripts. It defaults to the release's macro, and the derivative's RTL is
+release 1.1's copy with a patch for the bank, so every released netlist and
+layout is rebuilt unchanged.
+
+Derivative floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+The four buffer macros keep the release's row against the north edge, flush
+with the east edge of the core, with bank 3 at the east end and bank 0 at the
+west. A 256x256 macro has all 523 signal pins on its west face, on M4 every
+0.144 um from y = 0.048 to 83.74 um: the read data at the bottom (0.05 to 36.9
+um), the write data above it (37.0 to 76.5 um) and the address, enables and
+clock at the top. Two banks mirrored onto one channel, as in the release,
+would put 1,046 pins on one channel. Each macro therefore stands unmirrored
+(R0) with a pin channel of its own to its west, and neighbouring banks face
+each other's pinless east face across that channel. The read data leaves at
+the bottom of the channel toward the bank muxes and the rotators, which lie in
+the logic band below the row, and the write data comes up the channel from the
+row writer in the same band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Macro
+     - x (um)
+     - Orientation
+     - Pin channel to the west
+   * - bank 3
+     - 274.77
+     - R0
+     - 255.85 to 274.77 um
+   * - bank 2
+     - 222.60
+     - R0
+     - 203.69 to 222.60 um
+   * - bank 1
+     - 170.44
+     - R0
+     - 151.52 to 170.44 um
+   * - bank 0
+     - 118.27
+     - R0
+     - 99.36 to 118.27 um, open to the logic band
+   * - context macros
+     - 1.08
+     - MY
+     - stacked at the north-west corner as in the release
+
+Every net of a macro pin leaves on M4, on the pin's own track (one M4 track in
+three carries a pin), and turns south on M3 or M5 in the channel, or on M5 and
+M7 over the macros, above their M4 obstructions. Each of the 523 nets crosses
+the bottom edge of the row, so a bank needs 523 vertical tracks between its
+pins and the logic band. An 18.90 um channel (350 sites) offers 525 M3 tracks
+at 0.036 um, 393 on M5 at 0.048 um and 295 on M7 at 0.064 um, about 1,180
+after the core's M5 and M7 straps, so its own pins take 44 percent. The
+release's 14.04 um channels carried 534 pins on about 880 tracks, 61 percent.
+Over each macro there are about 560 free M5 tracks and 425 free M7 tracks
+after the macro straps (Power grid, below), which the nets of both
+neighbouring channels share. Across the whole row, 2,092 buffer nets meet
+about 8,400 vertical tracks, as in the release, since the macro area (133.0
+against 133.8 um wide) and the pin count are the same. Channels of 18.90 um
+fill the release's row from 99.4 to 308.0 um, so the logic band and the
+context corner are unchanged.
+
+The macros keep the 2 um halo. A channel holds 14.9 um of rows, 55 rows, and
+each row segment gets an end tap on both sides, within the 25 um tap distance.
+Soft blockages over the channels keep the global placer out and leave them to
+the hold buffers at the macro inputs, the clock drivers and repair. Each macro
+clock pin gets a driver at the top of its channel (Clock trees).
+
+The power grid is the release's. The macro grid's M5 straps every 2.4 um, M6
+every 4.8 um and M7 every 8.0 um cover each 256x256 macro with four M7 pairs,
+where a 256x128 macro had two, so at 6.0 mW a macro each strap carries the
+current that it carried in the release at 3.0 mW. The limits' macro power
+stays at 4 x 6.0 + 2 x 1.6 = 27.2 mW.
+
 Protocol models
 ---------------
 

@@ -62,8 +62,15 @@ set tree_area [expr {ceil(double($sinks) / $clock_sinks_per_buffer) * [area_um2 
 set core_area [expr {$core_width * $core_height}]
 set planned [expr {100 * ($floorplan_area + $logic_area * $repair_growth + $tree_area + $macro_area) / $core_area}]
 set bare [expr {100 * ($floorplan_area + $macro_area) / $core_area}]
-verdict "utilisation" [expr {abs($planned - 100 * $utilisation) <= 1.5}] \
-    [format "%.1f%% at the floorplan with growth for the tree and repair, %.1f%% without" $planned $bare]
+# The derivative keeps release 1.0's outline with a smaller netlist, so its utilisation need only fit.
+if {$buffer_macro eq "fakeram_256x128"} {
+    verdict "utilisation" [expr {abs($planned - 100 * $utilisation) <= 1.5}] \
+        [format "%.1f%% at the floorplan with growth for the tree and repair, %.1f%% without" $planned $bare]
+} else {
+    verdict "utilisation" [expr {$planned <= 100 * $utilisation + 1.5}] \
+        [format "%.1f%% at the floorplan with growth for the tree and repair, %.1f%% without, in release 1.0's outline" \
+        $planned $bare]
+}
 
 # macros
 set macros {}
