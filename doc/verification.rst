@@ -1746,6 +1746,51 @@ new rule in the patch, and ``lane_clock_slip`` the corrected statement on the
 word before a missed lane edge. The runs of the patched bench take 14.5 s
 together, one after another.
 
+Bench time
+~~~~~~~~~~
+
+The design description gives the bench 40 s (key ``seconds``). This is also
+the sign-off command's limit for all runs of a level together, because the
+gate-level and mutant checks repeat every run many times. The command does not
+stop a run at that figure. With ``seconds`` at 4, 1 and 0.01 in scratch copies
+of ECO 2's description, the bench check passed with runs of up to 6.0 s and
+27 s in all, and the mutant check's runs without a mutant passed with single
+runs of up to 22 s of wall time (that mutant check was stopped after them). The
+report records the sum of the processor time of the RTL runs as
+``rtl_simulation_s``, the time of each check, and the wall and processor time
+of every run in that run's log.
+
+ECO 2's level is the slowest. Release 2.2's release run gave these times for
+it at 0.833 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Runs
+     - Time of all runs
+     - Longest run
+   * - bench, RTL, 12 runs
+     - 31.2 s (``rtl_simulation_s``)
+     - 8.6 s (``timeout``)
+   * - gate level, synthesized netlist, 48 runs
+     - 571 s
+     - 41.5 s (``timeout``)
+   * - gate level, final netlist, 48 runs
+     - 1,470 s
+     - 95.5 s (``timeout``)
+   * - mutant check
+     - 2,242 s (the check)
+     -
+
+A run on the final netlist takes 10 to 22 times as long as the same run on
+the RTL. The budget stays at 40 s at every level. It lies 28 percent above the
+31.2 s measured at ECO 2's level and 8 percent above the 37.0 s of wall time
+that a bench check beside other jobs took (run record "ECO 2"). A larger
+figure would pass the command's own limit and would change no time-out. No run
+was shortened. The longest, ``timeout``, spends its 281 us of simulated time
+waiting out 256 age counts at the reset values, which is what it judges.
+
 Continuous integration
 ----------------------
 
