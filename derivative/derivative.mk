@@ -31,7 +31,7 @@ $(DERIVATIVE_SOURCE)/design.json: $(DERIVATIVE)/patched/inputs.sha
 	rm -rf $(DERIVATIVE_SOURCE)
 	mkdir -p $(DERIVATIVE_SOURCE)
 	cp -r rtl tb models design.json $(DERIVATIVE_SOURCE)/
-	for patch in $(DERIVATIVE_PATCHES); do patch -d $(DERIVATIVE_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch; done
+	for patch in $(DERIVATIVE_PATCHES); do patch -d $(DERIVATIVE_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -i -e 's|"rtl/|"$(DERIVATIVE_SOURCE)/rtl/|g' -e 's|"tb/|"$(DERIVATIVE_SOURCE)/tb/|g' \
 		-e 's|"tb"|"$(DERIVATIVE_SOURCE)/tb"|g' $(DERIVATIVE_SOURCE)/design.json
 	python3 -c 'import json, sys; \
@@ -49,9 +49,44 @@ derivative-source: $(DERIVATIVE_SOURCE)/design.json
 # stages, checks and views of the derivative, each the release's target of the same name
 derivative-synth derivative-floorplan derivative-place derivative-cts derivative-groute derivative-route \
 derivative-final derivative-views derivative-equivalence derivative-check-floorplan derivative-check-bumps \
-derivative-own-checks derivative-picture derivative-view-read: $(DERIVATIVE_SOURCE)/design.json
+derivative-own-checks derivative-picture derivative-congestion-picture: $(DERIVATIVE_SOURCE)/design.json
 	$(DERIVATIVE_MAKE) $(patsubst derivative-%,%,$@)
 
+# release 1.0's pins and outline, which the derivative keeps, as sign-off's frozen start
+DERIVATIVE_FROZEN_START := $(DERIVATIVE)/frozen/start.def
+$(DERIVATIVE_FROZEN_START): $(BUILD)/route/$(TOP).def derivative/frozen_start.py
+	mkdir -p $(@D)
+	python3 derivative/frozen_start.py $< $@
+derivative-frozen-start: $(DERIVATIVE_FROZEN_START)
+
 # early sign-off on the placed layout
-derivative-early: $(DERIVATIVE_SOURCE)/design.json
+derivative-early: $(DERIVATIVE_SOURCE)/design.json $(DERIVATIVE_FROZEN_START)
 	$(DERIVATIVE_MAKE) ci-early
+
+# The derivative's views read as the top level reads them. The abstract must keep release 1.0's pins,
+# shape for shape, and every timing table that moved by more than 10 ps against release 1.1's views is
+# listed.
+derivative-view-read: $(DERIVATIVE_SOURCE)/design.json $(VIEWS)/$(TOP)_func_slow.lib $(ECO1_VIEWS)/$(TOP)_func_slow.lib
+	$(DERIVATIVE_MAKE) view-read
+	python3 scripts/compare_views.py $(VIEWS) $(DERIVATIVE)/views $(TOP) | grep -E '^(PASS|FAIL) abstract' \
+		| tee $(DERIVATIVE)/view-read.txt
+	python3 scripts/compare_views.py $(ECO1_VIEWS) $(DERIVATIVE)/views $(TOP) --list-above 10 | grep -v abstract \
+		| tee -a $(DERIVATIVE)/view-read.txt
+	! grep -q '^FAIL' $(DERIVATIVE)/view-read.txt
+
+# FF hold slack of every functional endpoint under 60 ps by the clock tree stage's estimate, the
+# routed repair's extraction and a sign-off run's parasitics (DERIVATIVE_SIGNOFF_RUN), each in a
+# session of its own, for the gap between each stage's timer and sign-off that sets the hold margins
+DERIVATIVE_SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)_256x256
+.PHONY: derivative-hold-gap derivative-frozen-start derivative-congestion-picture
+derivative-hold-gap:
+	mkdir -p $(DERIVATIVE)/hold-gap
+	for stage in cts:placement route:extraction final:$(DERIVATIVE_SIGNOFF_RUN)/parasitics/FF.spef; do \
+		name=$${stage%%:*}; \
+		BUILD_DIR=$(DERIVATIVE) BUFFER_MACRO=fakeram7_256x256 HOLD_DB=$(DERIVATIVE)/$$name/$(TOP).odb \
+			HOLD_PARASITICS=$${stage#*:} HOLD_MODE=func HOLD_OUT=$(DERIVATIVE)/hold-gap/$$name.tsv \
+			$(call lay_out,grade1200/hold_slack.tcl,$(DERIVATIVE)/hold-gap/$$name.log); \
+		tail -1 $(DERIVATIVE)/hold-gap/$$name.log; \
+	done
+	python3 grade1200/hold_gap.py $(DERIVATIVE)/hold-gap/final.tsv cts=$(DERIVATIVE)/hold-gap/cts.tsv \
+		route=$(DERIVATIVE)/hold-gap/route.tsv | tee $(DERIVATIVE)/hold-gap/gap.txt

@@ -17,7 +17,7 @@ $(ECO1_SOURCE)/design.json: $(ECO1)/patched/inputs.sha
 	rm -rf $(ECO1_SOURCE)
 	mkdir -p $(ECO1_SOURCE)
 	cp -r rtl tb models design.json $(ECO1_SOURCE)/
-	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch; done
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -i -e 's|"rtl/|"$(ECO1_SOURCE)/rtl/|g' -e 's|"tb/|"$(ECO1_SOURCE)/tb/|g' -e 's|"tb"|"$(ECO1_SOURCE)/tb"|g' \
 		$(ECO1_SOURCE)/design.json
 $(ECO1_RTL): $(ECO1_SOURCE)/design.json ;

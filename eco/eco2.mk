@@ -20,7 +20,7 @@ $(ECO2_SOURCE)/design.json: $(ECO2)/patched/inputs.sha
 	rm -rf $(ECO2_SOURCE)
 	mkdir -p $(ECO2_SOURCE)
 	cp -r rtl tb models design.json $(ECO2_SOURCE)/
-	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch; done
+	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -i -e 's|"rtl/|"$(ECO2_SOURCE)/rtl/|g' -e 's|"tb/|"$(ECO2_SOURCE)/tb/|g' -e 's|"tb"|"$(ECO2_SOURCE)/tb"|g' \
 		$(ECO2_SOURCE)/design.json
 	python3 -c 'import json, sys; \

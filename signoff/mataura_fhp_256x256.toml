@@ -11,9 +11,10 @@ def = "$build/256x256/final/mataura_fhp.def"
 gds = "$build/256x256/final/mataura_fhp.gds"
 
 # The derivative takes release 1.1's place in the chip, so its ports, pins, pin order and outline
-# are those of release 1.0's routed layout, which release 1.1 keeps.
+# are those of release 1.0's routed layout, which release 1.1 keeps. The start is that layout's DEF
+# without its cells and wires, since it names the 256x128 macros (derivative/frozen_start.py).
 [frozen]
-start = "$build/route/mataura_fhp.def"
+start = "$build/256x256/frozen/start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a derivative with other buffer macros in the same outline and with the same pins as release 1.1"
 
