@@ -60,7 +60,7 @@ $(DERIVATIVE_FROZEN_START): $(BUILD)/route/$(TOP).def derivative/frozen_start.py
 derivative-frozen-start: $(DERIVATIVE_FROZEN_START)
 
 # early sign-off on the placed layout
-derivative-early: $(DERIVATIVE_SOURCE)/design.json $(DERIVATIVE_FROZEN_START)
+derivative-early: $(DERIVATIVE_SOURCE)/design.json
 	$(DERIVATIVE_MAKE) ci-early
 
 # The derivative's views read as the top level reads them. The abstract must keep release 1.0's pins,

@@ -1251,8 +1251,9 @@ the east edge of the core. Their pins are all on the west face on M4, so the
 two macros of a bank are mirrored to face one common pin channel, and
 neighbouring banks abut on their pinless faces. With channels of 14 um, the
 row is 8 x 16.72 + 4 x 14 = 189.8 um long and spans x = 100 to 290 um. A
-channel of 14 um holds 51 rows, which get taps (narrower rows beside a macro
-get none), and a narrower channel must hold no cells. The macros are 84 um tall,
+channel of 14 um holds 311 rows of 10 um between the halos, each with a tap at
+both ends (narrower rows beside a macro get none), and a narrower channel must
+hold no cells. The macros are 84 um tall,
 so with a 2 um halo the logic band below them is about 46 um high. Signals
 cross the macros on M5 to M7, above their M4 obstructions.
 
@@ -1363,15 +1364,15 @@ Derivative floorplan
 The four buffer macros keep the release's row against the north edge, flush
 with the east edge of the core, with bank 3 at the east end and bank 0 at the
 west. A 256x256 macro has all 523 signal pins on its west face, on M4 every
-0.144 um from y = 0.048 to 83.74 um: the read data at the bottom (0.05 to 36.9
-um), the write data above it (37.0 to 76.5 um) and the address, enables and
+0.144 um from y = 0.048 to 83.74 um: the read data at the bottom (0.05 to 36.8
+um), the write data above it (39.7 to 76.5 um) and the address, enables and
 clock at the top. Two banks mirrored onto one channel, as in the release,
 would put 1,046 pins on one channel. Each macro therefore stands unmirrored
 (R0) with a pin channel of its own to its west, and neighbouring banks face
 each other's pinless east face across that channel. The read data leaves at
-the bottom of the channel toward the bank muxes and the rotators, which lie in
-the logic band below the row, and the write data comes up the channel from the
-row writer in the same band.
+the bottom of the channel toward the bank mux and the emitter, which lie in the
+logic band below the row, and the write data comes up the channel from the
+walker's row writer behind the rotators in the same band.
 
 .. list-table::
    :header-rows: 1
@@ -1408,27 +1409,40 @@ M7 over the macros, above their M4 obstructions. Each of the 523 nets crosses
 the bottom edge of the row, so a bank needs 523 vertical tracks between its
 pins and the logic band. An 18.90 um channel (350 sites) offers 525 M3 tracks
 at 0.036 um, 393 on M5 at 0.048 um and 295 on M7 at 0.064 um, about 1,180
-after the core's M5 and M7 straps, so its own pins take 44 percent. The
+after the core's M5 and M7 straps (one or two M5 pairs and one M7 pair in a
+channel), so its own pins take 44 percent, or 60 percent of what the global
+router offers after its 0.25 adjustment on M3, M5 and M7. The
 release's 14.04 um channels carried 534 pins on about 880 tracks, 61 percent.
 Over each macro there are about 560 free M5 tracks and 425 free M7 tracks
 after the macro straps (Power grid, below), which the nets of both
 neighbouring channels share. Across the whole row, 2,092 buffer nets meet
 about 8,400 vertical tracks, as in the release, since the macro area (133.0
-against 133.8 um wide) and the pin count are the same. Channels of 18.90 um
-fill the release's row from 99.4 to 308.0 um, so the logic band and the
-context corner are unchanged.
+against 133.8 um wide) and the pin count are the same. With channels of 18.90
+um the row runs from 99.4 to 308.0 um, 18.7 um further west than the release's
+(118.1 um), so the logic between the context macros and the row is 79.6 um
+wide instead of 96.3 um. The placeable area falls from about 24,900 to 23,300
+um2, 6.5 percent, which release 2.1's 9,811 um2 of cells would fill to 42
+percent against a placement density of 0.50.
 
-The macros keep the 2 um halo. A channel holds 14.9 um of rows, 55 rows, and
-each row segment gets an end tap on both sides, within the 25 um tap distance.
+The macros keep the 2 um halo. A channel holds 311 rows of 14.9 um (276
+sites), and each row segment gets an end tap on both sides, within the 25 um
+tap distance.
 Soft blockages over the channels keep the global placer out and leave them to
 the hold buffers at the macro inputs, the clock drivers and repair. Each macro
 clock pin gets a driver at the top of its channel (Clock trees).
 
 The power grid is the release's. The macro grid's M5 straps every 2.4 um, M6
 every 4.8 um and M7 every 8.0 um cover each 256x256 macro with four M7 pairs,
-where a 256x128 macro had two, so at 6.0 mW a macro each strap carries the
-current that it carried in the release at 3.0 mW. The limits' macro power
-stays at 4 x 6.0 + 2 x 1.6 = 27.2 mW.
+where a 256x128 macro had two, so the limits' 6.0 mW a macro puts on each strap
+the current that 3.0 mW put there in the release, and the limits' macro power
+stays at 4 x 6.0 + 2 x 1.6 = 27.2 mW. The kit's typical view gives the 256x256
+macro the 256x128's energy per clock edge and per access (1.345 pJ a clock
+edge, 2.69 mW at 1.0 GHz), so the analysis counts four clocked buffer macros
+instead of eight, about 11 mW less than release 1.1, and each macro strap sees
+about 24 percent less current than in the release. The derivative's drop is
+therefore optimistic for a real 256x256 macro. Adding the 11 mW back to release
+1.1's analysis on the same grid scales its 2.33 percent to about 2.65 percent,
+within the 3 percent limit.
 
 Protocol models
 ---------------

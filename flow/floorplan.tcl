@@ -57,8 +57,8 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $c
 source $platform/openRoad/make_tracks.tcl
 
 # macros
-# The macros' pins sit on M4 every 0.288 um from 0.060, so a macro whose y is a multiple of 0.048 has its
-# pins on the M4 tracks.
+# The macros' pins sit on M4 from 0.060 every 0.288 um (256x128) or 0.144 um (256x256), so a macro whose y
+# is a multiple of 0.048 has its pins on the M4 tracks.
 set core [$block getCoreArea]
 set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
