@@ -56,7 +56,7 @@ derivative-own-checks derivative-picture derivative-congestion-picture: $(DERIVA
 DERIVATIVE_FROZEN_START := $(DERIVATIVE)/frozen/start.def
 $(DERIVATIVE_FROZEN_START): $(BUILD)/route/$(TOP).def derivative/frozen_start.py
 	mkdir -p $(@D)
-	python3 derivative/frozen_start.py $< $@
+	python3 derivative/frozen_start.py $< $@ fakeram_256x128
 derivative-frozen-start: $(DERIVATIVE_FROZEN_START)
 
 # early sign-off on the placed layout

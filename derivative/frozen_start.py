@@ -1,48 +1,52 @@
-# Release 1.0's routed DEF names the 256x128 macros, which the derivative's sign-off does not read,
-# so its cells and wires are left out. The header, die area, rows, tracks and every pin stay as they
-# are, and each pin keeps its net with no other connection.
+# Release 1.0's routed DEF names the 256x128 macros, which the derivative's sign-off does not read, so
+# they and their connections are taken out. Every other line stays as it is, the outline and pins among
+# them.
 import re
 import sys
 
-routed, out = sys.argv[1:3]
+routed, out, master = sys.argv[1:4]
 lines = open(routed).read().splitlines()
 
-header = []
-for line in lines:
-    if re.match(r"(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES|VIAS|NONDEFAULTRULES) ", line):
-        break
-    header.append(line)
-if not any(line.startswith("DIEAREA") for line in header):
-    sys.exit("no DIEAREA ahead of the first section")
+try:
+    first = lines.index(next(line for line in lines if line.startswith("COMPONENTS ")))
+    last = lines.index("END COMPONENTS", first)
+except StopIteration:
+    sys.exit(f"{routed} has no COMPONENTS section")
 
-start = lines.index(next(line for line in lines if line.startswith("PINS ")))
-end = lines.index("END PINS", start)
-pins = lines[start:end + 1]
+# components, one entry from its dash to its semicolon
+removed = set()
+kept = []
+entry = []
+for line in lines[first + 1:last]:
+    entry.append(line)
+    if not line.rstrip().endswith(";"):
+        continue
+    name, cell = entry[0].split()[1:3]
+    if cell == master:
+        removed.add(name)
+    else:
+        kept.extend(entry)
+    entry = []
+if entry or not removed:
+    sys.exit(f"no {master} found among the components, or an entry without its end")
+declared = int(lines[first].split()[1])
 
-nets = []
-special = []
-for line in pins:
-    match = re.match(r"\s*- (\S+) \+ NET (\S+)( \+ SPECIAL)?", line)
-    if match:
-        pin, net, is_special = match.groups()
-        (special if is_special else nets).append((pin, net, line))
-declared = int(pins[0].split()[1])
-if declared != len(nets) + len(special):
-    sys.exit(f"PINS declares {declared} pins and {len(nets) + len(special)} were read")
+connection = re.compile(r"\( (\S+) \S+ \)")
+result = lines[:first] + [f"COMPONENTS {declared - len(removed)} ;"] + kept
+dropped = 0
+in_nets = False
+for line in lines[last:]:
+    if line.startswith("NETS "):
+        in_nets = True
+    elif line == "END NETS":
+        in_nets = False
+    elif in_nets:
+        kept_terms = [term for term in connection.finditer(line) if term.group(1) not in removed]
+        if len(kept_terms) != len(connection.findall(line)):
+            dropped += len(connection.findall(line)) - len(kept_terms)
+            line = connection.sub(lambda term: "" if term.group(1) in removed else term.group(0), line)
+            line = re.sub(r"  +", " ", line)
+    result.append(line)
 
-with open(out, "w") as file:
-    for line in header:
-        print(line, file=file)
-    print("COMPONENTS 0 ;\nEND COMPONENTS", file=file)
-    for line in pins:
-        print(line, file=file)
-    print(f"SPECIALNETS {len(special)} ;", file=file)
-    for pin, net, line in special:
-        use = "GROUND" if "USE GROUND" in line else "POWER"
-        print(f"    - {net} ( PIN {pin} ) + USE {use} ;", file=file)
-    print("END SPECIALNETS", file=file)
-    print(f"NETS {len(nets)} ;", file=file)
-    for pin, net, line in nets:
-        print(f"    - {net} ( PIN {pin} ) ;", file=file)
-    print("END NETS\nEND DESIGN", file=file)
-print(f"{out}: {len(nets)} signal pins, {len(special)} supply pins, {len(header)} header lines")
+open(out, "w").write("\n".join(result) + "\n")
+print(f"{out}: {len(removed)} {master} taken out with {dropped} of their connections")

@@ -12,7 +12,8 @@ gds = "$build/256x256/final/mataura_fhp.gds"
 
 # The derivative takes release 1.1's place in the chip, so its ports, pins, pin order and outline
 # are those of release 1.0's routed layout, which release 1.1 keeps. The start is that layout's DEF
-# without its cells and wires, since it names the 256x128 macros (derivative/frozen_start.py).
+# with its 256x128 macros taken out, which the derivative's sign-off does not read
+# (derivative/frozen_start.py).
 [frozen]
 start = "$build/256x256/frozen/start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
