@@ -46,8 +46,8 @@ with ``+test=NAME``.
    * - ``resets``
      - ``resets``, ``lane_reset_phase``, ``core_clock_stop``,
        ``lane_clock_stop``, ``clock_stop_resets``, ``lane_stop_core_reset``,
-       and from ECO 1 ``core_reset_pairing``, ``lane_reset_pairing``,
-       ``pairing_trace``
+       from ECO 1 ``core_reset_pairing``, ``lane_reset_pairing``,
+       ``pairing_trace``, and last ``core_release_phase``
    * - ``ring``
      - ``ring``, ``ring_core_reset``
    * - ``backpressure``
@@ -183,19 +183,25 @@ nanoseconds:
   lane clock stops placed against lane edges,
 * ring accesses and resets, the 40 ns window of a configuration write, and the
   resets stepped across a held ring request in 4 ns and 2.7 ns steps,
-* the interface's bounds: lanes accept words within 41 ns of a core reset's
-  rise and 19 ns of a ``core_clk`` restart, the ring is served 8 ring cycles
+* the interface's bounds in nanoseconds: lanes accept words within 19 ns of
+  a ``core_clk`` restart after a lane reset, the ring is served 8 ring cycles
   after a core reset, and the latency is at most 24 ns,
 * settling and give-up times, traffic durations, the 30 ns after which a lane
   reset no longer cuts a frame, and the watchdog.
 
+The lane window after a core reset is counted in edges of both clocks. Each
+lane discards the words on its first 10 edges after the 10th ``core_clk`` edge
+after the rise and must take every word from its 13th edge, and a frame that
+starts on the 11th or 12th is optional. The window therefore follows the core
+period at 1.0 and 0.833 ns alike. Where ``core_clk`` is stopped at the rise,
+the 10th edge counts from its restart.
+
 The minimum reset is the longer of 4 lane cycles and 10 core cycles, 10 ns at
 1.0 ns and 9.41 ns at 0.833 ns.
 
-The interface's bounds are stated for 1.0 GHz and still hold at 0.833 ns,
-where the core's share of each is shorter (the lanes accept words within 38.2
-ns of a core reset's rise, against 40.2 ns). At 0.833 ns the bench therefore
-takes a frame that starts in the last few nanoseconds before an acceptance
+The interface's bounds in nanoseconds are stated for 1.0 GHz and still hold at
+0.833 ns, where the core's share of each is shorter. At 0.833 ns the bench
+therefore takes a frame that starts in the last few nanoseconds before such a
 bound as optional, where a bound for the grade would make it certain. The
 settling times and the watchdog are upper bounds on work of the core, which a
 faster clock only shortens.
@@ -724,7 +730,8 @@ Runs
      - the checks of ``lane_clock_stop`` (a) and (b) and of
        ``core_clock_stop`` for their rounds; after a core reset under the
        stopped clock, the frames presented during the stop never delivered,
-       the lanes accepting within 41 ns of the restart, and the lane counters
+       every lane accepting from its 13th edge after the 10th ``core_clk``
+       edge of the restart, and the lane counters
        at their reset values and then exact over the following traffic, with
        no resynchronization counted
    * - ``lane_clock_slip``
@@ -758,10 +765,26 @@ Runs
        frames again 300 to 500 ns later.
      - no word that the lane took before the reset delivered, and no frame
        with a word that it captures while stopped or on its first 10 edges
-       after the restart; every frame from 41 ns after the later of the rise
-       and the lane's first edge after the restart delivered; the lane
+       after the restart; every frame delivered from the stopped lane's 12th
+       edge after the restart where its first edge comes after the 11th
+       ``core_clk`` edge after the rise, and otherwise from its 13th edge
+       after the 10th ``core_clk`` edge, as on the other lanes; the lane
        counters exact from their reset values, with no cut frame,
        resynchronization or overflow; loose counters at the end
+   * - ``core_release_phase``
+     - 48 core resets at the minimum length with readies high. Each is placed
+       so that the 10th ``core_clk`` edge after the rise, from which the
+       lanes count their release, lies 1/48 of a lane period (49 ps) later
+       against every lane clock than at the reset before, and no lane edge
+       falls within 1.5 ps of that core edge. After each rise a frame starts
+       on the last edge on which some lane must still discard (its 10th) and
+       carries words on the two edges that may go either way, and three
+       two-word frames follow back to back from the first edge on which every
+       lane must accept (its 13th).
+     - the frame on the last discarding edge never delivered; the three
+       frames from the first accepting edge delivered; each 1/48 of the lane
+       period met once; the phase steps with a misjudged frame listed; loose
+       counters
 
 Figures
 -------
@@ -1791,6 +1814,92 @@ figure would pass the command's own limit and would change no time-out. No run
 was shortened. The longest, ``timeout``, spends its 281 us of simulated time
 waiting out 256 age counts at the reset values, which is what it judges.
 
+Lane release after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes count their release after a core reset from the 10th ``core_clk``
+edge after the rise, one edge before the core leaves reset (interface
+document, Resets). The bench took them to count from the 11th. Its task
+``core_reset`` discarded words until the 10th lane edge after the core's 11th
+edge and took every word as certain from 41 ns after the rise. Where a lane
+edge falls between the core's 10th and 11th edges, that edge is the lane's
+first for the RTL but not for the bench, so the bench called a frame absent
+that the lanes take. Now ``core_reset`` discards until the 10th lane edge after
+the 10th core edge and takes every word from the 13th, with the 11th and 12th
+optional. The core resets of ``clock_stop_resets`` and
+``lane_stop_core_reset`` follow the same rule, from the restart of
+``core_clk`` where it was stopped at the rise, and a lane whose clock restarts
+after the 11th core edge counts from its first edge as for a lane reset. The
+``core_release_phase`` scenario (see Runs) judges both ends of the window
+over a whole lane period.
+
+The scenario was run once against the old bound, in a scratch copy of release
+1.1's sources with only ``core_reset`` changed back, in a bench check of level
+``mataura_fhp_eco1``. It failed at 20 of 48 phase steps, and no other scenario
+failed:
+
+::
+
+  [204566.500 ns] mismatch in core_release_phase: sd_ descriptor differs
+    expected pc_id 200d seq_id 43 dir 1 version 3 filter 13 frame 10 subframe 4 slot 56 symbol 16 section 950 rb 1 sym_inc 1 start 34 num 1 comp 1 hdr 91 bytes 28
+    actual   pc_id 200d seq_id 42 dir 1 version 0 filter 4 frame 207 subframe 10 slot 42 symbol 7 section 612 rb 0 sym_inc 0 start 84 num 2 comp 1 hdr 91 bytes 56
+  [221080.500 ns] phase steps with a frame misjudged: 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
+  BENCH FAIL: 200 mismatches in test resets (resets 0, lane_reset_phase 0, core_clock_stop 0, lane_clock_stop 0, clock_stop_resets 0, lane_stop_core_reset 0, core_reset_pairing 0, lane_reset_pairing 0, pairing_trace 0, core_release_phase 200)
+
+The delivered descriptor (key 200d/42, two PRBs) is the one of the frame on
+the last discarding edge at step 5, which the lanes took, ahead of the frame
+expected from the first accepting edge (200d/43). Run alone on release 1.0's
+RTL with the old bound (``+test=core_release_phase``, the bench built as the
+sign-off command builds it), the scenario failed at 21 of 48 steps at 1.0 ns
+and 17 of 48 at 0.833 ns, always because the frame on the last discarding edge
+was delivered. With the new bound it passes alone on both releases' RTL at
+both periods, with every step placed and none left out.
+
+With the new bound every run passes at all four levels (bench checks of
+``mataura_fhp``, ``mataura_fhp_eco1``, ``mataura_fhp_1200`` and
+``mataura_fhp_1200_eco2``). Frames that wait for the lanes after a core reset
+now start up to 4 ns earlier, so ``latency_ns`` at 1.0 ns moves from 16.213 to
+16.069 ns, and the ``workload`` run ends one ring cycle (20 ns) sooner with the
+same frames. ``line_rate_pct`` stays 100.00 and ``latency_ns`` at 0.833 ns
+14.003.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - ``resets`` simulated, before and after
+     - all runs, processor time, before and after
+   * - ``mataura_fhp``
+     - 119 and 139 us
+     - 13.0 and 12.5 s
+   * - ``mataura_fhp_eco1``
+     - 202 and 221 us
+     - 14.5 and 13.6 s
+   * - ``mataura_fhp_1200``
+     - 201 and 211 us
+     - 16.0 and 14.8 s
+   * - ``mataura_fhp_1200_eco2``
+     - 201 and 211 us
+     - 21.5 and 19.9 s
+
+The bench checks ran beside other jobs, whose load moves these times by more
+than the scenario costs. Run three times each, alternately, the ``resets`` run
+took 2.37 s of processor time without the scenario and 2.58 s with it on
+release 1.0's RTL at 1.0 ns (medians), and 3.83 s and 4.09 s on ECO 2's RTL at
+0.833 ns. Against the 31.2 s of release 2.2's release run at ECO 2's level
+this gives about 31.5 s, inside the bench time of 40 s (see Bench time).
+
+The coverage and mutation checks of the sign-off command (default draw) on
+the new bench gave the figures of release 2.2's release run. At level
+``mataura_fhp`` 28 of 30 mutants and 19 of 20 in control logic were caught,
+and 1,546 of 1,550 lines and 737 of 744 branches were reached. At level
+``mataura_fhp_eco1`` the figures were 28 of 30, 19 of 20, 1,526 of 1,530
+lines and 727 of 733 branches. The survivors are the three known ones: a
+context state forced free, an address bit of the state write, and
+``!fragment_bypass`` inverted in the completion write. The grade's two levels
+were run with the bench check only.
+
 Continuous integration
 ----------------------
 
@@ -1904,7 +2013,15 @@ Not checked
   ``pairing_trace`` reset the core and each lane under one-word frames.
 * The second frame of two words or more that the pairing bound allows. In the
   ECO 1 scenarios every pairing came at the first such frame, so a pairing
-  that needs the second has not been seen.
+  that needs the second has not been seen. ``core_release_phase`` requires
+  the first frame from the 13th lane edge after a core reset to arrive, which
+  is more than the bound promises, and a loss of that frame alone needs to be
+  read against the interface.
+* The lane edges that may go either way after a core reset. A zero-delay
+  simulation resolves every synchronizer on its first edge, so the lanes
+  always take the word on their 11th edge, and a late resolution is not
+  simulated. ``core_release_phase`` leaves out a core edge that falls within
+  1.5 ps of a lane edge, where the order of events would decide.
 * The drain after an overflow, which the ports do not show. ``overflow_pairing``
   checks the pairing bound only after a tail of one-word frames that outlasts
   the drain.

@@ -1,5 +1,5 @@
 diff --git a/tb/mataura_fhp_tb.sv b/tb/mataura_fhp_tb.sv
-index 9eddf54..06b4296 100644
+index 2e9c5e1..ac4c374 100644
 --- a/tb/mataura_fhp_tb.sv
 +++ b/tb/mataura_fhp_tb.sv
 @@ -212,6 +212,7 @@ module mataura_fhp_tb;
@@ -32,7 +32,7 @@ index 9eddf54..06b4296 100644
      if (frame.kind == KIND_ABSENT) begin
        absent_frames++;
      end else begin
-@@ -1069,8 +1078,10 @@ module mataura_fhp_tb;
+@@ -1074,8 +1083,10 @@ module mataura_fhp_tb;
    function automatic real watchdog_for(string name);
      case (name)
        "workload", "pages", "resets", "scrubber", "reorder", "reserve", "held_contexts", "clock_stop_resets",
@@ -44,7 +44,7 @@ index 9eddf54..06b4296 100644
        "lane_reset_phase": return 150000.0;
        "lane_slip": return 500000.0;
        "ring_core_reset": return 200000.0;
-@@ -1087,6 +1098,7 @@ module mataura_fhp_tb;
+@@ -1093,6 +1104,7 @@ module mataura_fhp_tb;
        "resync": begin
          scenarios.push_back("lane_slip");
          scenarios.push_back("lane_clock_slip");
@@ -52,17 +52,17 @@ index 9eddf54..06b4296 100644
        end
        "pages": begin
          scenarios.push_back("reserve");
-@@ -1099,6 +1111,9 @@ module mataura_fhp_tb;
+@@ -1105,6 +1117,9 @@ module mataura_fhp_tb;
          scenarios.push_back("lane_clock_stop");
          scenarios.push_back("clock_stop_resets");
          scenarios.push_back("lane_stop_core_reset");
 +        scenarios.push_back("core_reset_pairing");
 +        scenarios.push_back("lane_reset_pairing");
 +        scenarios.push_back("pairing_trace");
+         scenarios.push_back("core_release_phase");
        end
        "ring": scenarios.push_back("ring_core_reset");
-       "format": scenarios.push_back("config_write");
-@@ -1188,6 +1203,10 @@ module mataura_fhp_tb;
+@@ -1195,6 +1210,10 @@ module mataura_fhp_tb;
        "clock_stop_resets": fork test_clock_stop_resets(); join
        "lane_clock_slip": fork test_lane_clock_slip(); join
        "lane_stop_core_reset": fork test_lane_stop_core_reset(); join
@@ -70,10 +70,10 @@ index 9eddf54..06b4296 100644
 +      "lane_reset_pairing": fork test_lane_reset_pairing(); join
 +      "overflow_pairing": fork test_overflow_pairing(); join
 +      "pairing_trace": fork test_pairing_trace(); join
+       "core_release_phase": fork test_core_release_phase(); join
        default: fail($sformatf("unknown test %s", name));
      endcase
-   endtask
-@@ -3396,7 +3415,9 @@ module mataura_fhp_tb;
+@@ -3404,7 +3423,9 @@ module mataura_fhp_tb;
        overflows_before = overflows_after;
      end
  
@@ -84,7 +84,7 @@ index 9eddf54..06b4296 100644
      for (int step = 0; step < 126; step++) begin
        int sections;
        int window;
-@@ -3410,10 +3431,15 @@ module mataura_fhp_tb;
+@@ -3418,10 +3439,15 @@ module mataura_fhp_tb;
        first = send(single_frame(one_message(sections, 1, 0, 1)), step / 42);
        window = stall_window(sections);
        for (int i = 0; i < window; i++)
@@ -102,7 +102,7 @@ index 9eddf54..06b4296 100644
        for (int i = 0; i < 24; i++)
          void'(send(single_frame(one_message(1, 4, 0, 1)), 1));
        wait_started(first);
-@@ -4196,9 +4222,10 @@ module mataura_fhp_tb;
+@@ -4202,9 +4228,10 @@ module mataura_fhp_tb;
    endtask
  
    // A stop from a given word of the last of three six-word frames, with nothing sent after them
@@ -116,7 +116,7 @@ index 9eddf54..06b4296 100644
    task automatic slip_then_reset(int lane, int word, int edges);
      int target;
      real first_edge;
-@@ -4210,7 +4237,7 @@ module mataura_fhp_tb;
+@@ -4216,7 +4243,7 @@ module mataura_fhp_tb;
      for (int i = 0; i < 3; i++)
        target = send(two_message_frame());
      wait_started(target);
@@ -125,7 +125,7 @@ index 9eddf54..06b4296 100644
      optional_frames++;
      known_cuts++;
      skip_lane_edges(lane, capture_time(target, word, lane), edges, first_edge);
-@@ -4256,7 +4283,8 @@ module mataura_fhp_tb;
+@@ -4262,7 +4289,8 @@ module mataura_fhp_tb;
    endtask
  
    // Lane clocks stopped outside a reset, the lane from the seed in turn: idle edges only, the
@@ -135,7 +135,7 @@ index 9eddf54..06b4296 100644
    task automatic test_lane_clock_slip();
      wait_lanes_open();
      eg_ready_percent = 100;
-@@ -4350,11 +4378,419 @@ module mataura_fhp_tb;
+@@ -4354,6 +4382,13 @@ module mataura_fhp_tb;
      sd_ready_percent = 100;
      gaps = '{100.0, 20.0, real'(rng.range(40, 100)), real'(rng.range(40, 100)), real'(rng.range(40, 100)),
               real'(rng.range(40, 100)), real'(rng.range(40, 100)), real'(rng.range(40, 100))};
@@ -148,6 +148,8 @@ index 9eddf54..06b4296 100644
 +    wait_quiet();
      foreach (gaps[round])
        core_reset_lane_stopped((seed + round) % 4, round % 2 == 0, gaps[round]);
+     check_counters(1, 0, 0);
+@@ -4541,6 +4576,407 @@ module mataura_fhp_tb;
      check_counters(1, 0, 0);
    endtask
  
@@ -555,7 +557,7 @@ index 9eddf54..06b4296 100644
    // verdict
  
    task automatic finish_test();
-@@ -4455,6 +4891,8 @@ module mataura_fhp_tb;
+@@ -4641,6 +5077,8 @@ module mataura_fhp_tb;
      traffic_running = 0;
      paired_from = FOREVER;
      expected_resyncs = 0;

@@ -32,7 +32,7 @@
  
    // run settings
    string test_name;
-@@ -1082,6 +1084,8 @@
+@@ -1087,6 +1089,8 @@
            "overflow_pairing":
          return 60000.0;
        "pairing_trace": return 150000.0;
@@ -41,7 +41,7 @@
        "lane_reset_phase": return 150000.0;
        "lane_slip": return 500000.0;
        "ring_core_reset": return 200000.0;
-@@ -1118,6 +1122,7 @@
+@@ -1125,6 +1129,7 @@
        "ring": scenarios.push_back("ring_core_reset");
        "format": scenarios.push_back("config_write");
        "backpressure": scenarios.push_back("status_hold");
@@ -49,16 +49,16 @@
        default: ;
      endcase
    endfunction
-@@ -1207,6 +1212,8 @@
-       "lane_reset_pairing": fork test_lane_reset_pairing(); join
+@@ -1215,6 +1220,8 @@
        "overflow_pairing": fork test_overflow_pairing(); join
        "pairing_trace": fork test_pairing_trace(); join
+       "core_release_phase": fork test_core_release_phase(); join
 +      "timeout": fork test_timeout(); join
 +      "prescale_reset": fork test_prescale_reset(); join
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -2038,7 +2045,7 @@
+@@ -2046,7 +2053,7 @@
      #(4096 * core_period + 300.0);
      check_counters();
      register_write(ADDR_TIMEOUT, 256);
@@ -67,7 +67,7 @@
    endtask
  
    // A start word that paired lanes disagree on loses its frame whole, so only RESYNCS counts it.
-@@ -2759,7 +2766,7 @@
+@@ -2767,7 +2774,7 @@
      register_write(ADDR_CARRIER_PRBS, 273);
      register_write(ADDR_COMPRESSION, 32'h119);
      register_write(ADDR_TIMEOUT, 256);
@@ -76,7 +76,7 @@
      register_write(ADDR_ID, 32'h1234_5678);
      register_write(ADDR_STATUS, 32'hffff_ffff);
      register_write('h007, 1);
-@@ -4791,6 +4798,247 @@
+@@ -4977,6 +4984,247 @@
      check_counters(1, 4);
    endtask
  

@@ -903,6 +903,13 @@ module mataura_fhp_tb;
   // simulator's split of long processes can lose the local state of a blocking join.
   int branches_running;
 
+  // A lane released by the core discards the words on its first 10 edges after the core's 10th
+  // edge after the rise and accepts every word from its 13th. The 11th and 12th may go either way.
+  function automatic void lane_release_after_core(int lane, real release_edge);
+    lane_discard_until[lane] = lane_edge_after(lane, release_edge, 10) + 0.001;
+    lane_accept_from[lane] = lane_edge_after(lane, release_edge, 13) - 0.001;
+  endfunction
+
   task automatic core_reset(real length_ns = 0.0);
     real rise;
     if (length_ns == 0.0)
@@ -914,10 +921,8 @@ module mataura_fhp_tb;
     #(length_ns);
     core_rst_n = 1'b1;
     rise = $realtime;
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_discard_until[lane] = lane_edge_after(lane, core_edge_after(rise, 11), 10) + 0.001;
-      lane_accept_from[lane] = rise + 41.0;
-    end
+    for (int lane = 0; lane < 4; lane++)
+      lane_release_after_core(lane, core_edge_after(rise, 10));
     core_ring_ready_from = rise + 8 * RING_PERIOD;
     model.schedule_known = 1;
     model.scrub_origin = longint'((core_edge_after(rise, 11) - core_stopped_ns) / core_period);
@@ -1074,6 +1079,7 @@ module mataura_fhp_tb;
       "lane_reset_phase": return 150000.0;
       "lane_slip": return 500000.0;
       "ring_core_reset": return 200000.0;
+      "core_release_phase": return 60000.0;
       default: return 40000.0;
     endcase
   endfunction
@@ -1099,6 +1105,7 @@ module mataura_fhp_tb;
         scenarios.push_back("lane_clock_stop");
         scenarios.push_back("clock_stop_resets");
         scenarios.push_back("lane_stop_core_reset");
+        scenarios.push_back("core_release_phase");
       end
       "ring": scenarios.push_back("ring_core_reset");
       "format": scenarios.push_back("config_write");
@@ -1188,6 +1195,7 @@ module mataura_fhp_tb;
       "clock_stop_resets": fork test_clock_stop_resets(); join
       "lane_clock_slip": fork test_lane_clock_slip(); join
       "lane_stop_core_reset": fork test_lane_stop_core_reset(); join
+      "core_release_phase": fork test_core_release_phase(); join
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -4091,10 +4099,8 @@ module mataura_fhp_tb;
     absent_frames = 0;
     expected_resyncs = 0;
     known_cuts = 0;
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_discard_until[lane] = lane_edge_after(lane, core_edge_after(restart, 11), 10) + 0.001;
-      lane_accept_from[lane] = restart + 41.0;
-    end
+    for (int lane = 0; lane < 4; lane++)
+      lane_release_after_core(lane, core_edge_after(restart, 9));
     core_ring_ready_from = restart + 8 * RING_PERIOD;
     model.schedule_known = 1;
     model.scrub_origin = longint'((core_edge_after(restart, 11) - core_stopped_ns) / core_period);
@@ -4280,7 +4286,6 @@ module mataura_fhp_tb;
     real first_missed;
     real rise;
     real first_edge;
-    real release_from;
     string frames;
     string what;
     frames = short_before ? "one-word" : "longer";
@@ -4306,10 +4311,8 @@ module mataura_fhp_tb;
     rise = $realtime;
     last_core_rise = rise;
     for (int other = 0; other < 4; other++)
-      if (other != lane) begin
-        lane_discard_until[other] = lane_edge_after(other, core_edge_after(rise, 11), 10) + 0.001;
-        lane_accept_from[other] = rise + 41.0;
-      end
+      if (other != lane)
+        lane_release_after_core(other, core_edge_after(rise, 10));
     core_ring_ready_from = rise + 8 * RING_PERIOD;
     model.schedule_known = 1;
     model.scrub_origin = longint'((core_edge_after(rise, 11) - core_stopped_ns) / core_period);
@@ -4323,11 +4326,12 @@ module mataura_fhp_tb;
     #(gap);
     feed_short = 0;
     start_lane_clock(lane, first_edge);
-    release_from = core_edge_after(rise, 11);
-    if (release_from < first_edge - 0.01)
-      release_from = first_edge - 0.01;
-    lane_discard_until[lane] = lane_edge_after(lane, release_from, 10) + 0.001;
-    lane_accept_from[lane] = ((first_edge > rise) ? first_edge : rise) + 41.0;
+    if (first_edge > core_edge_after(rise, 11)) begin
+      lane_discard_until[lane] = lane_edge_after(lane, first_edge - 0.01, 10) + 0.001;
+      lane_accept_from[lane] = lane_edge_after(lane, first_edge - 0.01, 12) - 0.001;
+    end else begin
+      lane_release_after_core(lane, core_edge_after(rise, 10));
+    end
     what = $sformatf("a core reset from %0.3f to %0.3f ns with lane %0d stopped from %0.3f to %0.3f ns after %0s frames",
                      fall, rise, lane, stop, first_edge - LANE_PERIOD / 2, frames);
     note(what);
@@ -4352,6 +4356,188 @@ module mataura_fhp_tb;
              real'(rng.range(40, 100)), real'(rng.range(40, 100)), real'(rng.range(40, 100))};
     foreach (gaps[round])
       core_reset_lane_stopped((seed + round) % 4, round % 2 == 0, gaps[round]);
+    check_counters(1, 0, 0);
+  endtask
+
+  // position of a time in the period of a lane clock, from 0 to under one lane period
+  function automatic real lane_offset(int lane, real time_ns);
+    real offset;
+    offset = time_ns - lane_edge(lane, 0);
+    return offset - $floor(offset / LANE_PERIOD) * LANE_PERIOD;
+  endfunction
+
+  // The core edge that releases the lanes, the 10th after the rise, stepped over a lane period in
+  // 48 steps against lane 0 and so against every lane, or 0 where every core edge at the step
+  // lies within 1.5 ps of a lane edge. A zero-delay simulation decides such an edge by the order
+  // of events.
+  function automatic real release_edge_at(real after, real base, int step);
+    real target;
+    real best;
+    real best_distance;
+    real edge_time;
+    target = base + step * LANE_PERIOD / 48.0;
+    best = 0.0;
+    best_distance = LANE_PERIOD;
+    edge_time = core_edge_after(after, 1);
+    for (int n = 0; n < 600; n++) begin
+      real distance;
+      bit clear;
+      distance = lane_offset(0, edge_time) - target;
+      distance = distance - $floor(distance / LANE_PERIOD + 0.5) * LANE_PERIOD;
+      if (distance < 0.0)
+        distance = -distance;
+      clear = 1;
+      for (int lane = 0; lane < 4; lane++)
+        if (lane_offset(lane, edge_time + 0.0015) < 0.003)
+          clear = 0;
+      if (clear && distance < best_distance) begin
+        best = edge_time;
+        best_distance = distance;
+      end
+      edge_time += core_period;
+    end
+    if (best_distance > LANE_PERIOD / 96.0)
+      return 0.0;
+    return best;
+  endfunction
+
+  // keys of the frames on the last discarding and the first accepting edge, and whether each came
+  bit [23:0] release_keys[2];
+  bit release_delivered[2];
+  bit release_watch;
+
+  always @(posedge core_clk)
+    if (release_watch && core_rst_n === 1'b1 && sd_valid === 1'b1 && sd_ready === 1'b1)
+      for (int i = 0; i < 2; i++)
+        if ({sd_pc_id, sd_seq_id} == release_keys[i])
+          release_delivered[i] = 1;
+
+  // Core resets at the minimum length whose release edge steps over a lane period. After each
+  // rise a frame starts on the last edge on which some lane must still discard, with a word on
+  // every edge that may go either way, and frames of two words follow from the first edge on
+  // which every lane must accept. The first frame is never delivered and the others always are.
+  task automatic test_core_release_phase();
+    int step_bins[48];
+    int empty_bins;
+    int skipped;
+    int deciding[4];
+    string failed_steps;
+    string first_failure;
+    real base;
+    wait_lanes_open();
+    eg_ready_percent = 100;
+    sd_ready_percent = 100;
+    foreach (step_bins[i])
+      step_bins[i] = 0;
+    foreach (deciding[i])
+      deciding[i] = 0;
+    skipped = 0;
+    failed_steps = "";
+    base = lane_offset(0, core_edge_after($realtime, 1));
+    for (int step = 0; step < 48; step++) begin
+      real release_edge;
+      real rise;
+      real last_discard;
+      real first_accept;
+      real position;
+      int words;
+      int span;
+      int absent;
+      int first;
+      fhp_frame frame;
+      fhp_frame next;
+      string what;
+      wait_quiet();
+
+      // the reset, placed so that its release edge comes at the step's phase
+      release_edge = release_edge_at($realtime + minimum_reset_ns + 10.0 * core_period + 5.0, base, step);
+      if (release_edge == 0.0) begin
+        note($sformatf("phase step %0d left out: a lane edge within 1.5 ps of the release edge", step));
+        skipped++;
+        continue;
+      end
+      rise = release_edge - 9.5 * core_period;
+      #(rise - minimum_reset_ns - $realtime);
+      core_reset_recorded();
+      if (core_edge_after(rise, 10) > release_edge + 0.001 || core_edge_after(rise, 10) < release_edge - 0.001)
+        fail($sformatf("stimulus: the 10th core edge after the rise at %0.3f ns is not %0.3f ns", rise,
+                       release_edge));
+      position = lane_offset(0, release_edge) - base;
+      position = position - $floor(position / LANE_PERIOD) * LANE_PERIOD;
+      step_bins[int'($floor(position / (LANE_PERIOD / 48.0) + 0.5)) % 48]++;
+
+      // the producer's ticks whose words land on the window's edges
+      last_discard = 0.0;
+      for (int lane = 0; lane < 4; lane++) begin
+        real tick;
+        tick = lane_discard_until[lane] - 0.001 - 0.05 - LANE_PERIOD / 2 - lane_phase[lane];
+        if (tick > last_discard)
+          last_discard = tick;
+      end
+      for (int lane = 0; lane < 4; lane++)
+        if (lane_discard_until[lane] - 0.001 - 0.05 - LANE_PERIOD / 2 - lane_phase[lane] > last_discard - 0.01)
+          deciding[lane]++;
+      first_accept = last_discard + LANE_PERIOD;
+      while (classify(first_accept, 2) != KIND_CERTAIN)
+        first_accept += LANE_PERIOD;
+      words = int'((first_accept - last_discard) / LANE_PERIOD);
+      if (classify(last_discard) != KIND_ABSENT || classify(last_discard + LANE_PERIOD) == KIND_ABSENT)
+        fail($sformatf("stimulus: the tick at %0.3f ns is not the last one that some lane discards", last_discard));
+      what = $sformatf("release edge %0.3f ns, lane offsets %0.3f %0.3f %0.3f %0.3f ns, ticks %0.3f and %0.3f ns",
+                       release_edge, lane_offset(0, release_edge), lane_offset(1, release_edge),
+                       lane_offset(2, release_edge), lane_offset(3, release_edge), last_discard, first_accept);
+
+      // a frame over the last discarding edge and the edges that may go either way, then three
+      // frames from the first accepting edge
+      #(last_discard - LANE_PERIOD / 2 - $realtime);
+      span = (words > 3) ? 3 : words;
+      frame = single_frame(one_message(1, 9, 1, span - 1));
+      if (frame.words() != span)
+        fail($sformatf("stimulus: a frame of %0d words, not %0d", frame.words(), span));
+      next = single_frame(one_message(1, 9, 1, 1));
+      release_keys[0] = {frame.messages[0].pc_id, frame.messages[0].seq_id};
+      release_keys[1] = {next.messages[0].pc_id, next.messages[0].seq_id};
+      release_delivered = '{0, 0};
+      release_watch = 1;
+      absent = send(frame);
+      first = send(next, words - span);
+      void'(send(single_frame(one_message(1, 9, 1, 1))));
+      void'(send(single_frame(one_message(1, 9, 1, 1))));
+      wait_started(first);
+      if (frame_start[absent] > last_discard + 0.01 || frame_start[absent] < last_discard - 0.01 ||
+          frame_start[first] > first_accept + 0.01 || frame_start[first] < first_accept - 0.01)
+        fail($sformatf("stimulus: frames started at %0.3f and %0.3f ns (%s)", frame_start[absent],
+                       frame_start[first], what));
+      foreach (recent[i]) begin
+        if (recent[i].serial == absent && recent[i].kind != KIND_ABSENT)
+          fail($sformatf("the frame on the last discarding edge was taken as one the lanes may keep (%s)", what));
+        if (recent[i].serial == first && recent[i].kind != KIND_CERTAIN)
+          fail($sformatf("the frame on the first accepting edge was not taken as certain (%s)", what));
+      end
+      wait_quiet();
+      release_watch = 0;
+      if (release_delivered[0] || !release_delivered[1]) begin
+        if (failed_steps == "")
+          first_failure = $sformatf("step %0d, %s", step, what);
+        failed_steps = {failed_steps, $sformatf(" %0d", step)};
+        if (release_delivered[0])
+          fail($sformatf("step %0d: the frame on the last edge that some lane must discard was delivered (%s)",
+                         step, what));
+        if (!release_delivered[1])
+          fail($sformatf("step %0d: the frame on the first edge that every lane must accept was lost (%s)",
+                         step, what));
+      end
+    end
+    if (failed_steps != "")
+      note({"phase steps with a frame misjudged:", failed_steps, ", the first at ", first_failure});
+    empty_bins = 0;
+    foreach (step_bins[i])
+      if (step_bins[i] != 1)
+        empty_bins++;
+    if (empty_bins > skipped)
+      fail($sformatf("release edges missed or repeated %0d of 48 steps of the lane period", empty_bins - skipped));
+    note($sformatf("steps with the first word on the last discarding edge of lanes 0 to 3: %0d %0d %0d %0d",
+                   deciding[0], deciding[1], deciding[2], deciding[3]));
     check_counters(1, 0, 0);
   endtask
 
