@@ -1065,8 +1065,9 @@ After a reset input rises, the ports accept again as follows.
      - The core leaves reset on the 11th or 12th ``core_clk`` edge, and the
        lanes are released one edge earlier. Lane N discards the words on the
        first 10 ``rx_fclkN`` edges after the 10th ``core_clk`` edge and
-       accepts every word from the 13th. The 11th and 12th may go either way.
-       All lanes therefore accept words at most 39.3 ns after the rise. If
+       accepts every word from the 12th ``rx_fclkN`` edge after the 11th
+       ``core_clk`` edge. The edges between may go either way. All lanes
+       therefore accept words at most 39.3 ns after the rise. If
        ``core_clk`` is stopped at the rise, its edges and this bound count
        from the restart. A lane whose clock is stopped at the rise enters
        reset on its first edge after the restart. When that edge comes after

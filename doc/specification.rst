@@ -234,11 +234,13 @@ the interface document (Resets). It is derived as follows.
   register, which falls one edge before the core leaves reset, on the 10th or
   11th ``core_clk`` edge. From there each lane counts as for a lane reset, so
   the first word it takes is the one on its 11th or 12th edge, and the core
-  side of its FIFO follows 2 to 3 core cycles later. Counted from the 10th
-  ``core_clk`` edge this is the 11th to the 13th lane edge, because one lane
-  edge can fall between the 10th and the 11th core edge. No word is therefore
-  taken before 9 + 10 x 2.353 = 32.5 ns after the rise, and every word is
-  taken from 11 + 12 x 2.353 = 39.24 ns. The ring node sees the core side of
+  side of its FIFO follows 2 to 3 core cycles later. The words on the first 10
+  lane edges after the 10th ``core_clk`` edge are therefore discarded, and
+  every word from the 12th lane edge after the 11th ``core_clk`` edge is taken.
+  Counted from the 10th ``core_clk`` edge the first word taken is the 11th to
+  the 13th, because one lane edge can fall between the 10th and the 11th core
+  edge. No word is taken before 9 + 10 x 2.353 = 32.5 ns after the rise, and
+  every word is taken from 11 + 12 x 2.353 = 39.24 ns. The ring node sees the core side of
   the handshake in reset within three ``ring_clk`` edges of the fall (60 ns).
   With the shortest reset the core side waits for that confirmation, about 3
   ns to bring it back, and leaves reset about 63 ns after the fall. The ring

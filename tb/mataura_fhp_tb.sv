@@ -904,10 +904,11 @@ module mataura_fhp_tb;
   int branches_running;
 
   // A lane released by the core discards the words on its first 10 edges after the core's 10th
-  // edge after the rise and accepts every word from its 13th. The 11th and 12th may go either way.
+  // edge after the rise and accepts every word from its 12th edge after the core's 11th. The edges
+  // between may go either way.
   function automatic void lane_release_after_core(int lane, real release_edge);
     lane_discard_until[lane] = lane_edge_after(lane, release_edge, 10) + 0.001;
-    lane_accept_from[lane] = lane_edge_after(lane, release_edge, 13) - 0.001;
+    lane_accept_from[lane] = lane_edge_after(lane, core_edge_after(release_edge, 1), 12) - 0.001;
   endfunction
 
   task automatic core_reset(real length_ns = 0.0);
