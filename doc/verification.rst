@@ -191,8 +191,8 @@ nanoseconds:
 
 The lane window after a core reset is counted in edges of both clocks. Each
 lane discards the words on its first 10 edges after the 10th ``core_clk`` edge
-after the rise and must take every word from its 13th edge, and a frame that
-starts on the 11th or 12th is optional. The window therefore follows the core
+after the rise and must take every word from its 12th edge after the 11th
+``core_clk`` edge, and a frame that starts on an edge between is optional. The window therefore follows the core
 period at 1.0 and 0.833 ns alike. Where ``core_clk`` is stopped at the rise,
 the 10th edge counts from its restart.
 
@@ -730,7 +730,7 @@ Runs
      - the checks of ``lane_clock_stop`` (a) and (b) and of
        ``core_clock_stop`` for their rounds; after a core reset under the
        stopped clock, the frames presented during the stop never delivered,
-       every lane accepting from its 13th edge after the 10th ``core_clk``
+       every lane accepting from its 12th edge after the 11th ``core_clk``
        edge of the restart, and the lane counters
        at their reset values and then exact over the following traffic, with
        no resynchronization counted
@@ -767,8 +767,8 @@ Runs
        with a word that it captures while stopped or on its first 10 edges
        after the restart; every frame delivered from the stopped lane's 12th
        edge after the restart where its first edge comes after the 11th
-       ``core_clk`` edge after the rise, and otherwise from its 13th edge
-       after the 10th ``core_clk`` edge, as on the other lanes; the lane
+       ``core_clk`` edge after the rise, and otherwise from its 12th edge
+       after the 11th ``core_clk`` edge, as on the other lanes; the lane
        counters exact from their reset values, with no cut frame,
        resynchronization or overflow; loose counters at the end
    * - ``core_release_phase``
@@ -780,7 +780,7 @@ Runs
        on the last edge on which some lane must still discard (its 10th) and
        carries words on the two edges that may go either way, and three
        two-word frames follow back to back from the first edge on which every
-       lane must accept (its 13th).
+       lane must accept (its 12th after the 11th ``core_clk`` edge).
      - the frame on the last discarding edge never delivered; the three
        frames from the first accepting edge delivered; each 1/48 of the lane
        period met once; the phase steps with a misjudged frame listed; loose
@@ -1825,8 +1825,8 @@ edge and took every word as certain from 41 ns after the rise. Where a lane
 edge falls between the core's 10th and 11th edges, that edge is the lane's
 first for the RTL but not for the bench, so the bench called a frame absent
 that the lanes take. Now ``core_reset`` discards until the 10th lane edge after
-the 10th core edge and takes every word from the 13th, with the 11th and 12th
-optional. The core resets of ``clock_stop_resets`` and
+the 10th core edge and takes every word from the 12th lane edge after the 11th
+core edge, with the edges between optional. The core resets of ``clock_stop_resets`` and
 ``lane_stop_core_reset`` follow the same rule, from the restart of
 ``core_clk`` where it was stopped at the rise, and a lane whose clock restarts
 after the 11th core edge counts from its first edge as for a lane reset. The
@@ -2014,7 +2014,8 @@ Not checked
 * The second frame of two words or more that the pairing bound allows. In the
   ECO 1 scenarios every pairing came at the first such frame, so a pairing
   that needs the second has not been seen. ``core_release_phase`` requires
-  the first frame from the 13th lane edge after a core reset to arrive, which
+  the first frame from the first accepting lane edge after a core reset to
+  arrive, which
   is more than the bound promises, and a loss of that frame alone needs to be
   read against the interface.
 * The lane edges that may go either way after a core reset. A zero-delay
