@@ -50,7 +50,7 @@ endef
 # SYNTH_CLOCK_GATE_BITS above 0 puts clock gates on register enables of at least that many bits;
 # the release has none but its own.
 SYNTH_CLOCK_GATE_BITS ?= 0
-$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),FIFO_DEPTH=$(FIFO_DEPTH) SCAN_CHAINS=$(SCAN_CHAINS) CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS)))
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),FIFO_DEPTH=$(FIFO_DEPTH) SCAN_CHAINS=$(SCAN_CHAINS) CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) BUFFER_MACRO=$(BUFFER_MACRO)))
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	SYNTH_TOP=$(TOP) FIFO_DEPTH=$(FIFO_DEPTH) SCAN_CHAINS="$(SCAN_CHAINS)" SYNTH_SDC=$(FUNC_CONSTRAINTS) SYNTH_SOURCES="$(RTL_FILES)" \
 		SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) \
@@ -62,7 +62,10 @@ synth: $(BUILD)/synth/$(TOP).v
 # The sign-off's supply sources are the bumps on this floorplan's M9 straps. The list in the sign-off
 # configuration is generated here, and check-bumps fails when the committed copy differs.
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl flow/bump_sources.tcl
-$(eval $(call stamp,floorplan,$(BUILD)/synth/$(TOP).v $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON)))
+# BUFFER_PAIRS=1 mirrors the derivative's banks in pairs, a trial floorplan of its run record.
+BUFFER_PAIRS ?= 0
+export BUFFER_PAIRS
+$(eval $(call stamp,floorplan,$(BUILD)/synth/$(TOP).v $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON),BUFFER_MACRO=$(BUFFER_MACRO) BUFFER_PAIRS=$(BUFFER_PAIRS)))
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	$(call lay_out,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
 	grep -E '^(synthesised|die|utilisation|scan flops|[0-9]+ pins)' $(BUILD)/floorplan/floorplan.log
@@ -108,7 +111,10 @@ CLOCK_REPORT = REPORT_STAGE=$1 REPORT_CORNER=$2 $(call lay_out,flow/clock_report
 # SCAN_ORDER_BY_LEAF=1 orders the scan chains by clock leaf after the trees; the release keeps them.
 SCAN_ORDER_BY_LEAF ?= 0
 export SCAN_ORDER_BY_LEAF
-$(eval $(call stamp,cts,$(BUILD)/place/$(TOP).def flow/cts.tcl flow/scan_order.tcl flow/clock_report.tcl $(FLOW_COMMON),HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS) SCAN_ORDER_BY_LEAF=$(SCAN_ORDER_BY_LEAF)))
+# PORT_REPEATERS_HELD=1 holds a repair buffer that stands at a port in place of the port buffer.
+PORT_REPEATERS_HELD ?= 0
+export PORT_REPEATERS_HELD
+$(eval $(call stamp,cts,$(BUILD)/place/$(TOP).def flow/cts.tcl flow/scan_order.tcl flow/clock_report.tcl $(FLOW_COMMON),HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS) SCAN_ORDER_BY_LEAF=$(SCAN_ORDER_BY_LEAF) PORT_REPEATERS_HELD=$(PORT_REPEATERS_HELD)))
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	$(call lay_out,flow/cts.tcl,$(BUILD)/cts/cts.log)
 	$(call CLOCK_REPORT,cts,slow)

@@ -13,8 +13,13 @@ DERIVATIVE_SOURCE_INPUTS := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard 
 	derivative/derivative.mk
 
 # the derivative's settings for the release's targets
+# The derivative takes release 2.1's synthesis clock gates, scan chains in clock leaf order and spare
+# cells. Its hold margins come from its own layout's gap to sign-off (run record Derivative with
+# 256x256 buffer macros): 5.3 ps at the worst endpoint after routing with 15 ps margins, and 1.8 ps
+# more where the grade's margins went from 15 to 7 ps, so 8 ps at every stage.
 DERIVATIVE_SETTINGS := BUFFER_MACRO=fakeram7_256x256 SYNC_PAIRS_ADJACENT=1 SYNTH_CLOCK_GATE_BITS=16 \
-	SCAN_ORDER_BY_LEAF=1 SPARE_CELLS=1
+	SCAN_ORDER_BY_LEAF=1 SPARE_CELLS=1 PORT_REPEATERS_HELD=1 \
+	HOLD_MARGIN_CTS=8 HOLD_MARGIN_GROUTE=8 HOLD_MARGIN_ROUTE=8 HOLD_MARGIN_SHIFT=8
 DERIVATIVE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(DERIVATIVE) \
 	RTL_FILES="$(DERIVATIVE_RTL)" SIGNOFF_LEVEL=$(TOP)_256x256 LAYOUT_PICTURE=runs/derivative.png \
 	$(DERIVATIVE_SETTINGS)

@@ -19,7 +19,8 @@ buffer_ports -buffer_cell $port_buffer
 foreach bterm [$block getBTerms] {
     if {[$bterm getNet] eq "NULL"} continue
     foreach iterm [[$bterm getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$master eq $port_buffer || ($port_repeaters_held && [regexp {^(BUF|HB)} $master])} {
             set_dont_touch [get_cells [[$iterm getInst] getName]]
         }
     }

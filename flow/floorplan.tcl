@@ -95,8 +95,14 @@ foreach bank {3 2 1 0} {
     # derivative: one macro a bank, pins west onto its own channel
     set macro [find_macro $buffer_macro "u_buffer.u_bank\\\[$bank\\\].*"]
     set macro_x [expr {$east - $buffer_width}]
+    if {$buffer_pairs && $bank % 2 == 0} {
+        # trial floorplan: banks 2 and 0 mirrored onto the channel of banks 3 and 1
+        place_macro -macro_name [$macro getName] -location [list $macro_x $buffer_y] -orientation MY -exact
+        set east $macro_x
+        continue
+    }
     place_macro -macro_name [$macro getName] -location [list $macro_x $buffer_y] -orientation R0 -exact
-    set east [on_grid [expr {$macro_x - $bank_channel}] $site_width]
+    set east [on_grid [expr {$macro_x - $bank_channel * ($buffer_pairs ? 2 : 1)}] $site_width]
     lappend channels [list $east $buffer_y $macro_x [expr {$buffer_y + $buffer_height}]]
 }
 

@@ -37,6 +37,8 @@ set macro_halo 2.0
 # its pins alone on a channel to its west, wider for the one macro's 523 pins (specification, section
 # Derivative with 256x256 buffer macros).
 set bank_channel [expr {$buffer_macro eq "fakeram_256x128" ? 14.04 : 18.90}]
+# BUFFER_PAIRS=1 mirrors the derivative's banks in pairs onto channels twice as wide, a trial floorplan
+set buffer_pairs [setting BUFFER_PAIRS 0]
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_L
 
@@ -135,6 +137,10 @@ set corner_libs [dict create slow $slow_libs fast $fast_libs]
 
 # port buffers
 set port_buffer BUFx2_ASAP7_75t_L
+# A port whose net already meets a placement repair buffer or delay cell gets no new buffer, and the
+# clock tree stage's repair may then remove that one. PORT_REPEATERS_HELD=1 holds it as well; the
+# releases keep their layouts without it.
+set port_repeaters_held [setting PORT_REPEATERS_HELD 0]
 
 # lane clock trees
 set lane_root_buffer BUFx12f_ASAP7_75t_L
