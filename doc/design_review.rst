@@ -22,7 +22,13 @@ the whole sign-off of release 2.1's layout. Findings R50 to R64 come from a
 review of ECO 2's first plan (specification, Metal-only changes, and the run
 record ECO 2), worked on that section, the requirements, the stage's scripts
 and logs and the two netlists; eco2-1 is the whole sign-off of the first
-layout, eco2-3 the adopted layout and eco2-record its whole sign-off. A run named in the
+layout, eco2-3 the adopted layout and eco2-record its whole sign-off.
+Findings R65 to R69 come from a review of the derivative with 256x256 buffer
+macros (specification, Derivative with 256x256 buffer macros), worked on that
+section, the requirements, the floorplan and grid scripts, the buffer patch,
+the memory model and the kit's views, without layout results; their runs are
+in the run record Derivative with 256x256 buffer macros, where d256-3 is the
+adopted layout and d256-record its whole sign-off. A run named in the
 last column is a testbench run (``+test=NAME``), the protocol models
 (``make model``), the placement run or sign-off timing, followed by its outcome
 on the current design. The testbench runs pass with seeds 1, 2 and 3. For each
@@ -662,6 +668,48 @@ what they showed. An architecture change made later gets the same review.
    * - R64
      - Small mismatches between the documents and the scripts (group order,
        layers of the reset copies, a broken error message).
+     - minor
+     - Corrected.
+     - Read again after the change.
+   * - R65
+     - The equivalence check's netlist copy read the 256x128 macro's LEF only,
+       so the derivative's synthesized netlist did not link (ORD-2013) and
+       neither proof ran.
+     - moderate
+     - The copy reads the buffer macro's LEF from ``BUFFER_MACRO``.
+     - ``make derivative-equivalence`` on d256-1 and d256-3: both verdicts
+       EQUIVALENT; sign-off's equiv on d256-record.
+   * - R66
+     - The loop that applies the patches returned only the last patch's
+       status, so a failed ECO 1 test patch went unseen while the buffer
+       patch applied (3 of 14 hunks failed on a changed bench, status 0).
+     - moderate
+     - Each patch stops the loop on failure, in the derivative's and both
+       ECOs' copies.
+     - A copy of the project with one context line of ECO 1's test patch
+       changed in the bench: ``make derivative-source`` stops (1 of 15 hunks
+       failed); ``make derivative-source eco1-source eco2-source`` pass on
+       the bench of release 3.0.
+   * - R67
+     - The plan said that the row fills the release's row; it runs 18.7 um
+       further west, and the logic between the context macros and the row
+       loses 17 percent of its width (placeable area 24,900 to 23,300 um2).
+     - minor
+     - Text corrected with the placeable area.
+     - d256-3: placement with no overflow and setup +93.6 ps at global
+       route.
+   * - R68
+     - The plan said that each macro strap carries the release's current, but
+       the kit gives a 256x256 macro a 256x128's clock energy, so the analysis
+       counts four clocked buffer macros, about 11 mW less and 24 percent
+       less current a strap than the release.
+     - minor
+     - Stated in the specification with a scaled estimate of 2.65 percent.
+     - d256-record's IR drop beside release 1.1's; an estimate either way.
+   * - R69
+     - Smaller errors in the plan: rows in a channel, write data pin range,
+       where the read data goes, straps in channel 3, a stale comment in the
+       floorplan script.
      - minor
      - Corrected.
      - Read again after the change.

@@ -1,0 +1,146 @@
+Derivative with 256x256 buffer macros
+=====================================
+
+The derivative ``mataura_fhp_256x256`` has one ``fakeram7_256x256`` a bank of
+the reassembly buffer in place of two ``fakeram_256x128``, so it has six
+macros. It is release 1.1's function at the specification's 1.0 GHz targets,
+in release 1.0's outline and with its pins, and becomes release 3.0. The
+specification's section Derivative with 256x256 buffer macros gives the plan,
+and findings R65 to R69 of the design review come from its review.
+
+The RTL is release 1.1's patched copy with ``derivative/buffer_rtl.patch``
+(wrapper ``sram_256x256``, one ``u_sram`` a bank), which make applies under
+``build/256x256/source``. The layout is made by the release's stage scripts in
+a make of their own (``derivative/derivative.mk``) with ``BUFFER_MACRO``,
+release 2.1's practice (synthesis clock gates, scan chains in clock leaf order,
+spare cells) and the derivative's own hold margins. Synthesis gives 50,168
+cells with 16,246 registers, the registers of release 1.1's synthesis name for
+name, so none of the 296 registers that release 1.1's layout kept without a
+reader.
+
+Floorplans
+----------
+
+Each floorplan was judged at placement and at global route against release
+1.1, whose placement and global route are release 1.0's (ECO 1 changed the
+routed database). Setup is core_clk at the slow corner by each stage's own
+timer, and the routed figure is the final stage's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Run
+     - Setup, placed
+     - Setup, global route
+     - Wire length, global route
+     - Tightest gcell
+     - Overflow
+     - Setup, routed
+   * - release 1.0 (1.1)
+     - +75.5 ps
+     - +74.0 ps
+     - 735,030 um
+     - 110 percent
+     - 0
+     - +88.3 ps
+   * - d256-1: one channel a macro, hold margins 15 ps
+     - +54.8 ps
+     - +64.1 ps
+     - 678,343 um
+     - 100 percent
+     - 0
+     - +59.3 ps
+   * - d256-2: banks mirrored in pairs (``BUFFER_PAIRS=1``)
+     - +82.6 ps
+     - +93.3 ps
+     - 681,532 um
+     - 102 percent
+     - 0
+     - +98.1 ps
+   * - d256-3: one channel a macro, hold margins 8 ps, port repeaters held
+     - +54.8 ps
+     - +93.6 ps
+     - 678,522 um
+     - 98 percent
+     - 0
+     - +103.8 ps
+
+d256-1 is the plan: each macro unmirrored (R0) with its 523 pins on an 18.90
+um channel of its own, under a soft blockage. It routed with no overflow and
+no router violation, 8 percent less wire than the release, and the tightest
+gcell (100 percent of what detailed routing can fill) lies just below the row
+at x = 196 um, where bank 1's channel opens into the logic band. The
+congestion maps (``make derivative-congestion-picture``) show the same picture
+as the release's: the obstructed macros, free channels and a crowded band at
+the channel mouths and below the row. The picture ``runs/derivative-congestion.png``
+has release 1.0's global route on top, d256-3 in the middle and d256-2 below,
+each from the west end of the buffer row to the east edge.
+
+d256-2 mirrors banks 2 and 0 onto the channels of banks 3 and 1, which are
+twice as wide (37.8 um), as the release pairs its two macros of a bank. It
+also routed clean, with 29 ps more setup at global route, none of it in the
+buffer macros' paths (the worst macro paths of both are the context macros').
+The worst core_clk path, a register file counter at +68.8 ps in d256-1, was a
+page table path at +91.7 ps in d256-2, and the walker's offset update went
+from +90.3 to +113.0 ps, away from the buffer row. Its channels take 1,046
+pins each. d256-3 keeps the reviewed plan of d256-1 with the hold
+margins derived below, and recovers the same setup (+93.6 ps at global route)
+with 3,800 fewer cells, so the plan stands.
+
+Sign-off of the first floorplan
+-------------------------------
+
+The whole sign-off of d256-1 (d256-1-signoff) gave 27 passed, with setup +73.7
+ps (func SS), hold +14.4 ps (FF), IR drop 1.48 percent and 61.1 mW at TT, of
+which 44.3 mW in the macros. Three checks failed:
+
+- frozen: its start was release 1.0's routed DEF, which names the 256x128
+  macros that the derivative's sign-off does not read. The start is now that
+  DEF with its eight 256x128 macros and their 2,136 connections taken out
+  (``derivative/frozen_start.py``), and the check passes (d256-frozen, 4 of 4).
+- electrical: ``2 ports meet logic with no buffer or pad between: core_rst_n,
+  rx_rst0_n``. After placement those ports already met a repair buffer
+  (BUFx6f, HB1xp67), so the clock tree stage's port buffering added none, and
+  the stage's repair then removed both buffers. ``PORT_REPEATERS_HELD=1`` holds
+  such a buffer as the port buffers are held. In d256-3 all 857 signal ports
+  meet a buffer.
+- record: no recorded figures yet, as expected before the record run.
+
+Hold margins
+------------
+
+``make derivative-hold-gap`` read each functional endpoint's FF hold slack on
+d256-1 by the clock tree stage's estimate, the routed repair's extraction and
+sign-off's parasitics (27,142 to 28,000 endpoints under 60 ps):
+
+.. code-block:: text
+
+   endpoints          near          cts worst   median        route worst   median    cts all  route all
+   scan inputs       10869              11.48     0.47               3.11     0.43      11.48       3.81
+   other registers    2240               8.79     1.06               2.71     0.81      20.13       5.30
+   synchronizers        67               3.18     0.56               1.32     0.37       6.34       1.38
+   macro pins           93              37.26     3.38               2.93     1.19      37.26       5.32
+
+The routed repair's margin must cover the largest gap of any endpoint after
+routing (specification, Power and area recovery), 5.3 ps here, at a macro pin
+and at a register. On the grade the same gap grew by 1.8 ps when the margins
+went from 15 to 7 ps, so the derivative takes 8 ps at every repair, the shift
+repair included. d256-3 has 3,806 fewer cells than d256-1, most of them hold
+buffers.
+
+Adopted layout
+--------------
+
+d256-3 is the derivative's layout, made by ``make derivative-final``. Its
+figures and the table against release 1.1 are given with the record and
+release runs.
+
+Not checked
+-----------
+
+- The macros have a typical view only, so macro timing, power and IR are
+  estimates, and the kit gives the 256x256 macro a 256x128's clock energy, so
+  the IR analysis counts four clocked buffer macros (specification, Derivative
+  floorplan).
+- d256-2 was taken only to the routed flow, not to sign-off.
