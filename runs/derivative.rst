@@ -126,8 +126,8 @@ The routed repair's margin must cover the largest gap of any endpoint after
 routing (specification, Power and area recovery), 5.3 ps here, at a macro pin
 and at a register. On the grade the same gap grew by 1.8 ps when the margins
 went from 15 to 7 ps, so the derivative takes 8 ps at every repair, the shift
-repair included. d256-3 has 3,806 fewer cells than d256-1, most of them hold
-buffers.
+repair included. d256-3 has 1,867 hold buffers against d256-1's 5,710 (own
+cell check), and 3,806 fewer cells.
 
 Adopted layout
 --------------
