@@ -1925,19 +1925,58 @@ netlist with the patched RTL (``make grade1200-equivalence``), its early
 sign-off (``make grade1200-early``), its floorplan and scan targets (``make
 grade1200-check-floorplan``) and its bump check (``make
 grade1200-check-bumps``). For ECO 2 it makes its patched copy of the sources
-and runs its sign-off checks of lock, design and bench on it. The function
-checks and the flow steps run as two branches side by side, and CI fails when
-any step fails.
+and runs its sign-off checks of lock, design and bench on it. For the
+derivative with 256x256 buffer macros it makes its patched copy, runs its
+sign-off checks of lock, design and bench, its flow through global placement
+(``make derivative-place``), the equivalence of its placed netlist with its
+RTL (``make derivative-equivalence``), its early sign-off (``make
+derivative-early``), its floorplan and scan targets (``make
+derivative-check-floorplan``) and its bump check (``make
+derivative-check-bumps``), 24 steps in all. The function checks and the flow
+steps run as two branches side by side, and CI fails when any step fails.
 
 Alone on the 15-core machine, CI took 845 s with release 2.0's settings, 792
 s with release 2.1's and 980 s with ECO 2's checks added (ci-8, 18 of 18 steps;
 run record "CI time").
 
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - In CI
+     - In ``make signoff`` only
+   * - ``mataura_fhp`` (release 1.0)
+     - lock, design, bench, coverage, mutants; flow through global placement,
+       equivalence, early sign-off, floorplan targets and their failing case,
+       bump points
+     - the rest of the flow, the views, every other sign-off check, the own
+       checks
+   * - ``mataura_fhp_eco1`` (release 1.1)
+     - lock, design, bench; the ECO on the routed release and its equivalence
+     - the views, every other sign-off check, the own checks, the view
+       comparison
+   * - ``mataura_fhp_1200`` (release 2.1)
+     - lock, design, bench; flow through global placement, equivalence, early
+       sign-off, floorplan targets, bump points
+     - the rest of the flow, the views, every other sign-off check, the own
+       checks, the view comparison
+   * - ``mataura_fhp_1200_eco2`` (release 2.2)
+     - lock, design, bench
+     - the metal-only change, its equivalence, the views, every other sign-off
+       check, the own checks, the view comparison
+   * - ``mataura_fhp_256x256`` (release 3.0)
+     - lock, design, bench; flow through global placement, equivalence, early
+       sign-off, floorplan targets, bump points
+     - the rest of the flow, the views, every other sign-off check (coverage
+       and mutants among them), the own checks, the view comparison
+
 ``make model`` runs the protocol models, outside CI. ``make signoff`` builds
-all four levels from the sources to GDS and the hand-off views, with ECO 2
+all five levels from the sources to GDS and the hand-off views, with ECO 2
 made on the rebuilt release 2.1, runs the whole sign-off of each and then the
 project's own checks on each layout (Own checks document), and fails where any
-of them fails.
+of them fails. ``SIGNOFF_PARALLEL`` levels are signed off side by side, with
+``SIGNOFF_THREADS`` threads each.
 
 Not checked
 -----------
