@@ -5,7 +5,8 @@ Mataura-FHP is released as commits of this repository. Each release is
 signed off at its own sign-off level, and every later commit still rebuilds
 the releases before it (Rebuilding a release). Releases 1.0 and 1.1 run
 ``core_clk`` at 1.0 GHz. Releases 2.0, 2.1 and 2.2 are the speed grade at
-1.2 GHz, in release 1.0's outline with its pins and pin order.
+1.2 GHz, and release 3.0 is a derivative at 1.0 GHz with other buffer macros,
+all in release 1.0's outline with its pins and pin order.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +39,11 @@ the releases before it (Rebuilding a release). Releases 1.0 and 1.1 run
      - ``mataura_fhp_1200_eco2``
      - release 2.1 with ECO 2, a metal-only change after which AGE_PRESCALE
        resets to 1,200, signed off, the grade's current release
+   * - 3.0
+     - see Release 3.0
+     - ``mataura_fhp_256x256``
+     - the derivative with one 256x256 macro a buffer bank, release 1.1's
+       function laid out anew; see Release 3.0 for its state
 
 RTL freeze
 ----------
@@ -341,6 +347,51 @@ dark green and the changed nets in cyan, among the register file's cells.
 .. image:: ../runs/eco2.png
    :width: 400
 
+Release 3.0
+-----------
+
+Release 3.0 is the derivative ``mataura_fhp_256x256`` for chips that take it
+in release 1.1's place. Each bank of the reassembly buffer is one
+``fakeram7_256x256`` behind the wrapper ``sram_256x256``, in place of two
+``fakeram_256x128``, so the block has six macros. The function is release
+1.1's, with AGE_PRESCALE resetting to 1,000, and the ports, pins, pin order,
+outline and 1.0 GHz targets are release 1.1's. The derivative is synthesized
+anew from release 1.1's patched RTL with ``derivative/buffer_rtl.patch``, so
+it carries none of the 296 registers that release 1.1's layout kept without a
+reader, and it takes release 2.1's synthesis clock gates, scan chains in clock
+leaf order and spare cells, with hold margins of its own (8 ps). The plan is
+the specification's section Derivative with 256x256 buffer macros, and the
+floorplans tried, the congestion maps and the margins are in the run record
+"Derivative with 256x256 buffer macros".
+
+* Each macro stands unmirrored in the release's macro row with its 523 pins
+  on an 18.90 um channel of its own. The row runs 18.7 um further west than
+  release 1.1's.
+* The interface's bound on a lane's first word after a core reset is
+  corrected to the RTL's behaviour at every release (interface document,
+  Resets): the lanes are released one core edge before the core, discard the
+  words on their first 10 edges after the 10th ``core_clk`` edge and take
+  every word from the 12th lane edge after the 11th, at most 39.3 ns after the
+  rise (41 ns before). No other promise changes, and no RTL changes. The
+  bench judges the bound exactly, and its ``resets`` run has a new scenario,
+  ``core_release_phase``, which fails against the old bound.
+* The bench's budget stays at 40 s at every level, 28 percent above the 31.2
+  s that release 2.2's release run measured for ECO 2's twelve runs, the
+  longest bench (verification document, Bench time).
+
+Release 3.0 is rebuilt by ``make signoff`` with the four levels before it,
+or alone by ``make derivative-views`` and signed off by ``signoff run
+signoff/mataura_fhp_256x256.toml``. Its views are written to
+``build/256x256/views``, and ``make derivative-view-read`` compares the
+abstract with release 1.0's and lists every timing table that moved by more
+than 10 ps against release 1.1's.
+
+``runs/derivative.png``, drawn by ``make derivative-picture``, shows the
+derivative's routed design in the colours of the README's picture.
+
+.. image:: ../runs/derivative.png
+   :width: 400
+
 Hand-off views
 --------------
 
@@ -364,6 +415,15 @@ It rebuilds the design from the RTL to GDS and the views, runs the whole
 sign-off and then the project's own checks at each level, and fails where any
 of them fails.
 
+From the release 3.0 commit ``make signoff`` rebuilds the four levels below
+as the release 2.2 commit does, and lays the derivative out from release 1.1's
+patched RTL with the buffer patch and signs it off (level
+``mataura_fhp_256x256``), runs the own checks on its layout and compares its
+views with release 1.0's abstract and release 1.1's timing models. Every
+layout and view is built first, and the five levels are then signed off one
+after the other, or ``SIGNOFF_PARALLEL`` at a time with ``SIGNOFF_THREADS``
+threads each.
+
 From the release 2.2 commit ``make signoff`` rebuilds the three levels below
 as the release 2.1 commit does, then makes ECO 2 on the rebuilt release 2.1's
 final database, which must have release 2.1's hash, signs it off (level
@@ -382,87 +442,61 @@ same command lays the grade out as release 2.0. The grade alone is rebuilt by
 ``make grade1200-views``.
 
 The sign-off's lock check compares the project with the locked limits in the
-lock folder that ``signoff lock`` reads (``signoff help`` names it). The lock
-has grown since release 1.0, so a release commit beside today's lock fails
-that check. Today's lock holds nine files besides its list of open items. They
-are the limits of the four levels ``mataura_fhp``, ``mataura_fhp_eco1``,
-``mataura_fhp_1200`` and ``mataura_fhp_1200_eco2``, ``eco/eco1_tests.patch``
-and the four bench files ``tb/*.sv``. The limits of ``mataura_fhp_1200_eco2``
-were locked after release 2.1. The table gives the locked files that each
-commit carries and what ``signoff lock`` printed in a clone of the commit
-beside today's lock and in the rebuild below:
+lock folder that ``signoff lock`` reads (``signoff help`` names it). Today's
+lock holds the limits of the five levels and nothing else: the bench files,
+ECO 1's test patch and ``tb/pending`` left it with release 3.0's limits. Each
+release commit lacks the limits of the levels locked after it, and carries
+the others unchanged. The table gives what ``signoff lock`` printed in a clone
+of each commit beside today's lock, and with the missing files copied in from
+the lock folder:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 34 30 22
+   :widths: 14 46 40
 
    * - Release, commit
-     - Locked files it carries
      - Beside today's lock
-     - Lock check of the rebuild
+     - With the missing limits copied in
    * - 1.0, df07587
-     - ``signoff/mataura_fhp.limits.toml`` and the four bench files
-       ``tb/*.sv``, whose top testbench is its own older version
-     - fails: 5 of 9 missing or changed (the limits of the ECO and of both
-       grade levels, the ECO test patch, the testbench)
-     - beside its own lock, 5 of 5 unchanged
+     - fails: 4 of 5 missing (the limits of ``mataura_fhp_eco1``,
+       ``mataura_fhp_1200``, ``mataura_fhp_1200_eco2`` and
+       ``mataura_fhp_256x256``)
+     - LOCK PASS, 0 of 5 missing or changed
    * - 1.1, 9c93a2d
-     - the release's and the ECO's limits, ``eco/eco1_tests.patch`` and the
-       four bench files, the patch and the top testbench in older versions
-     - fails: 4 of 9 (the limits of both grade levels missing, the patch and
-       the testbench changed)
-     - beside its own lock, 7 of 7 unchanged
+     - fails: 3 of 5 missing (both grade levels and the derivative)
+     - LOCK PASS, 0 of 5
    * - 2.0, 127d302
-     - the limits of the first three levels, the patch and the four bench
-       files, and ``tb/pending`` empty
-     - fails: 1 of 9 missing, ``signoff/mataura_fhp_1200_eco2.limits.toml``
-     - with that file copied in, 0 of 9 missing or changed
+     - fails: 2 of 5 missing (``mataura_fhp_1200_eco2`` and
+       ``mataura_fhp_256x256``)
+     - LOCK PASS, 0 of 5
    * - 2.1, acd6c4b
-     - the limits of the first three levels, the patch and the four bench
-       files, and ``tb/pending`` empty
-     - fails: 1 of 9 missing, ``signoff/mataura_fhp_1200_eco2.limits.toml``
-     - with that file copied in, 0 of 9 missing or changed
+     - fails: 2 of 5 missing (the same two)
+     - LOCK PASS, 0 of 5
    * - 2.2, c767510
-     - the limits of all four levels, the patch and the four bench files, and
-       ``tb/pending`` empty
-     - passes, 0 of 9 missing or changed
-     - 0 of 9 missing or changed
+     - fails: 1 of 5 missing (``mataura_fhp_256x256``)
+     - LOCK PASS, 0 of 5
+   * - 3.0
+     - passes, 0 of 5 missing or changed
+     - not needed
 
-For releases 2.0 and 2.1 the one missing file is copied from the lock
-folder into the checkout, and every other locked file is already equal:
+A release is therefore rebuilt beside today's lock with the missing files
+copied into the checkout:
 
 ::
 
   git checkout acd6c4b
-  cp LOCK/signoff/mataura_fhp_1200_eco2.limits.toml signoff/
+  for file in LOCK/signoff/*.limits.toml; do
+      test -f signoff/$(basename $file) || cp $file signoff/
+  done
   signoff lock
   make signoff
 
-where ``LOCK`` is the lock folder that ``signoff lock`` reads. The copied file
-holds only the limits of a level that the commit's make does not build, and
-no configuration of the commit includes it. At acd6c4b ``signoff lock`` then
-printed ``LOCK PASS`` with 0 of 9 locked files missing or changed, and the
-lock check of each of the three levels (``signoff run ... --only lock``)
-passed 3 of 3 items. The same copy at 127d302 also gave ``LOCK PASS``.
-``make signoff`` was not run on either commit with the copied file.
-
-Releases 1.0 and 1.1 carry older versions of locked files, so they are
-rebuilt beside their own lock instead. Check out the commit, fill an empty
-lock folder in the place that ``signoff lock`` reads with the commit's own
-copies of the files it carries, and then run the sign-off:
-
-::
-
-  git checkout df07587
-  mkdir -p LOCK/signoff LOCK/tb LOCK/eco
-  cp signoff/*.limits.toml LOCK/signoff/
-  cp tb/*.sv LOCK/tb/
-  test ! -f eco/eco1_tests.patch || cp eco/eco1_tests.patch LOCK/eco/
-  signoff lock
-  make signoff
-
-For commit df07587 the check then reads 5 of 5 locked files unchanged, for
-9c93a2d 7 of 7. The same steps at 127d302 and acd6c4b give 8 of 8.
+where ``LOCK`` is the lock folder that ``signoff lock`` reads. The copied files
+hold only the limits of levels that the commit's make does not build, and no
+configuration of the commit includes them. ``signoff lock`` gave ``LOCK PASS``
+so at all five release commits. ``make signoff`` was not run on them with the
+copied files; each commit's bench is its own version, which no longer needs
+to equal a locked copy.
 
 Known limits
 ------------
@@ -550,15 +584,26 @@ Known limits
 * The present gates' reset inputs no longer decide AGE_PRESCALE's six changed
   bits, so a stuck-at fault on those five pins is not observable. The project
   has no fault coverage bar.
-* In the RTL the lanes count their release from the core's 10th clock edge
-  after a core reset, where the interface says the 11th or 12th, so a lane
-  word can be taken one lane edge earlier than the bench's ``resets`` run
-  allows. A draft of ECO 2's ``prescale_reset`` scenario met it; the scenario
-  leaves out frames that have not started at the reset, and neither the RTL
-  nor the bound was changed.
+* The lanes are released one ``core_clk`` edge before the core after a core
+  reset. The interface now states that window, and no promise depends on the
+  later count, but the bench resolves every synchronizer on its first edge, so
+  the lane edges that may go either way are only ever taken on the earlier
+  side in simulation. ``core_release_phase`` requires the first frame from the
+  first accepting edge to arrive, which is more than the pairing bound
+  promises.
 * ECO 2's ``timeout`` run simulates 281 us, and the twelve runs of the grade's
-  bench took 30.0 s in eco2-record and up to 37.0 s beside other jobs, close
-  to the design description's 40 s.
+  bench took 30.0 s in eco2-record and up to 37.0 s beside other jobs. In
+  trials the design description's 40 s did not end any run, so the budget
+  stayed; the gate-level runs, which take up to 95.5 s for one start of
+  ``timeout`` on the final netlist, were not tried with a smaller budget.
+* The kit's typical view gives the 256x256 macro a 256x128's clock and access
+  energy, so release 3.0's power and IR analysis count four clocked buffer
+  macros instead of eight, about 11 mW less, and read optimistic for a real
+  256x256 macro. Scaled by hand, release 1.1's drop would rise from 2.33 to
+  about 2.65 percent (specification, Derivative floorplan).
+* Release 3.0's mirrored floorplan d256-2 was taken to the routed flow only,
+  not to sign-off, and its congestion at the channel mouths was judged on
+  the global router's map.
 
 Repository
 ----------
@@ -571,7 +616,7 @@ the content of its inputs changes.
 Folder               Contents
 ===================  ==========================================================
 ``rtl/``             the RTL, one module per file
-``sim/``             simulation models of the two SRAM macros
+``sim/``             simulation models of the three SRAM macros
 ``tb/``              reference model, self-checking testbench and the list
                      of open items (``tb/pending``)
 ``models/``          Murphi models of the reassembly protocol and the tracker
@@ -587,6 +632,8 @@ Folder               Contents
 ``grade1200/``       the 1.2 GHz grade's make include, its path report by
                      budget group, and the measurements and tables of its
                      power and area recovery
+``derivative/``      the derivative's make include, buffer patch, frozen start
+                     and table against release 1.1
 ``signoff/``         sign-off configurations and locked limits
 ``doc/``             specification, interface, microarchitecture, integration
                      notes, design review, protocol models, verification,
