@@ -159,7 +159,10 @@ Its LEF pins are those of release 1.0, since the ECO keeps ports, pins and
 outline. ``make grade1200-views`` writes them for the 1.2 GHz grade into
 ``build/1200/views/``, with its functional SDC written out in full, and
 ``make grade1200-view-read`` finds its abstract's pins the same as release
-1.0's, shape for shape. Each timing model is written in a session of its own with
+1.0's, shape for shape. ``make derivative-views`` writes them for release 3.0
+into ``build/256x256/views/``, and ``make derivative-view-read`` finds its
+abstract's pins the same as release 1.0's and lists the timing tables that
+differ from release 1.1's by more than 10 ps. Each timing model is written in a session of its own with
 one corner and one mode loaded, because with both corners loaded the fast
 model took the slow clock-to-output delays. The constraints are read without
 their ``set_driving_cell`` lines, so the port driver is not counted into every
@@ -361,6 +364,9 @@ cycles for each age count, and the reset value differs between releases:
    * - 2.2 (1.2 GHz)
      - 1200
      - about 256 us
+   * - 3.0 (1.0 GHz)
+     - 1000
+     - about 256 us
 
 Boot software that leaves AGE_PRESCALE at its reset value therefore gets the
 same timeout at 1.0 GHz and on release 2.2 of the grade, and needs no change
@@ -368,3 +374,16 @@ for the grade. Software that writes AGE_PRESCALE still writes a value 1.2 times 
 on the grade for the same timeout in microseconds, on every release, because
 the register counts core cycles. On releases 2.0 and 2.1 software must write
 1200 to get 256 us.
+
+Derivative with 256x256 buffer macros
+-------------------------------------
+
+Release 3.0 takes release 1.1's place in the chip: the same ports, pins, pin
+order, outline, supplies, constraints and register map, and the function of
+release 1.1. Inside, each buffer bank is one 256x256 macro, so the block has
+six macros. Its timing models are its own, since it is laid out anew: the
+port arcs differ from release 1.1's by up to 40 ps on ``eg_`` and ``sd_`` at
+SS, and by more on the ring and scan ports, whose budgets are 9 ns and 3 ns
+(release notes, Release 3.0). A top level that was timed with release 1.1's
+models must be timed again with release 3.0's.
+
