@@ -46,6 +46,21 @@ mataura_fhp_1200_eco2,setup_slack_ns,0.042056
 mataura_fhp_1200_eco2,synth_cells,50594
 mataura_fhp_1200_eco2,timed_endpoints,85863
 mataura_fhp_1200_eco2,wire_length_um,547533
+mataura_fhp_256x256,bench_latency_ns,16.069
+mataura_fhp_256x256,bench_line_rate_pct,100
+mataura_fhp_256x256,cell_area_um2,9662.21
+mataura_fhp_256x256,core_area_um2,42845.2
+mataura_fhp_256x256,die_area_um2,43814.4
+mataura_fhp_256x256,excepted_endpoints,39230
+mataura_fhp_256x256,exceptions,23
+mataura_fhp_256x256,hold_slack_ns,0.009834
+mataura_fhp_256x256,max_delays_ns,0.8
+mataura_fhp_256x256,period_ns,1
+mataura_fhp_256x256,power_mw,61.0803
+mataura_fhp_256x256,setup_slack_ns,0.113469
+mataura_fhp_256x256,synth_cells,50162
+mataura_fhp_256x256,timed_endpoints,85783
+mataura_fhp_256x256,wire_length_um,544789
 mataura_fhp_eco1,bench_latency_ns,16.213
 mataura_fhp_eco1,bench_line_rate_pct,100
 mataura_fhp_eco1,cell_area_um2,10697.9
