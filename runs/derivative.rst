@@ -88,6 +88,17 @@ pins each. d256-3 keeps the reviewed plan of d256-1 with the hold
 margins derived below, and recovers the same setup (+93.6 ps at global route)
 with 3,800 fewer cells, so the plan stands.
 
+The derivative's branch of the floorplan check (``make
+derivative-check-floorplan``) passes on d256-1 and d256-3 and fails on d256-2,
+whose mirrored banks it does not allow:
+
+.. code-block:: text
+
+   FAIL bank 2: MY at x 203.70, pins west onto a channel of 18.90 um: missing
+   FAIL bank 1: R0 at x 170.45, pins west onto a channel of 18.90 um: kept
+   FAIL bank 0: MY at x 99.37, pins west onto a channel of 18.90 um: missing
+   FAIL channel blockages: 2 soft blockages
+
 Sign-off of the first floorplan
 -------------------------------
 
@@ -133,8 +144,65 @@ Adopted layout
 --------------
 
 d256-3 is the derivative's layout, made by ``make derivative-final``. Its
-figures and the table against release 1.1 are given with the record and
-release runs.
+whole sign-off with ``--record`` (d256-record) gave SIGNOFF PASS, 29 passed,
+and the own checks passed on it (lane report, clocks, cells, four-state reset
+and scan shift).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off unless named)
+     - d256-1
+     - d256-3 (d256-record)
+   * - setup, func SS
+     - +73.7 ps
+     - +113.5 ps
+   * - hold, FF
+     - +14.4 ps
+     - +9.8 ps
+   * - sign-off clock skew
+     - 25.9 ps
+     - 27.1 ps
+   * - core_clk insertion and spread at SS (own check)
+     - 214.9 to 281.2 ps, 66.3 ps (flow's report)
+     - 215.4 to 282.2 ps, 66.8 ps
+   * - cells synthesised and placed
+     - 50,162 and 62,233
+     - 50,162 and 58,427
+   * - hold buffers (own cell check)
+     - 5,710
+     - 1,867
+   * - cell area, utilisation
+     - 9,876.8 um2, 52.7 percent
+     - 9,662.2 um2, 52.2 percent
+   * - routed wire length
+     - 544,163 um
+     - 544,789 um
+   * - power at TT, of it the macros
+     - 61.1 mW, 44.3 mW
+     - 61.1 mW, 44.3 mW
+   * - IR drop, worst rail
+     - 1.48 percent
+     - 1.49 percent VDD (10.4 mV), 1.45 percent VSS
+   * - DRC deck, router violations
+     - 0, 0
+     - 0, 0
+
+The hold gap measured again on d256-3 against d256-record's parasitics is 5.7
+ps at the worst endpoint after routing (a register) and 4.8 ps at a macro pin,
+within the 8 ps margin, and sign-off reads +9.8 ps at FF:
+
+.. code-block:: text
+
+   endpoints          near          cts worst   median        route worst   median    cts all  route all
+   scan inputs       14307              16.33     0.41               3.35     0.39      16.33       3.35
+   other registers    2174              12.98     0.16               3.14     0.83      18.26       5.70
+   synchronizers        69               4.16     0.57               1.24     0.38       4.16       1.87
+   macro pins          121              39.41     3.01               3.02     1.03      39.41       4.76
+
+The worst IR drop point is a repair buffer at (118.4, 54.3) um, at the mouth of
+bank 0's channel below the row.
 
 Not checked
 -----------
