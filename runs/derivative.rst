@@ -204,6 +204,110 @@ within the 8 ps margin, and sign-off reads +9.8 ps at FF:
 The worst IR drop point is a repair buffer at (118.4, 54.3) um, at the mouth of
 bank 0's channel below the row.
 
+Views
+-----
+
+``make derivative-view-read`` on d256-3 found the abstract's 859 pins the same
+as release 1.0's, shape for shape. The derivative is a new layout, so every
+timing table of its four models differs from release 1.1's. The tables that
+moved by more than 10 ps (739 in func slow, 320 in func fast, 773 in scan
+slow, 340 in scan fast) are listed in ``build/256x256/view-read.txt``. By port
+group, with the largest move, they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 14 30
+
+   * - Ports
+     - func slow
+     - func fast
+     - scan slow
+     - scan fast
+     - Cause
+   * - ``core_clk``
+     - 5 (18.9 ps)
+     - 3 (18.0 ps)
+     - 5 (18.9 ps)
+     - 3 (18.0 ps)
+     - clock tree path and pulse width: the new tree, 215 to 282 ps of insertion at SS against 211 to 268 ps
+   * - ``core_rst_n``
+     - 1 (45.7 ps)
+     - 1 (21.0 ps)
+     - 1 (45.7 ps)
+     - 1 (21.0 ps)
+     - the reset synchronizer chain placed anew
+   * - ``eg_*``
+     - 426 (40.3 ps)
+     - 72 (25.7 ps)
+     - 426 (40.3 ps)
+     - 72 (25.7 ps)
+     - clock-to-output and ready setup follow each output register's clock arrival and port buffer, both new
+   * - ``ring_clk``
+     - 6 (229.5 ps)
+     - 3 (127.9 ps)
+     - 6 (229.5 ps)
+     - 3 (127.9 ps)
+     - minimum period and tree paths of the 20 ns ring clock, from the ring node placed anew
+   * - ``ring_in_*``
+     - 168 (127.0 ps)
+     - 135 (80.0 ps)
+     - 168 (127.0 ps)
+     - 135 (80.0 ps)
+     - setup and hold of the ring node's inputs (9 ns budgets on a 20 ns clock)
+   * - ``ring_node_id``
+     - 12 (97.0 ps)
+     - 12 (43.2 ps)
+     - 12 (97.0 ps)
+     - 12 (43.2 ps)
+     - the strap's paths into the ring node
+   * - ``ring_out_*``
+     - 109 (407.1 ps)
+     - 58 (28.2 ps)
+     - 109 (407.1 ps)
+     - 58 (28.2 ps)
+     - clock-to-output (+54 ps at the smallest load) and output transition at the largest load, with other index points in some tables
+   * - ``rx_fclkN``
+     - 6 (78.6 ps)
+     - 6 (40.5 ps)
+     - 6 (78.6 ps)
+     - 6 (40.5 ps)
+     - minimum period of the lane clocks, from their FIFO read paths
+   * - ``rx_rstN_n``
+     - 2 (20.8 ps)
+     - 0
+     - 2 (20.8 ps)
+     - 0
+     - the lane reset synchronizers placed anew
+   * - ``scan_en``
+     - 10 (71.0 ps)
+     - 10 (28.5 ps)
+     - 0
+     - 0
+     - scan enable setup, functional mode
+   * - ``scan_in``
+     - 46 (139.2 ps)
+     - 31 (65.8 ps)
+     - 90 (139.2 ps)
+     - 61 (65.8 ps)
+     - chains in clock leaf order start at other flops
+   * - ``scan_out``
+     - 90 (147.4 ps)
+     - 88 (92.2 ps)
+     - 90 (147.4 ps)
+     - 88 (92.2 ps)
+     - chains in clock leaf order end at other flops
+   * - ``sd_*``
+     - 223 (38.5 ps)
+     - 143 (26.1 ps)
+     - 223 (38.5 ps)
+     - 143 (26.1 ps)
+     - as eg_
+
+No lane data or control input moved by more than 10 ps, since the capture
+rows stand at their pins as before. The largest moves are on the ring and
+scan ports, whose budgets are 9 ns and 3 ns; on ``eg_`` and ``sd_`` the
+largest is 40.3 ps at SS.
+
 Not checked
 -----------
 
