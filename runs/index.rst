@@ -691,3 +691,64 @@ writes and later runs are compared with.
      - 59,709 (release 2.2)
      - die 309.096 x 141.750
      - :doc:`release-2.2`
+   * - d256-1
+     - ``make derivative-final``, first floorplan of the derivative: one
+       18.90 um channel a 256x256 macro, hold margins 15 ps
+     - 12
+     - +59.3 (extracted, flow); +64.1 at global route
+     - 0
+     - met, +14.9 FF (flow)
+     - 0 (tightest gcell 100 percent)
+     - 0 router violations
+     - 62,233
+     - die 309.096 x 141.750
+     - :doc:`derivative`
+   * - d256-1-signoff
+     - whole sign-off of d256-1 at ``mataura_fhp_256x256``: 27 passed, frozen
+       (start DEF with other macros), electrical (two ports without a
+       buffer) and record (none yet) failed
+     - 12
+     - +73.7 (func SS)
+     - 0
+     - met, +14.4 FF
+     - 0
+     - deck clean; IR 1.48 %
+     - 62,233
+     - die 309.096 x 141.750
+     - :doc:`derivative`
+   * - d256-2
+     - ``make derivative-final BUFFER_PAIRS=1``: banks mirrored in pairs onto
+       37.8 um channels, trial only
+     - 12
+     - +98.1 (extracted, flow); +93.3 at global route
+     - 0
+     - met, +15.1 FF (flow)
+     - 0 (tightest gcell 102 percent)
+     - 0 router violations
+     - 62,290
+     - die 309.096 x 141.750
+     - :doc:`derivative`
+   * - d256-3
+     - ``make derivative-final``: the plan with hold margins of 8 ps and port
+       repeaters held; the derivative's layout
+     - 12
+     - +103.8 (extracted, flow); +93.6 at global route
+     - 0
+     - met, +10.0 FF (flow)
+     - 0 (tightest gcell 98 percent)
+     - 0 router violations
+     - 58,427
+     - die 309.096 x 141.750
+     - :doc:`derivative`
+   * - d256-record
+     - whole sign-off of d256-3 with ``--record`` at ``mataura_fhp_256x256``:
+       SIGNOFF PASS, 29 passed; own checks pass
+     - 12
+     - +113.5 (func SS)
+     - 0
+     - met, +9.8 FF
+     - 0
+     - deck clean; IR 1.49 %
+     - 58,427
+     - die 309.096 x 141.750
+     - :doc:`derivative`
