@@ -12,12 +12,21 @@ names that run in the table. A figure that a report or log does not hold stops t
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 LEVELS = {"release": "mataura_fhp_eco1", "derivative": "mataura_fhp_256x256"}
 OWN = {"release": "eco1/own-checks", "derivative": "256x256/own-checks"}
 GROUTE = {"release": "groute/groute.log", "derivative": "256x256/groute/groute.log"}
 MACROS = {"release": "8 x 256x128 and 2 x 256x64", "derivative": "4 x 256x256 and 2 x 256x64"}
+# instances of each macro, whose power in the limits the analysis adds to the workload's
+INSTANCES = {"release": {"fakeram_256x128": 8, "fakeram_256x64": 2},
+             "derivative": {"fakeram7_256x256": 4, "fakeram_256x64": 2}}
+
+
+def added_mw(side):
+    limits = tomllib.loads(Path(f"signoff/{LEVELS[side]}.limits.toml").read_text())["power"]["macro_mw"]
+    return sum(limits[name] * count for name, count in INSTANCES[side].items())
 
 
 def figures(build, level):
@@ -121,6 +130,9 @@ def main():
                  *(f"{figure(values[side], 'ir_drop_pct'):.2f} percent ({figure(values[side], 'ir_drop_mv'):.1f} mV)" for side in LEVELS)))
     rows.append(("power at TT, of it the macros",
                  *(f"{figure(values[side], 'power_mw'):.1f} mW, {figure(values[side], 'macro_power_mw'):.1f} mW" for side in LEVELS)))
+    rows.append(("macro power from the workload's activity, without the limits' added power",
+                 *(f"{figure(values[side], 'macro_power_mw') - added_mw(side):.1f} mW"
+                   f" ({added_mw(side):.1f} mW added)" for side in LEVELS)))
     rows.append(("leakage", *(f"{figure(values[side], 'leakage_power_mw'):.2f} mW" for side in LEVELS)))
     rows.append(("DRC deck violations, router violations",
                  *(f"{figure(values[side], 'drc_violations')}, {figure(values[side], 'router_violations')}" for side in LEVELS)))
