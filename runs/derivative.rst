@@ -77,6 +77,67 @@ the channel mouths and below the row. The picture ``runs/derivative-congestion.p
 has release 1.0's global route on top, d256-3 in the middle and d256-2 below,
 each from the west end of the buffer row to the east edge.
 
+The worst setup paths by budget group at global route (``grade1200/paths.tcl``
+at the slow corner, the groups of the specification's timing budgets) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Worst setup at global route, SS (group)
+     - release 1.0 (1.1)
+     - d256-1
+     - d256-2
+     - d256-3
+   * - core_clk, any
+     - +80.7 ps
+     - +68.8 ps
+     - +91.7 ps
+     - +87.5 ps
+   * - eg_ and sd_ outputs
+     - +287.7 ps
+     - +307.2 ps
+     - +302.0 ps
+     - +307.2 ps
+   * - eg_ready and sd_ready
+     - +109.5 ps
+     - +84.7 ps
+     - +119.2 ps
+     - +115.9 ps
+   * - into the macros
+     - +104.0 ps
+     - +82.7 ps
+     - +127.5 ps
+     - +113.6 ps
+   * - out of the macros
+     - +132.0 ps
+     - +158.7 ps
+     - +133.5 ps
+     - +147.2 ps
+   * - walker offset update
+     - +80.7 ps
+     - +90.3 ps
+     - +113.0 ps
+     - +99.8 ps
+   * - walker window
+     - +102.7 ps
+     - +121.8 ps
+     - +137.0 ps
+     - +126.6 ps
+   * - clock gate enables
+     - +111.0 ps
+     - +94.1 ps
+     - +104.3 ps
+     - +87.5 ps
+   * - lane FIFO words into the merge
+     - +148.4 ps
+     - +124.8 ps
+     - +151.9 ps
+     - +125.0 ps
+
+The worst path into a buffer macro is the emitter's read address into bank 0
+in the release; in the derivative every worst macro path is a context macro's.
+
 d256-2 mirrors banks 2 and 0 onto the channels of banks 3 and 1, which are
 twice as wide (37.8 um), as the release pairs its two macros of a bank. It
 also routed clean, with 29 ps more setup at global route, none of it in the
