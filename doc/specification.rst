@@ -1446,6 +1446,22 @@ therefore optimistic for a real 256x256 macro. Adding the 11 mW back to release
 1.1's analysis on the same grid scales its 2.33 percent to about 2.65 percent,
 within the 3 percent limit.
 
+Derivative margins
+~~~~~~~~~~~~~~~~~~
+
+The derivative's margins are set on its own layout. The hold margin covers the
+largest gap between the routed repair's slack and sign-off's at any endpoint
+(Power and area recovery). With the release's 15 ps the first layout showed
+5.3 ps, and the grade's gap grew by 1.8 ps when its margins were lowered, so
+every repair of the derivative takes 8 ps. On the adopted layout the gap was
+5.7 ps and sign-off read +9.8 ps at FF, with 1,867 hold buffers against 5,710
+at 15 ps. The other margins stay the release's and were read on the same
+layout: a setup margin of 0 left +113.5 ps at SS, the tree builder's skew of
+40 ps gave a core clock spread of 66.8 ps against the 80 ps target, and a
+placement density of 0.50 left no gcell above what detailed routing can fill
+(98 percent at the tightest). Each figure is from the run record Derivative
+with 256x256 buffer macros.
+
 Protocol models
 ---------------
 
