@@ -332,3 +332,27 @@ The table gives ci-7's steps, run beside a whole sign-off.
      - 1
    * - whole run
      - 1,220, the function checks (1,219) beside the flow branch (about 1,051)
+
+With the derivative
+-------------------
+
+The derivative adds six steps: its lock, design and bench checks on the
+function branch, and its flow through global placement, the equivalence of
+its placed netlist, its early sign-off, its floorplan targets and its bump
+check on the flow branch. A dry run of commit 450b452 in a clean clone with an
+empty HOME (ci-9), beside the layout builds of the release 3.0 run on the same
+machine, passed all 24 steps in 906 s. The function branch, whose steps follow
+one another, ended last:
+
+::
+
+  pass 436 s: sign-off: lock, design, bench, coverage, mutants
+  pass 124 s: ECO 1 sign-off: lock, design, bench
+  pass 113 s: 1.2 GHz grade sign-off: lock, design, bench
+  pass 115 s: ECO 2 on the grade, sign-off: lock, design, bench
+  pass 118 s: derivative with 256x256 macros, sign-off: lock, design, bench
+  24 passed, 0 failed, 906 s in all
+
+The derivative's flow steps took 25 s (placement), 19 s (equivalence), 141 s
+(early sign-off) and under 1 s (floorplan and bump checks), inside the time of
+the function branch.
