@@ -209,7 +209,7 @@ SIGNOFF_LEVELS := signoff-release signoff-eco1 signoff-grade1200 signoff-eco2 si
 .PHONY: $(SIGNOFF_LEVELS)
 signoff: $(BUILD)/final/$(TOP).gds views check-bumps eco1-views eco1-equivalence \
 	grade1200-views grade1200-check-bumps grade1200-equivalence eco2-synth eco2-views eco2-equivalence \
-	derivative-views derivative-check-bumps derivative-equivalence
+	derivative-views derivative-check-bumps derivative-equivalence derivative-frozen-start
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_LEVELS)
 signoff-release:
 	status=0; signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
