@@ -40,10 +40,10 @@ all in release 1.0's outline with its pins and pin order.
      - release 2.1 with ECO 2, a metal-only change after which AGE_PRESCALE
        resets to 1,200, signed off, the grade's current release
    * - 3.0
-     - see Release 3.0
+     - ed49a31
      - ``mataura_fhp_256x256``
      - the derivative with one 256x256 macro a buffer bank, release 1.1's
-       function laid out anew; see Release 3.0 for its state
+       function laid out anew, signed off
 
 RTL freeze
 ----------
@@ -350,8 +350,14 @@ dark green and the changed nets in cyan, among the register file's cells.
 Release 3.0
 -----------
 
-Release 3.0 is the derivative ``mataura_fhp_256x256`` for chips that take it
-in release 1.1's place. Each bank of the reassembly buffer is one
+Release 3.0 is commit ed49a31, the derivative ``mataura_fhp_256x256`` for
+chips that take it in release 1.1's place. Its release run (run record
+"Release 3.0") rebuilt all five levels from a fresh clone of commit 450b452
+and gave SIGNOFF PASS at the four earlier levels, with their hashes unchanged.
+The derivative's frozen check found no start file, which that commit's ``make
+signoff`` did not build; commit ed49a31 builds it, and the derivative's
+sign-off then passed on the same layout, 30 checks, with the own checks on all
+five layouts passing. Each bank of the reassembly buffer is one
 ``fakeram7_256x256`` behind the wrapper ``sram_256x256``, in place of two
 ``fakeram_256x128``, so the block has six macros. The function is release
 1.1's, with AGE_PRESCALE resetting to 1,000, and the ports, pins, pin order,

@@ -752,3 +752,31 @@ writes and later runs are compared with.
      - 58,427
      - die 309.096 x 141.750
      - :doc:`derivative`
+   * - release-3.0
+     - ``make signoff`` with ``--release``, ``SIGNOFF_PARALLEL=2`` from a fresh
+       clone of commit 450b452: SIGNOFF PASS at releases 1.0, 1.1, 2.1 and 2.2
+       (30 passed each); the derivative 29 passed, frozen without its start
+       file; at ed49a31 in the same clone the derivative's sign-off passed (30
+       passed); own checks on all five layouts, views compared, release hashes
+       unchanged
+     - 12
+     - sign-off slack met at every level, +113.5 (release 3.0, func SS)
+     - 0
+     - met, +9.8 FF (release 3.0)
+     - 0
+     - deck clean; IR 1.49 % (release 3.0)
+     - 58,427 (release 3.0)
+     - die 309.096 x 141.750
+     - :doc:`release-3.0`
+   * - ci-9
+     - ``.ci/run`` on commit 450b452 in a clean clone with an empty HOME,
+       beside the release run's builds: 24 of 24 steps in 906 s
+     - 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci-time`
