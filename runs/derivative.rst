@@ -263,7 +263,9 @@ within the 8 ps margin, and sign-off reads +9.8 ps at FF:
    macro pins          121              39.41     3.01               3.02     1.03      39.41       4.76
 
 The worst IR drop point is a repair buffer at (118.4, 54.3) um, at the mouth of
-bank 0's channel below the row.
+bank 0's channel below the row. The table of the derivative against release
+1.1 from the release run (run record "Release 3.0") is
+``runs/derivative-table.rst``.
 
 Views
 -----
