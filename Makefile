@@ -196,36 +196,27 @@ view-read: $(VIEWS)/$(TOP)_func_slow.lib
 signoff-route: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(SIGNOFF_LEVEL).toml --only slack,electrical,clocks,placement,routing -j 8 --out $(BUILD)/signoff/route-check
 
-# whole sign-off and the project's own checks, from the sources to GDS, of the release, of its ECO
-# on the release's routed database, of the 1.2 GHz speed grade, of its metal-only ECO on the grade's
-# final database and of the derivative with 256x256 buffer macros
+# whole sign-off and the project's own checks, from the sources to GDS, of the block, of its 1.2 GHz
+# speed grade and of the derivative with 256x256 buffer macros
 # Every layout and view is built first. The levels then share nothing and run one after the other, or
 # SIGNOFF_PARALLEL at a time with SIGNOFF_THREADS each; a sign-off's figures do not depend on either.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 1
 SIGNOFF_THREADS ?= 8
-SIGNOFF_LEVELS := signoff-release signoff-eco1 signoff-grade1200 signoff-eco2 signoff-derivative
+SIGNOFF_LEVELS := signoff-release signoff-grade1200 signoff-derivative
 .PHONY: $(SIGNOFF_LEVELS)
-signoff: $(BUILD)/final/$(TOP).gds views check-bumps eco1-views eco1-equivalence \
-	grade1200-views grade1200-check-bumps grade1200-equivalence eco2-synth eco2-views eco2-equivalence \
+signoff: $(BUILD)/final/$(TOP).gds views check-bumps \
+	grade1200-views grade1200-check-bumps grade1200-equivalence \
 	derivative-views derivative-check-bumps derivative-equivalence derivative-frozen-start
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_LEVELS)
 signoff-release:
 	status=0; signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
-signoff-eco1:
-	status=0; signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) --no-print-directory eco1-own-checks || status=1; \
-		$(MAKE) --no-print-directory eco1-view-read || status=1; exit $$status
 signoff-grade1200:
 	status=0; signoff run signoff/$(TOP)_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory grade1200-own-checks || status=1; \
 		$(MAKE) --no-print-directory grade1200-view-read || status=1; exit $$status
-signoff-eco2:
-	status=0; signoff run signoff/$(TOP)_1200_eco2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) --no-print-directory eco2-own-checks || status=1; \
-		$(MAKE) --no-print-directory eco2-view-read || status=1; exit $$status
 signoff-derivative:
 	status=0; signoff run signoff/$(TOP)_256x256.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory derivative-own-checks || status=1; \
@@ -288,7 +279,6 @@ check-floorplan-fails: $(BUILD)/place/$(TOP).def $(BUILD)/floorplan/$(TOP).def
 # protocol models, outside continuous integration
 model:
 	$(MAKE) -C models BUILD=$(abspath $(BUILD))/models
-	$(MAKE) --no-print-directory eco1-model
 
 # sign-off runs for continuous integration
 ci-function:
@@ -301,7 +291,5 @@ clean:
 
 FORCE:
 
-include eco/eco1.mk
 include grade1200/grade1200.mk
-include eco/eco2.mk
 include derivative/derivative.mk

@@ -1,12 +1,11 @@
 # derivative with one 256x256 macro in each bank of the reassembly buffer
-# The derivative has release 1.1's function, so its copy takes ECO 1's patches and then the buffer
-# patch, which puts one fakeram7_256x256 in each bank in place of two fakeram_256x128. Its layout is
-# made by the release's make targets and stage scripts, run in a make of their own with the
+# The derivative has the block's function, so its copy takes the buffer patch alone, which puts one
+# fakeram7_256x256 in each bank in place of two fakeram_256x128. Its layout is made by the release's make targets and stage scripts, run in a make of their own with the
 # derivative's build folder, sources, buffer macro and sign-off level. The release's values are the
 # defaults of those variables, so the targets above still rebuild the releases.
 DERIVATIVE := $(BUILD)/256x256
 DERIVATIVE_SOURCE := $(DERIVATIVE)/source
-DERIVATIVE_PATCHES := $(ECO1_PATCHES) derivative/buffer_rtl.patch
+DERIVATIVE_PATCHES := derivative/buffer_rtl.patch
 DERIVATIVE_RTL := $(patsubst rtl/%,$(DERIVATIVE_SOURCE)/rtl/%,\
 	$(sort $(filter-out rtl/sram_256x128.sv,$(wildcard rtl/*.sv)) rtl/sram_256x256.sv))
 DERIVATIVE_SOURCE_INPUTS := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard models/*) design.json $(DERIVATIVE_PATCHES) \
@@ -68,15 +67,12 @@ derivative-frozen-start: $(DERIVATIVE_FROZEN_START)
 derivative-early: $(DERIVATIVE_SOURCE)/design.json
 	$(DERIVATIVE_MAKE) ci-early
 
-# The derivative's views read as the top level reads them. The abstract must keep release 1.0's pins,
-# shape for shape, and every timing table that moved by more than 10 ps against release 1.1's views is
+# The derivative's views read as the top level reads them. The abstract must keep the block's pins,
+# shape for shape, and every timing table that moved by more than 10 ps against the block's views is
 # listed.
-derivative-view-read: $(DERIVATIVE_SOURCE)/design.json $(VIEWS)/$(TOP)_func_slow.lib $(ECO1_VIEWS)/$(TOP)_func_slow.lib
+derivative-view-read: $(DERIVATIVE_SOURCE)/design.json $(VIEWS)/$(TOP)_func_slow.lib
 	$(DERIVATIVE_MAKE) view-read
-	python3 scripts/compare_views.py $(VIEWS) $(DERIVATIVE)/views $(TOP) | grep -E '^(PASS|FAIL) abstract' \
-		| tee $(DERIVATIVE)/view-read.txt
-	python3 scripts/compare_views.py $(ECO1_VIEWS) $(DERIVATIVE)/views $(TOP) --list-above 10 | grep -v abstract \
-		| tee -a $(DERIVATIVE)/view-read.txt
+	python3 scripts/compare_views.py $(VIEWS) $(DERIVATIVE)/views $(TOP) --list-above 10 | tee $(DERIVATIVE)/view-read.txt
 	! grep -q '^FAIL' $(DERIVATIVE)/view-read.txt
 
 # FF hold slack of every functional endpoint under 60 ps by the clock tree stage's estimate, the

@@ -1,12 +1,15 @@
-# 1.2 GHz speed grade of release 1.1
-# The grade runs release 1.1's patched sources with core_clk at 833 ps and every other target of
-# the specification unchanged. Its layout is made by the release's make targets and stage scripts,
-# run in a make of their own with the grade's build folder, sources, functional constraints and
+# 1.2 GHz speed grade
+# The grade runs the block's sources with the age prescaler's reset value for its clock and with
+# core_clk at 833 ps, every other target of the specification unchanged. Its layout is made by the
+# release's make targets and stage scripts, run in a make of their own with the grade's build folder, sources, functional constraints and
 # sign-off level. The release's values are the defaults of those variables, so the targets above
 # still rebuild the release.
 GRADE1200 := $(BUILD)/1200
 GRADE1200_PERIOD_NS := 0.833
 GRADE1200_SDC := constraints/func_1200.sdc
+GRADE1200_SOURCE := $(GRADE1200)/source
+GRADE1200_PATCHES := grade1200/grade_rtl.patch grade1200/grade_tests.patch
+GRADE1200_RTL := $(patsubst rtl/%,$(GRADE1200_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 
 # the grade's settings for the release's targets
 # Release 2.1 keeps release 2.0's synchronizer pairs side by side, and recovers power and area with
@@ -16,7 +19,7 @@ GRADE1200_SDC := constraints/func_1200.sdc
 GRADE1200_SETTINGS := SYNC_PAIRS_ADJACENT=1 SYNTH_CLOCK_GATE_BITS=16 SCAN_ORDER_BY_LEAF=1 SPARE_CELLS=1 \
 	HOLD_MARGIN_CTS=9 HOLD_MARGIN_GROUTE=9 HOLD_MARGIN_ROUTE=9 HOLD_MARGIN_SHIFT=9 OWN_HOLD_BUFFER_LIMIT=4743
 GRADE1200_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(GRADE1200) \
-	RTL_FILES="$(ECO1_RTL)" FUNC_CONSTRAINTS=$(GRADE1200_SDC) SIGNOFF_LEVEL=$(TOP)_1200 \
+	RTL_FILES="$(GRADE1200_RTL)" FUNC_CONSTRAINTS=$(GRADE1200_SDC) SIGNOFF_LEVEL=$(TOP)_1200 \
 	LAYOUT_PICTURE=runs/release-2.1.png $(GRADE1200_SETTINGS)
 
 .PHONY: grade1200-source grade1200-synth grade1200-floorplan grade1200-place grade1200-cts grade1200-groute \
@@ -24,11 +27,17 @@ GRADE1200_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) B
 	grade1200-check-bumps grade1200-early grade1200-route-check grade1200-own-checks grade1200-paths \
 	grade1200-picture grade1200-view-read
 
-# design description
-# Only the core clock's period and target change, and the grade's functional constraints stand in
-# for the block's.
-$(eval $(call stamp,1200/source,$(ECO1_SOURCE)/design.json grade1200/grade1200.mk,PERIOD=$(GRADE1200_PERIOD_NS) SDC=$(GRADE1200_SDC)))
-$(GRADE1200)/design.json: $(GRADE1200)/source/inputs.sha $(ECO1_SOURCE)/design.json
+# patched sources and the design description
+# The copy's description names the copy's files, by the path from the project's root. Only the core
+# clock's period and target change, and the grade's functional constraints stand in for the block's.
+$(eval $(call stamp,1200/patched,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard models/*) design.json $(GRADE1200_PATCHES) grade1200/grade1200.mk,PERIOD=$(GRADE1200_PERIOD_NS) SDC=$(GRADE1200_SDC)))
+$(GRADE1200)/design.json: $(GRADE1200)/patched/inputs.sha
+	rm -rf $(GRADE1200_SOURCE)
+	mkdir -p $(GRADE1200_SOURCE)
+	cp -r rtl tb models design.json $(GRADE1200_SOURCE)/
+	for patch in $(GRADE1200_PATCHES); do patch -d $(GRADE1200_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -i -e 's|"rtl/|"$(GRADE1200_SOURCE)/rtl/|g' -e 's|"tb/|"$(GRADE1200_SOURCE)/tb/|g' \
+		-e 's|"tb"|"$(GRADE1200_SOURCE)/tb"|g' $(GRADE1200_SOURCE)/design.json
 	python3 -c 'import json, sys; \
 		design = json.load(open(sys.argv[1])); \
 		core = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]; \
@@ -36,8 +45,9 @@ $(GRADE1200)/design.json: $(GRADE1200)/source/inputs.sha $(ECO1_SOURCE)/design.j
 		core[0].update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])); \
 		design["flow"]["sdc"] = [sys.argv[3]]; \
 		json.dump(design, open(sys.argv[4], "w"), indent=2)' \
-		$(ECO1_SOURCE)/design.json $(GRADE1200_PERIOD_NS) $(GRADE1200_SDC) $@
+		$(GRADE1200_SOURCE)/design.json $(GRADE1200_PERIOD_NS) $(GRADE1200_SDC) $@
 	grep -A2 '"core_clk"' $@
+$(GRADE1200_RTL): $(GRADE1200)/design.json ;
 grade1200-source: $(GRADE1200)/design.json
 
 # stages, checks and views of the grade, each the release's target of the same name

@@ -5,16 +5,18 @@ CC ?= cc
 CFLAGS ?= -O2 -mcx16
 RUMURFLAGS = --threads $(THREADS) --deadlock-detection off --pack-state off --quiet
 
-MODELS = messages tracker_pipeline
+MODELS = messages tracker_pipeline lane_pairing
 
 # each variant clears one constant of its model and must fail with its own message
-RACES = scrubber_compare scrubber_skips_open further_page_reserve
+RACES = scrubber_compare scrubber_skips_open further_page_reserve long_frame_pairing
 scrubber_compare_model = tracker_pipeline
 scrubber_compare_error = lookup hit a freed context
 scrubber_skips_open_model = tracker_pipeline
 scrubber_skips_open_error = scrubber timed out on stale context data
 further_page_reserve_model = messages
 further_page_reserve_error = reserve-limited fragment keeps the reserve
+long_frame_pairing_model = lane_pairing
+long_frame_pairing_error = mixed-frame word delivered
 
 .PHONY: all check races clean $(MODELS) $(RACES)
 

@@ -131,8 +131,9 @@ module lane_fifo #(
   assign write_enable = word_arrives && !full && !overflow_pending;
 
   // frame count
-  // every start word that arrives advances the count, stored or dropped, so that the
-  // merge can tell which frame each lane holds after an overflow
+  // Every start word that arrives advances the count, stored or dropped. The merge
+  // pairs the lanes by fill level alone and no longer reads it, and the count stays
+  // because the released layout holds it.
   assign frame_arrives = word_arrives && lane_word[65];
   assign word_frame = frame_arrives ? frame_count + 1'b1 : frame_count;
 

@@ -212,6 +212,7 @@ module mataura_fhp_tb;
     int serial;
     int kind;
     int least_kind;
+    bit unpaired;
     longint prb_bytes;
   endclass
 
@@ -236,6 +237,10 @@ module mataura_fhp_tb;
   int expected_resyncs;
   int known_cuts;
   longint counter_values[COUNTER_COUNT];
+
+  // one-word frames that start from the first time on may be lost, and from the second are lost
+  real unpaired_maybe_from;
+  real unpaired_from;
 
   function automatic real lane_edge(int lane, longint index);
     return LANE_START + lane_phase[lane] + index * LANE_PERIOD;
@@ -292,6 +297,10 @@ module mataura_fhp_tb;
     frame.kind = classify(tick, (frame.bytes.size() + 31) / 32);
     if (frame.kind < frame.least_kind)
       frame.kind = frame.least_kind;
+    if (frame.unpaired && tick >= unpaired_from)
+      frame.kind = KIND_ABSENT;
+    else if (frame.unpaired && tick >= unpaired_maybe_from && frame.kind == KIND_CERTAIN)
+      frame.kind = KIND_OPTIONAL;
     if (frame.kind == KIND_ABSENT) begin
       absent_frames++;
     end else begin
@@ -1075,8 +1084,10 @@ module mataura_fhp_tb;
   function automatic real watchdog_for(string name);
     case (name)
       "workload", "pages", "resets", "scrubber", "reorder", "reserve", "held_contexts", "clock_stop_resets",
-          "lane_clock_slip", "lane_stop_core_reset":
+          "lane_clock_slip", "lane_stop_core_reset", "core_reset_pairing", "lane_reset_pairing",
+          "overflow_pairing":
         return 60000.0;
+      "pairing_trace": return 150000.0;
       "lane_reset_phase": return 150000.0;
       "lane_slip": return 500000.0;
       "ring_core_reset": return 200000.0;
@@ -1094,6 +1105,7 @@ module mataura_fhp_tb;
       "resync": begin
         scenarios.push_back("lane_slip");
         scenarios.push_back("lane_clock_slip");
+        scenarios.push_back("overflow_pairing");
       end
       "pages": begin
         scenarios.push_back("reserve");
@@ -1106,6 +1118,9 @@ module mataura_fhp_tb;
         scenarios.push_back("lane_clock_stop");
         scenarios.push_back("clock_stop_resets");
         scenarios.push_back("lane_stop_core_reset");
+        scenarios.push_back("core_reset_pairing");
+        scenarios.push_back("lane_reset_pairing");
+        scenarios.push_back("pairing_trace");
         scenarios.push_back("core_release_phase");
       end
       "ring": scenarios.push_back("ring_core_reset");
@@ -1196,6 +1211,10 @@ module mataura_fhp_tb;
       "clock_stop_resets": fork test_clock_stop_resets(); join
       "lane_clock_slip": fork test_lane_clock_slip(); join
       "lane_stop_core_reset": fork test_lane_stop_core_reset(); join
+      "core_reset_pairing": fork test_core_reset_pairing(); join
+      "lane_reset_pairing": fork test_lane_reset_pairing(); join
+      "overflow_pairing": fork test_overflow_pairing(); join
+      "pairing_trace": fork test_pairing_trace(); join
       "core_release_phase": fork test_core_release_phase(); join
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -3405,7 +3424,9 @@ module mataura_fhp_tb;
       overflows_before = overflows_after;
     end
 
-    // one-word frames, which the fill levels alone cannot pair, once the lanes are paired
+    // One-word frames once the lanes are paired. After the overflow the lanes pair again only
+    // at a frame of two words or more, so each stall ends with two of them, of which the
+    // second must arrive, and the one-word frames after the first 24 of the stall are lost.
     for (int step = 0; step < 126; step++) begin
       int sections;
       int window;
@@ -3419,10 +3440,15 @@ module mataura_fhp_tb;
       first = send(single_frame(one_message(sections, 1, 0, 1)), step / 42);
       window = stall_window(sections);
       for (int i = 0; i < window; i++)
-        void'(send(single_frame(one_message(1, 4, 0, 1)), i < 24 ? 0 : 1));
+        if (i < 24)
+          void'(send(single_frame(one_message(1, 4, 0, 1))));
+        else
+          send_absent(single_frame(one_message(1, 4, 0, 1)), 1);
       for (int i = 0; i < 16; i++)
-        void'(send(single_frame(one_message(1, 4, 0, 1)), 1));
+        send_absent(single_frame(one_message(1, 4, 0, 1)), 1);
+      void'(send(single_frame(one_message(1, 9, 1, 1))));
       force_optional = 0;
+      void'(send(single_frame(one_message(1, 9, 1, 1))));
       for (int i = 0; i < 24; i++)
         void'(send(single_frame(one_message(1, 4, 0, 1)), 1));
       wait_started(first);
@@ -4203,9 +4229,10 @@ module mataura_fhp_tb;
   endtask
 
   // A stop from a given word of the last of three six-word frames, with nothing sent after them
-  // until the MAC resets the stopped lane. The messages that reach the missed word are lost, and
-  // the frame is cut, by the lane disagreement of its early end on the stopped lane or else by
-  // the reset.
+  // until the MAC resets the stopped lane. The word before the first missed edge is held in the
+  // capture register until the restart, so the messages that reach that word may be lost. The
+  // frame is cut, by the lane disagreement of its early end on the stopped lane or else by the
+  // reset.
   task automatic slip_then_reset(int lane, int word, int edges);
     int target;
     real first_edge;
@@ -4217,7 +4244,7 @@ module mataura_fhp_tb;
     for (int i = 0; i < 3; i++)
       target = send(two_message_frame());
     wait_started(target);
-    model.make_optional(target, 32 * word);
+    model.make_optional(target, 32 * (word - 1));
     optional_frames++;
     known_cuts++;
     skip_lane_edges(lane, capture_time(target, word, lane), edges, first_edge);
@@ -4263,7 +4290,8 @@ module mataura_fhp_tb;
   endtask
 
   // Lane clocks stopped outside a reset, the lane from the seed in turn: idle edges only, the
-  // last word of a frame, and word 3 or 4 of a frame whose first message ends in word 2.
+  // last word of a frame, and word 3 or 4 of a frame whose first message ends in word 2. That
+  // message may be lost from a stop at word 3 and must arrive from a stop at word 4.
   task automatic test_lane_clock_slip();
     wait_lanes_open();
     eg_ready_percent = 100;
@@ -4355,6 +4383,13 @@ module mataura_fhp_tb;
     sd_ready_percent = 100;
     gaps = '{100.0, 20.0, real'(rng.range(40, 100)), real'(rng.range(40, 100)), real'(rng.range(40, 100)),
              real'(rng.range(40, 100)), real'(rng.range(40, 100)), real'(rng.range(40, 100))};
+
+    // one-word frames are lost until a frame of two words or more, the first or the second, pairs the lanes
+    force_optional = 1;
+    void'(send(single_frame(one_message(1, 9, 1, 1))));
+    force_optional = 0;
+    void'(send(single_frame(one_message(1, 9, 1, 1))));
+    wait_quiet();
     foreach (gaps[round])
       core_reset_lane_stopped((seed + round) % 4, round % 2 == 0, gaps[round]);
     check_counters(1, 0, 0);
@@ -4542,6 +4577,407 @@ module mataura_fhp_tb;
     check_counters(1, 0, 0);
   endtask
 
+  // lane pairing after a reset and after an overflow
+
+  int tag_counter;
+  bit tag_watch;
+  int mixed_deliveries;
+  string first_mixed;
+  bit delivered_tags[int];
+
+  // A frame of one message whose lane words all name it. The key and every section ID carry a
+  // 12-bit tag, and every data byte carries its low byte, so a word of another frame shows.
+  function automatic fhp_frame tagged_frame(int sections, int width, int method, int prbs);
+    fhp_message message;
+    bit [11:0] tag;
+    tag = 12'(tag_counter);
+    tag_counter++;
+    message = new({12'h700, tag[11:8]}, tag[7:0], 0, 1);
+    message.randomize_application(rng);
+    for (int i = 0; i < sections; i++) begin
+      fhp_section section;
+      section = message.add_section(rng, tag, 10'(rng.range(0, 100)), 8'(prbs), width, method);
+      foreach (section.data[j])
+        section.data[j] = tag[7:0];
+    end
+    return single_frame(message);
+  endfunction
+
+  // one-section tagged frames of 30 bytes (one word), 42 or 54 bytes (two) and 66 to 90 bytes (three)
+  function automatic fhp_frame tagged_words(int words);
+    case (words)
+      1: return tagged_frame(1, 4, 0, 1);
+      2: return tagged_frame(1, 4, 0, rng.range(2, 3));
+      default: return tagged_frame(1, 4, 0, rng.range(4, 6));
+    endcase
+  endfunction
+
+  function automatic void mixed_words(string text);
+    if (mixed_deliveries == 0)
+      first_mixed = text;
+    mixed_deliveries++;
+    fail({"words of two frames delivered: ", text});
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (tag_watch && core_rst_n === 1'b1) begin
+      if (sd_valid === 1'b1 && sd_ready === 1'b1) begin
+        if (sd_section_id !== {sd_pc_id[3:0], sd_seq_id})
+          mixed_words($sformatf("key %04h/%02h with section ID %03h", sd_pc_id, sd_seq_id, sd_section_id));
+        else
+          delivered_tags[int'(sd_section_id)] = 1;
+      end
+      if (eg_valid === 1'b1 && eg_ready === 1'b1)
+        for (int i = 0; i < 32; i++)
+          if (i < eg_bytes && eg_data[8 * i +: 8] !== eg_section[7:0]) begin
+            mixed_words($sformatf("byte %0d of a beat of section ID %03h is %02h", i, eg_section,
+                                  eg_data[8 * i +: 8]));
+            break;
+          end
+    end
+  end
+
+  bit one_word_feeding;
+  int feed_gap;
+
+  // tagged one-word frames of one length until one_word_feeding is cleared, each behind
+  // feed_gap idle words; they are lost from unpaired_from on
+  task automatic feed_one_word();
+    one_word_feeding = 1;
+    traffic_running = 1;
+    fork
+      begin
+        while (one_word_feeding) begin
+          if (stream.size() >= 2) begin
+            @(posedge core_clk);
+          end else begin
+            void'(send(tagged_words(1), feed_gap));
+            stream[$].unpaired = 1;
+          end
+        end
+        traffic_running = 0;
+      end
+    join_none
+  endtask
+
+  task automatic stop_one_word();
+    one_word_feeding = 0;
+    wait_background();
+  endtask
+
+  // Tagged frames of the given lengths in words while the lanes resynchronize. The lanes must
+  // lose every frame before the one that pairs them, which is the first or the second of two
+  // words or more, and keep every frame from it on. A frame below 44 bytes is followed by an
+  // idle word.
+  task automatic pairing_sequence(string what, int words[$]);
+    fhp_lane_frame entries[$];
+    int tags[$];
+    int first_long;
+    int paired_at;
+    int lost_after;
+    int lost_long;
+    first_long = -1;
+    foreach (words[i]) begin
+      fhp_frame frame;
+      tags.push_back(tag_counter % 4096);
+      delivered_tags.delete(tags[i]);
+      frame = tagged_words(words[i]);
+      void'(send(frame, (i > 0 && entries[i - 1].bytes.size() < 44) ? 1 : 0));
+      stream[$].least_kind = KIND_OPTIONAL;
+      entries.push_back(stream[$]);
+      if (first_long < 0 && words[i] > 1)
+        first_long = i;
+    end
+    wait_started(entries[first_long].serial);
+    if (classify(frame_start[entries[first_long].serial], words[first_long]) != KIND_CERTAIN)
+      fail($sformatf("stimulus: the first frame of two words or more after %s starts before every lane accepts",
+                     what));
+    wait_quiet(4000.0);
+
+    // The lanes pair once, and the frames lost before it hold at most one of two words or more.
+    // A frame counts as lost when no descriptor of its own came, so that a frame delivered
+    // out of turn cannot hide the frames after it.
+    paired_at = -1;
+    lost_after = 0;
+    lost_long = 0;
+    foreach (entries[i]) begin
+      bit lost;
+      lost = !delivered_tags.exists(tags[i]);
+      if (!lost && paired_at < 0)
+        paired_at = i;
+      if (lost && paired_at >= 0)
+        lost_after++;
+      if (lost && words[i] > 1)
+        lost_long++;
+    end
+    if (paired_at < 0) begin
+      note($sformatf("after %s the lanes did not pair again: all %0d frames lost, %0d of two words or more",
+                     what, words.size(), lost_long));
+      fail($sformatf("the lanes did not pair again after %s", what));
+    end else begin
+      note($sformatf("after %s the lanes paired at frame %0d of %0d (%0d words), %0d frames of two words or more lost",
+                     what, paired_at, words.size(), words[paired_at], lost_long));
+      if (words[paired_at] < 2)
+        fail($sformatf("after %s the lanes paired at a one-word frame", what));
+      if (lost_long > 1)
+        fail($sformatf("after %s %0d frames of two words or more were lost, at most 1 may be", what, lost_long));
+      if (lost_after > 0)
+        fail($sformatf("after %s %0d frames were lost after the lanes paired at frame %0d", what, lost_after,
+                       paired_at));
+      if (paired_from == FOREVER)
+        paired_from = frame_start[entries[paired_at].serial] + 20.0;
+    end
+
+    // the tags' findings since the last report, printed whole because the mismatch lines are capped
+    if (mixed_deliveries > 0)
+      note($sformatf("up to %s, %0d descriptors or beats carried words of two frames, the first with %s", what,
+                     mixed_deliveries, first_mixed));
+    mixed_deliveries = 0;
+  endtask
+
+  // 24 frames of one to three words, at least four of them of two words or more
+  task automatic pairing_frames(string what);
+    int words[$];
+    int long_frames;
+    do begin
+      words.delete();
+      long_frames = 0;
+      for (int i = 0; i < 24; i++) begin
+        words.push_back(rng.range(1, 3));
+        if (words[i] > 1)
+          long_frames++;
+      end
+    end while (long_frames < 4);
+    pairing_sequence(what, words);
+  endtask
+
+  // A rise of the core reset such that the core edge before the one on which the core leaves
+  // reset, the 10th or the 11th after the rise as chosen, falls between the edges on which the
+  // earliest and the latest lane take one word. The lanes, released from that edge, then start
+  // to accept one word apart. The skip picks a later such edge.
+  function automatic real split_release_rise(real after, bit later, int skip);
+    int early;
+    int late;
+    real edge_time;
+    early = 0;
+    late = 0;
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lane_phase[lane] < lane_phase[early])
+        early = lane;
+      if (lane_phase[lane] > lane_phase[late])
+        late = lane;
+    end
+    edge_time = core_edge_after(after + 12.0 * core_period, 1);
+    for (int tries = 0; tries < 1000; tries++) begin
+      real low;
+      low = lane_edge_after(early, edge_time - LANE_PERIOD, 1);
+      if (edge_time > low + 0.05 && edge_time < low - lane_phase[early] + lane_phase[late] - 0.05) begin
+        if (skip == 0)
+          break;
+        skip--;
+      end
+      edge_time += core_period;
+    end
+    return edge_time - (later ? 10.5 : 9.5) * core_period;
+  endfunction
+
+  // A core reset that splits the lanes by one word under back-to-back one-word frames of one
+  // length, which go on for a number of words after every lane accepts, then the given frames,
+  // or random ones if none are given.
+  task automatic core_reset_round(bit later, int skip, int extra, int words[$]);
+    real rise;
+    string what;
+    rise = split_release_rise($realtime + minimum_reset_ns + 20.0, later, skip);
+    #(rise - minimum_reset_ns - $realtime);
+    what = $sformatf("a core reset at %0.3f ns and one-word frames", $realtime);
+
+    // nothing presented after the fall is delivered before the lanes pair
+    unpaired_from = $realtime;
+    feed_gap = 0;
+    branches_running = 1;
+    fork
+      begin
+        core_reset_recorded();
+        branches_running--;
+      end
+    join_none
+    feed_one_word();
+    wait (branches_running == 0);
+    foreach (lane_marked[i])
+      lane_marked[i] = 0;
+    foreach (model_marked[i])
+      model_marked[i] = 0;
+    lost_marked = 0;
+
+    wait_lanes_open();
+    #(extra * LANE_PERIOD);
+    stop_one_word();
+    if (words.size() > 0)
+      pairing_sequence(what, words);
+    else
+      pairing_frames(what);
+    unpaired_from = FOREVER;
+    expect_lane_counts(what, 0, 0, 0, 0);
+  endtask
+
+  // A reset of one of the paired lanes, falling a given time before one of its edges, while
+  // one-word frames come behind one idle word, and back to back from the reset until a number
+  // of words after every lane accepts. Then the given frames follow, or random ones if none
+  // are given.
+  task automatic lane_reset_round(int lane, real before_edge, int extra, int words[$]);
+    real edge_time;
+    string what;
+    mark_lane_counts();
+    feed_gap = 1;
+    feed_one_word();
+    #(real'(rng.range(60, 120)));
+    edge_time = lane_edge_after(lane, $realtime + before_edge + 1.0, 1);
+    #(edge_time - before_edge - $realtime);
+    what = $sformatf("a reset of lane %0d at %0.3f ns and one-word frames", lane, $realtime);
+
+    // a frame is lost from the one whose word the lane discards on its third edge
+    unpaired_maybe_from = $realtime;
+    unpaired_from = lane_edge_after(lane, $realtime, 3) - 0.05 - LANE_PERIOD / 2 - lane_phase[lane] - 0.001;
+    feed_gap = 0;
+    lane_reset(lane);
+    wait_lanes_open();
+    #(extra * LANE_PERIOD);
+    stop_one_word();
+    if (words.size() > 0)
+      pairing_sequence(what, words);
+    else
+      pairing_frames(what);
+    unpaired_maybe_from = FOREVER;
+    unpaired_from = FOREVER;
+    expect_lane_counts(what, 0, 1, 1, 0);
+  endtask
+
+  // Core resets whose release splits the lanes by one word, each followed by back-to-back
+  // one-word frames of one length, which the fill levels cannot pair, and then frames of mixed
+  // lengths. Half the rounds take the core to leave reset on the 11th edge, half on the 12th.
+  task automatic test_core_reset_pairing();
+    int none[$];
+    tag_watch = 1;
+    for (int round = 0; round < 12; round++)
+      core_reset_round(round % 2, round / 2, rng.range(2, 16), none);
+    tag_watch = 0;
+    check_counters(1, 0, 0);
+  endtask
+
+  // each lane reset in turn at eight points of its clock period
+  task automatic test_lane_reset_pairing();
+    int none[$];
+    wait_lanes_open();
+    tag_watch = 1;
+    pairing_frames("the core reset");
+    for (int round = 0; round < 8; round++)
+      lane_reset_round((seed + round) % 4, 0.15 + 0.29 * round, rng.range(2, 16), none);
+    tag_watch = 0;
+    check_counters(1, 0, 0);
+  endtask
+
+  // new lane clock phases, taken inside a core reset
+  task automatic move_lane_phases(real phases[4]);
+    branches_running = 1;
+    fork
+      begin
+        core_reset_recorded(20.0);
+        branches_running--;
+      end
+    join_none
+    #(1.0);
+    lane_phase = phases;
+    latest_phase = 0.0;
+    foreach (lane_phase[lane])
+      if (lane_phase[lane] > latest_phase)
+        latest_phase = lane_phase[lane];
+    wait (branches_running == 0);
+    note($sformatf("lane phases %0.3f %0.3f %0.3f %0.3f ns", lane_phase[0], lane_phase[1], lane_phase[2],
+                   lane_phase[3]));
+  endtask
+
+  // The protocol model's trace on the release 1.0 rule, on four lanes. After a reset lane 1
+  // accepts one word after the others, or the others one word after it, while one-word frames
+  // of one length come back to back, 20 of them after every lane accepts. A two-word frame
+  // follows among one-word frames, and a second one later. Lane 1 leads the others by just
+  // under half a lane period, then by 0.6 ns, and lags them by as much. Each skew has two core
+  // resets that split the lanes and eight resets of lane 1 spread over three words.
+  task automatic test_pairing_trace();
+    real skews[4];
+    int trace[$];
+    skews = '{1.17, 0.6, -0.6, -1.17};
+    trace = '{2, 1, 1, 1, 1, 2, 1, 1, 1, 1, 1, 1, 1, 1};
+    tag_watch = 1;
+    foreach (skews[s]) begin
+      real base;
+      base = (skews[s] > 0.0) ? skews[s] + 0.02 : 0.02;
+      move_lane_phases('{base, base - skews[s], base, base});
+      core_reset_round(0, s, 20, trace);
+      core_reset_round(1, s, 20, trace);
+      for (int step = 0; step < 8; step++)
+        lane_reset_round(1, 0.15 + 3.0 * LANE_PERIOD * step / 8.0, 20, trace);
+    end
+    tag_watch = 0;
+    check_counters(1, 0, 0);
+  endtask
+
+  // A frame of short sections stalls the walker until the paired lanes overflow under one-word
+  // frames. In the middle of the stall a start word comes without sof on one lane, each lane in
+  // turn, and one-word frames go on until well after the stall; then frames of mixed lengths.
+  // The last four rounds have one lane, each in turn, lead the others by just under half a lane
+  // period, so that it overflows first.
+  task automatic test_overflow_pairing();
+    wait_lanes_open();
+    tag_watch = 1;
+    pairing_frames("the core reset");
+    for (int round = 0; round < 8; round++) begin
+      int lane;
+      int sections;
+      int stall;
+      int tail;
+      fhp_frame frame;
+      string what;
+      if (round >= 4) begin
+        real phases[4];
+        phases = '{1.19, 1.19, 1.19, 1.19};
+        phases[round % 4] = 0.02;
+        move_lane_phases(phases);
+        wait_lanes_open();
+        pairing_frames("the core reset");
+      end
+      lane = (seed + round) % 4;
+      sections = rng.range(40, 61);
+      mark_lane_counts();
+      send_when_open(tagged_words(2));
+
+      // the stall frame and the frames that may still be taken before the overflow are optional
+      force_optional = 1;
+      stall = send(tagged_frame(sections, 1, 0, 1));
+      for (int i = 0; i < 32; i++)
+        void'(send(tagged_words(1)));
+      force_optional = 0;
+      frame = tagged_words(2);
+      frame.flip_word = 0;
+      frame.flip_lane = lane;
+      frame.flip_ctrl = 8'h02;
+      send_absent(frame);
+      what = $sformatf("an overflow and a start word without sof on lane %0d", lane);
+
+      // one-word frames for 300 ns plus three walker cycles per stall section
+      tail = int'((3 * sections * core_period + 300) / LANE_PERIOD);
+      for (int i = 0; i < tail; i++)
+        send_absent(tagged_words(1));
+      wait_started(stall);
+      if ($realtime >= paired_from)
+        expected_resyncs++;
+      paired_from = FOREVER;
+      pairing_frames(what);
+      expect_lane_counts(what, 0, 1, 1, 4);
+    end
+    tag_watch = 0;
+    check_counters(1, 4);
+  endtask
+
   // verdict
 
   task automatic finish_test();
@@ -4642,6 +5078,8 @@ module mataura_fhp_tb;
     traffic_running = 0;
     paired_from = FOREVER;
     expected_resyncs = 0;
+    unpaired_maybe_from = FOREVER;
+    unpaired_from = FOREVER;
     key_counter = 0;
     core_phase = 0;
     core_half_periods = 0;
