@@ -214,7 +214,7 @@ the four lanes carry the same valid, sof and eof. The count is 8 on all lanes
 except in the last word, where the lanes fill in order from lane 0, a partly
 filled lane is followed only by lanes with count 0, and lane 0 carries at least
 one byte. The frame length is therefore 32 times the number of full words plus
-the four counts of the last word.
+the four counts of the last word. The frame length has no upper limit.
 
 Merge and resynchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,9 +315,11 @@ effect. This is a limit of the block. Beyond these statements, the outcome of
 a stop outside a reset is not specified and is not verified in general.
 
 A word with sof while a frame is in progress ends that frame as bad and starts
-a new frame. A word outside a frame without sof is discarded. While CONTROL
-bit 0 is 0 the merge discards every frame whose sof it pops, and a frame in
-progress when the bit is cleared is finished normally.
+a new frame. The first bad word of the ended frame is the word after its last
+one, so its fragment in progress, and a message that the last C bit places at
+that word, are counted in DROP_BAD_FRAME. A word outside a frame without sof is
+discarded. While CONTROL bit 0 is 0 the merge discards every frame whose sof it
+pops, and a frame in progress when the bit is cleared is finished normally.
 
 Message format
 --------------
@@ -510,7 +512,11 @@ already holds its first page, so from an empty buffer the 48th single-page
 fragment that opens a context is dropped. A fragment of a context already in
 progress can take any free page. A fragment that needs a page that it may not
 take, or that finds no free page, is dropped. All these cases are counted in
-DROP_NO_PAGE, and a dropped fragment returns all pages that it took.
+DROP_NO_PAGE, and a dropped fragment returns all pages that it took. They
+count as free for fragments whose first byte is captured 40 ns or more after
+the dropped fragment's last byte, and the same holds for the pages of a
+message dropped as late, while the traffic keeps within the limits under
+Throughput and latency.
 
 Contexts
 ~~~~~~~~
@@ -658,7 +664,8 @@ following holds:
 * The growth of FRAMES_DROPPED beyond the frames with an error bit and those
   ended by a start word, which is the number of cut frames, equals the growth
   of DROP_BAD_FRAME beyond the fragments that contain a word with the error
-  bit, for frames whose messages are all admitted and well formed.
+  bit and those of frames ended by a start word, for frames whose messages are
+  all admitted and well formed.
 * Every cut starts a resynchronization of paired lanes, so the number of cut
   frames is at most the growth of RESYNCS.
 
@@ -679,8 +686,7 @@ to four to LANE_OVERFLOWS, and one to RESYNCS. A stall that lasts past the next
 pairing can overflow the lanes again.
 
 A core reset clears every counter, and nothing that it cuts is counted after
-it. The resynchronization that follows it is not counted, also when
-``core_clk`` is stopped while ``core_rst_n`` falls and rises.
+it. The resynchronization that follows it is not counted.
 
 Emission
 --------
@@ -824,7 +830,7 @@ that it answers. All other packets leave unchanged one ``ring_clk`` cycle
 after it arrived. The other ``ring_out_`` signals have no meaning while
 ``ring_out_valid`` is low.
 
-An answer normally leaves 3 to 4 ``ring_clk`` cycles after the request arrived,
+An answer normally leaves 5 ``ring_clk`` cycles after the request arrived,
 and at most 8 cycles after it, plus one cycle for each passing packet that
 takes the output first. The ring carries one transaction at a time.
 ``ring_node_id`` must be stable while ``ring_rst_n`` is high.
@@ -834,8 +840,9 @@ Contention on the ring
 
 A packet that passes while the node holds a request leaves first, one cycle
 after it arrived, and the answer waits for the next cycle with no passing
-packet. A second request for this node that arrives while one is held leaves on
-the next free output cycle with done and error set and is not performed.
+packet. A second request for this node that arrives while one is held leaves one
+``ring_clk`` cycle after it arrived, as a passing packet does, with done and
+error set, and is not performed.
 
 Registers
 ---------
@@ -898,8 +905,12 @@ STATUS, is answered with error and has no effect.
 
 The counters are 32 bits wide and wrap. A write of any value clears a counter
 and is not an error. An event in the same core cycle as the clearing write is
-counted after the clear, so the counter then reads 1. A read returns the count
-in the core cycle of the access.
+counted after the clear, so the counter then reads 1. A clear acts on the third
+or fourth ``core_clk`` edge after the ``ring_clk`` edge that samples its
+request. SECTIONS counts a descriptor two cycles after it is taken, so a
+descriptor taken before that ``ring_clk`` edge is cleared and one taken from
+the second ``core_clk`` edge after it is counted after the clear. A read
+returns the count in the core cycle of the access.
 
 .. list-table::
    :header-rows: 1
@@ -957,11 +968,12 @@ Configuration writes
 A write to a configuration register takes effect in the core on the third or
 fourth ``core_clk`` edge after the ``ring_clk`` edge that samples its request,
 before its answer leaves. TIMEOUT and AGE_PRESCALE act from then on for every
-context, whatever its age. The walker takes CARRIER_PRBS and COMPRESSION once
-for each fragment, when it reads the fragment's transport header, and uses them
-for all the fragment's sections, also when the write takes effect while those
-are parsed. The merge takes CONTROL bit 0 once for each frame, when it pops the
-frame's start word.
+context, whatever its age. An age count under way ends once it has lasted the
+new AGE_PRESCALE, or at once if it already has. The walker takes CARRIER_PRBS
+and COMPRESSION once for each fragment, when it reads the fragment's transport
+header, and uses them for all the fragment's sections, also when the write
+takes effect while those are parsed. The merge takes CONTROL bit 0 once for
+each frame, when it pops the frame's start word.
 
 Which value a fragment uses is fixed by the rising lane clock edge that
 captures its first byte, taken against the ``ring_clk`` edge that samples the
@@ -996,7 +1008,8 @@ context is counted as live in bits 24:16 (a one-fragment message has none).
 Beats and descriptors taken before the later of these two transfers change
 none of the three fields. A STATUS read whose request the node samples before
 that transfer shows the message in all three fields, and one sampled three
-``core_clk`` cycles or more after it shows it in none.
+``core_clk`` cycles or more after it shows it in none. In between, each field
+may show the message or not.
 
 Resets
 ------
@@ -1011,7 +1024,8 @@ states when sampled at the third rising edge of its own clock after the input
 falls and at every later edge of the reset. A
 reset input must stay low for at least the minimum length in the table. The
 clock of a domain need not run during reset, but the domain does not leave
-reset until its clock has run for those edges.
+reset until its clock has run for those edges. ``core_clk`` may stop only
+while ``core_rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -1022,7 +1036,7 @@ reset until its clock has run for those edges.
      - Clears
      - Ports during reset
    * - ``core_rst_n``
-     - 4 ``rx_fclk`` cycles (9.41 ns, 10 ``core_clk`` cycles)
+     - 4 ``rx_fclk`` cycles (9.41 ns)
      - every core register, context, page, queue, counter and configuration
        register, the write side of all lane FIFOs and the core side of the
        ring handshake
@@ -1030,13 +1044,13 @@ reset until its clock has run for those edges.
        after assertion, lane words discarded, ring requests for this node
        answered with error
    * - ``rx_rstN_n``
-     - 4 ``rx_fclk`` cycles (9.41 ns, 10 ``core_clk`` cycles)
+     - 4 ``rx_fclk`` cycles (9.41 ns)
      - lane N capture and FIFO, both sides, and the merge into
        resynchronization
      - lane N words discarded, the frame in progress dropped as bad, other
        ports unaffected
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles (80 ns, 80 ``core_clk`` cycles)
+     - 4 ``ring_clk`` cycles (80 ns)
      - ring node and the core side of the ring handshake
      - ``ring_out_valid`` low, arriving packets lost, other ports unaffected
 
@@ -1058,19 +1072,15 @@ After a reset input rises, the ports accept again as follows.
    * - ``rx_rstN_n``
      - Lane N discards the words on the first 10 ``rx_fclkN`` edges after the
        rise and accepts every word from the 12th edge. The 11th may go either
-       way. If ``core_clk`` is stopped during the reset, the lane accepts
-       words only after the core side of its FIFO has seen the reset, from at
-       most 19 ns after ``core_clk`` restarts, if that is later.
+       way.
    * - ``core_rst_n``
      - The core leaves reset on the 11th or 12th ``core_clk`` edge, and the
        lanes are released one edge earlier. Lane N discards the words on the
        first 10 ``rx_fclkN`` edges after the 10th ``core_clk`` edge and
        accepts every word from the 12th ``rx_fclkN`` edge after the 11th
        ``core_clk`` edge. The edges between may go either way. All lanes
-       therefore accept words at most 39.3 ns after the rise. If
-       ``core_clk`` is stopped at the rise, its edges and this bound count
-       from the restart. A lane whose clock is stopped at the rise enters
-       reset on its first edge after the restart. When that edge comes after
+       therefore accept words at most 39.3 ns after the rise. A lane whose
+       clock is stopped at the rise enters reset on its first edge after the restart. When that edge comes after
        the 11th ``core_clk`` edge, the lane discards the words on its first
        10 edges after the restart and accepts every word from the 12th, and
        the 11th may go either way. In both cases the lane accepts words at

@@ -168,12 +168,9 @@ confirmed its own reset through a ``sync_2ff``. A lane clock that stops during
 a reset therefore holds the core side of its FIFO in reset until the clock
 returns. If it stops within two edges of the reset's fall, before the lane
 has cleared its running flag, the core side enters reset only after the clock
-returns, which is not seen at the ports. The lane reports itself running only after it has seen the core side
-in reset, so a lane reset that begins and ends while ``core_clk`` is stopped
-still puts the core side of that FIFO into reset when ``core_clk`` restarts.
-The core side takes a lane reset through that running flag and not through a
-``reset_sync`` of its own, so with ``core_clk`` stopped it enters reset on the
-third ``core_clk`` edge after the clock restarts.
+returns, which is not seen at the ports. The lane reports itself running only
+after it has seen the core side in reset, and the core side takes a lane reset
+through that running flag and not through a ``reset_sync`` of its own.
 
 The same confirmation is needed on the ring handshake. The core side of the
 handshake leaves a core reset only after the ring node has seen that reset
@@ -202,7 +199,7 @@ at its first edge after it restarts.
    * - Input
      - Clocks it clears
      - Minimum length
-     - In other clocks
+     - At 1.0 GHz
    * - ``core_rst_n``
      - ``core_clk``, ``rx_fclk0`` to ``rx_fclk3``
      - 4 lane cycles, 9.41 ns
@@ -421,10 +418,11 @@ than 16 pages stay free after the take. The reserve is kept whole while such a
 fragment is written, so a fragment that opens a context cannot use up the pages
 that messages already in progress need. The largest section, 273 PRBs at 9 bits
 with its parameter byte (7,644 bytes in 239 data rows and one descriptor row),
-needs 15 pages, so a continuing fragment of one such section always finds its
-pages. A continuing fragment longer than the reserve (a 9,000-byte fragment of
-several sections needs 18 pages or more) can still be dropped when the buffer
-is nearly full, and its message then waits for the timeout.
+needs 15 pages, so a continuing fragment of one such section finds its pages
+while no other continuing fragment takes from the reserve. A continuing
+fragment longer than the reserve (a 9,000-byte fragment of several sections
+needs 18 pages or more) can still be dropped when the buffer is nearly full,
+and its message then waits for the timeout.
 
 The age counter has 10 bits and advances at most once every 16 core cycles. The
 scrubber has one tracker port cycle in 16, so it visits all 256 contexts within
