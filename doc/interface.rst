@@ -1080,10 +1080,10 @@ After a reset input rises, the ports accept again as follows.
        accepts every word from the 12th ``rx_fclkN`` edge after the 11th
        ``core_clk`` edge. The edges between may go either way. All lanes
        therefore accept words at most 39.3 ns after the rise. A lane whose
-       clock is stopped at the rise enters reset on its first edge after the restart. When that edge comes after
-       the 11th ``core_clk`` edge, the lane discards the words on its first
-       10 edges after the restart and accepts every word from the 12th, and
-       the 11th may go either way. In both cases the lane accepts words at
+       clock is stopped at the rise enters reset on its first edge after the
+       restart. When that edge comes after the 11th ``core_clk`` edge, the
+       lane discards the words on its first 10 edges after the restart and
+       accepts every word from the 12th, and the 11th may go either way. In both cases the lane accepts words at
        most 39.3 ns after the later of the rise and that edge. Requests for
        this node may be answered with error until the ring node has seen the
        core leave reset, and are served from 8 ``ring_clk`` cycles after the
