@@ -69,7 +69,6 @@ module lane_fifo #(
 
   logic                        core_ready_seen;
   logic                        clear_pointers;
-  logic                        pointers_clear;
   logic                        lane_active;
   logic                        overflow_pending;
   logic [INDEX_WIDTH-1:0]      write_index;
@@ -79,6 +78,7 @@ module lane_fifo #(
   logic [INDEX_WIDTH-1:0]      read_index_seen;
   logic                        full;
   logic                        drained;
+  logic                        lane_open;
   logic                        word_arrives;
   logic                        write_enable;
   logic                        overflow;
@@ -122,7 +122,12 @@ module lane_fifo #(
   assign read_index_seen = gray_to_index(read_gray_seen);
   assign full = index_distance(write_index, read_index_seen) >= INDEX_WIDTH'(FIFO_DEPTH);
   assign drained = write_index == read_index_seen;
-  assign word_arrives = lane_active && lane_word[64];
+
+  // The lane takes no word while in reset. At power-up the domain reset is undefined
+  // until the first lane edge, so a lane made active on that edge could otherwise
+  // write or overflow on the next.
+  assign lane_open = lane_active && !lane_reset;
+  assign word_arrives = lane_open && lane_word[64];
   assign overflow = word_arrives && full;
 
   // after an overflow every word is dropped until the FIFO has drained, so that no
@@ -137,17 +142,13 @@ module lane_fifo #(
   assign frame_arrives = word_arrives && lane_word[65];
   assign word_frame = frame_arrives ? frame_count + 1'b1 : frame_count;
 
+  // The lane becomes active on the edge that clears its pointers, so that the core side
+  // never sees it running on a write side left from power-up.
   always_ff @(posedge lane_clk) begin
     if (lane_reset) begin
       lane_active <= 1'b0;
-    end else if (pointers_clear) begin
-      lane_active <= 1'b1;
-    end
-
-    if (lane_reset && lane_active) begin
-      pointers_clear <= 1'b0;
     end else if (clear_pointers) begin
-      pointers_clear <= 1'b1;
+      lane_active <= 1'b1;
     end
   end
 
