@@ -10,7 +10,7 @@ module lane_fifo #(
   input  logic                   scan_en,
   input  logic                   pop,
   output logic                   nonempty,
-  output logic [76:0]            head_word,
+  output logic [73:0]            head_word,
   output logic [LEVEL_WIDTH-1:0] fill_level,
   output logic                   draining,
   output logic                   lane_core_reset
@@ -80,12 +80,12 @@ module lane_fifo #(
   logic                        drained;
   logic                        lane_open;
   logic                        word_arrives;
+  logic                        idle_arrives;
   logic                        write_enable;
   logic                        overflow;
-  logic                        frame_arrives;
-  logic [4:0]                  frame_count;
-  logic [4:0]                  word_frame;
-  logic [FIFO_DEPTH-1:0][76:0] entries;
+  logic [1:0]                  idle_count;
+  logic [1:0]                  word_idles;
+  logic [FIFO_DEPTH-1:0][73:0] entries;
 
   logic                        lane_running;
   logic                        lane_running_seen;
@@ -128,6 +128,7 @@ module lane_fifo #(
   // write or overflow on the next.
   assign lane_open = lane_active && !lane_reset;
   assign word_arrives = lane_open && lane_word[64];
+  assign idle_arrives = lane_open && !lane_word[64];
   assign overflow = word_arrives && full;
 
   // after an overflow every word is dropped until the FIFO has drained, so that no
@@ -135,12 +136,11 @@ module lane_fifo #(
   // the frame stream
   assign write_enable = word_arrives && !full && !overflow_pending;
 
-  // frame count
-  // Every start word that arrives advances the count, stored or dropped. The merge
-  // pairs the lanes by fill level alone and no longer reads it, and the count stays
-  // because the released layout holds it.
-  assign frame_arrives = word_arrives && lane_word[65];
-  assign word_frame = frame_arrives ? frame_count + 1'b1 : frame_count;
+  // idle words inside a frame
+  // Each word carries the number of valid-low words since its frame's start word,
+  // modulo 4, so that the merge sees a lane that missed or gained a word as a
+  // disagreement at that word.
+  assign word_idles = lane_word[65] ? 2'd0 : idle_count;
 
   // The lane becomes active on the edge that clears its pointers, so that the core side
   // never sees it running on a write side left from power-up.
@@ -158,9 +158,13 @@ module lane_fifo #(
       write_index <= '0;
       write_address <= '0;
       write_gray <= '0;
-      frame_count <= '0;
+      idle_count <= '0;
     end else begin
-      frame_count <= word_frame;
+      if (idle_arrives) begin
+        idle_count <= idle_count + 1'b1;
+      end else if (word_arrives && lane_word[65]) begin
+        idle_count <= '0;
+      end
       if (overflow) begin
         overflow_pending <= 1'b1;
       end else if (drained) begin
@@ -177,7 +181,7 @@ module lane_fifo #(
   // entries
   for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : entry
     logic entry_clk;
-    logic [76:0] entry_word;
+    logic [73:0] entry_word;
 
     clock_gate u_gate (
       .clk        (lane_clk),
@@ -187,7 +191,7 @@ module lane_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_word <= {word_frame, lane_word};
+      entry_word <= {word_idles, lane_word};
     end
 
     assign entries[slot] = entry_word;
@@ -263,7 +267,7 @@ module lane_fifo #(
   always_comb begin
     head_word = '0;
     for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
-      head_word = head_word | (entries[slot] & {77{read_slot[slot]}});
+      head_word = head_word | (entries[slot] & {74{read_slot[slot]}});
     end
   end
 

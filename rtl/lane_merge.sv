@@ -7,7 +7,7 @@ module lane_merge #(
   input  logic                        scan_en,
   input  logic                        cfg_enable,
   input  logic [3:0]                  lane_nonempty,
-  input  logic [3:0][76:0]            lane_head,
+  input  logic [3:0][73:0]            lane_head,
   input  logic [3:0][LEVEL_WIDTH-1:0] lane_level,
   input  logic [3:0]                  lane_draining,
   input  logic [3:0]                  lane_core_reset,
@@ -39,12 +39,14 @@ module lane_merge #(
   logic [3:0]      eof;
   logic [3:0]      error;
   logic [3:0][3:0] count;
+  logic [3:0][1:0] idles;
   logic [3:0]      full_lane;
   logic [3:0]      used_lane;
   logic            word_sof;
   logic            word_eof;
   logic            word_error;
   logic            counts_ok;
+  logic            idles_ok;
   logic            agree;
   logic [5:0]      word_bytes;
 
@@ -92,6 +94,7 @@ module lane_merge #(
       eof[lane] = lane_head[lane][66];
       error[lane] = lane_head[lane][67];
       count[lane] = lane_head[lane][71:68];
+      idles[lane] = lane_head[lane][73:72];
       full_lane[lane] = count[lane] == 4'd8;
       used_lane[lane] = count[lane] != 4'd0;
     end
@@ -119,7 +122,9 @@ module lane_merge #(
     end
   end
 
-  assign agree = (sof == 4'b0000 || sof == 4'b1111) && (eof == 4'b0000 || eof == 4'b1111) && counts_ok;
+  assign idles_ok = idles[1] == idles[0] && idles[2] == idles[0] && idles[3] == idles[0];
+  assign agree = (sof == 4'b0000 || sof == 4'b1111) && (eof == 4'b0000 || eof == 4'b1111)
+              && counts_ok && idles_ok;
 
   always_comb begin
     if (used_lane[3]) begin
@@ -145,8 +150,8 @@ module lane_merge #(
     end
   end
 
-  // a lane's comparison and frame number describe its head only when the lane held
-  // that head in the previous cycle
+  // a lane's comparison describes its head only when the lane held that head in the
+  // previous cycle
   always_ff @(posedge clk) begin
     fuller <= fuller_next;
     spread_ok <= !(|fuller_next);

@@ -86,7 +86,7 @@ module mataura_fhp #(
   logic [3:0]                  lane_core_reset;
   logic [3:0]                  lane_pop;
   logic [3:0]                  lane_nonempty;
-  logic [3:0][76:0]            lane_head;
+  logic [3:0][73:0]            lane_head;
   logic [3:0][LEVEL_WIDTH-1:0] lane_level;
   logic [3:0]                  lane_draining;
 
