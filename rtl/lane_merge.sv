@@ -56,6 +56,7 @@ module lane_merge #(
   logic            crowded;
   logic [3:0]      mismatch_drop;
   logic [3:0]      fresh;
+  logic [3:0]      judged;
 
   logic [3:0]      draining_before;
   logic [3:0]      overflow_owed;
@@ -68,6 +69,7 @@ module lane_merge #(
   logic [1:0]      hunt_count;
 
   logic            all_nonempty;
+  logic            all_judged;
   logic            output_free;
   logic            lane_fault;
   logic            step;
@@ -175,11 +177,22 @@ module lane_merge #(
     end
   end
 
+  // heads judged by the spread check
+  // Paired lanes pop only heads that the fill levels behind spread_ok include, two
+  // cycles after the nonempty flag. A lane one frame ahead can show its spread of two
+  // for a single core cycle, and that must be acted on before its extra word is paired.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      judged[lane] <= lane_level[lane] > LEVEL_WIDTH'(lane_pop[lane]);
+    end
+  end
+
   // paired lanes
   assign all_nonempty = &lane_nonempty;
+  assign all_judged = &judged;
   assign output_free = !merge_valid || merge_ready;
   assign lane_fault = !spread_ok || (|lane_core_reset) || (|lane_draining);
-  assign step = synced && !lane_fault && all_nonempty && output_free;
+  assign step = synced && !lane_fault && all_judged && output_free;
   assign close_frame = step && word_sof && in_frame;
   assign pop_all = step && !close_frame;
   assign take = pop_all && agree;
