@@ -310,8 +310,8 @@ edge, so its write is late too. Messages that end before that word are
 delivered as usual, and no FIFO overflows because of the stop. When the missed words lie after the start word of a frame and no word
 with valid set follows them on any lane until the lane reset, that frame is
 cut, by a lane disagreement or by the reset (see Frames at the merge). A stop
-that misses only idle lane edges (valid low, which take no FIFO entry) has no
-effect. This is a limit of the block. Beyond these statements, the outcome of
+that misses only idle lane edges (valid low, which take no FIFO entry) between
+frames has no effect. This is a limit of the block. Beyond these statements, the outcome of
 a stop outside a reset is not specified and is not verified in general.
 
 A word with sof while a frame is in progress ends that frame as bad and starts

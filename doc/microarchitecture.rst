@@ -41,8 +41,9 @@ follows.
   that lane's ``reset_sync``).
 * ``lane_core_reset[N]`` is asserted while ``core_reset`` is asserted, or while
   the lane side is not accepting words, as seen through a ``sync_2ff`` of the
-  lane-side "active" flag. The flag falls with the lane reset and rises only
-  after the lane has seen the core side in reset and cleared its pointers. The
+  lane-side "active" flag. The flag falls with the lane reset and rises on the
+  edge that clears the lane's pointers, which happens only while the lane sees
+  the core side in reset. The
   core side therefore stays in reset while the lane clock is stopped during or
   after a lane reset, and a lane reset that begins and ends while ``core_clk``
   is stopped still puts the core side into reset when that clock restarts.
@@ -56,10 +57,10 @@ follows.
 * The ring side of the ring handshake is reset by ``ring_reset`` and the core
   side by ``core_reset`` or by ``ring_reset`` seen through a ``sync_2ff``.
 
-The lane side clears its write pointer and frame count only while it sees
-the core side of its FIFO in reset, through a ``sync_2ff``, and accepts words
-only after that. Any lane in ``lane_core_reset`` also resets the lane merge
-into resynchronization.
+The lane side clears its write pointer, overflow flag and idle count only
+while it sees the core side of its FIFO in reset, through a ``sync_2ff``, and
+accepts words only after that and while ``lane_reset`` is low. Any lane in
+``lane_core_reset`` also resets the lane merge into resynchronization.
 
 The ten macros are used through two wrappers. Each wrapper has one port, a
 chip enable, a write enable and a registered read that appears one cycle after
@@ -224,12 +225,16 @@ Unit interfaces
 Lanes to merge
 ~~~~~~~~~~~~~~
 
-Each ``lane_fifo`` entry holds 77 bits, the lane word in bits 71:0 and the
-lane's frame count in bits 76:72, which the merge has not read since ECO 1. The write side counts, modulo 32, every sof
-word that arrives while the lane accepts words, including a word that is
-dropped because the FIFO is full or draining after an overflow. The sof word
-carries the incremented count, and the other words of its frame carry the
-same value. The count is cleared with the write pointer.
+Each ``lane_fifo`` entry holds 74 bits, the lane word in bits 71:0 and the
+lane's idle count in bits 73:72. The write side counts, modulo 4, the lane
+cycles with valid low since the last sof word that arrived while the lane
+accepts words. A sof word carries 0 and restarts the count, and every other
+word carries the count as it stands. The count is cleared with the write
+pointer. Four heads with different idle counts are a lane disagreement, so a
+lane that presents valid low where the others present a word, or the reverse,
+disagrees at its next word. A difference of four idle cycles leaves the counts
+equal but puts that lane four words away from the others, which the spread
+check finds.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +246,7 @@ same value. The count is cleared with the write pointer.
      - 1 per lane
      - the FIFO holds a word
    * - ``lane_head``
-     - 77 per lane
+     - 74 per lane
      - the word at the read pointer, valid while ``lane_nonempty`` is high
    * - ``lane_level``
      - 5 per lane (``FIFO_DEPTH`` 12)
@@ -267,14 +272,13 @@ not, so they never reach the fourth sample. Of sof heads that disagree on eof,
 the one-word frames are discarded, and otherwise disagreeing sof heads are
 discarded on all four lanes.
 
-In release 1.0 the merge also registered each head's frame count less an
-offset from lane 0 taken at the first pairing after a reset
-(``frame_number``, ``offset``, ``offsets_known``), and paired later frames only
-on equal numbers. ECO 1 takes these out of use: in the patched RTL they are
-gone, and in the layout the loads of ``offsets_known`` read logic one, the value
-of its output while the offsets are unknown, so the registers stay in the scan
-chains and no longer act. The frame count in bits 76:72 of each FIFO entry is
-still written and is no longer read.
+Paired lanes pop all four heads only when each lane's ``judged`` flag is set.
+The flag is registered from ``lane_level`` on the same edge as ``spread_ok``,
+and is set when the level, less a pop in that cycle, is at least one. A head
+is therefore popped only while ``spread_ok`` holds the result for fill levels
+that include it, two cycles after ``lane_nonempty`` first shows it, and the
+merge still pops one word per cycle while words wait. While hunting, the
+merge discards heads as soon as ``lane_nonempty`` shows them.
 
 Merge to walker
 ~~~~~~~~~~~~~~~

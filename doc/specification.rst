@@ -40,9 +40,9 @@ the egress pins.
    * - ``lane_fifo``
      - 4
      - dual-clock FIFO with Gray pointers through two-flop synchronizers,
-       overflow detection and a 5-bit frame count stored with each word,
-       which the merge no longer reads
-     - ``FIFO_DEPTH`` x 77 flops, one clock gate per entry
+       overflow detection and a count of idle lane cycles stored with each
+       word
+     - ``FIFO_DEPTH`` x 74 flops, one clock gate per entry
    * - ``lane_merge``
      - 1
      - pops the four FIFOs together, checks lane agreement and fill spread,
@@ -182,6 +182,13 @@ already raised when it entered reset. Without this, a core reset shorter than
 one ``ring_clk`` cycle could pass unseen by the ring node, which would then
 wait for an acknowledge that never comes.
 
+A domain's reset register is undefined until the first edge of its
+clock after power-up, so the first edges of a lane clock that starts while its
+reset input is low act on the lane's power-up state. The lane therefore takes
+no word while its reset is asserted, and raises its running flag only on the
+edge that clears its write pointer and overflow flag. Nothing left from
+power-up then reaches the core side.
+
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -294,11 +301,13 @@ Lane FIFO depth
 
 Each FIFO entry holds one lane word, 2.353 ns of traffic. With no stall, a word
 occupies its entry from its write until the write side sees the read pointer
-move past it. The write pointer needs up to 3 core cycles to cross and the
-merge pops it in the next cycle. The read pointer then needs two ``rx_fclk``
-edges to cross back, plus one when the first synchronizer flop resolves late.
-An entry is freed 3 to 4 lane cycles after its write, plus one for a late
-synchronizer, so four to five entries are occupied with no core stall at all.
+move past it. The write pointer needs up to 3 core cycles to cross, the
+spread check judges the fill level that includes the word 2 core cycles later,
+and the merge pops it in the next cycle. The read pointer then needs two
+``rx_fclk`` edges to cross back, plus one when the first synchronizer flop
+resolves late. An entry is freed 4 to 5 lane cycles after its write, plus one
+for a late synchronizer, so five to six entries are occupied with no core stall
+at all.
 The merge also waits for the latest lane, which is covered by the same count
 because the lane skew stays under one lane period (see Lane skew).
 
@@ -331,18 +340,18 @@ walker's stalls are these:
      - fragments are dropped, the walker does not wait
 
 The worst single stall is about 7 core cycles (5 plus 1.65, rounded up), or
-7 ns. The lanes deliver ``ceil(7 / 2.353)`` = 3 words in that time. With five
-entries occupied by the pointer round trip, the minimum depth is 5 + 3 = 8
+7 ns. The lanes deliver ``ceil(7 / 2.353)`` = 3 words in that time. With six
+entries occupied by the pointer round trip, the minimum depth is 6 + 3 = 9
 entries. If the tracker meets its planned decision latency of 4 cycles, the
-stall falls to about 4 ns and the minimum to 7. A depth of 8 absorbs 3 to 4
-entries, 7 to 9 ns of core stall, and a depth of 6 only 1 to 2 entries. Each
-entry beyond 8 costs 4 x 77 = 308 flops (the cell counts below were measured
-with entries of 72 bits, before the frame count).
+stall falls to about 4 ns and the minimum to 8. A depth of 8 absorbs 2 to 3
+entries, 5 to 7 ns of core stall, and a depth of 6 at most one entry. Each
+entry beyond 8 costs 4 x 74 = 296 flops (the cell counts below were measured
+with entries of 72 bits).
 
 ``FIFO_DEPTH`` is 12. The first synthesis gave 44,154, 45,388, 46,327 and
 47,976 cells at depths 6, 8, 10 and 12, and the depth is the one that comes
-nearest the planned 50,000 cells at or above the minimum of 8. It absorbs 7 to
-8 entries, about 16 to 19 ns of core stall.
+nearest the planned 50,000 cells at or above the minimum of 9. It absorbs 6 to
+7 entries, about 14 to 16 ns of core stall.
 
 Lane skew
 ---------
@@ -363,14 +372,23 @@ is between 0 and 1.0 ns plus the synchronizer aperture (about 20 ps).
 
 A lane's k-th write is therefore never seen after another lane's (k+1)-th, and
 the fill levels of aligned lanes differ by at most one word at all core edges.
-This bound holds for an internal skew below 2.0 - 0.02 = 1.98 ns. A lane that
-is one frame of two or more words ahead or behind shows a spread of two or
-more for 2.353 ns less the internal skew in every lane period, so the
-continuous spread check finds it within one lane period. The four core edges
-of a pairing (below), taken modulo a lane period, leave no gap longer than one
-core cycle, so they see that spread while 2.353 - s > 1.0 + 0.02 ns, that is
-for an internal skew s below 1.333 ns. The skew at the pins takes 1.176 ns of
-it. The remaining 157 ps must hold the lanes' clock insertion differences at
+This bound holds for an internal skew below 2.0 - 0.02 = 1.98 ns.
+
+A lane that is one frame of two or more words ahead or behind shows a spread
+of two or more for 2.353 ns less the internal skew s in every lane period. The
+spread check compares the fill levels of each core edge in the next cycle, and
+paired lanes pop a set of heads only in a cycle in which the levels that it
+compares include all four heads. Take a lane one frame ahead that writes its
+second extra word at time t. Another lane writes the word that would be paired
+with the first extra word no earlier than t + 2.353 - s. While 2.353 - s >
+1.0 + 0.02 ns, some core edge sees both extra words but not yet the other
+lane's word, with a spread of two, and its levels are compared at least one
+cycle before any levels that include that word. The disagreement is therefore taken before an
+extra word is paired, and the same holds for a lane one frame behind. The four
+core edges of a pairing (below), taken modulo a lane period, leave no gap
+longer than one core cycle, so they see that spread under the same condition.
+Both hold for an internal skew s below 1.333 ns. The skew at the pins takes
+1.176 ns of it. The remaining 157 ps must hold the lanes' clock insertion differences at
 their write pointers, the spread of the write pointer crossing delays and the
 core clock's spread at their synchronizers. Release 1.1 reads 3, 43 and 5 ps
 there in its sign-off timing at SS, 52 ps in all.
@@ -400,9 +418,7 @@ after a reset agreed. That first pairing still rested on the fill levels, so
 it could go one frame wrong while every frame was one word long, and a start
 word without sof on some lanes during resynchronization left those lanes'
 counts behind for good, after which the lanes were never paired again until
-the next reset. ECO 1 takes the count out of use. The lane FIFOs still count
-and store it, because the released layout holds those registers, and the merge
-no longer reads it.
+the next reset. The lanes keep no frame count.
 
 Reassembly sizes
 ----------------
@@ -450,8 +466,8 @@ budget, stage by stage:
      - Budget (ns)
    * - capture and FIFO write (one lane cycle)
      - 2.4
-   * - pointer synchronizer and FIFO read
-     - 3.0
+   * - pointer synchronizer, spread check and FIFO read
+     - 5.0
    * - merge
      - 1.0
    * - walker, last section to fragment end
@@ -465,10 +481,10 @@ budget, stage by stage:
    * - output register
      - 1.0
    * - total
-     - 18.4
+     - 20.4
 
-The plan leaves 5.6 ns of margin. The latency run of the testbench measures the
-figure (not yet measured).
+The plan leaves 3.6 ns of margin. The latency run of the testbench measures
+18.2, 19.3 and 20.2 ns with seeds 1, 2 and 3 at 1.0 GHz.
 
 Timing budgets
 --------------
@@ -666,9 +682,10 @@ Two matching pointer changes on different lanes are seen at most 1.326 + 0.833
 changes on one lane at least 2.353 - 0.853 = 1.50 ns apart, more than one. The
 fill levels of aligned lanes therefore still differ by at most one word, for
 an internal skew below 2.50 - 0.853 = 1.65 ns. The pairing's four core edges,
-taken modulo a lane period, leave no gap longer than one core cycle, so they
-see the spread of a lane one two-word frame away while 2.353 - s > 0.833 +
-0.02 ns, that is for an internal skew s below 1.50 ns. Beyond the 1.176 ns at
+taken modulo a lane period, leave no gap longer than one core cycle, and a
+paired pop waits for the comparison of the fill levels that include its heads,
+so both act on the spread of a lane one two-word frame away while
+2.353 - s > 0.833 + 0.02 ns, that is for an internal skew s below 1.50 ns. Beyond the 1.176 ns at
 the pins, the lanes' clock insertion differences at their write pointers, the
 spread of the write pointer crossing delays and the core clock's spread at
 their synchronizers then have 324 ps at the grade, against 157 ps at 1.0 GHz,
@@ -747,14 +764,14 @@ The function counts core cycles, so its times shrink at the grade.
      - 28, 44, 68
      - 23, 36, 60 (the interface keeps 28, 44, 68)
    * - planned latency (stages above)
-     - 18.4 ns
-     - 15.7 ns
+     - 20.4 ns
+     - 17.4 ns
    * - latency measured by the bench's latency run, default seed
      - 16.2 ns (release 1.1)
      - 14.0 ns (run record Bench of the 1.2 GHz grade)
    * - core stall absorbed by 12 FIFO entries
-     - 16 to 19 core cycles
-     - about 20 to 23 core cycles
+     - 14 to 16 core cycles
+     - about 17 to 20 core cycles
    * - scrubber sweep (4,096 core cycles)
      - 4.10 us
      - 3.41 us
