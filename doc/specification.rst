@@ -484,7 +484,8 @@ budget, stage by stage:
      - 20.4
 
 The plan leaves 3.6 ns of margin. The latency run of the testbench measures
-18.2, 19.3 and 20.2 ns with seeds 1, 2 and 3 at 1.0 GHz.
+18.2, 19.3 and 20.2 ns with seeds 1, 2 and 3 at 1.0 GHz, and 15.6, 16.3 and
+17.0 ns at the grade.
 
 Timing budgets
 --------------
@@ -767,8 +768,8 @@ The function counts core cycles, so its times shrink at the grade.
      - 20.4 ns
      - 17.4 ns
    * - latency measured by the bench's latency run, default seed
-     - 16.2 ns (release 1.1)
-     - 14.0 ns (run record Bench of the 1.2 GHz grade)
+     - 18.2 ns
+     - 15.6 ns
    * - core stall absorbed by 12 FIFO entries
      - 14 to 16 core cycles
      - about 17 to 20 core cycles
@@ -1506,7 +1507,7 @@ Results
      - 100.00 percent (bench workload run, seeds 1 to 3)
    * - latency (latency run)
      - 24 ns
-     - 16.2 to 18.0 ns (bench latency run, seeds 1 to 3)
+     - 18.2 to 20.2 ns (bench latency run, seeds 1 to 3)
    * - lane FIFO depth
      - 6 to 12
      - 12
