@@ -10,7 +10,7 @@ module lane_fifo #(
   input  logic                   scan_en,
   input  logic                   pop,
   output logic                   nonempty,
-  output logic [76:0]            head_word,
+  output logic [73:0]            head_word,
   output logic [LEVEL_WIDTH-1:0] fill_level,
   output logic                   draining,
   output logic                   lane_core_reset
@@ -69,7 +69,6 @@ module lane_fifo #(
 
   logic                        core_ready_seen;
   logic                        clear_pointers;
-  logic                        pointers_clear;
   logic                        lane_active;
   logic                        overflow_pending;
   logic [INDEX_WIDTH-1:0]      write_index;
@@ -79,13 +78,14 @@ module lane_fifo #(
   logic [INDEX_WIDTH-1:0]      read_index_seen;
   logic                        full;
   logic                        drained;
+  logic                        lane_open;
   logic                        word_arrives;
+  logic                        idle_arrives;
   logic                        write_enable;
   logic                        overflow;
-  logic                        frame_arrives;
-  logic [4:0]                  frame_count;
-  logic [4:0]                  word_frame;
-  logic [FIFO_DEPTH-1:0][76:0] entries;
+  logic [1:0]                  idle_count;
+  logic [1:0]                  word_idles;
+  logic [FIFO_DEPTH-1:0][73:0] entries;
 
   logic                        lane_running;
   logic                        lane_running_seen;
@@ -122,7 +122,13 @@ module lane_fifo #(
   assign read_index_seen = gray_to_index(read_gray_seen);
   assign full = index_distance(write_index, read_index_seen) >= INDEX_WIDTH'(FIFO_DEPTH);
   assign drained = write_index == read_index_seen;
-  assign word_arrives = lane_active && lane_word[64];
+
+  // The lane takes no word while in reset. At power-up the domain reset is undefined
+  // until the first lane edge, so a lane made active on that edge could otherwise
+  // write or overflow on the next.
+  assign lane_open = lane_active && !lane_reset;
+  assign word_arrives = lane_open && lane_word[64];
+  assign idle_arrives = lane_open && !lane_word[64];
   assign overflow = word_arrives && full;
 
   // after an overflow every word is dropped until the FIFO has drained, so that no
@@ -130,24 +136,19 @@ module lane_fifo #(
   // the frame stream
   assign write_enable = word_arrives && !full && !overflow_pending;
 
-  // frame count
-  // Every start word that arrives advances the count, stored or dropped. The merge
-  // pairs the lanes by fill level alone and no longer reads it, and the count stays
-  // because the released layout holds it.
-  assign frame_arrives = word_arrives && lane_word[65];
-  assign word_frame = frame_arrives ? frame_count + 1'b1 : frame_count;
+  // idle words inside a frame
+  // Each word carries the number of valid-low words since its frame's start word,
+  // modulo 4, so that the merge sees a lane that missed or gained a word as a
+  // disagreement at that word.
+  assign word_idles = lane_word[65] ? 2'd0 : idle_count;
 
+  // The lane becomes active on the edge that clears its pointers, so that the core side
+  // never sees it running on a write side left from power-up.
   always_ff @(posedge lane_clk) begin
     if (lane_reset) begin
       lane_active <= 1'b0;
-    end else if (pointers_clear) begin
-      lane_active <= 1'b1;
-    end
-
-    if (lane_reset && lane_active) begin
-      pointers_clear <= 1'b0;
     end else if (clear_pointers) begin
-      pointers_clear <= 1'b1;
+      lane_active <= 1'b1;
     end
   end
 
@@ -157,9 +158,13 @@ module lane_fifo #(
       write_index <= '0;
       write_address <= '0;
       write_gray <= '0;
-      frame_count <= '0;
+      idle_count <= '0;
     end else begin
-      frame_count <= word_frame;
+      if (idle_arrives) begin
+        idle_count <= idle_count + 1'b1;
+      end else if (word_arrives && lane_word[65]) begin
+        idle_count <= '0;
+      end
       if (overflow) begin
         overflow_pending <= 1'b1;
       end else if (drained) begin
@@ -176,7 +181,7 @@ module lane_fifo #(
   // entries
   for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : entry
     logic entry_clk;
-    logic [76:0] entry_word;
+    logic [73:0] entry_word;
 
     clock_gate u_gate (
       .clk        (lane_clk),
@@ -186,7 +191,7 @@ module lane_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_word <= {word_frame, lane_word};
+      entry_word <= {word_idles, lane_word};
     end
 
     assign entries[slot] = entry_word;
@@ -262,7 +267,7 @@ module lane_fifo #(
   always_comb begin
     head_word = '0;
     for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
-      head_word = head_word | (entries[slot] & {77{read_slot[slot]}});
+      head_word = head_word | (entries[slot] & {74{read_slot[slot]}});
     end
   end
 
