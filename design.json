@@ -86,14 +86,14 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=reorder",
+      "+test=reorder +power_up +verilator+rand+reset+2 +verilator+seed+5",
       "+test=format",
       "+test=resync",
       "+test=pages",
-      "+test=short",
+      "+test=short +power_up +verilator+rand+reset+2",
       "+test=resets",
       "+test=ring",
-      "+test=backpressure",
+      "+test=backpressure +power_up +verilator+rand+reset+2 +verilator+seed+3",
       "+test=scrubber"
     ]
   },

@@ -31,27 +31,27 @@ with ``+test=NAME``.
    * - ``workload``
      - ``workload``
    * - ``latency``
-     - ``latency``
+     - ``latency``, ``fragment_rate``
    * - ``reorder``
-     - ``reorder``, ``hash_pair``
+     - ``power_up``, ``reorder``, ``hash_pair``
    * - ``format``
-     - ``format``, ``config_write``
+     - ``format``, ``config_write``, ``valid_gap``
    * - ``resync``
      - ``resync``, ``lane_slip``, ``lane_clock_slip``, and from ECO 1
        ``overflow_pairing``
    * - ``pages``
      - ``pages``, ``reserve``, ``bypass_owner``, ``held_contexts``
    * - ``short``
-     - ``short``
+     - ``power_up``, ``short``, ``late_lane_frame``
    * - ``resets``
      - ``resets``, ``lane_reset_phase``, ``core_clock_stop``,
        ``lane_clock_stop``, ``clock_stop_resets``, ``lane_stop_core_reset``,
        from ECO 1 ``core_reset_pairing``, ``lane_reset_pairing``,
        ``pairing_trace``, and last ``core_release_phase``
    * - ``ring``
-     - ``ring``, ``ring_core_reset``
+     - ``ring``, ``ring_core_reset``, ``ring_clock_stop``, ``ring_short_reset``
    * - ``backpressure``
-     - ``backpressure``, ``status_hold``
+     - ``power_up``, ``backpressure``, ``status_hold``
    * - ``scrubber``
      - ``scrubber``
    * - ``timeout``
@@ -1004,6 +1004,92 @@ is refused with error after 4 ring cycles instead of on the next cycle. The
 held read answered with done, no error and data 0, which the run found
 before, is gone. The requests sampled 14.4 and 19.7 ns after the rise, and
 every request on the second to seventh edge, pass.
+
+Line rate, lane merge, ring handshake and power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six scenarios check rules of the interface document on continuing fragments at
+line rate, the lane merge, the ring handshake across a core reset and the
+power-up state of the lanes. Each judges the outcome with the scoreboard, the
+counters and, where words of two frames could meet, the tagged sections of the
+pairing scenarios.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Scenario (run)
+     - Stimulus
+     - Checks
+   * - ``fragment_rate`` (``latency``)
+     - 90 messages of four fragments (subsequence IDs 0 to 3 in order, E on
+       the last) for each fragment size of 68, 72 and 76 bytes, then 90 of 68
+       bytes with three messages interleaved, in frames back to back at one word
+       per lane clock on paired lanes. A frame holds five messages, or two
+       groups of three, because the model takes a frame whole when its first
+       word is placed and cannot know which pages are released meanwhile.
+     - every message delivered, LANE_OVERFLOWS and RESYNCS 0 (interface
+       document, Throughput and latency)
+   * - ``valid_gap`` (``format``)
+     - an 11-word frame of one-fragment messages of 21 to 50 bytes with valid
+       low in word 2 on one lane, each lane in turn, the later words in the
+       same lane cycles on all four lanes
+     - a lane disagreement at word 2: the messages that end before it
+       delivered, the fragment in progress in DROP_BAD_FRAME, nothing after it
+       parsed, RESYNCS one per frame
+   * - ``late_lane_frame`` (``short``)
+     - lane clocks moved inside a core reset so that one lane is 1.15 ns after
+       the earliest and the other two 0.1 to 0.6 ns after it. On paired, idle
+       lanes the late lane alone gets a two-word frame (sof, then eof, count
+       8), and a frame of a 27-byte message and three longer ones follows on
+       all four lanes in the next lane cycle. The idle words before it are
+       chosen so that the core clock phase at the late lane's eof write takes
+       each of 20 steps over a core period.
+     - nothing of the extra frame delivered, no frame cut (the disagreement is
+       taken before any word of the extra frame is paired), RESYNCS 20
+   * - ``ring_clock_stop`` (``ring``)
+     - twice, ``core_rst_n`` falls 0.1 ns after a ``core_clk`` rising edge
+       and ``core_clk`` stops in its next low phase, and a read of ID arrives
+       four ring cycles later. The reset rises 40 or 60 ns later and the clock
+       restarts 60 or 80 ns after that.
+     - the read leaves with done and error within 8 ring cycles, and ID reads
+       normally after the restart
+   * - ``ring_short_reset`` (``ring``)
+     - a read of ID held across a core reset of the minimum length that starts
+       15 to 45 ns after the request arrives, in 21 steps, which covers 18 to
+       38 ns after the core's acknowledge
+     - the answer is error with data 0, or 0x4D464850 with error 0, within 8
+       ring cycles
+   * - ``power_up`` (first in ``short``, ``reorder`` and ``backpressure``)
+     - every reset low and every clock but ``ring_clk`` stopped from time 0.
+       ``ring_rst_n`` rises, and a read of ID arrives while ``core_clk`` is
+       still idle. ``core_clk`` starts, ``core_rst_n`` rises after 14 core
+       cycles, each lane clock starts 20 to 200 ns later with its reset low,
+       and the lane resets rise 20 ns after the last lane clock starts. Two
+       pairing frames and ten messages follow.
+     - the read at power-up leaves with done and error within 8 ring cycles,
+       every message delivered, LANE_OVERFLOWS 0
+
+A ``power_up`` scenario is selected by ``+power_up`` and must be the first
+thing in its run, because it judges the design's power-up state. Its runs start
+every register and memory from a random value (``+verilator+rand+reset+2``);
+the other runs start from zeros. The ``short`` run takes the sign-off command's
+seed, and ``backpressure`` and ``reorder`` set seeds 3 and 5, so the three
+runs start from three different states. Each start gives every lane its own
+state, so the scenario covers twelve lane states and three states of the core
+side of the ring handshake. An explicit seed also fixes the start of those two
+runs in the gate-level check, which then repeats one random start there in
+place of three. A random start that leaves a reset input low from time 0 gives
+its synchronizer no falling edge, so the scenario drives every reset high and
+then low just after time 0.
+
+The simulator resolves a clock domain crossing in a fixed order, so a read
+answer whose fields change at the ring edge that loads them is still taken
+either whole before or whole after the change. ``ring_short_reset`` therefore
+sees only the two legal answers, whether or not the core side keeps the answer
+fields stable while the node's synchronized acknowledge is high. The bench
+does not look inside the design, so it does not check that rule. The rule is
+left to review and to the crossing check.
 
 Scenarios grouped into eleven runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -209,6 +209,7 @@ module mataura_fhp_tb;
     int flip_lane = 0;
     bit [7:0] flip_ctrl = 0;
     int gap = 0;
+    int only_lane = -1;
     int serial;
     int kind;
     int least_kind;
@@ -360,6 +361,10 @@ module mataura_fhp_tb;
                            (current_word == words - 1), (current_word == 0), 1'b1};
         if (current.flip_word == current_word && current.flip_lane == lane)
           slot_ctrl[lane] ^= current.flip_ctrl;
+        if (current.only_lane >= 0 && current.only_lane != lane) begin
+          slot_data[lane] = '0;
+          slot_ctrl[lane] = '0;
+        end
       end
       current_word++;
       if (current_word == words)
@@ -1091,7 +1096,7 @@ module mataura_fhp_tb;
       "lane_reset_phase": return 150000.0;
       "lane_slip": return 500000.0;
       "ring_core_reset": return 200000.0;
-      "core_release_phase": return 60000.0;
+      "core_release_phase", "late_lane_frame": return 60000.0;
       default: return 40000.0;
     endcase
   endfunction
@@ -1101,6 +1106,8 @@ module mataura_fhp_tb;
     scenarios.delete();
     scenarios.push_back(test_name);
     case (test_name)
+      "latency": scenarios.push_back("fragment_rate");
+      "short": scenarios.push_back("late_lane_frame");
       "reorder": scenarios.push_back("hash_pair");
       "resync": begin
         scenarios.push_back("lane_slip");
@@ -1123,11 +1130,22 @@ module mataura_fhp_tb;
         scenarios.push_back("pairing_trace");
         scenarios.push_back("core_release_phase");
       end
-      "ring": scenarios.push_back("ring_core_reset");
-      "format": scenarios.push_back("config_write");
+      "ring": begin
+        scenarios.push_back("ring_core_reset");
+        scenarios.push_back("ring_clock_stop");
+        scenarios.push_back("ring_short_reset");
+      end
+      "format": begin
+        scenarios.push_back("config_write");
+        scenarios.push_back("valid_gap");
+      end
       "backpressure": scenarios.push_back("status_hold");
       default: ;
     endcase
+
+    // a power-up with the clocks stopped comes before the run's own scenarios
+    if ($test$plusargs("power_up"))
+      scenarios.push_front("power_up");
   endfunction
 
   // what a scenario leaves unexplained is its own failure, before the next one resets the core
@@ -1216,6 +1234,12 @@ module mataura_fhp_tb;
       "overflow_pairing": fork test_overflow_pairing(); join
       "pairing_trace": fork test_pairing_trace(); join
       "core_release_phase": fork test_core_release_phase(); join
+      "fragment_rate": fork test_fragment_rate(); join
+      "valid_gap": fork test_valid_gap(); join
+      "late_lane_frame": fork test_late_lane_frame(); join
+      "ring_clock_stop": fork test_ring_clock_stop(); join
+      "ring_short_reset": fork test_ring_short_reset(); join
+      "power_up": fork test_power_up(); join
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3475,7 +3499,8 @@ module mataura_fhp_tb;
   int held_reset_cycle;
 
   task automatic ring_held_at_reset(bit write, real offset_ns, real length_ns, bit passing,
-                                    output int answer_cycle, output int reset_cycle);
+                                    output int answer_cycle, output int reset_cycle,
+                                    input int address = ADDR_TIMEOUT, input bit [31:0] normal_read = 256);
     longint arrival;
     ring_packet_t packet;
     bit found;
@@ -3483,7 +3508,7 @@ module mataura_fhp_tb;
     bit [31:0] data;
     int passed;
     real start;
-    timeout_addr = {NODE_ID, 10'(ADDR_TIMEOUT)};
+    timeout_addr = {NODE_ID, 10'(address)};
     data = write ? 32'(rng.range(1, 511)) : 32'h5a5a_0f0f;
     ring_wait_ready();
     @(negedge ring_clk);
@@ -3545,7 +3570,7 @@ module mataura_fhp_tb;
       else if (packet.error && packet.data != (write ? data : 32'h0))
         fail($sformatf("error answer at a reset %0.1f ns into a held %s carries 0x%08h", offset_ns,
                        write ? "write" : "read", packet.data));
-      else if (!packet.error && packet.data != (write ? data : 32'd256))
+      else if (!packet.error && packet.data != (write ? data : normal_read))
         fail($sformatf("normal answer at a reset %0.1f ns into a held %s carries 0x%08h", offset_ns,
                        write ? "write" : "read", packet.data));
     end
@@ -4978,6 +5003,405 @@ module mataura_fhp_tb;
     check_counters(1, 4);
   endtask
 
+  // line rate of continuing fragments
+
+  // one fragment of exactly the given size, in one section or in two of 28 bytes or more
+  function automatic fhp_message sized_fragment(bit [15:0] pc_id, bit [7:0] seq_id, int subseq, bit last,
+                                                int size);
+    fhp_message message;
+    int sizes[$];
+    int counts[$];
+    int widths[$];
+    int methods[$];
+    int room;
+    message = new(pc_id, seq_id, subseq, last);
+    message.randomize_application(rng);
+    for (int count = 1; count <= 8; count++)
+      for (int bits = 1; bits <= 16; bits++)
+        for (int kind = 0; kind < 2; kind++)
+          if (count * prb_size(bits % 16, kind) >= 22) begin
+            sizes.push_back(count * prb_size(bits % 16, kind));
+            counts.push_back(count);
+            widths.push_back(bits % 16);
+            methods.push_back(kind);
+          end
+    room = size - message.header_bytes() - message.section_header_bytes();
+    foreach (sizes[i])
+      if (sizes[i] == room) begin
+        void'(message.add_section(rng, 12'(rng.range(0, 4095)), 10'(rng.range(0, 100)), 8'(counts[i]),
+                                  widths[i], methods[i]));
+        return message;
+      end
+    room -= message.section_header_bytes();
+    foreach (sizes[i])
+      foreach (sizes[j])
+        if (sizes[i] + sizes[j] == room) begin
+          void'(message.add_section(rng, 12'(rng.range(0, 4095)), 10'(rng.range(0, 100)), 8'(counts[i]),
+                                    widths[i], methods[i]));
+          void'(message.add_section(rng, 12'(rng.range(0, 4095)), 10'(rng.range(0, 100)), 8'(counts[j]),
+                                    widths[j], methods[j]));
+          return message;
+        end
+    fail($sformatf("stimulus: no fragment of %0d bytes", size));
+    return message;
+  endfunction
+
+  // 90 four-fragment messages in frames back to back, every fragment of one size, taken in
+  // subsequence order or with three messages interleaved. The model takes a frame whole when
+  // its first word is placed and cannot know which pages are released meanwhile, so a frame
+  // holds five or six messages and never needs more than the pages that are certainly free.
+  task automatic fragment_frames(int size, int interleave);
+    int groups;
+    groups = (interleave == 1) ? 5 : 2;
+    for (int f = 0; f < 90 / (groups * interleave); f++) begin
+      fhp_frame frame;
+      frame = new();
+      for (int group = 0; group < groups; group++) begin
+        bit [15:0] pc_ids[3];
+        bit [7:0] seq_ids[3];
+        for (int m = 0; m < interleave; m++)
+          next_key(pc_ids[m], seq_ids[m]);
+        for (int subseq = 0; subseq < 4; subseq++)
+          for (int m = 0; m < interleave; m++)
+            frame.add(sized_fragment(pc_ids[m], seq_ids[m], subseq, subseq == 3, size));
+      end
+      void'(send(frame));
+    end
+  endtask
+
+  // continuing fragments of 68, 72 and 76 bytes at full rate on paired lanes
+  task automatic test_fragment_rate();
+    int sizes[3];
+    sizes = '{68, 72, 76};
+    wait_lanes_open();
+    void'(send(single_frame(one_message(1, 9, 1, 2))));
+    stream[$].least_kind = KIND_OPTIONAL;
+    void'(send(single_frame(one_message(1, 9, 1, 2))));
+    wait_quiet();
+    foreach (sizes[i]) begin
+      longint messages_before;
+      messages_before = model.emitted_messages;
+      fragment_frames(sizes[i], 1);
+      wait_quiet(4000.0);
+      note($sformatf("%0d-byte fragments: %0d messages delivered", sizes[i], model.emitted_messages - messages_before));
+    end
+    fragment_frames(68, 3);
+    wait_quiet(4000.0);
+    check_counters();
+  endtask
+
+  // valid low on one lane in one word of a frame
+
+  // one frame of exactly 11 words of one-fragment messages of 21 to 50 bytes
+  function automatic fhp_frame short_message_frame();
+    fhp_frame frame;
+    forever begin
+      int size;
+      frame = new();
+      size = 0;
+      while (size <= 320) begin
+        fhp_message message;
+        int width;
+        width = rng.range(1, 10);
+        message = one_message(1, width, 0, rng.range(1, 32 / (3 * width) > 0 ? 32 / (3 * width) : 1));
+        frame.add(message);
+        size = (size + 3) / 4 * 4 + message.natural_size();
+      end
+      if (size <= 352)
+        return frame;
+    end
+  endfunction
+
+  // Word 2 is missing on one lane, each lane in turn, and the later words follow in the same
+  // lane cycles on all four. The lanes disagree at word 2.
+  task automatic test_valid_gap();
+    wait_lanes_open();
+    mark_lane_counts();
+    for (int lane = 0; lane < 4; lane++) begin
+      fhp_frame frame;
+      int serial;
+      send_when_open(single_frame(one_message(1, 9, 1, 2)));
+      wait_quiet();
+      frame = short_message_frame();
+      frame.flip_word = 2;
+      frame.flip_lane = lane;
+      frame.flip_ctrl = 8'h01;
+      serial = send(frame);
+      void'(send(single_frame(one_message(1, 9, 1, 2)), 20));
+      stream[$].least_kind = KIND_OPTIONAL;
+      wait_started(serial);
+      if ($realtime >= paired_from)
+        expected_resyncs++;
+      paired_from = FOREVER;
+      wait_quiet();
+    end
+    expect_lane_counts("four frames with valid low on one lane in word 2", 0, 0, 4, 0);
+    check_counters(1);
+  endtask
+
+  // an extra frame on one late lane
+
+  function automatic fhp_message tagged_message(int sections, int width, int method, int prbs);
+    fhp_message message;
+    bit [11:0] tag;
+    tag = 12'(tag_counter);
+    tag_counter++;
+    message = new({12'h700, tag[11:8]}, tag[7:0], 0, 1);
+    message.randomize_application(rng);
+    for (int i = 0; i < sections; i++) begin
+      fhp_section section;
+      section = message.add_section(rng, tag, 10'(rng.range(0, 100)), 8'(prbs), width, method);
+      foreach (section.data[j])
+        section.data[j] = tag[7:0];
+    end
+    return message;
+  endfunction
+
+  // The extra frame is two words with sof and then eof on the late lane alone, the others idle,
+  // and a frame of 27 bytes and longer messages follows at once on all four lanes. The core
+  // clock phase at the late lane's eof write steps over a core period in 20 steps.
+  task automatic test_late_lane_frame();
+    int late;
+    real phases[4];
+    late = (seed + 2) % 4;
+    phases[(late + 1) % 4] = 0.02;
+    phases[(late + 2) % 4] = 0.02 + real'(rng.range(100, 600)) / 1000.0;
+    phases[(late + 3) % 4] = 0.02 + real'(rng.range(100, 600)) / 1000.0;
+    phases[late] = 0.02 + 1.15;
+    move_lane_phases(phases);
+    tag_watch = 1;
+    wait_lanes_open();
+    void'(send(tagged_words(2)));
+    stream[$].least_kind = KIND_OPTIONAL;
+    void'(send(tagged_words(2)));
+    wait_quiet();
+    mark_lane_counts();
+    for (int step = 0; step < 20; step++) begin
+      fhp_frame extra;
+      fhp_frame frame;
+      real start;
+      real best;
+      int gap;
+      int serial;
+
+      // idle words before the extra frame, chosen for the core clock phase at its eof write
+      wait_stream_empty();
+      start = next_tick();
+      best = 2.0;
+      gap = 8;
+      for (int g = 8; g < 72; g++) begin
+        real write;
+        real phase;
+        real distance;
+        write = start + (g + 1) * LANE_PERIOD + 0.05 + LANE_PERIOD / 2 + lane_phase[late];
+        phase = (write - core_period / 2) / core_period;
+        phase = phase - $floor(phase);
+        distance = phase - (step + 0.5) / 20.0;
+        if (distance < 0.0)
+          distance = -distance;
+        if (distance > 0.5)
+          distance = 1.0 - distance;
+        if (distance < best) begin
+          best = distance;
+          gap = g;
+        end
+      end
+      extra = tagged_frame(1, 4, 0, 2);
+      repeat (32)
+        extra.trailer.push_back(8'h5a);
+      extra.truncate = 64;
+      serial = next_frame_serial;
+      send_absent(extra, gap);
+      stream[$].only_lane = late;
+      frame = new();
+      frame.add(tagged_message(1, 3, 0, 1));
+      for (int i = 0; i < 3; i++)
+        frame.add(tagged_message(1, 4, 0, rng.range(2, 4)));
+      void'(send(frame));
+      stream[$].least_kind = KIND_OPTIONAL;
+      void'(send(tagged_words(2)));
+      wait_started(serial);
+      if ($realtime >= paired_from)
+        expected_resyncs++;
+      paired_from = FOREVER;
+      wait_quiet();
+    end
+    expect_lane_counts("20 extra frames on a late lane", 0, 0, 20, 0);
+    if (mixed_deliveries > 0)
+      note($sformatf("%0d descriptors or beats carried words of two frames, the first with %s", mixed_deliveries,
+                     first_mixed));
+    mixed_deliveries = 0;
+    tag_watch = 0;
+    check_counters(1);
+  endtask
+
+  // ring requests while the core is in reset with core_clk stopped
+
+  // the monitor's work at the second edge of a core reset, for a reset that it never sees
+  task automatic core_reset_unseen(real restart);
+    model.core_reset_seen();
+    eg_presented = 0;
+    descriptors_taken = 0;
+    sections_taken = 0;
+    optional_frames = 0;
+    absent_frames = 0;
+    expected_resyncs = 0;
+    known_cuts = 0;
+    for (int lane = 0; lane < 4; lane++)
+      lane_release_after_core(lane, core_edge_after(restart, 9));
+    core_ring_ready_from = restart + 8 * RING_PERIOD;
+    model.schedule_known = 1;
+    model.scrub_origin = longint'((core_edge_after(restart, 11) - core_stopped_ns) / core_period);
+  endtask
+
+  // a read of ID for this node that must be refused with error within 8 ring cycles
+  task automatic refused_read(string when);
+    bit [31:0] value;
+    bit error;
+    int latency;
+    ring_access(0, ADDR_ID, 0, value, error, latency);
+    if (latency >= 0 && !error)
+      fail($sformatf("read of ID %s answered without error (0x%08h)", when, value));
+    else if (latency >= 0)
+      note($sformatf("read of ID %s refused after %0d ring cycles", when, latency));
+  endtask
+
+  // core_rst_n falls just after a core_clk rising edge and core_clk stops in its next low
+  // phase, so that no rising edge follows the fall; a read of ID arrives four ring cycles later
+  task automatic test_ring_clock_stop();
+    real last_rise;
+    real fall;
+    real restart;
+    bit [31:0] value;
+    wait_lanes_open();
+    void'(send(single_frame(one_message(1, 9, 1, 2))));
+    wait_quiet();
+    ring_wait_ready();
+    for (int round = 0; round < 2; round++) begin
+      @(posedge core_clk);
+      last_rise = $realtime;
+      core_stop_request = 1;
+      #(0.1);
+      core_rst_n = 1'b0;
+      fall = $realtime;
+      lanes_closed(0, 3, fall);
+      paired_from = FOREVER;
+      core_ring_ready_from = FOREVER;
+      repeat (3) @(negedge ring_clk);
+      refused_read($sformatf("four ring cycles after a core reset at %0.3f ns with core_clk stopped", fall));
+      #(40.0 + 20.0 * round);
+      core_rst_n = 1'b1;
+      #(60.0 + 20.0 * round);
+      start_core_clock(last_rise);
+      restart = $realtime;
+      core_reset_unseen(restart);
+      register_read(ADDR_ID, value);
+      wait_lanes_open();
+      void'(send(single_frame(one_message(1, 9, 1, 2))));
+      stream[$].least_kind = KIND_OPTIONAL;
+      void'(send(single_frame(one_message(1, 9, 1, 3))));
+      wait_quiet();
+    end
+    check_counters(1);
+  endtask
+
+  // A read of ID held across a core reset of the minimum length that starts 15 to 45 ns
+  // after the request arrives, which puts the reset 18 to 38 ns after the acknowledge.
+  task automatic test_ring_short_reset();
+    int answer_cycle;
+    int reset_cycle;
+    bit [31:0] value;
+    for (int step = 0; step <= 20; step++) begin
+      ring_held_at_reset(0, 15.0 + 1.5 * step, 0.0, 0, answer_cycle, reset_cycle, ADDR_ID, 32'h4D46_4850);
+      ring_access_at(ring_edge_after(last_core_rise, 8), 0, ADDR_ID, 0, value);
+      if (value != 32'h4D46_4850)
+        fail($sformatf("ID reads 0x%08h after a short core reset", value));
+    end
+    check_counters();
+  endtask
+
+  // power-up
+
+  // each lane clock starts in a low phase of its own, so that its first edge is whole
+  task automatic start_lane_at(int lane, real at);
+    #(at - $realtime);
+    @(negedge lane_clock[lane]);
+    lane_run[lane] = 1'b1;
+    branches_running--;
+  endtask
+
+  // Every reset is low and every clock but ring_clk stopped. A read of ID is refused while
+  // core_clk is idle, core_rst_n rises after 14 core cycles, the lane clocks start 20 to 200 ns
+  // later with their resets low, and then the lane resets rise.
+  task automatic test_power_up();
+    real rise;
+    real lanes_running;
+    real starts[4];
+    bit [31:0] value;
+
+    // the resets fall just after time 0, so that an input whose random start value is
+    // already low still clears its synchronizer chain
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    rx_rst_n = '1;
+    #(0.001);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    rx_rst_n = '0;
+    lanes_closed(0, 3, 0.0);
+    ring_ready_from = FOREVER;
+    core_ring_ready_from = FOREVER;
+    #(100.0 + RING_PERIOD / 4);
+    ring_rst_n = 1'b1;
+    ring_ready_from = $realtime + 15 * RING_PERIOD;
+    while ($realtime < ring_ready_from)
+      @(posedge ring_clk);
+    refused_read("at power-up with core_clk idle");
+
+    start_core_clock(-core_period / 2);
+    repeat (13)
+      @(posedge core_clk);
+    #(0.1);
+    core_rst_n = 1'b1;
+    rise = $realtime;
+    core_ring_ready_from = rise + 8 * RING_PERIOD;
+    model.schedule_known = 1;
+    model.scrub_origin = longint'((core_edge_after(rise, 11) - core_stopped_ns) / core_period);
+
+    lanes_running = rise;
+    for (int lane = 0; lane < 4; lane++) begin
+      starts[lane] = rise + real'(rng.range(20000, 200000)) / 1000.0;
+      if (starts[lane] > lanes_running)
+        lanes_running = starts[lane];
+    end
+    branches_running = 4;
+    fork
+      start_lane_at(0, starts[0]);
+      start_lane_at(1, starts[1]);
+      start_lane_at(2, starts[2]);
+      start_lane_at(3, starts[3]);
+    join_none
+    wait (branches_running == 0);
+    note($sformatf("core reset rose at %0.3f ns, lane clocks running from %0.3f ns", rise, lanes_running));
+    #(20.0);
+    rx_rst_n = '1;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_discard_until[lane] = lane_edge_after(lane, $realtime, 10) + 0.001;
+      lane_accept_from[lane] = lane_edge_after(lane, $realtime, 12) - 0.001;
+    end
+    ring_wait_ready();
+    register_read(ADDR_ID, value);
+
+    // pairing frames, then ten messages
+    wait_lanes_open();
+    void'(send(single_frame(one_message(1, 9, 1, 2))));
+    stream[$].least_kind = KIND_OPTIONAL;
+    for (int i = 0; i < 11; i++)
+      void'(send(single_frame(one_message(1, 9, 1, rng.range(2, 6)))));
+    wait_quiet();
+    check_counters(1, 0, 0);
+  endtask
+
   // verdict
 
   task automatic finish_test();
@@ -5015,7 +5439,7 @@ module mataura_fhp_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     list_scenarios();
-    phase_name = test_name;
+    phase_name = scenarios[0];
     rng = new(seed);
     ready_rng = new(seed + 1000);
     model = new();
@@ -5086,6 +5510,13 @@ module mataura_fhp_tb;
     core_stop_request = 0;
     core_held = 0;
     core_stopped_ns = 0.0;
+
+    // core_clk and the lane clocks stay stopped from time 0 for a power-up
+    if (scenarios[0] == "power_up") begin
+      core_stop_request = 1;
+      core_held = 1;
+      lane_run = '0;
+    end
     watchdog_ns = 0.0;
     foreach (scenarios[i])
       watchdog_ns += watchdog_for(scenarios[i]);
@@ -5125,7 +5556,8 @@ module mataura_fhp_tb;
       end
     join_none
 
-    bring_up();
+    if (scenarios[0] != "power_up")
+      bring_up();
     run_test();
     finish_test();
   end
