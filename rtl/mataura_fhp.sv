@@ -76,6 +76,7 @@ module mataura_fhp #(
   // resets
   logic                        core_reset;
   logic                        ring_reset;
+  logic                        node_core_reset;
 
   // lanes
   logic [3:0]                  lane_clk;
@@ -171,6 +172,7 @@ module mataura_fhp #(
   logic                        reg_error;
   logic                        core_side_ready;
   logic                        ring_side_ready;
+  logic                        core_reset_seen;
 
   // configuration
   logic                        cfg_enable;
@@ -211,6 +213,16 @@ module mataura_fhp #(
     .clk       (ring_clk),
     .reset_in_n(ring_rst_n),
     .reset_out (ring_reset)
+  );
+
+  // The ring node sees the core reset on its own clock, since core_clk need not run during reset.
+  // One hold-off stage keeps its release short of the ring node's service bound after the rise.
+  reset_sync #(
+    .HOLD_CYCLES(1)
+  ) u_node_core_reset (
+    .clk       (ring_clk),
+    .reset_in_n(core_rst_n),
+    .reset_out (node_core_reset)
   );
 
   // ingress lanes
@@ -493,7 +505,9 @@ module mataura_fhp #(
     .reg_read_data  (reg_read_data),
     .reg_error      (reg_error),
     .core_side_ready(core_side_ready),
-    .ring_side_ready(ring_side_ready)
+    .core_in_reset  (node_core_reset),
+    .ring_side_ready(ring_side_ready),
+    .core_reset_seen(core_reset_seen)
   );
 
   reg_file u_regs (
@@ -507,6 +521,7 @@ module mataura_fhp #(
     .reg_read_data           (reg_read_data),
     .reg_error               (reg_error),
     .ring_side_ready         (ring_side_ready),
+    .core_reset_seen         (core_reset_seen),
     .core_side_ready         (core_side_ready),
     .evt_frame               (evt_frame),
     .evt_frame_dropped       (evt_frame_dropped),

@@ -9,6 +9,7 @@ module reg_file (
   output logic [31:0] reg_read_data,
   output logic        reg_error,
   input  logic        ring_side_ready,
+  input  logic        core_reset_seen,
   output logic        core_side_ready,
   input  logic        evt_frame,
   input  logic        evt_frame_dropped,
@@ -51,10 +52,11 @@ module reg_file (
 
   logic                       request_seen;
   logic                       ring_ready_seen;
+  logic                       node_reset_seen;
+  logic                       node_ready;
+  logic                       reset_pending;
   logic                       handshake_reset;
-  logic                       armed;
   logic                       access;
-  logic                       perform;
   logic                       write_access;
 
   logic [13:0]                event_seen;
@@ -73,15 +75,22 @@ module reg_file (
   logic                       read_only;
 
   // handshake with the ring node
+  // These synchronizers are never reset, so that a low output is a sample of the ring side and not
+  // a reset value.
   sync_2ff u_ring_sync (
     .clk  (clk),
-    .reset(reset),
+    .reset(1'b0),
     .d    (ring_side_ready),
     .q    (ring_ready_seen)
   );
 
-  // the request synchronizer is never reset, so that a request still held from
-  // before a reset is seen high at once and is answered without being performed
+  sync_2ff u_reset_seen_sync (
+    .clk  (clk),
+    .reset(1'b0),
+    .d    (core_reset_seen),
+    .q    (node_reset_seen)
+  );
+
   sync_2ff u_request_sync (
     .clk  (clk),
     .reset(1'b0),
@@ -89,32 +98,36 @@ module reg_file (
     .q    (request_seen)
   );
 
+  // core side state
+  // A core reset leaves core_side_ready high and only marks the reset pending. The flag falls once
+  // the ring node is seen to hold the core side as not ready, and rises again out of reset when the
+  // node lets go, so the node sees it fall after it has seen the reset. A request raised before
+  // that is dropped by the node before the core side can take it.
+  assign node_ready = ring_ready_seen && !node_reset_seen;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!node_ready) begin
       core_side_ready <= 1'b0;
-    end else begin
-      core_side_ready <= ring_ready_seen;
+      reset_pending <= 1'b0;
+    end else if (!core_side_ready) begin
+      core_side_ready <= !reset;
+      reset_pending <= 1'b0;
+    end else if (reset) begin
+      reset_pending <= 1'b1;
     end
   end
 
-  assign handshake_reset = !core_side_ready;
-  assign access = request_seen && !reg_acknowledge && core_side_ready;
-  assign perform = access && armed;
-  assign write_access = perform && reg_write;
+  assign handshake_reset = reset || reset_pending || !core_side_ready;
+  assign access = request_seen && !reg_acknowledge && !handshake_reset;
+  assign write_access = access && reg_write;
 
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
-      armed <= 1'b0;
       reg_acknowledge <= 1'b0;
-    end else begin
-      if (!request_seen) begin
-        armed <= 1'b1;
-      end
-      if (access) begin
-        reg_acknowledge <= 1'b1;
-      end else if (!request_seen) begin
-        reg_acknowledge <= 1'b0;
-      end
+    end else if (access) begin
+      reg_acknowledge <= 1'b1;
+    end else if (!request_seen) begin
+      reg_acknowledge <= 1'b0;
     end
   end
 
@@ -176,8 +189,8 @@ module reg_file (
   // reset starts, and the node then takes these fields as the answer.
   always_ff @(posedge clk) begin
     if (access) begin
-      reg_read_data <= (perform && !reg_write && known_address) ? read_value : 32'd0;
-      reg_error <= !perform || !known_address || (reg_write && read_only);
+      reg_read_data <= (!reg_write && known_address) ? read_value : 32'd0;
+      reg_error <= !known_address || (reg_write && read_only);
     end
   end
 

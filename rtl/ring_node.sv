@@ -22,11 +22,14 @@ module ring_node (
   input  logic [31:0] reg_read_data,
   input  logic        reg_error,
   input  logic        core_side_ready,
-  output logic        ring_side_ready
+  input  logic        core_in_reset,
+  output logic        ring_side_ready,
+  output logic        core_reset_seen
 );
 
   logic        acknowledge_seen;
   logic        core_ready_seen;
+  logic        core_ready;
   logic        for_node;
   logic        accept;
   logic        refuse;
@@ -46,21 +49,36 @@ module ring_node (
     .q    (acknowledge_seen)
   );
 
+  // never reset, so that a high output is a sample of the core side and not a reset value
   sync_2ff u_ready_sync (
     .clk  (clk),
-    .reset(reset),
+    .reset(1'b0),
     .d    (core_side_ready),
     .q    (core_ready_seen)
   );
 
   assign ring_side_ready = !reset;
 
+  // core reset
+  // core_in_reset follows core_rst_n even while core_clk is stopped. The flag holds the core side
+  // as not ready from that reset until the core side has answered it with core_side_ready low, so
+  // a ready flag left high by a stopped core_clk is never taken as ready.
+  always_ff @(posedge clk) begin
+    if (core_in_reset) begin
+      core_reset_seen <= 1'b1;
+    end else if (reset || !core_ready_seen) begin
+      core_reset_seen <= 1'b0;
+    end
+  end
+
+  assign core_ready = core_ready_seen && !core_reset_seen && !core_in_reset;
+
   // packet decisions
   assign for_node = ring_in_valid && !ring_in_done && ring_in_addr[15:10] == ring_node_id;
-  assign accept = for_node && core_ready_seen && !holding && !acknowledge_seen;
+  assign accept = for_node && core_ready && !holding && !acknowledge_seen;
   assign refuse = for_node && !accept;
   assign answered = reg_request && acknowledge_seen;
-  assign abort = reg_request && !acknowledge_seen && !core_ready_seen;
+  assign abort = reg_request && !acknowledge_seen && !core_ready;
   assign send_answer = answer_ready && !ring_in_valid;
 
   always_ff @(posedge clk) begin
