@@ -43,8 +43,9 @@ set ring_synchronizers [get_cells {u_ring.u_acknowledge_sync.stage1* u_ring.u_re
 set_max_delay $core_crossing_bound -ignore_clock_latency -from $core_clock -to $ring_synchronizers
 set_false_path -hold -from $core_clock -to $ring_synchronizers
 
-set core_synchronizers [get_cells {u_regs.u_request_sync.stage1* u_regs.u_ring_sync.stage1*}]
-# Request and ring ready into the register file's synchronizers.
+set core_synchronizers [get_cells {u_regs.u_request_sync.stage1* u_regs.u_ring_sync.stage1* \
+    u_regs.u_reset_seen_sync.stage1*}]
+# Request, ring ready and the node's core reset flag into the register file's synchronizers.
 set_max_delay 800 -ignore_clock_latency -from $ring_clock -to $core_synchronizers
 set_false_path -hold -from $ring_clock -to $core_synchronizers
 
@@ -54,6 +55,8 @@ set_max_delay 800 -ignore_clock_latency -from $request -to $core_clock
 set_false_path -hold -from $request -to $core_clock
 
 set answer [get_cells {u_regs.reg_read_data* u_regs.reg_error*}]
-# The answer is stable from before the acknowledge rises until the next request.
+# The answer is loaded with the acknowledge and is stable until the next request, which the node
+# raises only after it has taken the answer. After a core reset the core side takes no request
+# before the node has answered or dropped the one that it held.
 set_max_delay $core_crossing_bound -ignore_clock_latency -from $answer -to $ring_clock
 set_false_path -hold -from $answer -to $ring_clock

@@ -113,7 +113,7 @@ max = 43830
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane[*].u_fifo.write_gray", "u_lane[*].u_fifo.read_gray", "u_lane[*].u_fifo.core_side_ready", "u_lane[*].u_fifo.overflow_pending", "u_lane[*].u_fifo.lane_active", "u_regs.core_side_ready", "u_regs.reg_acknowledge", "u_ring.reg_request", "u_ring_reset.reset_out"]
+from = ["u_lane[*].u_fifo.write_gray", "u_lane[*].u_fifo.read_gray", "u_lane[*].u_fifo.core_side_ready", "u_lane[*].u_fifo.overflow_pending", "u_lane[*].u_fifo.lane_active", "u_regs.core_side_ready", "u_regs.reg_acknowledge", "u_ring.reg_request", "u_ring.core_reset_seen", "u_ring_reset.reset_out"]
 reason = "Gray pointers, reset confirmations, the overflow flag and the ring handshake, each into a two-flop synchronizer"
 
 [[crossing]]
