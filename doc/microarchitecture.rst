@@ -53,8 +53,21 @@ follows.
   before the lane has cleared its pointers after the restart. The ``sync_2ff``
   of the flag has no reset, so that a low output is a sample of the lane and
   not the reset value of the synchronizer.
-* The ring side of the ring handshake is reset by ``ring_reset`` and the core
-  side by ``core_reset`` or by ``ring_reset`` seen through a ``sync_2ff``.
+* The ring side of the ring handshake is reset by ``ring_reset``. The ring
+  node also takes ``core_rst_n`` through ``u_node_core_reset``, a
+  ``reset_sync`` on ``ring_clk`` with ``HOLD_CYCLES`` = 1, whose output
+  (``node_core_reset``) sets the node's ``core_reset_seen``. That flag falls
+  only once the node has seen ``core_side_ready`` low through its
+  ``sync_2ff``. The core side drops ``core_side_ready`` while it sees
+  ``ring_side_ready`` low or ``core_reset_seen`` high, and raises it when
+  both have returned and ``core_reset`` is released. ``core_reset`` alone
+  only sets ``reset_pending``, which stops the core side from taking requests
+  until ``core_side_ready`` has fallen and risen again, so the core side never
+  leaves a reset that the node has not seen. Because the node's flag needs
+  ``core_side_ready`` low to fall, a ``core_side_ready`` left high by a stopped
+  ``core_clk`` is never taken as ready. The synchronizers of
+  ``ring_side_ready``, ``core_reset_seen`` and ``core_side_ready`` have no
+  reset, so that each output is a sample of the other side.
 
 The lane side clears its write pointer and frame count only while it sees
 the core side of its FIFO in reset, through a ``sync_2ff``, and accepts words
@@ -618,4 +631,28 @@ The ring node and the register file exchange one request at a time over a
 four-phase handshake: ``reg_request`` (ring to core, through ``sync_2ff``),
 ``reg_acknowledge`` (core to ring, through ``sync_2ff``), with ``reg_write``,
 ``reg_address[9:0]``, ``reg_write_data[31:0]`` held by the ring side and
-``reg_read_data[31:0]``, ``reg_error`` held by the core side.
+``reg_read_data[31:0]``, ``reg_error`` held by the core side. The core side
+loads the answer fields only when it takes a request, and it takes one only
+while ``core_side_ready`` is high and no core reset is pending. The node
+accepts a request only while it sees the core side ready, with
+``core_reset_seen`` and ``node_core_reset`` low, and it aborts a held request
+with done and error when that ends before it has seen the acknowledge. The
+answer fields therefore stay still while the node's synchronized acknowledge
+is high, across a core reset as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning when high
+   * - ``ring_side_ready``
+     - ring node
+     - the node is out of ``ring_reset``
+   * - ``core_reset_seen``
+     - ring node (register)
+     - the node has seen a core reset and has not yet seen ``core_side_ready``
+       low after it
+   * - ``core_side_ready``
+     - register file (register)
+     - the core side takes requests, unless ``reset_pending`` is set

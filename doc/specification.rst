@@ -175,12 +175,26 @@ The core side takes a lane reset through that running flag and not through a
 ``reset_sync`` of its own, so with ``core_clk`` stopped it enters reset on the
 third ``core_clk`` edge after the clock restarts.
 
-The same confirmation is needed on the ring handshake. The core side of the
+The same confirmation is needed on the ring handshake. The ring node takes
+``core_rst_n`` through a ``reset_sync`` of its own on ``ring_clk`` with one
+hold-off stage. It clears no register, so ``ring_clk`` does not count toward
+the minimum length of ``core_rst_n``, but from the first ``ring_clk`` edge
+after the fall the node takes the core as in reset, whether or not
+``core_clk`` runs. The node then refuses requests for itself, aborts a held
+request whose acknowledge it has not seen, and holds the core side as not
+ready until it has seen ``core_side_ready`` low. The core side of the
 handshake leaves a core reset only after the ring node has seen that reset
-through its synchronizer, and it performs no access for a request that was
-already raised when it entered reset. Without this, a core reset shorter than
-one ``ring_clk`` cycle could pass unseen by the ring node, which would then
-wait for an acknowledge that never comes.
+through its synchronizer. A core reset leaves ``core_side_ready`` high and
+only stops the core side from taking requests. The flag falls once the
+node's hold is seen through a ``sync_2ff``, and it rises again when the core
+is out of reset and the node has let go. A request that was already raised
+when the core entered reset is therefore answered or aborted by the node
+before the core side can take it, and no access is performed for it. The
+core side loads the answer fields only when it takes a request, so they are
+stable while the node's synchronized acknowledge is high. Without this, a
+core reset shorter than one ``ring_clk`` cycle could pass unseen by the ring
+node, and a ready flag that a stopped ``core_clk`` leaves high would be taken
+as ready.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -240,15 +254,18 @@ the interface document (Resets). It is derived as follows.
   Counted from the 10th ``core_clk`` edge the first word taken is the 11th to
   the 13th, because one lane edge can fall between the 10th and the 11th core
   edge. No word is taken before 9 + 10 x 2.353 = 32.5 ns after the rise, and
-  every word is taken from 11 + 12 x 2.353 = 39.24 ns. The ring node sees the core side of
-  the handshake in reset within three ``ring_clk`` edges of the fall (60 ns).
-  With the shortest reset the core side waits for that confirmation, about 3
-  ns to bring it back, and leaves reset about 63 ns after the fall. The ring
-  node sees it leave within three more edges, 123 ns after the fall, so
-  requests are served within 114 ns (six ``ring_clk`` cycles) of the rise.
-  With a longer reset the core side leaves with the core, and requests are
-  served within 12 + 60 = 72 ns of the rise. The interface states 8 cycles,
-  which covers both.
+  every word is taken from 11 + 12 x 2.353 = 39.24 ns. The ring node takes
+  the core as in reset on the first ``ring_clk`` edge after the fall and
+  raises its hold on the next. The core side answers within 4 ns by dropping
+  ``core_side_ready``, and the node sees that two edges later and lets go on
+  the edge after, once its own view of the reset has been released on the 3rd
+  or 4th ``ring_clk`` edge after the rise. Out of reset, the core side raises
+  ``core_side_ready`` within 4 ns, and the node sees it two edges later. With
+  the shortest reset this chain takes the 1st to the 7th edge after the fall,
+  so the first request served arrives on the 8th edge after the fall and at
+  the latest on the 8th after the rise. With a longer reset the hold is
+  answered during the reset, the node lets go on the 4th or 5th edge after
+  the rise and serves from the 7th or 8th. The interface states 8 cycles.
 * Ring reset. The node leaves reset on the 11th or 12th ``ring_clk`` edge and
   forwards from the 12th. The core side of the handshake leaves reset 2 to 3
   core cycles after the node does, and the node sees it within three more ring
