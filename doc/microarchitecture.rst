@@ -368,10 +368,17 @@ fragment ends first. ``frag_end`` may fall in the same cycle as
 ``frag_decision_valid``. ``frag_head_page`` is valid in the ``frag_start``
 cycle, in which the walker also takes that page. A one-fragment message is
 decided two cycles after ``frag_start``, which the walker needs for 44-byte
-messages at line rate. The walker writes a fragment's rows into its own open
-pages ahead of the decision, and writes nothing more after a drop. The next
-fragment's first ``page_take`` may come in the cycle after ``frag_end``, so
-commit and abort act in the ``frag_end`` cycle.
+messages at line rate. Any other fragment is decided three cycles after
+``frag_start`` when its key misses and four when it hits, which the walker
+needs for 68-byte fragments at line rate. A hit is decided one cycle later
+when the scrubber's port cycle delays its context read. The walker writes a fragment's rows into
+its own open pages ahead of the decision, and writes nothing more after a
+drop. The next fragment's first ``page_take`` and its ``frag_start`` may come
+in the cycle after ``frag_end`` and never earlier, so commit and abort act in
+the ``frag_end`` cycle. The tracker compares ``frag_key`` with its key table
+in the ``frag_start`` cycle itself, which therefore already holds the key
+inserted by the previous fragment's commit. ``frag_key``, ``frag_subseq`` and
+``frag_last`` hold their values until the next ``frag_start``.
 
 .. list-table::
    :header-rows: 1

@@ -274,9 +274,11 @@ next-section offset.
   cycles (two lookup reads, one end write), and the scrubber takes one port
   cycle in 16. The port keeps up when M / 13.6 x 15 / 16 >= 3, that is for
   M >= 43.5 bytes. The walker cannot end such a fragment before the tracker's
-  decision, which is planned 4 cycles after ``frag_start`` (at most 8 by
-  contract). A fragment of three walker cycles then waits two more, so these
-  fragments need five cycles, 5 x 13.6 = 68 bytes, to hold line rate.
+  decision, which comes 4 cycles after ``frag_start`` for a fragment that
+  continues a message and 3 cycles after it for one that opens a context (at
+  most 8 by contract). A fragment of three walker cycles then waits two more,
+  so these fragments need five cycles, 5 x 13.6 = 68 bytes, to hold line
+  rate.
   One-fragment messages bypass the store and are limited only by the walker.
 * The emitter reads one row per cycle. A one-section message needs a
   descriptor row and ``ceil(d / 32)`` data rows for d data bytes. The worst
@@ -333,8 +335,9 @@ walker's stalls are these:
 The worst single stall is about 7 core cycles (5 plus 1.65, rounded up), or
 7 ns. The lanes deliver ``ceil(7 / 2.353)`` = 3 words in that time. With five
 entries occupied by the pointer round trip, the minimum depth is 5 + 3 = 8
-entries. If the tracker meets its planned decision latency of 4 cycles, the
-stall falls to about 4 ns and the minimum to 7. A depth of 8 absorbs 3 to 4
+entries. The tracker itself decides within 5 cycles of ``frag_start`` (4 for
+a hit whose context read the scrubber does not delay), which keeps the stall
+to about 4 ns and would allow a minimum of 7. A depth of 8 absorbs 3 to 4
 entries, 7 to 9 ns of core stall, and a depth of 6 only 1 to 2 entries. Each
 entry beyond 8 costs 4 x 77 = 308 flops (the cell counts below were measured
 with entries of 72 bits, before the frame count).

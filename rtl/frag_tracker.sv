@@ -49,9 +49,8 @@ module frag_tracker (
     CONTEXT_COMPLETE = 2'd2
   } context_state_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     LOOKUP_IDLE,
-    LOOKUP_MATCH,
     LOOKUP_ENCODE,
     LOOKUP_READ,
     LOOKUP_DATA
@@ -205,11 +204,9 @@ module frag_tracker (
     if (reset) begin
       lookup_stage <= LOOKUP_IDLE;
     end else if (frag_start) begin
-      lookup_stage <= LOOKUP_MATCH;
-    end else if (lookup_stage == LOOKUP_MATCH) begin
-      lookup_stage <= lookup_bypass ? LOOKUP_IDLE : LOOKUP_ENCODE;
+      lookup_stage <= LOOKUP_ENCODE;
     end else if (lookup_stage == LOOKUP_ENCODE) begin
-      lookup_stage <= LOOKUP_READ;
+      lookup_stage <= lookup_bypass ? LOOKUP_IDLE : LOOKUP_READ;
     end else if (decide) begin
       lookup_stage <= LOOKUP_IDLE;
     end else if (lookup_read) begin
@@ -217,10 +214,12 @@ module frag_tracker (
     end
   end
 
-  // key compare
+  // key compare in the frag_start cycle
+  // The walker holds frag_key from frag_start on and never raises frag_start in a frag_end cycle,
+  // so the compare already sees the entry that the previous fragment's commit inserted.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 64; e++) begin
-      match[e] <= table_valid[e] && table_key[e] == lookup_key;
+      match[e] <= table_valid[e] && table_key[e] == frag_key;
     end
   end
 
@@ -326,7 +325,7 @@ module frag_tracker (
       fragment_admitted <= 1'b0;
     end else begin
       frag_decision_valid <= 1'b0;
-      if (lookup_stage == LOOKUP_MATCH && lookup_bypass) begin
+      if (lookup_stage == LOOKUP_ENCODE && lookup_bypass) begin
         frag_decision_valid <= 1'b1;
         fragment_admitted <= reserve_ok;
       end else if (decide) begin
@@ -339,7 +338,7 @@ module frag_tracker (
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_stage == LOOKUP_MATCH && lookup_bypass) begin
+    if (lookup_stage == LOOKUP_ENCODE && lookup_bypass) begin
       frag_admit <= reserve_ok;
       frag_reserve_limited <= 1'b1;
       frag_drop_reason <= reserve_ok ? 3'd0 : DROP_RESERVE;
@@ -547,6 +546,10 @@ module frag_tracker (
 `ifndef SYNTHESIS
   // key table checks
   always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(frag_start && frag_end))
+        else $error("frag_start in a frag_end cycle");
+    end
     if (!reset && table_insert) begin
       assert (free_entry_valid && !table_valid[free_entry])
         else $error("key table overflow");
@@ -699,7 +702,7 @@ module frag_tracker (
     end else begin
       evt_fragment <= end_commit;
       evt_drop_duplicate <= decide && (reason == DROP_DUPLICATE || reason == DROP_COMPLETE);
-      evt_drop_no_page_reserve <= (decide && reason == DROP_RESERVE) || (lookup_stage == LOOKUP_MATCH && lookup_bypass && !reserve_ok);
+      evt_drop_no_page_reserve <= (decide && reason == DROP_RESERVE) || (lookup_stage == LOOKUP_ENCODE && lookup_bypass && !reserve_ok);
       evt_drop_timeout <= scrub_free;
       evt_drop_late <= end_commit && !fragment_bypass && end_late;
       evt_message <= end_push;
