@@ -34,16 +34,15 @@ cycles.
    * - Cycle
      - Action
    * - T
-     - ``frag_key``, ``frag_subseq``, ``frag_last`` and ``frag_head_page`` are
-       registered. The walker takes the head page in the same cycle.
+     - ``frag_key`` is compared with the 64 table entries and the match
+       vector is registered. ``frag_key``, ``frag_subseq``, ``frag_last`` and
+       ``frag_head_page`` are registered. The walker takes the head page in
+       the same cycle.
    * - T+1
-     - The key is compared with the 64 table entries and the match vector is
-       registered. A one-fragment message (subsequence 0 with E set) is
-       decided here from ``page_free_count``.
-   * - T+2
      - The match vector is masked with the entries still valid and encoded
-       into a hit flag and a context index.
-   * - T+3
+       into a hit flag and a context index. A one-fragment message
+       (subsequence 0 with E set) is decided here from ``page_free_count``.
+   * - T+2
      - A miss is decided. A hit reads its context when the port is granted
        to the lookup.
    * - D
@@ -54,18 +53,18 @@ cycles.
        ``frag_reserve_limited`` and ``frag_drop_reason``. The open-context
        register holds the admitted context from this cycle.
 
-Without port conflicts ``frag_decision_valid`` is high in cycle T+4 for a
-miss, T+5 for a hit and T+2 for a one-fragment message. The previous
-fragment's end write is done by E+2, and the next ``frag_start`` is at E or
+Without port conflicts ``frag_decision_valid`` is high in cycle T+3 for a
+miss, T+4 for a hit and T+2 for a one-fragment message. The previous
+fragment's end write is done by E+2, and the next ``frag_start`` is at E+1 or
 later, so the end write never meets a lookup read. Only the scrubber's
 reserved cycle, when it reads, can delay the read of a hit, by one cycle, and
-``frag_decision_valid`` is never later than T+6. The contract's limit is T+8.
-The pipeline model reaches T+6 and never T+7.
+``frag_decision_valid`` is never later than T+5. The contract's limit is T+8.
+The pipeline model reaches T+5 and never T+6.
 
 The decision follows these rules in order:
 
 #. A hit stays live until its context is freed. The hit is taken from the
-   table as it is at T+2, and the lookup then compares its context with the
+   table as it is at T+1, and the lookup then compares its context with the
    context freed by ``page_release`` in each later cycle, one cycle late. A
    hit on the context of an open late drop also counts as a miss.
 #. A complete hit drops the fragment (context complete). A hit whose bitmap
@@ -105,8 +104,9 @@ freed in the last two cycles is not yet offered, which is allowed because the
 context index is not visible at any port.
 
 Simulation assertions in ``frag_tracker`` check at every insert that the
-chosen entry is free and that no valid entry holds the key, and at every
-allocation that the context is free.
+chosen entry is free and that no valid entry holds the key, at every
+allocation that the context is free, and in every cycle that ``frag_start``
+and ``frag_end`` are not both high.
 
 Port order
 ----------
@@ -128,7 +128,8 @@ Fragment end
 
 Cycle E is the cycle in which ``frag_end`` is high. ``frag_end`` can be high
 in the same cycle as ``frag_decision_valid`` and later, and the next
-``frag_start`` can be in cycle E or later.
+``frag_start`` can be in cycle E+1 or later. The key compare in cycle T then
+sees the entry that a commit in E inserts.
 
 .. list-table::
    :header-rows: 1
@@ -211,16 +212,16 @@ Bypasses and compares
      - Action
    * - hit context against the context freed in the previous cycle (the
        scrubber's context in flight, a release or a late drop)
-     - from T+3 to D
+     - from T+2 to D
      - the hit becomes a miss
    * - match vector against the valid entries
-     - encode, T+2
-     - an entry cleared since T+1 does not hit
+     - encode, T+1
+     - an entry cleared since T does not hit
    * - scrubber context against the open register
      - scrubber, cycles S and S+1
      - the scrubber skips the context
    * - hit context against the open register in a late drop
-     - from T+3 to D
+     - from T+2 to D
      - the hit becomes a miss
 
 The open register is valid from D+1 until its end write is done, its late drop
@@ -250,8 +251,8 @@ Models
      - 3 keys, 3 contexts, key table of 2 entries, subsequences 0 to 2, 2
        pages, 1 page per fragment, reserve 0 pages, scrubber one cycle in 4,
        queue of 2
-     - 135,360
-     - 24 s
+     - 108,816
+     - 18 s
      - no error, drain property proved
 
 In both models key 2 is a one-fragment message, and the other keys send their
@@ -337,12 +338,12 @@ Limits of the models
   full table is reached but never overflows unless the page bound fails.
   Table sizes that the pages do not bound are not checked.
 * The scrubber's period is 4 in the model, not 16. A hit's read still meets at
-  most one reserved cycle, so the T+6 bound holds for both periods. With the
-  model's limit set to T+6 it passes, and with T+5 it fails.
+  most one reserved cycle, so the T+5 bound holds for both periods. With the
+  model's limit set to T+5 it passes, and with T+4 it fails.
 * The lookup never reaches a context with a pending write or a late drop that
   waits for the release port, so the open register compare and the port
   order of end write before lookup are not exercised. With either removed
-  the model explores the same 135,360 states without an error.
+  the model explores the same 108,816 states without an error.
 * The emitter is abstracted to taking a queue entry and releasing it one or
   more cycles later. Row reads, the page match and the skid buffers are not
   modelled.
@@ -357,8 +358,9 @@ The following points are not fixed by the microarchitecture and were decided
 for the model and the RTL.
 
 #. The context port order is scrubber (when it reads), end write, lookup.
-#. The decision uses the state flops of cycle D, not the sample of T+1.
-#. The hit is taken from the table of cycle T+2, and the lookup compares its
+#. The decision uses the state flops of cycle D, not a sample taken with the
+   key compare.
+#. The hit is taken from the table of cycle T+1, and the lookup compares its
    context with the context freed in each later cycle, which covers the
    scrubber's context in flight. The table entry is cleared with the state
    flop, not later.

@@ -1471,7 +1471,7 @@ Protocol models
 The message protocol (fragments, contexts, pages and release) and the
 tracker's read-modify-write pipeline are modelled in Murphi at the smallest
 size at which requests collide, and ``make model`` runs them. Both pass with
-the drain property proved (27,028 and 135,360 states with the key table and
+the drain property proved (27,028 and 108,816 states with the key table and
 the reserve on every page). The tracker's
 pipeline schedule, the bypasses and compares it needs, the decisions the
 models required, what each model leaves out and the counterexamples written

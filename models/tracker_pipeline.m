@@ -34,9 +34,9 @@ type
   page_state_t: enum { page_free, page_open, page_filled };
   context_state_t: enum { context_free, context_filling, context_complete };
   open_phase_t: enum { open_decided, open_write, open_release };
-  lookup_stage_t: enum { lookup_idle, lookup_match, lookup_encode, lookup_reading, lookup_data };
+  lookup_stage_t: enum { lookup_idle, lookup_encode, lookup_reading, lookup_data };
   walker_state_t: enum { walker_idle, walker_waiting, walker_admitted, walker_dropped };
-  operation_t: enum { op_none, op_start, op_end, op_end_bad, op_end_start, op_end_bad_start };
+  operation_t: enum { op_none, op_start, op_end, op_end_bad };
 
   content_record: record
     key: key_t;
@@ -312,9 +312,8 @@ begin
   table_now := key_table;
   next_open := open;
   freed := false;
-  ending := operation = op_end | operation = op_end_bad
-          | operation = op_end_start | operation = op_end_bad_start;
-  starting := operation = op_start | operation = op_end_start | operation = op_end_bad_start;
+  ending := operation = op_end | operation = op_end_bad;
+  starting := operation = op_start;
 
   -- the hit is dropped once its context has been freed
   hit_live := false;
@@ -458,24 +457,8 @@ begin
     lookup.hit := hit_live;
   end;
 
-  -- encode
+  -- encode, or the decision of a one-fragment message
   if lookup.stage = lookup_encode then
-    lookup.hit := false;
-    for e: entry_t do
-      if lookup.match[e] & table_now[e].valid then
-        if lookup.hit then
-          error "key found twice in the table";
-        end;
-        lookup.hit := true;
-        lookup.slot := table_now[e].slot;
-      end;
-    end;
-    undefine lookup.match;
-    lookup.stage := lookup_reading;
-  end;
-
-  -- key compare, or the decision of a one-fragment message
-  if lookup.stage = lookup_match then
     if walker.bypass then
       if free_pages() > page_reserve then
         walker.state := walker_admitted;
@@ -484,10 +467,18 @@ begin
       end;
       close_lookup();
     else
+      lookup.hit := false;
       for e: entry_t do
-        lookup.match[e] := table_now[e].valid & table_now[e].key = lookup.key;
+        if lookup.match[e] & table_now[e].valid then
+          if lookup.hit then
+            error "key found twice in the table";
+          end;
+          lookup.hit := true;
+          lookup.slot := table_now[e].slot;
+        end;
       end;
-      lookup.stage := lookup_encode;
+      undefine lookup.match;
+      lookup.stage := lookup_reading;
     end;
   end;
 
@@ -618,7 +609,7 @@ begin
     walker.state := walker_idle;
   end;
 
-  -- fragment start takes its head page
+  -- fragment start takes its head page, and its key is compared with the table of this cycle
   if starting then
     page := first_free_page();
     pages[page].state := page_open;
@@ -627,7 +618,10 @@ begin
     walker.bypass := subseq = 0 & last_subseq(key) = 0;
     walker.subseq := subseq;
     walker.head := page;
-    lookup.stage := lookup_match;
+    for e: entry_t do
+      lookup.match[e] := table_now[e].valid & table_now[e].key = key;
+    end;
+    lookup.stage := lookup_encode;
     lookup.key := key;
     lookup.subseq := subseq;
     lookup.latency := 0;
@@ -706,14 +700,13 @@ begin
     return key = 0 & subseq = 0;
   elsif operation = op_start then
     return walker.state = walker_idle & free_pages() > 0;
-  elsif operation = op_end | operation = op_end_bad then
-    return in_fragment & key = 0 & subseq = 0;
   else
-    return in_fragment & free_pages() > 0;
+    return in_fragment & key = 0 & subseq = 0;
   end;
 end;
 
 -- one core cycle with every input choice
+-- The walker registers frag_start, so a fragment starts in the cycle after the previous end at the earliest.
 ruleset operation: operation_t; key: key_t; subseq: subseq_t;
         expired: boolean; release: boolean do
   rule "core cycle"
