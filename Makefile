@@ -225,7 +225,7 @@ signoff-derivative:
 # layout picture of the routed design, drawn by OpenROAD's viewer
 # The die goes on top and the two south edge windows side by side below it, at 640 pixels and 64
 # colours. The level stretch brightens the half-transparent fill of the highlighted cells.
-LAYOUT_PICTURE ?= runs/route.png
+LAYOUT_PICTURE ?= runs/release-4.0.png
 PICTURE_PARTS := $(addprefix $(BUILD)/final/picture_,die.png lane_egress.png egress_descriptor.png)
 $(LAYOUT_PICTURE): $(BUILD)/final/$(TOP).def flow/picture.tcl
 	rm -f $(PICTURE_PARTS)
