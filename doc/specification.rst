@@ -141,7 +141,7 @@ held stable by a handshake that does:
    * - register address, write and read data
      - both ways
      - held stable by the handshake
-   * - ring reset, core-side reset state
+   * - ring ready, the node's view of a core reset, core-side ready
      - both ways
      - ``sync_2ff``
 
@@ -428,14 +428,9 @@ merge. The interface's bound of the first or second frame of two words or more
 rests on that: the lane pairing model loses two such frames when four words
 are hidden.
 
-Release 1.0 told lanes one frame apart by a count, modulo 32, of the sof words
-that arrived on each lane, stored with every word, and paired later frames
-only where the four counts less the offsets recorded at the first pairing
-after a reset agreed. That first pairing still rested on the fill levels, so
-it could go one frame wrong while every frame was one word long, and a start
-word without sof on some lanes during resynchronization left those lanes'
-counts behind for good, after which the lanes were never paired again until
-the next reset. The lanes keep no frame count.
+The lanes keep no frame count. Release 1.0 paired them by a count of start
+words, which could pair words of two frames or stop pairing until the next
+reset (release notes, Release 1.1).
 
 Reassembly sizes
 ----------------
@@ -557,22 +552,23 @@ gates.
 1.2 GHz speed grade
 -------------------
 
-The speed grade ``mataura_fhp_1200`` is release 1.1's function with
+The speed grade ``mataura_fhp_1200`` is the block's function with
 ``core_clk`` at 1.2 GHz, a period of 833 ps, for chips whose core PLL runs at
-that rate. Every other target stays as above, and so do the outline, the pins
-and their order. The lane clocks, ``ring_clk`` and the scan shift mode are
-unchanged. The grade's netlist is synthesized from release 1.1's RTL, so it
-does not carry the 296 frame-count and offset registers that release 1.1's
-layout keeps unread.
+that rate. Its RTL is the block's, with AGE_PRESCALE resetting to 1,200
+(Figures in core cycles). Every other target stays as above, and so do the
+outline, the pins and their order. The lane clocks, ``ring_clk`` and the scan
+shift mode are unchanged. The grade is laid out with the measures of Power and
+area recovery (below).
 
 The figures below come from release 1.1's sign-off timing at 1.0 GHz (the
 release 1.1 run) and from the grade's trial run, in which the release's
 scripts synthesized, placed and built the clock trees at 833 ps (run record
 Trial of the 1.2 GHz speed grade). The trial stops after the repair that
 follows the clock tree, with estimated wires. Figures that rest on the macros
-are estimates, as above. The grade's layout (run record Layout of the 1.2 GHz
-grade, layout grade1200-3 and its sign-off g1200-record) then measured each
-plan below; its figures close each subsection.
+are estimates, as above. The grade's first layout, release 2.0 (run record
+Layout of the 1.2 GHz grade, layout grade1200-3 and its sign-off
+g1200-record), then measured each plan below; its figures close each
+subsection.
 
 Clock plan
 ~~~~~~~~~~
@@ -677,10 +673,10 @@ flight at one sampling edge. The pointer's flops are neighbours, so their
 launch clocks differ by a few picoseconds, but the margin is a sixth of the
 release's. The grade's layout is therefore to bound the crossings launched by
 ``core_clk`` at 0.7 ns, which leaves 133 ps. The grade's constraints set that
-bound before they read the block's, which keep 0.8 ns for the releases. The
-longest crossing into a synchronizer in release 1.1 took 157 ps, so the
-tighter bound leaves room; in the grade's layout the worst crossing launched
-by ``core_clk`` has +523.2 ps against 0.7 ns.
+bound before they read the block's, which keep 0.8 ns for the block and the
+derivative. The longest crossing into a synchronizer in release 1.1 took
+157 ps, so the tighter bound leaves room; in the grade's layout the worst
+crossing launched by ``core_clk`` has +523.2 ps against 0.7 ns.
 
 A synchronizer's first stage has one core cycle less its path to the second
 stage to resolve. Release 1.1's 30 core-side first stages had 828 to 880 ps
@@ -719,10 +715,10 @@ Hold does not depend on the period, but faster cells shorten the paths
 through them. Release 1.1 had +12.4 ps at FF (scan data into a lane FIFO's
 read index, from ``offsets_known``). The trial's repair met its 15 ps margin
 at FF on every core clock endpoint, with 11,068 of them below 25 ps, as in
-the release's clock tree stage (11,067). The grade keeps the release's hold
-margins (15 ps, and 5 ps in the shift mode). Sign-off read +14.6 ps at FF in
-the grade's layout. Release 2.1 repairs to 9 ps at every stage, derived from
-each stage's gap to sign-off (Power and area recovery).
+the release's clock tree stage (11,067). The grade repairs to 9 ps at every
+stage and in both modes, derived from each stage's gap to sign-off (Power and
+area recovery). Release 2.0, with the release's margins of 15 ps (5 ps in the
+shift mode), read +14.6 ps at FF at sign-off.
 
 IR drop
 ~~~~~~~
@@ -796,7 +792,7 @@ The function counts core cycles, so its times shrink at the grade.
      - 3.41 us
    * - context timeout with the reset values
      - about 256 us
-     - about 213 us in releases 2.0 and 2.1, 256 us from release 2.2
+     - about 256 us
    * - minimum length of ``core_rst_n`` and ``rx_rstN_n``
      - 9.41 ns, 10 ``core_clk``
      - 9.41 ns, 12 ``core_clk``
@@ -807,8 +803,9 @@ The function counts core cycles, so its times shrink at the grade.
 The context timeout counts AGE_PRESCALE core cycles for each age count, so
 the same register values free a context after 0.83 times the time at the
 grade. To keep a timeout in microseconds, software writes AGE_PRESCALE 1.2
-times larger. The reset value itself is 1,200 on the grade from release 2.2,
-where ECO 2 changes it in metal (Metal-only changes).
+times larger. The grade's RTL therefore resets AGE_PRESCALE to 1,200 (0x04B0)
+instead of 1,000 (0x03E8), so that with the reset values an age count lasts
+1 us at either clock rate (interface document, Timeout).
 
 Power and area recovery
 -----------------------
@@ -817,7 +814,9 @@ Release 2.1 re-implements the 1.2 GHz grade with the function, outline, pins,
 pin order and targets of release 2.0, and with less cell power and area. It
 also carries spare cells for later metal-only changes. The base is release
 2.0's sign-off in its release run (run record Release 2.0), at the bench's
-workload activity at TT.
+workload activity at TT. The grade is laid out with the measures adopted here,
+and the derivative takes them with hold margins of its own (Derivative
+margins).
 
 .. list-table::
    :header-rows: 1
@@ -1042,7 +1041,7 @@ registers' power fell from 17.5 to 9.3 mW. The gate's enable is timed at the
 gate, and the tree builder balances the gated branches. A synthesized gate has
 its test enable tied low, so the floorplan stage joins it to ``scan_en``, as
 the design's own gates are, and every flop shifts. Equivalence with the
-patched RTL is proved with ``scan_en`` held at 0.
+grade's RTL is proved with ``scan_en`` held at 0.
 
 Synthesis judges an enable late on ideal clocks, so it kept no multiplexer.
 Two budgets change with the gates. ``eg_ready`` now reaches 72 gate enables
@@ -1064,8 +1063,8 @@ The recovery leaves the utilisation in the frozen outline at 52.4 percent,
 taps included, and the own cell check holds it within two points of 54
 percent, so about 170 um2 less cell area would fail that check.
 
-The RTL is unchanged. Of the banks that still take the clock in every cycle,
-the page table's fields fall under the 16 bit rule, while the register file's
+The measures change no RTL. Of the banks that still take the clock in every
+cycle, the page table's fields fall under the 16 bit rule, while the register file's
 event counters and the reassembly buffer's read data register load in every
 cycle without an enable, which only an RTL change would give them (run record
 Power and area recovery, RTL findings).
@@ -1158,116 +1157,12 @@ around them get no group.
 Metal-only changes
 ------------------
 
-A metal-only change alters the function of a released layout and keeps its
-base layers. It connects spare cells (Spare cells, above) and reroutes only the
-nets that it changes, and every cell stays in its place. ECO 2 is the first
-such change. It makes release 2.2 of the 1.2 GHz grade, in which AGE_PRESCALE
-resets to 1,200 (0x04B0) instead of 1,000 (0x03E8), so that with the reset
-values an age count lasts 1 us and a context times out after about 256 us at
-either clock rate (interface document, Timeout).
-
-Spares
-~~~~~~
-
-A change takes its gates from the groups nearest to the flops that it
-changes, by Manhattan distance from the mean place of the flops to the group's
-first cell, and takes a further group only when the nearest has no free gate of
-the kind needed. Besides its
-low and high ties, a group offers two inverters, two NAND2 and two NOR2 gates,
-an and-or gate (AO21), an or-and gate (OA21), a multiplexer (AO22 with its
-select inverter), a buffer and a flop. Every gate input is tied to the group's
-low net (``spare_N_low``), and the flop's set and reset to its high net
-(``spare_N_high``). Outputs are open, and the gates and ties are dont_touch. A
-change takes a gate input off the low net only where the function needs it.
-
-A cell that a change takes out of use must keep no floating input. Each input
-that loses its net is joined to the low net of the nearest group, and the
-output may stay open. ECO 2 takes no cell out of use. Each changed bit keeps
-its present logic, and one spare gate after it, or a gate and an inverter,
-forces the new reset value. The present gates' own reset inputs then no longer
-decide the bits' values, so a stuck-at fault on them is not observable there.
-
-The gates of a group read the reset through the group's buffer from the
-nearest copy of the domain's reset, so that the copy's driver gains one load
-only. Such a driver is often a delay cell of the hold repair, which slows down
-under more load. One inverter of the group gives the asserted level where a
-gate needs it.
-
-Function
-~~~~~~~~
-
-Registers outside the reset synchronizers reset synchronously (Resets, above),
-so a reset value can be changed at the D pin. For a bit whose reset value goes
-from 1 to 0, the flop's new D is its present D and the inverse of the domain's
-reset. For a bit that goes from 0 to 1, the new D is its present D or the
-reset. When the reset is asserted, the present D gives the old reset value and
-the added gate forces the new one. Otherwise the present D gives the
-register's next value, and the gate passes it unchanged. The change relies on
-the flop loading while the reset is asserted, which every register with a
-reset value does, through its clock gate where it has one. ECO 2 changes six
-bits of AGE_PRESCALE:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 18 28 32
-
-   * - Bits of AGE_PRESCALE
-     - Reset value
-     - New D
-     - Spare cells
-   * - 3, 6, 8, 9
-     - 1 to 0
-     - present D and not reset
-     - AO21, OA21 or AO22 with the unused inputs low, or NAND2 and inverter
-   * - 4, 10
-     - 0 to 1
-     - present D or reset
-     - NOR2 and inverter, or NOR2 and a NAND2 with joined inputs
-   * - the other ten
-     - unchanged
-     - unchanged
-     - none
-
-Scan and hold
-~~~~~~~~~~~~~
-
-A change touches only the functional D pins of the flops. The scan flop's own
-input multiplexer (its SI and SE pins) and the chains stay as they are, so
-scan shift is unchanged. In the scan shift mode the changed D pins are not
-selected, so their paths are timed in the functional mode alone. Each data path
-to a changed D pin passes through an added gate and a longer wire than before,
-which adds delay. The reset reaches the D pins over new paths through the
-group's buffer, and the changed nets load their drivers differently, so no
-rule bounds the new paths' hold. Sign-off checks hold at FF and setup at SS in
-both modes over the whole block, and the run record of the change gives both
-on every changed path.
-
-Masks
-~~~~~
-
-A change never touches the base layers (the cells, their places and the fill),
-and never M8, M9 and their vias, which carry the power grid. It aims at M1 to
-M4 with V1 to V3, and it touches a layer above M4 only where a changed net
-already runs on that layer. A change picks its reset copy among those whose
-wires lie on the layers that it may touch, and routes on those alone. Every
-layer that a change need not touch stands in the frozen layer list of its
-sign-off configuration, beside ``base_layers``, and sign-off compares them with
-the released layout. ECO 2 reads a reset copy that runs on M1 to M3 and
-routes on M2 and M3, so its list holds every other layer: V0, V3 to V9, M4 to
-M9 and Pad.
-
-Checks
-~~~~~~
-
-Three checks judge a change. Sign-off's frozen table (``base_layers`` and the
-frozen layers, with ports, pins, pin order, outline and clock tree) compares
-the changed layout with the released layout, which for ECO 2 is release 2.1's
-final database. Sign-off's equivalence compares the changed netlist with the
-patched RTL, resynthesized with the release's settings. The bench's scenarios
-run on the patched RTL and the changed netlist, with the reference model's
-reset value changed to match. The RTL and test changes are patches that make
-applies to a copy, so the released RTL, scripts and database still rebuild
-unchanged.
+A metal-only change alters the function of a released layout through its spare
+cells (Spare cells, above) and keeps its base layers. Release 2.2 is such a
+change, ECO 2 on release 2.1, after which AGE_PRESCALE resets to 1,200 as it
+does in the grade's RTL. The release notes describe it (Release 2.2), and this
+section at the commit of release 3.0 (ed49a31) gives the rules that it
+followed for spares, function, masks and checks.
 
 Floorplan
 ---------
@@ -1368,17 +1263,16 @@ mV each.
 Derivative with 256x256 buffer macros
 -------------------------------------
 
-Release 3.0 is a derivative of release 1.1 for chips that take it in release
-1.1's place. Each bank of the reassembly buffer is one ``fakeram7_256x256``
-(33.25 x 84.0 um) in place of two ``fakeram_256x128`` (16.72 x 84.0 um), so the
-block has six macros. The function, the 1.0 GHz targets, the outline and the
-pins are release 1.1's, and AGE_PRESCALE resets to 1,000. Its sign-off level is
+The derivative is the block for chips that take it in the block's place, with
+each bank of the reassembly buffer one ``fakeram7_256x256`` (33.25 x 84.0 um)
+in place of two ``fakeram_256x128`` (16.72 x 84.0 um), so that it has six
+macros. The function, the 1.0 GHz targets, the outline and the pins are the
+block's, and AGE_PRESCALE resets to 1,000. Its sign-off level is
 ``mataura_fhp_256x256``, with the locked limits of the specification's targets,
 the outline as a goal and 6.0 mW for each 256x256 macro in the IR analysis.
-The derivative is synthesized anew from release 1.1's patched RTL, so it has
-none of the registers that release 1.1's layout kept without a reader. It uses
-the practice of release 2.1: synthesis clock gates on enables of 16 bits or
-more, scan chains in clock leaf order, and spare cell groups.
+Its RTL is the block's with a patch for the buffer banks. It uses the
+practice of release 2.1: synthesis clock gates on enables of 16 bits or more,
+scan chains in clock leaf order, and spare cell groups.
 
 Buffer bank
 ~~~~~~~~~~~
@@ -1388,13 +1282,13 @@ and read word, in place of the release's two ``sram_256x128`` wrappers, which
 took bits 127:0 and 255:128 of the same word at the same address and enable.
 The bank's address, enable, write and data registers, the read register, the
 4:1 bank mux and the rotators are unchanged, so the buffer's pipeline and every
-port are release 1.1's. One access of a bank enables one macro instead of two.
+port are the block's. One access of a bank enables one macro instead of two.
 The typical view gives the 256x256 macro the 256x128's clock-to-output, setup
 and energy per access, so the macro paths keep their budgets (Macro paths). The
 make variable ``BUFFER_MACRO`` selects the macro for the libraries and the
-layout scripts. It defaults to the release's macro, and the derivative's RTL is
-release 1.1's copy with a patch for the bank, so every released netlist and
-layout is rebuilt unchanged.
+layout scripts. It defaults to the block's macro, and the derivative's RTL is a
+copy of the block's with a patch for the bank, so the block's netlist and
+layout do not depend on the derivative.
 
 Derivative floorplan
 ~~~~~~~~~~~~~~~~~~~~
@@ -1505,10 +1399,11 @@ The message protocol (fragments, contexts, pages and release) and the
 tracker's read-modify-write pipeline are modelled in Murphi at the smallest
 size at which requests collide, and ``make model`` runs them. Both pass with
 the drain property proved (27,028 and 108,816 states with the key table and
-the reserve on every page). The tracker's
-pipeline schedule, the bypasses and compares it needs, the decisions the
-models required, what each model leaves out and the counterexamples written
-as bench tests are given in the protocol model document.
+the reserve on every page). ``make model`` also runs the lane pairing model of
+the merge, which passes with 14,348 states. The tracker's pipeline schedule,
+the bypasses and compares it needs, the decisions the models required, what
+each model leaves out and the counterexamples written as bench tests are given
+in the protocol model document.
 
 Results
 -------
