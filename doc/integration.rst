@@ -153,20 +153,17 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views/`` from the final database,
 and writes them again only when the database, the view script or the
-constraints change. ``make eco1-views`` writes the same files for release 1.1
-into ``build/eco1/views/`` from the ECO's final database, with the same script.
-Its LEF pins are those of release 1.0, since the ECO keeps ports, pins and
-outline. ``make grade1200-views`` writes them for the 1.2 GHz grade into
-``build/1200/views/``, with its functional SDC written out in full, and
-``make grade1200-view-read`` finds its abstract's pins the same as release
-1.0's, shape for shape. ``make derivative-views`` writes them for release 3.0
-into ``build/256x256/views/``, and ``make derivative-view-read`` finds its
-abstract's pins the same as release 1.0's and lists the timing tables that
-differ from release 1.1's by more than 10 ps. Each timing model is written in a session of its own with
-one corner and one mode loaded, because with both corners loaded the fast
-model took the slow clock-to-output delays. The constraints are read without
-their ``set_driving_cell`` lines, so the port driver is not counted into every
-arc and the top applies its own drivers.
+constraints change. ``make grade1200-views`` writes them for the 1.2 GHz grade
+into ``build/1200/views/``, with its functional SDC written out in full, and
+``make grade1200-view-read`` finds its abstract's pins the same as the
+block's, shape for shape. ``make derivative-views`` writes them for the
+derivative into ``build/256x256/views/``, and ``make derivative-view-read``
+finds its abstract's pins the same as the block's and lists the timing tables
+that differ from the block's by more than 10 ps. Each timing model is written
+in a session of its own with one corner and one mode loaded, because with both
+corners loaded the fast model took the slow clock-to-output delays. The
+constraints are read without their ``set_driving_cell`` lines, so the port
+driver is not counted into every arc and the top applies its own drivers.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +243,7 @@ at the block's registers, not from the clock pin. This holds for the ``eg_``,
 ``sd_`` and ring ports in both modes, and for the lane and scan ports in the
 scan mode. A top that times the models with its port registers clocked at the
 block's clock pin therefore sees each such port shifted by about that arrival.
-The table gives the insertion delay of each clock in the release layout and
+The table gives the insertion delay of each clock in release 1.0's layout and
 the worst port of each group as the models show it to such a top (view read of
 release 1.0, run record "Release 1.0").
 
@@ -308,45 +305,45 @@ typical view and is an estimate.
 1.2 GHz speed grade
 -------------------
 
-The speed grade ``mataura_fhp_1200`` is release 2.1, which took release
-2.0's place with the same function and ports. It takes ``core_clk`` at
-1.2 GHz in the same outline, with the same pins, pin order and port timing as
-above (specification, 1.2 GHz speed grade), and its views, in
-``build/1200/views/``, are the same files as the release's. Its abstract has
-release 1.0's pins, shape for shape, so the grade takes the release's place in
-the chip unchanged; its timing models are its own. Its functional constraints
+The speed grade ``mataura_fhp_1200`` is the block's function with ``core_clk``
+at 1.2 GHz, in the same outline, with the same pins, pin order and port timing
+as above (specification, 1.2 GHz speed grade). Its views, in
+``build/1200/views/``, are the same files as the block's. Its abstract has the
+block's pins, shape for shape, so the grade takes the block's place in the
+chip unchanged; its timing models are its own. Its functional constraints
 bound the crossings that ``core_clk`` launches at 0.7 ns, against 0.8 ns in
-the releases, which concerns only paths inside the block.
+the block, which concerns only paths inside the block.
 Its port delays count from the mean clock arrival over the core clock's
-registers, as the release's do, so the top level balances the block's core
+registers, as the block's do, so the top level balances the block's core
 clock insertion to that mean. The minimum reset lengths stay 9.41 ns and
 80 ns, which is 12 and 97 ``core_clk`` cycles at the grade.
 
-Release 2.1 spends less power and area than release 2.0 (specification,
-Power and area recovery), and the top level sees these differences:
+The grade is laid out with release 2.1's measures for less power and area
+(specification, Power and area recovery). The top level sees these
+differences, with release 2.1's figures against release 2.0's:
 
 * The block draws 85.4 mW at TT on the bench's workload, against 93.7 mW
   in release 2.0; the macros' 66.5 mW, an estimate, are unchanged.
-* Synthesis puts 473 more clock gates on register enables. Their test
-  enables are tied to ``scan_en``, like the design's own gates, so
+* Synthesis puts clock gates on register enables, 473 more in release 2.1.
+  Their test enables are tied to ``scan_en``, like the design's own gates, so
   ``scan_en`` must stay low in the functional mode, as before, and the scan
   shift clocks every flop.
 * Hold inside the block is met at FF by +9.3 ps at sign-off, against
   +14.6 ps in release 2.0, since the hold repair's margin is 9 ps. Flat
   timing across the top reads the block's internal paths with the top's own
   parasitics and derates, and less margin is left there for differences.
-* 45 groups of spare cells stand in the logic band for metal-only changes,
-  each named ``spare_G_KIND``: ``tie_low``, ``tie_high``, ``inv_0``,
-  ``inv_1``, ``nand_0``, ``nand_1``, ``nor_0``, ``nor_1``, ``and_or``,
-  ``or_and``, ``mux`` with ``mux_select``, ``buf`` and ``flop``. Gate inputs
-  are tied to the group's ties, outputs are open, and the flop is clocked by
-  ``core_clk`` with its set and reset held inactive and is in no scan chain.
+* Groups of spare cells (45 in release 2.1) stand in the logic band for
+  metal-only changes, each cell named ``spare_G_KIND``: ``tie_low``,
+  ``tie_high``, ``inv_0``, ``inv_1``, ``nand_0``, ``nand_1``, ``nor_0``,
+  ``nor_1``, ``and_or``, ``or_and``, ``mux`` with ``mux_select``, ``buf`` and
+  ``flop``. Gate inputs are tied to the group's ties, outputs are open, and
+  the flop is clocked by ``core_clk`` with its set and reset held inactive and
+  is in no scan chain.
 
-Release 2.2 changes release 2.1 in metal only (specification, Metal-only
-changes). It keeps every cell in its place, the pins, the outline and the
-constraints, and connects a few of the spare gates above to change the reset
-value of AGE_PRESCALE. The context timeout counts AGE_PRESCALE core
-cycles for each age count, and the reset value differs between releases:
+The grade's RTL resets AGE_PRESCALE to 1,200, where the block's resets it to
+1,000. The context timeout counts AGE_PRESCALE core cycles for each age
+count, so the reset values give the same timeout at both rates. Each
+release resets it as follows:
 
 .. list-table::
    :header-rows: 1
@@ -367,23 +364,29 @@ cycles for each age count, and the reset value differs between releases:
    * - 3.0 (1.0 GHz)
      - 1000
      - about 256 us
+   * - 4.0, block and derivative (1.0 GHz)
+     - 1000
+     - about 256 us
+   * - 4.0, grade (1.2 GHz)
+     - 1200
+     - about 256 us
 
 Boot software that leaves AGE_PRESCALE at its reset value therefore gets the
-same timeout at 1.0 GHz and on release 2.2 of the grade, and needs no change
-for the grade. Software that writes AGE_PRESCALE still writes a value 1.2 times larger
-on the grade for the same timeout in microseconds, on every release, because
-the register counts core cycles. On releases 2.0 and 2.1 software must write
-1200 to get 256 us.
+same timeout at 1.0 GHz and on the grade, and needs no change for the grade.
+Software that writes AGE_PRESCALE still writes a value 1.2 times larger on the
+grade for the same timeout in microseconds, on every release, because the
+register counts core cycles. On releases 2.0 and 2.1 software must write 1200
+to get 256 us.
 
 Derivative with 256x256 buffer macros
 -------------------------------------
 
-Release 3.0 takes release 1.1's place in the chip: the same ports, pins, pin
-order, outline, supplies, constraints and register map, and the function of
-release 1.1. Inside, each buffer bank is one 256x256 macro, so the block has
-six macros. Its timing models are its own, since it is laid out anew: the
-port arcs differ from release 1.1's by up to 40 ps on ``eg_`` and ``sd_`` at
-SS, and by more on the ring and scan ports, whose budgets are 9 ns and 3 ns
-(release notes, Release 3.0). A top level that was timed with release 1.1's
-models must be timed again with release 3.0's.
-
+The derivative ``mataura_fhp_256x256`` takes the block's place in the chip:
+the same ports, pins, pin order, outline, supplies, constraints, register map
+and function. Inside, each buffer bank is one 256x256 macro, so the block has
+six macros, and it has the grade's synthesis clock gates and spare cells. Its
+timing models are its own, since it is laid out on its own. In release 3.0
+the port arcs differed from release 1.1's by up to 40 ps on ``eg_`` and
+``sd_`` at SS, and by more on the ring and scan ports, whose budgets are 9 ns
+and 3 ns (release notes, Release 3.0). A top level that was timed with the
+block's models must be timed again with the derivative's.
