@@ -99,8 +99,8 @@ the access. The read data holds its value while the macro is not enabled.
      - ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[255:0]``, ``read_data[255:0]``
      - ``u_buffer.u_bank[B].u_sram`` (bank B's whole row)
 
-The derivative with 256x256 buffer macros (release 3.0) replaces each bank's
-two ``sram_256x128`` with one ``sram_256x256`` and has six macros. The kit's
+The derivative with 256x256 buffer macros replaces each bank's two
+``sram_256x128`` with one ``sram_256x256`` and has six macros. The kit's
 behavioural fakeram model ORs a write into the old word. Simulation uses
 ``sim/fakeram_256x128.v``, ``sim/fakeram7_256x256.v`` and
 ``sim/fakeram_256x64.v`` instead, which overwrite on a write and keep the old
