@@ -9,15 +9,13 @@ the final database, netlist and stitch log of the layout flow and take under a
 minute together.
 
 ``make own-checks`` runs every check, goes on past a failure and fails if any
-check failed. ``make eco1-own-checks``, ``make grade1200-own-checks``,
-``make eco2-own-checks`` and ``make derivative-own-checks`` run the same
-checks on the layouts of release 1.1, of the 1.2 GHz grade (release 2.1), of
-its ECO 2 (release 2.2) and of the derivative with 256x256 buffer macros
-(release 3.0), the grade's two with its functional constraints and each with
-its own settings, and ``make signoff`` runs all five. The clock check expects
-six macro clock pins on the derivative and ten elsewhere. ECO 2 keeps release 2.1's scan chains, so its scan shift check takes
-the chain lengths from the grade's stitch log. ``make own-checks-fail`` feeds each check a bad input and passes
-only when every check fails on it with the expected fault. Logs and the
+check failed. ``make grade1200-own-checks`` and ``make derivative-own-checks``
+run the same checks on the layouts of the 1.2 GHz grade and of the derivative
+with 256x256 buffer macros, the grade's with its functional constraints and
+each with its own settings, and ``make signoff`` runs all three. The clock
+check expects six macro clock pins on the derivative and ten elsewhere.
+``make own-checks-fail`` feeds each check a bad input and passes only when
+every check fails on it with the expected fault. Logs and the
 inputs made for the failure cases are written to ``build/own-checks``.
 
 Timing checks
