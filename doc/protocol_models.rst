@@ -474,8 +474,8 @@ continuing fragment of the first message then finds its 15 pages.
 Lane pairing
 ------------
 
-From ECO 1 on, the lane merge pairs the lane FIFOs by the rule in the
-interface document (Merge and resynchronization). ``lane_pairing.m`` checks that rule, and with
+The lane merge pairs the lane FIFOs by the rule in the interface document
+(Merge and resynchronization). ``lane_pairing.m`` checks that rule, and with
 ``long_frame_pairing`` cleared it checks the rule of release 1.0, with frame
 counts and recorded differences.
 
@@ -560,10 +560,9 @@ overflow on lane 1 then resynchronizes the lanes before the disagreeing word is
 popped, so the recorded differences are kept. Lane 0 stays one frame ahead by
 its count, and the lanes are never paired again.
 
-The model belongs to ECO 1 and lies in its test patch. ``make model`` runs the
-models of the release and then, in the ECO's patched copy of the sources, all
-three models with this one, its release 1.0 variant, which must fail with
-``mixed-frame word delivered``, and the other variants.
+``make model`` runs this model with the other two, and its release 1.0
+variant with the other variants. That variant must fail with ``mixed-frame
+word delivered``.
 
 The model leaves out the following:
 
@@ -571,8 +570,9 @@ The model leaves out the following:
   threads without an error, and with four 31,998,950 states in 622 s without
   an error, which is over the five-minute limit.
 * Frames are whole words, so the check of byte counts never acts. Frames
-  longer than two words, the error bit, CONTROL bit 0 and the close of a frame
-  in progress at a resynchronization are not modelled.
+  longer than two words, valid-low words inside a frame and the lanes' idle
+  counts, the error bit, CONTROL bit 0 and the close of a frame in progress at
+  a resynchronization are not modelled.
 * The walker always accepts words. The merge has no decision latency, and the
   discard of every head at a fill mark while hunting is not modelled, since the
   merge always keeps up. A FIFO of 3 words holds the three hidden words, and with
