@@ -557,8 +557,7 @@ The speed grade ``mataura_fhp_1200`` is the block's function with
 that rate. Its RTL is the block's, with AGE_PRESCALE resetting to 1,200
 (Figures in core cycles). Every other target stays as above, and so do the
 outline, the pins and their order. The lane clocks, ``ring_clk`` and the scan
-shift mode are unchanged. The grade is laid out with the measures of Power and
-area recovery (below).
+shift mode are unchanged.
 
 The figures below come from release 1.1's sign-off timing at 1.0 GHz (the
 release 1.1 run) and from the grade's trial run, in which the release's
@@ -814,9 +813,8 @@ Release 2.1 re-implements the 1.2 GHz grade with the function, outline, pins,
 pin order and targets of release 2.0, and with less cell power and area. It
 also carries spare cells for later metal-only changes. The base is release
 2.0's sign-off in its release run (run record Release 2.0), at the bench's
-workload activity at TT. The grade is laid out with the measures adopted here,
-and the derivative takes them with hold margins of its own (Derivative
-margins).
+workload activity at TT. The grade is laid out with the measures adopted
+here.
 
 .. list-table::
    :header-rows: 1
