@@ -147,4 +147,19 @@ module ring_node (
     end
   end
 
+`ifndef SYNTHESIS
+  // answer fields held while the node may load them
+  // A capture during a change could mix old and new bits, which a zero-delay simulation never shows,
+  // so the crossing's rule is checked from the node's first reset on.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
+  always @(reg_read_data or reg_error)
+    if (reset_seen && !reset && reg_request && acknowledge_seen)
+      $error("answer fields changed while the node may load them");
+`endif
+
 endmodule

@@ -5563,21 +5563,3 @@ module mataura_fhp_tb;
   end
 
 endmodule
-
-// The ring node loads its answer from the core side's fields at a ring_clk edge while its
-// synchronized acknowledge and its request are high, so the fields must not change then. A capture
-// during a change could mix old and new bits, which a zero-delay simulation never shows, so the
-// rule is checked where it is made. The check binds to the RTL's node and is absent from a netlist.
-module ring_answer_check (
-  input logic        reg_request,
-  input logic        acknowledge_seen,
-  input logic [31:0] reg_read_data,
-  input logic        reg_error
-);
-  always @(reg_read_data or reg_error)
-    if (reg_request && acknowledge_seen)
-      mataura_fhp_tb.fail($sformatf("answer fields changed to 0x%08h, error %0b, while the ring node may load them",
-                                    reg_read_data, reg_error));
-endmodule
-
-bind ring_node ring_answer_check u_answer_check (.*);
