@@ -1,4 +1,4 @@
-# Release 1.0's routed DEF names the 256x128 macros, which the derivative's sign-off does not read, so
+# The block's routed DEF names the 256x128 macros, which the derivative's sign-off does not read, so
 # they and their connections are taken out. Every other line stays as it is, the outline and pins among
 # them.
 import re

@@ -10,12 +10,12 @@ synth = "$build/1200/synth/mataura_fhp.v"
 def = "$build/1200/final/mataura_fhp.def"
 gds = "$build/1200/final/mataura_fhp.gds"
 
-# The grade takes the release's place in the chip, so its ports, pins, pin order and outline are
-# those of release 1.0's routed layout, which release 1.1 keeps.
+# The grade takes the block's place in the chip, so its ports, pins, pin order and outline are
+# those of the block's routed layout, which keeps release 1.0's.
 [frozen]
 start = "$build/route/mataura_fhp.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a speed grade in the same outline and with the same pins as the release"
+reason = "a speed grade in the same outline and with the same pins as the block"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -10,14 +10,14 @@ synth = "$build/256x256/synth/mataura_fhp.v"
 def = "$build/256x256/final/mataura_fhp.def"
 gds = "$build/256x256/final/mataura_fhp.gds"
 
-# The derivative takes release 1.1's place in the chip, so its ports, pins, pin order and outline
-# are those of release 1.0's routed layout, which release 1.1 keeps. The start is that layout's DEF
+# The derivative takes the block's place in the chip, so its ports, pins, pin order and outline
+# are those of the block's routed layout, which keeps release 1.0's. The start is that layout's DEF
 # with its 256x128 macros taken out, which the derivative's sign-off does not read
 # (derivative/frozen_start.py).
 [frozen]
 start = "$build/256x256/frozen/start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a derivative with other buffer macros in the same outline and with the same pins as release 1.1"
+reason = "a derivative with other buffer macros in the same outline and with the same pins as the block"
 
 [[macro]]
 name = "fakeram7_256x256"
