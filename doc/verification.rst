@@ -1085,11 +1085,13 @@ then low just after time 0.
 
 The simulator resolves a clock domain crossing in a fixed order, so a read
 answer whose fields change at the ring edge that loads them is still taken
-either whole before or whole after the change. ``ring_short_reset`` therefore
-sees only the two legal answers, whether or not the core side keeps the answer
-fields stable while the node's synchronized acknowledge is high. The bench
-does not look inside the design, so it does not check that rule. The rule is
-left to review and to the crossing check.
+either whole before or whole after the change, and the ports show only the two
+legal answers. The rule itself, that the answer fields do not change while the
+node's request and synchronized acknowledge are high, is an assertion in the
+ring node, active in simulation from the node's first reset on and absent from
+a netlist. It fails ``ring_short_reset`` and ``ring_core_reset`` on a
+handshake that lets the core side leave a core reset before the node has seen
+it.
 
 Scenarios grouped into eleven runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
