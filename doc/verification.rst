@@ -37,8 +37,7 @@ with ``+test=NAME``.
    * - ``format``
      - ``format``, ``config_write``, ``valid_gap``
    * - ``resync``
-     - ``resync``, ``lane_slip``, ``lane_clock_slip``, and from ECO 1
-       ``overflow_pairing``
+     - ``resync``, ``lane_slip``, ``lane_clock_slip``, ``overflow_pairing``
    * - ``pages``
      - ``pages``, ``reserve``, ``bypass_owner``, ``held_contexts``
    * - ``short``
@@ -46,8 +45,8 @@ with ``+test=NAME``.
    * - ``resets``
      - ``resets``, ``lane_reset_phase``, ``core_clock_stop``,
        ``lane_clock_stop``, ``clock_stop_resets``, ``lane_stop_core_reset``,
-       from ECO 1 ``core_reset_pairing``, ``lane_reset_pairing``,
-       ``pairing_trace``, and last ``core_release_phase``
+       ``core_reset_pairing``, ``lane_reset_pairing``, ``pairing_trace``, and
+       last ``core_release_phase``
    * - ``ring``
      - ``ring``, ``ring_core_reset``, ``ring_clock_stop``, ``ring_short_reset``
    * - ``backpressure``
@@ -55,10 +54,10 @@ with ``+test=NAME``.
    * - ``scrubber``
      - ``scrubber``
    * - ``timeout``
-     - from ECO 2, on the 1.2 GHz grade only: ``timeout``, ``prescale_reset``
+     - on the 1.2 GHz grade only: ``timeout``, ``prescale_reset``
 
-The ``timeout`` run belongs to ECO 2's test patch, so it runs only on the
-grade's release 2.2 (level ``mataura_fhp_1200_eco2``). Its ``timeout`` scenario
+The ``timeout`` run belongs to the grade's test patch, so it runs only on the
+grade (level ``mataura_fhp_1200``). Its ``timeout`` scenario
 opens four contexts a quarter of an age count apart at the reset values
 (TIMEOUT 256, AGE_PRESCALE 1,200) and reads DROP_TIMEOUT until all four are
 freed. Each read is judged in nanoseconds: a context times out more than
@@ -2003,29 +2002,15 @@ scan targets (``make check-floorplan``, and ``make check-floorplan-fails`` on a
 copy with two pins swapped), and checks that the bump points in the sign-off
 configuration match the floorplan (``make check-bumps``).
 
-For ECO 1 it makes the patched copy of the sources, runs the ECO's sign-off
-checks of lock, design and bench on it, applies the ECO to the routed release
-(the flow continues to detailed routing for this) and proves the ECO's netlist
-equal to the patched RTL (``make eco1-equivalence``). For the 1.2 GHz grade it
-runs the grade's sign-off checks of lock, design and bench, its flow through
-global placement (``make grade1200-place``), the equivalence of its placed
-netlist with the patched RTL (``make grade1200-equivalence``), its early
-sign-off (``make grade1200-early``), its floorplan and scan targets (``make
-grade1200-check-floorplan``) and its bump check (``make
-grade1200-check-bumps``). For ECO 2 it makes its patched copy of the sources
-and runs its sign-off checks of lock, design and bench on it. For the
-derivative with 256x256 buffer macros it makes its patched copy, runs its
-sign-off checks of lock, design and bench, its flow through global placement
-(``make derivative-place``), the equivalence of its placed netlist with its
-RTL (``make derivative-equivalence``), its early sign-off (``make
-derivative-early``), its floorplan and scan targets (``make
-derivative-check-floorplan``) and its bump check (``make
-derivative-check-bumps``), 24 steps in all. The function checks and the flow
-steps run as two branches side by side, and CI fails when any step fails.
-
-Alone on the 15-core machine, CI took 845 s with release 2.0's settings, 792
-s with release 2.1's and 980 s with ECO 2's checks added (ci-8, 18 of 18 steps;
-run record "CI time").
+For the 1.2 GHz grade and the derivative with 256x256 buffer macros it first
+makes their patched copies of the sources. For each it then runs the sign-off
+checks of lock, design and bench, the flow through global placement (``make
+grade1200-place``, ``make derivative-place``), the equivalence of the placed
+netlist with its RTL, the early sign-off, the floorplan and scan targets and
+the bump check. The grade's early sign-off holds its pins to the block's
+routed layout, so the block's flow runs on to detailed routing (``make
+route``). That makes 21 steps in all. The function checks and the flow steps
+run as two branches side by side, and CI fails when any step fails.
 
 .. list-table::
    :header-rows: 1
@@ -2034,37 +2019,32 @@ run record "CI time").
    * - Level
      - In CI
      - In ``make signoff`` only
-   * - ``mataura_fhp`` (release 1.0)
-     - lock, design, bench, coverage, mutants; flow through global placement,
-       equivalence, early sign-off, floorplan targets and their failing case,
-       bump points
+   * - ``mataura_fhp`` (the block)
+     - lock, design, bench, coverage, mutants; flow through detailed routing,
+       equivalence of the placed netlist, early sign-off, floorplan targets
+       and their failing case, bump points
      - the rest of the flow, the views, every other sign-off check, the own
        checks
-   * - ``mataura_fhp_eco1`` (release 1.1)
-     - lock, design, bench; the ECO on the routed release and its equivalence
-     - the views, every other sign-off check, the own checks, the view
-       comparison
-   * - ``mataura_fhp_1200`` (release 2.1)
+   * - ``mataura_fhp_1200`` (the grade)
      - lock, design, bench; flow through global placement, equivalence, early
        sign-off, floorplan targets, bump points
-     - the rest of the flow, the views, every other sign-off check, the own
-       checks, the view comparison
-   * - ``mataura_fhp_1200_eco2`` (release 2.2)
-     - lock, design, bench
-     - the metal-only change, its equivalence, the views, every other sign-off
-       check, the own checks, the view comparison
-   * - ``mataura_fhp_256x256`` (release 3.0)
+     - the rest of the flow, the views, every other sign-off check (coverage
+       and mutants among them), the own checks, the view comparison
+   * - ``mataura_fhp_256x256`` (the derivative)
      - lock, design, bench; flow through global placement, equivalence, early
        sign-off, floorplan targets, bump points
      - the rest of the flow, the views, every other sign-off check (coverage
        and mutants among them), the own checks, the view comparison
 
+The levels of ECO 1 (``mataura_fhp_eco1``) and ECO 2
+(``mataura_fhp_1200_eco2``) are built and checked at commit ed49a31 and not
+from later commits.
+
 ``make model`` runs the protocol models, outside CI. ``make signoff`` builds
-all five levels from the sources to GDS and the hand-off views, with ECO 2
-made on the rebuilt release 2.1, runs the whole sign-off of each and then the
-project's own checks on each layout (Own checks document), and fails where any
-of them fails. ``SIGNOFF_PARALLEL`` levels are signed off side by side, with
-``SIGNOFF_THREADS`` threads each.
+the three levels from the sources to GDS and the hand-off views, runs the
+whole sign-off of each and then the project's own checks on each layout (Own
+checks document), and fails where any of them fails. ``SIGNOFF_PARALLEL``
+levels are signed off side by side, with ``SIGNOFF_THREADS`` threads each.
 
 Not checked
 -----------
