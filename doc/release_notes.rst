@@ -2,11 +2,12 @@ Release notes
 =============
 
 Mataura-FHP is released as commits of this repository. Each release is
-signed off at its own sign-off level, and every later commit still rebuilds
-the releases before it (Rebuilding a release). Releases 1.0 and 1.1 run
-``core_clk`` at 1.0 GHz. Releases 2.0, 2.1 and 2.2 are the speed grade at
-1.2 GHz, and release 3.0 is a derivative at 1.0 GHz with other buffer macros,
-all in release 1.0's outline with its pins and pin order.
+signed off at its own sign-off level. Releases 1.0 and 1.1 run ``core_clk``
+at 1.0 GHz. Releases 2.0, 2.1 and 2.2 are the speed grade at 1.2 GHz, and
+release 3.0 is a derivative at 1.0 GHz with other buffer macros. Release 4.0
+lays out the block, the grade and the derivative anew from one RTL. All are in
+release 1.0's outline with its pins and pin order. Each release is rebuilt
+from its own commit (Rebuilding a release).
 
 .. list-table::
    :header-rows: 1
@@ -38,12 +39,17 @@ all in release 1.0's outline with its pins and pin order.
      - c767510
      - ``mataura_fhp_1200_eco2``
      - release 2.1 with ECO 2, a metal-only change after which AGE_PRESCALE
-       resets to 1,200, signed off, the grade's current release
+       resets to 1,200, signed off
    * - 3.0
      - ed49a31
      - ``mataura_fhp_256x256``
      - the derivative with one 256x256 macro a buffer bank, release 1.1's
        function laid out anew, signed off
+   * - 4.0
+     - the commit that adds this row
+     - ``mataura_fhp``, ``mataura_fhp_1200``, ``mataura_fhp_256x256``
+     - the block, the grade and the derivative laid out anew from one RTL with
+       six corrections to the interface's rules, signed off
 
 RTL freeze
 ----------
@@ -385,9 +391,9 @@ floorplans tried, the congestion maps and the margins are in the run record
   s that release 2.2's release run measured for ECO 2's twelve runs, the
   longest bench (verification document, Bench time).
 
-Release 3.0 is rebuilt by ``make signoff`` with the four levels before it,
-or alone by ``make derivative-views`` and signed off by ``signoff run
-signoff/mataura_fhp_256x256.toml``. Its views are written to
+At its commit, release 3.0 is rebuilt by ``make signoff`` with the four
+levels before it, or alone by ``make derivative-views`` and signed off by
+``signoff run signoff/mataura_fhp_256x256.toml``. Its views are written to
 ``build/256x256/views``, and ``make derivative-view-read`` compares the
 abstract with release 1.0's and lists every timing table that moved by more
 than 10 ps against release 1.1's.
@@ -398,14 +404,96 @@ derivative's routed design in the colours of the README's picture.
 .. image:: ../runs/derivative.png
    :width: 400
 
+Release 4.0
+-----------
+
+Release 4.0 is the commit that adds this section. Its RTL is release 1.1's function, with ECO
+1's change now in the sources, and six corrections that bring the block to
+rules that its interface document states. The block (level ``mataura_fhp``),
+the 1.2 GHz grade (``mataura_fhp_1200``, whose copy of the RTL resets
+AGE_PRESCALE to 1,200 as release 2.2 does) and the derivative with 256x256
+buffer macros (``mataura_fhp_256x256``) are each laid out anew from it, with
+the layout settings of releases 1.0, 2.1 and 3.0. Ports, pins, pin order,
+outline and targets are unchanged, and so is every figure that the interface
+states: the 24 ns latency, the line-rate envelope, the reset release windows
+and the 8-cycle ring bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Rule (interface document)
+     - Correction
+   * - Throughput and latency: no overflow while each other fragment is 68
+       bytes or more
+     - The tracker compares a fragment's key in the ``frag_start`` cycle, so
+       a fragment that hits a live context is decided 4 cycles after
+       ``frag_start`` (5 before) and a continuing fragment takes the five
+       walker cycles that the specification plans (Line rate).
+   * - Merge and resynchronization: lanes that disagree on valid are a lane
+       disagreement
+     - Each lane FIFO entry carries a 2-bit count of the lane cycles with
+       valid low since the frame's start word, and the merge takes heads whose
+       counts differ as a disagreement at that word. The unread frame count of
+       release 1.0 is gone from the entries (74 bits in place of 77).
+   * - Merge and resynchronization: a spread of two or more words is a
+       disagreement, and no word of one frame is delivered with a word of
+       another
+     - Paired lanes pop only heads whose fill levels the spread check has
+       already judged, so a lane one frame ahead is taken as a disagreement
+       before any of its words is paired (specification, Lane skew). This adds
+       two core cycles to the latency.
+   * - Resets: a request that arrives while the core is in reset leaves one
+       ring cycle later with done and error
+     - The ring node sees ``core_rst_n`` through a reset synchronizer of its
+       own on ``ring_clk``, so it refuses requests while the core is in reset
+       also when ``core_clk`` is stopped.
+   * - Resets: a held request leaves with error or with its normal answer
+     - The core side of the ring handshake leaves a core reset only after the
+       node has seen that reset, and takes no request raised before it, so the
+       answer fields hold while the node's synchronized acknowledge is high.
+   * - Registers: LANE_OVERFLOWS counts words that find their FIFO full
+     - A lane turns active only on the edge that clears its write side and
+       takes no word while its reset is asserted, so its first edges after
+       power-up count no overflow.
+
+Each correction has a bench scenario that fails on release 1.1's RTL, which
+release 3.0 shares, and passes on release 4.0's (verification document, Line
+rate, lane merge, ring handshake and power-up). The answer fields' rule is
+checked by an assertion in the ring node, since a simulator never shows a mixed
+capture, and the ring run fails through it on release 1.1's handshake with the
+assertion added. The run record
+"Release 4.0" holds the runs and the figures against the earlier releases.
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_PARALLEL=2 SIGNOFF_THREADS=7``
+laid the three levels out, wrote their views and gave SIGNOFF PASS at each,
+29 checks passed, with the own checks and the view comparisons passing. The
+grade's and the derivative's abstracts have the block's 859 pins, shape for
+shape, and the block's routed pins are release 1.0's. The recorded figures are
+in ``runs/signoff.csv``. A clean clone rebuilt the same final DEF at each
+level.
+
+ECO 1 and ECO 2 are not needed by the new layouts. Their patches, make
+includes, layout scripts and sign-off configurations (``eco/``,
+``flow/eco1*.tcl``, ``flow/eco2*``, ``signoff/mataura_fhp_eco1.toml``,
+``signoff/mataura_fhp_1200_eco2.toml``) stay in the tree, outside the build and
+CI, and run at commit ed49a31 (Rebuilding a release). Releases 1.1, 2.2 and
+3.0 are unchanged for chips that have taken them.
+
+``runs/release-4.0.png``, ``runs/release-4.0-1200.png`` and
+``runs/release-4.0-256x256.png``, drawn by ``make picture``, ``make
+grade1200-picture`` and ``make derivative-picture``, show the three routed
+layouts in the colours of the README's picture.
+
 Hand-off views
 --------------
 
 ``make views`` writes the GDS, the abstract LEF, a timing model for each mode
 and corner (``mataura_fhp_func_slow.lib``, ``mataura_fhp_func_fast.lib``,
 ``mataura_fhp_scan_slow.lib``, ``mataura_fhp_scan_fast.lib``), the netlist,
-the SPEF, the SDC of both modes and the lane report into ``build/views/``.
-``make view-read`` reads the abstract and each model as the top level would,
+the SPEF, the SDC of both modes and the lane report into ``build/views/``, and
+``make grade1200-views`` and ``make derivative-views`` write the same files
+for the grade and the derivative. ``make view-read`` reads the abstract and each model as the top level would,
 and the run record "Hand-off views of both modes, read as the top level reads
 them" holds what it found. The integration notes describe the views and their
 limits.
@@ -421,31 +509,22 @@ It rebuilds the design from the RTL to GDS and the views, runs the whole
 sign-off and then the project's own checks at each level, and fails where any
 of them fails.
 
-From the release 3.0 commit ``make signoff`` rebuilds the four levels below
-as the release 2.2 commit does, and lays the derivative out from release 1.1's
-patched RTL with the buffer patch and signs it off (level
-``mataura_fhp_256x256``), runs the own checks on its layout and compares its
-views with release 1.0's abstract and release 1.1's timing models. Every
-layout and view is built first, and the five levels are then signed off one
-after the other, or ``SIGNOFF_PARALLEL`` at a time with ``SIGNOFF_THREADS``
-threads each.
+From the release 4.0 commit ``make signoff`` lays out the block, the grade
+and the derivative from the RTL, writes their views, proves each netlist equal
+to its RTL, signs the three levels off (``mataura_fhp``, ``mataura_fhp_1200``,
+``mataura_fhp_256x256``) and runs the own checks on each layout and the view
+comparison of the grade and the derivative with the block's views. Every
+layout and view is built first, and the levels are then signed off one after
+the other, or ``SIGNOFF_PARALLEL`` at a time with ``SIGNOFF_THREADS`` threads
+each. The ECO levels are not built from this commit.
 
-From the release 2.2 commit ``make signoff`` rebuilds the three levels below
-as the release 2.1 commit does, then makes ECO 2 on the rebuilt release 2.1's
-final database, which must have release 2.1's hash, signs it off (level
-``mataura_fhp_1200_eco2``), runs the own checks on its layout and compares its
-views with release 1.0's abstract and release 2.1's timing models.
-
-From the release 2.1 commit ``make signoff`` rebuilds release 1.0 from the
-RTL to GDS and its views and signs it off (level ``mataura_fhp``), applies
-ECO 1 to that routed database and signs it off (level ``mataura_fhp_eco1``),
-lays the grade out as release 2.1 from the patched RTL and signs it off (level
-``mataura_fhp_1200``), runs the project's own checks on each of the three
-layouts and compares the views of releases 1.1 and 2.1 with release 1.0's,
-and fails where any of them fails. Releases 1.0 and 1.1 come out the same as
-from their own commits, and release 2.0 comes from commit 127d302, where the
-same command lays the grade out as release 2.0. The grade alone is rebuilt by
-``make grade1200-views``.
+From the release 3.0 commit ``make signoff`` rebuilds the five levels of
+releases 1.0, 1.1, 2.1, 2.2 and 3.0: release 1.0 from its RTL, ECO 1 on its
+routed database, release 2.1 from release 1.1's patched RTL, ECO 2 in metal
+on release 2.1's final database, which must have release 2.1's hash, and the
+derivative from release 1.1's patched RTL with the buffer patch. Earlier
+release commits rebuild the levels before them in the same way, and release
+2.0 comes from commit 127d302.
 
 The sign-off's lock check compares the project with the locked limits in the
 lock folder that ``signoff lock`` reads (``signoff help`` names it). Today's
@@ -481,7 +560,10 @@ the lock folder:
    * - 2.2, c767510
      - fails: 1 of 5 missing (``mataura_fhp_256x256``)
      - LOCK PASS, 0 of 5
-   * - 3.0
+   * - 3.0, ed49a31
+     - passes, 0 of 5 missing or changed
+     - not needed
+   * - 4.0
      - passes, 0 of 5 missing or changed
      - not needed
 
@@ -523,10 +605,21 @@ Known limits
   the merge seeing a lane within three lane words of its accepting words again,
   which the specification derives and the lane pairing model checks at two
   lanes. The bench has seen every pairing at the first such frame.
-* In release 1.1 the lane FIFOs still count start words and store the count
-  with every word, and the merge's offset registers stay, all in the scan
-  chains, although nothing reads them (296 registers). Removing them would
-  change the lane FIFOs and the scan chains of the released layout.
+* A lane's count of valid-low lane cycles is two bits wide, so lanes whose
+  counts differ by a multiple of four compare equal at the merge. Such lanes
+  are four words or more apart and are left to the spread check.
+* Paired lanes pop only judged heads, which adds two core cycles to the
+  latency: the bench's latency run reads 18.2 ns at 1.0 GHz, against the
+  interface's 24 ns.
+* After a core reset of the minimum length, the first request served comes on
+  the 8th ``ring_clk`` edge after the rise at worst, exactly the interface's
+  bound.
+* The lane FIFO refuses words while its reset is asserted. No scenario
+  needs that gate on its own, since the lane's active flag stays low then
+  too, so a mutant on it can survive the bench.
+* The interface sets no upper limit on a frame's length. The walker's word
+  and byte counts wrap without effect; frames of up to 8,193 words were
+  simulated outside the bench, which has no long-frame scenario.
 * A fragment that starts close to a configuration write uses the old value for
   certain only within the traffic limits under Throughput and latency of the
   interface document.
@@ -597,19 +690,26 @@ Known limits
   side in simulation. ``core_release_phase`` requires the first frame from the
   first accepting edge to arrive, which is more than the pairing bound
   promises.
-* ECO 2's ``timeout`` run simulates 281 us, and the twelve runs of the grade's
-  bench took 30.0 s in eco2-record and up to 37.0 s beside other jobs. In
-  trials the design description's 40 s did not end any run, so the budget
-  stayed; the gate-level runs, which take up to 95.5 s for one start of
-  ``timeout`` on the final netlist, were not tried with a smaller budget.
+* The grade's ``timeout`` run simulates 281 us. Its twelve runs took 50.1 s
+  in release 4.0's sign-off, over the design description's 40 s, which the
+  sign-off notes and which ends no run. The gate-level runs were not tried
+  with a smaller budget. The ``power_up`` scenarios of ``backpressure`` and
+  ``reorder`` set their own seeds, so the gate-level check repeats one random
+  start of those two runs in place of three.
 * The kit's typical view gives the 256x256 macro a 256x128's clock and access
-  energy, so release 3.0's power and IR analysis count four clocked buffer
+  energy, so the derivative's power and IR analysis count four clocked buffer
   macros instead of eight, about 11 mW less, and read optimistic for a real
   256x256 macro. Scaled by hand, release 1.1's drop would rise from 2.33 to
   about 2.65 percent (specification, Derivative floorplan).
 * Release 3.0's mirrored floorplan d256-2 was taken to the routed flow only,
   not to sign-off, and its congestion at the channel mouths was judged on
   the global router's map.
+* ECO 1's and ECO 2's scripts no longer apply to the sources of later
+  commits. Releases 1.1 and 2.2 are rebuilt at commit ed49a31.
+* Release 4.0 was signed off by ``make signoff`` with the record flag in the
+  build folder of its layout runs. ``make signoff`` with the release bars from
+  an empty build folder was not run for it; a clean clone rebuilt the same
+  final DEFs but signed nothing off.
 
 Repository
 ----------
@@ -633,13 +733,14 @@ Folder               Contents
                      and equivalence tools, with their versions
 ``scripts/``         the floorplan and scan target check, the own checks and
                      the view comparison
-``eco/``             the RTL and test patches of each ECO and its make
-                     include
-``grade1200/``       the 1.2 GHz grade's make include, its path report by
-                     budget group, and the measurements and tables of its
-                     power and area recovery
+``eco/``             the patches, make includes and table script of ECO 1
+                     and ECO 2, which run at commit ed49a31 and are not
+                     built from later commits
+``grade1200/``       the 1.2 GHz grade's make include and RTL and test
+                     patches, its path report by budget group, and the
+                     measurements and tables of its power and area recovery
 ``derivative/``      the derivative's make include, buffer patch, frozen start
-                     and table against release 1.1
+                     and the table script of release 3.0
 ``signoff/``         sign-off configurations and locked limits
 ``doc/``             specification, interface, microarchitecture, integration
                      notes, design review, protocol models, verification,

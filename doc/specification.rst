@@ -291,10 +291,10 @@ next-section offset.
 * A one-section message of M bytes (padding included) needs three cycles and
   arrives every M / 13.6 cycles, so line rate holds for M >= 40.8 bytes. M is
   a multiple of 4 after padding, which gives 44 bytes.
-* A fragment that goes through the context store costs the tracker three port
-  cycles (two lookup reads, one end write), and the scrubber takes one port
-  cycle in 16. The port keeps up when M / 13.6 x 15 / 16 >= 3, that is for
-  M >= 43.5 bytes. The walker cannot end such a fragment before the tracker's
+* A fragment that goes through the context store costs the tracker at most two
+  port cycles (one lookup read for a fragment that continues a message, one
+  end write), and the scrubber takes one port cycle in 16. The port keeps up
+  when M / 13.6 x 15 / 16 >= 2, that is for M >= 29 bytes. The walker cannot end such a fragment before the tracker's
   decision, which comes 4 cycles after ``frag_start`` for a fragment that
   continues a message and 3 cycles after it for one that opens a context (at
   most 8 by contract). A fragment of three walker cycles then waits two more,

@@ -1894,9 +1894,12 @@ it at 0.833 ns:
      -
 
 A run on the final netlist takes 10 to 22 times as long as the same run on
-the RTL. The budget stays at 40 s at every level. It lies 28 percent above the
-31.2 s measured at ECO 2's level and 8 percent above the 37.0 s of wall time
-that a bench check beside other jobs took (run record "ECO 2"). A larger
+the RTL. The budget stays at 40 s at every level. With the scenarios of the
+line rate, lane merge, ring handshake and power-up, release 4.0's sign-off
+read 37.8 s at the block, 38.9 s at the derivative and 50.1 s at the grade,
+each beside another level's sign-off on the same machine (run record "Release
+4.0"). The command notes the grade's excess, ends no run on it, and passed its
+gate-level and mutant checks. A larger
 figure would pass the command's own limit and would change no time-out. No run
 was shortened. The longest, ``timeout``, spends its 281 us of simulated time
 waiting out 256 age counts at the reset values, which is what it judges.

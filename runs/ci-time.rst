@@ -356,3 +356,29 @@ one another, ended last:
 The derivative's flow steps took 25 s (placement), 19 s (equivalence), 141 s
 (early sign-off) and under 1 s (floorplan and bump checks), inside the time of
 the function branch.
+
+Three levels from one RTL
+-------------------------
+
+Release 4.0 builds no ECO, so CI has 21 steps: the block's function checks and
+its flow through detailed routing, which the grade's early sign-off holds its
+pins to, and the lock, design and bench checks, flow through global
+placement, equivalence, early sign-off, floorplan targets and bump check of
+the grade and the derivative. A dry run of commit 9cd9a9f in a clean clone
+with an empty HOME (ci-10), beside the derivative's whole sign-off with 7
+threads on the same machine, passed all 21 steps in 2,004 s:
+
+::
+
+  pass 947 s: sign-off: lock, design, bench, coverage, mutants
+  pass 295 s: 1.2 GHz grade sign-off: lock, design, bench
+  pass 295 s: derivative with 256x256 macros, sign-off: lock, design, bench
+  pass 426 s: equivalence of the placed netlist with the RTL
+  pass 381 s: early sign-off on the placed design
+  pass 178 s: flow through detailed routing
+  21 passed, 0 failed, 2004 s in all
+
+Each step took two to three times as long as in ci-9, with the machine
+shared, so the 20-minute aim was not judged by this run; CI alone was not
+timed. The clone's synthesized netlist, routed DEF and the grade's placed DEF
+equal those of the release run's build, byte for byte.

@@ -780,3 +780,64 @@ writes and later runs are compared with.
      - -
      - -
      - :doc:`ci-time`
+   * - r40-block
+     - ``make final`` of release 4.0's block from the corrected RTL, release
+       1.0's settings
+     - 12
+     - +97.5 (extracted, flow)
+     - 0
+     - met, +16.0 FF (flow)
+     - 0
+     - 0 router violations
+     - 73,835
+     - die 309.096 x 141.750
+     - :doc:`release-4.0`
+   * - r40-grade
+     - ``make grade1200-final`` of release 4.0's grade, release 2.1's
+       settings
+     - 12
+     - +31.9 (extracted, flow, 833 ps)
+     - 0
+     - met, +11.5 FF (flow)
+     - 0
+     - 0 router violations
+     - 59,608
+     - die 309.096 x 141.750
+     - :doc:`release-4.0`
+   * - r40-derivative
+     - ``make derivative-final`` of release 4.0's derivative, release 3.0's
+       settings
+     - 12
+     - +96.5 (extracted, flow)
+     - 0
+     - met, +11.9 FF (flow)
+     - 0
+     - 0 router violations
+     - 58,368
+     - die 309.096 x 141.750
+     - :doc:`release-4.0`
+   * - ci-10
+     - ``.ci/run`` on commit 9cd9a9f in a clean clone with an empty HOME,
+       beside the derivative's sign-off: 21 of 21 steps in 2,004 s
+     - 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci-time`
+   * - release-4.0
+     - ``make signoff`` with ``--record`` on r40-block, r40-grade and
+       r40-derivative: SIGNOFF PASS at ``mataura_fhp``, ``mataura_fhp_1200``
+       and ``mataura_fhp_256x256``, 29 passed each; own checks pass
+     - 12
+     - +101.3, +41.7, +106.4 (func SS)
+     - 0
+     - met, +15.4, +11.1, +11.6 FF
+     - 0
+     - deck clean; IR 2.08, 1.70, 1.50 %
+     - 73,835, 59,608, 58,368
+     - die 309.096 x 141.750
+     - :doc:`release-4.0`
