@@ -46,7 +46,7 @@ from its own commit (Rebuilding a release).
      - the derivative with one 256x256 macro a buffer bank, release 1.1's
        function laid out anew, signed off
    * - 4.0
-     - the commit that adds this row
+     - 0dc5e2a
      - ``mataura_fhp``, ``mataura_fhp_1200``, ``mataura_fhp_256x256``
      - the block, the grade and the derivative laid out anew from one RTL with
        six corrections to the interface's rules, signed off
@@ -407,7 +407,7 @@ derivative's routed design in the colours of the README's picture.
 Release 4.0
 -----------
 
-Release 4.0 is the commit that adds this section. Its RTL is release 1.1's function, with ECO
+Release 4.0 is commit 0dc5e2a. Its RTL is release 1.1's function, with ECO
 1's change now in the sources, and six corrections that bring the block to
 rules that its interface document states. The block (level ``mataura_fhp``),
 the 1.2 GHz grade (``mataura_fhp_1200``, whose copy of the RTL resets
