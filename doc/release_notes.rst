@@ -707,9 +707,11 @@ Known limits
 * ECO 1's and ECO 2's scripts no longer apply to the sources of later
   commits. Releases 1.1 and 2.2 are rebuilt at commit ed49a31.
 * Release 4.0 was signed off by ``make signoff`` with the record flag in the
-  build folder of its layout runs. ``make signoff`` with the release bars from
-  an empty build folder was not run for it; a clean clone rebuilt the same
-  final DEFs but signed nothing off.
+  build folder of its layout runs. From an empty build folder only the
+  block's level was signed off with the release bars (SIGNOFF PASS, 30
+  passed). The grade's run with the release bars was stopped unfinished, and
+  the derivative's was not started; a clean clone rebuilt their final DEFs
+  unchanged.
 
 Repository
 ----------

@@ -841,3 +841,16 @@ writes and later runs are compared with.
      - 73,835, 59,608, 58,368
      - die 309.096 x 141.750
      - :doc:`release-4.0`
+   * - release-4.0-bars
+     - fresh clone, empty build folder: ``make signoff-release`` with
+       ``--release``: SIGNOFF PASS ``mataura_fhp``, 30 passed, record 17 of
+       17; the grade's run stopped after 24 passed, none failed
+     - 12
+     - +101.3 (func SS)
+     - 0
+     - met, +15.4 FF
+     - 0
+     - deck clean
+     - 73,835
+     - die 309.096 x 141.750
+     - :doc:`release-4.0`

@@ -175,9 +175,34 @@ and release 3.0 (``mataura_fhp_256x256``). The grade's goals against release
 derivative and 50.1 s at the grade, against the design description's 40 s;
 the sign-off notes the grade's excess, which ends no run.
 
+Release bars from an empty build folder
+---------------------------------------
+
+A fresh clone of commit 8706b0e (the release's sources; later commits change
+documents only) with an empty build folder ran ``make final views
+check-bumps`` and ``make signoff-release SIGNOFF_FLAGS=--release
+SIGNOFF_THREADS=14``, from 06:50 to 08:07 beside the grade's run below. The
+final DEF equals the signed-off one (7fe3d7a5), and the record check compared
+the run with the figures above:
+
+::
+
+  PASS  faults       6 of 6 items passed, 256 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS mataura_fhp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The own checks passed on that layout. In the same clone the grade's views,
+bump check and equivalence were built and ``make signoff-grade1200
+SIGNOFF_FLAGS=--release SIGNOFF_THREADS=7`` started. It had passed 24 checks
+(lock, size, structure, design, frozen, equiv, lvs, placement, grid,
+crossings, coverage, parasitics, electrical, slack, corners, bench, power,
+macros, gatesim, routing, ir, exceptions, clocks and sdc), with none failed,
+when it was stopped unfinished so that the release could land; drc, mutants,
+rtl, constrained, goals and record had not ended.
+
 Not run
 -------
 
-* A ``make signoff`` from an empty build folder with the release bars. The
-  clean clone rebuilt the layouts but signed nothing off.
+* The grade's and the derivative's sign-off with the release bars from an
+  empty build folder, to its end.
 * CI alone on the machine: ci-10 ran beside the derivative's sign-off.
