@@ -178,8 +178,8 @@ the sign-off notes the grade's excess, which ends no run.
 Release bars from an empty build folder
 ---------------------------------------
 
-A fresh clone of commit 8706b0e (the release's sources; later commits change
-documents only) with an empty build folder ran ``make final views
+A fresh clone of the release's sources (a tree that differs from commit
+0dc5e2a's in documents only) with an empty build folder ran ``make final views
 check-bumps`` and ``make signoff-release SIGNOFF_FLAGS=--release
 SIGNOFF_THREADS=14``, from 06:50 to 08:07 beside the grade's run below. The
 final DEF equals the signed-off one (7fe3d7a5), and the record check compared
